@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had only the requirements and the plan and who worked concrete cases through it. A second reading of the plan and the requirements added five cases (S1 to S5). Each fault below is listed with its failing case, its severity, the fix now in the plan and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models of the models chapter.
+
+Faults found in the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - First request of a track at 115 MHz, slow corner: request clock-to-Q, grant and address mux, ``B_MEN`` setup, then the SRAM access, bank select and setup add up to about 9.5 ns in an 8.695 ns cycle.
+     - blocker
+     - The request register is loaded in cycle 7, grant and address mux are combinational in cycle 8 and sampled by the SRAM, and the read lands in the candidate register at the end of cycle 9. Candidate registers are placed between their two banks.
+     - slow-corner timing of ``B_DOUT`` to the candidate registers in full mode; RTL assertions of the latency to the first bank request
+   * - R2
+     - The first event tag after reset is 0x0D, or the ring is full while ``ro_ready`` is held low. A slot chosen by the tag's low bits while the pointers count ring positions deadlocks the reader or matches tracks against another event's hits.
+     - blocker
+     - A slot is a ring position that stores its event's tag. Tracks find their slot by tag. Close records tell a dropped event from one still to come. After a reset a writer discards up to the next trailer.
+     - slot ring model; ``ring_full`` run (first tag with bit 3 set, ``ro_ready`` held low)
+   * - R3
+     - The west strip beside ``u_sector0`` would carry both west partitions' links, about 600 wires, in 180 um.
+     - blocker
+     - Layer-B hit pins on each partition's inner edge, routed down the central channel. Doublets in two 32-bit beats, a narrow configuration and status bus, side strips of about 200 um.
+     - the top's global route with the partitions' abstracts, with no overflow
+   * - R4
+     - Events 0x25 and 0x26 back to back, with partitions closing 0x25 at different times. A free round-robin merge forwards 0x26 doublets ahead of the 0x25 trailer.
+     - serious
+     - Each partition sends all doublets of an event and then its marker before anything of the next. The merge stops each link at its marker until the trailer is written.
+     - reader pipeline model; ``unequal`` run, whose scoreboard checks the order
+   * - R5
+     - Event 0x30 has no track in sector 3, whose layer-B hits trail the end-of-event word by 25 ``clk_sys`` cycles. A release on the marker alone passes the fill pointer.
+     - serious
+     - A slot is released only when its event is closed in both layers, its end has been seen in the core and no reader holds one of its tracks.
+     - slot ring model (release never passes a fill position); ``trailing`` run
+   * - R6
+     - A chain flush shifts through the rate-select register, so the glitch-free mux holds ``clk_core`` low for several shift clocks.
+     - serious
+     - A ``clk_scan`` test mux on ``clk_core`` after the clock mux. The shift mode's case analysis is on ``scan_mode`` and ``scan_en`` only.
+     - scan shift simulation on the final netlist, with patterns that toggle the rate select
+   * - R7
+     - ``rst_ro_n`` alone during streaming. A core-side pointer cleared from a ``clk_ro`` synchronizer leaves reset at a random ``clk_core`` phase.
+     - serious
+     - One synchronizer for each foreign reset that a crossing brings into a domain. No port accepts a transfer until both sides are out of reset.
+     - ``reset_ro``, ``reset_sys``, ``reset_core`` and ``reset_cfg`` runs; sign-off crossings check
+   * - R8
+     - ``rst_cfg_n`` pulsed at full rate returns the rate select to reduced while the core's shadows keep old settings.
+     - serious
+     - ``rst_cfg_n`` returns all configuration to reset values. Every shadow reloads whenever either of its domains leaves reset.
+     - ``reset_cfg`` run (``rst_cfg_n`` and then ``rst_core_n`` in mid-traffic)
+   * - R9
+     - A 50% ``clk_pll`` at the slow corner through a test mux, an AND and an OR gives a low phase of about 4.2 ns at the registers.
+     - serious
+     - Every mux on the ``clk_core`` path is two levels of NAND gates. Distortion budgets of 20 ps to the tree root and 28 ps in the tree.
+     - rate-switch simulation on the routed netlist at slow and fast delays; summed rise and fall delays in the clocking tables
+   * - R10
+     - Two readers, reader 0 on a window over bins 4 and 5, requests both banks of its layer in one cycle and gets two words for one candidate register.
+     - serious
+     - One word a cycle a reader, from one bank of its current layer.
+     - reader pipeline model; ``workload`` event cycles; ``edges`` run (both banks of a layer in one window)
+   * - R11
+     - The rate-switch run at a 1 MHz trigger in reduced mode for more than about 14 us fills the ring and loses hits.
+     - serious
+     - The reduced-mode rate is stated (417 kHz with two readers, 556 kHz with three), and the switch tests offer less than that at reduced rate.
+     - ``reduced`` run, which prints its event cycles; ``rate_switch`` traffic profile
+   * - S1
+     - Both layers hold events 0 to 7. Layer A drops event 8, layer B stores it after a release. With one release rule for both layers, B's slot of event 8 is never released, or A's event 9 is freed before its tracks read it.
+     - serious
+     - Each layer has its own release pointer. A stored slot is released when its event is closed in the other layer, stored or dropped.
+     - slot ring model; ``ring_full`` run
+   * - S2
+     - The last closed tag and the fill pointer cross through separate synchronizers, so the core can see an event closed before it sees it stored, and reports a false loss.
+     - serious
+     - The tag and the outcome cross together as one close record in a Gray-pointer FIFO.
+     - slot ring model
+   * - S3
+     - A core reset loses the end-of-event words of events 20 and 21. Event 21's slot waits for a marker that never comes, and the ring fills for good.
+     - serious
+     - A track or marker of a later tag ends every earlier event in the partition.
+     - slot ring model; ``reset_core`` run (recovery of later events)
+   * - S4
+     - A foreign reset, asserted asynchronously, clears the running side of a crossing between its clock edges, so ``ro_valid`` falls at any time in the ``clk_ro`` cycle.
+     - serious
+     - A foreign reset reaches a domain through a synchronizer and clears that side synchronously. Pointer synchronizers have one stage more than the reset's.
+     - ``reset_core`` run; sign-off crossings check
+   * - S5
+     - Tracks accepted just after a core reset are extrapolated with power-on radii, because ``trk_ready`` waits only for the track buffer.
+     - serious
+     - ``trk_ready`` stays low until every shadow has reloaded after a reset.
+     - ``reset_core`` run with non-default radii and a track waiting when the reset ends

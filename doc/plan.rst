@@ -1,0 +1,242 @@
+Cebalrai-ROI plan
+=================
+
+Cebalrai-ROI selects regions of interest for the vertex-detector data concentrator. It takes tracks as helix parameters on ``clk_sys``, extrapolates each to the two pixel layers A and B, and reads the hits that lie inside a window around each extrapolated point. A pair matcher tests every layer-A candidate against every layer-B hit along the track's slope, and each matching pair leaves as a 64-bit doublet. After the doublets of an event, an event trailer closes it. The readout runs on ``clk_ro`` towards the framer. The block is built in IHP SG13G2 with the kit's standard cells and SRAMs, at a core clock of 115 MHz.
+
+The ports, words and registers are given in the interface manual. This plan gives the function, the arithmetic, the storage, the clocking and the physical design.
+
+Structure
+---------
+
+The design has two levels. The partition ``roi_sector`` is hardened once and placed four times (``u_sector0`` to ``u_sector3``), one for each quarter of the azimuth. The top ``cebalrai_roi`` holds the track path, the readout, the register file and the clocks.
+
+================= ============================ ===========================================================
+level             unit                         function
+================= ============================ ===========================================================
+top               ``roi_hit_relay``            two register stages for each of the eight hit streams
+top               ``roi_trk_in``               16-entry asynchronous track buffer, ``clk_sys`` to ``clk_core``
+top               ``roi_extrap``               four pipelined 16x16 products, layer positions, windows, slope
+top               ``roi_router``               local windows for each sector, one registered window link a partition
+top               ``roi_merge``                merge of the four doublet links, event trailer
+top               ``roi_readout``              256 x 64 readout buffer in two ``RM_IHPSG13_2P_256x32`` macros, ``clk_core`` to ``clk_ro``
+top               ``roi_regs``                 register port, configuration, status snapshots
+top               ``roi_shadow``               configuration shadows on ``clk_core``
+top               ``roi_clock_mux``            glitch-free core clock mux
+top               ``roi_clock_test_mux``       ``clk_scan`` selection in scan mode
+top               ``roi_mode``                 one-hot mode decode
+both              ``roi_reset_sync``           reset synchronizer, asynchronous assertion, synchronous release
+both              ``roi_sync``                 two-stage synchronizer
+both              ``roi_clock_gate``           clock gate on ``sg13g2_slgcp_1``
+partition         ``roi_hit_writer``           one a layer, fills the slot ring and the count table
+partition         ``roi_slot_ctl``             the read side of both slot rings, slot lookup and release
+partition         ``roi_win_in``               window input queue, dispatch of tracks to readers
+partition         ``roi_reader``               ``READERS`` of them, one track at a time
+partition         ``roi_bank_arb``             four, one a bank, round-robin grant and address mux
+partition         ``roi_matcher``              one a reader, tests layer-B hits against the candidates
+partition         ``roi_doublet_out``          event-ordered merge of the readers' doublets and the markers
+partition         ``roi_bank_ram``             four, wrappers of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+================= ============================ ===========================================================
+
+``READERS`` is set in ``roi_pkg``. It is 2 or 3, chosen at the first synthesis to come nearest to 18,000 placed cells a partition.
+
+Extrapolation and windows
+-------------------------
+
+All arithmetic is two's complement unless a field is called unsigned. ``>>>`` is an arithmetic shift right. The radii ``RA`` and ``RB``, the half widths ``HC`` (column, 8 bits unsigned) and ``HR`` (row, 6 bits unsigned) of each layer and the tolerances ``TR`` and ``TC`` (4 bits unsigned each) come from the configuration shadows.
+
+For each layer L (A with ``RA``, B with ``RB``):
+
+.. code-block:: text
+
+   phi_L  = (trk_phi + ((trk_curv * R_L) >>> 12)) mod 65536      unsigned 16 bits
+   z_L    = trk_z0 + ((trk_cot * R_L) >>> 12)                     signed, 21 bits
+   row_L  = min(max(z_L + 512, 0), 1023)
+   gcol_L = phi_L[15:4]                                           global column, 0 to 4095
+
+The products are full 32-bit products of two signed 16-bit numbers. Only the low 16 bits of ``(trk_curv * R_L) >>> 12`` enter ``phi_L``.
+
+The windows of layer L are:
+
+.. code-block:: text
+
+   row_lo_L = max(row_L - HR_L, 0)
+   row_hi_L = min(row_L + HR_L, 1023)
+   glo_L    = (gcol_L - HC_L) mod 4096
+
+A column window spans ``2 * HC_L + 1`` columns from ``glo_L`` upwards, around the ring of 4096 columns. Sector S holds global columns ``1024 * S`` to ``1024 * S + 1023``. For sector S the local column window of layer L is found from ``s = (glo_L - 1024 * S) mod 4096`` and ``e = s + 2 * HC_L``:
+
+- if ``s <= 1023``: local columns ``s`` to ``min(e, 1023)``
+- else if ``e >= 4096``: local columns 0 to ``min(e - 4096, 1023)``
+- else the window misses sector S.
+
+A track is sent to each sector that its layer-A window touches, which is one sector or two adjacent ones, since a window has at most 511 columns. ``split`` is set when there are two. For each such sector the layer-B local window is computed in the same way, and ``empty_b`` is set when it misses the sector. The slope is:
+
+.. code-block:: text
+
+   slope_row = row_B - row_A                                      11 bits
+   slope_col = (gcol_B - gcol_A) mod 4096, read as 12-bit two's complement
+
+Hit selection and matching
+--------------------------
+
+A layer-A hit is a candidate of a track when its row lies in ``[a_row_lo, a_row_hi]`` and its column in ``[a_col_lo, a_col_hi]``. A reader keeps up to eight candidates, in the order in which they are read. Further candidates set ``cand_full`` for the track and are not kept. A layer-B hit is tested when its row lies in ``[b_row_lo, b_row_hi]`` and its column in ``[b_col_lo, b_col_hi]``. A tested B hit and a candidate form a doublet when
+
+.. code-block:: text
+
+   | row_b - row_a - slope_row | <= TR   and   | col_b - col_a - slope_col | <= TC
+
+A track whose ``empty_b`` is set gives no doublet. A track of an event that was dropped in either layer gives no doublet, and the event's marker and trailer carry ``drop_a`` or ``drop_b``. The flags ``split``, ``bin_full`` and ``cand_full`` of a track are copied into each of its doublets. The merge at the top sets bits 46:45 of a doublet to the sector of the link it came from.
+
+Storage
+-------
+
+Banks and addresses
+~~~~~~~~~~~~~~~~~~~
+
+Each partition has four banks, two a layer: ``u_bank_a0``, ``u_bank_a1``, ``u_bank_b0`` and ``u_bank_b1``. A row bin is ``row[9:6]``, so a layer has 16 bins of 64 rows. A hit is stored in bank ``bin[0]`` of its layer, at word address ``{slot, bin[3:1], index}``, where ``index`` is the hit's place in its bin (0 to 7). Adjacent bins of a window therefore lie in different banks. The writer writes through port A on ``clk_sys``, and the readers read through port B on ``clk_core``.
+
+Count table
+~~~~~~~~~~~
+
+For each layer the writer keeps a count for each of the 16 bins of each of the eight slots, in flip-flops on ``clk_sys``. A count runs from 0 to 9. Counts 0 to 8 give the number of hits stored. A ninth hit of a bin is dropped, and the count becomes 9, which reads as eight hits with ``bin_full`` set. Further hits leave it at 9 and are dropped. The core reads a slot's counts only after the slot's close record has arrived, and the writer does not change them until the slot has been released and opened again.
+
+Slot ring
+~~~~~~~~~
+
+A slot is a position in the ring of eight slots of one layer, not a function of the tag. Each layer has its own ring, with a fill position in the writer and a release pointer in ``roi_slot_ctl``. The release pointer is 4 bits, Gray-coded across to ``clk_sys``.
+
+The writer works on one event at a time:
+
+1. After a reset, the writer discards every word up to and including the next trailer. It then sends a close record for that trailer's event, marked dropped.
+2. The first word of the next event opens it. If a slot is free (fewer than eight slots are stored and not released), the writer takes the slot at its fill position, clears the slot's counts and stores the hit. Otherwise it drops the event.
+3. A hit of a stored event is written to its bank and counted. A hit of a dropped event is discarded.
+4. The trailer closes the event. The writer sends a close record of the tag and whether it was stored, and a stored event advances the fill position.
+
+Every hit word not stored is counted in ``HIT_DROPS`` through ``par_drop_a`` or ``par_drop_b``. The close records cross to ``clk_core`` through an eight-entry asynchronous FIFO with Gray pointers. A record that finds the FIFO full is lost, and its event is then taken as dropped. This needs more than eight events closed while ``clk_core`` is paused, or a run of trailer-only events, since a record is taken in every core cycle. Because a record carries the tag and the outcome together, the core can never see an event closed before it sees it stored. ``roi_slot_ctl`` takes a record in every cycle in which one is present. It keeps, for each layer, the tag of each stored slot, the number of stored slots and the tag of the last closed event.
+
+A track of tag T finds its slot in layer L by comparing T with the tags of the stored, unreleased slots. When no slot matches, the event is dropped in L if the last closed tag of L is at or after T, and still to come otherwise. Tags are compared modulo 256: tag X is at or after tag T when ``(X - T) mod 256 < 128``.
+
+The end of an event in the core is the tag of the last marker taken from the window queue, or one less than the tag of the last track taken, whichever is later. Each layer releases its oldest stored slot, of tag T, when:
+
+- T is closed in the other layer, stored or dropped,
+- the end of event in the core is at or after T, and
+- no reader holds a track of T.
+
+Because tags arrive in order on every link, a track or marker of a later event ends all earlier ones. An end-of-event word lost to a reset therefore does not block the ring. An event dropped in one layer only is released in the other as soon as its close record arrives, so the two rings move independently.
+
+A ``clk_sys`` reset empties both rings of every partition. The core side sees it through a synchronizer and clears its ring state synchronously. A reader whose track was in an emptied slot ends the track with the doublets already sent, and the event's marker carries ``drop_a`` and ``drop_b``.
+
+Readers and banks
+~~~~~~~~~~~~~~~~~
+
+``roi_win_in`` queues window beats (24 beats) and hands each track to a free reader, lowest number first, and each marker to ``roi_doublet_out``. A reader ends a track with ``empty_b`` set at once. Otherwise it looks up both slots of its track and waits until the event's outcome is known in both layers, then ends the track when either layer dropped it, setting ``drop_a`` or ``drop_b`` for the event. It then reads its layer-A words, bin by bin from ``a_row_lo[9:6]`` to ``a_row_hi[9:6]`` and index by index up to the bin's count, and then its layer-B words in the same way. An empty bin costs one cycle. A reader requests at most one word a cycle, from one bank of its current layer.
+
+A bank's arbiter grants one reader a cycle, round robin among those that request it. The grant and the address mux are combinational in the cycle after the reader loads its request register, and the SRAM samples them at the end of that cycle. The word read, through a 2:1 select between the layer's two banks, is written into the reader's candidate register at the end of the next cycle. No register stands between the request register and the SRAM's pins, or between ``B_DOUT`` and the candidate register.
+
+The matcher compares each tested layer-B hit with all candidates in one cycle and puts the match into a four-entry queue, from which doublets leave one a cycle in candidate order. A reader stops requesting layer-B words while its matcher has fewer than three free queue entries, counting the word already read. ``bin_full`` is known for the whole track before its first doublet, because the reader checks the counts of all layer-B bins when it turns to layer B.
+
+Output order
+~~~~~~~~~~~~
+
+Each reader has a four-word output FIFO, which also carries one end entry a track with the track's flags. ``roi_doublet_out`` keeps a current event E, taken from the tags of the tracks and markers that leave the window queue. It forwards doublets of E from any reader, round robin, and sends marker E, with the event's count and flags, once marker E has left the window queue, no reader holds a track of E and no output FIFO holds an entry of E. It then moves to E + 1, or to the tag of a later track that has already left the queue. Doublets are therefore sent before their marker arrives. Waiting for the marker first would deadlock, because readers stall with full FIFOs while the marker waits in the queue behind a track of the same event. A reader that has started a track of a later event keeps its doublets in its FIFO and stalls when the FIFO is full. When a later tag arrives before marker E (the marker was lost to a reset at the top), E ends without a marker and its remaining entries are discarded.
+
+``roi_merge`` takes doublets from the four links, round robin, and stops each link at its marker. Once all four links show their marker for the same event, it writes the event trailer, with the sum of the counts and the flags of each sector, and takes the four markers.
+
+Pipeline and rate
+-----------------
+
+=========== ==================================================================================
+core cycle  stage
+=========== ==================================================================================
+1           track leaves the track buffer into the extrapolator's input register
+2           16x8 partial products of the four products
+3           partial products summed
+4           layer positions, rows, global windows, slope
+5           local windows for each sector, router output register, beat 0
+6           partition input register, beat 0 (beat 1 follows a cycle behind)
+7           reader takes the track, finds its slots and loads its request register
+8           grant and address mux, sampled by the SRAM (first bank request)
+9           SRAM read and bank select into the candidate register
+10          window comparison
+=========== ==================================================================================
+
+The SRAM's access time at the slow corner is about 6.6 ns, which leaves about 0.6 ns of the 8.695 ns cycle for the bank select and the candidate register's setup. The candidate registers are therefore placed between their two banks' pins.
+
+The reference workload has 32 tracks an event, spread evenly over the sectors, with each track's own hit on both layers and background hits to an average of three a bin in the bins that the windows touch. The track link needs 33 ``clk_sys`` cycles an event, or about 95 core cycles at full rate, so at full rate the event period is the larger of that and the readers' own rate. At reduced rate the readers set it, at about 96 core cycles an event with two readers (417 kHz) and 72 with three (556 kHz). Reduced rate therefore cannot carry a 1 MHz trigger stream for long, and the rate-switch tests offer less than that while the core is at the reduced rate.
+
+Clocks and modes
+----------------
+
+========== ======================= ============= ============= ==========
+clock      source                  full          reduced       shift
+========== ======================= ============= ============= ==========
+clk_pll    port                    115 MHz       unused        clk_scan
+clk_sys    port                    40 MHz        40 MHz        clk_scan
+clk_core   ``roi_clock_mux``       from clk_pll  from clk_sys  clk_scan
+clk_ro     port                    80 MHz        80 MHz        clk_scan
+clk_cfg    port                    10 MHz        10 MHz        clk_scan
+clk_scan   port                                                25 MHz
+========== ======================= ============= ============= ==========
+
+Each mode has its own SDC, fixed by case analysis on ``scan_mode`` and ``scan_en``, and in full and reduced on the clock mux's two select flip-flops. In reduced mode ``clk_core`` is a generated clock of ``clk_sys``, and every path between the two is timed as a synchronous path, hold at the fast corner included. In full mode those paths are asynchronous and bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+Core clock mux
+~~~~~~~~~~~~~~
+
+``roi_clock_mux`` is the usual glitch-free mux of two sources. The rate select from ``clk_cfg`` enters a two-stage synchronizer in each source domain, each gated by the other source's select flip-flop, and each select flip-flop is clocked on the falling edge of its own source. Each test mux and the clock mux itself are two levels of ``sg13g2_nand2`` cells, so that every stage inverts and rise and fall delays are matched. While neither select is set, the output stays low. ``clk_core`` then passes one more test mux, which gives ``clk_scan`` in scan mode, so that nothing shifted into a chain can stop ``clk_core``.
+
+The 4.3 ns limit on a ``clk_core`` phase leaves 48 ps of the 4.348 ns half period of a 50% ``clk_pll`` for duty-cycle distortion. Of this, 20 ps are given to the path from the ``clk_pll`` port to the root of the ``clk_core`` tree and 28 ps to the tree.
+
+Crossings
+~~~~~~~~~
+
+================================= =================== ===========================================
+crossing                          clocks              scheme
+================================= =================== ===========================================
+track buffer                      sys to core         Gray pointers, words held in flip-flops
+close records                     sys to core         Gray pointers, eight-entry FIFO
+count table                       sys to core         read only for closed slots
+release pointers                  core to sys         Gray pointer
+readout buffer                    core to ro          Gray pointers, words in SRAM
+configuration shadows             cfg to core         toggle request, data held until acknowledged
+shadow loaded                     core to sys         synchronizer, gates ``trk_ready``
+status snapshots                  sys, core to cfg    toggle request, data held until acknowledged
+rate select                       cfg to pll, sys     the mux's own synchronizers
+hit drop pulses                   sys, inside         counted on ``clk_sys``
+resets                            each                see below
+================================= =================== ===========================================
+
+Every Gray-coded crossing is bounded by one period of the faster of its two clocks.
+
+Resets
+~~~~~~
+
+Each domain has a ``roi_reset_sync`` for its own reset port, with asynchronous assertion and synchronous release, bypassed in scan mode. A reset of a domain that a crossing brings into another domain is passed through a ``roi_sync`` on the other domain's clock and clears that side of the crossing synchronously, so no flip-flop of a running domain changes between its clock edges. A crossing's pointer synchronizers have three stages, one more than the reset's. The synchronous clear therefore never comes later than the pointer value that the reset side took in its reset, and no such value is used. A side under clear shows itself full, or empty, to its own domain. The effect of each reset alone is given in the interface manual.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3,350 x 2,450 um (1.37:1), to be derived again from the first synthesis. The top's own logic lies in a north strip of about 250 um and in two side strips of about 200 um. The four partitions form a 2 x 2 array below the north strip, 60 um apart: ``u_sector0`` north-west and ``u_sector2`` south-west at R0, ``u_sector1`` north-east and ``u_sector3`` south-east mirrored about the vertical axis, so that every partition's layer-A side faces a side strip and its layer-B side the central channel.
+
+A partition is about 1,420 x 1,040 um. Its banks form two rows. ``u_bank_a0`` and ``u_bank_b0`` lie along the north edge with their pins facing down, and ``u_bank_a1`` and ``u_bank_b1`` along the south edge, mirrored, with their pins facing up. All logic lies in the band between them, so the two banks of a layer face each other bit column by bit column. Layer A is on the west half and layer B on the east half.
+
+SRAM rows block Metal1 to Metal4, and Metal5 runs east-west only, so no signal crosses an SRAM row north to south. The side strips carry the partition links from the north strip, and the central channel carries the four layer-B hit streams. The layer-B hit pins are on the partition's inner edge, and all its other pins on its outer edge.
+
+The wide interfaces enter on the north edge in the link block's order: layer-A streams, tracks, layer-B streams, readout. The register port, the clocks, the resets and the test pins are on the west edge.
+
+Utilization is the standard-cell area after placement and repair, fill excluded, over the core area less the macro area. Partitions are held at 53%.
+
+Power
+-----
+
+A partition has Metal1 rails, Metal5 straps running east-west that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps running north-south, with its supply pins on TopMetal1. The top adds TopMetal2 straps over the whole die, joined to the partitions' TopMetal1 pins by a macro grid. The 3% static drop is shared as 2% in the partition and 1% at the top. Metal5 straps are spaced so that most Metal5 tracks over the SRAM rows remain for signals.
+
+Clock trees
+-----------
+
+The ``clk_core`` and ``clk_sys`` trees are built to a common insertion delay from their sources, below 5.1 ns, with skew within 0.6 ns for ``clk_core`` in both rate modes and 0.8 ns for ``clk_sys``, over every register and SRAM clock pin of the top and the four partitions. ``clk_ro`` and ``clk_cfg`` stay within 2.7 ns of insertion and 0.5 ns of skew. The top's tree allows for each partition's internal latency from its timing views.
+
+Test
+----
+
+Each partition has two scan chains and the top two, ten in all. A lockup latch is placed wherever a chain changes clock domain, and no chain ends on a synchronizer's first stage. In scan mode every clock input is replaced by ``clk_scan`` and every reset synchronizer is bypassed. The clock mux's select flip-flops are left out of the chains.
