@@ -1,0 +1,526 @@
+module roi_sector
+  import roi_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        clk_sys,
+  input  logic        rst_core_n,
+  input  logic        rst_sys_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic [1:0]  scan_in,
+  output logic [1:0]  scan_out,
+
+  input  logic        hit_a_valid,
+  input  logic [31:0] hit_a_data,
+  input  logic        hit_b_valid,
+  input  logic [31:0] hit_b_data,
+
+  input  logic        win_valid,
+  input  logic        win_first,
+  input  logic [63:0] win_data,
+  output logic        win_ready,
+
+  output logic        dbl_valid,
+  output logic        dbl_first,
+  output logic [31:0] dbl_data,
+  input  logic        dbl_ready,
+
+  input  logic [3:0]  par_tol_row,
+  input  logic [3:0]  par_tol_col,
+  output logic        par_drop_a,
+  output logic        par_drop_b
+);
+
+  localparam int COUNT_WIDTH = $clog2(MATCH_QUEUE_DEPTH) + 1;
+
+  // resets
+  logic core_rst_n;
+  logic sys_rst_n;
+  logic sys_running;
+  logic core_running;
+  logic sys_reset;
+  logic core_reset;
+
+  roi_reset_sync u_reset_core (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(core_rst_n)
+  );
+
+  roi_reset_sync u_reset_sys (
+    .clk(clk_sys),
+    .rst_n(rst_sys_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(sys_rst_n)
+  );
+
+  // each domain sees the other's reset through a synchronizer and clears its side of the crossings
+  roi_sync u_sys_state (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(sys_rst_n),
+    .data_out(sys_running)
+  );
+
+  roi_sync u_core_state (
+    .clk(clk_sys),
+    .rst_n(sys_rst_n),
+    .data_in(core_rst_n),
+    .data_out(core_running)
+  );
+
+  assign sys_reset = ~sys_running;
+  assign core_reset = ~core_running;
+
+  // core port registers
+  logic        win_valid_q;
+  logic        win_first_q;
+  logic [63:1] win_data_q;
+  logic [3:0]  tolerance_row;
+  logic [3:0]  tolerance_col;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      win_valid_q <= 1'b0;
+    end else begin
+      win_valid_q <= win_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    win_first_q <= win_first;
+    win_data_q <= win_data[63:1];
+    tolerance_row <= par_tol_row;
+    tolerance_col <= par_tol_col;
+  end
+
+  // hit writers
+  logic [1:0]                            write_enable_0;
+  logic [1:0]                            write_enable_1;
+  logic [1:0][8:0]                       write_address;
+  logic [1:0][31:0]                      write_data;
+  logic [1:0][SLOTS-1:0][BINS-1:0][3:0]  counts;
+  logic [1:0]                            close_valid;
+  logic [1:0][8:0]                       close_data;
+  logic [1:0]                            close_full;
+  logic [1:0]                            record_valid;
+  logic [1:0][8:0]                       record_data;
+  logic [1:0][3:0]                       release_gray;
+
+  roi_hit_writer u_writer_a (
+    .clk_sys(clk_sys),
+    .rst_sys_n(sys_rst_n),
+    .core_reset(core_reset),
+    .scan_en(scan_en),
+    .hit_valid(hit_a_valid),
+    .hit_data(hit_a_data),
+    .release_gray(release_gray[0]),
+    .write_enable_0(write_enable_0[0]),
+    .write_enable_1(write_enable_1[0]),
+    .write_address(write_address[0]),
+    .write_data(write_data[0]),
+    .counts(counts[0]),
+    .close_valid(close_valid[0]),
+    .close_data(close_data[0]),
+    .close_full(close_full[0]),
+    .drop(par_drop_a)
+  );
+
+  roi_hit_writer u_writer_b (
+    .clk_sys(clk_sys),
+    .rst_sys_n(sys_rst_n),
+    .core_reset(core_reset),
+    .scan_en(scan_en),
+    .hit_valid(hit_b_valid),
+    .hit_data(hit_b_data),
+    .release_gray(release_gray[1]),
+    .write_enable_0(write_enable_0[1]),
+    .write_enable_1(write_enable_1[1]),
+    .write_address(write_address[1]),
+    .write_data(write_data[1]),
+    .counts(counts[1]),
+    .close_valid(close_valid[1]),
+    .close_data(close_data[1]),
+    .close_full(close_full[1]),
+    .drop(par_drop_b)
+  );
+
+  // close records, tag and outcome of each event
+  roi_async_fifo #(
+    .WIDTH(9),
+    .DEPTH(CLOSE_DEPTH)
+  ) u_close_a (
+    .write_clk(clk_sys),
+    .write_rst_n(sys_rst_n),
+    .write_clear(core_reset),
+    .write_valid(close_valid[0]),
+    .write_data(close_data[0]),
+    .full(close_full[0]),
+    .read_clk(clk_core),
+    .read_rst_n(core_rst_n),
+    .read_clear(sys_reset),
+    .read_ready(1'b1),
+    .read_valid(record_valid[0]),
+    .read_data(record_data[0])
+  );
+
+  roi_async_fifo #(
+    .WIDTH(9),
+    .DEPTH(CLOSE_DEPTH)
+  ) u_close_b (
+    .write_clk(clk_sys),
+    .write_rst_n(sys_rst_n),
+    .write_clear(core_reset),
+    .write_valid(close_valid[1]),
+    .write_data(close_data[1]),
+    .full(close_full[1]),
+    .read_clk(clk_core),
+    .read_rst_n(core_rst_n),
+    .read_clear(sys_reset),
+    .read_ready(1'b1),
+    .read_valid(record_valid[1]),
+    .read_data(record_data[1])
+  );
+
+  // banks
+  logic [3:0]       read_enable;
+  logic [3:0][8:0]  read_address;
+  logic [3:0][31:0] read_data;
+
+  roi_bank_ram u_bank_a0 (
+    .write_clk(clk_sys),
+    .write_enable(write_enable_0[0]),
+    .write_address(write_address[0]),
+    .write_data(write_data[0]),
+    .read_clk(clk_core),
+    .read_enable(read_enable[0]),
+    .read_address(read_address[0]),
+    .read_data(read_data[0])
+  );
+
+  roi_bank_ram u_bank_a1 (
+    .write_clk(clk_sys),
+    .write_enable(write_enable_1[0]),
+    .write_address(write_address[0]),
+    .write_data(write_data[0]),
+    .read_clk(clk_core),
+    .read_enable(read_enable[1]),
+    .read_address(read_address[1]),
+    .read_data(read_data[1])
+  );
+
+  roi_bank_ram u_bank_b0 (
+    .write_clk(clk_sys),
+    .write_enable(write_enable_0[1]),
+    .write_address(write_address[1]),
+    .write_data(write_data[1]),
+    .read_clk(clk_core),
+    .read_enable(read_enable[2]),
+    .read_address(read_address[2]),
+    .read_data(read_data[2])
+  );
+
+  roi_bank_ram u_bank_b1 (
+    .write_clk(clk_sys),
+    .write_enable(write_enable_1[1]),
+    .write_address(write_address[1]),
+    .write_data(write_data[1]),
+    .read_clk(clk_core),
+    .read_enable(read_enable[3]),
+    .read_address(read_address[3]),
+    .read_data(read_data[3])
+  );
+
+  // slot rings, core side
+  logic                                take_valid;
+  logic                                take_marker;
+  logic [7:0]                          take_tag;
+  logic [READERS-1:0]                  reader_busy;
+  logic [READERS-1:0][7:0]             reader_tag;
+  logic [READERS-1:0][1:0][SLOTS-1:0]  match;
+  logic [READERS-1:0][1:0]             dropped;
+
+  roi_slot_ctl u_slot_ctl (
+    .clk_core(clk_core),
+    .rst_core_n(core_rst_n),
+    .sys_reset(sys_reset),
+    .record_valid(record_valid),
+    .record_data(record_data),
+    .take_valid(take_valid),
+    .take_marker(take_marker),
+    .take_tag(take_tag),
+    .reader_busy(reader_busy),
+    .reader_tag(reader_tag),
+    .match(match),
+    .dropped(dropped),
+    .release_gray(release_gray)
+  );
+
+  // window queue
+  logic                queue_empty;
+  logic [READERS-1:0]  dispatch;
+  logic [READERS-1:0]  beat_load;
+  logic [63:1]         beat;
+  logic                marker_ready;
+
+  roi_win_in u_win_in (
+    .clk_core(clk_core),
+    .rst_core_n(core_rst_n),
+    .scan_en(scan_en),
+    .in_valid(win_valid_q),
+    .in_first(win_first_q),
+    .in_data(win_data_q),
+    .win_ready(win_ready),
+    .queue_empty(queue_empty),
+    .reader_idle(~reader_busy),
+    .dispatch(dispatch),
+    .beat_load(beat_load),
+    .beat(beat),
+    .marker_ready(marker_ready),
+    .take_valid(take_valid),
+    .take_marker(take_marker),
+    .take_tag(take_tag)
+  );
+
+  // readers and their matchers
+  logic [READERS-1:0]       request_valid;
+  logic [READERS-1:0]       request_layer;
+  logic [READERS-1:0]       request_bank;
+  logic [READERS-1:0][8:0]  request_address;
+  logic [3:0][READERS-1:0]  bank_grant;
+  logic [READERS-1:0]       head_valid;
+  entry_t [READERS-1:0]     head;
+  logic [READERS-1:0]       head_pop;
+
+  for (genvar r = 0; r < READERS; r++) begin : g_reader
+    logic                   candidate_valid;
+    logic [9:0]             candidate_row;
+    logic [9:0]             candidate_col;
+    logic                   hit_valid;
+    logic [9:0]             hit_row;
+    logic [9:0]             hit_col;
+    logic [10:0]            slope_row;
+    logic [11:0]            slope_col;
+    logic [7:0]             track;
+    logic                   split;
+    logic                   bin_full;
+    logic [COUNT_WIDTH-1:0] queue_count;
+    logic                   end_valid;
+    logic                   drop_a;
+    logic                   drop_b;
+    logic                   end_ready;
+
+    roi_reader u_reader (
+      .clk_core(clk_core),
+      .rst_core_n(core_rst_n),
+      .scan_en(scan_en),
+      .sys_reset(sys_reset),
+      .dispatch(dispatch[r]),
+      .beat_load(beat_load[r]),
+      .beat(beat),
+      .busy(reader_busy[r]),
+      .tag(reader_tag[r]),
+      .match(match[r]),
+      .dropped(dropped[r]),
+      .counts_a(counts[0]),
+      .counts_b(counts[1]),
+      .request_valid(request_valid[r]),
+      .request_layer(request_layer[r]),
+      .request_bank(request_bank[r]),
+      .request_address(request_address[r]),
+      .grant(bank_grant[0][r] | bank_grant[1][r] | bank_grant[2][r] | bank_grant[3][r]),
+      .data_a0(read_data[0]),
+      .data_a1(read_data[1]),
+      .data_b0(read_data[2]),
+      .data_b1(read_data[3]),
+      .candidate_valid(candidate_valid),
+      .candidate_row(candidate_row),
+      .candidate_col(candidate_col),
+      .hit_valid(hit_valid),
+      .hit_row(hit_row),
+      .hit_col(hit_col),
+      .slope_row(slope_row),
+      .slope_col(slope_col),
+      .track(track),
+      .split(split),
+      .bin_full(bin_full),
+      .queue_count(queue_count),
+      .end_valid(end_valid),
+      .drop_a(drop_a),
+      .drop_b(drop_b),
+      .end_ready(end_ready)
+    );
+
+    roi_matcher u_matcher (
+      .clk_core(clk_core),
+      .rst_core_n(core_rst_n),
+      .scan_en(scan_en),
+      .track_start(dispatch[r]),
+      .slope_row(slope_row),
+      .slope_col(slope_col),
+      .tolerance_row(tolerance_row),
+      .tolerance_col(tolerance_col),
+      .tag(reader_tag[r]),
+      .track(track),
+      .split(split),
+      .bin_full(bin_full),
+      .candidate_valid(candidate_valid),
+      .candidate_row(candidate_row),
+      .candidate_col(candidate_col),
+      .hit_valid(hit_valid),
+      .hit_row(hit_row),
+      .hit_col(hit_col),
+      .queue_count(queue_count),
+      .end_valid(end_valid),
+      .drop_a(drop_a),
+      .drop_b(drop_b),
+      .end_ready(end_ready),
+      .head_valid(head_valid[r]),
+      .head(head[r]),
+      .head_pop(head_pop[r])
+    );
+  end
+
+  // one arbiter a bank
+  roi_bank_arb #(
+    .LAYER(1'b0),
+    .BANK(1'b0)
+  ) u_arb_a0 (
+    .clk_core(clk_core),
+    .rst_core_n(core_rst_n),
+    .request_valid(request_valid),
+    .request_layer(request_layer),
+    .request_bank(request_bank),
+    .request_address(request_address),
+    .grant(bank_grant[0]),
+    .read_enable(read_enable[0]),
+    .read_address(read_address[0])
+  );
+
+  roi_bank_arb #(
+    .LAYER(1'b0),
+    .BANK(1'b1)
+  ) u_arb_a1 (
+    .clk_core(clk_core),
+    .rst_core_n(core_rst_n),
+    .request_valid(request_valid),
+    .request_layer(request_layer),
+    .request_bank(request_bank),
+    .request_address(request_address),
+    .grant(bank_grant[1]),
+    .read_enable(read_enable[1]),
+    .read_address(read_address[1])
+  );
+
+  roi_bank_arb #(
+    .LAYER(1'b1),
+    .BANK(1'b0)
+  ) u_arb_b0 (
+    .clk_core(clk_core),
+    .rst_core_n(core_rst_n),
+    .request_valid(request_valid),
+    .request_layer(request_layer),
+    .request_bank(request_bank),
+    .request_address(request_address),
+    .grant(bank_grant[2]),
+    .read_enable(read_enable[2]),
+    .read_address(read_address[2])
+  );
+
+  roi_bank_arb #(
+    .LAYER(1'b1),
+    .BANK(1'b1)
+  ) u_arb_b1 (
+    .clk_core(clk_core),
+    .rst_core_n(core_rst_n),
+    .request_valid(request_valid),
+    .request_layer(request_layer),
+    .request_bank(request_bank),
+    .request_address(request_address),
+    .grant(bank_grant[3]),
+    .read_enable(read_enable[3]),
+    .read_address(read_address[3])
+  );
+
+  // doublet link
+  roi_doublet_out u_doublet_out (
+    .clk_core(clk_core),
+    .rst_core_n(core_rst_n),
+    .head_valid(head_valid),
+    .head(head),
+    .head_pop(head_pop),
+    .reader_busy(reader_busy),
+    .reader_tag(reader_tag),
+    .take_valid(take_valid),
+    .take_marker(take_marker),
+    .take_tag(take_tag),
+    .marker_ready(marker_ready),
+    .dbl_ready(dbl_ready),
+    .dbl_valid(dbl_valid),
+    .dbl_first(dbl_first),
+    .dbl_data(dbl_data)
+  );
+
+  // scan insertion connects the chains
+  assign scan_out = 2'b00;
+
+  // first bank request of a track
+  logic [READERS-1:0] check_lookup;
+  logic [READERS-1:0] check_request;
+  logic [3:0]         check_bin;
+  logic [READERS-1:0][8:0] check_address;
+  logic [READERS-1:0] check_bank;
+
+  function automatic logic [3:0] first_count(logic [SLOTS-1:0][BINS-1:0][3:0] layer_counts, logic [SLOTS-1:0] slot, logic [3:0] bin);
+    logic [3:0] value;
+    value = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      value |= slot[s] ? layer_counts[s][bin] : 4'd0;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [2:0] slot_index(logic [SLOTS-1:0] slot);
+    logic [2:0] value;
+    value = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      value |= slot[s] ? 3'(s) : 3'd0;
+    end
+    return value;
+  endfunction
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      check_lookup <= '0;
+      check_request <= '0;
+    end else begin
+      check_lookup <= dispatch & {READERS{queue_empty & ~win_data_q[45]}};
+      for (int r = 0; r < READERS; r++) begin
+        check_request[r] <= check_lookup[r] & |match[r][0] & |match[r][1]
+                          & (first_count(counts[0], match[r][0], check_bin) != 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    check_bin <= win_data_q[44:41];
+    for (int r = 0; r < READERS; r++) begin
+      check_address[r] <= {slot_index(match[r][0]), check_bin[3:1], 3'd0};
+      check_bank[r] <= check_bin[0];
+    end
+  end
+
+  // a track with empty_b clear that an idle reader takes straight from the input register, with both slots stored
+  // and a non-empty first layer-A bin, reaches its bank two cycles later when no other reader requests a bank then
+  always_ff @(posedge clk_core) begin
+    for (int r = 0; r < READERS; r++) begin
+      if (check_request[r] && (request_valid & ~(READERS'(1) << r)) == '0) begin
+        assert (bank_grant[{1'b0, check_bank[r]}][r] && read_enable[{1'b0, check_bank[r]}]
+                && read_address[{1'b0, check_bank[r]}] == check_address[r])
+          else $error("first bank request of reader %0d not two cycles after its window", r);
+      end
+    end
+  end
+
+endmodule
