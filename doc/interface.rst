@@ -183,19 +183,19 @@ Unused bits of RW registers read as zero and ignore writes. ``STATUS`` bits 0 an
 Configuration shadows
 ~~~~~~~~~~~~~~~~~~~~~
 
-``RADIUS_A``, ``RADIUS_B``, ``WINDOW_A``, ``WINDOW_B`` and ``MATCH`` are copied into shadow registers on ``clk_core``, which the extrapolator, router and partitions use. After each configuration write, the register port sends one update request to the core, which copies all five registers at once. A track uses the shadows as they are when it enters the extrapolator, so a track in flight during an update uses either the old set or the new set of every register, never a mix of two writes. Which set it uses is free.
+``RADIUS_A``, ``RADIUS_B``, ``WINDOW_A``, ``WINDOW_B`` and ``MATCH`` are copied into shadow registers on ``clk_core``, which the extrapolator, router and partitions use. After each configuration write, the register port sends one update request to the core, which copies all five registers at once. A track uses the radius and window shadows as they are when it enters the extrapolator, so a track in flight during an update uses either the old or the new set of all four, never a mix of two writes. The tolerances reach the partitions as a static bus, so a track whose layer-B hits are being compared during an update of ``MATCH`` can use the old tolerances for some hits and the new ones for others. Which values such a track uses is free.
 
 The shadows are reloaded from the registers when ``clk_core``'s logic leaves reset and when ``clk_cfg``'s logic leaves reset. Until the reload has completed, ``trk_ready`` stays low and ``STATUS.shadows_loaded`` reads 0.
 
 Rate select
 ~~~~~~~~~~~
 
-``CTRL.rate_full`` drives the core clock mux through the mux's own synchronizers. When it changes, ``clk_core`` stops low for at most four periods of each of the two source clocks and then runs from the selected source. No phase of ``clk_core`` is shorter than 4.3 ns. Hit streams keep being stored during a switch. Tracks, windows and doublets in flight pause and resume without loss.
+``CTRL.rate_full`` drives the core clock mux through the mux's own synchronizers. When it changes, ``clk_core`` stops low for at most four periods of each of the two source clocks and then runs from the selected source. No phase of ``clk_core`` is shorter than 4.3 ns, except when ``rst_core_n`` is asserted. The clock mux is cleared by ``rst_core_n``, so ``clk_core`` stays low while that reset is held, and its assertion can cut short a pulse that only logic in the same reset sees. After the release the mux starts the source that ``CTRL.rate_full`` selects. Hit streams keep being stored during a switch. Tracks, windows and doublets in flight pause and resume without loss.
 
 Resets
 ------
 
-Each domain has its own reset port. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded and counted in ``HIT_DROPS`` once ``clk_sys`` runs, ``ro_valid`` is low and ``cfg_ack`` stays low.
+Each domain has its own reset port. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. Hits discarded while only the core is in reset are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. A read of a status register, and a configuration write, wait for their acknowledge while the other domain is in reset or ``clk_core`` is paused.
 
 ================ =================================================================================
 reset alone      effect

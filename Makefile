@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+NUM_CORES ?= 4
+export NUM_CORES
+
+LEVELS := roi_sector cebalrai_roi
+
+.PHONY: all lint bench check ci early signoff clean-signoff
+
+all: place
+
+include mk/flow.mk
+include mk/model.mk
+
+# rtl lint with the kit's macro and cell models
+RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	-v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	-v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v +define+FUNCTIONAL
+
+lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module cebalrai_roi $(RTL_FILES) $(KIT_MODELS)
+
+# function checks of both levels, as run in ci
+bench:
+	signoff run signoff/roi_sector.toml --only lock,design,bench --out build/signoff/roi_sector.bench
+	signoff run signoff/cebalrai_roi.toml --only lock,design,bench --out build/signoff/cebalrai_roi.bench
+
+check:
+	python3 -m unittest discover -s tests/model -t .
+
+early: place-roi_sector synth-cebalrai_roi
+	signoff run signoff/roi_sector.toml --early $(SECTOR_PLACED_ODB) --out build/signoff/roi_sector.early
+	signoff run signoff/cebalrai_roi.toml --early $(TOP_SYNTH_V) --out build/signoff/cebalrai_roi.early
+
+ci: check bench place-roi_sector early floorplan-check
+
+# full sign-off from a clean checkout: every level to gds, then the command at each level
+signoff: finish-roi_sector abstract-roi_sector finish-cebalrai_roi
+	signoff run signoff/roi_sector.toml
+	signoff run signoff/cebalrai_roi.toml

@@ -1,0 +1,128 @@
+module roi_trk_in
+  import roi_pkg::*;
+(
+  input  logic        clk_sys,
+  input  logic        sys_rst_n,
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        loaded,
+
+  input  logic        trk_valid,
+  output logic        trk_ready,
+  input  logic [15:0] trk_curv,
+  input  logic [15:0] trk_phi,
+  input  logic [15:0] trk_z0,
+  input  logic [15:0] trk_cot,
+  input  logic [7:0]  trk_id,
+  input  logic [7:0]  trk_event,
+  input  logic        trk_eoe,
+  output logic [31:0] tracks,
+
+  output logic        track_valid,
+  input  logic        track_take,
+  output logic [15:0] track_curv,
+  output logic [15:0] track_phi,
+  output logic [15:0] track_z0,
+  output logic [15:0] track_cot,
+  output logic [7:0]  track_id,
+  output logic [7:0]  track_event,
+  output logic        track_eoe
+);
+
+  localparam int WIDTH = 81;
+
+  logic             core_ready;
+  logic             loaded_synced;
+  logic             sys_ready;
+  logic [WIDTH-1:0] port_word [2];
+  logic             port_write_index;
+  logic             port_read_index;
+  logic [1:0]       port_level;
+  logic [1:0]       port_level_next;
+  logic             accept;
+  logic             drain;
+  logic             accepted_track;
+  logic             fifo_full;
+
+  roi_sync u_sync_core_reset (
+    .clk(clk_sys),
+    .rst_n(sys_rst_n),
+    .data_in(core_rst_n),
+    .data_out(core_ready)
+  );
+
+  roi_sync u_sync_loaded (
+    .clk(clk_sys),
+    .rst_n(sys_rst_n),
+    .data_in(loaded),
+    .data_out(loaded_synced)
+  );
+
+  roi_sync u_sync_sys_reset (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(sys_rst_n),
+    .data_out(sys_ready)
+  );
+
+  // port buffer
+  // the second entry takes a word that arrives in the cycle after the fifo fills, because trk_ready is registered
+  assign accept = trk_valid & trk_ready;
+  assign drain = (port_level != 2'd0) & ~fifo_full;
+  assign port_level_next = port_level + {1'b0, accept} - {1'b0, drain};
+
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      port_level <= '0;
+      port_write_index <= 1'b0;
+      port_read_index <= 1'b0;
+      trk_ready <= 1'b0;
+    end else if (!core_ready) begin
+      port_level <= '0;
+      port_write_index <= 1'b0;
+      port_read_index <= 1'b0;
+      trk_ready <= 1'b0;
+    end else begin
+      port_level <= port_level_next;
+      port_write_index <= port_write_index ^ accept;
+      port_read_index <= port_read_index ^ drain;
+      trk_ready <= loaded_synced & ~port_level_next[1];
+    end
+  end
+
+  always_ff @(posedge clk_sys) begin
+    if (accept) begin
+      port_word[port_write_index] <= {trk_eoe, trk_event, trk_id, trk_cot, trk_z0, trk_phi, trk_curv};
+    end
+  end
+
+  // track counter
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      accepted_track <= 1'b0;
+      tracks <= '0;
+    end else begin
+      accepted_track <= accept & ~trk_eoe;
+      tracks <= tracks + {31'd0, accepted_track};
+    end
+  end
+
+  roi_async_fifo #(
+    .WIDTH(WIDTH),
+    .DEPTH(TRACK_DEPTH)
+  ) u_fifo (
+    .write_clk(clk_sys),
+    .write_rst_n(sys_rst_n),
+    .write_clear(~core_ready),
+    .write_valid(port_level != 2'd0),
+    .write_data(port_word[port_read_index]),
+    .full(fifo_full),
+    .read_clk(clk_core),
+    .read_rst_n(core_rst_n),
+    .read_clear(~sys_ready),
+    .read_ready(track_take),
+    .read_valid(track_valid),
+    .read_data({track_eoe, track_event, track_id, track_cot, track_z0, track_phi, track_curv})
+  );
+
+endmodule

@@ -1,0 +1,162 @@
+include = "signoff/cebalrai_roi.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/cebalrai_roi/results/ihp-sg13g2/cebalrai_roi/base/1_2_yosys.v"
+odb = "build/cebalrai_roi/results/ihp-sg13g2/cebalrai_roi/base/6_final.odb"
+gds = "build/cebalrai_roi/results/ihp-sg13g2/cebalrai_roi/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "roi_sector"
+lef = "build/roi_sector/results/ihp-sg13g2/roi_sector/base/roi_sector.lef"
+gds = "build/roi_sector/results/ihp-sg13g2/roi_sector/base/6_final.gds"
+lib = { slow = "build/roi_sector/abstract/roi_sector_slow.lib", typical = "build/roi_sector/abstract/roi_sector_typ.lib", fast = "build/roi_sector/abstract/roi_sector_fast.lib" }
+
+[timing]
+max_delay_ns = 100.0
+
+[[mode]]
+name = "full"
+sdc = ["constraints/cebalrai_roi.full.sdc"]
+
+[[mode]]
+name = "reduced"
+sdc = ["constraints/cebalrai_roi.reduced.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cebalrai_roi.shift.sdc"]
+
+# scan ports outside shift mode, where the chains end on clk_core
+[[timing.port]]
+name = "scan_out*"
+modes = ["full", "reduced"]
+output_pct = [0.0, 10.0]
+load_ff = 20
+
+# scan ports in shift mode, against the tester
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
+# functional outputs in shift mode, bounded by set_max_delay alone
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+load_ff = 10
+
+[[timing.port]]
+name = "ro_*"
+modes = ["shift"]
+load_ff = 50
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+load_ff = 20
+
+# clocks and resets
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_clock_mux*"]
+modes = ["full", "reduced"]
+reason = "The raw core reset clears the clock mux, whose select path must run before clk_core exists. Every mux flip-flop except the first synchronizer stages has its input at its reset value when the reset is released."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sys_n", "rst_core_n", "rst_ro_n", "rst_cfg_n"]
+modes = ["full", "reduced"]
+reason = "Reset ports, asserted asynchronously and released through each domain's own roi_reset_sync."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sys_n", "rst_core_n", "rst_ro_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "The tester holds every reset released while the chains shift, and scan_mode bypasses the reset synchronizers."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+reason = "Test controls, set before a mode starts and held by case analysis in every mode."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trk_in*u_fifo*write_gray*", "u_trk_in*u_fifo*read_gray*", "u_readout*write_gray*", "u_readout*read_gray*"]
+reason = "Gray-coded pointers of the track buffer (sys to core and back) and of the readout buffer (core to ro and back), each bit into a three-stage roi_sync."
+stages = 3
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trk_in*u_fifo*store*"]
+reason = "Track buffer words in flip-flops, read only once the synchronized write pointer shows them written."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs*update_request*", "u_shadow*update_ack*", "u_shadow*loaded*"]
+reason = "Configuration update request (cfg to core), its acknowledge and the shadows loaded flag (core to cfg and sys), each held until the other side has answered."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs*radius*", "u_regs*half_col*", "u_regs*half_row*", "u_regs*tol_row*", "u_regs*tol_col*"]
+reason = "Configuration words, held from the update request until its acknowledge and loaded into the clk_core shadows on the synchronized request."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs*sys_request*", "u_regs*sys_ack*", "u_regs*core_request*", "u_regs*core_ack*"]
+reason = "Status snapshot requests (cfg to sys and core) and their acknowledges (back to cfg), each a level held until answered."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs*tracks_snapshot*", "u_regs*hit_drops_snapshot*", "u_regs*events_snapshot*"]
+reason = "Status snapshots, captured on the synchronized request and held until the synchronized acknowledge completes the read on clk_cfg."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs*rate_full*"]
+gated_by = ["u_clock_mux*u_select_pll", "u_clock_mux*u_select_sys"]
+reason = "Rate select (cfg to pll and sys) into the clock mux's own synchronizers, each request held off by the other source's select flip-flop."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux*u_select_pll", "u_clock_mux*u_select_sys"]
+reason = "Clock mux state, reported in STATUS through clk_cfg synchronizers, and each select flip-flop's hold-off of the other source's request. Both are fixed by case analysis in full and reduced mode."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sys*stage*", "u_reset_core*stage*", "u_reset_ro*stage*", "u_reset_cfg*stage*"]
+reason = "A domain's synchronized reset, seen by the other side of each of its crossings through a roi_sync on that side's clock, which clears that side synchronously."
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout flow swaps in scan flip-flops, stitches the chains between scan_in and scan_out and adds lockup latches. Functional operation has scan_en and scan_mode low."
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "sg13g2_dllrq_1 lockup latches, one wherever a scan chain changes clock domain, with RESET_B tied high."
