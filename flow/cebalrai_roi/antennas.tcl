@@ -1,0 +1,47 @@
+source $::env(FLOW_COMMON)/procs.tcl
+source $::env(FLOW_BLOCK)/setup.tcl
+
+# The partition's abstract carries no antenna values, so a net that crosses
+# its edge can break the antenna rule in the GDS although the router's check
+# passes. A diode goes beside each partition input and beside each gate that
+# a partition output drives.
+set block [ord::get_db_block]
+set ::diodes 0
+proc add_diode { net x y } {
+  set diode [new_inst sg13g2_antennanp antenna_sector_$::diodes $x $y]
+  [input_iterm $diode A] connect $net
+  incr ::diodes
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $block::sector } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      # just outside the partition, level with its pin
+      set pin [$iterm getBBox]
+      set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+      set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+      set left [expr { abs($x - [$box xMin]) < abs($x - [$box xMax]) }]
+      set x [expr { $left ? [$box xMin] - [dbu 12] : [$box xMax] + [dbu 12] }]
+      add_diode $net [um $x] [um $y]
+    } else {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [[[$load getInst] getMaster] getType] ne "BLOCK" } {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net [um $x] [um $y]
+        }
+      }
+    }
+  }
+}
+puts "antennas: $::diodes diodes beside the partitions"
+
+global_connect
+detailed_placement

@@ -1,0 +1,1 @@
+# No ECO has been made to this level yet.

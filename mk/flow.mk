@@ -1,0 +1,108 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# the thread count changes results, so it is pinned and part of every stamp
+NUM_CORES ?= 4
+export NUM_CORES
+
+FLOW_BUILD ?= build
+ROI_SECTOR_SDC ?= constraints/roi_sector.flow.sdc
+CEBALRAI_ROI_SDC ?= constraints/cebalrai_roi.flow.sdc
+
+FLOW_LEVELS = roi_sector cebalrai_roi
+FLOW_STAGES = synth floorplan place cts route finish abstract
+
+flow_sdc.roi_sector = $(ROI_SECTOR_SDC)
+flow_sdc.cebalrai_roi = $(CEBALRAI_ROI_SDC)
+
+orfs_goals.synth = do-yosys-canonicalize do-yosys do-1_synth
+orfs_goals.floorplan = do-floorplan
+orfs_goals.place = do-place
+orfs_goals.cts = do-cts
+orfs_goals.route = do-route
+orfs_goals.finish = do-finish do-gds
+orfs_goals.abstract = $(foreach corner,slow typ fast,do-generate_abstract@$(corner))
+
+output.synth = 1_synth.odb
+output.floorplan = 2_floorplan.odb
+output.place = 3_place.odb
+output.cts = 4_cts.odb
+output.route = 5_route.odb
+output.finish = 6_final.gds
+output.abstract = $(1).lef
+
+previous.floorplan = synth
+previous.place = floorplan
+previous.cts = place
+previous.route = cts
+previous.finish = route
+previous.abstract = finish
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
+	SDC_FILE=$(abspath $(flow_sdc.$(1))) \
+	NUM_CORES=$(NUM_CORES)
+
+stamps = $(FLOW_BUILD)/$(1)/stamps
+results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+vars_file = $(FLOW_BUILD)/$(1)/objects/ihp-sg13g2/$(1)/base/vars.sh
+
+# The checkout is laid anew while build/ stays, so a stage reruns when the
+# content of its inputs differs from its stamp, never by date. The stamp is
+# written once the stage has finished.
+define flow_stage
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(if $(previous.$(2)),$(previous.$(2))-$(1)) flow-vars-$(1)
+	@mkdir -p $(call stamps,$(1))
+	@hash=$$$$(tclsh flow/common/stamp.tcl $(call vars_file,$(1)) $(call stamps,$(1)) $(2)) && \
+	if [ "$$$$hash" = "$$$$(cat $(call stamps,$(1))/$(2) 2>/dev/null)" ] && \
+		[ -f $(call results,$(1))/$(call output.$(2),$(1)) ]; then \
+		echo "$(1) $(2): up to date"; \
+	else \
+		if [ -f $(call stamps,$(1))/$(2).inputs ]; then \
+			echo "$(1) $(2): inputs changed"; \
+			diff $(call stamps,$(1))/$(2).inputs $(call stamps,$(1))/$(2).inputs.new | head -20; \
+		fi; \
+		rm -f $(call stamps,$(1))/$(2) && \
+		$(foreach goal,$(orfs_goals.$(2)),$(call orfs,$(1)) $(subst @, CORNERS=,$(goal)) &&) \
+		mv $(call stamps,$(1))/$(2).inputs.new $(call stamps,$(1))/$(2).inputs && \
+		echo "$$$$hash" > $(call stamps,$(1))/$(2); \
+	fi
+endef
+
+define flow_vars
+.PHONY: flow-vars-$(1)
+flow-vars-$(1):
+	@test -f $(flow_sdc.$(1)) || { echo "$(flow_sdc.$(1)) is missing"; exit 1; }
+	@$(call orfs,$(1)) vars >/dev/null
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_vars,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# the top reads the partition's abstract
+synth-cebalrai_roi: abstract-roi_sector
+
+floorplan_check = CHECK_WORK=$(abspath $(FLOW_BUILD)/roi_sector) \
+	openroad -exit -no_init -threads $(NUM_CORES) tests/floorplan_check.tcl
+
+.PHONY: floorplan-check place ci-place
+floorplan-check:
+	$(floorplan_check)
+
+place: place-roi_sector
+
+ci-place: place-roi_sector
+	$(floorplan_check)
+
+# summary, worst paths and a picture of one stage, in the level's reports
+REPORT_STAGE ?= place
+.PHONY: $(foreach level,$(FLOW_LEVELS),report-$(level))
+$(foreach level,$(FLOW_LEVELS),report-$(level)): report-%:
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
+		RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE) run
+
+# views that other targets read
+SECTOR_PLACED_ODB = $(call results,roi_sector)/3_place.odb
+TOP_SYNTH_V = $(call results,cebalrai_roi)/1_2_yosys.v
