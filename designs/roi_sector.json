@@ -68,7 +68,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reduced",
+      "+test=rate_switch",
+      "+test=reset_sys",
+      "+test=reset_core",
+      "+test=reset_ro",
+      "+test=reset_cfg",
+      "+test=ring_full",
+      "+test=corners",
+      "+test=vectors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_sector0"
   },

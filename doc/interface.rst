@@ -113,7 +113,7 @@ bits    field      description
 2:0     charge     charge class (hit only, stored, not used by matching)
 ======= ========== ==========================================
 
-Bits 22:0 of a trailer are reserved and ignored. Every event on a stream ends with a trailer. Events arrive in tag order, each tag one more than the last, modulo 256. An event can have no hits, in which case the stream carries its trailer alone.
+Bits 22:0 of a trailer are reserved and ignored. Every event on a stream ends with a trailer. After power-on and after every ``clk_sys`` or ``clk_core`` reset, a hit writer discards words up to and including the first trailer it sees, so a stream should start with a trailer for the tag before its first event. Events arrive in tag order, each tag one more than the last, modulo 256. An event can have no hits, in which case the stream carries its trailer alone.
 
 Doublet
 ~~~~~~~
@@ -132,7 +132,7 @@ bits    field      description
 4       reserved   0
 3       reserved   0
 2       split      the track's layer-A window spans two sectors
-1       bin_full   a bin read for this track had lost hits (more than eight arrived)
+1       bin_full   a bin of the track's layer-A or layer-B window had lost hits (more than eight arrived)
 0       cand_full  the track had more than eight layer-A candidates, so some were not matched
 ======= ========== ==========================================
 
@@ -206,7 +206,7 @@ reset alone      effect
 ``rst_cfg_n``    Every configuration register, ``CTRL.rate_full`` included, returns to its reset value, so the core returns to the reduced rate. The shadows reload the reset values, and ``trk_ready`` is low until they have.
 ================ =================================================================================
 
-A transfer on any port in the first cycle in which that port accepts again after a reset is handled normally.
+A transfer on any port in the first cycle in which that port accepts again after a reset is handled normally. A port learns of a reset on the other side of its crossing through a synchronizer, so it can still accept transfers for up to three cycles of its own clock after that reset is asserted. Such transfers are lost with the rest of the structure. After ``rst_ro_n`` the first event sent can be partly lost, with a trailer whose count includes doublets that were lost.
 
 Partition ports
 ---------------

@@ -162,7 +162,7 @@ core cycle  stage
 
 The SRAM's access time at the slow corner is about 6.6 ns, which leaves about 0.6 ns of the 8.695 ns cycle for the bank select and the candidate register's setup. The candidate registers are therefore placed between their two banks' pins.
 
-The reference workload has 32 tracks an event, spread evenly over the sectors, with each track's own hit on both layers and background hits to an average of three a bin in the bins that the windows touch. The track link needs 33 ``clk_sys`` cycles an event, or about 95 core cycles at full rate, so at full rate the event period is the larger of that and the readers' own rate. At reduced rate the readers set it, at about 96 core cycles an event with two readers (417 kHz) and 72 with three (556 kHz). Reduced rate therefore cannot carry a 1 MHz trigger stream for long, and the rate-switch tests offer less than that while the core is at the reduced rate.
+The reference workload has 32 tracks an event, spread evenly over the sectors, with each track's own hit on both layers and background hits to an average of three a bin in the bins that the windows touch. The track link needs 33 ``clk_sys`` cycles an event, or about 95 core cycles at full rate, so at full rate the event period is the larger of that and the readers' own rate. At reduced rate the readers set it. The first estimate was about 96 core cycles an event with two readers (417 kHz) and 72 with three (556 kHz). The testbench's reduced-rate run measures 71.4 core cycles an event with two readers, or 560 kHz at 40 MHz. Reduced rate therefore cannot carry a 1 MHz trigger stream for long, and the rate-switch tests offer less than that while the core is at the reduced rate.
 
 Clocks and modes
 ----------------
@@ -216,15 +216,33 @@ Each domain has a ``roi_reset_sync`` for its own reset port, with asynchronous a
 Floorplan
 ---------
 
-The die is a rectangle of about 3,350 x 2,450 um (1.37:1), to be derived again from the first synthesis. The top's own logic lies in a north strip of about 250 um and in two side strips of about 200 um. The four partitions form a 2 x 2 array below the north strip, 60 um apart: ``u_sector0`` north-west and ``u_sector2`` south-west at R0, ``u_sector1`` north-east and ``u_sector3`` south-east mirrored about the vertical axis, so that every partition's layer-A side faces a side strip and its layer-B side the central channel.
+The top's own logic lies in a north strip of about 250 um and in two side strips of about 200 um. The four partitions form a 2 x 2 array below the north strip, 60 um apart: ``u_sector0`` north-west and ``u_sector2`` south-west at R0, ``u_sector1`` north-east and ``u_sector3`` south-east mirrored about the vertical axis, so that every partition's layer-A side faces a side strip and its layer-B side the central channel.
 
-A partition is about 1,420 x 1,040 um. Its banks form two rows. ``u_bank_a0`` and ``u_bank_b0`` lie along the north edge with their pins facing down, and ``u_bank_a1`` and ``u_bank_b1`` along the south edge, mirrored, with their pins facing up. All logic lies in the band between them, so the two banks of a layer face each other bit column by bit column. Layer A is on the west half and layer B on the east half.
+Its banks form two rows. ``u_bank_a0`` and ``u_bank_b0`` lie along the north edge with their pins facing down, and ``u_bank_a1`` and ``u_bank_b1`` along the south edge, mirrored, with their pins facing up. All logic lies in the band between them, so the two banks of a layer face each other bit column by bit column. Layer A is on the west half and layer B on the east half.
 
 SRAM rows block Metal1 to Metal4, and Metal5 runs east-west only, so no signal crosses an SRAM row north to south. The side strips carry the partition links from the north strip, and the central channel carries the four layer-B hit streams. The layer-B hit pins are on the partition's inner edge, and all its other pins on its outer edge.
 
 The wide interfaces enter on the north edge in the link block's order: layer-A streams, tracks, layer-B streams, readout. The register port, the clocks, the resets and the test pins are on the west edge.
 
 Utilization is the standard-cell area after placement and repair, fill excluded, over the core area less the macro area. Partitions are held at 53%.
+
+Sizes
+~~~~~
+
+The partition's width is set by two banks side by side (2 x 685.49 um) with a margin of about 20 um for the supply ring and the pins, and its height by the utilization. The first placement of the full partition gave 519,512 um2 of standard cells. At 53% this needs 980,200 um2 beside the banks, and with the four banks (602,601 um2) a core of about 1,582,800 um2. On a core 1,410.24 um wide (2,938 sites) that is 297 rows of 3.78 um, so the partition is 1,419.84 x 1,130.22 um with its ring.
+
+========================= ====================== ===========================================
+item                      size                   derivation
+========================= ====================== ===========================================
+partition                 1,419.84 x 1,130.22 um two banks wide, 53% utilization
+north strip               about 250 um           the port registers, track path, merge and the readout macros (136.97 um high)
+side strips               about 200 um           about 340 partition link wires on Metal2 and Metal4, with the strip's own registers
+channel between rows      60 um                  the requirement's limit, supply straps and the central channel's clock and reset wires
+die                       3,319.20 x 2,589.30 um two partitions and two side strips wide, the north strip and two partitions high
+aspect                    1.28:1                 the requirement asks for about 1.3:1
+========================= ====================== ===========================================
+
+The top's global route with the partitions' abstracts confirms the strips before the partition outline is frozen.
 
 Power
 -----

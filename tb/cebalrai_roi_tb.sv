@@ -1,0 +1,2018 @@
+`timescale 1ns/1ps
+
+module cebalrai_roi_tb;
+
+  import roi_ref_pkg::*;
+  import roi_tb_pkg::*;
+
+  localparam realtime PLL_PERIOD = 8.695;
+  localparam realtime SYS_PERIOD = 25.0;
+  localparam realtime RO_PERIOD = 12.5;
+  localparam realtime CFG_PERIOD = 100.0;
+
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_RADIUS_A = 8'h02;
+  localparam logic [7:0] ADDR_RADIUS_B = 8'h03;
+  localparam logic [7:0] ADDR_WINDOW_A = 8'h04;
+  localparam logic [7:0] ADDR_WINDOW_B = 8'h05;
+  localparam logic [7:0] ADDR_MATCH = 8'h06;
+  localparam logic [7:0] ADDR_STATUS = 8'h08;
+  localparam logic [7:0] ADDR_TRACKS = 8'h09;
+  localparam logic [7:0] ADDR_EVENTS = 8'h0A;
+  localparam logic [7:0] ADDR_HIT_DROPS = 8'h0B;
+
+  localparam logic [31:0] ID_VALUE = 32'h524F_4901;
+  localparam logic [31:0] STATUS_FULL = 32'h5;
+  localparam logic [31:0] STATUS_REDUCED = 32'h6;
+
+  // settle time after a reset before the hit writers are sure to be out of it
+  localparam realtime WRITER_MARGIN = 300.0;
+
+  // ports
+
+  logic clk_pll = 0;
+  logic clk_sys = 0;
+  logic clk_ro = 0;
+  logic clk_cfg = 0;
+  logic clk_scan = 0;
+  logic rst_sys_n = 0;
+  logic rst_core_n = 0;
+  logic rst_ro_n = 0;
+  logic rst_cfg_n = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  logic hit_valid [8];
+  logic [31:0] hit_data [8];
+
+  logic trk_valid = 0;
+  logic trk_ready;
+  logic [15:0] trk_curv = '0;
+  logic [15:0] trk_phi = '0;
+  logic [15:0] trk_z0 = '0;
+  logic [15:0] trk_cot = '0;
+  logic [7:0] trk_id = '0;
+  logic [7:0] trk_event = '0;
+  logic trk_eoe = 0;
+
+  logic ro_valid;
+  logic ro_ready = 0;
+  logic [63:0] ro_data;
+
+  logic cfg_req = 0;
+  logic cfg_we = 0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  cebalrai_roi dut (
+    .clk_pll(clk_pll),
+    .clk_sys(clk_sys),
+    .clk_ro(clk_ro),
+    .clk_cfg(clk_cfg),
+    .clk_scan(clk_scan),
+    .rst_sys_n(rst_sys_n),
+    .rst_core_n(rst_core_n),
+    .rst_ro_n(rst_ro_n),
+    .rst_cfg_n(rst_cfg_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hit_a0_valid(hit_valid[0]),
+    .hit_a0_data(hit_data[0]),
+    .hit_a1_valid(hit_valid[1]),
+    .hit_a1_data(hit_data[1]),
+    .hit_a2_valid(hit_valid[2]),
+    .hit_a2_data(hit_data[2]),
+    .hit_a3_valid(hit_valid[3]),
+    .hit_a3_data(hit_data[3]),
+    .hit_b0_valid(hit_valid[4]),
+    .hit_b0_data(hit_data[4]),
+    .hit_b1_valid(hit_valid[5]),
+    .hit_b1_data(hit_data[5]),
+    .hit_b2_valid(hit_valid[6]),
+    .hit_b2_data(hit_data[6]),
+    .hit_b3_valid(hit_valid[7]),
+    .hit_b3_data(hit_data[7]),
+    .trk_valid(trk_valid),
+    .trk_ready(trk_ready),
+    .trk_curv(trk_curv),
+    .trk_phi(trk_phi),
+    .trk_z0(trk_z0),
+    .trk_cot(trk_cot),
+    .trk_id(trk_id),
+    .trk_event(trk_event),
+    .trk_eoe(trk_eoe),
+    .ro_valid(ro_valid),
+    .ro_ready(ro_ready),
+    .ro_data(ro_data),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  // run control
+
+  string test_name;
+  int seed;
+  int errors = 0;
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 25) $display("BENCH FAIL at %s: %s", now_text(), text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%s] %s", now_text(), text);
+  endfunction
+
+  bench_random rng;
+
+  function automatic int unsigned rand32();
+    return rng.next();
+  endfunction
+
+  function automatic int rand_range(int lo, int hi);
+    return rng.range(lo, hi);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rng.chance(percent);
+  endfunction
+
+  // clocks
+
+  bit clocks_on = 0;
+  realtime clock_phase [4];
+
+  initial begin
+    wait (clocks_on);
+    #(clock_phase[0]);
+    forever begin
+      clk_pll = 1;
+      #4.347;
+      clk_pll = 0;
+      #4.348;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(clock_phase[1]);
+    forever begin
+      clk_sys = 1;
+      #(SYS_PERIOD / 2);
+      clk_sys = 0;
+      #(SYS_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(clock_phase[2]);
+    forever begin
+      clk_ro = 1;
+      #(RO_PERIOD / 2);
+      clk_ro = 0;
+      #(RO_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(clock_phase[3]);
+    forever begin
+      clk_cfg = 1;
+      #(CFG_PERIOD / 2);
+      clk_cfg = 0;
+      #(CFG_PERIOD / 2);
+    end
+  end
+
+  // events and configuration history
+
+  roi_event events[$];
+  logic [7:0] next_tag = 8'h00;
+
+  config_t cfg_hist[$];
+  int cfg_min = 0;
+  int cfg_max = 0;
+  logic [31:0] reg_image [16];
+
+  reset_record_t resets[$];
+  bit hits_reset = 0;
+  bit hit_drops_exact = 1;
+
+  // track link driver
+
+  int trk_event_ptr = 0;
+  int trk_word_ptr = 0;
+  bit trk_offered = 0;
+  int track_stop_at = -1;
+  int tracks_since_sys_reset = 0;
+  bit watch_first_track = 0;
+
+  task automatic track_accepted();
+    roi_event ev = events[trk_event_ptr];
+    if (trk_word_ptr == 0) begin
+      ev.started = 1;
+      ev.first_accept = $realtime;
+    end
+    if (trk_word_ptr < ev.tracks.size()) begin
+      ev.opt_lo[trk_word_ptr] = cfg_min;
+      ev.opt_hi[trk_word_ptr] = cfg_max;
+      ev.track_accept[trk_word_ptr] = $realtime;
+      tracks_since_sys_reset++;
+    end else begin
+      ev.eoe_done = 1;
+      ev.eoe_accept = $realtime;
+    end
+    if (watch_first_track) begin
+      watch_first_track = 0;
+      resets[resets.size() - 1].first_event = trk_event_ptr;
+      resets[resets.size() - 1].first_word = trk_word_ptr;
+    end
+    trk_offered = 0;
+    trk_word_ptr++;
+    if (trk_word_ptr > ev.tracks.size()) begin
+      trk_word_ptr = 0;
+      trk_event_ptr++;
+    end
+  endtask
+
+  task automatic drive_track();
+    roi_event ev;
+    if (!trk_offered && trk_event_ptr < events.size()) begin
+      ev = events[trk_event_ptr];
+      if (trk_word_ptr > 0)
+        trk_offered = 1;
+      else if (trk_event_ptr != track_stop_at && $realtime >= ev.not_before)
+        trk_offered = 1;
+    end
+    if (trk_offered) begin
+      ev = events[trk_event_ptr];
+      trk_valid = 1;
+      trk_event = ev.tag;
+      if (trk_word_ptr < ev.tracks.size()) begin
+        trk_eoe = 0;
+        trk_id = ev.tracks[trk_word_ptr].ident;
+        trk_curv = ev.tracks[trk_word_ptr].curv;
+        trk_phi = ev.tracks[trk_word_ptr].phi;
+        trk_z0 = ev.tracks[trk_word_ptr].z0;
+        trk_cot = ev.tracks[trk_word_ptr].cot;
+      end else begin
+        trk_eoe = 1;
+        trk_id = 8'(rand32());
+        trk_curv = 16'(rand32());
+        trk_phi = 16'(rand32());
+        trk_z0 = 16'(rand32());
+        trk_cot = 16'(rand32());
+      end
+    end else begin
+      trk_valid = 0;
+      trk_eoe = 1'(rand32());
+      trk_event = 8'(rand32());
+      trk_id = 8'(rand32());
+      trk_curv = 16'(rand32());
+      trk_phi = 16'(rand32());
+      trk_z0 = 16'(rand32());
+      trk_cot = 16'(rand32());
+    end
+  endtask
+
+  always @(posedge clk_sys) begin
+    if (trk_valid && trk_ready) track_accepted();
+    #1;
+    drive_track();
+  end
+
+  // hit stream drivers
+
+  int hit_event_ptr [8];
+  int hit_word_ptr [8];
+  bit hit_active [8];
+  int hit_stop_at = -1;
+  bit pace_hits = 1;
+  int hit_lead = 1;
+
+  initial begin
+    for (int k = 0; k < 8; k++) begin
+      hit_event_ptr[k] = 0;
+      hit_word_ptr[k] = 0;
+      hit_active[k] = 0;
+      hit_valid[k] = 0;
+      hit_data[k] = '0;
+      preamble_pending[k] = 0;
+    end
+  end
+
+  // a writer leaving reset drops everything up to its first trailer, so each
+  // stream opens with the trailer of the tag before the first event
+  bit preamble_pending [8];
+  longint hits_since_sys_reset = 0;
+  realtime sys_reset_time = 0;
+  logic [7:0] preamble_tag;
+
+  function automatic bit stream_may_start(int k);
+    int e = hit_event_ptr[k];
+    roi_event ev;
+    if (e >= events.size() || e == hit_stop_at) return 0;
+    ev = events[e];
+    if ($realtime < ev.not_before) return 0;
+    if (pace_hits && e >= hit_lead) begin
+      if (!events[e - hit_lead].started) return 0;
+    end
+    if (ev.trail_delay[k] >= 0) begin
+      if (!ev.eoe_done) return 0;
+      if ($realtime < ev.eoe_accept + ev.trail_delay[k] * SYS_PERIOD) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drive_stream(int k);
+    roi_event ev;
+    if (!hit_active[k] && preamble_pending[k]) begin
+      preamble_pending[k] = 0;
+      hit_valid[k] = 1;
+      hit_data[k] = stream_trailer(preamble_tag);
+      return;
+    end
+    if (!hit_active[k] && stream_may_start(k)) begin
+      hit_active[k] = 1;
+      hit_word_ptr[k] = 0;
+      events[hit_event_ptr[k]].stream_first[k] = $realtime;
+    end
+    if (hit_active[k]) begin
+      ev = events[hit_event_ptr[k]];
+      hit_valid[k] = 1;
+      hit_data[k] = ev.words[k][hit_word_ptr[k]];
+      if (!hit_data[k][31]) hits_since_sys_reset++;
+      hit_word_ptr[k]++;
+      if (hit_word_ptr[k] == ev.words[k].size()) begin
+        ev.stream_last[k] = $realtime;
+        ev.stream_done[k] = 1;
+        hit_active[k] = 0;
+        hit_event_ptr[k]++;
+      end
+    end else begin
+      hit_valid[k] = 0;
+      hit_data[k] = rand32();
+    end
+  endtask
+
+  always @(posedge clk_sys) begin
+    #1;
+    for (int k = 0; k < 8; k++) drive_stream(k);
+  end
+
+  function automatic bit inputs_sent();
+    if (trk_event_ptr < events.size()) return 0;
+    for (int k = 0; k < 8; k++) if (hit_event_ptr[k] < events.size()) return 0;
+    return 1;
+  endfunction
+
+  // readout sink and monitor
+
+  int ready_mode = 0;
+  int ready_percent = 100;
+  int mon_next = 0;
+  int trailers_received = 0;
+  int trailers_since_core_reset = 0;
+  int doublets_received = 0;
+  realtime last_ro_time = 0;
+  bit ro_last_valid = 0;
+  bit ro_last_ready = 0;
+  logic [63:0] ro_last_data;
+  realtime ro_reset_seen = -1.0e9;
+
+  task automatic readout_word(logic [63:0] word);
+    int index = -1;
+    roi_event ev;
+    for (int i = mon_next; i < events.size() && i < mon_next + 128; i++) begin
+      if (events[i].tag == word[63:56]) begin
+        index = i;
+        break;
+      end
+    end
+    last_ro_time = $realtime;
+    if (index < 0) begin
+      fail($sformatf("readout word %016x belongs to no open event (%0d of %0d closed)", word,
+                     mon_next, events.size()));
+      return;
+    end
+    mon_next = index;
+    ev = events[index];
+    if (word[55]) begin
+      ev.has_trailer = 1;
+      ev.trailer = word;
+      ev.trailer_time = $realtime;
+      mon_next = index + 1;
+      trailers_received++;
+      trailers_since_core_reset++;
+    end else begin
+      ev.got.push_back(word);
+      doublets_received++;
+    end
+  endtask
+
+  always @(negedge rst_ro_n or negedge rst_core_n) ro_reset_seen = $realtime;
+
+  // output checks start once the power-on resets have acted
+  bit monitors_on = 0;
+
+  always @(posedge clk_ro) begin
+    if (ro_valid && ro_ready) readout_word(ro_data);
+
+    if (monitors_on && !rst_ro_n && ro_valid) fail("ro_valid high while rst_ro_n is asserted");
+    if (monitors_on && !rst_core_n && ro_valid && $realtime - ro_reset_seen > 5 * RO_PERIOD)
+      fail("ro_valid high while rst_core_n is asserted");
+
+    // a word on offer must stay until taken, except when a reset clears the buffer
+    if (monitors_on && ro_last_valid && !ro_last_ready && rst_ro_n && rst_core_n &&
+        $realtime - ro_reset_seen > 6 * RO_PERIOD) begin
+      if (!ro_valid) fail("ro_valid fell before the word was taken");
+      else if (ro_data !== ro_last_data)
+        fail($sformatf("ro_data changed from %016x to %016x while waiting", ro_last_data, ro_data));
+    end
+    ro_last_valid = ro_valid;
+    ro_last_ready = ro_ready;
+    ro_last_data = ro_data;
+
+    #1;
+    case (ready_mode)
+      0: ro_ready = 1;
+      1: ro_ready = chance(ready_percent);
+      default: ro_ready = 0;
+    endcase
+  end
+
+  // track link in reset
+
+  realtime sys_side_core_reset = -1.0e9;
+
+  always @(negedge rst_core_n) sys_side_core_reset = $realtime;
+
+  always @(posedge clk_sys) begin
+    if (monitors_on && !rst_core_n && trk_ready && trk_valid)
+      note($sformatf("track word taken %0.1f ns after rst_core_n was asserted",
+                     $realtime - sys_side_core_reset));
+    if (monitors_on && !rst_sys_n && trk_ready) fail("trk_ready high while rst_sys_n is asserted");
+    if (monitors_on && !rst_core_n && trk_ready && $realtime - sys_side_core_reset > 5 * SYS_PERIOD)
+      fail("trk_ready high while rst_core_n is asserted");
+  end
+
+  // every output comes from a register, so it moves only on its own clock edge or a reset
+  realtime sys_edge = -1.0;
+  realtime ro_edge = -1.0;
+  realtime cfg_edge = -1.0;
+  realtime reset_edge = -1.0;
+
+  always @(posedge clk_sys) sys_edge = $realtime;
+  always @(posedge clk_ro) ro_edge = $realtime;
+  always @(posedge clk_cfg) cfg_edge = $realtime;
+  always @(rst_sys_n or rst_core_n or rst_ro_n or rst_cfg_n) reset_edge = $realtime;
+
+  function automatic bit on_edge(realtime changed, realtime clock_edge);
+    return changed - clock_edge < 0.0005 && clock_edge - changed < 0.0005 ||
+           changed - reset_edge < 0.0005 && reset_edge - changed < 0.0005;
+  endfunction
+
+  always @(trk_ready) begin
+    realtime changed = $realtime;
+    #0.001;
+    if (monitors_on && !on_edge(changed, sys_edge)) fail("trk_ready changed away from a clk_sys edge");
+  end
+
+  always @(ro_valid or ro_data) begin
+    realtime changed = $realtime;
+    #0.001;
+    if (monitors_on && !on_edge(changed, ro_edge))
+      fail("ro_valid or ro_data changed away from a clk_ro edge");
+  end
+
+  always @(cfg_ack or cfg_rdata) begin
+    realtime changed = $realtime;
+    #0.001;
+    if (monitors_on && !on_edge(changed, cfg_edge))
+      fail("cfg_ack or cfg_rdata changed away from a clk_cfg edge");
+  end
+
+  // register port protocol
+
+  int cfg_cycle = 0;
+  int cfg_req_cycle = 0;
+  bit cfg_last_req = 0;
+  bit cfg_last_ack = 0;
+  int cfg_min_latency = 1000;
+  int cfg_max_latency = 0;
+
+  always @(posedge clk_cfg) begin
+    cfg_cycle++;
+    if (cfg_req && !cfg_last_req) cfg_req_cycle = cfg_cycle;
+    if (monitors_on && !cfg_ack && cfg_rdata != 0)
+      fail($sformatf("cfg_rdata is %08x without cfg_ack", cfg_rdata));
+    if (monitors_on && cfg_ack && !rst_cfg_n) fail("cfg_ack while rst_cfg_n is asserted");
+    if (monitors_on && cfg_ack && cfg_last_ack) fail("cfg_ack high for more than one cycle");
+    if (monitors_on && cfg_ack && !cfg_req) fail("cfg_ack without a request");
+    if (cfg_ack && cfg_req) begin
+      if (cfg_cycle - cfg_req_cycle < 2)
+        fail($sformatf("cfg_ack %0d cycles after the request", cfg_cycle - cfg_req_cycle));
+      if (cfg_cycle - cfg_req_cycle < cfg_min_latency) cfg_min_latency = cfg_cycle - cfg_req_cycle;
+      if (cfg_cycle - cfg_req_cycle > cfg_max_latency) cfg_max_latency = cfg_cycle - cfg_req_cycle;
+    end
+    cfg_last_req = cfg_req;
+    cfg_last_ack = cfg_ack;
+  end
+
+  // one process owns the register port, which keeps the simulator from copying
+  // the handshake into every caller
+  bit reg_go = 0;
+  bit reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+
+  initial begin
+    realtime start;
+    forever begin
+      wait (reg_go);
+      @(posedge clk_cfg);
+      #1;
+      cfg_req = 1;
+      cfg_we = reg_write;
+      cfg_addr = reg_addr;
+      cfg_wdata = reg_wdata;
+      start = $realtime;
+      reg_rdata = '0;
+      forever begin
+        @(posedge clk_cfg);
+        if (cfg_ack) begin
+          reg_rdata = cfg_rdata;
+          break;
+        end
+        if ($realtime - start > 20000.0) begin
+          fail($sformatf("no cfg_ack for access (write %0d) to address %02x", reg_write, reg_addr));
+          break;
+        end
+      end
+      #1;
+      cfg_req = 0;
+      cfg_we = 1'(rand32());
+      cfg_addr = 8'(rand32());
+      cfg_wdata = rand32();
+      @(posedge clk_cfg);
+      reg_go = 0;
+    end
+  end
+
+  task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    while (reg_go) @(posedge clk_cfg);
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_go = 1;
+    wait (!reg_go);
+    rdata = reg_rdata;
+  endtask
+
+  function automatic bit is_config_register(logic [7:0] addr);
+    return addr >= ADDR_RADIUS_A && addr <= ADDR_MATCH;
+  endfunction
+
+  function automatic logic [31:0] rw_mask(logic [7:0] addr);
+    case (addr)
+      ADDR_CTRL: return 32'h0000_0001;
+      ADDR_RADIUS_A, ADDR_RADIUS_B: return 32'h0000_FFFF;
+      ADDR_WINDOW_A, ADDR_WINDOW_B: return 32'h0000_3FFF;
+      ADDR_MATCH: return 32'h0000_00FF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic config_t image_config();
+    return config_from_registers(reg_image[2], reg_image[3], reg_image[4], reg_image[5],
+                                 reg_image[6]);
+  endfunction
+
+  // every track not yet closed on the readout may now use the newest set
+  function automatic void open_config(config_t c);
+    cfg_hist.push_back(c);
+    cfg_max = cfg_hist.size() - 1;
+    for (int e = mon_next; e < events.size(); e++)
+      foreach (events[e].opt_hi[i]) events[e].opt_hi[i] = cfg_max;
+  endfunction
+
+  function automatic void reset_image();
+    for (int a = 0; a < 16; a++) reg_image[a] = '0;
+    reg_image[2] = 32'h0000_0400;
+    reg_image[3] = 32'h0000_0C00;
+    reg_image[4] = 32'h0000_0810;
+    reg_image[5] = 32'h0000_0810;
+    reg_image[6] = 32'h0000_0044;
+  endfunction
+
+  task automatic cfg_write(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    logic [31:0] old;
+    bit changed;
+    old = reg_image[addr[3:0]];
+    changed = 0;
+    if (rw_mask(addr) != 0 && addr < 16) begin
+      reg_image[addr[3:0]] = data & rw_mask(addr);
+      changed = is_config_register(addr) && reg_image[addr[3:0]] != old;
+    end
+    if (changed) open_config(image_config());
+    cfg_access(1, addr, data, rdata);
+
+    // a second write is acknowledged only once the core has taken the first
+    if (changed) begin
+      cfg_access(1, addr, data, rdata);
+      cfg_min = cfg_max;
+    end
+  endtask
+
+  task automatic cfg_read(logic [7:0] addr, output logic [31:0] data);
+    cfg_access(0, addr, '0, data);
+  endtask
+
+  task automatic expect_register(logic [7:0] addr, logic [31:0] value);
+    logic [31:0] data;
+    cfg_read(addr, data);
+    if (data !== value) fail($sformatf("register %02x reads %08x, expected %08x", addr, data, value));
+  endtask
+
+  task automatic write_config(config_t c);
+    cfg_write(ADDR_RADIUS_A, {16'h0, c.radius_a});
+    cfg_write(ADDR_RADIUS_B, {16'h0, c.radius_b});
+    cfg_write(ADDR_WINDOW_A, window_register(c.half_col_a, c.half_row_a));
+    cfg_write(ADDR_WINDOW_B, window_register(c.half_col_b, c.half_row_b));
+    cfg_write(ADDR_MATCH, match_register(c));
+  endtask
+
+  task automatic wait_status(bit full);
+    logic [31:0] data;
+    realtime start = $realtime;
+    forever begin
+      cfg_read(ADDR_STATUS, data);
+      if (data === (full ? STATUS_FULL : STATUS_REDUCED)) break;
+      if (data !== STATUS_FULL && data !== STATUS_REDUCED && data !== 32'h4)
+        fail($sformatf("STATUS reads %08x", data));
+      if ($realtime - start > 30000.0) begin
+        fail($sformatf("STATUS stays %08x, expected %08x", data, full ? STATUS_FULL : STATUS_REDUCED));
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_rate(bit full);
+    cfg_write(ADDR_CTRL, {31'd0, full});
+    wait_status(full);
+  endtask
+
+  // stimulus
+
+  function automatic roi_event open_event();
+    roi_event ev = new(next_tag);
+    next_tag++;
+    ev.draw_idents(rng);
+    return ev;
+  endfunction
+
+  function automatic void append_event(roi_event ev);
+    ev.open_options();
+    ev.index = events.size();
+    if (ev.index == 0) begin
+      preamble_tag = ev.tag - 8'd1;
+      for (int k = 0; k < 8; k++) preamble_pending[k] = 1;
+    end
+    events.push_back(ev);
+  endfunction
+
+  function automatic void close_event(roi_event ev);
+    ev.close(rng);
+    append_event(ev);
+  endfunction
+
+  function automatic void add_workload(int count, config_t c, int per_sector, int tenths,
+                                       int cloud);
+    roi_event ev;
+    for (int n = 0; n < count; n++) begin
+      ev = open_event();
+      for (int s = 0; s < 4; s++)
+        for (int i = 0; i < per_sector; i++) void'(ev.add_random_track(rng, c, s, cloud));
+      ev.add_background(rng, c, tenths);
+      close_event(ev);
+    end
+  endfunction
+
+  function automatic void add_loaded_event(config_t c, int load0, int load1, int load2, int load3,
+                                           int cloud);
+    roi_event ev = open_event();
+    int load [4];
+    load[0] = load0;
+    load[1] = load1;
+    load[2] = load2;
+    load[3] = load3;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < load[s]; i++) void'(ev.add_random_track(rng, c, s, cloud));
+    ev.add_background(rng, c, 30);
+    close_event(ev);
+  endfunction
+
+  // resets
+
+  bit trk_low_after_cfg_reset = 0;
+
+  always @(posedge clk_sys) if (!trk_ready) trk_low_after_cfg_reset = 1;
+
+  task automatic pulse_reset(reset_kind_t kind, int cycles);
+    reset_record_t r;
+    realtime period;
+    case (kind)
+      RESET_SYS: period = SYS_PERIOD;
+      RESET_CORE: period = SYS_PERIOD;
+      RESET_RO: period = RO_PERIOD;
+      default: period = CFG_PERIOD;
+    endcase
+    #(real'(rand_range(0, 9999)) * period / 10000.0);
+    r.kind = kind;
+    r.asserted = $realtime;
+    r.first_open = mon_next;
+    r.first_event = -1;
+    r.first_word = -1;
+    case (kind)
+      RESET_SYS: begin
+        hits_reset = 1;
+        rst_sys_n = 0;
+        tracks_since_sys_reset = 0;
+        hits_since_sys_reset = 0;
+        sys_reset_time = $realtime;
+      end
+      RESET_CORE: begin
+        hits_reset = 1;
+        rst_core_n = 0;
+        trailers_since_core_reset = 0;
+      end
+      RESET_RO: rst_ro_n = 0;
+      default: begin
+        rst_cfg_n = 0;
+        reset_image();
+        trk_low_after_cfg_reset = 0;
+        if (!same_config(cfg_hist[cfg_max], image_config())) open_config(image_config());
+      end
+    endcase
+    note($sformatf("%s asserted", kind.name()));
+    #(real'(cycles) * period + real'(rand_range(0, 9999)) * period / 10000.0);
+    case (kind)
+      RESET_SYS: rst_sys_n = 1;
+      RESET_CORE: rst_core_n = 1;
+      RESET_RO: rst_ro_n = 1;
+      default: rst_cfg_n = 1;
+    endcase
+    r.released = $realtime;
+    resets.push_back(r);
+    if (kind == RESET_SYS || kind == RESET_CORE) watch_first_track = 1;
+    note($sformatf("%s released", kind.name()));
+  endtask
+
+  // waiting
+
+  task automatic wait_event_started(int index);
+    while (index >= events.size()) @(posedge clk_sys);
+    while (!events[index].started) @(posedge clk_sys);
+  endtask
+
+  task automatic wait_trailers(int index, realtime quiet);
+    last_ro_time = $realtime;
+    while (mon_next <= index && $realtime - last_ro_time < quiet) @(posedge clk_ro);
+  endtask
+
+  task automatic drain(realtime quiet);
+    while (!inputs_sent()) @(posedge clk_sys);
+    wait_trailers(events.size() - 1, quiet);
+    repeat (40) @(posedge clk_cfg);
+  endtask
+
+  task automatic sys_cycles(int n);
+    repeat (n) @(posedge clk_sys);
+  endtask
+
+  // checking
+
+  function automatic bit equal_words(logic [63:0] a[$], logic [63:0] b[$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] !== b[i]) return 0;
+    return 1;
+  endfunction
+
+  // sorted multisets
+  function automatic bit subset_words(logic [63:0] part[$], logic [63:0] whole[$]);
+    int j = 0;
+    foreach (part[i]) begin
+      while (j < whole.size() && whole[j] < part[i]) j++;
+      if (j >= whole.size() || whole[j] !== part[i]) return 0;
+      j++;
+    end
+    return 1;
+  endfunction
+
+  typedef logic [63:0] queue_words_t[$];
+
+  function automatic void join_meet(logic [63:0] a[$], logic [63:0] b[$], output logic [63:0] both[$],
+                                    output logic [63:0] either[$]);
+    int i = 0;
+    int j = 0;
+    both.delete();
+    either.delete();
+    while (i < a.size() || j < b.size()) begin
+      if (j >= b.size() || (i < a.size() && a[i] < b[j])) begin
+        either.push_back(a[i]);
+        i++;
+      end else if (i >= a.size() || b[j] < a[i]) begin
+        either.push_back(b[j]);
+        j++;
+      end else begin
+        either.push_back(a[i]);
+        both.push_back(a[i]);
+        i++;
+        j++;
+      end
+    end
+  endfunction
+
+  function automatic queue_words_t join_words(logic [63:0] a[$], logic [63:0] b[$]);
+    logic [63:0] both[$];
+    logic [63:0] either[$];
+    join_meet(a, b, both, either);
+    return either;
+  endfunction
+
+  function automatic queue_words_t meet_words(logic [63:0] a[$], logic [63:0] b[$]);
+    logic [63:0] both[$];
+    logic [63:0] either[$];
+    join_meet(a, b, both, either);
+    return both;
+  endfunction
+
+  function automatic config_t tolerances_from(config_t windows, config_t tolerances);
+    config_t c = windows;
+    c.tol_row = tolerances.tol_row;
+    c.tol_col = tolerances.tol_col;
+    return c;
+  endfunction
+
+  function automatic string words_text(logic [63:0] q[$]);
+    string text = "";
+    foreach (q[i]) begin
+      if (i == 4) begin
+        text = {text, " ..."};
+        break;
+      end
+      text = {text, $sformatf(" %016x", q[i])};
+    end
+    if (q.size() == 0) text = " none";
+    return text;
+  endfunction
+
+  function automatic string config_text(config_t c);
+    return $sformatf("%04x %04x %08x %08x %08x", c.radius_a, c.radius_b,
+                     window_register(c.half_col_a, c.half_row_a),
+                     window_register(c.half_col_b, c.half_row_b), match_register(c));
+  endfunction
+
+  // enough to repeat the case in the Python model
+  function automatic void describe_track(roi_event ev, int t);
+    $display("  track %02x: curv %04x phi %04x z0 %04x cot %04x, configurations %0d to %0d",
+             ev.tracks[t].ident, ev.tracks[t].curv, ev.tracks[t].phi, ev.tracks[t].z0,
+             ev.tracks[t].cot, ev.opt_lo[t], ev.opt_hi[t]);
+    for (int o = ev.opt_lo[t]; o <= ev.opt_hi[t]; o++)
+      $display("  configuration %0d: %s", o, config_text(cfg_hist[o]));
+  endfunction
+
+  int seen_split = 0;
+  int seen_empty_b = 0;
+  int seen_two_banks = 0;
+  int seen_cand_full = 0;
+  int seen_bin_full = 0;
+  int seen_row_end = 0;
+
+  function automatic void count_cases(roi_event ev, int t, sector_store stores[4]);
+    window_t w[4];
+    config_t c = cfg_hist[ev.opt_hi[t]];
+    track_outcome out;
+    route(ev.tracks[t], c, w);
+    out = track_output(ev.tag, ev.tracks[t], c, stores);
+    for (int s = 0; s < 4; s++) begin
+      if (!w[s].valid) continue;
+      if (w[s].split) seen_split++;
+      if (w[s].empty_b) seen_empty_b++;
+      if (w[s].a_row_lo >> 6 != w[s].a_row_hi >> 6 && out.words.size() > 0) seen_two_banks++;
+      if (w[s].a_row_lo == 0 || w[s].a_row_hi == 1023) seen_row_end++;
+      if (out.cand_full[s]) seen_cand_full++;
+      if (out.bin_full[s]) seen_bin_full++;
+    end
+  endfunction
+
+  int events_checked = 0;
+  int events_clean = 0;
+  int events_with_drops = 0;
+  longint expected_lost = 0;
+  longint drop_low = 0;
+  longint drop_high = 0;
+  longint clean_lost = 0;
+
+  function automatic void check_event(roi_event ev);
+    sector_store stores [4];
+    logic [63:0] mine[$];
+    logic [63:0] want[$];
+    logic [63:0] upper[$];
+    logic [63:0] lower[$];
+    logic [63:0] other[$];
+    track_outcome later;
+    logic [63:0] part[$];
+    track_outcome out;
+    logic [3:0] flagged;
+    bit ok;
+    bit any;
+    bit cand_low = 0;
+    bit cand_high = 0;
+    bit bin_low = 0;
+    bit bin_high = 0;
+    bit track_cand;
+    bit track_bin;
+    bit cand_and;
+    bit cand_or;
+    bit bin_and;
+    bit bin_or;
+    bit known;
+    string where;
+    string detail;
+
+    where = $sformatf("event %02x (number %0d, trailer at %0.1f ns)", ev.tag, ev.index, ev.trailer_time);
+    ev.fill_stores(stores);
+    events_checked++;
+
+    flagged = ev.has_trailer ? (ev.trailer[38:35] | ev.trailer[34:31]) : 4'h0;
+    if (ev.has_trailer && flagged != 0) events_with_drops++;
+
+    foreach (ev.got[i]) begin
+      if (ev.got[i][4:3] != 0) fail($sformatf("%s: doublet %016x has reserved bits set", where, ev.got[i]));
+      known = 0;
+      foreach (ev.tracks[t]) if (ev.tracks[t].ident == ev.got[i][54:47]) known = 1;
+      if (!known) fail($sformatf("%s: doublet %016x names no track of the event", where, ev.got[i]));
+    end
+
+    foreach (ev.tracks[t]) begin
+      count_cases(ev, t, stores);
+      mine.delete();
+      foreach (ev.got[i]) if (ev.got[i][54:47] == ev.tracks[t].ident) mine.push_back(ev.got[i]);
+      mine.sort();
+      any = 0;
+      cand_and = 1;
+      cand_or = 0;
+      bin_and = 1;
+      bin_or = 0;
+      for (int o = ev.opt_lo[t]; o <= ev.opt_hi[t]; o++) begin
+        out = track_output(ev.tag, ev.tracks[t], cfg_hist[o], stores);
+        want.delete();
+        track_cand = 0;
+        track_bin = 0;
+        foreach (out.words[i]) begin
+          if (ev.droppable && flagged[out.word_sector[i]]) continue;
+          want.push_back(out.words[i]);
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (ev.droppable && flagged[s]) continue;
+          track_cand |= out.cand_full[s];
+          track_bin |= out.bin_full[s];
+        end
+        want.sort();
+
+        // tolerances reach the partitions as a static bus, so a track can use any later set per hit
+        upper = want;
+        lower = want;
+        for (int q = o + 1; q <= ev.opt_hi[t]; q++) begin
+          later = track_output(ev.tag, ev.tracks[t], tolerances_from(cfg_hist[o], cfg_hist[q]), stores);
+          other.delete();
+          foreach (later.words[i]) begin
+            if (ev.droppable && flagged[later.word_sector[i]]) continue;
+            other.push_back(later.words[i]);
+          end
+          other.sort();
+          upper = join_words(upper, other);
+          lower = meet_words(lower, other);
+        end
+        ok = ev.lossy ? subset_words(mine, upper) : subset_words(mine, upper) && subset_words(lower, mine);
+
+        if (ok && (ev.exact_mask[t] | ev.lost_mask[t]) != 0) begin
+          for (int s = 0; s < 4; s++) begin
+            part.delete();
+            foreach (mine[i]) if (mine[i][46:45] == s) part.push_back(mine[i]);
+            if (ev.exact_mask[t][s]) begin
+              want.delete();
+              foreach (out.words[i]) if (out.word_sector[i] == s) want.push_back(out.words[i]);
+              want.sort();
+              if (!equal_words(part, want)) ok = 0;
+            end
+            if (ev.lost_mask[t][s] && out.read[s]) begin
+              if (part.size() != 0) ok = 0;
+              if (ev.has_trailer && !flagged[s]) ok = 0;
+            end
+          end
+        end
+
+        if (ok) begin
+          any = 1;
+          cand_and &= track_cand;
+          cand_or |= track_cand;
+          bin_and &= track_bin;
+          bin_or |= track_bin;
+        end
+      end
+      if (!any) begin
+        out = track_output(ev.tag, ev.tracks[t], cfg_hist[ev.opt_hi[t]], stores);
+        want = out.words;
+        want.sort();
+        detail = "";
+        if ((ev.exact_mask[t] | ev.lost_mask[t]) != 0) detail = " (taken after the reset)";
+        if (ev.opt_lo[t] != ev.opt_hi[t]) detail = {detail, " (or another configuration)"};
+        fail($sformatf("%s, track %02x%s: received%s, expected%s", where, ev.tracks[t].ident,
+                       detail, words_text(mine), words_text(want)));
+        describe_track(ev, t);
+      end
+      if (any) begin
+        cand_low |= cand_and;
+        cand_high |= cand_or;
+        bin_low |= bin_and;
+        bin_high |= bin_or;
+      end
+    end
+
+    // hits that HIT_DROPS must count, as a range where drop flags leave it open
+    for (int s = 0; s < 4; s++) begin
+      for (int l = 0; l < 2; l++) begin
+        if (flagged[s]) begin
+          drop_high += ev.hit_count(l * 4 + s);
+          drop_low += ev.trailer[l == 0 ? 35 + s : 31 + s] ? ev.hit_count(l * 4 + s) : stores[s].lost[l];
+        end else begin
+          drop_high += stores[s].lost[l];
+          drop_low += stores[s].lost[l];
+        end
+      end
+    end
+
+    if (!ev.lossy) begin
+      known = 1;
+      for (int k = 0; k < 8; k++) if (ev.stream_first[k] < sys_reset_time) known = 0;
+      if (known) for (int x = 0; x < 4; x++) clean_lost += stores[x].lost[0] + stores[x].lost[1];
+    end
+
+    if (!ev.has_trailer) begin
+      if (!ev.lossy || ev.trailer_needed) fail($sformatf("%s: no event trailer", where));
+      return;
+    end
+
+    if (ev.trailer[28:0] != 0) fail($sformatf("%s: trailer %016x has reserved bits set", where, ev.trailer));
+    if ((!ev.lossy || ev.lossy_count_ok) && ev.trailer[54:39] != ev.got.size())
+      fail($sformatf("%s: trailer %016x counts %0d doublets, %0d received", where, ev.trailer,
+                     ev.trailer[54:39], ev.got.size()));
+    if (!ev.lossy && !ev.droppable && flagged != 0)
+      fail($sformatf("%s: trailer %016x shows a drop", where, ev.trailer));
+    if (!ev.lossy) begin
+      if (ev.trailer[30] < cand_low || ev.trailer[30] > cand_high)
+        fail($sformatf("%s: trailer %016x cand_full should be %0d", where, ev.trailer, cand_low));
+      if (ev.trailer[29] < bin_low || ev.trailer[29] > bin_high)
+        fail($sformatf("%s: trailer %016x bin_full should be %0d", where, ev.trailer, bin_low));
+    end
+    if (!ev.lossy) events_clean++;
+
+  endfunction
+
+  function automatic void classify();
+    int rec;
+    int first;
+    int e;
+    int clean_from [8];
+    bit found;
+    roi_event ev;
+    foreach (resets[r]) begin
+      if (resets[r].kind == RESET_CFG) continue;
+      first = resets[r].first_open;
+      rec = first;
+
+      if (resets[r].kind == RESET_RO) begin
+        for (e = first; e < events.size(); e++) begin
+          found = events[e].started && events[e].first_accept >= resets[r].asserted;
+          for (int k = 0; k < 8; k++)
+            if (!events[e].stream_done[k] || events[e].stream_first[k] < resets[r].asserted) found = 0;
+          if (found) break;
+        end
+        rec = e;
+      end else begin
+        // a writer drops everything up to the first trailer after the reset
+        for (int k = 0; k < 8; k++) begin
+          clean_from[k] = events.size();
+          for (e = 0; e < events.size(); e++) begin
+            if (events[e].stream_done[k] &&
+                events[e].stream_last[k] >= resets[r].released + WRITER_MARGIN) begin
+              clean_from[k] = e + 1;
+              break;
+            end
+          end
+          rec = max2(rec, clean_from[k]);
+        end
+        for (e = first; e < events.size(); e++)
+          if (events[e].started && events[e].first_accept >= resets[r].released) break;
+        rec = max2(rec, e);
+      end
+
+      for (e = first; e < rec && e < events.size(); e++) begin
+        ev = events[e];
+        ev.lossy = 1;
+        if (resets[r].kind != RESET_SYS) ev.lossy_count_ok = 0;
+        if (ev.eoe_done && ev.eoe_accept >= resets[r].released) ev.trailer_needed = 1;
+      end
+      note($sformatf("%s: events %0d to %0d may lose data, %0d events follow", resets[r].kind.name(),
+                     first, rec - 1, events.size() - rec));
+      if (events.size() - rec < 4)
+        fail($sformatf("%s: fewer than four events after recovery, so recovery is not shown",
+                       resets[r].kind.name()));
+
+      // tracks taken after the reset are judged sector by sector
+      if (resets[r].kind == RESET_RO) continue;
+      for (e = first; e < rec && e < events.size(); e++) begin
+        ev = events[e];
+        foreach (ev.tracks[t]) begin
+          if (ev.track_accept[t] < resets[r].released) continue;
+          for (int s = 0; s < 4; s++) begin
+            ev.exact_mask[t][s] = e >= clean_from[s] && e >= clean_from[4 + s];
+            for (int l = 0; l < 2; l++)
+              if (ev.stream_done[l * 4 + s] && ev.stream_last[l * 4 + s] < resets[r].released)
+                ev.lost_mask[t][s] = 1;
+          end
+        end
+      end
+      e = resets[r].first_event;
+      if (e >= 0) note($sformatf("first word after %s: event %0d word %0d", resets[r].kind.name(), e,
+                                 resets[r].first_word));
+    end
+  endfunction
+
+  function automatic void dump_event(roi_event ev);
+    $display("e %02x %0d", ev.tag, ev.tracks.size());
+    foreach (ev.tracks[t])
+      $display("t %02x %04x %04x %04x %04x", ev.tracks[t].ident, ev.tracks[t].curv,
+               ev.tracks[t].phi, ev.tracks[t].z0, ev.tracks[t].cot);
+    for (int k = 0; k < 8; k++)
+      foreach (ev.words[k][i]) $display("h %0d %08x", k, ev.words[k][i]);
+  endfunction
+
+  task automatic check_all();
+    int shown;
+    classify();
+    if ($value$plusargs("dump_event=%d", shown) && shown < events.size()) dump_event(events[shown]);
+    if ($test$plusargs("list_events"))
+      foreach (events[e])
+        $display("event %0d tag %02x: %0d tracks, %0d doublets, trailer %016x at %0.1f ns", e,
+                 events[e].tag, events[e].tracks.size(), events[e].got.size(), events[e].trailer,
+                 events[e].trailer_time);
+    for (int e = 0; e < events.size(); e++) check_event(events[e]);
+  endtask
+
+  // counters read at the end of a run
+
+  task automatic check_counters(bit tracks_exact, bit events_exact);
+    logic [31:0] data;
+    repeat (8) @(posedge clk_cfg);
+    cfg_read(ADDR_TRACKS, data);
+    if (tracks_exact && data != tracks_since_sys_reset)
+      fail($sformatf("TRACKS reads %0d, %0d tracks were accepted", data, tracks_since_sys_reset));
+    cfg_read(ADDR_EVENTS, data);
+    if (events_exact && data != trailers_since_core_reset)
+      fail($sformatf("EVENTS reads %0d, %0d trailers were received", data, trailers_since_core_reset));
+    if (!events_exact && data < trailers_since_core_reset)
+      fail($sformatf("EVENTS reads %0d, but %0d trailers were received", data, trailers_since_core_reset));
+    note($sformatf("TRACKS %0d, EVENTS %0d", tracks_since_sys_reset, data));
+  endtask
+
+  task automatic check_hit_drops();
+    logic [31:0] data;
+    cfg_read(ADDR_HIT_DROPS, data);
+    if (hits_reset) begin
+      if (data < clean_lost || data > hits_since_sys_reset)
+        fail($sformatf("HIT_DROPS reads %0d, expected %0d to %0d after a reset", data, clean_lost,
+                       hits_since_sys_reset));
+      note($sformatf("HIT_DROPS %0d, bounds %0d to %0d", data, clean_lost, hits_since_sys_reset));
+      return;
+    end
+    if (hit_drops_exact && data != drop_low)
+      fail($sformatf("HIT_DROPS reads %0d, expected %0d", data, drop_low));
+    if (!hit_drops_exact && (data < drop_low || data > drop_high))
+      fail($sformatf("HIT_DROPS reads %0d, expected %0d to %0d", data, drop_low, drop_high));
+    note($sformatf("HIT_DROPS %0d", data));
+  endtask
+
+  // event rate over the steady part of a run
+
+  function automatic real event_cycles(int first, int last, realtime period);
+    if (last <= first || !events[first].has_trailer || !events[last].has_trailer) begin
+      fail($sformatf("no trailers to measure the event rate between events %0d and %0d", first, last));
+      return 0.0;
+    end
+    return (events[last].trailer_time - events[first].trailer_time) / real'(last - first) / period;
+  endfunction
+
+  // startup
+
+  task automatic start_up();
+    reset_image();
+    cfg_hist.delete();
+    cfg_hist.push_back(default_config());
+    cfg_min = 0;
+    cfg_max = 0;
+    clock_phase[0] = real'(rand_range(0, 8694)) / 1000.0;
+    clock_phase[1] = real'(rand_range(0, 24999)) / 1000.0;
+    clock_phase[2] = real'(rand_range(0, 12499)) / 1000.0;
+    clock_phase[3] = real'(rand_range(0, 99999)) / 1000.0;
+    clocks_on = 1;
+    #(300.0 + real'(rand_range(0, 999)) / 10.0);
+    rst_cfg_n = 1;
+    #(real'(rand_range(0, 999)) / 10.0);
+    rst_sys_n = 1;
+    #(real'(rand_range(0, 999)) / 10.0);
+    rst_core_n = 1;
+    #(real'(rand_range(0, 999)) / 10.0);
+    rst_ro_n = 1;
+    monitors_on = 1;
+    repeat (4) @(posedge clk_cfg);
+    expect_register(ADDR_ID, ID_VALUE);
+    wait_status(0);
+  endtask
+
+  task automatic finish_run();
+    check_hit_drops();
+    note($sformatf("%0d events checked, %0d exact, %0d with drops, %0d doublets, %0d trailers",
+                   events_checked, events_clean, events_with_drops, doublets_received,
+                   trailers_received));
+    note($sformatf("register acknowledge after %0d to %0d cycles", cfg_min_latency, cfg_max_latency));
+    note($sformatf("windows: %0d split, %0d empty_b, %0d over two bins with doublets, %0d at a row end",
+                   seen_split, seen_empty_b, seen_two_banks, seen_row_end));
+    note($sformatf("windows: %0d with cand_full, %0d with bin_full", seen_cand_full, seen_bin_full));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  // register map
+
+  task automatic register_test();
+    logic [7:0] unmapped [6];
+    logic [7:0] addr;
+    unmapped[0] = 8'h07;
+    unmapped[1] = 8'h0C;
+    unmapped[2] = 8'h0F;
+    unmapped[3] = 8'h10;
+    unmapped[4] = 8'h80;
+    unmapped[5] = 8'hFF;
+
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_RADIUS_A, 32'h0000_0400);
+    expect_register(ADDR_RADIUS_B, 32'h0000_0C00);
+    expect_register(ADDR_WINDOW_A, 32'h0000_0810);
+    expect_register(ADDR_WINDOW_B, 32'h0000_0810);
+    expect_register(ADDR_MATCH, 32'h0000_0044);
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+    expect_register(ADDR_TRACKS, 32'h0);
+    expect_register(ADDR_EVENTS, 32'h0);
+    expect_register(ADDR_HIT_DROPS, 32'h0);
+    foreach (unmapped[i]) expect_register(unmapped[i], 32'h0);
+
+    // rate_full stays clear here, so the core keeps its clock
+    cfg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CTRL, 32'h0);
+    for (int a = ADDR_RADIUS_A; a <= ADDR_MATCH; a++) begin
+      addr = 8'(a);
+      cfg_write(addr, 32'hFFFF_FFFF);
+      expect_register(addr, rw_mask(addr));
+      cfg_write(addr, 32'h5A5A_A5A5);
+      expect_register(addr, 32'h5A5A_A5A5 & rw_mask(addr));
+    end
+
+    cfg_write(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, ID_VALUE);
+    cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+    cfg_write(ADDR_TRACKS, 32'h0000_1234);
+    expect_register(ADDR_TRACKS, 32'h0);
+    cfg_write(ADDR_EVENTS, 32'h0000_1234);
+    expect_register(ADDR_EVENTS, 32'h0);
+    cfg_write(ADDR_HIT_DROPS, 32'h0000_1234);
+    expect_register(ADDR_HIT_DROPS, 32'h0);
+    foreach (unmapped[i]) begin
+      cfg_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0);
+    end
+
+    write_config(default_config());
+    expect_register(ADDR_RADIUS_A, 32'h0000_0400);
+    expect_register(ADDR_RADIUS_B, 32'h0000_0C00);
+    expect_register(ADDR_WINDOW_A, 32'h0000_0810);
+    expect_register(ADDR_WINDOW_B, 32'h0000_0810);
+    expect_register(ADDR_MATCH, 32'h0000_0044);
+  endtask
+
+  task automatic expect_config(config_t c);
+    expect_register(ADDR_RADIUS_A, {16'h0, c.radius_a});
+    expect_register(ADDR_RADIUS_B, {16'h0, c.radius_b});
+    expect_register(ADDR_WINDOW_A, window_register(c.half_col_a, c.half_row_a));
+    expect_register(ADDR_WINDOW_B, window_register(c.half_col_b, c.half_row_b));
+    expect_register(ADDR_MATCH, match_register(c));
+  endtask
+
+  function automatic config_t random_config();
+    config_t c;
+    c.radius_a = chance(20) ? 16'(-rand_range('h100, 'h1000)) : 16'(rand_range('h100, 'h1000));
+    c.radius_b = chance(20) ? 16'(-rand_range('h100, 'h2000)) : 16'(rand_range('h100, 'h2000));
+    c.half_col_a = chance(10) ? rand_range(0, 255) : rand_range(0, 40);
+    c.half_row_a = rand_range(0, 40);
+    c.half_col_b = rand_range(0, 60);
+    c.half_row_b = rand_range(0, 40);
+    c.tol_row = rand_range(0, 15);
+    c.tol_col = rand_range(0, 15);
+    return c;
+  endfunction
+
+  function automatic void pace_events(int first, realtime start, realtime spacing);
+    for (int e = first; e < events.size(); e++)
+      events[e].not_before = start + real'(e - first) * spacing;
+  endfunction
+
+  // full rate, back to back
+
+  task automatic test_workload();
+    config_t c = default_config();
+    real cycles;
+    next_tag = 8'hC8;
+    set_rate(1);
+    add_workload(64, c, 8, 30, 0);
+    drain(20000.0);
+    check_all();
+    cycles = event_cycles(12, 60, PLL_PERIOD);
+    $display("FIGURE event_cycles %0d", int'($ceil(cycles)));
+    $display("FIGURE steady_from_ns %0d", int'(events[12].trailer_time));
+    $display("FIGURE steady_to_ns %0d", int'(events[60].trailer_time));
+    note($sformatf("event period %0.2f clk_pll cycles", cycles));
+    check_counters(1, 1);
+    expect_register(ADDR_STATUS, STATUS_FULL);
+  endtask
+
+  // reduced rate, register map first
+
+  task automatic test_reduced();
+    config_t c = default_config();
+    real cycles;
+    next_tag = 8'h3A;
+    register_test();
+    add_workload(26, c, 8, 30, 0);
+    drain(40000.0);
+    check_all();
+    cycles = event_cycles(6, 23, SYS_PERIOD);
+    $display("reduced event_cycles %0.1f", cycles);
+    check_counters(1, 1);
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+  endtask
+
+  // rate switches under paced traffic
+
+  task automatic test_rate_switch();
+    config_t c = default_config();
+    bit full = 0;
+    next_tag = 8'h71;
+    add_workload(30, c, 6, 30, 0);
+    pace_events(0, $realtime + 200.0, 2500.0);
+    for (int i = 0; i < 7; i++) begin
+      #(real'(rand_range(5000, 10000)) + real'(rand_range(0, 9999)) / 1000.0);
+      full = !full;
+      set_rate(full);
+      note($sformatf("rate_full now %0d", full));
+    end
+    drain(40000.0);
+    check_all();
+    check_counters(1, 1);
+    expect_register(ADDR_STATUS, STATUS_FULL);
+  endtask
+
+  // one reset alone in mid-traffic
+
+  task automatic test_reset(reset_kind_t kind);
+    config_t c = default_config();
+    next_tag = kind == RESET_SYS ? 8'h5E : kind == RESET_CORE ? 8'hA3 : 8'h17;
+    set_rate(1);
+    if (kind == RESET_RO) begin
+      ready_mode = 1;
+      ready_percent = 80;
+    end
+    add_workload(34, c, 8, 30, 0);
+    wait_event_started(12);
+    sys_cycles(rand_range(0, 32));
+
+    // the buffer holds words when it is reset, and the framer is ready when
+    // the port first offers a word again
+    if (kind == RESET_RO) begin
+      ready_mode = 2;
+      #1500.0;
+      ready_mode = 0;
+    end
+    pulse_reset(kind, kind == RESET_RO ? rand_range(2, 6) : rand_range(3, 8));
+    if (kind == RESET_CORE) trailers_since_core_reset = 0;
+    if (kind == RESET_RO) begin
+      while (!ro_valid) @(posedge clk_ro);
+      note($sformatf("%0d trailers and %0d doublets received so far", trailers_received,
+                     doublets_received));
+      note("first readout word after the reset offered with ro_ready high");
+      repeat (20) @(posedge clk_ro);
+      ready_mode = 1;
+    end
+    drain(20000.0);
+    check_all();
+    check_counters(1, kind != RESET_RO);
+    expect_register(ADDR_STATUS, STATUS_FULL);
+  endtask
+
+  // configuration reset, then a core reset with tracks waiting
+
+  task automatic test_reset_cfg();
+    config_t first;
+    config_t later;
+    logic [31:0] data;
+    int base;
+
+    first = default_config();
+    first.radius_a = 16'h0500;
+    first.radius_b = 16'h0D80;
+    first.half_col_a = 20;
+    first.half_row_a = 10;
+    first.half_col_b = 12;
+    first.half_row_b = 6;
+    first.tol_row = 3;
+    first.tol_col = 5;
+    later = default_config();
+    later.radius_a = 16'h0380;
+    later.radius_b = 16'h0B40;
+    later.half_col_a = 24;
+    later.half_row_a = 12;
+    later.half_col_b = 14;
+    later.half_row_b = 7;
+    later.tol_row = 5;
+    later.tol_col = 3;
+
+    next_tag = 8'h2B;
+    write_config(first);
+    set_rate(1);
+    add_workload(14, first, 6, 30, 0);
+    pace_events(0, $realtime, 2600.0);
+    wait_event_started(6);
+    sys_cycles(rand_range(0, 60));
+
+    // a read waits on the port through the reset
+    fork
+      pulse_reset(RESET_CFG, 5);
+      begin
+        #(1.5 * CFG_PERIOD);
+        cfg_read(ADDR_CTRL, data);
+        if (data !== 32'h0) fail($sformatf("first read after rst_cfg_n: CTRL is %08x", data));
+      end
+    join
+    #3000.0;
+    if (!trk_low_after_cfg_reset) fail("trk_ready never fell after rst_cfg_n");
+    cfg_min = cfg_max;
+    wait_status(0);
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_config(default_config());
+
+    base = events.size();
+    add_workload(5, default_config(), 6, 30, 0);
+    pace_events(base, $realtime, 2600.0);
+    wait_trailers(events.size() - 1, 20000.0);
+
+    write_config(later);
+    base = events.size();
+    add_workload(10, later, 6, 30, 0);
+    hit_stop_at = base + 3;
+    track_stop_at = base + 4;
+    while (trk_event_ptr < base + 4) @(posedge clk_sys);
+    for (int k = 0; k < 8; k++) while (hit_event_ptr[k] < base + 3) @(posedge clk_sys);
+    sys_cycles(rand_range(2, 20));
+
+    // tracks of base + 4 wait on the link through the reset
+    fork
+      pulse_reset(RESET_CORE, 6);
+      begin
+        wait (!rst_core_n);
+        do @(posedge clk_sys); while (trk_ready);
+        track_stop_at = -1;
+      end
+    join
+    trailers_since_core_reset = 0;
+    #(WRITER_MARGIN + 100.0);
+    hit_stop_at = -1;
+
+    drain(20000.0);
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_config(later);
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+    check_all();
+    for (int e = base + 4; e < events.size(); e++)
+      if (events[e].lossy) fail($sformatf("event %0d after the core reset is not counted as clean", e));
+    check_counters(1, 1);
+  endtask
+
+  // ring full behind a stalled readout
+
+  task automatic test_ring_full();
+    config_t c = default_config();
+    roi_event ev;
+    track_t t;
+    point_t pa;
+    point_t pb;
+    int flood;
+    next_tag = 8'h0D;
+    set_rate(1);
+    hit_drops_exact = 0;
+    add_workload(6, c, 8, 30, 0);
+    wait_event_started(3);
+    sys_cycles(rand_range(0, 30));
+
+    // two tracks a partition with hundreds of doublets, so that both readers stall
+    // inside this event while its marker has already passed
+    ready_mode = 2;
+    pace_hits = 0;
+    flood = events.size();
+    ev = open_event();
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 2; i++) begin
+        t = ev.add_track(rng, c, s * 1024 + rand_range(40, 980), 64 * rand_range(1, 15),
+                         rand_range(-512, 511), 0, 1, 0);
+        pa = layer_point(t, c.radius_a);
+        pb = layer_point(t, c.radius_b);
+        for (int j = 0; j < 8; j++)
+          void'(ev.add_hit(rng, 0, pa.gcol + rand_range(-2, 2), pa.row + rand_range(-2, 1)));
+        for (int j = 0; j < 16; j++)
+          void'(ev.add_hit(rng, 1, pb.gcol + rand_range(-2, 2), pb.row - 4 + j % 8));
+      end
+    end
+    close_event(ev);
+
+    // hits in every bin, so that a slot taken too early is overwritten where it is read
+    for (int n = 0; n < 23; n++) begin
+      ev = open_event();
+      for (int s = 0; s < 4; s++)
+        for (int i = 0; i < 8; i++) void'(ev.add_random_track(rng, c, s, 0));
+      ev.add_background(rng, c, 30);
+      for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, 16);
+      close_event(ev);
+    end
+    for (int k = 0; k < 8; k++) while (hit_event_ptr[k] < flood + 24) @(posedge clk_sys);
+    note("hit streams 24 events past the stall");
+
+    pace_hits = 1;
+    add_workload(14, c, 8, 30, 0);
+    ready_mode = 1;
+    ready_percent = 40;
+    #10000.0;
+    ready_mode = 0;
+    drain(20000.0);
+    foreach (events[e]) events[e].droppable = 1;
+    check_all();
+    if (events_with_drops == 0) fail("no event was dropped, so the ring never filled");
+    for (int e = events.size() - 5; e < events.size(); e++)
+      if (events[e].has_trailer && events[e].trailer[38:31] != 0)
+        fail($sformatf("event %0d still dropped after the ring drained", e));
+    check_counters(1, 1);
+  endtask
+
+  // special windows, loads and timing
+
+  task automatic test_corners();
+    config_t c = default_config();
+    config_t wide;
+    roi_event ev;
+    track_t t;
+    point_t pa;
+    point_t pb;
+    int rows [9];
+    int edges [5];
+    int first;
+
+    next_tag = 8'hF4;
+    set_rate(1);
+    ready_mode = 1;
+    ready_percent = 70;
+    add_workload(3, c, 8, 30, 2);
+
+    // sector 3 empty, its layer-B hits 25 cycles after the end-of-event word
+    ev = open_event();
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < 10 + s; i++) void'(ev.add_random_track(rng, c, s, 2));
+    ev.add_background(rng, c, 30);
+    ev.add_sector_noise(rng, 0, 3, 12);
+    ev.add_sector_noise(rng, 1, 3, 12);
+    ev.trail_delay[7] = 25;
+    close_event(ev);
+    add_workload(2, c, 8, 30, 2);
+
+    // unequal loads
+    add_loaded_event(c, 20, 2, 8, 0, 3);
+    add_loaded_event(c, 0, 0, 0, 24, 3);
+    add_loaded_event(c, 1, 30, 1, 0, 2);
+    add_loaded_event(c, 3, 0, 25, 4, 3);
+    add_loaded_event(c, 16, 0, 0, 16, 4);
+
+    // windows over two bins, so both banks of a layer
+    ev = open_event();
+    for (int i = 0; i < 16; i++)
+      void'(ev.add_track(rng, c, rand_range(0, 4095), 64 * rand_range(1, 15) + rand_range(-5, 4),
+                      rand_range(-512, 511), rand_range(-32, 31), 1, 6));
+    ev.add_background(rng, c, 30);
+    close_event(ev);
+
+    // sector edges, column 0 included
+    edges[0] = -20;
+    edges[1] = -3;
+    edges[2] = 0;
+    edges[3] = 2;
+    edges[4] = 17;
+    ev = open_event();
+    for (int s = 0; s < 4; s++)
+      foreach (edges[i])
+        void'(ev.add_track(rng, c, s * 1024 + edges[i], rand_range(0, 1023), rand_range(-64, 63),
+                        rand_range(-64, 63), 1, 4));
+    close_event(ev);
+
+    // ends of the row range
+    rows[0] = 0;
+    rows[1] = 1;
+    rows[2] = 5;
+    rows[3] = 63;
+    rows[4] = 64;
+    rows[5] = 1018;
+    rows[6] = 1023;
+    rows[7] = -300;
+    rows[8] = 1500;
+    ev = open_event();
+    foreach (rows[i])
+      void'(ev.add_track(rng, c, rand_range(0, 4095), rows[i], rand_range(-256, 255),
+                      rand_range(-16, 15), 1, 4));
+    close_event(ev);
+
+    // more than eight candidates, and full bins on both layers
+    ev = open_event();
+    t = ev.add_track(rng, c, 1500, 575, 0, 0, 1, 0);
+    pa = layer_point(t, c.radius_a);
+    for (int i = 0; i < 12; i++) begin
+      void'(ev.add_hit(rng, 0, pa.gcol + i - 6, pa.row + i % 3 - 1));
+      void'(ev.add_hit(rng, 1, pa.gcol + i - 6, pa.row + i % 3 - 1));
+    end
+    t = ev.add_track(rng, c, 2500, 700, 0, 0, 1, 0);
+    pa = layer_point(t, c.radius_a);
+    for (int i = 0; i < 11; i++) void'(ev.add_hit(rng, 0, pa.gcol + 40 + i, pa.row));
+    t = ev.add_track(rng, c, 600, 300, 0, 0, 1, 0);
+    pb = layer_point(t, c.radius_b);
+    for (int i = 0; i < 10; i++) void'(ev.add_hit(rng, 1, pb.gcol - 60 - i, pb.row));
+    t = ev.add_track(rng, c, 3300, 570, 0, 0, 1, 0);
+    pb = layer_point(t, c.radius_b);
+    for (int i = 0; i < 9; i++) void'(ev.add_hit(rng, 1, pb.gcol + 100 + i, 580));
+    for (int i = 0; i < 8; i++) void'(ev.add_random_track(rng, c, i % 4, 2));
+    close_event(ev);
+
+    // layer-B windows that leave the sector
+    ev = open_event();
+    for (int s = 0; s < 4; s++) begin
+      void'(ev.add_track(rng, c, s * 1024 + 1000, rand_range(100, 900), rand_range(3000, 6000), 0, 1, 2));
+      void'(ev.add_track(rng, c, s * 1024 + 30, rand_range(100, 900), -rand_range(3000, 6000), 0, 1, 2));
+    end
+    close_event(ev);
+
+    // an event without tracks, one without hits, one with neither
+    ev = open_event();
+    for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, 6);
+    close_event(ev);
+    ev = open_event();
+    for (int i = 0; i < 8; i++)
+      void'(ev.add_track(rng, c, rand_range(0, 4095), rand_range(0, 1023), 0, 0, 0, 0));
+    close_event(ev);
+    ev = open_event();
+    close_event(ev);
+
+    // configuration change while tracks flow
+    first = events.size();
+    add_workload(8, c, 8, 30, 2);
+    wait_event_started(first + 2);
+    wide = c;
+    wide.half_col_a = 30;
+    wide.tol_row = 6;
+    wide.tol_col = 2;
+    cfg_write(ADDR_WINDOW_A, window_register(wide.half_col_a, wide.half_row_a));
+    cfg_write(ADDR_MATCH, match_register(wide));
+    add_workload(4, wide, 8, 30, 2);
+
+    drain(20000.0);
+    check_all();
+    check_counters(1, 1);
+  endtask
+
+  // random mixes
+
+  task automatic test_random();
+    config_t c;
+    roi_event ev;
+    track_t t;
+    point_t pa;
+    int last;
+    next_tag = 8'(rand32());
+    if (seed % 2 == 1) set_rate(1);
+    ready_mode = 1;
+    ready_percent = rand_range(30, 100);
+    for (int block = 0; block < 3; block++) begin
+      c = random_config();
+      write_config(c);
+      for (int n = 0; n < 8; n++) begin
+        ev = open_event();
+        for (int s = 0; s < 4; s++)
+          for (int i = rand_range(0, 10); i > 0; i--)
+            void'(ev.add_random_track(rng, c, s, chance(10) ? rand_range(10, 16) : rand_range(0, 6)));
+        // a crowded window across a bin edge, for cand_full
+        if (chance(30)) begin
+          t = ev.add_track(rng, c, rand_range(0, 4095), 64 * rand_range(1, 15), rand_range(-256, 255),
+                           rand_range(-64, 63), 1, 4);
+          pa = layer_point(t, c.radius_a);
+          for (int j = 0; j < 12; j++)
+            void'(ev.add_hit(rng, 0, pa.gcol + rand_range(-min2(c.half_col_a, 3), min2(c.half_col_a, 3)),
+                             pa.row + rand_range(-min2(c.half_row_a, 2), min2(c.half_row_a, 1))));
+        end
+        ev.add_background(rng, c, rand_range(0, 60));
+        if (chance(25)) ev.trail_delay[rand_range(0, 7)] = rand_range(0, 40);
+        close_event(ev);
+      end
+      last = events.size() - 1;
+      wait_event_started(last - 2);
+    end
+    drain(40000.0);
+    check_all();
+    check_counters(1, 1);
+  endtask
+
+  // vectors from the Python model
+
+  int vector_points = 0;
+  int vector_beats = 0;
+  int vector_events = 0;
+  int vector_doublets = 0;
+
+  window_t vec_w [4];
+  track_t vec_track;
+  logic [7:0] vec_tag;
+  bit vec_seen [4];
+  bit vec_open = 0;
+
+  roi_event file_ev;
+  config_t file_cfg;
+  logic [63:0] file_doublets[$];
+  logic [63:0] file_trailer;
+  bit file_has_trailer;
+  int block_start[$];
+  config_t block_cfg[$];
+
+  function automatic void close_vector();
+    if (!vec_open) return;
+    for (int s = 0; s < 4; s++)
+      if (vec_w[s].valid && !vec_seen[s])
+        fail($sformatf("vector: sector %0d window of track %02x is missing from the file", s,
+                       vec_track.ident));
+    vec_open = 0;
+  endfunction
+
+
+  function automatic void close_file_event();
+    sector_store stores [4];
+    track_outcome out;
+    logic [63:0] mine[$];
+    bit cand_full = 0;
+    bit bin_full = 0;
+    logic [63:0] trailer;
+    if (file_ev == null) return;
+    file_ev.fill_stores(stores);
+    foreach (file_ev.tracks[t]) begin
+      out = track_output(file_ev.tag, file_ev.tracks[t], file_cfg, stores);
+      foreach (out.words[i]) mine.push_back(out.words[i]);
+      for (int s = 0; s < 4; s++) begin
+        cand_full |= out.cand_full[s];
+        bin_full |= out.bin_full[s];
+      end
+    end
+    mine.sort();
+    file_doublets.sort();
+    if (!equal_words(mine, file_doublets))
+      fail($sformatf("vector event %02x: bench model gives%s, file has%s", file_ev.tag,
+                     words_text(mine), words_text(file_doublets)));
+    trailer = trailer_word(file_ev.tag, mine.size(), 4'h0, 4'h0, cand_full, bin_full);
+    if (!file_has_trailer || trailer !== file_trailer)
+      fail($sformatf("vector event %02x: bench trailer %016x, file %016x", file_ev.tag, trailer,
+                     file_trailer));
+    vector_events++;
+    vector_doublets += mine.size();
+    append_event(file_ev);
+    file_ev = null;
+    file_doublets.delete();
+    file_has_trailer = 0;
+  endfunction
+
+  task automatic read_vectors(string path);
+    int fd;
+    int n;
+    string line;
+    logic [31:0] f [20];
+    int z_a;
+    int z_b;
+    int sector;
+    logic [63:0] beat0;
+    logic [63:0] beat1;
+    logic [63:0] want0;
+    logic [63:0] want1;
+    config_t c;
+    point_t pa;
+    point_t pb;
+    logic [3:0] mask;
+    track_t t;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() < 2 || line[0] == "#") continue;
+      case (line[0])
+        "x": begin
+          close_vector();
+          n = $sscanf(line, "x %h %h %h %h %h %h %h %h %h %h %h %h %d %h %h %h %d %h %h %h",
+                      f[0], f[1], f[2], f[3], f[4], f[5], f[6], f[7], f[8], f[9], f[10],
+                      f[11], z_a, f[12], f[13], f[14], z_b, f[15], f[16], f[17]);
+          if (n != 20) fail($sformatf("vector line not understood: %s", line));
+          c = config_from_registers(f[2], f[3], f[4], f[5], f[6]);
+          vec_tag = f[0][7:0];
+          vec_track.ident = f[1][7:0];
+          vec_track.curv = f[7][15:0];
+          vec_track.phi = f[8][15:0];
+          vec_track.z0 = f[9][15:0];
+          vec_track.cot = f[10][15:0];
+          pa = layer_point(vec_track, c.radius_a);
+          pb = layer_point(vec_track, c.radius_b);
+          if (pa.phi != f[11] || pa.z != z_a || pa.row != f[12] || pa.gcol != f[13] ||
+              pb.phi != f[14] || pb.z != z_b || pb.row != f[15] || pb.gcol != f[16])
+            fail($sformatf("vector: layer points differ for %s", line));
+          route(vec_track, c, vec_w);
+          for (int s = 0; s < 4; s++) begin
+            mask[s] = vec_w[s].valid;
+            vec_seen[s] = 0;
+          end
+          if (mask != f[17][3:0]) fail($sformatf("vector: sectors %h, file %h for %s", mask, f[17], line));
+          vector_points++;
+          vec_open = 1;
+        end
+        "w": begin
+          n = $sscanf(line, "w %d %h %h", sector, beat0, beat1);
+          if (n != 3 || sector < 0 || sector > 3) fail($sformatf("vector line not understood: %s", line));
+          else begin
+            window_beats(vec_tag, vec_track, vec_w[sector], want0, want1);
+            if (!vec_w[sector].valid || want0 !== beat0 || want1 !== beat1)
+              fail($sformatf("vector: sector %0d beats %016x %016x, file %016x %016x", sector,
+                             want0, want1, beat0, beat1));
+            vec_seen[sector] = 1;
+            vector_beats++;
+          end
+        end
+        "c": begin
+          close_vector();
+          close_file_event();
+          n = $sscanf(line, "c %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4]);
+          file_cfg = config_from_registers(f[0], f[1], f[2], f[3], f[4]);
+          block_start.push_back(events.size());
+          block_cfg.push_back(file_cfg);
+        end
+        "e": begin
+          close_vector();
+          close_file_event();
+          n = $sscanf(line, "e %h %d", f[0], f[1]);
+          file_ev = new(f[0][7:0]);
+          if (events.size() > 0 && f[0][7:0] != 8'(events[$].tag + 1))
+            fail($sformatf("vector events out of tag order at %s", line));
+        end
+        "t": begin
+          n = $sscanf(line, "t %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4]);
+          t.ident = f[0][7:0];
+          t.curv = f[1][15:0];
+          t.phi = f[2][15:0];
+          t.z0 = f[3][15:0];
+          t.cot = f[4][15:0];
+          file_ev.tracks.push_back(t);
+        end
+        "h": begin
+          n = $sscanf(line, "h %d %h", sector, f[0]);
+          file_ev.words[sector].push_back(f[0]);
+        end
+        "d": begin
+          n = $sscanf(line, "d %h", beat0);
+          file_doublets.push_back(beat0);
+        end
+        "r": begin
+          n = $sscanf(line, "r %h", beat0);
+          file_trailer = beat0;
+          file_has_trailer = 1;
+        end
+        default: fail($sformatf("vector line not understood: %s", line));
+      endcase
+    end
+    close_vector();
+    close_file_event();
+    $fclose(fd);
+    note($sformatf("vectors: %0d layer points, %0d window beats, %0d events, %0d doublets agree",
+                   vector_points, vector_beats, vector_events, vector_doublets));
+    if (vector_points == 0 || vector_events == 0) fail("vector file holds no vectors");
+  endtask
+
+  task automatic test_vectors();
+    next_tag = 8'h00;
+    set_rate(1);
+    track_stop_at = 0;
+    hit_stop_at = 0;
+    read_vectors("tests/cases/roi_vectors.txt");
+    foreach (block_start[b]) begin
+      if (block_start[b] > 0) wait_trailers(block_start[b] - 1, 20000.0);
+      write_config(block_cfg[b]);
+      track_stop_at = b + 1 < block_start.size() ? block_start[b + 1] : -1;
+      hit_stop_at = track_stop_at;
+    end
+    drain(20000.0);
+    check_all();
+    check_counters(1, 1);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "reduced": test_reduced();
+      "rate_switch": test_rate_switch();
+      "reset_sys": test_reset(RESET_SYS);
+      "reset_core": test_reset(RESET_CORE);
+      "reset_ro": test_reset(RESET_RO);
+      "reset_cfg": test_reset_cfg();
+      "ring_full": test_ring_full();
+      "corners": test_corners();
+      "vectors": test_vectors();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", name));
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = new(seed, test_name);
+    for (int k = 0; k < 8; k++) begin
+      hit_valid[k] = 0;
+      hit_data[k] = '0;
+    end
+    $display("cebalrai_roi_tb %s seed %0d", test_name, seed);
+    start_up();
+    run_test(test_name);
+  end
+
+  // watchdog
+
+  initial begin
+    realtime limit;
+    if (!$value$plusargs("limit_us=%f", limit)) limit = 400.0;
+    #(limit * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.0f us (next readout event %0d of %0d)",
+                   limit, mon_next, events.size()));
+    $display("BENCH FAIL watchdog in %s", test_name);
+    $finish;
+  end
+
+endmodule
