@@ -10,6 +10,7 @@ all: place
 
 include mk/flow.mk
 include mk/model.mk
+include mk/checks.mk
 
 # rtl lint with the kit's macro and cell models
 RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")

@@ -224,7 +224,7 @@ SRAM rows block Metal1 to Metal4, and Metal5 runs east-west only, so no signal c
 
 The wide interfaces enter on the north edge in the link block's order: layer-A streams, tracks, layer-B streams, readout. The register port, the clocks, the resets and the test pins are on the west edge.
 
-Utilization is the standard-cell area after placement and repair, fill excluded, over the core area less the macro area. Partitions are held at 53%.
+Utilization is the standard-cell area after placement and repair, fill excluded, over the core area less the macro area, measured on the placed database before the clock tree is built. Partitions are held at 53%. The clock tree, hold repair and routing add about six points more, which the final figure in the run records shows.
 
 Sizes
 ~~~~~

@@ -9,6 +9,10 @@ gds = "build/roi_sector/results/ihp-sg13g2/roi_sector/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the readout buffer's macros, which the top-level bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [timing]
 max_delay_ns = 25.0
 

@@ -482,7 +482,10 @@ module cebalrai_roi_tb;
   always @(posedge clk_sys) sys_edge = $realtime;
   always @(posedge clk_ro) ro_edge = $realtime;
   always @(posedge clk_cfg) cfg_edge = $realtime;
-  always @(rst_sys_n or rst_core_n or rst_ro_n or rst_cfg_n) reset_edge = $realtime;
+  always @(posedge rst_sys_n or negedge rst_sys_n) reset_edge = $realtime;
+  always @(posedge rst_core_n or negedge rst_core_n) reset_edge = $realtime;
+  always @(posedge rst_ro_n or negedge rst_ro_n) reset_edge = $realtime;
+  always @(posedge rst_cfg_n or negedge rst_cfg_n) reset_edge = $realtime;
 
   function automatic bit on_edge(realtime changed, realtime clock_edge);
     return changed - clock_edge < 0.0005 && clock_edge - changed < 0.0005 ||
@@ -490,20 +493,23 @@ module cebalrai_roi_tb;
   endfunction
 
   always @(trk_ready) begin
-    realtime changed = $realtime;
+    realtime changed;
+    changed = $realtime;
     #0.001;
     if (monitors_on && !on_edge(changed, sys_edge)) fail("trk_ready changed away from a clk_sys edge");
   end
 
   always @(ro_valid or ro_data) begin
-    realtime changed = $realtime;
+    realtime changed;
+    changed = $realtime;
     #0.001;
     if (monitors_on && !on_edge(changed, ro_edge))
       fail("ro_valid or ro_data changed away from a clk_ro edge");
   end
 
   always @(cfg_ack or cfg_rdata) begin
-    realtime changed = $realtime;
+    realtime changed;
+    changed = $realtime;
     #0.001;
     if (monitors_on && !on_edge(changed, cfg_edge))
       fail("cfg_ack or cfg_rdata changed away from a clk_cfg edge");

@@ -1,0 +1,91 @@
+# The caller sets check_name, and reads check_level, check_flat and check_mode_sdc.
+
+proc check_fail {text} {
+  puts "FAIL $::check_name: $text"
+  puts "$::check_name: FAIL"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    check_fail "missing $path"
+  }
+  return $path
+}
+
+proc need_env {name choices} {
+  if {![info exists ::env($name)] || $::env($name) ni $choices} {
+    check_fail "$name must be one of $choices"
+  }
+  return $::env($name)
+}
+
+set check_corner [need_env CHECK_CORNER {slow fast}]
+set check_mode [need_env CHECK_MODE {full reduced shift}]
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $check_corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $check_corner]
+
+# libraries
+if {![info exists ::env(PDK_ROOT)]} {
+  check_fail "PDK_ROOT is not set"
+}
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty [need_file $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]
+}
+
+if {[info exists ::env(CHECK_ODB)]} {
+  # one level alone
+  if {[info commands read_db] eq ""} {
+    check_fail "CHECK_ODB needs openroad"
+  }
+  if {[catch {read_db [need_file $::env(CHECK_ODB)]} message]} {
+    check_fail "cannot read $::env(CHECK_ODB): $message"
+  }
+  set check_level [[ord::get_db_block] getName]
+  set check_flat 0
+  if {[info exists ::env(CHECK_SPEF)]} {
+    read_spef [need_file $::env(CHECK_SPEF)]
+    set check_parasitics "extracted ($::env(CHECK_SPEF))"
+  } else {
+    # An unrouted level gets wire estimates from its placement, so its figures are estimates.
+    set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+    source [need_file $flow_home/platforms/ihp-sg13g2/setRC.tcl]
+    estimate_parasitics -placement
+    set check_parasitics "estimated from placement"
+  }
+} else {
+  # whole die
+  set out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
+  set top_netlist [need_file $out/cebalrai_roi/layout/final.v]
+  set sector_netlist [need_file $out/roi_sector/layout/final.v]
+  set top_spef [need_file $out/cebalrai_roi/parasitics/$cell_corner.spef]
+  set sector_spef [need_file $out/roi_sector/parasitics/$cell_corner.spef]
+  read_verilog $sector_netlist
+  read_verilog $top_netlist
+  if {[catch {link_design cebalrai_roi} message] || [get_cells -quiet u_sector3] eq ""} {
+    check_fail "cebalrai_roi does not link with roi_sector beneath it: $message"
+  }
+  if {[catch {
+    read_spef $top_spef
+    foreach index {0 1 2 3} {
+      read_spef -path u_sector$index $sector_spef
+    }
+  } message]} {
+    check_fail "cannot read the parasitics: $message"
+  }
+  set check_level cebalrai_roi
+  set check_flat 1
+  set check_parasitics "extracted by sign-off"
+}
+
+# constraints
+# The tree is built, so the budgets in the SDC count from the propagated arrival.
+set ::clock_tree_built 1
+set check_mode_sdc [need_file constraints/$check_level.$check_mode.sdc]
+if {[catch {source $check_mode_sdc} message]} {
+  check_fail "cannot read $check_mode_sdc: $message"
+}
+set_propagated_clock [all_clocks]
+puts "$check_name: $check_level, $check_mode mode, $check_corner corner, parasitics $check_parasitics"
