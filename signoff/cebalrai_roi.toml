@@ -2,6 +2,9 @@ include = "signoff/cebalrai_roi.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+sector_views = "build/roi_sector/results/ihp-sg13g2/roi_sector/base"
+
 [files]
 synth = "build/cebalrai_roi/results/ihp-sg13g2/cebalrai_roi/base/1_2_yosys.v"
 odb = "build/cebalrai_roi/results/ihp-sg13g2/cebalrai_roi/base/6_final.odb"
@@ -15,9 +18,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "roi_sector"
-lef = "build/roi_sector/results/ihp-sg13g2/roi_sector/base/roi_sector.lef"
-gds = "build/roi_sector/results/ihp-sg13g2/roi_sector/base/6_final.gds"
-lib = { slow = "build/roi_sector/abstract/roi_sector_slow.lib", typical = "build/roi_sector/abstract/roi_sector_typ.lib", fast = "build/roi_sector/abstract/roi_sector_fast.lib" }
+lef = "$sector_views/roi_sector.lef"
+gds = "$sector_views/6_final.gds"
+lib = { slow = "$sector_views/roi_sector_slow.lib", typical = "$sector_views/roi_sector_typ.lib", fast = "$sector_views/roi_sector_fast.lib" }
 
 [timing]
 max_delay_ns = 100.0

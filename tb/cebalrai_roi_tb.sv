@@ -477,17 +477,20 @@ module cebalrai_roi_tb;
   realtime sys_edge = -1.0;
   realtime ro_edge = -1.0;
   realtime cfg_edge = -1.0;
-  realtime reset_edge = -1.0;
+  realtime sys_reset_edge = -1.0;
+  realtime ro_reset_edge = -1.0;
+  realtime cfg_reset_edge = -1.0;
 
   always @(posedge clk_sys) sys_edge = $realtime;
   always @(posedge clk_ro) ro_edge = $realtime;
   always @(posedge clk_cfg) cfg_edge = $realtime;
-  always @(posedge rst_sys_n or negedge rst_sys_n) reset_edge = $realtime;
-  always @(posedge rst_core_n or negedge rst_core_n) reset_edge = $realtime;
-  always @(posedge rst_ro_n or negedge rst_ro_n) reset_edge = $realtime;
-  always @(posedge rst_cfg_n or negedge rst_cfg_n) reset_edge = $realtime;
+  // only the port's own domain reset may move it between clock edges: a reset of the other side
+  // of a crossing reaches the port through a synchronizer
+  always @(posedge rst_sys_n or negedge rst_sys_n) sys_reset_edge = $realtime;
+  always @(posedge rst_ro_n or negedge rst_ro_n) ro_reset_edge = $realtime;
+  always @(posedge rst_cfg_n or negedge rst_cfg_n) cfg_reset_edge = $realtime;
 
-  function automatic bit on_edge(realtime changed, realtime clock_edge);
+  function automatic bit on_edge(realtime changed, realtime clock_edge, realtime reset_edge);
     return changed - clock_edge < 0.0005 && clock_edge - changed < 0.0005 ||
            changed - reset_edge < 0.0005 && reset_edge - changed < 0.0005;
   endfunction
@@ -496,14 +499,14 @@ module cebalrai_roi_tb;
     realtime changed;
     changed = $realtime;
     #0.001;
-    if (monitors_on && !on_edge(changed, sys_edge)) fail("trk_ready changed away from a clk_sys edge");
+    if (monitors_on && !on_edge(changed, sys_edge, sys_reset_edge)) fail("trk_ready changed away from a clk_sys edge");
   end
 
   always @(ro_valid or ro_data) begin
     realtime changed;
     changed = $realtime;
     #0.001;
-    if (monitors_on && !on_edge(changed, ro_edge))
+    if (monitors_on && !on_edge(changed, ro_edge, ro_reset_edge))
       fail("ro_valid or ro_data changed away from a clk_ro edge");
   end
 
@@ -511,7 +514,7 @@ module cebalrai_roi_tb;
     realtime changed;
     changed = $realtime;
     #0.001;
-    if (monitors_on && !on_edge(changed, cfg_edge))
+    if (monitors_on && !on_edge(changed, cfg_edge, cfg_reset_edge))
       fail("cfg_ack or cfg_rdata changed away from a clk_cfg edge");
   end
 
@@ -1202,15 +1205,19 @@ module cebalrai_roi_tb;
 
   task automatic check_counters(bit tracks_exact, bit events_exact);
     logic [31:0] data;
+    logic [31:0] events_read;
     repeat (8) @(posedge clk_cfg);
+
+    // each counter is read first after the traffic, so a stale snapshot cannot pass
+    cfg_read(ADDR_EVENTS, events_read);
+    if (events_exact && events_read != trailers_since_core_reset)
+      fail($sformatf("EVENTS reads %0d, %0d trailers were received", events_read, trailers_since_core_reset));
+    if (!events_exact && events_read < trailers_since_core_reset)
+      fail($sformatf("EVENTS reads %0d, but %0d trailers were received", events_read, trailers_since_core_reset));
     cfg_read(ADDR_TRACKS, data);
     if (tracks_exact && data != tracks_since_sys_reset)
       fail($sformatf("TRACKS reads %0d, %0d tracks were accepted", data, tracks_since_sys_reset));
-    cfg_read(ADDR_EVENTS, data);
-    if (events_exact && data != trailers_since_core_reset)
-      fail($sformatf("EVENTS reads %0d, %0d trailers were received", data, trailers_since_core_reset));
-    if (!events_exact && data < trailers_since_core_reset)
-      fail($sformatf("EVENTS reads %0d, but %0d trailers were received", data, trailers_since_core_reset));
+    data = events_read;
     note($sformatf("TRACKS %0d, EVENTS %0d", tracks_since_sys_reset, data));
   endtask
 
