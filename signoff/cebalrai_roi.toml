@@ -96,12 +96,6 @@ modes = ["full", "reduced"]
 reason = "Reset ports, asserted asynchronously and released through each domain's own roi_reset_sync."
 
 [[crossing]]
-scheme = "other"
-from = ["rst_sys_n", "rst_core_n", "rst_ro_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "The tester holds every reset released while the chains shift, and scan_mode bypasses the reset synchronizers."
-
-[[crossing]]
 scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "Test controls, set before a mode starts and held by case analysis in every mode."

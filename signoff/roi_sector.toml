@@ -85,12 +85,6 @@ modes = ["full", "reduced"]
 reason = "Reset pins, asserted asynchronously and released through the partition's own roi_reset_sync of each domain."
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_sys_n"]
-modes = ["shift"]
-reason = "The tester holds both resets released while the chains shift, and scan_mode bypasses the reset synchronizers."
-
-[[crossing]]
 scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "Test controls, set before a mode starts and held by case analysis in every mode."
@@ -108,8 +102,8 @@ reason = "Close records in flip-flops, read only once the synchronized write poi
 
 [[crossing]]
 scheme = "other"
-from = ["u_writer_a*slot_counts*", "u_writer_b*slot_counts*"]
-reason = "Count table, read on clk_core only for slots whose close record has arrived through the record buffer, and left unchanged by the writer until the slot is released and reopened. The qualification runs through the slot state, not a single enable."
+from = ["u_writer_a*counts*", "u_writer_b*counts*"]
+reason = "Count table, read on clk_core only for slots whose close record has arrived through the record buffer, and left unchanged by the writer until the slot is released and reopened. The qualification runs through the slot state, not a single enable. The last count flip-flop of chain 1 also drives scan_out[1], which is used only while shifting."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -126,3 +120,8 @@ reason = "The layout flow swaps in scan flip-flops, stitches the two chains betw
 what = "latch"
 names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lockup latches, one wherever a scan chain changes clock domain, with RESET_B tied high."
+
+[[allow]]
+what = "unread_input"
+names = ["win_data[0]"]
+reason = "Bit 0 of a window beat is reserved in both beats of the window link."
