@@ -30,7 +30,7 @@ bench:
 	signoff run signoff/cebalrai_roi.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/cebalrai_roi.bench
 
 check:
-	python3 -m unittest discover -s tests/model -t .
+	python3 -m unittest discover -s tests/model
 
 early: place-roi_sector synth-cebalrai_roi
 	signoff run signoff/roi_sector.toml --early $(SECTOR_PLACED_ODB) --out build/signoff/roi_sector.early
