@@ -4,7 +4,7 @@ export NUM_CORES
 
 LEVELS := roi_sector cebalrai_roi
 
-.PHONY: all lint bench check ci early signoff clean-signoff
+.PHONY: all lint bench check ci early signoff netlist-cebalrai_roi
 
 all: place
 
@@ -32,11 +32,18 @@ bench:
 check:
 	python3 -m unittest discover -s tests/model
 
-early: place-roi_sector synth-cebalrai_roi
-	signoff run signoff/roi_sector.toml --early $(SECTOR_PLACED_ODB) --out build/signoff/roi_sector.early
-	signoff run signoff/cebalrai_roi.toml --early $(TOP_SYNTH_V) --out build/signoff/cebalrai_roi.early
+# the top's netlist before its floorplan, which needs no partition views
+TOP_NETLIST_HOME = build/cebalrai_roi-netlist
+TOP_NETLIST = $(TOP_NETLIST_HOME)/results/ihp-sg13g2/cebalrai_roi/base/1_2_yosys.v
 
-ci: check bench place-roi_sector early floorplan-check
+netlist-cebalrai_roi:
+	$(call orfs,cebalrai_roi) WORK_HOME=$(abspath $(TOP_NETLIST_HOME)) do-yosys-canonicalize do-yosys
+
+early: place-roi_sector netlist-cebalrai_roi
+	signoff run signoff/roi_sector.toml --early $(SECTOR_PLACED_ODB) -j $(NUM_CORES) --out build/signoff/roi_sector.early
+	signoff run signoff/cebalrai_roi.toml --early $(TOP_NETLIST) -j $(NUM_CORES) --out build/signoff/cebalrai_roi.early
+
+ci: check bench early floorplan-check
 
 # full sign-off from a clean checkout: every level to gds, then the command at each level
 signoff: finish-roi_sector abstract-roi_sector finish-cebalrai_roi

@@ -42,12 +42,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
   set_clock_uncertainty -setup 0.75 [get_clocks clk_core_reduced]
   set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_core_reduced}]
+  # In silicon one source at a time passes the mux. With the select flip-flops free, clk_pll and clk_sys would also reach the core registers beside the clocks generated from them and time them against each other, so the two stop just past the root.
+  set root_loads [get_pins -of_objects [get_nets -of_objects $core_root] -filter "direction == input"]
+  set_sense -type clock -stop_propagation -clocks [get_clocks {clk_pll clk_sys}] $root_loads
   set full_core clk_core
   set reduced_core clk_core_reduced
 } else {
   set full_core clk_pll
   set reduced_core clk_sys
 }
+
+# readout buffer clock pins
+# As at the partition's banks, hold at the SRAM inputs is repaired against estimated wires and sign-off's extraction takes up to 0.115 ns more off it, so repair sees 0.1 ns more uncertainty there.
+set_clock_uncertainty -hold 0.15 [get_pins {u_readout/u_ram_*/u_ram/A_CLK u_readout/u_ram_*/u_ram/B_CLK}]
 
 source $constraints/common/cebalrai_roi.budgets.tcl
 

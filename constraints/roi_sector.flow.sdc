@@ -30,6 +30,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_uncertainty -hold 0.05 [get_clocks clk_core_reduced]
 }
 
+# bank clock pins
+# Hold at the bank inputs is repaired against estimated wires, and sign-off's extraction took up to 0.115 ns more off it, because the banks' hold time grows with the slew at their clock pins. Repair therefore sees 0.1 ns more uncertainty there.
+set_clock_uncertainty -hold 0.15 [get_pins {u_bank_*/u_ram/A_CLK u_bank_*/u_ram/B_CLK}]
+
 # links to the top at full rate
 set core_clock clk_core
 set sys_clock clk_sys

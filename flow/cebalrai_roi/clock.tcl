@@ -1,3 +1,14 @@
+# clock mux stages
+# Repair would size and clone the nand stages as data paths. Supplies are
+# connected first, because global_connect skips cells that are dont_touch.
+source $::env(FLOW_BLOCK)/setup.tcl
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp $block::clock_stage [$inst getName]] } {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # The tree is built without timing repair, and the constraints are read again
 # with the tree in place. They add the generated clocks on the clock mux,
 # which the tree builder cannot take, and the port budgets then count from
@@ -6,16 +17,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# clock muxes
-# Repair would size and clone the nand stages as data paths. Supplies are
-# connected first, because global_connect skips cells that are dont_touch.
-global_connect
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [regexp {^u_(test_mux_[a-z]+|clock_mux)/u_(nand|inv)_[a-z]+$} [$inst getName]] } {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
 
 # setup and hold repair
 repair_timing_helper

@@ -1,5 +1,6 @@
 export DESIGN_NAME = cebalrai_roi
-SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist
+# the partition's bank macro is named too, because synthesis reads the partition's RTL as a black box
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
 
@@ -27,13 +28,22 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/cebalrai_roi.flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # partition views, one Liberty file a corner
+# Synthesis takes the partition as a black box from its Liberty view. Before the
+# partition has views, it reads the partition's RTL as a black box instead, so
+# that the early checks can run on the top's netlist. Later stages need the views.
 SECTOR_VIEWS = $(abspath $(WORK_HOME)/../roi_sector/results/ihp-sg13g2/roi_sector/base)
-export ADDITIONAL_LEFS += $(SECTOR_VIEWS)/roi_sector.lef
-export ADDITIONAL_GDS += $(SECTOR_VIEWS)/6_final.gds
-export ADDITIONAL_LIBS += $(SECTOR_VIEWS)/roi_sector_typ.lib
-export ADDITIONAL_TYP_LIBS += $(SECTOR_VIEWS)/roi_sector_typ.lib
-export ADDITIONAL_SLOW_LIBS += $(SECTOR_VIEWS)/roi_sector_slow.lib
-export ADDITIONAL_FAST_LIBS += $(SECTOR_VIEWS)/roi_sector_fast.lib
+ifeq ($(wildcard $(SECTOR_VIEWS)/roi_sector_typ.lib),)
+export SYNTH_BLACKBOXES = roi_sector
+export SYNTH_CANONICALIZE_TCL = $(FLOW_BLOCK)/synth_blackbox.tcl
+VERILOG_FILES += $(addprefix $(RTL)/,roi_sector.sv roi_hit_writer.sv roi_slot_ctl.sv roi_win_in.sv \
+	roi_reader.sv roi_bank_arb.sv roi_matcher.sv roi_doublet_out.sv roi_bank_ram.sv)
+endif
+export ADDITIONAL_LEFS += $(wildcard $(SECTOR_VIEWS)/roi_sector.lef)
+export ADDITIONAL_GDS += $(wildcard $(SECTOR_VIEWS)/6_final.gds)
+export ADDITIONAL_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_typ.lib)
+export ADDITIONAL_TYP_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_typ.lib)
+export ADDITIONAL_SLOW_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_slow.lib)
+export ADDITIONAL_FAST_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_fast.lib)
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 8695
@@ -44,11 +54,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 8695
 export DIE_AREA = 0 0 3319.20 2589.30
 export CORE_AREA = 9.60 7.56 3309.60 2581.74
 
+# power grid
+export POST_PDN_TCL = $(FLOW_BLOCK)/clock_stages.tcl
+
 # placement
 export PLACE_DENSITY = 0.55
+export POST_DETAIL_PLACE_TCL = $(FLOW_BLOCK)/place.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_BLOCK)/clock_muxes.tcl
 
 # global route
+export FASTROUTE_TCL = $(FLOW_BLOCK)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_BLOCK)/antennas.tcl

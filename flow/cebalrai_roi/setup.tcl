@@ -47,4 +47,8 @@ namespace eval block {
   variable scan_excluded {u_clock_mux/u_select_pll u_clock_mux/u_select_sys}
 
   variable synchronizer_register stage
+
+  # the nand and inverter stages of the clock muxes, and the test muxes' outputs
+  variable clock_stage {^u_(test_mux_[a-z]+|clock_mux)/u_(nand|inv)_[a-z]+$}
+  variable clock_mux_output {^u_test_mux_[a-z]+/u_nand_out$}
 }

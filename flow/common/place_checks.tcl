@@ -1,5 +1,6 @@
 source $::env(FLOW_COMMON)/procs.tcl
 
+set block [ord::get_db_block]
 set failures {}
 
 # constraints that match nothing
@@ -21,12 +22,39 @@ foreach warning $::unmatched {
 }
 
 # unconstrained endpoints and unclocked registers
-if { ![check_setup -verbose -unconstrained_endpoints -no_clock] } {
-  lappend failures "check_setup found unconstrained endpoints or unclocked registers"
+if { ![check_setup -verbose -no_clock] } {
+  lappend failures "check_setup found unclocked registers"
+}
+
+# This version of check_setup takes a pin with a setup arc but no clocked
+# arrival for unconstrained, even when a set_max_delay times it, as on the
+# partitions' reset pins at the top. Such an endpoint passes only when its
+# worst path ends in a max delay.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+foreach line [lrange [split [string trim $report] "\n"] 1 end] {
+  set name [string trim $line]
+  set endpoint [sta::find_pin $name]
+  if { $endpoint ne "" } {
+    set path_ends [find_timing_paths -to $endpoint -path_delay max -group_path_count 1]
+    if { $path_ends ne {} && [[lindex $path_ends 0] is_path_delay] } {
+      continue
+    }
+  }
+  lappend failures "unconstrained endpoint $name"
+}
+
+# names
+# Verilog keeps instances and nets in one name space, and sign-off reads the
+# netlist written from the final database.
+foreach inst [$block getInsts] {
+  if { [$block findNet [$inst getName]] ne "NULL" } {
+    lappend failures "instance [$inst getName] has the name of a net"
+  }
 }
 
 # macros
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {

@@ -24,9 +24,9 @@ foreach tie [$block getInsts] {
   }
   set loads [lsort -dictionary -index 0 $loads]
   for { set first 8 } { $first < [llength $loads] } { incr first 8 } {
-    set name "[$tie getName]_$first"
-    set copy [odb::dbInst_create $block $master $name]
-    set net [new_net $name]
+    set name "[$tie getName]_split_$first"
+    set copy [new_cell [$master getName] $name]
+    set net [new_net ${name}_net]
     [output_iterm_of $copy] connect $net
     foreach load [lrange $loads $first [expr { $first + 7 }]] {
       set iterm [lindex $load 1]

@@ -151,20 +151,31 @@ proc clock_domain { iterm } {
   return [expr { $inverted ? "[$net getName]/fall" : [$net getName] }]
 }
 
-proc new_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if { $net eq "NULL" } {
-    error "net $name exists already"
+# Verilog keeps instances and nets in one name space, so a new object may
+# take no name that an instance or a net already has.
+proc check_free_name { name } {
+  set block [ord::get_db_block]
+  if { [$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL" } {
+    error "the name $name is taken"
   }
-  return $net
+}
+
+proc new_net { name } {
+  check_free_name $name
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc new_cell { master_name name } {
+  check_free_name $name
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "no cell $master_name"
+  }
+  return [odb::dbInst_create [ord::get_db_block] $master $name]
 }
 
 proc new_inst { master_name name x y } {
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  if { $inst eq "NULL" } {
-    error "instance $name exists already"
-  }
+  set inst [new_cell $master_name $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   return $inst

@@ -81,13 +81,17 @@ if { $stage ne "place" } {
 # congestion from a trial global route
 if { $stage in {place cts} && [env_var_equals REPORT_CONGESTION 1] } {
   source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$stage.congestion.rpt
+  # the router writes no report when nothing overflows
+  file delete $::env(REPORTS_DIR)/$stage.congestion.rpt
+  global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/$stage.congestion.rpt
+  set congestion_routed 1
   line "congestion: see $::env(REPORTS_DIR)/$stage.congestion.rpt and the log"
 }
 close $out
 
-# picture
+# pictures
 set ::picture $::env(REPORTS_DIR)/$stage.png
+set ::congestion_picture [expr { [info exists congestion_routed] ? "$::env(REPORTS_DIR)/$stage.congestion.png" : "" }]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -97,5 +101,11 @@ gui::show {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
   save_image -width 1600 $::picture
+  if { $::congestion_picture ne "" } {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -width 1600 $::congestion_picture
+  }
 } false
-puts "picture: $::picture"
+puts "picture: $::picture $::congestion_picture"

@@ -109,28 +109,68 @@ proc q_net { flop } {
   return $net
 }
 
-# the scan ports may stand behind port buffers, and the RTL ties scan_out low
-# until the chain replaces that constant
-proc chain_input { name } {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]] } {
-      return [[input_iterm $inst X] getNet]
-    }
-  }
-  return $net
+# port buffers
+# Every scan port meets exactly one buffer. buffer_ports skips the scan ports,
+# because scan_in has no load and scan_out a constant driver until the chains
+# are stitched, and at the top because they are under case analysis.
+set ::port_buffer sg13g2_buf_2
+
+proc port_location { bterm } {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-proc chain_output { name net } {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  set driver [output_iterm [$bterm getNet]]
-  if { $driver ne "" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
-    set sink [input_iterm [$driver getInst] A]
-  } else {
-    set sink $bterm
+proc is_buffer { inst } {
+  return [string match sg13g2_buf* [[$inst getMaster] getName]]
+}
+
+# the net behind the input buffer of a port
+proc input_buffer { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
   }
+  if { [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] } {
+    return [[input_iterm [[lindex $loads 0] getInst] X] getNet]
+  }
+  set base [string map {[ _ ] {}} $name]
+  set buffer [new_inst $::port_buffer ${base}_buffer {*}[port_location $bterm]]
+  set buffered [new_net ${base}_buffer_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [input_iterm $buffer A] connect $net
+  [input_iterm $buffer X] connect $buffered
+  return $buffered
+}
+
+# the input pin of the buffer that drives a port
+proc output_buffer { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  set driver [output_iterm $net]
+  if { $driver ne "" && [is_buffer [$driver getInst]]
+       && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 } {
+    return [input_iterm [$driver getInst] A]
+  }
+  set base [string map {[ _ ] {}} $name]
+  set buffer [new_inst $::port_buffer ${base}_buffer {*}[port_location $bterm]]
+  set buffered [new_net ${base}_buffer_net]
+  $bterm disconnect
+  $bterm connect $buffered
+  [input_iterm $buffer X] connect $buffered
+  [input_iterm $buffer A] connect $net
+  return [input_iterm $buffer A]
+}
+
+# the RTL ties scan_out low until the chain replaces that constant
+proc chain_output { name net } {
+  set sink [output_buffer $name]
   set old [$sink getNet]
   $sink disconnect
   $sink connect $net
@@ -147,7 +187,7 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for { set index 0 } { $index < [llength $chains] } { incr index } {
   set chain [lindex $chains $index]
   lassign [lindex $block::scan_ports $index] scan_in scan_out
-  set net [chain_input $scan_in]
+  set net [input_buffer $scan_in]
   set domain ""
   set previous ""
   set position 0
@@ -158,12 +198,12 @@ for { set index 0 } { $index < [llength $chains] } { incr index } {
       set name "scan_lockup_${index}_$lockups"
       set latch [new_inst sg13g2_dllrq_1 $name $x $y]
       set tie [new_inst sg13g2_tiehi ${name}_tie $x $y]
-      set tie_net [new_net ${name}_tie]
+      set tie_net [new_net ${name}_tie_net]
       [input_iterm $tie L_HI] connect $tie_net
       [input_iterm $latch RESET_B] connect $tie_net
       [input_iterm $latch GATE_N] connect [[input_iterm $previous CLK] getNet]
       [input_iterm $latch D] connect $net
-      set net [new_net $name]
+      set net [new_net ${name}_net]
       [input_iterm $latch Q] connect $net
       puts $report "$index $position $name lockup $domain"
       incr position
@@ -184,9 +224,22 @@ for { set index 0 } { $index < [llength $chains] } { incr index } {
 close $report
 puts "scan: $total flops in [llength $chains] chains, $synchronizers synchronizers, $lockups lockup latches"
 
-# scan enable tree
-# The flow's constraints hold the enable low, and repair leaves a net under
-# case analysis alone, so the enable is buffered here with the analysis lifted.
-unset_case_analysis [get_ports $block::scan_enable]
+# scan ports outside this level's own chains, such as a partition's at the top
+set scan_buses [lsort -unique [lmap name [concat {*}$block::scan_ports] { regsub {\[[0-9]+\]$} $name {} }]]
+set scan_inputs {}
+foreach name [port_names $scan_buses] {
+  if { [[$block findBTerm $name] getIoType] eq "INPUT" } {
+    input_buffer $name
+    lappend scan_inputs $name
+  } else {
+    output_buffer $name
+  }
+}
+
+# scan enable tree and scan inputs
+# The flow's constraints hold the enable and at the top the scan inputs low,
+# and repair leaves a net under case analysis alone, so these nets are
+# buffered here with the analysis lifted.
+unset_case_analysis [get_ports [concat $block::scan_enable $scan_inputs]]
 estimate_parasitics -placement
 repair_design

@@ -29,7 +29,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_BLOCK)/floorplan.tcl
 export PDN_TCL = $(FLOW_BLOCK)/pdn.tcl
 
 # placement
+# Repair works from estimated wires. A bank enable that it left just inside
+# its slew limit was 11% over it at sign-off, so slews are held to 80% of
+# their limits.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_COMMON)/macro_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_checks.tcl
 
 # clock tree
@@ -41,7 +46,11 @@ export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_BLOCK)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired against estimated wires, and sign-off's extraction, with
+# its RC spread of about 12% between corners, took up to 30 ps more off
+# register paths. The SRAM pins, which lost up to 115 ps, get more in the
+# flow's constraints.
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -2,26 +2,33 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: not signed off.** The partition is routed to GDS. The top is placed on its floorplan. No level has a `signoff run` verdict of SIGNOFF PASS yet; the open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The partition `roi_sector` is routed to GDS and passes most sign-off checks at every mode and corner; the top is placed on its floorplan but not yet routed. No level has a `signoff run` verdict of SIGNOFF PASS. Every open item stands in `signoff/pending` with its figure. RTL freeze has not been declared.
 
-![placed partition](runs/roi_sector_finish.png)
+![routed partition](runs/roi_sector_finish.png)
 
 ## Targets and results
 
-Each figure names the run that produced it (records in `runs/`).
+Figures come from the runs recorded in `runs/` and from the commit that holds this README.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| event rate, full mode | at most 115 core cycles an event | 95 (link-bound, 94.82) | bench `+test=workload`, commit of this README |
+| event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.165 ns (sign-off, routed) | `runs/roi_sector-route-1.rst` |
-| partition hold, slow and fast | slack at least 0 | -0.032 ns, 4 endpoints | `runs/roi_sector-route-1.rst` |
-| partition utilization | 53% | 53.0% placed | `runs/roi_sector-place-1.rst` |
-| partition DRC (router) | 0 | 0 | `runs/roi_sector-route-1.rst` |
-| top setup, slow corner | slack at least 0 | not yet measured | |
-| clock insertion and skew | see the plan | not yet measured on the routed top | |
-| static IR drop | 2% partition, 1% top | not yet measured (sign-off could not read the netlist) | |
-| switch simulation | no clk_core phase under 4.3 ns | not yet run on a routed netlist | |
+| bench on the RTL, both levels | every run passes | 12 of 12 runs pass | `make bench` |
+| coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 control | pass at both levels (top 70% of control) | `make bench` |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.123 ns (sign-off, extracted, second pass) | `runs/roi_sector-route-2.rst` |
+| partition hold, slow and fast | slack at least 0 | +0.006 ns worst (fast) | `runs/roi_sector-route-2.rst` |
+| partition slew, capacitance, fanout | Liberty and SDC limits | one pin over: `A_MEN` slew 0.661 ns against 0.595 ns | `runs/roi_sector-route-2.rst` |
+| partition IR drop | 2% | passes | `runs/roi_sector-route-2.rst` |
+| partition utilization | 53% | 53.0% placed, 58.6% after tree, hold repair and routing | `runs/roi_sector-place-1.rst` |
+| partition DRC and LVS (kit decks) | no error | not run yet | |
+| top setup at placement, slow corner | within 5% of 8.695 ns | -0.527 ns (6.1%) | `runs/cebalrai_roi-place-1.rst` |
+| clock insertion and skew across the levels | plan, section Clock trees | partition alone: clk_core skew 0.446 ns at slow; the top is not yet measured | `make check-clocks` |
+| static IR drop at the top | 1% | not measured, the top is not routed | |
+| rate-switch simulation | no clk_core phase under 4.3 ns, no hit lost | passes on the RTL (4.347 ns); the routed netlist does not exist yet | `make check-rateswitch` |
+
+The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
 
 ## Building
 
