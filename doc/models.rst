@@ -115,6 +115,11 @@ Each of the following was a counterexample against the plan as first written. Ea
 
 A lost close record is safe only if the writer gives the slot of a stored event back without moving its fill position, since the slot control would otherwise count one slot too few from then on. A track whose event lost its record waits until a later record of that layer arrives, so it ends only when that stream closes another event. The modular tag comparison is sound only while every tag in use lies within 128 events, so the hit streams and the track link must never run 128 events past the oldest event that a partition holds.
 
+State of the RTL
+----------------
+
+The rules above were taken into the plan. The RTL has the close-record FIFO, valid bits on the last closed tags and the end-of-event tag, one matcher entry for each tested layer-B hit and the end entry of each track in its output FIFO. It does not yet have the reset acknowledge of the first finding: a writer that leaves reset does not wait for the slot control to acknowledge, and the three-stage pointer synchronizers cover the race only while ``clk_core`` runs. This stays an open item until the RTL and the bench's case for it (``rst_sys_n`` while ``clk_core`` is paused by a rate switch) are in.
+
 Decisions
 ---------
 
@@ -131,13 +136,15 @@ The models fix the following points, which the plan leaves open:
 Results
 -------
 
-============================ ============ ============== ========= ======================================
-run                          states       rules fired    time      result
-============================ ============ ============== ========= ======================================
-slot ring                    2,779,069    18,067,357     144 s     no error, all covers reached
-reader pipeline              1,382,277    3,650,734      108 s     no error, all covers reached
-reader pipeline, one reader  98,205       278,166        7 s       no error, all covers reached
-six variants                                             1 s each  each fails with its own property
-============================ ============ ============== ========= ======================================
+============================== ============ ============== ========= ======================================
+run                            states       rules fired    time      result
+============================== ============ ============== ========= ======================================
+slot ring, resets              4,045,905    26,093,717     220 s     no error, all covers reached
+slot ring, lost records        4,413,820    28,058,848     200 s     no error, all covers reached
+reader pipeline, two readers   1,812,781    4,771,398      173 s     no error, all covers reached
+reader pipeline, one reader    166,482      473,960        11 s      no error, all covers reached
+six variants                   538 to                      1 s each  each fails with its own property
+                               260,759
+============================== ============ ============== ========= ======================================
 
-The times are from a shared machine. They include the liveness check, which takes about half of the slot ring's time and most of the reader pipeline's.
+The times are from a shared machine, and ``make model`` takes about 11 minutes in all. They include the liveness check, which takes about half of each slot ring run and most of each reader pipeline run.

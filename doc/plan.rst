@@ -124,7 +124,7 @@ The end of an event in the core is the tag of the last marker taken from the win
 
 Because tags arrive in order on every link, a track or marker of a later event ends all earlier ones. An end-of-event word lost to a reset therefore does not block the ring. An event dropped in one layer only is released in the other as soon as its close record arrives, so the two rings move independently.
 
-A ``clk_sys`` reset empties both rings of every partition. The core side sees it through a synchronizer and clears its ring state synchronously. A reader whose track was in an emptied slot ends the track with the doublets already sent, and the event's marker carries ``drop_a`` and ``drop_b``.
+After a reset of either domain, the side that was reset uses none of the slot-ring crossing until the other side has cleared its own side and acknowledged through a synchronizer. Until then the writers discard every word and send no close record, and the slot control takes no record. A ``clk_sys`` reset empties both rings of every partition. The core side sees it through a synchronizer and clears its ring state synchronously. A reader whose track was in an emptied slot ends the track with the doublets already sent, and the event's marker carries ``drop_a`` and ``drop_b``.
 
 Readers and banks
 ~~~~~~~~~~~~~~~~~
