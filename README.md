@@ -23,7 +23,8 @@ Figures come from the runs recorded in `runs/` and from the commit that holds th
 | partition IR drop | 2% | passes | `runs/roi_sector-route-2.rst` |
 | partition utilization | 53% | 53.0% placed, 58.6% after tree, hold repair and routing | `runs/roi_sector-place-1.rst` |
 | partition DRC and LVS (kit decks) | no error | not run yet | |
-| top setup at placement, slow corner | within 5% of 8.695 ns | -0.527 ns (6.1%) | `runs/cebalrai_roi-place-1.rst` |
+| top setup at placement, slow corner | within 5% of 8.695 ns | -0.527 ns (6.1%) first placement, -0.756 ns second | `runs/cebalrai_roi-place-1.rst` |
+| top global route, side strips and central channel | no overflow | not run yet | |
 | clock insertion and skew across the levels | plan, section Clock trees | partition alone: clk_core skew 0.446 ns at slow; the top is not yet measured | `make check-clocks` |
 | static IR drop at the top | 1% | not measured, the top is not routed | |
 | rate-switch simulation | no clk_core phase under 4.3 ns, no hit lost | passes on the RTL (4.347 ns); the routed netlist does not exist yet | `make check-rateswitch` |
