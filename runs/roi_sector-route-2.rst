@@ -21,3 +21,5 @@ placed cells (sign-off figure)      29,311           30,082
 The one remaining electrical fault is the slew at ``u_bank_a0/u_ram/A_MEN``, 0.661 ns against the macro's 0.595 ns at the slow corner in every mode. It is the write enable of a layer-A bank, driven from the writer on ``clk_sys``. It stays in the pending list until the flow buffers that pin.
 
 Power was taken from the bench's full-rate workload run at the typical corner, with 100% of pins annotated. The drop is small because sign-off feeds the grid from every TopMetal1 strap of the partition.
+
+A third build of the same flow, with the hold margin and the repair of the SRAM pins settled, gave +0.108 ns of setup and +0.049 ns of hold at sign-off, 29,456 placed cells and 0.291 ns of clk_core skew. Every timing, layout and logic check passed except the same slew, now 0.612 ns against 0.595 ns at ``u_bank_a0/u_ram/A_MEN``.

@@ -17,9 +17,9 @@ Figures come from the runs recorded in `runs/` and from the commit that holds th
 | bench on the RTL, both levels | every run passes | 12 of 12 runs pass | `make bench` |
 | coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | pass at both levels (top 70% of control) | `make bench` |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.123 ns (sign-off, extracted, second pass) | `runs/roi_sector-route-2.rst` |
-| partition hold, slow and fast | slack at least 0 | +0.006 ns worst (fast) | `runs/roi_sector-route-2.rst` |
-| partition slew, capacitance, fanout | Liberty and SDC limits | one pin over: `A_MEN` slew 0.661 ns against 0.595 ns | `runs/roi_sector-route-2.rst` |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.108 ns (sign-off, extracted, third build) | `runs/roi_sector-route-2.rst` |
+| partition hold, slow and fast | slack at least 0 | +0.049 ns worst | `runs/roi_sector-route-2.rst` |
+| partition slew, capacitance, fanout | Liberty and SDC limits | one pin over: `A_MEN` slew 0.612 ns against 0.595 ns | `runs/roi_sector-route-2.rst` |
 | partition IR drop | 2% | passes | `runs/roi_sector-route-2.rst` |
 | partition utilization | 53% | 53.0% placed, 58.6% after tree, hold repair and routing | `runs/roi_sector-place-1.rst` |
 | partition DRC and LVS (kit decks) | no error | not run yet | |
