@@ -8,6 +8,7 @@ roi_sector place 1             placement      +0.671     0          -0.486     n
 roi_sector route 1             GDS            +0.165     0          -0.032     0          0         574,454 um2
 roi_sector route 2             GDS            +0.123     0          +0.006     0          0         586,980 um2
 roi_sector route 3             GDS            +0.108     0          +0.049     0          0         576,932 um2
+roi_sector route 4             GDS            +0.220     0          +0.050     0          0         not recorded
 cebalrai_roi place 1           placement      -0.527     -0.676     -0.713     n/a        n/a       557,309 um2
 cebalrai_roi place 2           placement      -0.756     -1.437     -0.640     n/a        n/a       558,260 um2
 ============================== ============== ========== ========== ========== ========== ========= ==============

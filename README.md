@@ -17,14 +17,14 @@ Figures come from the runs recorded in `runs/` and from the commit that holds th
 | bench on the RTL, both levels | every run passes | 12 of 12 runs pass | `make bench` |
 | coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 control | pass at both levels (top 70% of control) | `make bench` |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.108 ns (sign-off, extracted, third build) | `runs/roi_sector-route-2.rst` |
-| partition hold, slow and fast | slack at least 0 | +0.049 ns worst | `runs/roi_sector-route-2.rst` |
-| partition slew, capacitance, fanout | Liberty and SDC limits | one pin over: `A_MEN` slew 0.612 ns against 0.595 ns | `runs/roi_sector-route-2.rst` |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.220 ns (sign-off, extracted, fourth build) | `runs/roi_sector-route-2.rst` |
+| partition hold, slow and fast | slack at least 0 | +0.050 ns worst | `runs/roi_sector-route-2.rst` |
+| partition slew, capacitance, fanout | Liberty and SDC limits | pass (SRAM pins buffered; worst SRAM input slew 0.409 ns) | `runs/roi_sector-route-2.rst` |
 | partition IR drop | 2% | passes | `runs/roi_sector-route-2.rst` |
 | partition utilization | 53% | 53.0% placed, 58.6% after tree, hold repair and routing | `runs/roi_sector-place-1.rst` |
 | partition DRC and LVS (kit decks) | no error | not run yet | |
 | top setup at placement, slow corner | within 5% of 8.695 ns | -0.527 ns (6.1%) first placement, -0.756 ns second | `runs/cebalrai_roi-place-1.rst` |
-| top global route, side strips and central channel | no overflow | not run yet | |
+| top global route, side strips and central channel | no overflow | 0 overflow (layer adjustments 0.3, 0.3, 0.1); the top's clock tree stage still fails on unmatched clk_sys and clk_core insertion | flow run after the second placement |
 | clock insertion and skew across the levels | plan, section Clock trees | partition alone: clk_core skew 0.446 ns at slow; the top is not yet measured | `make check-clocks` |
 | static IR drop at the top | 1% | not measured, the top is not routed | |
 | rate-switch simulation | no clk_core phase under 4.3 ns, no hit lost | passes on the RTL (4.347 ns); the routed netlist does not exist yet | `make check-rateswitch` |
