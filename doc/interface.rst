@@ -113,7 +113,7 @@ bits    field      description
 2:0     charge     charge class (hit only, stored, not used by matching)
 ======= ========== ==========================================
 
-Bits 22:0 of a trailer are reserved and ignored. Every event on a stream ends with a trailer. After power-on and after every ``clk_sys`` or ``clk_core`` reset, a hit writer discards words up to and including the first trailer it sees, so a stream should start with a trailer for the tag before its first event. Events arrive in tag order, each tag one more than the last, modulo 256. An event can have no hits, in which case the stream carries its trailer alone.
+Bits 22:0 of a trailer are reserved and ignored. Every event on a stream ends with a trailer. After power-on and after every ``clk_sys`` or ``clk_core`` reset, a hit writer discards words up to and including the first trailer it sees once the reset has been acknowledged (see resets), so a stream should start with a trailer for the tag before its first event. Events arrive in tag order, each tag one more than the last, modulo 256. An event can have no hits, in which case the stream carries its trailer alone.
 
 Doublet
 ~~~~~~~
@@ -195,7 +195,7 @@ Rate select
 Resets
 ------
 
-Each domain has its own reset port. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. Hits discarded while only the core is in reset are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. A read of a status register, and a configuration write, wait for their acknowledge while the other domain is in reset or ``clk_core`` is paused.
+Each domain has its own reset port. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. After a ``clk_sys`` or ``clk_core`` reset, the hit writers of a partition also wait until its slot control has acknowledged the reset through a synchronizer, which needs ``clk_core`` to run. Until then they discard every word, trailers included, and send nothing to the core. Hits discarded while only the core is in reset, or while the writers wait for the acknowledge, are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. A read of a status register, and a configuration write, wait for their acknowledge while the other domain is in reset or ``clk_core`` is paused.
 
 ================ =================================================================================
 reset alone      effect

@@ -118,7 +118,25 @@ A lost close record is safe only if the writer gives the slot of a stored event 
 State of the RTL
 ----------------
 
-The rules above were taken into the plan. The RTL has the close-record FIFO, valid bits on the last closed tags and the end-of-event tag, one matcher entry for each tested layer-B hit and the end entry of each track in its output FIFO. It does not yet have the reset acknowledge of the first finding: a writer that leaves reset does not wait for the slot control to acknowledge, and the three-stage pointer synchronizers cover the race only while ``clk_core`` runs. This stays an open item until the RTL and the bench's case for it (``rst_sys_n`` while ``clk_core`` is paused by a rate switch) are in.
+The rules above were taken into the plan, and the RTL has each of them: the close-record FIFO, valid bits on the last closed tags and the end-of-event tag, one matcher entry for each tested layer-B hit, the end entry of each track in its output FIFO, and the reset acknowledge of the first finding.
+
+The acknowledge is a four-phase handshake in ``roi_sector`` between one ready flip-flop on each side, carried by three ``roi_sync`` instances of two stages.
+
+======================= =============== ================================================================================
+signal                  clock           function
+======================= =============== ================================================================================
+``sys_ring_ready``      ``clk_sys``     cleared by ``rst_sys_n``, set once ``core_ready_synced`` is low
+``sys_ready_synced``    ``clk_core``    ``sys_ring_ready`` through ``u_sys_state``, reset low
+``core_ring_ready``     ``clk_core``    cleared by ``rst_core_n`` and while ``sys_ready_synced`` is low, set once ``core_acknowledged`` is low and ``sys_ready_synced`` is high
+``core_ready_synced``   ``clk_sys``     ``core_ring_ready`` through ``u_core_state``, reset high
+``core_acknowledged``   ``clk_core``    ``core_ready_synced`` through ``u_core_ack``, reset high
+======================= =============== ================================================================================
+
+The writers use the ring only while ``sys_ring_ready`` and ``core_ready_synced`` are both high, and the slot control only while ``core_ring_ready``, ``core_acknowledged`` and ``sys_ready_synced`` are all high. Otherwise each side holds its half of the ring clear (``sys_ring_clear``, ``core_ring_clear``), so the writers discard every word and send no close record, and the slot control takes no record.
+
+After ``rst_sys_n``, ``sys_ring_ready`` stays low until the slot control has seen it low, cleared its ring and dropped ``core_ring_ready``, however long ``clk_core`` is paused. After ``rst_core_n``, ``core_ring_ready`` stays low until the writers have seen it low and cleared their half. Both synchronizers that carry an acknowledge back to the side that was reset are reset high, so only a low sampled after that reset counts. When both resets overlap, the same sequence runs once.
+
+In the RTL each side also waits, after clearing its own half, until the other side's handshake is complete. The model therefore holds the writers while a ``clk_core`` reset is acknowledged and the slot control while a ``clk_sys`` reset is acknowledged. Its properties are unchanged. The model has one reset a run, so a second reset that starts while the handshake of the first is still completing is not checked. The testbench has no case in which ``rst_sys_n`` is pulsed while ``clk_core`` is paused.
 
 Decisions
 ---------
@@ -139,7 +157,7 @@ Results
 ============================== ============ ============== ========= ======================================
 run                            states       rules fired    time      result
 ============================== ============ ============== ========= ======================================
-slot ring, resets              4,045,905    26,093,717     220 s     no error, all covers reached
+slot ring, resets              4,045,321    26,090,491     225 s     no error, all covers reached
 slot ring, lost records        4,413,820    28,058,848     200 s     no error, all covers reached
 reader pipeline, two readers   1,812,781    4,771,398      173 s     no error, all covers reached
 reader pipeline, one reader    166,482      473,960        11 s      no error, all covers reached

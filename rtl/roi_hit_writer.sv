@@ -3,7 +3,7 @@ module roi_hit_writer
 (
   input  logic                               clk_sys,
   input  logic                               rst_sys_n,
-  input  logic                               core_reset,
+  input  logic                               ring_clear,
   input  logic                               scan_en,
 
   input  logic                               hit_valid,
@@ -89,7 +89,7 @@ module roi_hit_writer
   assign slot_free = (fill ^ release_bin) != 4'b1000;
 
   // event decision for the current word
-  assign event_stored = ~core_reset & ((state == STORED) | ((state == IDLE) & slot_free));
+  assign event_stored = ~ring_clear & ((state == STORED) | ((state == IDLE) & slot_free));
 
   assign bin_count = working[bin];
   assign bin_saturated = bin_count[3] & bin_count[0];
@@ -102,7 +102,7 @@ module roi_hit_writer
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       state <= DISCARD;
-    end else if (core_reset) begin
+    end else if (ring_clear) begin
       state <= DISCARD;
     end else if (word_trailer) begin
       state <= IDLE;
@@ -114,7 +114,7 @@ module roi_hit_writer
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       fill <= 4'd0;
-    end else if (core_reset) begin
+    end else if (ring_clear) begin
       fill <= 4'd0;
     end else if (advance) begin
       fill <= fill + 4'd1;

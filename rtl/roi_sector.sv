@@ -36,10 +36,6 @@ module roi_sector
   // resets
   logic core_rst_n;
   logic sys_rst_n;
-  logic sys_running;
-  logic core_running;
-  logic sys_reset;
-  logic core_reset;
 
   roi_reset_sync u_reset_core (
     .clk(clk_core),
@@ -55,23 +51,62 @@ module roi_sector
     .rst_sync_n(sys_rst_n)
   );
 
-  // each domain sees the other's reset through a synchronizer and clears its side of the crossings
+  // slot ring reset handshake
+  // After its own reset each side keeps its ready flop low until a low has come back from the other
+  // side, which has then cleared its half of the ring. The pointer synchronizers alone miss a reset
+  // that starts and ends while clk_core is paused.
+  logic sys_ring_ready;
+  logic core_ring_ready;
+  logic sys_ready_synced;
+  logic core_ready_synced;
+  logic core_acknowledged;
+  logic sys_ring_clear;
+  logic core_ring_clear;
+
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      sys_ring_ready <= 1'b0;
+    end else if (!core_ready_synced) begin
+      sys_ring_ready <= 1'b1;
+    end
+  end
+
   roi_sync u_sys_state (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .data_in(sys_rst_n),
-    .data_out(sys_running)
+    .data_in(sys_ring_ready),
+    .data_out(sys_ready_synced)
   );
 
-  roi_sync u_core_state (
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_ring_ready <= 1'b0;
+    end else begin
+      core_ring_ready <= (core_ring_ready | ~core_acknowledged) & sys_ready_synced;
+    end
+  end
+
+  // reset high, so that only a low sampled after a reset counts as an acknowledge
+  roi_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_core_state (
     .clk(clk_sys),
     .rst_n(sys_rst_n),
-    .data_in(core_rst_n),
-    .data_out(core_running)
+    .data_in(core_ring_ready),
+    .data_out(core_ready_synced)
   );
 
-  assign sys_reset = ~sys_running;
-  assign core_reset = ~core_running;
+  roi_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_core_ack (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(core_ready_synced),
+    .data_out(core_acknowledged)
+  );
+
+  assign sys_ring_clear = ~(sys_ring_ready & core_ready_synced);
+  assign core_ring_clear = ~(core_ring_ready & core_acknowledged & sys_ready_synced);
 
   // core port registers
   logic        win_valid_q;
@@ -111,7 +146,7 @@ module roi_sector
   roi_hit_writer u_writer_a (
     .clk_sys(clk_sys),
     .rst_sys_n(sys_rst_n),
-    .core_reset(core_reset),
+    .ring_clear(sys_ring_clear),
     .scan_en(scan_en),
     .hit_valid(hit_a_valid),
     .hit_data(hit_a_data),
@@ -130,7 +165,7 @@ module roi_sector
   roi_hit_writer u_writer_b (
     .clk_sys(clk_sys),
     .rst_sys_n(sys_rst_n),
-    .core_reset(core_reset),
+    .ring_clear(sys_ring_clear),
     .scan_en(scan_en),
     .hit_valid(hit_b_valid),
     .hit_data(hit_b_data),
@@ -153,13 +188,13 @@ module roi_sector
   ) u_close_a (
     .write_clk(clk_sys),
     .write_rst_n(sys_rst_n),
-    .write_clear(core_reset),
+    .write_clear(sys_ring_clear),
     .write_valid(close_valid[0]),
     .write_data(close_data[0]),
     .full(close_full[0]),
     .read_clk(clk_core),
     .read_rst_n(core_rst_n),
-    .read_clear(sys_reset),
+    .read_clear(core_ring_clear),
     .read_ready(1'b1),
     .read_valid(record_valid[0]),
     .read_data(record_data[0])
@@ -171,13 +206,13 @@ module roi_sector
   ) u_close_b (
     .write_clk(clk_sys),
     .write_rst_n(sys_rst_n),
-    .write_clear(core_reset),
+    .write_clear(sys_ring_clear),
     .write_valid(close_valid[1]),
     .write_data(close_data[1]),
     .full(close_full[1]),
     .read_clk(clk_core),
     .read_rst_n(core_rst_n),
-    .read_clear(sys_reset),
+    .read_clear(core_ring_clear),
     .read_ready(1'b1),
     .read_valid(record_valid[1]),
     .read_data(record_data[1])
@@ -244,7 +279,7 @@ module roi_sector
   roi_slot_ctl u_slot_ctl (
     .clk_core(clk_core),
     .rst_core_n(core_rst_n),
-    .sys_reset(sys_reset),
+    .ring_clear(core_ring_clear),
     .record_valid(record_valid),
     .record_data(record_data),
     .take_valid(take_valid),
@@ -315,7 +350,7 @@ module roi_sector
       .clk_core(clk_core),
       .rst_core_n(core_rst_n),
       .scan_en(scan_en),
-      .sys_reset(sys_reset),
+      .sys_reset(core_ring_clear),
       .dispatch(dispatch[r]),
       .beat_load(beat_load[r]),
       .beat(beat),

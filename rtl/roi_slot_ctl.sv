@@ -3,7 +3,7 @@ module roi_slot_ctl
 (
   input  logic                              clk_core,
   input  logic                              rst_core_n,
-  input  logic                              sys_reset,
+  input  logic                              ring_clear,
 
   input  logic [1:0]                        record_valid,
   input  logic [1:0][8:0]                   record_data,
@@ -60,7 +60,7 @@ module roi_slot_ctl
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         closed_valid[layer] <= 1'b0;
-      end else if (sys_reset) begin
+      end else if (ring_clear) begin
         closed_valid[layer] <= 1'b0;
       end else if (record_valid[layer]) begin
         closed_valid[layer] <= 1'b1;
@@ -82,7 +82,7 @@ module roi_slot_ctl
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         fill[layer] <= 3'd0;
-      end else if (sys_reset) begin
+      end else if (ring_clear) begin
         fill[layer] <= 3'd0;
       end else if (record_stored) begin
         fill[layer] <= fill[layer] + 3'd1;
@@ -116,7 +116,7 @@ module roi_slot_ctl
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         release_gray[layer] <= 4'd0;
-      end else if (sys_reset) begin
+      end else if (ring_clear) begin
         release_gray[layer] <= 4'd0;
       end else if (release_slot) begin
         release_gray[layer] <= release_next ^ (release_next >> 1);
@@ -126,7 +126,7 @@ module roi_slot_ctl
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         occupied[layer] <= '0;
-      end else if (sys_reset) begin
+      end else if (ring_clear) begin
         occupied[layer] <= '0;
       end else begin
         for (int s = 0; s < SLOTS; s++) begin

@@ -107,8 +107,8 @@ reason = "Count table, read on clk_core only for slots whose close record has ar
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sys*stage*", "u_reset_core*stage*"]
-reason = "Each domain's synchronized reset, seen by the other domain through a roi_sync (u_sys_state, u_core_state) that clears its side of the crossings synchronously."
+from = ["sys_ring_ready*", "core_ring_ready*", "u_core_state*stage*"]
+reason = "The slot rings' reset handshake: each side's ready flip-flop into a roi_sync on the other side (u_sys_state, u_core_state), and the writers' view of the core's ready back into the core (u_core_ack) as its acknowledge. Each side clears its half of the crossings synchronously while the handshake is incomplete."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -225,14 +225,23 @@ begin
   return reset_phase = crossing | reset_phase = acknowledging;
 end;
 
+-- Each side also waits out the other side's reset once it has cleared its
+-- own half, as the RTL's ready flops do.
 function writers_held(): boolean;
 begin
-  return reset_handshake & reset_domain = sys_reset & reset_in_flight();
+  return reset_handshake
+         & (reset_domain = sys_reset & reset_in_flight()
+            | reset_domain = core_reset & reset_phase = acknowledging);
 end;
 
 function core_held(): boolean;
 begin
   return reset_handshake & reset_domain = core_reset & reset_in_flight();
+end;
+
+function core_waits(): boolean;
+begin
+  return core_held() | reset_handshake & reset_domain = sys_reset & reset_phase = acknowledging;
 end;
 
 -- hit writer
@@ -704,7 +713,7 @@ ruleset visible: 0 .. 3; finished: 0 .. (1 << reader_count) - 1 do
   ==>
   begin
     for l: layer_t do
-      if ((visible >> l) & 1) = 1 & close_fifo & close_queue[l].count > 0 & !core_held() then
+      if ((visible >> l) & 1) = 1 & close_fifo & close_queue[l].count > 0 & !core_waits() then
         take_record(l);
       end;
     end;
