@@ -1,3 +1,4 @@
+source $::env(FLOW_COMMON)/procs.tcl
 # clock mux stages
 # Repair would size and clone the nand stages as data paths. Supplies are
 # connected first, because global_connect skips cells that are dont_touch.
@@ -9,6 +10,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_BLOCK)/clock_pins.tcl
+
 # The tree is built without timing repair, and the constraints are read again
 # with the tree in place. They add the generated clocks on the clock mux,
 # which the tree builder cannot take, and the port budgets then count from
@@ -17,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
 
 # setup and hold repair
 repair_timing_helper

@@ -36,7 +36,7 @@ foreach inst $muxes {
   set net [[output_iterm_of $inst] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![string match u_clock_mux/* [[$iterm getInst] getName]] } {
       lappend loads $iterm
     }
   }
@@ -51,6 +51,36 @@ foreach inst $muxes {
   [input_iterm $buffer A] connect $net
   [input_iterm $buffer X] connect $root
   lappend roots $name
+}
+
+# replica of the clock mux
+# In reduced mode clk_core is clk_sys through the clock mux and the core
+# test mux, four nand stages in all. The clk_sys tree starts behind four
+# like stages, so that the two trees stay matched at every corner.
+set mux_sys [[ord::get_db_block] findInst u_test_mux_sys/u_nand_out]
+set sys_root [[ord::get_db_block] findNet u_test_mux_sys_root]
+set sys_buffer [[ord::get_db_block] findInst u_test_mux_sys_root_buffer]
+lassign [$mux_sys getLocation] x y
+set tie [new_inst sg13g2_tiehi clock_replica_tie [um $x] [um $y]]
+set replica [list $tie]
+set tie_net [new_net clock_replica_high]
+[input_iterm $tie L_HI] connect $tie_net
+set stage_in [[input_iterm $sys_buffer A] getNet]
+[input_iterm $sys_buffer A] disconnect
+foreach index {0 1 2 3} {
+  set stage [new_inst sg13g2_nand2_2 clock_replica_$index [um $x] [um $y]]
+  [input_iterm $stage A] connect $stage_in
+  [input_iterm $stage B] connect $tie_net
+  set stage_in [new_net clock_replica_n$index]
+  [input_iterm $stage Y] connect $stage_in
+  lappend replica $stage
+}
+[input_iterm $sys_buffer A] connect $stage_in
+
+# global_connect skips cells that are dont_touch
+global_connect
+foreach inst $replica {
+  $inst setDoNotTouch 1
 }
 detailed_placement
 puts "clock: trees from [llength $roots] nets, [llength $muxes] behind root buffers"
