@@ -46,6 +46,36 @@ early: place-roi_sector netlist-cebalrai_roi
 ci: check bench early floorplan-check
 
 # full sign-off from a clean checkout: every level to gds, then the command at each level
-signoff: finish-roi_sector abstract-roi_sector finish-cebalrai_roi
-	signoff run signoff/roi_sector.toml
-	signoff run signoff/cebalrai_roi.toml
+# The project's scripts read the command's netlists and parasitics, so they run after it, and every step
+# runs even when one before it fails.
+PROJECT_CHECKS = check-flat-timing check-clocks check-utilization check-fourstate check-scan check-rateswitch
+
+signoff: finish-roi_sector abstract-roi_sector finish-cebalrai_roi abstract-cebalrai_roi
+	@failed=0; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml -j $(NUM_CORES) || failed=1; \
+	done; \
+	for check in $(PROJECT_CHECKS) handoff; do \
+		$(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# hand-off views of each level: gds, lef, liberty by corner, netlist, spef and sdc by mode
+HANDOFF = build/handoff
+MODES := full reduced shift
+
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS))
+
+$(addprefix handoff-,$(LEVELS)): handoff-%: finish-% abstract-%
+	@rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
+	cp $(call results,$*)/6_final.gds $(call results,$*)/6_final.v $(call results,$*)/6_final.spef \
+		$(call results,$*)/$*.lef $(HANDOFF)/$*/
+	cp $(foreach corner,slow typ fast,$(call results,$*)/$*_$(corner).lib) $(HANDOFF)/$*/
+	for mode in $(MODES); do \
+		HANDOFF_ODB=$(call results,$*)/6_final.odb HANDOFF_LEVEL=$* HANDOFF_MODE=$$mode \
+		$(if $(filter cebalrai_roi,$*),HANDOFF_SECTOR_LIB=$(call results,roi_sector)/roi_sector_typ.lib) \
+		HANDOFF_OUT=$(HANDOFF)/$*/$*.$$mode.sdc \
+			openroad -no_splash -exit scripts/write_mode_sdc.tcl > $(HANDOFF)/$*/$*.$$mode.sdc.log 2>&1 || exit 1; \
+	done
+	@ls $(HANDOFF)/$*

@@ -45,3 +45,6 @@ puts "antennas: $::diodes diodes beside the partitions"
 
 global_connect
 detailed_placement
+
+# the database keeps the adjustments of its floorplan, which may be older
+source $::env(FASTROUTE_TCL)
