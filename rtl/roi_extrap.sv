@@ -92,13 +92,15 @@ module roi_extrap (
     .gated_clk(clk_stage)
   );
 
-  always_ff @(posedge clk_stage or negedge rst_n) begin
+  // the valid flags stay on the free-running clock with an enable, so that the first edges after a core reset
+  // clear them in simulation too, where a reset net that starts low never shows the falling edge
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       prod_valid <= 1'b0;
       sum_valid <= 1'b0;
       window_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       in_valid <= track_valid;
       prod_valid <= in_valid;
       sum_valid <= prod_valid;

@@ -36,10 +36,10 @@ module cebalrai_roi_tb;
   logic clk_ro = 0;
   logic clk_cfg = 0;
   logic clk_scan = 0;
-  logic rst_sys_n = 0;
-  logic rst_core_n = 0;
-  logic rst_ro_n = 0;
-  logic rst_cfg_n = 0;
+  logic rst_sys_n = 1;
+  logic rst_core_n = 1;
+  logic rst_ro_n = 1;
+  logic rst_cfg_n = 1;
   logic scan_mode = 0;
   logic scan_en = 0;
   logic [9:0] scan_in = '0;
@@ -1251,6 +1251,13 @@ module cebalrai_roi_tb;
   // startup
 
   task automatic start_up();
+    // assert the resets after time zero, while clk_core is still stopped, because an asynchronous reset acts only on
+    // its falling edge in simulation and would otherwise leave the core flops at their power-on values
+    #1;
+    rst_sys_n = 0;
+    rst_core_n = 0;
+    rst_ro_n = 0;
+    rst_cfg_n = 0;
     reset_image();
     cfg_hist.delete();
     cfg_hist.push_back(default_config());
