@@ -307,6 +307,10 @@ module cebalrai_roi_tb;
   bit pace_hits = 1;
   int hit_lead = 1;
 
+  // hold inside an event
+  int hold_event = -1;
+  int hold_word [8];
+
   initial begin
     for (int k = 0; k < 8; k++) begin
       hit_event_ptr[k] = 0;
@@ -353,6 +357,11 @@ module cebalrai_roi_tb;
       hit_active[k] = 1;
       hit_word_ptr[k] = 0;
       events[hit_event_ptr[k]].stream_first[k] = $realtime;
+    end
+    if (hit_active[k] && hit_event_ptr[k] == hold_event && hit_word_ptr[k] == hold_word[k]) begin
+      hit_valid[k] = 0;
+      hit_data[k] = rand32();
+      return;
     end
     if (hit_active[k]) begin
       ev = events[hit_event_ptr[k]];
@@ -691,6 +700,20 @@ module cebalrai_roi_tb;
     wait_status(full);
   endtask
 
+  // CTRL changes on the clk_cfg edge that raises its acknowledge
+  realtime ctrl_changed = -1.0;
+
+  always @(posedge cfg_ack) if (reg_write && reg_addr == ADDR_CTRL) ctrl_changed = $realtime;
+
+  // after rate_full is cleared, the pll select falls on the third falling clk_pll edge and the sys
+  // select rises on the third falling clk_sys edge after that, so clk_core is still stopped for a
+  // clk_sys cycle after the first of those edges
+  task automatic wait_core_paused(realtime since);
+    wait (ctrl_changed > since);
+    repeat (3) @(negedge clk_pll);
+    @(negedge clk_sys);
+  endtask
+
   // stimulus
 
   function automatic roi_event open_event();
@@ -748,7 +771,6 @@ module cebalrai_roi_tb;
   always @(posedge clk_sys) if (!trk_ready) trk_low_after_cfg_reset = 1;
 
   task automatic pulse_reset(reset_kind_t kind, int cycles);
-    reset_record_t r;
     realtime period;
     case (kind)
       RESET_SYS: period = SYS_PERIOD;
@@ -757,6 +779,11 @@ module cebalrai_roi_tb;
       default: period = CFG_PERIOD;
     endcase
     #(real'(rand_range(0, 9999)) * period / 10000.0);
+    reset_now(kind, real'(cycles) * period + real'(rand_range(0, 9999)) * period / 10000.0);
+  endtask
+
+  task automatic reset_now(reset_kind_t kind, realtime width);
+    reset_record_t r;
     r.kind = kind;
     r.asserted = $realtime;
     r.first_open = mon_next;
@@ -784,7 +811,7 @@ module cebalrai_roi_tb;
       end
     endcase
     note($sformatf("%s asserted", kind.name()));
-    #(real'(cycles) * period + real'(rand_range(0, 9999)) * period / 10000.0);
+    #(width);
     case (kind)
       RESET_SYS: rst_sys_n = 1;
       RESET_CORE: rst_core_n = 1;
@@ -1421,6 +1448,10 @@ module cebalrai_roi_tb;
   task automatic test_rate_switch();
     config_t c = default_config();
     bit full = 0;
+    roi_event ev;
+    realtime start;
+    int first;
+    int last;
     next_tag = 8'h71;
     add_workload(30, c, 6, 30, 0);
     pace_events(0, $realtime + 200.0, 2500.0);
@@ -1430,17 +1461,123 @@ module cebalrai_roi_tb;
       set_rate(full);
       note($sformatf("rate_full now %0d", full));
     end
+
+    // trailer-only events around the stop of clk_core, which fill the close-record buffer, so some
+    // records are lost and their events are taken as dropped
+    add_workload(2, c, 6, 30, 0);
+    first = events.size();
+    for (int n = 0; n < 16; n++) begin
+      ev = open_event();
+      if (chance(50)) void'(ev.add_track(rng, c, rand_range(0, 4095), rand_range(0, 1023), 0, 0, 0, 0));
+      close_event(ev);
+      ev.droppable = 1;
+    end
+    last = events.size();
+    add_workload(6, c, 6, 30, 0);
+    track_stop_at = first;
+    hit_stop_at = first;
+    while (trk_event_ptr < first) @(posedge clk_sys);
+    for (int k = 0; k < 8; k++) while (hit_event_ptr[k] < first) @(posedge clk_sys);
+    wait_trailers(first - 1, 20000.0);
+    pace_hits = 0;
+    start = $realtime;
+    fork
+      set_rate(0);
+      begin
+        // CTRL changes three clk_cfg cycles after the request, so the streams start about four
+        // clk_sys cycles ahead of the stop
+        wait (cfg_req && cfg_we && cfg_addr == ADDR_CTRL);
+        start = $realtime;
+        #200.0;
+        track_stop_at = -1;
+        hit_stop_at = last;
+      end
+    join
+    note($sformatf("CTRL changed %0.1f ns after its request", ctrl_changed - start));
+    for (int k = 0; k < 8; k++) while (hit_event_ptr[k] < last) @(posedge clk_sys);
+    #2000.0;
+    pace_hits = 1;
+    hit_stop_at = -1;
+
+    // rst_sys_n inside the stop of a switch
+    set_rate(1);
+    first = events.size();
+    add_workload(14, c, 6, 30, 0);
+    pace_events(first, $realtime, 1000.0);
+    wait_event_started(first + 3);
+    sys_cycles(rand_range(0, 20));
+    start = $realtime;
+    fork
+      set_rate(0);
+      begin
+        wait_core_paused(start);
+        #1.0;
+        reset_now(RESET_SYS, real'(rand_range(2, 9)));
+      end
+    join
+
     drain(40000.0);
     check_all();
     check_counters(1, 1);
-    expect_register(ADDR_STATUS, STATUS_FULL);
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
   endtask
 
   // one reset alone in mid-traffic
 
+  // lost end-of-event word, then first track 0x00
+  task automatic sys_reset_cases(config_t c);
+    roi_event ev;
+    int long_event;
+    int quiet;
+    int zero;
+    while (trk_event_ptr < events.size()) @(posedge clk_sys);
+    set_rate(0);
+
+    long_event = events.size();
+    add_workload(1, c, 10, 30, 0);
+    add_workload(6, c, 3, 30, 0);
+    quiet = events.size();
+    ev = open_event();
+    for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, 6);
+    close_event(ev);
+    zero = events.size();
+    add_workload(6, c, 4, 30, 0);
+    if (events[zero].tag != 8'h00) fail($sformatf("event %0d has tag %02x, not 00", zero, events[zero].tag));
+
+    // forty tracks at the reduced rate fill the track buffer, so the reset empties it with the
+    // end-of-event word inside
+    track_stop_at = long_event + 1;
+    hit_stop_at = quiet;
+    while (!events[long_event].eoe_done) @(posedge clk_sys);
+    sys_cycles(rand_range(1, 3));
+    #(real'(rand_range(1, 24)));
+    reset_now(RESET_SYS, real'(rand_range(3, 6)) * SYS_PERIOD);
+    track_stop_at = quiet;
+
+    // streams wait until the tracks of 0x00 have reached the readers
+    for (int k = 0; k < 8; k++) while (hit_event_ptr[k] < quiet) @(posedge clk_sys);
+    wait_trailers(quiet - 1, 20000.0);
+    pulse_reset(RESET_SYS, rand_range(3, 8));
+    track_stop_at = -1;
+    while (trk_event_ptr <= zero) @(posedge clk_sys);
+    #1000.0;
+    hit_stop_at = -1;
+  endtask
+
+  // a short rst_core_n while close records cross, so that clk_core runs again before the writers
+  // have seen the reset
+  task automatic core_reset_after_trailers();
+    int target = trk_event_ptr + 1;
+    for (int k = 0; k < 8; k++) while (!events[target].stream_done[k]) @(posedge clk_sys);
+    sys_cycles(rand_range(1, 3));
+    #(real'(rand_range(1, 24)));
+    reset_now(RESET_CORE, real'(rand_range(10, 40)));
+    trailers_since_core_reset = 0;
+  endtask
+
   task automatic test_reset(reset_kind_t kind);
     config_t c = default_config();
-    next_tag = kind == RESET_SYS ? 8'h5E : kind == RESET_CORE ? 8'hA3 : 8'h17;
+    next_tag = kind == RESET_SYS ? 8'hD6 : kind == RESET_CORE ? 8'hA3 : 8'h17;
     set_rate(1);
     if (kind == RESET_RO) begin
       ready_mode = 1;
@@ -1467,10 +1604,15 @@ module cebalrai_roi_tb;
       repeat (20) @(posedge clk_ro);
       ready_mode = 1;
     end
+    if (kind == RESET_SYS) sys_reset_cases(c);
+    if (kind == RESET_CORE) begin
+      wait_event_started(22);
+      core_reset_after_trailers();
+    end
     drain(20000.0);
     check_all();
     check_counters(1, kind != RESET_RO);
-    expect_register(ADDR_STATUS, STATUS_FULL);
+    expect_register(ADDR_STATUS, kind == RESET_SYS ? STATUS_REDUCED : STATUS_FULL);
   endtask
 
   // configuration reset, then a core reset with tracks waiting
@@ -1563,6 +1705,20 @@ module cebalrai_roi_tb;
 
   // ring full behind a stalled readout
 
+  function automatic void bins_first(roi_event ev, int k, int bin_list[4]);
+    logic [31:0] front[$];
+    logic [31:0] rest[$];
+    bit in_bins;
+    foreach (ev.words[k][i]) begin
+      in_bins = 0;
+      if (!ev.words[k][i][31])
+        foreach (bin_list[j]) if (int'(ev.words[k][i][22:19]) == bin_list[j]) in_bins = 1;
+      if (in_bins) front.push_back(ev.words[k][i]);
+      else rest.push_back(ev.words[k][i]);
+    end
+    ev.words[k] = {front, rest};
+  endfunction
+
   task automatic test_ring_full();
     config_t c = default_config();
     roi_event ev;
@@ -1570,6 +1726,8 @@ module cebalrai_roi_tb;
     point_t pa;
     point_t pb;
     int flood;
+    int late;
+    int held_bins [4][4];
     next_tag = 8'h0D;
     set_rate(1);
     hit_drops_exact = 0;
@@ -1577,22 +1735,28 @@ module cebalrai_roi_tb;
     wait_event_started(3);
     sys_cycles(rand_range(0, 30));
 
-    // two tracks a partition with hundreds of doublets, so that both readers stall
-    // inside this event while its marker has already passed
+    // two tracks a partition over full bins, where every layer-B hit matches every candidate, so
+    // both readers stall inside this event while its marker has already passed
     ready_mode = 2;
     pace_hits = 0;
     flood = events.size();
     ev = open_event();
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < 2; i++) begin
-        t = ev.add_track(rng, c, s * 1024 + rand_range(40, 980), 64 * rand_range(1, 15),
-                         rand_range(-512, 511), 0, 1, 0);
+        held_bins[s][2 * i] = i == 0 ? rand_range(1, 6) : rand_range(8, 14);
+        held_bins[s][2 * i + 1] = held_bins[s][2 * i] + 1;
+        t = ev.add_track(rng, c, s * 1024 + rand_range(40, 980), 64 * held_bins[s][2 * i] + 62,
+                         rand_range(-512, 511), 0, 0, 0);
         pa = layer_point(t, c.radius_a);
         pb = layer_point(t, c.radius_b);
-        for (int j = 0; j < 8; j++)
-          void'(ev.add_hit(rng, 0, pa.gcol + rand_range(-2, 2), pa.row + rand_range(-2, 1)));
-        for (int j = 0; j < 16; j++)
-          void'(ev.add_hit(rng, 1, pb.gcol + rand_range(-2, 2), pb.row - 4 + j % 8));
+        for (int dc = -2; dc <= 2; dc++) begin
+          for (int dr = 0; dr < 2; dr++) begin
+            void'(ev.add_hit(rng, 0, pa.gcol + dc, pa.row + dr));
+            void'(ev.add_hit(rng, 1, pb.gcol + dc, pb.row + dr));
+            void'(ev.add_hit(rng, 1, pb.gcol + dc, pb.row + dr + 2));
+          end
+        end
+        for (int j = 0; j < 3; j++) void'(ev.add_hit(rng, 0, pa.gcol + j - 1, pa.row + 2 + j % 2));
       end
     end
     close_event(ev);
@@ -1604,8 +1768,29 @@ module cebalrai_roi_tb;
         for (int i = 0; i < 8; i++) void'(ev.add_random_track(rng, c, s, 0));
       ev.add_background(rng, c, 30);
       for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, 16);
+      if (n < 8)
+        for (int s = 0; s < 4; s++)
+          for (int j = 0; j < 4; j++)
+            for (int i = 0; i < 9; i++)
+              void'(ev.add_hit(rng, 1, s * 1024 + rand_range(0, 1023), 64 * held_bins[s][j] + rand_range(0, 63)));
       close_event(ev);
     end
+
+    // release in mid-event on a full ring
+    late = flood + 8;
+    for (int k = 4; k < 8; k++) bins_first(events[late], k, held_bins[k - 4]);
+    for (int k = 0; k < 8; k++)
+      hold_word[k] = k < 4 ? 0 : max2(events[late].words[k].size() * 3 / 4, 37);
+    hold_event = late;
+    for (int k = 0; k < 8; k++)
+      while (hit_event_ptr[k] < late || hit_word_ptr[k] < hold_word[k]) @(posedge clk_sys);
+    note($sformatf("hit streams held inside event %0d", late));
+    #2000.0;
+    ready_mode = 0;
+    while (!events[flood].has_trailer) @(posedge clk_ro);
+    sys_cycles(20);
+    hold_event = -1;
+
     for (int k = 0; k < 8; k++) while (hit_event_ptr[k] < flood + 24) @(posedge clk_sys);
     note("hit streams 24 events past the stall");
 
@@ -1619,6 +1804,8 @@ module cebalrai_roi_tb;
     foreach (events[e]) events[e].droppable = 1;
     check_all();
     if (events_with_drops == 0) fail("no event was dropped, so the ring never filled");
+    if (events[late].has_trailer)
+      note($sformatf("event %0d, held in its streams: trailer %016x", late, events[late].trailer));
     for (int e = events.size() - 5; e < events.size(); e++)
       if (events[e].has_trailer && events[e].trailer[38:31] != 0)
         fail($sformatf("event %0d still dropped after the ring drained", e));
