@@ -35,9 +35,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
 # core clock
 # Repair sees both rates at once because the select flip-flops are left free, so clk_pll and clk_sys both reach the core registers through the mux, clk_pll with full-rate setup and clk_sys with the synchronous reduced-rate paths and their hold.
 # Two generated clocks on the root pin stop the tree builder, so clk_core and clk_core_reduced take over from them only once the tree is built.
+# They are clocks of their own at the root here, not generated ones: with both corners in one session a generated clock's source latency takes the slow corner's mux delay at the fast corner too, and repair then sees 0.6 ns of false hold skew on every core path. Only reduced-rate crossings to clk_sys depend on that latency, so clk_core_reduced gets the fast corner's mux delay, which the tree stage measures, and its setup at 25 ns is left about 0.6 ns short at slow.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  create_generated_clock -name clk_core -source [get_ports clk_pll] -master_clock clk_pll -combinational $core_root
-  create_generated_clock -name clk_core_reduced -source [get_ports clk_sys] -master_clock clk_sys -combinational -add $core_root
+  if {![info exists ::core_root_latency]} {
+    error "the mux delay to the core root is not measured"
+  }
+  create_clock -name clk_core -period 8.695 $core_root
+  create_clock -name clk_core_reduced -period 25.0 -add $core_root
+  set_clock_latency -source $::core_root_latency [get_clocks clk_core_reduced]
   set_clock_groups -logically_exclusive -group clk_core -group clk_core_reduced
   set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
   set_clock_uncertainty -setup 0.75 [get_clocks clk_core_reduced]

@@ -27,3 +27,8 @@ set_output_delay {*}$tester -min 0.0 $scan_outputs
 # functional outputs
 # no neighbour samples the functional outputs while the chains shift, so they are only bounded within one clk_scan period
 set_max_delay -ignore_clock_latency 40.0 -to [concat $track_outputs $readout_outputs $register_outputs]
+
+# crossing capture registers
+# The kit's scan flip-flops check D against the clock whatever SCE holds, and while the chains shift scan_en holds SCE high, so D carries nothing. Under clk_scan the short clk_cfg and clk_ro trees (2.7 ns targets, against 5.1 ns for clk_core) show as hold misses of up to 4 ns on the D inputs that their crossings feed in the core, so hold is left out there, and only there. The scan shift simulation shows every chain flip-flop taking SCD in this mode.
+set crossing_captures [get_pins -hierarchical {u_shadow?shadow_*/D u_shadow?u_sync_request?stage*/D u_readout?g_read_sync*/D u_regs?u_sync_*_request?stage*/D}]
+set_false_path -hold -to $crossing_captures

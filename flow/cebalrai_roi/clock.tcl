@@ -14,6 +14,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(FLOW_BLOCK)/clock_pins.tcl
 
+# the flow's constraints start clk_core_reduced at the core root with this latency
+set core_root [lindex [get_pins -hierarchical u_test_mux_core?u_nand_out/Y] 0]
+set ::core_root_latency [format %.3f [pin_arrival $core_root fast]]
+puts "clock: clk_sys reaches the core root $::core_root_latency ns after its port at the fast corner"
+
 # The tree is built without timing repair, and the constraints are read again
 # with the tree in place. They add the generated clocks on the clock mux,
 # which the tree builder cannot take, and the port budgets then count from

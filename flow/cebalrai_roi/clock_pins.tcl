@@ -9,8 +9,9 @@
 set ::pin_slack {slow 0.5 fast 0.165}
 
 proc pin_arrival { pin corner } {
+  sta::find_timing 1
   set latest {}
-  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   while { [$paths has_next] } {
     set path [$paths next]
@@ -25,7 +26,7 @@ proc pin_arrival { pin corner } {
   }
   $paths finish
   if { $latest eq {} } {
-    error "no clk_sys arrival at $pin at the $corner corner"
+    error "no clk_sys arrival at [get_full_name $pin] at the $corner corner"
   }
   return $latest
 }
@@ -33,11 +34,10 @@ proc pin_arrival { pin corner } {
 # differences clk_core minus clk_sys by corner, and their score
 proc pin_differences { sector } {
   global pin_slack
-  sta::find_timing 1
   set result {}
   set score 0.0
   dict for {corner slack} $pin_slack {
-    set difference [expr { [pin_arrival $sector/clk_core $corner] - [pin_arrival $sector/clk_sys $corner] }]
+    set difference [expr { [pin_arrival [get_pins $sector/clk_core] $corner] - [pin_arrival [get_pins $sector/clk_sys] $corner] }]
     dict set result $corner $difference
     set score [expr { max($score, abs($difference) / $slack) }]
   }
