@@ -10,7 +10,9 @@ ROI_SECTOR_SDC ?= constraints/roi_sector.flow.sdc
 CEBALRAI_ROI_SDC ?= constraints/cebalrai_roi.flow.sdc
 
 FLOW_LEVELS = roi_sector cebalrai_roi
-FLOW_STAGES = synth floorplan place cts route finish abstract
+FLOW_STAGES = synth floorplan place cts route eco finish abstract
+stages.roi_sector = synth floorplan place cts route finish abstract
+stages.cebalrai_roi = synth floorplan place cts route eco finish abstract
 
 flow_sdc.roi_sector = $(ROI_SECTOR_SDC)
 flow_sdc.cebalrai_roi = $(CEBALRAI_ROI_SDC)
@@ -28,6 +30,7 @@ output.floorplan = 2_floorplan.odb
 output.place = 3_place.odb
 output.cts = 4_cts.odb
 output.route = 5_route.odb
+output.eco = 5_4_eco.odb
 output.finish = 6_final.gds
 output.abstract = $(1).lef
 
@@ -35,7 +38,9 @@ previous.floorplan = synth
 previous.place = floorplan
 previous.cts = place
 previous.route = cts
+previous.eco = route
 previous.finish = route
+previous.finish.cebalrai_roi = eco
 previous.abstract = finish
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,6 +48,24 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
 	SDC_FILE=$(abspath $(flow_sdc.$(1))) \
 	NUM_CORES=$(NUM_CORES)
+
+# The routed top gets a scripted ECO: hold of the scan shift mode, one corner
+# a session, then repair on extracted wires and incremental routing. ORFS's
+# run target does not pass on a script's failure, so each step must leave its
+# database behind.
+stamp_files.cebalrai_roi.eco = flow/cebalrai_roi/eco.tcl flow/cebalrai_roi/eco_shift.tcl \
+	flow/common/eco_procs.tcl constraints/cebalrai_roi.shift.sdc
+eco_results = $(abspath $(FLOW_BUILD)/cebalrai_roi/results/ihp-sg13g2/cebalrai_roi/base)
+eco_step = rm -f $(eco_results)/$(3) && \
+	ECO_IN=$(eco_results)/$(2) ECO_OUT=$(eco_results)/$(3) ECO_TOUCHED=$(eco_results)/eco_touched.txt $(4) \
+	$(call orfs,cebalrai_roi) RUN_SCRIPT=$(CURDIR)/flow/cebalrai_roi/$(1) \
+	RUN_LOG_NAME_STEM=$(basename $(3)) run > /dev/null && \
+	test -f $(eco_results)/$(3)
+after.cebalrai_roi.eco = rm -f $(eco_results)/eco_touched.txt && \
+	$(call eco_step,eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_fast.odb,ECO_CORNER=fast) && \
+	$(call eco_step,eco_shift.tcl,5_4_eco_shift_fast.odb,5_4_eco_shift.odb,ECO_CORNER=slow) && \
+	$(call eco_step,eco.tcl,5_4_eco_shift.odb,5_4_eco.odb) && \
+	cp $(eco_results)/5_4_eco.odb $(eco_results)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps
 results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
@@ -53,9 +76,10 @@ vars_file = $(FLOW_BUILD)/$(1)/objects/ihp-sg13g2/$(1)/base/vars.sh
 # written once the stage has finished.
 define flow_stage
 .PHONY: $(2)-$(1)
-$(2)-$(1): $(if $(previous.$(2)),$(previous.$(2))-$(1)) flow-vars-$(1)
+$(2)-$(1): $(if $(or $(previous.$(2).$(1)),$(previous.$(2))),$(or $(previous.$(2).$(1)),$(previous.$(2)))-$(1)) flow-vars-$(1)
 	@mkdir -p $(call stamps,$(1))
-	@hash=$$$$(tclsh flow/common/stamp.tcl $(call vars_file,$(1)) $(call stamps,$(1)) $(2)) && \
+	@hash=$$$$(STAMP_STAGES="$(stages.$(1))" STAMP_FILES="$(stamp_files.$(1).$(2))" \
+		tclsh flow/common/stamp.tcl $(call vars_file,$(1)) $(call stamps,$(1)) $(2)) && \
 	if [ "$$$$hash" = "$$$$(cat $(call stamps,$(1))/$(2) 2>/dev/null)" ] && \
 		[ -f $(call results,$(1))/$(call output.$(2),$(1)) ]; then \
 		echo "$(1) $(2): up to date"; \
@@ -66,6 +90,7 @@ $(2)-$(1): $(if $(previous.$(2)),$(previous.$(2))-$(1)) flow-vars-$(1)
 		fi; \
 		rm -f $(call stamps,$(1))/$(2) && \
 		$(foreach goal,$(orfs_goals.$(2)),$(call orfs,$(1)) $(subst @, CORNERS=,$(goal)) &&) \
+		$(if $(after.$(1).$(2)),$(after.$(1).$(2)) &&) \
 		mv $(call stamps,$(1))/$(2).inputs.new $(call stamps,$(1))/$(2).inputs && \
 		echo "$$$$hash" > $(call stamps,$(1))/$(2); \
 	fi
@@ -79,7 +104,7 @@ flow-vars-$(1):
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_vars,$(level))))
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(stages.$(level)),$(eval $(call flow_stage,$(level),$(stage)))))
 
 # the top reads the partition's abstract
 synth-cebalrai_roi: abstract-roi_sector

@@ -3,12 +3,16 @@
 lassign $argv vars_file stamp_dir stage
 
 set stages {synth floorplan place cts route finish abstract}
+if { [info exists env(STAMP_STAGES)] && $env(STAMP_STAGES) ne "" } {
+  set stages $env(STAMP_STAGES)
+}
 set orfs_stages {
   synth synth
   floorplan floorplan
   place place
   cts cts
   route {grt route}
+  eco {}
   finish final
   abstract generate_abstract
 }
@@ -131,6 +135,16 @@ foreach name [lsort $hashed] {
     if { [string first $project/ $word] == 0 && [file isfile $word] } {
       lappend files $word
     }
+  }
+}
+
+# files that a stage reads outside the flow's variables, such as an ECO's scripts
+if { [info exists env(STAMP_FILES)] } {
+  foreach path $env(STAMP_FILES) {
+    if { ![file isfile $path] } {
+      error "stage file $path does not exist"
+    }
+    lappend files [file normalize $path]
   }
 }
 

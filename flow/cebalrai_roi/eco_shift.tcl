@@ -1,0 +1,67 @@
+# scan shift hold, one corner a session
+# Shift mode has a timing view of its own, which the flow's constraints leave
+# out, so the chains' hops between clock trees are mended here: delay cells go
+# in front of each scan input that misses hold at this corner.
+source $::env(FLOW_COMMON)/procs.tcl
+source $::env(FLOW_COMMON)/eco_procs.tcl
+set corner $::env(ECO_CORNER)
+set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$suffix.lib
+foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/constraints/cebalrai_roi.shift.sdc
+set_propagated_clock [all_clocks]
+
+set margin 0.05
+remove_fillers
+mark_placed_cells
+set touched {}
+set count 0
+# path objects do not survive an edit, so the endpoints are listed by name first
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+  lappend endpoints [get_full_name [$path pin]]
+}
+foreach name $endpoints {
+  set port [get_ports -quiet $name]
+  for { set index 0 } { $index < 8 } { incr index } {
+    set object [expr { $port ne "" ? $port : [get_pins $name] }]
+    set slack [get_property $object slack_min]
+    if { $slack >= $margin } {
+      break
+    }
+    set cell [expr { $margin - $slack > 0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1" }]
+    set buffer eco_shift_${corner}_$count
+
+    # the tester's hold at a scan output is not mended here
+    if { $port ne "" } {
+      puts "eco: $name is a port, left as it is"
+      break
+    } else {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend touched [[$iterm getNet] getName]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [um $x] [um $y]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+    }
+    lappend touched ${buffer}_net
+    incr count
+  }
+  puts [format "eco: %s hold %.3f ns at %s after %d cells" $name $slack $corner $index]
+}
+puts "eco: $count delay cells for shift-mode hold at the $corner corner"
+legalize_new_cells
+global_connect
+
+set file [open $::env(ECO_TOUCHED) a]
+foreach net [lsort -unique $touched] {
+  puts $file $net
+}
+close $file
+write_db $::env(ECO_OUT)
