@@ -26,8 +26,8 @@ lint:
 
 # function checks of both levels, as run in ci
 bench:
-	signoff run signoff/roi_sector.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/roi_sector.bench
-	signoff run signoff/cebalrai_roi.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/cebalrai_roi.bench
+	signoff run signoff/roi_sector.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/roi_sector.bench
+	signoff run signoff/cebalrai_roi.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/cebalrai_roi.bench
 
 check:
 	python3 -m unittest discover -s tests/model

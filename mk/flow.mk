@@ -11,7 +11,7 @@ CEBALRAI_ROI_SDC ?= constraints/cebalrai_roi.flow.sdc
 
 FLOW_LEVELS = roi_sector cebalrai_roi
 FLOW_STAGES = synth floorplan place cts route eco finish abstract
-stages.roi_sector = synth floorplan place cts route finish abstract
+stages.roi_sector = synth floorplan place cts route eco finish abstract
 stages.cebalrai_roi = synth floorplan place cts route eco finish abstract
 
 flow_sdc.roi_sector = $(ROI_SECTOR_SDC)
@@ -39,8 +39,7 @@ previous.place = floorplan
 previous.cts = place
 previous.route = cts
 previous.eco = route
-previous.finish = route
-previous.finish.cebalrai_roi = eco
+previous.finish = eco
 previous.abstract = finish
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -49,23 +48,27 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(flow_sdc.$(1))) \
 	NUM_CORES=$(NUM_CORES)
 
-# The routed top gets a scripted ECO: hold of the scan shift mode, one corner
-# a session, then repair on extracted wires and incremental routing. ORFS's
-# run target does not pass on a script's failure, so each step must leave its
-# database behind.
-stamp_files.cebalrai_roi.eco = flow/cebalrai_roi/eco.tcl flow/cebalrai_roi/eco_shift.tcl \
+# Each routed level gets a scripted ECO before its finish: edits or repair on
+# extracted wires, then routing again, and at the top first the hold of the
+# scan shift mode, one corner a session. ORFS's run target does not pass on a
+# script's failure, so each step must leave its database behind.
+stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_procs.tcl flow/roi_sector/eco_edits.tcl
+stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/cebalrai_roi/eco_shift.tcl \
 	flow/common/eco_procs.tcl constraints/cebalrai_roi.shift.sdc
-eco_results = $(abspath $(FLOW_BUILD)/cebalrai_roi/results/ihp-sg13g2/cebalrai_roi/base)
-eco_step = rm -f $(eco_results)/$(3) && \
-	ECO_IN=$(eco_results)/$(2) ECO_OUT=$(eco_results)/$(3) ECO_TOUCHED=$(eco_results)/eco_touched.txt $(4) \
-	$(call orfs,cebalrai_roi) RUN_SCRIPT=$(CURDIR)/flow/cebalrai_roi/$(1) \
-	RUN_LOG_NAME_STEM=$(basename $(3)) run > /dev/null && \
-	test -f $(eco_results)/$(3)
-after.cebalrai_roi.eco = rm -f $(eco_results)/eco_touched.txt && \
-	$(call eco_step,eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_fast.odb,ECO_CORNER=fast) && \
-	$(call eco_step,eco_shift.tcl,5_4_eco_shift_fast.odb,5_4_eco_shift.odb,ECO_CORNER=slow) && \
-	$(call eco_step,eco.tcl,5_4_eco_shift.odb,5_4_eco.odb) && \
-	cp $(eco_results)/5_4_eco.odb $(eco_results)/5_route.odb
+eco_results = $(abspath $(call results,$(1)))
+eco_step = rm -f $(call eco_results,$(1))/$(4) && \
+	ECO_IN=$(call eco_results,$(1))/$(3) ECO_OUT=$(call eco_results,$(1))/$(4) \
+	$(5) \
+	$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(basename $(4)) run > /dev/null && \
+	test -f $(call eco_results,$(1))/$(4)
+after.roi_sector.eco = \
+	$(call eco_step,roi_sector,common/eco.tcl,5_3_fillcell.odb,5_4_eco.odb,ECO_EDITS=$(CURDIR)/flow/roi_sector/eco_edits.tcl) && \
+	cp $(call eco_results,roi_sector)/5_4_eco.odb $(call eco_results,roi_sector)/5_route.odb
+after.cebalrai_roi.eco = \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_fast.odb,ECO_CORNER=fast) && \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_4_eco_shift_fast.odb,5_4_eco_shift.odb,ECO_CORNER=slow) && \
+	$(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco_shift.odb,5_4_eco.odb) && \
+	cp $(call eco_results,cebalrai_roi)/5_4_eco.odb $(call eco_results,cebalrai_roi)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps
 results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base

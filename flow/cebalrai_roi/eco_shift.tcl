@@ -21,7 +21,6 @@ set_propagated_clock [all_clocks]
 set margin 0.05
 remove_fillers
 mark_placed_cells
-set touched {}
 set count 0
 # path objects do not survive an edit, so the endpoints are listed by name first
 set endpoints {}
@@ -46,11 +45,9 @@ foreach name $endpoints {
     } else {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       lassign [[$iterm getInst] getLocation] x y
-      lappend touched [[$iterm getNet] getName]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [um $x] [um $y]] \
         -buffer_name $buffer -net_name ${buffer}_net
     }
-    lappend touched ${buffer}_net
     incr count
   }
   puts [format "eco: %s hold %.3f ns at %s after %d cells" $name $slack $corner $index]
@@ -58,10 +55,4 @@ foreach name $endpoints {
 puts "eco: $count delay cells for shift-mode hold at the $corner corner"
 legalize_new_cells
 global_connect
-
-set file [open $::env(ECO_TOUCHED) a]
-foreach net [lsort -unique $touched] {
-  puts $file $net
-}
-close $file
 write_db $::env(ECO_OUT)

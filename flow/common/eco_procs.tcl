@@ -1,5 +1,6 @@
 # Cells that were placed before an ECO stay where they are while the new ones
-# are legalized, so that their wires stay valid.
+# are legalized, so that the trees and paths that the flow closed keep their
+# places.
 proc legalize_new_cells { } {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -21,19 +22,17 @@ proc mark_placed_cells { } {
   }
 }
 
-# pins and their positions, for each signal net
-proc net_signatures { } {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
-    }
-    dict set signatures [$net getName] [lsort $pins]
+# A cell that takes a larger master may move.
+proc swap_master { name master_name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "no instance $name"
   }
-  return $signatures
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "no cell $master_name"
+  }
+  $inst swapMaster $master
+  $inst clearUserFlag1
+  puts "eco: $name is now $master_name"
 }

@@ -1,1 +1,0 @@
-# No ECO has been made to this level yet.
