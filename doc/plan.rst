@@ -254,6 +254,8 @@ Clock trees
 
 The ``clk_core`` and ``clk_sys`` trees are built to a common insertion delay from their sources, below 5.1 ns, with skew within 0.6 ns for ``clk_core`` in both rate modes and 0.8 ns for ``clk_sys``, over every register and SRAM clock pin of the top and the four partitions. ``clk_ro`` and ``clk_cfg`` stay within 2.7 ns of insertion and 0.5 ns of skew. The top's tree allows for each partition's internal latency from its timing views.
 
+The clock mux takes ``clk_sys`` from the output of its test mux, ahead of the ``clk_sys`` tree, and the ``clk_sys`` tree starts behind a replica of the four nand stages that ``clk_sys`` passes on its way to the core root. The two trees are then alike at every corner up to their roots. A partition times its ``clk_sys`` and ``clk_core`` pins as one clock in reduced mode, and its crossing registers keep at least 0.5 ns of hold slack at the slow corner and 0.165 ns at the fast one. After the tree is built, the earlier of each partition's two clock pins gets buffers until the larger of its two differences, each against that slack, is least.
+
 Test
 ----
 
