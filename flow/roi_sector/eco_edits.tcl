@@ -1,7 +1,20 @@
 # fifth build
-# Sign-off found one clock-gate enable 0.056 ns late at the slow corner, where
-# a single nor2b_1 drove 108 fF with a 1.38 ns slew, and one count-table
-# flip-flop driving 302.5 fF against its 300 fF limit. Both drivers take the
-# next size up.
-swap_master {u_win_in/_3047_} sg13g2_nor2b_2
+# Sign-off found the window queue's clock-gate enables up to 0.2 ns late at the
+# slow corner, each the output of a nor2b_1 that drives about 110 fF of gate
+# and wire with a 1.5 ns slew, and one count-table flip-flop driving 302.5 fF
+# against its 300 fF limit. Each of those drivers takes the next size up.
+set block [ord::get_db_block]
+set gates 0
+foreach inst [$block getInsts] {
+  if { ![string match u_win_in/g_entry*u_gate/u_cell [$inst getName]] } {
+    continue
+  }
+  set driver [output_iterm [[input_iterm $inst GATE] getNet]]
+  set master [[[$driver getInst] getMaster] getName]
+  if { [regexp {^(sg13g2_\w+)_1$} $master -> base] && [[ord::get_db] findMaster ${base}_2] ne "NULL" } {
+    swap_master [[$driver getInst] getName] ${base}_2
+    incr gates
+  }
+}
+puts "eco: $gates clock-gate enable drivers sized up"
 swap_master {u_writer_a/counts\[386\]$_DFF_P_} sg13g2_sdfrbpq_2
