@@ -48,12 +48,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(flow_sdc.$(1))) \
 	NUM_CORES=$(NUM_CORES)
 
-# Each routed level gets a scripted ECO before its finish: edits or repair on
-# extracted wires, then routing again, and at the top first the hold of the
-# scan shift mode, one corner a session. ORFS's run target does not pass on a
-# script's failure, so each step must leave its database behind.
-stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_procs.tcl flow/roi_sector/eco_edits.tcl
-stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/cebalrai_roi/eco_shift.tcl \
+# Each routed level gets a scripted ECO before its finish: its parasitics are
+# extracted in a session of their own, then come edits or repair, and at the
+# top first the hold of the scan shift mode, one corner a session, and the last
+# session routes the changed nets again. ORFS's run target does not pass on a
+# script's failure, so each step must leave its output behind.
+stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
+	flow/roi_sector/eco_edits.tcl
+stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/cebalrai_roi/eco_shift.tcl \
 	flow/common/eco_procs.tcl constraints/cebalrai_roi.shift.sdc
 eco_results = $(abspath $(call results,$(1)))
 eco_step = rm -f $(call eco_results,$(1))/$(4) && \
@@ -61,13 +63,20 @@ eco_step = rm -f $(call eco_results,$(1))/$(4) && \
 	$(5) \
 	$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(basename $(4)) run > /dev/null && \
 	test -f $(call eco_results,$(1))/$(4)
-after.roi_sector.eco = \
-	$(call eco_step,roi_sector,common/eco.tcl,5_3_fillcell.odb,5_4_eco.odb,ECO_EDITS=$(CURDIR)/flow/roi_sector/eco_edits.tcl) && \
+eco_extract = $(call eco_step,$(1),common/eco_extract.tcl,5_3_fillcell.odb,5_4_eco_in.spef)
+eco_spef = ECO_SPEF=$(call eco_results,$(1))/5_4_eco_in.spef
+after.roi_sector.eco = $(call eco_extract,roi_sector) && \
+	$(call eco_step,roi_sector,common/eco.tcl,5_3_fillcell.odb,5_4_eco.odb,\
+		$(call eco_spef,roi_sector) ECO_EDITS=$(CURDIR)/flow/roi_sector/eco_edits.tcl) && \
 	cp $(call eco_results,roi_sector)/5_4_eco.odb $(call eco_results,roi_sector)/5_route.odb
-after.cebalrai_roi.eco = \
-	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_fast.odb,ECO_CORNER=fast) && \
-	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_4_eco_shift_fast.odb,5_4_eco_shift.odb,ECO_CORNER=slow) && \
-	$(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco_shift.odb,5_4_eco.odb) && \
+shift_edits = $(call eco_results,cebalrai_roi)/5_4_eco_shift_$(1).tcl
+after.cebalrai_roi.eco = $(call eco_extract,cebalrai_roi) && \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_fast.tcl,\
+		$(call eco_spef,cebalrai_roi) ECO_CORNER=fast) && \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_slow.tcl,\
+		$(call eco_spef,cebalrai_roi) ECO_CORNER=slow ECO_REPLAY="$(call shift_edits,fast)") && \
+	$(call eco_step,cebalrai_roi,common/eco.tcl,5_3_fillcell.odb,5_4_eco.odb,\
+		$(call eco_spef,cebalrai_roi) ECO_REPLAY="$(call shift_edits,fast) $(call shift_edits,slow)") && \
 	cp $(call eco_results,cebalrai_roi)/5_4_eco.odb $(call eco_results,cebalrai_roi)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps

@@ -1,7 +1,9 @@
 # scan shift hold, one corner a session
 # Shift mode has a timing view of its own, which the flow's constraints leave
 # out, so the chains' hops between clock trees are mended here: delay cells go
-# in front of each scan input that misses hold at this corner.
+# in front of each scan input that misses hold at this corner. The session
+# writes its edits as a script, which later sessions replay in order; the
+# database is written only by the ECO's last session, which routes them.
 source $::env(FLOW_COMMON)/procs.tcl
 source $::env(FLOW_COMMON)/eco_procs.tcl
 set corner $::env(ECO_CORNER)
@@ -12,15 +14,20 @@ foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
 }
 read_db $::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/cebalrai_roi.shift.sdc
 set_propagated_clock [all_clocks]
+if { [info exists ::env(ECO_REPLAY)] } {
+  foreach script $::env(ECO_REPLAY) {
+    puts "eco: replaying $script"
+    source $script
+  }
+}
 
 set margin 0.05
-remove_fillers
-mark_placed_cells
+set edits [open $::env(ECO_OUT).tmp w]
+puts $edits "# shift-mode hold edits at the $corner corner, written by eco_shift.tcl"
 set count 0
 # path objects do not survive an edit, so the endpoints are listed by name first
 set endpoints {}
@@ -45,14 +52,15 @@ foreach name $endpoints {
     } else {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       lassign [[$iterm getInst] getLocation] x y
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [um $x] [um $y]] \
-        -buffer_name $buffer -net_name ${buffer}_net
+      set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s}] -location {%s %s} -buffer_name %s -net_name %s_net} \
+        $cell $name [um $x] [um $y] $buffer $buffer]
+      puts $edits $edit
+      eval $edit
     }
     incr count
   }
   puts [format "eco: %s hold %.3f ns at %s after %d cells" $name $slack $corner $index]
 }
 puts "eco: $count delay cells for shift-mode hold at the $corner corner"
-legalize_new_cells
-global_connect
-write_db $::env(ECO_OUT)
+close $edits
+file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)

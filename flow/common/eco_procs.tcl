@@ -16,10 +16,41 @@ proc legalize_new_cells { } {
   check_placement -verbose
 }
 
+# Each cell's master and place before the edits, so that the nets of every
+# new, resized or moved cell can be routed again.
 proc mark_placed_cells { } {
+  set ::eco_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     $inst setUserFlag1
+    dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
+}
+
+proc destroy_changed_wires { } {
+  set nets [dict create]
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { [dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: $changed cells new, resized or moved; wires of $destroyed of their [dict size $nets] nets removed"
 }
 
 # A cell that takes a larger master may move.
