@@ -256,6 +256,8 @@ The ``clk_core`` and ``clk_sys`` trees are built to a common insertion delay fro
 
 The clock mux takes ``clk_sys`` from the output of its test mux, ahead of the ``clk_sys`` tree, and the ``clk_sys`` tree starts behind a replica of the four nand stages that ``clk_sys`` passes on its way to the core root. The two trees are then alike at every corner up to their roots. A partition times its ``clk_sys`` and ``clk_core`` pins as one clock in reduced mode, and its crossing registers keep at least 0.5 ns of hold slack at the slow corner and 0.165 ns at the fast one. After the tree is built, the earlier of each partition's two clock pins gets buffers until the larger of its two differences, each against that slack, is least.
 
+The top's registers sit in the north, west and east strips and in the channels, around the four partitions. A tree built over the whole core puts its branch points among the partitions, and the router then takes their wires round them; in a trial build some top clock nets routed at three times their estimated length, with up to 2 ns of skew that the tree builder did not see. Each root of the top's trees (the four test mux outputs and the clock gates) therefore has its loads split by region, the regions being the strips and the five arms of the channels, rectangles free of partitions. Each region with loads gets a buffer at their centre, which the tree builder takes as a root of its own, and the root net reaches each region's buffer through the strips and channels. Once the trees stand, each region's buffer gets delay cells ahead of it until the mean arrival of its sinks at the slow corner is within 0.04 ns of the latest region of the same root.
+
 Test
 ----
 

@@ -77,6 +77,16 @@ foreach index {0 1 2 3} {
 }
 [input_iterm $sys_buffer A] connect $stage_in
 
+# region trees
+source $::env(FLOW_BLOCK)/clock_regions.tcl
+clock_regions::find
+set tree_nets {}
+foreach root $roots {
+  lappend tree_nets {*}[clock_regions::split_root $root]
+}
+set ::clock_region_split $clock_regions::split
+set roots $tree_nets
+
 # global_connect skips cells that are dont_touch
 global_connect
 foreach inst $replica {

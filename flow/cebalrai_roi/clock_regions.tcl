@@ -1,0 +1,365 @@
+# clock regions
+# The partitions fill the core but for the north, west and east strips and the
+# channels between them, and the top's registers sit in those. A tree built
+# over the whole core puts its branch points among the partitions, and the
+# router then takes their wires round them: on the first trees some clock nets
+# came out three times their estimated length, with up to 2 ns of skew that
+# the tree builder never saw. So each tree root's sinks are split by region,
+# the regions being rectangles free of partitions, and each region gets a tree
+# of its own from a buffer near its sinks. The region buffers hang on the root
+# net, which reaches each of them without crossing a partition, and their
+# arrivals are matched once the trees stand (clock.tcl).
+namespace eval clock_regions {
+  variable regions {}
+  variable split {}
+  variable targets {}
+}
+
+# name and box of each region, from the partitions' places
+proc clock_regions::find { } {
+  variable regions
+  lassign [core_box] cx0 cy0 cx1 cy1
+  set xs {}
+  set ys {}
+  foreach {name column row orientation} $block::sectors {
+    lassign [box_um [[[ord::get_db_block] findInst $name] getBBox]] x0 y0 x1 y1
+    dict set boxes $column,$row [list $x0 $y0 $x1 $y1]
+  }
+  lassign [dict get $boxes west,north] wn_x0 wn_y0 wn_x1 wn_y1
+  lassign [dict get $boxes east,south] es_x0 es_y0 es_x1 es_y1
+  lassign [dict get $boxes west,south] ws_x0 ws_y0 ws_x1 ws_y1
+  # west column x0..wn_x1, east column es_x0..es_x1; south row ..ws_y1, north row wn_y0..wn_y1
+  set regions [list \
+    north [list $cx0 $wn_y1 $cx1 $cy1] \
+    west [list $cx0 $cy0 $wn_x0 $wn_y1] \
+    east [list $es_x1 $cy0 $cx1 $wn_y1] \
+    channel_west [list $wn_x0 $ws_y1 $wn_x1 $wn_y0] \
+    channel_east [list $es_x0 $ws_y1 $es_x1 $wn_y0] \
+    channel_north [list $wn_x1 $wn_y0 $es_x0 $wn_y1] \
+    channel_south [list $wn_x1 $cy0 $es_x0 $ws_y1] \
+    channel_cross [list $wn_x1 $ws_y1 $es_x0 $wn_y0]]
+  return $regions
+}
+
+proc clock_regions::point_region { x y } {
+  variable regions
+  dict for {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 - 1 && $x <= $x1 + 1 && $y >= $y0 - 1 && $y <= $y1 + 1 } {
+      return $name
+    }
+  }
+  return ""
+}
+
+# a cell by its place, a partition by the pin's place on its edge
+proc clock_regions::load_point { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    set box [$iterm getBBox]
+    return [list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+  }
+  lassign [$inst getLocation] x y
+  return [list [um $x] [um $y]]
+}
+
+# Splits a root net's loads by region. The region nets are returned for the
+# tree builder; a root whose loads lie in one region keeps its net.
+proc clock_regions::split_root { net_name } {
+  variable split
+  set net [[ord::get_db_block] findNet $net_name]
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [load_point $iterm] x y
+    set region [point_region $x $y]
+    if { $region eq "" } {
+      error "clock load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $x $y lies in no region"
+    }
+    dict lappend groups $region $iterm
+  }
+  if { [dict size $groups] < 2 } {
+    return [list $net_name]
+  }
+  set nets {}
+  dict for {region iterms} $groups {
+    # the buffer stands at the loads' centre, inside the region
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+      lassign [load_point $iterm] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    lassign [dict get $clock_regions::regions $region] x0 y0 x1 y1
+    set x [expr { min(max($sx / [llength $iterms], $x0 + 5), $x1 - 10) }]
+    set y [expr { min(max($sy / [llength $iterms], $y0 + 5), $y1 - 10) }]
+    set name ${net_name}_$region
+    set buffer [new_inst sg13g2_buf_8 ${name}_buffer $x $y]
+    set region_net [new_net $name]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $region_net
+    }
+    [input_iterm $buffer A] connect $net
+    [input_iterm $buffer X] connect $region_net
+    lappend nets $name
+    dict lappend split $net_name $name
+    puts [format "clock: %s has %d loads in the %s region, buffered at %.1f %.1f" $net_name [llength $iterms] $region $x $y]
+  }
+  return $nets
+}
+
+proc clock_regions::iterm_name { iterm } {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# latest arrival of any clock at a pin, at a corner
+proc clock_regions::arrival { iterm corner } {
+  sta::find_timing 1
+  set pin [get_pins [iterm_name $iterm]]
+  set latest {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    set tag [$path tag]
+    if { [lindex $tag 1] eq $corner && [lindex $tag 4] eq "^" && [string match "*(clock prop)*" $tag] } {
+      set value [expr { [$path arrival] * 1e9 }]
+      if { $latest eq {} || $value > $latest } {
+        set latest $value
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# the sinks below a net, through the tree's buffers and inverters; a clock
+# gate counts as a sink, and a partition's pin is left out, since its latency
+# is matched by clock_pins.tcl
+proc clock_regions::sinks { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      continue
+    }
+    if { [regexp {^sg13g2_(buf|inv)_} [$master getName]] } {
+      set out [[output_iterm_of $inst] getNet]
+      if { $out ne "NULL" } {
+        lappend found {*}[sinks $out]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc clock_regions::mean_arrival { net_name corner } {
+  set net [[ord::get_db_block] findNet $net_name]
+  set total 0.0
+  set count 0
+  foreach iterm [sinks $net] {
+    set value [arrival $iterm $corner]
+    if { $value ne {} } {
+      set total [expr { $total + $value }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [expr { $total / $count }]
+}
+
+# Each region's buffer gets delay cells ahead of it until its sinks' mean
+# arrival at the slow corner comes within the tolerance of the latest region's.
+# Each step keeps the largest cell that does not pass the target.
+proc clock_regions::balance { { tolerance 0.04 } } {
+  variable split
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+  dict for {root nets} $split {
+    set means [dict create]
+    foreach net $nets {
+      set mean [mean_arrival $net slow]
+      if { $mean ne {} } {
+        dict set means $net $mean
+      }
+    }
+    if { [dict size $means] < 2 } {
+      continue
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    dict set clock_regions::targets $root $target
+    dict for {net mean} $means {
+      set buffer [[ord::get_db_block] findInst ${net}_buffer]
+      set count 0
+      set first $mean
+      while { $target - $mean > $tolerance && $count < 16 } {
+        set kept 0
+        foreach master $cells {
+          insert_region_delay $buffer $master ${net}_delay_$count
+          set next [mean_arrival $net slow]
+          if { $next - $target < $tolerance && $next > $mean + 0.005 } {
+            set mean $next
+            set kept 1
+            break
+          }
+          remove_region_delay $buffer
+        }
+        if { !$kept } {
+          break
+        }
+        incr count
+      }
+      puts [format "clock: %s sinks' mean arrival %.3f ns, then %.3f after %d cells, against %.3f at slow" \
+        $net $first $mean $count $target]
+    }
+  }
+}
+
+proc clock_regions::insert_region_delay { buffer master name } {
+  set iterm [input_iterm $buffer A]
+  lassign [$buffer getLocation] x y
+  insert_buffer -buffer_cell $master -load_pins [get_pins [iterm_name $iterm]] \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -placement
+}
+
+proc clock_regions::remove_region_delay { buffer } {
+  set iterm [input_iterm $buffer A]
+  set delay [[output_iterm [$iterm getNet]] getInst]
+  set source [[input_iterm $delay A] getNet]
+  set inserted [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $source
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $inserted
+  estimate_parasitics -placement
+}
+
+# clock gates
+# The tree builder takes a clock gate as a sink of the tree above it and
+# builds the gate's own tree below it, so a gated register is late by the
+# gate and its tree: the extrapolator's registers came 1.4 ns after the other
+# clk_core registers. A gate whose sinks' mean arrival is later than its
+# root's by more than the tolerance is taken from the root net itself, ahead
+# of the region trees, and gets delay cells until it matches.
+proc clock_regions::root_of { iterm } {
+  variable split
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    if { [dict exists $split [$net getName]] } {
+      return $net
+    }
+    set driver [output_iterm $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]] } {
+      return ""
+    }
+    set net [[input_iterm $inst A] getNet]
+  }
+  return ""
+}
+
+proc clock_regions::balance_gates { { tolerance 0.1 } } {
+  variable targets
+  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clk [input_iterm $inst CLK]
+    set root [root_of $clk]
+    if { $root eq "" || ![dict exists $targets [$root getName]] } {
+      continue
+    }
+    set target [dict get $targets [$root getName]]
+    set out [[output_iterm_of $inst] getNet]
+    set total 0.0
+    set count 0
+    foreach sink [sinks $out] {
+      set value [arrival $sink slow]
+      if { $value ne {} } {
+        set total [expr { $total + $value }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      continue
+    }
+    set mean [expr { $total / $count }]
+    if { $mean - $target <= $tolerance } {
+      continue
+    }
+    set first $mean
+    $clk disconnect
+    $clk connect $root
+    estimate_parasitics -placement
+    set mean [gate_mean $out]
+    set steps 0
+    while { $target - $mean > $tolerance / 2 && $steps < 16 } {
+      set kept 0
+      foreach master $cells {
+        insert_pin_delay $inst CLK $master [$inst getName]_delay_$steps
+        set next [gate_mean $out]
+        if { $next - $target < $tolerance / 2 && $next > $mean + 0.005 } {
+          set mean $next
+          set kept 1
+          break
+        }
+        remove_pin_delay $inst CLK
+      }
+      if { !$kept } {
+        break
+      }
+      incr steps
+    }
+    puts [format "clock: gate %s (%d sinks) mean arrival %.3f ns, from the root net then %.3f after %d cells, against %.3f at slow" \
+      [$inst getName] $count $first $mean $steps $target]
+  }
+}
+
+proc clock_regions::gate_mean { net } {
+  set total 0.0
+  set count 0
+  foreach sink [sinks $net] {
+    set value [arrival $sink slow]
+    if { $value ne {} } {
+      set total [expr { $total + $value }]
+      incr count
+    }
+  }
+  return [expr { $count ? $total / $count : 0.0 }]
+}
+
+proc clock_regions::insert_pin_delay { inst pin master name } {
+  set iterm [input_iterm $inst $pin]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $master -load_pins [get_pins [iterm_name $iterm]] \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -placement
+}
+
+proc clock_regions::remove_pin_delay { inst pin } {
+  set iterm [input_iterm $inst $pin]
+  set delay [[output_iterm [$iterm getNet]] getInst]
+  set source [[input_iterm $delay A] getNet]
+  set inserted [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $source
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $inserted
+  estimate_parasitics -placement
+}
