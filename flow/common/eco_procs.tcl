@@ -4,7 +4,7 @@
 proc legalize_new_cells { } {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [$inst getUserFlag1] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && [$inst getUserFlag1] && [unchanged $inst] } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -26,13 +26,19 @@ proc mark_placed_cells { } {
   }
 }
 
+# A cell that repair resized keeps its flag but may now overlap its
+# neighbours, so only cells with their first master and place are held.
+proc unchanged { inst } {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  return [expr { [dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq $now }]
+}
+
 proc destroy_changed_wires { } {
   set nets [dict create]
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if { [dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq $now } {
+    if { [unchanged $inst] } {
       continue
     }
     incr changed
