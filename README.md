@@ -2,34 +2,53 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: not signed off.** The partition `roi_sector` is routed to GDS and passes most sign-off checks at every mode and corner; the top is placed on its floorplan but not yet routed. No level has a `signoff run` verdict of SIGNOFF PASS. Every open item stands in `signoff/pending` with its figure. RTL freeze has not been declared.
+**Status: the partition `roi_sector` is signed off; the top `cebalrai_roi` is not.** `signoff run signoff/roi_sector.toml` gives SIGNOFF PASS (29 checks passed, every mode and corner, DRC and LVS with the kit's decks) on the sixth partition build (`runs/roi_sector-route-3.rst`). The top is routed to GDS with the partition's views and clock trees built by region (`runs/cebalrai_roi-cts-2.rst`), but its ECO stage was stopped before it ended and the final database was finished without it. Its first sign-off run fails on structure, crossings, electrical, slack, clocks and gate-level simulation (`runs/cebalrai_roi-route-1.rst`). Every open item stands in `signoff/pending` with its figure and cause.
+
+**RTL freeze** is declared at commit 67d9726, the last change to `rtl/`. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit.
 
 ![routed partition](runs/roi_sector_finish.png)
 
+![routed top: four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
+
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` and from the commit that holds this README.
+Each figure names the run that made it; sign-off figures are from `signoff run` at the commit that holds this README.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` |
+| event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` (`signoff run --only bench`) |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
 | bench on the RTL, both levels | every run passes | 12 of 12 runs pass | `make bench` |
-| coverage, lines and branches | 90% | passes | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 control | pass at both levels (top 70% of control) | `make bench` |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.220 ns (sign-off, extracted, fourth build) | `runs/roi_sector-route-2.rst` |
-| partition hold, slow and fast | slack at least 0 | +0.050 ns worst | `runs/roi_sector-route-2.rst` |
-| partition slew, capacitance, fanout | Liberty and SDC limits | pass (SRAM pins buffered; worst SRAM input slew 0.409 ns) | `runs/roi_sector-route-2.rst` |
-| partition IR drop | 2% | passes | `runs/roi_sector-route-2.rst` |
-| partition utilization | 53% | 53.0% placed, 58.6% after tree, hold repair and routing | `runs/roi_sector-place-1.rst` |
-| partition DRC and LVS (kit decks) | no error | not run yet | |
-| top setup at placement, slow corner | within 5% of 8.695 ns | -0.527 ns (6.1%) first placement, -0.756 ns second | `runs/cebalrai_roi-place-1.rst` |
-| top global route, side strips and central channel | no overflow | 0 overflow (layer adjustments 0.3, 0.3, 0.1); the top's clock tree stage still fails on unmatched clk_sys and clk_core insertion | flow run after the second placement |
-| clock insertion and skew across the levels | plan, section Clock trees | partition alone: clk_core skew 0.446 ns at slow; the top is not yet measured | `make check-clocks` |
-| static IR drop at the top | 1% | not measured, the top is not routed | |
-| rate-switch simulation | no clk_core phase under 4.3 ns, no hit lost | passes on the RTL (4.347 ns); the routed netlist does not exist yet | `make check-rateswitch` |
+| coverage, lines and branches | 90% | top 844/844 lines, 354/355 branches | `make bench` |
+| mutants | 85% of 30, 70% of 20 control | partition passes (2 survivors); top 90% and 85% | `make bench` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/roi_sector-route-3.rst` |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.190 ns (sign-off, extracted) | `runs/roi_sector-route-3.rst` |
+| partition hold, all corners | slack at least 0 | +0.061 ns worst (fast) | `runs/roi_sector-route-3.rst` |
+| partition IR drop | 2% | 0.047% | `runs/roi_sector-route-3.rst` |
+| partition utilization | 53% placed | 53.0% placed; 74.7% of the core with macros at sign-off | `runs/roi_sector-place-1.rst`, `runs/roi_sector-route-3.rst` |
+| partition DRC and LVS (kit decks) | no error | pass, pass | `runs/roi_sector-route-3.rst` |
+| top global route, strips and channels | no overflow | 0 overflow (27.5% of the routing resources used) | `runs/cebalrai_roi-route-1.rst` |
+| top detailed route | no violation | 0 router violations, 0 antenna violations | `runs/cebalrai_roi-route-1.rst` |
+| top setup, slow corner | slack at least 0 | -0.735 ns (sign-off, without the ECO) | `runs/cebalrai_roi-route-1.rst` |
+| top hold, every mode | slack at least 0 | -0.364 ns full and reduced, -0.946 ns shift (sign-off, without the ECO) | `runs/cebalrai_roi-route-1.rst` |
+| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 7.179 ns, 3.300 ns (slow) | `make check-clocks`, `runs/cebalrai_roi-route-1.rst` |
+| clk_sys skew across the levels | 0.8 ns | 5.139 ns, counting the clock mux's select registers (slow) | `make check-clocks` |
+| four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate` |
+| scan shift through ten chains | every bit | 3 bits wrong in chain 9 | `make check-scan` |
+| top sign-off | SIGNOFF PASS | not signed off | `runs/cebalrai_roi-route-1.rst` |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
+
+## Known weaknesses
+
+These were found by tests, probes or reasoning and are not closed:
+
+- The bench has no case of a second `rst_sys_n` during the slot ring's reset handshake, and none of a track buffer or readout reset inside a `clk_core` pause of a rate switch.
+- An assertion in `roi_sector` (the bank request latency) reads registers before their reset on the gate-level runs' random starts; it is an assertion only and does not stop those runs.
+- `make lint` stops on Verilator warnings; it is not part of CI.
+- Mutants that survive: at the partition, a synchronizer stage stuck at 1 and `dbl_valid` never reset; at the top, mutants on the test mux select, bit 2 of a subtraction, the scan-mode reset bypass and never-reset registers that no port shows.
+- The top's clock-tree scripts (`flow/cebalrai_roi/clock_regions.tcl`, `clock_pins.tcl`) repeat their delay-cell insertion and arrival code in three places; they were left as built, since a change reruns the tree stage.
+- Each partition's `clk_core` and `clk_sys` pins are matched at the tree stage on placement estimates; the figures after routing are those of the top's record.
 
 ## Building
 
@@ -44,7 +63,10 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make finish-roi_sector abstract-roi_sector` | the partition to GDS and its timing views |
 | `make place-cebalrai_roi` | the top through placement with the partition's views |
 | `make model` | the protocol models (rumur), outside CI |
-| `make signoff` | every level to GDS, then `signoff run` at each level |
+| `make finish-cebalrai_roi` | the top to GDS, after the partition's views |
+| `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of each level, in `build/handoff` |
+| `make check-flat-timing check-clocks check-utilization check-fourstate check-scan check-rateswitch` | the project's checks on the sign-off netlists (flat timing of both levels, clock insertion and skew across the levels, utilization and channels, four-state simulation, scan shift through every chain, rate switches on the routed netlist) |
 
 `NUM_CORES` (default 4) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
 
