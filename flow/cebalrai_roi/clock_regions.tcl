@@ -251,8 +251,10 @@ proc clock_regions::remove_region_delay { buffer } {
 # builds the gate's own tree below it, so a gated register is late by the
 # gate and its tree: the extrapolator's registers came 1.4 ns after the other
 # clk_core registers. A gate whose sinks' mean arrival is later than its
-# root's by more than the tolerance is taken from the root net itself, ahead
-# of the region trees, and gets delay cells until it matches.
+# root's by more than the limit is taken from the root net itself, ahead of
+# the region trees, and gets delay cells until it is within the tolerance.
+# The limit is wide, since each gate moved loads the root net: with a limit of
+# 0.1 ns, 36 gates moved there, slowed the root net and came out later still.
 proc clock_regions::root_of { iterm } {
   variable split
   set net [$iterm getNet]
@@ -273,7 +275,7 @@ proc clock_regions::root_of { iterm } {
   return ""
 }
 
-proc clock_regions::balance_gates { { tolerance 0.1 } } {
+proc clock_regions::balance_gates { { limit 0.5 } { tolerance 0.05 } } {
   variable targets
   set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -300,7 +302,7 @@ proc clock_regions::balance_gates { { tolerance 0.1 } } {
       continue
     }
     set mean [expr { $total / $count }]
-    if { $mean - $target <= $tolerance } {
+    if { $mean - $target <= $limit } {
       continue
     }
     set first $mean
@@ -309,12 +311,12 @@ proc clock_regions::balance_gates { { tolerance 0.1 } } {
     estimate_parasitics -placement
     set mean [gate_mean $out]
     set steps 0
-    while { $target - $mean > $tolerance / 2 && $steps < 16 } {
+    while { $target - $mean > $tolerance && $steps < 16 } {
       set kept 0
       foreach master $cells {
         insert_pin_delay $inst CLK $master [$inst getName]_delay_$steps
         set next [gate_mean $out]
-        if { $next - $target < $tolerance / 2 && $next > $mean + 0.005 } {
+        if { $next - $target < $tolerance && $next > $mean + 0.005 } {
           set mean $next
           set kept 1
           break
