@@ -23,12 +23,12 @@ The top's final database (``6_final.odb`` and GDS) was therefore finished from t
 Sign-off
 --------
 
-``signoff run signoff/cebalrai_roi.toml -j 12`` on that database, with the partition's PASS run on the same partition GDS (the partition was signed off again after its finish stage had rerun). Results as the run printed them, up to the time this record was written; DRC, LVS, levels and record had not yet reported:
+``signoff run signoff/cebalrai_roi.toml -j 12`` on that database, with the partition's PASS run on the same partition GDS (the partition was signed off again after its finish stage had rerun). Results as the run printed them, up to the time this record was written; DRC, levels and record had not yet reported:
 
 =============== ===========================================================================================
 check           result
 =============== ===========================================================================================
-pass            lock, design, bench, coverage, mutants, constrained, sdc, exceptions; size, routing, equiv, rtl, placement, grid, antenna, parasitics, corners, macros, power and ir passed their items but failed on pending rows written before the top was routed (``nothing fails under the pending row``), which are now removed
+pass            lock, design, bench, coverage, mutants, constrained, sdc, exceptions; size, routing, lvs, equiv, rtl, placement, grid, antenna, parasitics, corners, macros, power and ir passed their items but failed on pending rows written before the top was routed (``nothing fails under the pending row``), which are now removed
 structure       16 unread inputs (``cfg_wdata[16]`` to ``[31]``) not listed
 crossings       12 of 16: unlisted ``scan_out`` paths, reset tracing into the partitions' pins, readout pointer synchronizers whose second stage feeds 104 merge registers, the clock mux's select registers
 electrical      9 of 28: slew and capacitance misses (worst slew 5.621 ns at ``ANTENNA_18/A``, capacitance 1,081 fF at ``u_router/win_data[200]``), which the stopped ECO had buffered
@@ -38,3 +38,5 @@ gatesim         0 of 24: the partition's bank-request assertion fires from rando
 =============== ===========================================================================================
 
 The project's checks on the sign-off netlists: four-state simulation passes on the RTL and on both levels' netlists; the ten-chain scan shift gets 3 bits wrong in chain 9; the clock script measures clk_core insertion 7.179 ns and skew 3.300 ns across the levels at slow, since the top's trees do not yet allow for the partitions' own insertion (about 2.4 ns below their clock pins).
+
+Flat timing of both levels' netlists (``make check-flat-timing``) misses setup by 0.873 ns (full, slow) and hold by up to 1.065 ns (reduced, slow, 348 endpoints at the partitions' crossings); utilization of the partition is 53.2% and the channels 60.00 and 59.64 um wide.

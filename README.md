@@ -33,6 +33,8 @@ Each figure names the run that made it; sign-off figures are from `signoff run` 
 | top hold, every mode | slack at least 0 | -0.364 ns full and reduced, -0.946 ns shift (sign-off, without the ECO) | `runs/cebalrai_roi-route-1.rst` |
 | clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 7.179 ns, 3.300 ns (slow) | `make check-clocks`, `runs/cebalrai_roi-route-1.rst` |
 | clk_sys skew across the levels | 0.8 ns | 5.139 ns, counting the clock mux's select registers (slow) | `make check-clocks` |
+| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.873 ns (full, slow); hold -1.065 ns (reduced, slow) | `make check-flat-timing` |
+| partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
 | four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate` |
 | scan shift through ten chains | every bit | 3 bits wrong in chain 9 | `make check-scan` |
 | top sign-off | SIGNOFF PASS | not signed off | `runs/cebalrai_roi-route-1.rst` |
