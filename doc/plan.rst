@@ -254,9 +254,15 @@ Clock trees
 
 The ``clk_core`` and ``clk_sys`` trees are built to a common insertion delay from their sources, below 5.1 ns, with skew within 0.6 ns for ``clk_core`` in both rate modes and 0.8 ns for ``clk_sys``, over every register and SRAM clock pin of the top and the four partitions. ``clk_ro`` and ``clk_cfg`` stay within 2.7 ns of insertion and 0.5 ns of skew. The top's tree allows for each partition's internal latency from its timing views.
 
-The clock mux takes ``clk_sys`` from the output of its test mux, ahead of the ``clk_sys`` tree, and the ``clk_sys`` tree starts behind a replica of the four nand stages that ``clk_sys`` passes on its way to the core root. The two trees are then alike at every corner up to their roots. A partition times its ``clk_sys`` and ``clk_core`` pins as one clock in reduced mode, and its crossing registers keep at least 0.5 ns of hold slack at the slow corner and 0.165 ns at the fast one. After the tree is built, the earlier of each partition's two clock pins gets buffers until the larger of its two differences, each against that slack, is least.
+The clock mux takes ``clk_sys`` from the output of its test mux, ahead of the ``clk_sys`` tree, and the ``clk_sys`` tree starts behind a replica of the four nand stages that ``clk_sys`` passes on its way to the core root. The two trees are then alike at every corner up to their roots. A partition times its ``clk_sys`` and ``clk_core`` pins as one clock in reduced mode, and its crossing registers keep at least 0.5 ns of hold slack at the slow corner and 0.165 ns at the fast one. Only where a partition's two pins differ by half that slack or more does the earlier pin get buffers, until the larger of its two differences, each against its slack, is least.
 
-The top's registers sit in the north, west and east strips and in the channels, around the four partitions. A tree built over the whole core puts its branch points among the partitions, and the router then takes their wires round them; in a trial build some top clock nets routed at three times their estimated length, with up to 2 ns of skew that the tree builder did not see. Each root of the top's trees (the four test mux outputs and the clock gates) therefore has its loads split by region, the regions being the strips and the five arms of the channels, rectangles free of partitions. Each region with loads gets a buffer at their centre, which the tree builder takes as a root of its own, and the root net reaches each region's buffer through the strips and channels. Once the trees stand, each region's buffer gets delay cells ahead of it until the mean arrival of its sinks at the slow corner is within 0.04 ns of the latest region of the same root.
+The top's registers sit in the north, west and east strips and in the channels, around the four partitions. A tree built over the whole core puts its branch points among the partitions, and the router then takes their wires round them; in a trial build some top clock nets routed at three times their estimated length, with up to 2 ns of skew that the tree builder did not see. Each root of the top's trees (the four test mux outputs and the clock gates) therefore has its loads split by region, the regions being the strips and the five arms of the channels, rectangles free of partitions. Each region with loads gets a buffer at their centre, which the tree builder takes as a root of its own, and the root net reaches each region's buffer through the strips and channels.
+
+Each macro on a root (a partition or an SRAM) gets a buffer of its own beside its clock pins, which the tree builder leaves alone. A partition's pin stands for its registers, which its own tree reaches later by its mean insertion (1.85 ns for ``clk_core`` and 1.76 ns for ``clk_sys`` at the slow corner, 0.80 and 0.76 ns at the fast one). These figures are measured on the partition's final database and parasitics by ``make sector-latency`` and committed with the top's flow. In the first routed build the partitions' pins hung at the leaves of the region trees, so that their registers came 2.4 ns after the top's.
+
+Once the trees stand, each group (a region's tree or a macro's buffer) gets delay cells ahead of its buffer until the mean arrival of its sinks at the slow corner is within 0.04 ns of the target. ``clk_core`` and ``clk_sys`` share one target, the latest group of all their ungated roots. Groups behind clock gates are matched after the trees above them, and a gate whose registers are then still more than 0.5 ns late is taken to the root net ahead of the region trees, with delay cells of its own. ``clk_ro`` and ``clk_cfg`` keep targets of their own.
+
+The trees are matched on placement estimates, which put the long root wires up to 0.5 ns off their routed delay in either direction. The ECO stage of the top therefore matches the groups again from the extracted parasitics at the slow corner. Each group above the target gives up delay cells nearest its buffer, and each group below it gets more. The target is then the latest group that has no delay cells to give up.
 
 Test
 ----

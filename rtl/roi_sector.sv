@@ -548,9 +548,10 @@ module roi_sector
 
   // a track with empty_b clear that an idle reader takes straight from the input register, with both slots stored
   // and a non-empty first layer-A bin, reaches its bank two cycles later when no other reader requests a bank then
+  // held off in reset, since a synchronized reset that powers up low never falls in simulation
   always_ff @(posedge clk_core) begin
     for (int r = 0; r < READERS; r++) begin
-      if (check_request[r] && (request_valid & ~(READERS'(1) << r)) == '0) begin
+      if (core_rst_n && check_request[r] && (request_valid & ~(READERS'(1) << r)) == '0) begin
         assert (bank_grant[{1'b0, check_bank[r]}][r] && read_enable[{1'b0, check_bank[r]}]
                 && read_address[{1'b0, check_bank[r]}] == check_address[r])
           else $error("first bank request of reader %0d not two cycles after its window", r);

@@ -12,6 +12,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The root nets cross the die from the clock muxes on the west edge, and the
+# tree builder's repair left 1.5 mm between repeaters, over which the east
+# side's groups came 2.5 ns after the west side's.
+repair_clock_nets -max_wire_length 1000
+estimate_parasitics -placement
 source $::env(FLOW_BLOCK)/clock_regions.tcl
 set clock_regions::split $::clock_region_split
 clock_regions::balance

@@ -2,7 +2,9 @@
 # In reduced mode a partition times its clk_sys and clk_core pins as one
 # clock, and it was closed with the two arriving together. Its crossing
 # registers keep at least 0.5 ns of hold slack at the slow corner and
-# 0.165 ns at the fast one, so the earlier pin of each partition gets buffers
+# 0.165 ns at the fast one. The trees match each pin to its own registers'
+# insertion, which leaves the pins a little apart, so only a partition whose
+# pins differ by half their slack or more gets buffers on the earlier pin,
 # until the larger of the two differences, each against its own slack, is
 # least. The clocks are still those of the ports here, so clk_sys reaches the
 # clk_core pins through the clock mux with each corner's own delays.
@@ -76,7 +78,7 @@ foreach sector {u_sector0 u_sector1 u_sector2 u_sector3} {
   set current [pin_differences $sector]
   set first $current
   set count 0
-  while { $count < 16 } {
+  while { $count < 16 && [dict get $first score] >= 0.5 } {
     set best {}
     foreach pin [list $sector/clk_core $sector/clk_sys] {
       set name [string map {/ _} $pin]_delay_$count

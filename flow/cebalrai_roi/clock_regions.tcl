@@ -14,6 +14,8 @@ namespace eval clock_regions {
   variable split {}
   variable targets {}
 }
+source $::env(FLOW_BLOCK)/sector_latency.tcl
+set ::clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 # name and box of each region, from the partitions' places
 proc clock_regions::find { } {
@@ -64,11 +66,16 @@ proc clock_regions::load_point { iterm } {
 }
 
 # Splits a root net's loads by region. The region nets are returned for the
-# tree builder; a root whose loads lie in one region keeps its net.
+# tree builder; a root whose loads lie in one region keeps its net. Each macro
+# (a partition or an SRAM) gets a net and buffer of its own, which the tree
+# builder leaves alone, so that its clock pins can be timed apart: a
+# partition's pins must come earlier than the top's registers by the
+# partition's own insertion.
 proc clock_regions::split_root { net_name } {
   variable split
   set net [[ord::get_db_block] findNet $net_name]
   set groups [dict create]
+  set macros {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -78,13 +85,23 @@ proc clock_regions::split_root { net_name } {
     if { $region eq "" } {
       error "clock load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $x $y lies in no region"
     }
-    dict lappend groups $region $iterm
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      set group [string map {/ _} [$inst getName]]
+      lappend macros $group
+      dict set group_region $group $region
+      dict lappend groups $group $iterm
+    } else {
+      dict set group_region $region $region
+      dict lappend groups $region $iterm
+    }
   }
   if { [dict size $groups] < 2 } {
     return [list $net_name]
   }
   set nets {}
-  dict for {region iterms} $groups {
+  dict for {group iterms} $groups {
+    set region [dict get $group_region $group]
     # the buffer stands at the loads' centre, inside the region
     set sx 0.0
     set sy 0.0
@@ -96,7 +113,7 @@ proc clock_regions::split_root { net_name } {
     lassign [dict get $clock_regions::regions $region] x0 y0 x1 y1
     set x [expr { min(max($sx / [llength $iterms], $x0 + 5), $x1 - 10) }]
     set y [expr { min(max($sy / [llength $iterms], $y0 + 5), $y1 - 10) }]
-    set name ${net_name}_$region
+    set name ${net_name}_$group
     set buffer [new_inst sg13g2_buf_8 ${name}_buffer $x $y]
     set region_net [new_net $name]
     foreach iterm $iterms {
@@ -105,9 +122,12 @@ proc clock_regions::split_root { net_name } {
     }
     [input_iterm $buffer A] connect $net
     [input_iterm $buffer X] connect $region_net
-    lappend nets $name
+    if { $group ni $macros } {
+      lappend nets $name
+    }
     dict lappend split $net_name $name
-    puts [format "clock: %s has %d loads in the %s region, buffered at %.1f %.1f" $net_name [llength $iterms] $region $x $y]
+    puts [format "clock: %s has %d loads of %s in the %s region, buffered at %.1f %.1f" \
+      $net_name [llength $iterms] $group $region $x $y]
   }
   return $nets
 }
@@ -134,12 +154,27 @@ proc clock_regions::arrival { iterm corner } {
     }
   }
   $paths finish
+  if { $latest ne {} } {
+    set latest [expr { $latest + [inner_latency $iterm $corner] }]
+  }
   return $latest
 }
 
-# the sinks below a net, through the tree's buffers and inverters; a clock
-# gate counts as a sink, and a partition's pin is left out, since its latency
-# is matched by clock_pins.tcl
+# a partition's clock pin stands for its registers, which its own tree
+# reaches later by its mean insertion
+proc clock_regions::inner_latency { iterm corner } {
+  if { [[[$iterm getInst] getMaster] getName] ne $block::sector } {
+    return 0.0
+  }
+  set pin [[$iterm getMTerm] getName]
+  if { ![dict exists $block::sector_latency $corner $pin] } {
+    error "no insertion of $block::sector/$pin at the $corner corner"
+  }
+  return [dict get $block::sector_latency $corner $pin]
+}
+
+# the sinks below a net, through the tree's buffers, delay cells and
+# inverters; a clock gate and a macro's pin count as sinks
 proc clock_regions::sinks { net } {
   set found {}
   foreach iterm [$net getITerms] {
@@ -148,10 +183,7 @@ proc clock_regions::sinks { net } {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if { [$master isBlock] } {
-      continue
-    }
-    if { [regexp {^sg13g2_(buf|inv)_} [$master getName]] } {
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] } {
       set out [[output_iterm_of $inst] getNet]
       if { $out ne "NULL" } {
         lappend found {*}[sinks $out]
@@ -180,32 +212,64 @@ proc clock_regions::mean_arrival { net_name corner } {
   return [expr { $total / $count }]
 }
 
-# Each region's buffer gets delay cells ahead of it until its sinks' mean
-# arrival at the slow corner comes within the tolerance of the latest region's.
-# Each step keeps the largest cell that does not pass the target.
+# Each group's buffer gets delay cells ahead of it until its sinks' mean
+# arrival at the slow corner comes within the tolerance of the target. Each
+# step keeps the largest cell that does not pass the target. clk_core and
+# clk_sys share one target, the latest group's of all their ungated roots,
+# since their registers talk in both rate modes. The roots behind clock gates
+# come last, once the trees above them are matched, and a gate that is then
+# still late is taken to the root net by balance_gates.
 proc clock_regions::balance { { tolerance 0.04 } } {
   variable split
-  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+  variable targets
+  set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
+  set means [dict create]
   dict for {root nets} $split {
-    set means [dict create]
     foreach net $nets {
       set mean [mean_arrival $net slow]
       if { $mean ne {} } {
-        dict set means $net $mean
+        dict set means $root $net $mean
       }
     }
-    if { [dict size $means] < 2 } {
-      continue
+  }
+  set common {}
+  dict for {root groups} $means {
+    set latest [tcl::mathfunc::max {*}[dict values $groups]]
+    if { $root in $own_targets } {
+      dict set targets $root $latest
+    } elseif { [string match u_test_mux_* $root] } {
+      lappend common $latest
     }
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    dict set clock_regions::targets $root $target
-    dict for {net mean} $means {
+  }
+  set common [tcl::mathfunc::max {*}$common]
+  puts [format "clock: clk_core and clk_sys groups matched to %.3f ns at slow" $common]
+
+  set ordered {}
+  foreach pass {ungated gated} {
+    foreach root [dict keys $split] {
+      if { [string match u_test_mux_* $root] == ($pass eq "ungated") } {
+        lappend ordered $root
+      }
+    }
+  }
+  foreach root $ordered {
+    if { $root in $own_targets } {
+      set target [dict get $targets $root]
+    } else {
+      set target $common
+      dict set targets $root $target
+    }
+    foreach net [dict get $split $root] {
+      set mean [mean_arrival $net slow]
+      if { $mean eq {} } {
+        continue
+      }
       set buffer [[ord::get_db_block] findInst ${net}_buffer]
       set count 0
       set first $mean
-      while { $target - $mean > $tolerance && $count < 16 } {
+      while { $target - $mean > $tolerance && $count < 24 } {
         set kept 0
-        foreach master $cells {
+        foreach master $::clock_delay_cells {
           insert_region_delay $buffer $master ${net}_delay_$count
           set next [mean_arrival $net slow]
           if { $next - $target < $tolerance && $next > $mean + 0.005 } {
@@ -220,8 +284,8 @@ proc clock_regions::balance { { tolerance 0.04 } } {
         }
         incr count
       }
-      puts [format "clock: %s sinks' mean arrival %.3f ns, then %.3f after %d cells, against %.3f at slow" \
-        $net $first $mean $count $target]
+      puts [format "clock: %s sinks' mean arrival %.3f ns (buffer %.3f), then %.3f after %d cells, against %.3f at slow" \
+        $net $first [arrival [input_iterm $buffer A] slow] $mean $count $target]
     }
   }
 }
@@ -277,7 +341,6 @@ proc clock_regions::root_of { iterm } {
 
 proc clock_regions::balance_gates { { limit 0.5 } { tolerance 0.05 } } {
   variable targets
-  set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
       continue
@@ -313,7 +376,7 @@ proc clock_regions::balance_gates { { limit 0.5 } { tolerance 0.05 } } {
     set steps 0
     while { $target - $mean > $tolerance && $steps < 16 } {
       set kept 0
-      foreach master $cells {
+      foreach master $::clock_delay_cells {
         insert_pin_delay $inst CLK $master [$inst getName]_delay_$steps
         set next [gate_mean $out]
         if { $next - $target < $tolerance && $next > $mean + 0.005 } {

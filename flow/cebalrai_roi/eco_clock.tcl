@@ -1,0 +1,163 @@
+# clock groups matched on the routed top
+# The trees were matched from placement estimates, which put the long root
+# wires up to 0.5 ns off their routed delay either way. Here each group (a
+# region tree or a macro's own buffer) is matched again from the extracted
+# parasitics at the slow corner, by taking delay cells out of the chain ahead
+# of its buffer or adding more. The session writes its edits as a script for
+# the later sessions to replay.
+source $::env(FLOW_COMMON)/procs.tcl
+source $::env(FLOW_COMMON)/eco_procs.tcl
+source $::env(FLOW_BLOCK)/setup.tcl
+define_corners slow
+read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+read_db $::env(ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/constraints/cebalrai_roi.full.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_BLOCK)/clock_regions.tcl
+
+proc ::eco_clock_remove { name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "no delay cell $name"
+  }
+  set source [[input_iterm $inst A] getNet]
+  set inserted [[output_iterm_of $inst] getNet]
+  foreach iterm [$inserted getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $inserted
+  if { [$source getWire] ne "NULL" } {
+    odb::dbWire_destroy [$source getWire]
+  }
+}
+
+# groups and their roots, from the region buffers and the chains ahead of them
+set block [ord::get_db_block]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^(.*)_buffer$} $name -> net_name] } {
+    continue
+  }
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" || [output_iterm $net] eq "" || [[output_iterm $net] getInst] ne $inst } {
+    continue
+  }
+  # back through the delay cells, and the repeaters on long root wires
+  set chain {}
+  set root [[input_iterm $inst A] getNet]
+  while { [string first [$root getName]_ $net_name] != 0 } {
+    set driver [[output_iterm $root] getInst]
+    if { ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]] } {
+      break
+    }
+    if { [string first ${net_name}_delay_ [$driver getName]] == 0 } {
+      lappend chain $driver
+    }
+    set root [[input_iterm $driver A] getNet]
+  }
+
+  # a root buffer is no group
+  if { [string first [$root getName]_ $net_name] != 0 } {
+    continue
+  }
+  dict set groups $net_name [list [$root getName] $chain $inst]
+}
+puts "eco: [dict size $groups] clock groups"
+
+set edits [open $::env(ECO_OUT).tmp w]
+puts $edits "# clock group edits at the slow corner, written by eco_clock.tcl"
+puts $edits "proc ::eco_clock_remove [list [info args ::eco_clock_remove]] [list [info body ::eco_clock_remove]]"
+
+# The target is the latest group that has no delay cells to give up; the
+# cfg and ro roots keep targets of their own.
+set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
+set targets [dict create]
+dict for {net group} $groups {
+  lassign $group root chain
+  set mean [clock_regions::mean_arrival $net slow]
+  dict set means $net $mean
+  set key [expr { $root in $own_targets ? $root : "common" }]
+  if { ![llength $chain] && $mean ne {} } {
+    if { ![dict exists $targets $key] || $mean > [dict get $targets $key] } {
+      dict set targets $key $mean
+    }
+  }
+}
+dict for {key target} $targets {
+  puts [format "eco: target %s %.3f ns at slow" $key $target]
+}
+
+set tolerance 0.04
+set count 0
+foreach pass {ungated gated} {
+  dict for {net group} $groups {
+    lassign $group root chain buffer
+    if { [string match u_test_mux_* $root] != ($pass eq "ungated") } {
+      continue
+    }
+    set key [expr { $root in $own_targets ? $root : "common" }]
+    if { ![dict exists $targets $key] } {
+      continue
+    }
+    set target [dict get $targets $key]
+    set mean [clock_regions::mean_arrival $net slow]
+    if { $mean eq {} } {
+      continue
+    }
+    set first $mean
+    set removed 0
+    set added 0
+
+    # delay cells out, nearest the buffer first
+    while { $mean - $target > $tolerance && [llength $chain] } {
+      set cell [lindex $chain 0]
+      set chain [lrange $chain 1 end]
+      set name [$cell getName]
+      eco_clock_remove $name
+      puts $edits [list eco_clock_remove $name]
+      set mean [clock_regions::mean_arrival $net slow]
+      incr removed
+    }
+
+    # delay cells in
+    lassign [$buffer getLocation] x y
+    while { $target - $mean > $tolerance && $added < 24 } {
+      set kept 0
+      foreach master $::clock_delay_cells {
+        set name ${net}_delay_eco_$count
+        set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s/A}] -location {%s %s} -buffer_name %s -net_name %s_net} \
+          $master [$buffer getName] [um $x] [um $y] $name $name]
+        eval $edit
+        set next [clock_regions::mean_arrival $net slow]
+        if { $next - $target < $tolerance && $next > $mean + 0.005 } {
+          puts $edits $edit
+          set mean $next
+          set kept 1
+          incr count
+          break
+        }
+        eco_clock_remove [[[output_iterm [[input_iterm $buffer A] getNet]] getInst] getName]
+      }
+      if { !$kept } {
+        break
+      }
+      incr added
+    }
+    puts [format "eco: %s mean %.3f ns, then %.3f with %d cells out and %d in, against %.3f at slow" \
+      $net $first $mean $removed $added $target]
+  }
+}
+close $edits
+file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)
