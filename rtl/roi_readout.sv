@@ -40,7 +40,9 @@ module roi_readout (
   );
 
   for (genvar i = 0; i < 9; i++) begin : g_read_sync
-    roi_sync u_sync (
+    roi_sync #(
+      .STAGES(3)
+    ) u_sync (
       .clk(clk_core),
       .rst_n(core_rst_n),
       .data_in(read_gray[i]),
@@ -104,7 +106,9 @@ module roi_readout (
   );
 
   for (genvar i = 0; i < 9; i++) begin : g_write_sync
-    roi_sync u_sync (
+    roi_sync #(
+      .STAGES(3)
+    ) u_sync (
       .clk(clk_ro),
       .rst_n(ro_rst_n),
       .data_in(write_gray[i]),

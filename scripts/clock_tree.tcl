@@ -18,11 +18,20 @@ set limits {
 # the rate mode moves only clk_core
 set judged [expr {$check_mode eq "full" ? [dict keys $limits] : {clk_core}}]
 
+# The clock mux's own flip-flops switch the clocks ahead of the mux, so they
+# are clocked from the sources by design and stand apart from the trees.
+set mux_pattern {u_clock_mux/*}
+set mux_sinks 0
+
 # latency of each register and SRAM clock pin, from the rising edge at the clock's source port
 sta::find_timing 1
 set sinks {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
+  if {[string match $mux_pattern [get_full_name $pin]]} {
+    incr mux_sinks
+    continue
+  }
   set vertex [lindex [$pin vertices] 0]
   set found {}
   foreach transition {rise fall} {
@@ -59,6 +68,7 @@ proc judge {ok text} {
   }
 }
 
+puts "  $mux_sinks clock pins of the clock mux ($mux_pattern) left out"
 judge [expr {[llength $unclocked] == 0}] \
   "[llength $unclocked] register clock pins reached by no clock [lrange $unclocked 0 2]"
 

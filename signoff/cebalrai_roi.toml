@@ -90,6 +90,13 @@ modes = ["full", "reduced"]
 reason = "The raw core reset clears the clock mux, whose select path must run before clk_core exists. Every mux flip-flop except the first synchronizer stages has its input at its reset value when the reset is released."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_sys_n"]
+to = ["u_sector*.rst_core_n", "u_sector*.rst_sys_n"]
+modes = ["full", "reduced"]
+reason = "Each partition releases its copy of rst_core_n and rst_sys_n through its own roi_reset_sync on clk_core and clk_sys (roi_sector u_reset_core and u_reset_sys), which the partition's own crossings check verifies. At this level the partition is a macro, so its pins are no flip-flops."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_sys_n", "rst_core_n", "rst_ro_n", "rst_cfg_n"]
 modes = ["full", "reduced"]
@@ -139,13 +146,16 @@ reason = "Rate select (cfg to pll and sys) into the clock mux's own synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_mux*u_select_pll", "u_clock_mux*u_select_sys"]
-reason = "Clock mux state, reported in STATUS through clk_cfg synchronizers, and each select flip-flop's hold-off of the other source's request. Both are fixed by case analysis in full and reduced mode."
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_reset_sys*stage*", "u_reset_core*stage*", "u_reset_ro*stage*", "u_reset_cfg*stage*"]
 reason = "A domain's synchronized reset, seen by the other side of each of its crossings through a roi_sync on that side's clock, which clears that side synchronously."
+
+# chain ends outside shift mode
+[[crossing]]
+scheme = "other"
+from = ["u_sector*.scan_out", "u_hit_relay.sector_b_data"]
+to = ["scan_out"]
+modes = ["full"]
+reason = "The partitions' chain 1 and the top's chain 9 end on clk_sys registers (the top's on a bit of u_hit_relay.sector_b_data, where the stitching by place ends it), while scan_out is timed on clk_core. These ports carry data only in shift mode, where every register runs on clk_scan, and nothing reads them in full mode."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -157,3 +167,8 @@ reason = "The layout flow swaps in scan flip-flops, stitches the chains between 
 what = "latch"
 names = ["*lockup*"]
 reason = "sg13g2_dllrq_1 lockup latches, one wherever a scan chain changes clock domain, with RESET_B tied high."
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "No writable register field lies above bit 15 (RADIUS_A and RADIUS_B are the widest, bits 15:0), and unused bits of RW registers ignore writes. The 32-bit read registers (ID, TRACKS, EVENTS, HIT_DROPS) are read-only."

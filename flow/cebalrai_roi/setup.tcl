@@ -44,6 +44,13 @@ namespace eval block {
     {scan_in[9] scan_out[9]}
   }
   variable scan_enable scan_en
+
+  # Each chain begins and ends on clk_core or clk_sys registers, whose trees
+  # share one target. The clk_cfg and clk_ro trees are 2 to 3 ns shorter, which
+  # shift mode's port skew cannot take at the chains' ends.
+  variable scan_domain_order {
+    clk_core cfg_clock pll_clock/fall ro_clock sys_clock/fall sys_clock
+  }
   variable scan_excluded {u_clock_mux/u_select_pll u_clock_mux/u_select_sys}
 
   variable synchronizer_register stage

@@ -71,8 +71,19 @@ set by_domain {}
 foreach element $elements {
   dict lappend by_domain [lindex $element 0] $element
 }
+# A level may name its domains' order, so that its chains begin and end on
+# the trees that its port registers share.
+set domains [lsort [dict keys $by_domain]]
+if { [info exists block::scan_domain_order] } {
+  foreach domain $domains {
+    if { $domain ni $block::scan_domain_order } {
+      error "scan domain $domain is missing from block::scan_domain_order"
+    }
+  }
+  set domains [lmap domain $block::scan_domain_order { expr { $domain in $domains ? $domain : [continue] } }]
+}
 set order {}
-foreach domain [lsort [dict keys $by_domain]] {
+foreach domain $domains {
   lappend order {*}[serpentine [dict get $by_domain $domain]]
 }
 
