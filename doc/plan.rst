@@ -260,7 +260,7 @@ The top's registers sit in the north, west and east strips and in the channels, 
 
 Each macro on a root (a partition or an SRAM) gets a buffer of its own beside its clock pins, which the tree builder leaves alone. A partition's pin stands for its registers, which its own tree reaches later by its mean insertion (1.85 ns for ``clk_core`` and 1.76 ns for ``clk_sys`` at the slow corner, 0.80 and 0.76 ns at the fast one). These figures are measured on the partition's final database and parasitics by ``make sector-latency`` and committed with the top's flow. In the first routed build the partitions' pins hung at the leaves of the region trees, so that their registers came 2.4 ns after the top's.
 
-Once the trees stand, each group (a region's tree or a macro's buffer) gets delay cells ahead of its buffer until the mean arrival of its sinks at the slow corner is within 0.04 ns of the target. ``clk_core`` and ``clk_sys`` share one target, the latest group of all their ungated roots. Groups behind clock gates are matched after the trees above them, and a gate whose registers are then still more than 0.5 ns late is taken to the root net ahead of the region trees, with delay cells of its own. ``clk_ro`` and ``clk_cfg`` keep targets of their own.
+Once the trees stand, each group (a region's tree or a macro's buffer) gets delay cells ahead of its buffer until the mean arrival of its sinks at the slow corner is within 0.04 ns of the target. The regions behind a clock gate are first matched among themselves. ``clk_core`` and ``clk_sys`` then share one target, the latest group of all their roots. A clock gate and the tree below it make its registers 0.5 to 1.5 ns later than a region tree's leaves, so the clock gates of each region form a group of their own, with a small tree to the gates, and such a group's arrival is that of the registers behind its gates. In a build that hung late gates on the root net instead, 48 gates moved there slowed the root net by up to 1 ns. ``clk_ro`` and ``clk_cfg`` keep targets of their own.
 
 The trees are matched on placement estimates, which put the long root wires up to 0.5 ns off their routed delay in either direction. The ECO stage of the top therefore matches the groups again from the extracted parasitics at the slow corner. Each group above the target gives up delay cells nearest its buffer, and each group below it gets more. The target is then the latest group that has no delay cells to give up.
 

@@ -21,7 +21,6 @@ estimate_parasitics -placement
 source $::env(FLOW_BLOCK)/clock_regions.tcl
 set clock_regions::split $::clock_region_split
 clock_regions::balance
-clock_regions::balance_gates
 source $::env(FLOW_BLOCK)/clock_pins.tcl
 
 # the flow's constraints start clk_core_reduced at the core root with this latency

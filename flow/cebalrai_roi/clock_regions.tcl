@@ -70,7 +70,9 @@ proc clock_regions::load_point { iterm } {
 # (a partition or an SRAM) gets a net and buffer of its own, which the tree
 # builder leaves alone, so that its clock pins can be timed apart: a
 # partition's pins must come earlier than the top's registers by the
-# partition's own insertion.
+# partition's own insertion. The clock gates of a region get a tree of their
+# own too, since a gate and its tree make its registers 0.5 to 1.5 ns later
+# than a region tree's leaves.
 proc clock_regions::split_root { net_name } {
   variable split
   set net [[ord::get_db_block] findNet $net_name]
@@ -91,6 +93,9 @@ proc clock_regions::split_root { net_name } {
       lappend macros $group
       dict set group_region $group $region
       dict lappend groups $group $iterm
+    } elseif { [string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+      dict set group_region ${region}_gates $region
+      dict lappend groups ${region}_gates $iterm
     } else {
       dict set group_region $region $region
       dict lappend groups $region $iterm
@@ -174,8 +179,9 @@ proc clock_regions::inner_latency { iterm corner } {
 }
 
 # the sinks below a net, through the tree's buffers, delay cells and
-# inverters; a clock gate and a macro's pin count as sinks
-proc clock_regions::sinks { net } {
+# inverters; a clock gate counts as a sink unless the gates are looked
+# through, and a macro's pin counts as one
+proc clock_regions::sinks { net { through_gates 0 } } {
   set found {}
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
@@ -183,10 +189,20 @@ proc clock_regions::sinks { net } {
     }
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    if { $through_gates && [string match sg13g2_*lgcp* [$master getName]] } {
+      if { [$iterm getMTerm] ne [[input_iterm $inst CLK] getMTerm] } {
+        continue
+      }
+      set out [[output_iterm_of $inst] getNet]
+      if { $out ne "NULL" } {
+        lappend found {*}[sinks $out 1]
+      }
+      continue
+    }
     if { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] } {
       set out [[output_iterm_of $inst] getNet]
       if { $out ne "NULL" } {
-        lappend found {*}[sinks $out]
+        lappend found {*}[sinks $out $through_gates]
       }
     } else {
       lappend found $iterm
@@ -195,11 +211,12 @@ proc clock_regions::sinks { net } {
   return $found
 }
 
+# a gates group stands for the registers behind its gates
 proc clock_regions::mean_arrival { net_name corner } {
   set net [[ord::get_db_block] findNet $net_name]
   set total 0.0
   set count 0
-  foreach iterm [sinks $net] {
+  foreach iterm [sinks $net [string match *_gates $net_name]] {
     set value [arrival $iterm $corner]
     if { $value ne {} } {
       set total [expr { $total + $value }]
@@ -214,79 +231,77 @@ proc clock_regions::mean_arrival { net_name corner } {
 
 # Each group's buffer gets delay cells ahead of it until its sinks' mean
 # arrival at the slow corner comes within the tolerance of the target. Each
-# step keeps the largest cell that does not pass the target. clk_core and
-# clk_sys share one target, the latest group's of all their ungated roots,
-# since their registers talk in both rate modes. The roots behind clock gates
-# come last, once the trees above them are matched, and a gate that is then
-# still late is taken to the root net by balance_gates.
+# step keeps the largest cell that does not pass the target. The regions
+# behind a clock gate are matched among themselves first. clk_core and
+# clk_sys then share one target, the latest group's of all their roots,
+# since their registers talk in both rate modes.
 proc clock_regions::balance { { tolerance 0.04 } } {
   variable split
   variable targets
   set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
-  set means [dict create]
+  foreach root [dict keys $split] {
+    if { ![string match u_test_mux_* $root] } {
+      set means [lmap net [dict get $split $root] { mean_arrival $net slow }]
+      match_groups $root [tcl::mathfunc::max {*}[lmap mean $means { expr { $mean eq {} ? 0.0 : $mean } }]] $tolerance
+    }
+  }
+
+  set common {}
   dict for {root nets} $split {
+    if { ![string match u_test_mux_* $root] } {
+      continue
+    }
+    set latest 0.0
     foreach net $nets {
       set mean [mean_arrival $net slow]
       if { $mean ne {} } {
-        dict set means $root $net $mean
+        set latest [expr { max($latest, $mean) }]
       }
     }
-  }
-  set common {}
-  dict for {root groups} $means {
-    set latest [tcl::mathfunc::max {*}[dict values $groups]]
     if { $root in $own_targets } {
       dict set targets $root $latest
-    } elseif { [string match u_test_mux_* $root] } {
+    } else {
       lappend common $latest
     }
   }
   set common [tcl::mathfunc::max {*}$common]
   puts [format "clock: clk_core and clk_sys groups matched to %.3f ns at slow" $common]
-
-  set ordered {}
-  foreach pass {ungated gated} {
-    foreach root [dict keys $split] {
-      if { [string match u_test_mux_* $root] == ($pass eq "ungated") } {
-        lappend ordered $root
-      }
+  foreach root [dict keys $split] {
+    if { [string match u_test_mux_* $root] } {
+      match_groups $root [expr { $root in $own_targets ? [dict get $targets $root] : $common }] $tolerance
     }
   }
-  foreach root $ordered {
-    if { $root in $own_targets } {
-      set target [dict get $targets $root]
-    } else {
-      set target $common
-      dict set targets $root $target
+}
+
+proc clock_regions::match_groups { root target tolerance } {
+  variable split
+  foreach net [dict get $split $root] {
+    set mean [mean_arrival $net slow]
+    if { $mean eq {} } {
+      continue
     }
-    foreach net [dict get $split $root] {
-      set mean [mean_arrival $net slow]
-      if { $mean eq {} } {
-        continue
-      }
-      set buffer [[ord::get_db_block] findInst ${net}_buffer]
-      set count 0
-      set first $mean
-      while { $target - $mean > $tolerance && $count < 24 } {
-        set kept 0
-        foreach master $::clock_delay_cells {
-          insert_region_delay $buffer $master ${net}_delay_$count
-          set next [mean_arrival $net slow]
-          if { $next - $target < $tolerance && $next > $mean + 0.005 } {
-            set mean $next
-            set kept 1
-            break
-          }
-          remove_region_delay $buffer
-        }
-        if { !$kept } {
+    set buffer [[ord::get_db_block] findInst ${net}_buffer]
+    set count 0
+    set first $mean
+    while { $target - $mean > $tolerance && $count < 24 } {
+      set kept 0
+      foreach master $::clock_delay_cells {
+        insert_region_delay $buffer $master ${net}_delay_$count
+        set next [mean_arrival $net slow]
+        if { $next - $target < $tolerance && $next > $mean + 0.005 } {
+          set mean $next
+          set kept 1
           break
         }
-        incr count
+        remove_region_delay $buffer
       }
-      puts [format "clock: %s sinks' mean arrival %.3f ns (buffer %.3f), then %.3f after %d cells, against %.3f at slow" \
-        $net $first [arrival [input_iterm $buffer A] slow] $mean $count $target]
+      if { !$kept } {
+        break
+      }
+      incr count
     }
+    puts [format "clock: %s sinks' mean arrival %.3f ns, then %.3f after %d cells, against %.3f at slow" \
+      $net $first $mean $count $target]
   }
 }
 
@@ -300,125 +315,6 @@ proc clock_regions::insert_region_delay { buffer master name } {
 
 proc clock_regions::remove_region_delay { buffer } {
   set iterm [input_iterm $buffer A]
-  set delay [[output_iterm [$iterm getNet]] getInst]
-  set source [[input_iterm $delay A] getNet]
-  set inserted [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $source
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $inserted
-  estimate_parasitics -placement
-}
-
-# clock gates
-# The tree builder takes a clock gate as a sink of the tree above it and
-# builds the gate's own tree below it, so a gated register is late by the
-# gate and its tree: the extrapolator's registers came 1.4 ns after the other
-# clk_core registers. A gate whose sinks' mean arrival is later than its
-# root's by more than the limit is taken from the root net itself, ahead of
-# the region trees, and gets delay cells until it is within the tolerance.
-# The limit is wide, since each gate moved loads the root net: with a limit of
-# 0.1 ns, 36 gates moved there, slowed the root net and came out later still.
-proc clock_regions::root_of { iterm } {
-  variable split
-  set net [$iterm getNet]
-  while { $net ne "NULL" } {
-    if { [dict exists $split [$net getName]] } {
-      return $net
-    }
-    set driver [output_iterm $net]
-    if { $driver eq "" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    if { ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]] } {
-      return ""
-    }
-    set net [[input_iterm $inst A] getNet]
-  }
-  return ""
-}
-
-proc clock_regions::balance_gates { { limit 0.5 } { tolerance 0.05 } } {
-  variable targets
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set clk [input_iterm $inst CLK]
-    set root [root_of $clk]
-    if { $root eq "" || ![dict exists $targets [$root getName]] } {
-      continue
-    }
-    set target [dict get $targets [$root getName]]
-    set out [[output_iterm_of $inst] getNet]
-    set total 0.0
-    set count 0
-    foreach sink [sinks $out] {
-      set value [arrival $sink slow]
-      if { $value ne {} } {
-        set total [expr { $total + $value }]
-        incr count
-      }
-    }
-    if { $count == 0 } {
-      continue
-    }
-    set mean [expr { $total / $count }]
-    if { $mean - $target <= $limit } {
-      continue
-    }
-    set first $mean
-    $clk disconnect
-    $clk connect $root
-    estimate_parasitics -placement
-    set mean [gate_mean $out]
-    set steps 0
-    while { $target - $mean > $tolerance && $steps < 16 } {
-      set kept 0
-      foreach master $::clock_delay_cells {
-        insert_pin_delay $inst CLK $master [$inst getName]_delay_$steps
-        set next [gate_mean $out]
-        if { $next - $target < $tolerance && $next > $mean + 0.005 } {
-          set mean $next
-          set kept 1
-          break
-        }
-        remove_pin_delay $inst CLK
-      }
-      if { !$kept } {
-        break
-      }
-      incr steps
-    }
-    puts [format "clock: gate %s (%d sinks) mean arrival %.3f ns, from the root net then %.3f after %d cells, against %.3f at slow" \
-      [$inst getName] $count $first $mean $steps $target]
-  }
-}
-
-proc clock_regions::gate_mean { net } {
-  set total 0.0
-  set count 0
-  foreach sink [sinks $net] {
-    set value [arrival $sink slow]
-    if { $value ne {} } {
-      set total [expr { $total + $value }]
-      incr count
-    }
-  }
-  return [expr { $count ? $total / $count : 0.0 }]
-}
-
-proc clock_regions::insert_pin_delay { inst pin master name } {
-  set iterm [input_iterm $inst $pin]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $master -load_pins [get_pins [iterm_name $iterm]] \
-    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-  estimate_parasitics -placement
-}
-
-proc clock_regions::remove_pin_delay { inst pin } {
-  set iterm [input_iterm $inst $pin]
   set delay [[output_iterm [$iterm getNet]] getInst]
   set source [[input_iterm $delay A] getNet]
   set inserted [$iterm getNet]

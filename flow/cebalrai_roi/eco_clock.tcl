@@ -42,7 +42,34 @@ proc ::eco_clock_remove { name } {
   }
 }
 
-# groups and their roots, from the region buffers and the chains ahead of them
+# groups and their roots: region and macro buffers, and the clock gates that
+# the tree stage hung on a root net, each with the delay cells ahead of it
+proc at_root { root group } {
+  if { $group eq "" } {
+    return [regexp {^u_test_mux_[a-z]+_root$} [$root getName]]
+  }
+  return [expr { [string first [$root getName]_ $group] == 0 }]
+}
+
+# back through the delay cells, and the repeaters on long root wires
+proc chain_to_root { iterm prefix group } {
+  set chain {}
+  set root [$iterm getNet]
+  while { ![at_root $root $group] } {
+    set driver [output_iterm $root]
+    if { $driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set driver [$driver getInst]
+    # a cell inserted under a hierarchical name lands in that hierarchy again
+    if { [string first $prefix [$driver getName]] >= 0 } {
+      lappend chain $driver
+    }
+    set root [[input_iterm $driver A] getNet]
+  }
+  return [list $root $chain]
+}
+
 set block [ord::get_db_block]
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -54,25 +81,22 @@ foreach inst [$block getInsts] {
   if { $net eq "NULL" || [output_iterm $net] eq "" || [[output_iterm $net] getInst] ne $inst } {
     continue
   }
-  # back through the delay cells, and the repeaters on long root wires
-  set chain {}
-  set root [[input_iterm $inst A] getNet]
-  while { [string first [$root getName]_ $net_name] != 0 } {
-    set driver [[output_iterm $root] getInst]
-    if { ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]] } {
-      break
-    }
-    if { [string first ${net_name}_delay_ [$driver getName]] == 0 } {
-      lappend chain $driver
-    }
-    set root [[input_iterm $driver A] getNet]
-  }
+  lassign [chain_to_root [input_iterm $inst A] ${net_name}_delay_ $net_name] root chain
 
   # a root buffer is no group
-  if { [string first [$root getName]_ $net_name] != 0 } {
+  if { [at_root $root $net_name] } {
+    dict set groups $net_name [list [$root getName] $chain $inst A $net]
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
     continue
   }
-  dict set groups $net_name [list [$root getName] $chain $inst]
+  set name [$inst getName]
+  lassign [chain_to_root [input_iterm $inst CLK] ${name}_delay_ ""] root chain
+  if { [at_root $root ""] } {
+    dict set groups $name [list [$root getName] $chain $inst CLK [[output_iterm_of $inst] getNet]]
+  }
 }
 puts "eco: [dict size $groups] clock groups"
 
@@ -80,19 +104,20 @@ set edits [open $::env(ECO_OUT).tmp w]
 puts $edits "# clock group edits at the slow corner, written by eco_clock.tcl"
 puts $edits "proc ::eco_clock_remove [list [info args ::eco_clock_remove]] [list [info body ::eco_clock_remove]]"
 
-# The target is the latest group that has no delay cells to give up; the
-# cfg and ro roots keep targets of their own.
+# The target is the latest region or macro group of the ungated roots that
+# has no delay cells to give up; the cfg and ro roots keep targets of their
+# own. A clock gate is matched to the target but never sets it.
 set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
 set targets [dict create]
-dict for {net group} $groups {
-  lassign $group root chain
-  set mean [clock_regions::mean_arrival $net slow]
-  dict set means $net $mean
+dict for {name group} $groups {
+  lassign $group root chain inst pin net
+  if { ![string match u_test_mux_* $root] || $pin ne "A" || [llength $chain] } {
+    continue
+  }
+  set mean [clock_regions::mean_arrival [$net getName] slow]
   set key [expr { $root in $own_targets ? $root : "common" }]
-  if { ![llength $chain] && $mean ne {} } {
-    if { ![dict exists $targets $key] || $mean > [dict get $targets $key] } {
-      dict set targets $key $mean
-    }
+  if { $mean ne {} && (![dict exists $targets $key] || $mean > [dict get $targets $key]) } {
+    dict set targets $key $mean
   }
 }
 dict for {key target} $targets {
@@ -102,8 +127,8 @@ dict for {key target} $targets {
 set tolerance 0.04
 set count 0
 foreach pass {ungated gated} {
-  dict for {net group} $groups {
-    lassign $group root chain buffer
+  dict for {name group} $groups {
+    lassign $group root chain inst pin net
     if { [string match u_test_mux_* $root] != ($pass eq "ungated") } {
       continue
     }
@@ -112,7 +137,8 @@ foreach pass {ungated gated} {
       continue
     }
     set target [dict get $targets $key]
-    set mean [clock_regions::mean_arrival $net slow]
+    set net_name [$net getName]
+    set mean [clock_regions::mean_arrival $net_name slow]
     if { $mean eq {} } {
       continue
     }
@@ -120,27 +146,27 @@ foreach pass {ungated gated} {
     set removed 0
     set added 0
 
-    # delay cells out, nearest the buffer first
+    # delay cells out, nearest the buffer or gate first
     while { $mean - $target > $tolerance && [llength $chain] } {
       set cell [lindex $chain 0]
       set chain [lrange $chain 1 end]
-      set name [$cell getName]
-      eco_clock_remove $name
-      puts $edits [list eco_clock_remove $name]
-      set mean [clock_regions::mean_arrival $net slow]
+      set cell_name [$cell getName]
+      eco_clock_remove $cell_name
+      puts $edits [list eco_clock_remove $cell_name]
+      set mean [clock_regions::mean_arrival $net_name slow]
       incr removed
     }
 
     # delay cells in
-    lassign [$buffer getLocation] x y
+    lassign [$inst getLocation] x y
     while { $target - $mean > $tolerance && $added < 24 } {
       set kept 0
       foreach master $::clock_delay_cells {
-        set name ${net}_delay_eco_$count
-        set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s/A}] -location {%s %s} -buffer_name %s -net_name %s_net} \
-          $master [$buffer getName] [um $x] [um $y] $name $name]
+        set cell_name ${name}_delay_eco_$count
+        set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s/%s}] -location {%s %s} -buffer_name %s -net_name %s_net} \
+          $master [$inst getName] $pin [um $x] [um $y] $cell_name $cell_name]
         eval $edit
-        set next [clock_regions::mean_arrival $net slow]
+        set next [clock_regions::mean_arrival $net_name slow]
         if { $next - $target < $tolerance && $next > $mean + 0.005 } {
           puts $edits $edit
           set mean $next
@@ -148,7 +174,7 @@ foreach pass {ungated gated} {
           incr count
           break
         }
-        eco_clock_remove [[[output_iterm [[input_iterm $buffer A] getNet]] getInst] getName]
+        eco_clock_remove [[[output_iterm [[input_iterm $inst $pin] getNet]] getInst] getName]
       }
       if { !$kept } {
         break
@@ -156,7 +182,7 @@ foreach pass {ungated gated} {
       incr added
     }
     puts [format "eco: %s mean %.3f ns, then %.3f with %d cells out and %d in, against %.3f at slow" \
-      $net $first $mean $removed $added $target]
+      $name $first $mean $removed $added $target]
   }
 }
 close $edits
