@@ -2,20 +2,26 @@
 # The trees were matched from placement estimates, which put the long root
 # wires up to 0.5 ns off their routed delay either way. Here each group (a
 # region tree or a macro's own buffer) is matched again from the extracted
-# parasitics at the slow corner, by taking delay cells out of the chain ahead
-# of its buffer or adding more. The session writes its edits as a script for
-# the later sessions to replay.
+# parasitics, by taking delay cells out of the chain ahead of its buffer or
+# adding more. Delay cells and wires scale apart between the corners, and
+# groups matched at the slow corner alone were up to 0.5 ns apart at the fast
+# one, so each cell is chosen for the lesser of the two relative errors. The
+# session writes its edits as a script for the later sessions to replay.
 source $::env(FLOW_COMMON)/procs.tcl
 source $::env(FLOW_COMMON)/eco_procs.tcl
 source $::env(FLOW_BLOCK)/setup.tcl
-define_corners slow
+define_corners slow fast
 read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
-  read_liberty -corner slow $lib
+read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach corner {slow fast} {
+  foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/cebalrai_roi.full.sdc
 set_propagated_clock [all_clocks]
@@ -104,9 +110,10 @@ set edits [open $::env(ECO_OUT).tmp w]
 puts $edits "# clock group edits at the slow corner, written by eco_clock.tcl"
 puts $edits "proc ::eco_clock_remove [list [info args ::eco_clock_remove]] [list [info body ::eco_clock_remove]]"
 
-# The target is the latest region or macro group of the ungated roots that
-# has no delay cells to give up; the cfg and ro roots keep targets of their
-# own. A clock gate is matched to the target but never sets it.
+# The targets are the latest region or macro group of the ungated roots that
+# has no delay cells to give up, at each corner; the cfg and ro roots keep
+# targets of their own. A clock gate is matched to the targets but never
+# sets them.
 set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
 set targets [dict create]
 dict for {name group} $groups {
@@ -114,17 +121,30 @@ dict for {name group} $groups {
   if { ![string match u_test_mux_* $root] || $pin ne "A" || [llength $chain] } {
     continue
   }
-  set mean [clock_regions::mean_arrival [$net getName] slow]
   set key [expr { $root in $own_targets ? $root : "common" }]
-  if { $mean ne {} && (![dict exists $targets $key] || $mean > [dict get $targets $key]) } {
-    dict set targets $key $mean
+  foreach corner {slow fast} {
+    set mean [clock_regions::mean_arrival [$net getName] $corner]
+    if { $mean ne {} && (![dict exists $targets $key $corner] || $mean > [dict get $targets $key $corner]) } {
+      dict set targets $key $corner $mean
+    }
   }
 }
 dict for {key target} $targets {
-  puts [format "eco: target %s %.3f ns at slow" $key $target]
+  puts [format "eco: target %s %.3f ns at slow, %.3f ns at fast" $key [dict get $target slow] [dict get $target fast]]
 }
 
-set tolerance 0.04
+proc means { net_name } {
+  return [list [clock_regions::mean_arrival $net_name slow] [clock_regions::mean_arrival $net_name fast]]
+}
+
+proc error_of { means target } {
+  lassign $means slow fast
+  return [expr { max(abs($slow - [dict get $target slow]) / [dict get $target slow],
+                     abs($fast - [dict get $target fast]) / [dict get $target fast]) }]
+}
+
+# 0.04 ns at the slow corner
+set tolerance 0.007
 set count 0
 foreach pass {ungated gated} {
   dict for {name group} $groups {
@@ -138,51 +158,53 @@ foreach pass {ungated gated} {
     }
     set target [dict get $targets $key]
     set net_name [$net getName]
-    set mean [clock_regions::mean_arrival $net_name slow]
-    if { $mean eq {} } {
+    set now [means $net_name]
+    if { [lindex $now 0] eq {} || [lindex $now 1] eq {} } {
       continue
     }
-    set first $mean
+    set first $now
     set removed 0
     set added 0
 
-    # delay cells out, nearest the buffer or gate first
-    while { $mean - $target > $tolerance && [llength $chain] } {
+    # delay cells out, nearest the buffer or gate first, while the group is late at both corners
+    while { [llength $chain] && [lindex $now 0] > [dict get $target slow]
+            && [lindex $now 1] > [dict get $target fast] && [error_of $now $target] > $tolerance } {
       set cell [lindex $chain 0]
       set chain [lrange $chain 1 end]
       set cell_name [$cell getName]
       eco_clock_remove $cell_name
       puts $edits [list eco_clock_remove $cell_name]
-      set mean [clock_regions::mean_arrival $net_name slow]
+      set now [means $net_name]
       incr removed
     }
 
-    # delay cells in
+    # delay cells in, each the one that leaves the least error
     lassign [$inst getLocation] x y
-    while { $target - $mean > $tolerance && $added < 24 } {
-      set kept 0
+    while { [error_of $now $target] > $tolerance && $added < 24 } {
+      set best {}
       foreach master $::clock_delay_cells {
         set cell_name ${name}_delay_eco_$count
         set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s/%s}] -location {%s %s} -buffer_name %s -net_name %s_net} \
           $master [$inst getName] $pin [um $x] [um $y] $cell_name $cell_name]
         eval $edit
-        set next [clock_regions::mean_arrival $net_name slow]
-        if { $next - $target < $tolerance && $next > $mean + 0.005 } {
-          puts $edits $edit
-          set mean $next
-          set kept 1
-          incr count
-          break
-        }
+        set next [means $net_name]
         eco_clock_remove [[[output_iterm [[input_iterm $inst $pin] getNet]] getInst] getName]
+        if { [error_of $next $target] < [error_of $now $target] - 0.001
+             && ($best eq {} || [error_of $next $target] < [error_of [lindex $best 1] $target]) } {
+          set best [list $edit $next]
+        }
       }
-      if { !$kept } {
+      if { $best eq {} } {
         break
       }
+      lassign $best edit now
+      eval $edit
+      puts $edits $edit
+      incr count
       incr added
     }
-    puts [format "eco: %s mean %.3f ns, then %.3f with %d cells out and %d in, against %.3f at slow" \
-      $name $first $mean $removed $added $target]
+    puts [format "eco: %s mean %.3f and %.3f ns, then %.3f and %.3f with %d cells out and %d in, against %.3f and %.3f at slow and fast" \
+      $name {*}$first {*}$now $removed $added [dict get $target slow] [dict get $target fast]]
   }
 }
 close $edits
