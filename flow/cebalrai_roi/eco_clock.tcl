@@ -166,20 +166,47 @@ foreach pass {ungated gated} {
     set removed 0
     set added 0
 
-    # delay cells out, nearest the buffer or gate first, while the group is late at both corners
-    while { [llength $chain] && [lindex $now 0] > [dict get $target slow]
-            && [lindex $now 1] > [dict get $target fast] && [error_of $now $target] > $tolerance } {
+    # Delay cells out, nearest the buffer or gate first, while that lessens
+    # the error, alone or with one cell of another kind in its place: a delay
+    # gate slows by more at the slow corner than a buffer does.
+    lassign [$inst getLocation] x y
+    while { [llength $chain] && [error_of $now $target] > $tolerance } {
       set cell [lindex $chain 0]
-      set chain [lrange $chain 1 end]
       set cell_name [$cell getName]
+      set master [[$cell getMaster] getName]
       eco_clock_remove $cell_name
+      set best [list {} [means $net_name]]
+      foreach other $::clock_delay_cells {
+        if { $other eq $master } {
+          continue
+        }
+        set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s/%s}] -location {%s %s} -buffer_name %s -net_name %s_net} \
+          $other [$inst getName] $pin [um $x] [um $y] ${name}_delay_eco_$count ${name}_delay_eco_$count]
+        eval $edit
+        set next [means $net_name]
+        eco_clock_remove [[[output_iterm [[input_iterm $inst $pin] getNet]] getInst] getName]
+        if { [error_of $next $target] < [error_of [lindex $best 1] $target] } {
+          set best [list $edit $next]
+        }
+      }
+      if { [error_of [lindex $best 1] $target] >= [error_of $now $target] - 0.001 } {
+        insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/$pin] \
+          -location [list [um $x] [um $y]] -buffer_name ${name}_delay_kept -net_name ${name}_delay_kept_net
+        break
+      }
+      set chain [lrange $chain 1 end]
       puts $edits [list eco_clock_remove $cell_name]
-      set now [means $net_name]
+      lassign $best edit now
+      if { $edit ne {} } {
+        eval $edit
+        puts $edits $edit
+        incr count
+        incr added
+      }
       incr removed
     }
 
     # delay cells in, each the one that leaves the least error
-    lassign [$inst getLocation] x y
     while { [error_of $now $target] > $tolerance && $added < 24 } {
       set best {}
       foreach master $::clock_delay_cells {

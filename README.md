@@ -4,7 +4,14 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 
 **Status: the partition `roi_sector` is signed off; the top `cebalrai_roi` is not.** `signoff run signoff/roi_sector.toml` gives SIGNOFF PASS (29 checks passed, every mode and corner, DRC and LVS with the kit's decks) on the sixth partition build (`runs/roi_sector-route-3.rst`). The top is routed to GDS with the partition's views and clock trees built by region (`runs/cebalrai_roi-cts-2.rst`), but its ECO stage was stopped before it ended and the final database was finished without it. Its first sign-off run fails on structure, crossings, electrical, slack, clocks and gate-level simulation (`runs/cebalrai_roi-route-1.rst`). Every open item stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit 67d9726, the last change to `rtl/`. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit.
+**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Two have been made since:
+
+| commit | change | reason |
+|---|---|---|
+| af09bbf | three simulation assertions (the partition's bank-request latency, the top's router latency) are held off until the synchronized reset has cleared their registers | gate-level simulation from random starts failed on them before reset; no synthesized logic changes |
+| 75fe3c3 | the readout buffer's Gray pointer synchronizers have three stages, as the plan's reset scheme needs | the crossings check found two |
+
+The partition's database in the build that this README reports was made from the RTL before af09bbf, which differs from the current RTL only in the assertion; the partition's sign-off (including its `rtl` and `equiv` proofs) was run again against the current RTL on that GDS and passes. `make` rebuilds the partition from the current RTL.
 
 ![routed partition](runs/roi_sector_finish.png)
 
