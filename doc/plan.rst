@@ -262,7 +262,7 @@ Each macro on a root (a partition or an SRAM) gets a buffer of its own beside it
 
 Once the trees stand, each group (a region's tree or a macro's buffer) gets delay cells ahead of its buffer until the mean arrival of its sinks at the slow corner is within 0.04 ns of the target. The regions behind a clock gate are first matched among themselves. ``clk_core`` and ``clk_sys`` then share one target, the latest group of all their roots. A clock gate and the tree below it make its registers 0.5 to 1.5 ns later than a region tree's leaves, so the clock gates of each region form a group of their own, with a small tree to the gates, and such a group's arrival is that of the registers behind its gates. In a build that hung late gates on the root net instead, 48 gates moved there slowed the root net by up to 1 ns. ``clk_ro`` and ``clk_cfg`` keep targets of their own.
 
-The trees are matched on placement estimates, which put the long root wires up to 0.5 ns off their routed delay in either direction. The ECO stage of the top therefore matches the groups again from the extracted parasitics at the slow corner. Each group above the target gives up delay cells nearest its buffer, and each group below it gets more. The target is then the latest group that has no delay cells to give up.
+The trees are matched on placement estimates, which put the long root wires up to 0.5 ns off their routed delay in either direction. The ECO stage of the top therefore matches the groups again from the extracted parasitics, at the slow and the fast corner together. Each corner's target is the latest region or macro group that has no delay cells to give up. A group gives up delay cells nearest its buffer, or swaps one for a cell of another kind, and then gets more, each step taken only where it lessens the larger of its two relative errors. The two corners cannot both be met everywhere: on the routed top the ``clk_sys`` groups took 2.2 to 2.3 times as long at the slow corner as at the fast one, and the ``clk_core`` groups 1.7 times, so the match leaves the ``clk_sys`` groups later than ``clk_core`` at the slow corner and earlier at the fast one.
 
 Test
 ----

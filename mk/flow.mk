@@ -57,7 +57,8 @@ stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flo
 	flow/roi_sector/eco_edits.tcl
 stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/cebalrai_roi/eco_shift.tcl \
 	flow/common/eco_procs.tcl constraints/cebalrai_roi.shift.sdc flow/cebalrai_roi/eco_clock.tcl \
-	flow/cebalrai_roi/clock_regions.tcl flow/cebalrai_roi/sector_latency.tcl constraints/cebalrai_roi.full.sdc
+	flow/cebalrai_roi/clock_regions.tcl flow/cebalrai_roi/sector_latency.tcl constraints/cebalrai_roi.full.sdc \
+	flow/cebalrai_roi/eco_edits.tcl
 eco_results = $(abspath $(call results,$(1)))
 eco_step = rm -f $(call eco_results,$(1))/$(4) && \
 	ECO_IN=$(call eco_results,$(1))/$(3) ECO_OUT=$(call eco_results,$(1))/$(4) \
@@ -80,7 +81,8 @@ after.cebalrai_roi.eco = $(call eco_extract,cebalrai_roi) && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_slow.tcl,\
 		$(call eco_spef,cebalrai_roi) ECO_CORNER=slow ECO_REPLAY="$(clock_edits) $(call shift_edits,fast)") && \
 	$(call eco_step,cebalrai_roi,common/eco.tcl,5_3_fillcell.odb,5_4_eco.odb,\
-		$(call eco_spef,cebalrai_roi) ECO_REPLAY="$(clock_edits) $(call shift_edits,fast) $(call shift_edits,slow)") && \
+		$(call eco_spef,cebalrai_roi) ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_edits.tcl \
+		ECO_REPLAY="$(clock_edits) $(call shift_edits,fast) $(call shift_edits,slow)") && \
 	cp $(call eco_results,cebalrai_roi)/5_4_eco.odb $(call eco_results,cebalrai_roi)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps

@@ -67,6 +67,11 @@ proc chain_to_root { iterm prefix group } {
       break
     }
     set driver [$driver getInst]
+
+    # a gate below a tree or a group buffer is no group of its own
+    if { $group eq "" && [regexp {^clkbuf_|_buffer$} [$driver getName]] } {
+      break
+    }
     # a cell inserted under a hierarchical name lands in that hierarchy again
     if { [string first $prefix [$driver getName]] >= 0 } {
       lappend chain $driver
