@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the partition `roi_sector` is signed off; the top `cebalrai_roi` is not.** `signoff run signoff/roi_sector.toml` gives SIGNOFF PASS (29 checks passed, every mode and corner, DRC and LVS with the kit's decks) on the sixth partition build (`runs/roi_sector-route-3.rst`). The top is routed to GDS with the partition's views and clock trees built by region (`runs/cebalrai_roi-cts-2.rst`), but its ECO stage was stopped before it ended and the final database was finished without it. Its first sign-off run fails on structure, crossings, electrical, slack, clocks and gate-level simulation (`runs/cebalrai_roi-route-1.rst`). Every open item stands in `signoff/pending` with its figure and cause.
+**Status: the partition `roi_sector` is signed off; the top `cebalrai_roi` is not.** `signoff run signoff/roi_sector.toml` gives SIGNOFF PASS (29 checks passed, every mode and corner, DRC and LVS with the kit's decks) on the sixth partition build, against the current RTL. The top was built again with its trees matched to the partitions' own insertion and an ECO stage that matches the clock groups on extracted parasitics (`runs/cebalrai_roi-route-2.rst`). Its sign-off now passes structure, crossings, gatesim and port skew; it misses full-mode setup by 0.342 ns at slow (21 endpoints), 215 slew and 78 capacitance limits left by the route stage, and clock slew at 19 pins. Across the levels, `clk_core` reaches 5.36 ns against 5.1 ns, with skew dominated by scan lockup latches and synchronizers hung high in the trees. Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Two have been made since:
 
@@ -34,17 +34,18 @@ Each figure names the run that made it; sign-off figures are from `signoff run` 
 | partition IR drop | 2% | 0.047% | `runs/roi_sector-route-3.rst` |
 | partition utilization | 53% placed | 53.0% placed; 74.7% of the core with macros at sign-off | `runs/roi_sector-place-1.rst`, `runs/roi_sector-route-3.rst` |
 | partition DRC and LVS (kit decks) | no error | pass, pass | `runs/roi_sector-route-3.rst` |
-| top global route, strips and channels | no overflow | 0 overflow (27.5% of the routing resources used) | `runs/cebalrai_roi-route-1.rst` |
-| top detailed route | no violation | 0 router violations, 0 antenna violations | `runs/cebalrai_roi-route-1.rst` |
-| top setup, slow corner | slack at least 0 | -0.735 ns (sign-off, without the ECO) | `runs/cebalrai_roi-route-1.rst` |
-| top hold, every mode | slack at least 0 | -0.364 ns full and reduced, -0.946 ns shift (sign-off, without the ECO) | `runs/cebalrai_roi-route-1.rst` |
-| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 7.179 ns, 3.300 ns (slow) | `make check-clocks`, `runs/cebalrai_roi-route-1.rst` |
-| clk_sys skew across the levels | 0.8 ns | 5.139 ns, counting the clock mux's select registers (slow) | `make check-clocks` |
-| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.873 ns (full, slow); hold -1.065 ns (reduced, slow) | `make check-flat-timing` |
+| top global route, strips and channels | no overflow | 0 overflow (26.85% of the routing resources used) | `runs/cebalrai_roi-route-2.rst` |
+| top detailed route | no violation | 0 router violations, 0 antenna violations after the ECO | `runs/cebalrai_roi-route-2.rst` |
+| top setup, slow corner | slack at least 0 | -0.342 ns, 21 endpoints (sign-off, full mode) | `runs/cebalrai_roi-route-2.rst` |
+| top hold, every mode | slack at least 0 | met in every mode and corner (sign-off) | `runs/cebalrai_roi-route-2.rst` |
+| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 5.358 ns, 3.273 ns (slow); the partitions' registers at 4.87 to 5.36 ns, the top's from 2.09 ns (a scan lockup latch) to 5.04 ns | `make check-clocks`, `runs/cebalrai_roi-route-2.rst` |
+| clk_sys skew across the levels | 0.8 ns | 4.770 ns (slow), earliest a scan lockup latch at 1.03 ns; the clock mux's own flip-flops are left out | `make check-clocks` |
+| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.532 ns (full, slow); hold -0.489 ns (reduced, slow, 29 endpoints) | `make check-flat-timing` |
 | partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
 | four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate` |
-| scan shift through ten chains | every bit | 3 bits wrong in chain 9 | `make check-scan` |
-| top sign-off | SIGNOFF PASS | not signed off | `runs/cebalrai_roi-route-1.rst` |
+| rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | see `signoff/pending` (rate-switch) | `make check-rateswitch` |
+| scan shift through ten chains | every bit | see `signoff/pending` (scan-shift) | `make check-scan` |
+| top sign-off | SIGNOFF PASS | not signed off: setup, electrical and clock slew open | `runs/cebalrai_roi-route-2.rst` |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
 
@@ -53,11 +54,14 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 These were found by tests, probes or reasoning and are not closed:
 
 - The bench has no case of a second `rst_sys_n` during the slot ring's reset handshake, and none of a track buffer or readout reset inside a `clk_core` pause of a rate switch.
-- An assertion in `roi_sector` (the bank request latency) reads registers before their reset on the gate-level runs' random starts; it is an assertion only and does not stop those runs.
 - `make lint` stops on Verilator warnings; it is not part of CI.
 - Mutants that survive: at the partition, a synchronizer stage stuck at 1 and `dbl_valid` never reset; at the top, mutants on the test mux select, bit 2 of a subtraction, the scan-mode reset bypass and never-reset registers that no port shows.
-- The top's clock-tree scripts (`flow/cebalrai_roi/clock_regions.tcl`, `clock_pins.tcl`) repeat their delay-cell insertion and arrival code in three places; they were left as built, since a change reruns the tree stage.
-- Each partition's `clk_core` and `clk_sys` pins are matched at the tree stage on placement estimates; the figures after routing are those of the top's record.
+- The tree stage's timing repair cloned a clock group buffer (`clone_1_u_test_mux_core_root_north_buffer`, fanout 23), which hangs some track-buffer synchronizers about 3 ns ahead of the trees. The group buffers and delay cells should be kept from timing repair.
+- The scan lockup latches hang high in the trees (`scan_lockup_1_0` at 2.09 ns against 4.9 to 5.4 ns for the registers at slow), and they set most of the measured `clk_core` and `clk_sys` skew.
+- The `clk_sys` groups' delays grow 2.2 to 2.3 times from the fast to the slow corner and the `clk_core` groups' 1.7 times, so one delay-cell match cannot meet both corners; the ECO's match trades the two.
+- The top's ECO no longer runs `repair_design`, whose long-wire buffers landed among the partitions; the route stage's 215 slew and 78 capacitance misses need a placement-aware repair before routing.
+- The clock-tree scripts repeat their delay-cell insertion and session setup in places (`clock_regions.tcl`, `clock_pins.tcl`, `eco_clock.tcl` and `eco_shift.tcl`, found by the duplicates tool); they were left as built, since a change reruns the tree or ECO stage.
+- The partition was not rebuilt after the assertion fix in af09bbf; its database is the sixth build's, signed off again against the current RTL.
 
 ## Building
 
