@@ -57,7 +57,7 @@ slack           62 of 63: setup -0.342 ns (full, slow, ``u_trk_in/u_fifo/read_gr
 clocks          30 of 33: port skew passes in every mode; clock slew 157 ps at the typical corner at 18 pins of the track buffer
 =============== ===========================================================================================
 
-The remaining checks of that run (mutants, LVS, routing, IR, DRC, levels, record) had not reported when this record was written; the README's table and ``signoff/pending`` carry what had.
+Mutants, LVS, routing, IR and power passed too. DRC, levels and record had not reported when this record was written.
 
 =========================================== ================ ================ ================
 figure (slow corner unless named)           first routed top first ECO attempt second ECO attempt
@@ -70,3 +70,5 @@ slew misses at slow                         124              359              21
 flat timing, full-mode setup                -0.873 ns        -3.431 ns        -0.532 ns
 flat timing, reduced-mode hold              -1.065 ns        -0.471 ns        -0.489 ns
 =========================================== ================ ================ ================
+
+The project's checks on the second attempt's netlists: four-state simulation passes; scan shift gets 6 bits wrong in chain 9; the rate-switch simulation passes on the RTL and, with slow delays, sees no hit lost or repeated but low phases of ``clk_core`` down to 4.098 ns at the root in steady full-rate running, before any switch (duty-cycle distortion of the nand-stage muxes and the trees at the slow corner), against 4.3 ns; its run with fast delays had not ended when this was written.
