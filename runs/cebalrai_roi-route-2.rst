@@ -71,4 +71,4 @@ flat timing, full-mode setup                -0.873 ns        -3.431 ns        -0
 flat timing, reduced-mode hold              -1.065 ns        -0.471 ns        -0.489 ns
 =========================================== ================ ================ ================
 
-The project's checks on the second attempt's netlists: four-state simulation passes; scan shift gets 6 bits wrong in chain 9; the rate-switch simulation passes on the RTL and, with slow delays, sees no hit lost or repeated but low phases of ``clk_core`` down to 4.098 ns at the root in steady full-rate running, before any switch (duty-cycle distortion of the nand-stage muxes and the trees at the slow corner), against 4.3 ns; its run with fast delays had not ended when this was written.
+The project's checks on the second attempt's netlists: four-state simulation passes; scan shift gets 6 bits wrong in chain 9; the rate-switch simulation passes on the RTL and, with slow delays, sees no hit lost or repeated but low phases of ``clk_core`` down to 4.098 ns at the root in steady full-rate running, before any switch (duty-cycle distortion of the nand-stage muxes and the trees at the slow corner), against 4.3 ns; with fast delays the shortest phase at the root is 4.258 ns, and 4.168 ns at partition registers.

@@ -43,7 +43,7 @@ Each figure names the run that made it; sign-off figures are from `signoff run` 
 | flat timing of both levels, every mode and corner | slack at least 0 | setup -0.532 ns (full, slow); hold -0.489 ns (reduced, slow, 29 endpoints) | `make check-flat-timing` |
 | partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
 | four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate` |
-| rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | slow delays: low phases down to 4.098 ns at the clk_core root in steady running (duty-cycle distortion), no hit lost or repeated; fast delays not finished | `make check-rateswitch` |
+| rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | low phases down to 4.098 ns (slow delays) and 4.258 ns (fast) at the clk_core root in steady running, from duty-cycle distortion; no hit lost or repeated | `make check-rateswitch` |
 | scan shift through ten chains | every bit | 6 bits wrong in chain 9 (bits 2670 to 2675) | `make check-scan` |
 | top DRC and LVS (kit decks) | no error | LVS passes; DRC had not finished when this was written | `runs/cebalrai_roi-route-2.rst` |
 | top sign-off | SIGNOFF PASS | not signed off: setup, electrical and clock slew open | `runs/cebalrai_roi-route-2.rst` |
