@@ -21,19 +21,8 @@ set core_clock clk_core
 set sys_clock clk_sys
 source $constraints/common/roi_sector.links.tcl
 
-# crossings
-# close records, count table and the clk_sys reset seen by the core, bounded by one clk_core period
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk_sys] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_core]
-# release pointers, close record read pointers and the clk_core reset seen by clk_sys, bounded by one clk_core period
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk_core] -to [get_clocks clk_sys]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sys]
-
-# resets
-# rst_core_n asserts asynchronously and is released through the partition's own clk_core synchronizer, so it is bounded by one clk_core period
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
-# rst_sys_n asserts asynchronously and is released through the partition's own clk_sys synchronizer, so it is bounded by one clk_sys period
-set_max_delay -ignore_clock_latency 25.0 -from [get_ports rst_sys_n]
-# no hold check on the release of rst_sys_n, which its synchronizer retimes
-set_false_path -hold -from [get_ports rst_sys_n]
+# crossings and resets
+# flat timing of both levels reads the same file for each partition instance
+set core_reset_paths [list -from [get_ports rst_core_n]]
+set sys_reset_paths [list -from [get_ports rst_sys_n]]
+source $constraints/common/roi_sector.full.exceptions.tcl

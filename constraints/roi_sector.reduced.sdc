@@ -23,10 +23,7 @@ set sys_clock clk_sys
 source $constraints/common/roi_sector.links.tcl
 
 # resets
-# rst_core_n asserts asynchronously and is released through the partition's own clk_core synchronizer, so it is bounded by one clk_core period
-set_max_delay -ignore_clock_latency 25.0 -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
-# rst_sys_n asserts asynchronously and is released through the partition's own clk_sys synchronizer, so it is bounded by one clk_sys period
-set_max_delay -ignore_clock_latency 25.0 -from [get_ports rst_sys_n]
-# no hold check on the release of rst_sys_n, which its synchronizer retimes
-set_false_path -hold -from [get_ports rst_sys_n]
+# flat timing of both levels reads the same file for each partition instance
+set core_reset_paths [list -from [get_ports rst_core_n]]
+set sys_reset_paths [list -from [get_ports rst_sys_n]]
+source $constraints/common/roi_sector.reduced.exceptions.tcl

@@ -18,3 +18,6 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 set core_clock clk_scan
 set sys_clock clk_scan
 source $constraints/common/roi_sector.links.tcl
+
+# exceptions
+source $constraints/common/roi_sector.shift.exceptions.tcl

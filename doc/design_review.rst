@@ -95,3 +95,38 @@ Faults found in the plan
      - serious
      - ``trk_ready`` stays low until every shadow has reloaded after a reset.
      - ``reset_core`` run with non-default radii and a track waiting when the reset ends
+
+Clock distribution
+------------------
+
+The clock distribution was redesigned after the first routed builds of the top (buffered trunks and an H to clock pins on the partitions' inner edges, strong buffers at the mux outputs, buffer stages in place of delay cells). The changed plan was given with the requirements to a reviewer with no part in it before the top was built again. The partition was rebuilt with its clock pins moved while the review ran. The reviewer recomputed the insertion, skew and channel budgets and found them sound (3.70 ns at slow and 1.55 ns at fast to the partitions' registers, about 0.54 ns of the 0.6 ns skew, about 145 of 250 tracks in the central channel). The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The duty-cycle budget counted only the seven buffers to a partition. The branch to the east end of the north strip has about eleven trunk stages and five matching stages, and a west-strip group needs about thirteen matching stages, so at 2 ps a buffer either path loses about 65 ps of phase and reaches 4.283 ns.
+     - serious
+     - The budget is counted along each path. The kit's tables show that ``sg13g2_buf_4`` loses 25 to 37 ps of high phase a stage on short nets, while ``sg13g2_buf_2`` loses 2 ps and ``sg13g2_buf_16`` gains 3 ps, so the matching stages are ``sg13g2_buf_2``, whose error partly cancels the trunk's. The partitions' trees still use ``sg13g2_buf_4`` and ``sg13g2_buf_8``, so the tree share is measured rather than budgeted.
+     - rate-switch netlist simulation at slow and fast delays, at the registers of every group
+   * - C2
+     - Matching stages scale between corners by about 2.5 and a partition's tree by 2.31, so a west-strip group matched to 3.70 ns at slow arrives about 0.05 ns early at fast, outside the plan's 0.04 ns rule, and hold on the links into the partitions loses that much at fast.
+     - minor
+     - The ECO stage matches every group at both corners together on extracted parasitics and takes the lesser of the two relative errors. Link hold at fast is read again after the ECO.
+     - sign-off hold at the fast corner; ``make check-clocks`` at fast
+   * - C3
+     - In shift mode ``clk_scan`` enters ``clk_core`` at its test mux, two nand stages before the root, but enters ``clk_sys`` ahead of the four-stage replica, so ``clk_sys`` leaves lag ``clk_core`` leaves by 0.50 ns at slow and 0.20 ns at fast, and a shift path from ``clk_core`` into ``clk_sys`` without a lockup latch needs about 0.35 ns of data delay at fast.
+     - minor
+     - The replica's last two stages are a copy of the core test mux, which takes ``clk_scan`` in scan mode, so both roots see the same two stages in every mode. The replica's output is the same clock as before in either mode. A chain changes domain by its functional clock, and gets a lockup latch there.
+     - sign-off hold in shift mode; ``make check-flat-timing`` in shift mode
+   * - C4
+     - The plan gave two duty-cycle budgets (48 ps split 20 and 28, and 47 ps split by stage).
+     - minor
+     - One budget of 47 ps, under the clock distribution.
+     - none needed

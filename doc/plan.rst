@@ -185,7 +185,7 @@ Core clock mux
 
 ``roi_clock_mux`` is the usual glitch-free mux of two sources. The rate select from ``clk_cfg`` enters a two-stage synchronizer in each source domain, each gated by the other source's select flip-flop, and each select flip-flop is clocked on the falling edge of its own source. Each test mux and the clock mux itself are two levels of ``sg13g2_nand2`` cells, so that every stage inverts and rise and fall delays are matched. While neither select is set, the output stays low. ``clk_core`` then passes one more test mux, which gives ``clk_scan`` in scan mode, so that nothing shifted into a chain can stop ``clk_core``.
 
-The 4.3 ns limit on a ``clk_core`` phase leaves 48 ps of the 4.348 ns half period of a 50% ``clk_pll`` for duty-cycle distortion. Of this, 20 ps are given to the path from the ``clk_pll`` port to the root of the ``clk_core`` tree and 28 ps to the tree.
+The duty-cycle budget of ``clk_core`` is given with the clock distribution below.
 
 Crossings
 ~~~~~~~~~
@@ -220,7 +220,7 @@ The top's own logic lies in a north strip of about 250 um and in two side strips
 
 Its banks form two rows. ``u_bank_a0`` and ``u_bank_b0`` lie along the north edge with their pins facing down, and ``u_bank_a1`` and ``u_bank_b1`` along the south edge, mirrored, with their pins facing up. All logic lies in the band between them, so the two banks of a layer face each other bit column by bit column. Layer A is on the west half and layer B on the east half.
 
-SRAM rows block Metal1 to Metal4, and Metal5 runs east-west only, so no signal crosses an SRAM row north to south. The side strips carry the partition links from the north strip, and the central channel carries the four layer-B hit streams. The layer-B hit pins are on the partition's inner edge, and all its other pins on its outer edge.
+SRAM rows block Metal1 to Metal4, and Metal5 runs east-west only, so no signal crosses an SRAM row north to south. The side strips carry the partition links from the north strip, and the central channel carries the four layer-B hit streams. The layer-B hit pins and the ``clk_core`` and ``clk_sys`` pins are on the partition's inner edge, the clock pins at the middle of the band, and all its other pins on its outer edge.
 
 The wide interfaces enter on the north edge in the link block's order: layer-A streams, tracks, layer-B streams, readout. The register port, the clocks, the resets and the test pins are on the west edge.
 
@@ -244,6 +244,22 @@ aspect                    1.28:1                 the requirement asks for about 
 
 The top's global route with the partitions' abstracts confirms the strips before the partition outline is frozen.
 
+The planned size is the one that the first synthesis with ``READERS`` = 2 gave, and no function was added or cut to move it. Sign-off's synthesis counts 24,005 cells in a partition. The requirement's estimates of 18,000 placed cells a partition and 14,000 at the top are estimates, and the locked ceilings are twice them, because synthesis settings alone move the count by half. The first placements gave 26,706 cells a partition and 29,281 of the top's own, scan flip-flops and repair buffers included. The largest groups of registers are these.
+
+============================================= ==========
+unit                                          flip-flops
+============================================= ==========
+partition, window input (``roi_win_in``)          1,592
+partition, each of two matchers                    739
+partition, each of two hit writers                 616
+partition, each of two readers                     219
+top, merge (``roi_merge``)                        1,751
+top, track buffer FIFO                            1,306
+top, extrapolator                                  722
+top, hit relay                                     568
+============================================= ==========
+
+
 Power
 -----
 
@@ -256,15 +272,64 @@ The ``clk_core`` and ``clk_sys`` trees are built to a common insertion delay fro
 
 The clock mux takes ``clk_sys`` from the output of its test mux, ahead of the ``clk_sys`` tree, and the ``clk_sys`` tree starts behind a replica of the four nand stages that ``clk_sys`` passes on its way to the core root. The two trees are then alike at every corner up to their roots. A partition times its ``clk_sys`` and ``clk_core`` pins as one clock in reduced mode, and its crossing registers keep at least 0.5 ns of hold slack at the slow corner and 0.165 ns at the fast one. Only where a partition's two pins differ by half that slack or more does the earlier pin get buffers, until the larger of its two differences, each against its slack, is least.
 
-The top's registers sit in the north, west and east strips and in the channels, around the four partitions. A tree built over the whole core puts its branch points among the partitions, and the router then takes their wires round them; in a trial build some top clock nets routed at three times their estimated length, with up to 2 ns of skew that the tree builder did not see. Each root of the top's trees (the four test mux outputs and the clock gates) therefore has its loads split by region, the regions being the strips and the five arms of the channels, rectangles free of partitions. Each region with loads gets a buffer at their centre, which the tree builder takes as a root of its own, and the root net reaches each region's buffer through the strips and channels.
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
-Each macro on a root (a partition or an SRAM) gets a buffer of its own beside its clock pins, which the tree builder leaves alone. A partition's pin stands for its registers, which its own tree reaches later by its mean insertion (1.85 ns for ``clk_core`` and 1.76 ns for ``clk_sys`` at the slow corner, 0.80 and 0.76 ns at the fast one). These figures are measured on the partition's final database and parasitics by ``make sector-latency`` and committed with the top's flow. In the first routed build the partitions' pins hung at the leaves of the region trees, so that their registers came 2.4 ns after the top's.
+The sources enter on the west edge, the four partitions form a 2 x 2 array and the top's registers sit around them in the strips and channels. The ``clk_core`` and ``clk_sys`` trees are therefore built in two parts: a buffered trunk, placed by the flow from the floorplan, that carries each clock from its mux to a buffer at every group of sinks, and below each group buffer a tree that the tree builder makes for that group alone.
 
-Once the trees stand, each group (a region's tree or a macro's buffer) gets delay cells ahead of its buffer until the mean arrival of its sinks at the slow corner is within 0.04 ns of the target. The regions behind a clock gate are first matched among themselves. ``clk_core`` and ``clk_sys`` then share one target, the latest group of all their roots. A clock gate and the tree below it make its registers 0.5 to 1.5 ns later than a region tree's leaves, so the clock gates of each region form a group of their own, with a small tree to the gates, and such a group's arrival is that of the registers behind its gates. In a build that hung late gates on the root net instead, 48 gates moved there slowed the root net by up to 1 ns. ``clk_ro`` and ``clk_cfg`` keep targets of their own.
+Each test mux output drives only the next nand stage of its chain and one ``sg13g2_buf_16`` beside it, which starts the trunk. In the first routed build the ``clk_pll`` test mux's nand drove a net of more than 2 mm, and its output rose in 0.44 ns and fell in 0.67 ns at the slow corner. That one stage cost 0.2 ns of the ``clk_core`` high phase. The clock mux's select and synchronizer flip-flops and their inverters take their clocks from behind the trunk's first buffer.
 
-The trees are matched on placement estimates, which put the long root wires up to 0.5 ns off their routed delay in either direction. The ECO stage of the top therefore matches the groups again from the extracted parasitics, at the slow and the fast corner together. Each corner's target is the latest region or macro group that has no delay cells to give up. A group gives up delay cells nearest its buffer, or swaps one for a cell of another kind, and then gets more, each step taken only where it lessens the larger of its two relative errors. The two corners cannot both be met everywhere: on the routed top the ``clk_sys`` groups took 2.2 to 2.3 times as long at the slow corner as at the fast one, and the ``clk_core`` groups 1.7 times, so the match leaves the ``clk_sys`` groups later than ``clk_core`` at the slow corner and earlier at the fast one.
+A partition's ``clk_core`` and ``clk_sys`` pins stand at the middle of its inner edge, at the height of the middle of its band, so that all four face the central channel. The trunk of each clock runs from its root buffer down the west strip to the horizontal channel, east along that channel to the centre of the array, and from there as an H up and down the central channel to two taps at the height of the partitions' pins. Each tap buffer drives the pins of the two partitions beside it, 30 um to either side. The four pins are then reached through the same cells and equal wire. The ``clk_core`` and ``clk_sys`` trunks run side by side on the same route, from the clock mux and from its replica, with the same cell at every stage.
+
+The top's groups hang on the trunk by branches that run through the strips and channels: the north strip is reached from the upper end of the H, the east strip from the east end of the horizontal channel, and the west strip from the west end. The north strip is split into four groups along its length and each side strip into three, so that no group tree spans more than about 830 um. Each SRAM and each region's clock gates form groups of their own, as before.
+
+Trunk and branch buffers are ``sg13g2_buf_16`` with at most 500 um of wire between two stages, on Metal4 and Metal5 with double spacing. A stage then takes 0.14 to 0.16 ns at the slow corner and 0.06 ns at the fast one, 2.3 times as long at slow, as the partition's own tree does (1.85 and 0.80 ns). A group that comes earlier than the target gets a chain of ``sg13g2_buf_2`` stages ahead of its buffer, each on a short net (0.13 ns at the slow corner, 0.055 ns at the fast one). No delay cell is used above the leaves of the ``clk_core`` and ``clk_sys`` trees, because the ``sg13g2_dlygate4sd*`` cells scale between corners unlike buffers. The trunk and group buffers, the matching stages and every clock net are kept from timing and design repair, which in the first routed build cloned a group buffer and hung 23 sinks on the clone.
+
+The insertion budget at the partitions' registers follows from these stages. The top's groups are matched to the same target.
+
+=============================================== ========== ==========
+stage                                           slow (ns)  fast (ns)
+=============================================== ========== ==========
+port and three muxes, six nand2 stages          0.75       0.30
+root buffer                                     0.15       0.06
+trunk to the array centre, about 1,960 um       0.65       0.27
+H arm to a partition pin, about 600 um          0.30       0.12
+partition tree, mean                            1.85       0.80
+registers of the partitions                     3.70       1.55
+=============================================== ========== ==========
+
+The skew of 0.6 ns for ``clk_core`` is shared as follows. A partition's own registers spread over 0.37 to 0.45 ns about its mean insertion, which leaves about 0.15 ns for the top. The four pins must agree within 0.05 ns, and each top group's mean is matched to the partitions' mean within 0.04 ns, with its own tree's spread inside the partitions' spread. ``clk_sys`` has 0.8 ns, on the same structure.
+
+A ``clk_core`` phase of 4.3 ns leaves 47 ps of the 4.348 ns half period of a 50% ``clk_pll`` for duty-cycle distortion, counted along every path from the port to a register. Every nand pair cancels its rise and fall only while both stages see equal small loads, so each mux stage drives the next stage or its root buffer over a short net. A buffer does not cancel its own rise and fall, and its error depends on its size and load. The kit's slow-corner tables give the following error a stage, counted as the change of the high phase.
+
+=============================================== ==================
+cell and load                                   high phase (ps)
+=============================================== ==================
+``sg13g2_buf_16``, trunk stage (about 85 fF)     +3
+``sg13g2_buf_8``, 10 to 40 fF                     +3 to +8
+``sg13g2_buf_4``, 10 to 40 fF                     -25 to -37
+``sg13g2_buf_2``, 10 fF                           -2
+pair of equal inverters                           0
+=============================================== ==================
+
+The budget of 47 ps is shared as follows, as a bound on the sum of the errors' sizes along one path.
+
+=============================================== ==========
+part of the path                                budget (ps)
+=============================================== ==========
+three muxes, each a nand pair with equal loads  12
+root buffer, trunk, branch and matching stages  20
+group tree or partition tree                    15
+total                                           47
+=============================================== ==========
+
+On the path to a partition, the root buffer, five trunk stages and the tap buffer come to about +21 ps. The trunk's buffers lengthen the high phase and the ``sg13g2_buf_2`` matching stages shorten it, so on a top group's branch the two partly cancel. The longest branch to a top group (about eleven trunk stages and up to fifteen matching stages) and the partitions' trees, which use ``sg13g2_buf_4`` and ``sg13g2_buf_8``, are measured by the netlist simulation of the rate switch at the registers of every group, since a budget by stage count cannot be held for them.
+
+The trunk is built and the groups are matched on placement estimates ahead of the tree builder. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics at the slow and the fast corner, by adding or taking away matching stages. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
+
+A scan lockup latch takes its clock from the leaf net of the flip-flop that launches into it, once the trees stand, and is placed beside that flip-flop, so that it is a sink of the tree like any register.
 
 Test
 ----
 
-Each partition has two scan chains and the top two, ten in all. A lockup latch is placed wherever a chain changes clock domain, and no chain ends on a synchronizer's first stage. In scan mode every clock input is replaced by ``clk_scan`` and every reset synchronizer is bypassed. The clock mux's select flip-flops are left out of the chains.
+Each partition has two scan chains and the top two, ten in all. A lockup latch is placed wherever a chain changes clock domain, and no chain ends on a synchronizer's first stage. In scan mode every clock input is replaced by ``clk_scan`` and every reset synchronizer is bypassed. Every chain element shifts on the rising edge of ``clk_scan``, and each lockup latch is transparent while ``clk_scan`` is low. The clock mux's select path runs on the falling edge of its sources, so its synchronizers and select flip-flops are left out of the chains. Inside a chain, a falling-edge flip-flop would take its data half a period after the rising-edge flip-flop ahead of it, which shortens the shift by a cycle, and a lockup latch beside it would open on the capturing edge.

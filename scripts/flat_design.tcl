@@ -87,5 +87,36 @@ set check_mode_sdc [need_file constraints/$check_level.$check_mode.sdc]
 if {[catch {source $check_mode_sdc} message]} {
   check_fail "cannot read $check_mode_sdc: $message"
 }
+
+# partition exceptions
+# Each instance reads the exceptions that the partition's own sign-off reads in this mode, from inside that
+# instance, so the partition's pin names apply as written. Its reset ports are pins here, and a pin inside the
+# design starts no path, so their paths are named through it. The top's bounds from its own reset ports name a
+# startpoint and so take precedence on the same paths.
+# A name that the instance lacks only draws a warning and drops the exception, so any warning fails the check.
+if {$check_flat} {
+  set sector_exceptions constraints/common/roi_sector.$check_mode.exceptions.tcl
+  if {[info exists ::env(CHECK_SECTOR_EXCEPTIONS)]} {
+    set sector_exceptions $::env(CHECK_SECTOR_EXCEPTIONS)
+  }
+  need_file $sector_exceptions
+  lassign [dict get {full {clk_core clk_sys} reduced {clk_core clk_sys} shift {clk_scan clk_scan}} $check_mode] core_clock sys_clock
+  foreach index {0 1 2 3} {
+    sta::redirect_string_begin
+    set failed [catch {
+      set core_reset_paths [list -through [get_pins u_sector$index/rst_core_n]]
+      set sys_reset_paths [list -through [get_pins u_sector$index/rst_sys_n]]
+      current_instance u_sector$index
+      source $sector_exceptions
+    } message]
+    current_instance
+    set report [sta::redirect_string_end]
+    if {$failed || [regexp {Warning|Error} $report]} {
+      check_fail "cannot map $sector_exceptions onto u_sector$index: [string map {"\n" " "} "$message $report"]"
+    }
+  }
+  puts "$check_name: $sector_exceptions read for u_sector0 to u_sector3"
+}
+
 set_propagated_clock [all_clocks]
 puts "$check_name: $check_level, $check_mode mode, $check_corner corner, parasitics $check_parasitics"

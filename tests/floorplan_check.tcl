@@ -105,7 +105,7 @@ foreach inst $cells {
 result [expr { $intruders eq {} }] keep-outs "[llength $intruders] cells outside the band [lrange $intruders 0 2]"
 
 # pins
-# layer-B hit pins on the east (inner) edge, all others on the west, both beside the band
+# layer-B hit pins and the two core clocks on the east (inner) edge, all others on the west, both beside the band
 set misplaced {}
 set layers {}
 foreach bterm [$block getBTerms] {
@@ -119,7 +119,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [lindex [$pin getBoxes] 0]
-  set want [expr { [string match hit_b_* $name] ? "east" : "west" }]
+  set want [expr { [string match hit_b_* $name] || $name in {clk_core clk_sys} ? "east" : "west" }]
   set edge [expr { [$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : "other") }]
   if { $edge ne $want || [$box yMin] < $band_lly || [$box yMax] > $band_ury } {
     lappend misplaced "$name on $edge"

@@ -13,6 +13,36 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan lockup latches
+# A lockup latch takes its clock from the leaf net of the flip-flop that
+# launches into it and stands beside that flip-flop, so that it is a sink of
+# the tree like any register. Stitched at placement, the latches hung on the
+# root nets, up to 3 ns ahead of the registers.
+set block [ord::get_db_block]
+set moved 0
+foreach latch [$block getInsts] {
+  if { ![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1" } {
+    continue
+  }
+  set driver [[output_iterm [[input_iterm $latch D] getNet]] getInst]
+  while { [regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+    set driver [[output_iterm [[input_iterm $driver A] getNet]] getInst]
+  }
+  set clock [$driver findITerm CLK]
+  if { $clock eq "NULL" } {
+    error "lockup latch [$latch getName] is launched by [$driver getName], which has no CLK pin"
+  }
+  set gate [input_iterm $latch GATE_N]
+  $gate disconnect
+  $gate connect [$clock getNet]
+  lassign [$driver getLocation] x y
+  $latch setLocation $x $y
+  incr moved
+}
+puts "clock: $moved lockup latches on their launching flip-flops' leaf nets"
+detailed_placement
+estimate_parasitics -placement
+
 # The root nets cross the die from the clock muxes on the west edge, and the
 # tree builder's repair left 1.5 mm between repeaters, over which the east
 # side's groups came 2.5 ns after the west side's.
@@ -22,6 +52,54 @@ source $::env(FLOW_BLOCK)/clock_regions.tcl
 set clock_regions::split $::clock_region_split
 clock_regions::balance
 source $::env(FLOW_BLOCK)/clock_pins.tcl
+
+# clock network
+# Timing repair cloned a group buffer in an earlier build and hung 23 sinks
+# on the clone, far from its tree. Every buffer, inverter and gate of the
+# trees is kept from repair. Supplies are connected first.
+global_connect
+set nets {}
+foreach inst [$block getInsts] {
+  if { [regexp $block::clock_mux_output [$inst getName]] } {
+    lappend nets [[output_iterm_of $inst] getNet]
+  }
+}
+foreach net [$block getNets] {
+  if { [regexp {^u_test_mux_[a-z]+_root$} [$net getName]] } {
+    lappend nets $net
+  }
+}
+set kept 0
+set seen {}
+while { $nets ne {} } {
+  set nets [lassign $nets net]
+  if { [$net getName] in $seen } {
+    continue
+  }
+  lappend seen [$net getName]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|inv|dlygate|.*lgcp)} $master] } {
+      set out [output_iterm_of $inst]
+      if { $out eq "" || [$out getNet] eq "NULL" } {
+        continue
+      }
+      if { [string match *lgcp* $master] && [[$iterm getMTerm] getName] ne "CLK" } {
+        continue
+      }
+      if { ![$inst isDoNotTouch] } {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+      lappend nets [$out getNet]
+    }
+  }
+}
+puts "clock: $kept clock tree cells kept from repair"
 
 # the flow's constraints start clk_core_reduced at the core root with this latency
 set core_root [lindex [get_pins -hierarchical u_test_mux_core?u_nand_out/Y] 0]

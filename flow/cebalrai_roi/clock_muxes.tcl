@@ -22,10 +22,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# clock mux cells
+# Placement pulled an inverter of the clock mux 2.2 mm across the die after a
+# scan lockup latch, and the clk_pll test mux then drove that long net. The
+# clock mux's cells go back beside its output stage.
+set anchor [[ord::get_db_block] findInst u_clock_mux/u_nand_out]
+lassign [$anchor getLocation] anchor_x anchor_y
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [string match u_clock_mux/* $name] && ![regexp {^u_clock_mux/u_nand_[a-z]+$} $name] } {
+    $inst setLocation $anchor_x $anchor_y
+  }
+}
+
 # root buffers
 # The tree builder clones a gate that drives a root, and a clone of a test
-# mux's output stage would hang on the nets between the nand stages. Each test
-# mux therefore drives one buffer, which the tree starts from.
+# mux's output stage would hang on the nets between the nand stages. A nand
+# stage that drives a long net also rises and falls at different speeds,
+# which eats the clock's high or low phase. Each test mux output therefore
+# drives only the clock mux's next nand stage and a strong buffer beside it,
+# and the clock mux's own flip-flops and inverters hang on a small buffer of
+# their own.
 set muxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [regexp $block::clock_mux_output [$inst getName]] } {
@@ -35,14 +52,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach inst $muxes {
   set net [[output_iterm_of $inst] getNet]
   set loads {}
+  set locals {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![string match u_clock_mux/* [[$iterm getInst] getName]] } {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load_name [[$iterm getInst] getName]
+    if { [regexp {^u_clock_mux/u_nand_[a-z]+$} $load_name] } {
+      continue
+    } elseif { [string match u_clock_mux/* $load_name] } {
+      lappend locals $iterm
+    } else {
       lappend loads $iterm
     }
   }
   set name [lindex [split [$inst getName] /] 0]_root
   lassign [$inst getLocation] x y
-  set buffer [new_inst sg13g2_buf_8 ${name}_buffer [um $x] [um $y]]
+  set buffer [new_inst sg13g2_buf_16 ${name}_buffer [um $x] [um $y]]
   set root [new_net $name]
   foreach iterm $loads {
     $iterm disconnect
@@ -51,12 +77,25 @@ foreach inst $muxes {
   [input_iterm $buffer A] connect $net
   [input_iterm $buffer X] connect $root
   lappend roots $name
+  if { $locals ne {} } {
+    set local [new_inst sg13g2_buf_4 ${name}_local_buffer [um $x] [um $y]]
+    set local_net [new_net ${name}_local]
+    foreach iterm $locals {
+      $iterm disconnect
+      $iterm connect $local_net
+    }
+    [input_iterm $local A] connect $net
+    [input_iterm $local X] connect $local_net
+  }
 }
 
 # replica of the clock mux
 # In reduced mode clk_core is clk_sys through the clock mux and the core
 # test mux, four nand stages in all. The clk_sys tree starts behind four
-# like stages, so that the two trees stay matched at every corner.
+# like stages, so that the two trees stay matched at every corner. The last
+# two form a copy of the core test mux, which takes clk_scan in scan mode as
+# the core test mux does, so that the two trees also stay matched in shift
+# mode. Its output is clk_sys or clk_scan in either mode, as before.
 set mux_sys [[ord::get_db_block] findInst u_test_mux_sys/u_nand_out]
 set sys_root [[ord::get_db_block] findNet u_test_mux_sys_root]
 set sys_buffer [[ord::get_db_block] findInst u_test_mux_sys_root_buffer]
@@ -65,16 +104,31 @@ set tie [new_inst sg13g2_tiehi clock_replica_tie [um $x] [um $y]]
 set replica [list $tie]
 set tie_net [new_net clock_replica_high]
 [input_iterm $tie L_HI] connect $tie_net
+set core_func [[ord::get_db_block] findInst u_test_mux_core/u_nand_func]
+set core_scan [[ord::get_db_block] findInst u_test_mux_core/u_nand_scan]
+set selects [list $tie_net $tie_net [[input_iterm $core_func B] getNet]]
 set stage_in [[input_iterm $sys_buffer A] getNet]
 [input_iterm $sys_buffer A] disconnect
-foreach index {0 1 2 3} {
+foreach index {0 1 2} {
   set stage [new_inst sg13g2_nand2_2 clock_replica_$index [um $x] [um $y]]
   [input_iterm $stage A] connect $stage_in
-  [input_iterm $stage B] connect $tie_net
+  [input_iterm $stage B] connect [lindex $selects $index]
   set stage_in [new_net clock_replica_n$index]
   [input_iterm $stage Y] connect $stage_in
   lappend replica $stage
 }
+set scan_stage [new_inst sg13g2_nand2_2 clock_replica_scan [um $x] [um $y]]
+[input_iterm $scan_stage A] connect [[input_iterm $core_scan A] getNet]
+[input_iterm $scan_stage B] connect [[input_iterm $core_scan B] getNet]
+set scan_net [new_net clock_replica_scan_n]
+[input_iterm $scan_stage Y] connect $scan_net
+lappend replica $scan_stage
+set stage [new_inst sg13g2_nand2_2 clock_replica_3 [um $x] [um $y]]
+[input_iterm $stage A] connect $stage_in
+[input_iterm $stage B] connect $scan_net
+set stage_in [new_net clock_replica_n3]
+[input_iterm $stage Y] connect $stage_in
+lappend replica $stage
 [input_iterm $sys_buffer A] connect $stage_in
 
 # region trees
@@ -86,6 +140,11 @@ foreach root $roots {
 }
 set ::clock_region_split $clock_regions::split
 set roots $tree_nets
+
+# trunks of clk_core and clk_sys, side by side
+source $::env(FLOW_BLOCK)/clock_trunk.tcl
+clock_trunk::build u_test_mux_core_root 0.0
+clock_trunk::build u_test_mux_sys_root 8.0
 
 # global_connect skips cells that are dont_touch
 global_connect

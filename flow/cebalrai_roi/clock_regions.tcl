@@ -15,14 +15,15 @@ namespace eval clock_regions {
   variable targets {}
 }
 source $::env(FLOW_BLOCK)/sector_latency.tcl
-set ::clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+# matching stages are buffers, which scale between corners as the trees do
+set ::clock_delay_cells {sg13g2_buf_2 sg13g2_buf_16}
 
 # name and box of each region, from the partitions' places
+# The north strip is cut into four tiles along its length and each side
+# strip into three, so that no region tree spans more than about 830 um.
 proc clock_regions::find { } {
   variable regions
   lassign [core_box] cx0 cy0 cx1 cy1
-  set xs {}
-  set ys {}
   foreach {name column row orientation} $block::sectors {
     lassign [box_um [[[ord::get_db_block] findInst $name] getBBox]] x0 y0 x1 y1
     dict set boxes $column,$row [list $x0 $y0 $x1 $y1]
@@ -30,16 +31,23 @@ proc clock_regions::find { } {
   lassign [dict get $boxes west,north] wn_x0 wn_y0 wn_x1 wn_y1
   lassign [dict get $boxes east,south] es_x0 es_y0 es_x1 es_y1
   lassign [dict get $boxes west,south] ws_x0 ws_y0 ws_x1 ws_y1
-  # west column x0..wn_x1, east column es_x0..es_x1; south row ..ws_y1, north row wn_y0..wn_y1
-  set regions [list \
-    north [list $cx0 $wn_y1 $cx1 $cy1] \
-    west [list $cx0 $cy0 $wn_x0 $wn_y1] \
-    east [list $es_x1 $cy0 $cx1 $wn_y1] \
-    channel_west [list $wn_x0 $ws_y1 $wn_x1 $wn_y0] \
-    channel_east [list $es_x0 $ws_y1 $es_x1 $wn_y0] \
-    channel_north [list $wn_x1 $wn_y0 $es_x0 $wn_y1] \
-    channel_south [list $wn_x1 $cy0 $es_x0 $ws_y1] \
-    channel_cross [list $wn_x1 $ws_y1 $es_x0 $wn_y0]]
+  set regions {}
+  set step [expr { ($cx1 - $cx0) / 4 }]
+  for { set index 0 } { $index < 4 } { incr index } {
+    dict set regions north_$index [list [expr { $cx0 + $index * $step }] $wn_y1 [expr { $cx0 + ($index + 1) * $step }] $cy1]
+  }
+  set step [expr { ($wn_y1 - $cy0) / 3 }]
+  for { set index 0 } { $index < 3 } { incr index } {
+    set y0 [expr { $cy0 + $index * $step }]
+    set y1 [expr { $cy0 + ($index + 1) * $step }]
+    dict set regions west_$index [list $cx0 $y0 $wn_x0 $y1]
+    dict set regions east_$index [list $es_x1 $y0 $cx1 $y1]
+  }
+  dict set regions channel_west [list $wn_x0 $ws_y1 $wn_x1 $wn_y0]
+  dict set regions channel_east [list $es_x0 $ws_y1 $es_x1 $wn_y0]
+  dict set regions channel_north [list $wn_x1 $wn_y0 $es_x0 $wn_y1]
+  dict set regions channel_south [list $wn_x1 $cy0 $es_x0 $ws_y1]
+  dict set regions channel_cross [list $wn_x1 $ws_y1 $es_x0 $wn_y0]
   return $regions
 }
 
@@ -229,24 +237,32 @@ proc clock_regions::mean_arrival { net_name corner } {
   return [expr { $total / $count }]
 }
 
-# Each group's buffer gets delay cells ahead of it until its sinks' mean
-# arrival at the slow corner comes within the tolerance of the target. Each
-# step keeps the largest cell that does not pass the target. The regions
-# behind a clock gate are matched among themselves first. clk_core and
-# clk_sys then share one target, the latest group's of all their roots,
-# since their registers talk in both rate modes.
+# Each group's buffer gets matching stages ahead of it until its sinks' mean
+# arrival at the slow corner comes within the tolerance of the target. The
+# regions behind a clock gate are matched among themselves first. clk_core
+# and clk_sys then share one target, the latest group's of all their roots,
+# since their registers talk in both rate modes. Every group is measured in
+# one timing update a round, because a design of this size takes seconds
+# for each.
 proc clock_regions::balance { { tolerance 0.04 } } {
   variable split
   variable targets
   set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
+
+  set matched {}
   foreach root [dict keys $split] {
     if { ![string match u_test_mux_* $root] } {
       set means [lmap net [dict get $split $root] { mean_arrival $net slow }]
-      match_groups $root [tcl::mathfunc::max {*}[lmap mean $means { expr { $mean eq {} ? 0.0 : $mean } }]] $tolerance
+      set latest [tcl::mathfunc::max {*}[lmap mean $means { expr { $mean eq {} ? 0.0 : $mean } }]]
+      foreach net [dict get $split $root] {
+        dict set matched $net $latest
+      }
     }
   }
+  match_rounds $matched $tolerance
 
   set common {}
+  set matched {}
   dict for {root nets} $split {
     if { ![string match u_test_mux_* $root] } {
       continue
@@ -266,54 +282,93 @@ proc clock_regions::balance { { tolerance 0.04 } } {
   }
   set common [tcl::mathfunc::max {*}$common]
   puts [format "clock: clk_core and clk_sys groups matched to %.3f ns at slow" $common]
-  foreach root [dict keys $split] {
+  dict for {root nets} $split {
     if { [string match u_test_mux_* $root] } {
-      match_groups $root [expr { $root in $own_targets ? [dict get $targets $root] : $common }] $tolerance
+      foreach net $nets {
+        dict set matched $net [expr { $root in $own_targets ? [dict get $targets $root] : $common }]
+      }
     }
   }
+  match_rounds $matched $tolerance
 }
 
-proc clock_regions::match_groups { root target tolerance } {
-  variable split
-  foreach net [dict get $split $root] {
-    set mean [mean_arrival $net slow]
-    if { $mean eq {} } {
-      continue
+# stages by the nominal delay of one, then measured again, three rounds;
+# all groups are measured before any is changed, and stages are taken out
+# after all are put in, because the resizer stops on an edit made through
+# the database alone before the parasitics are estimated again
+proc clock_regions::match_rounds { targets tolerance } {
+  set master [lindex $::clock_delay_cells 0]
+  set step 0.13
+  set first {}
+  set added {}
+  dict for {net target} $targets {
+    dict set added $net 0
+  }
+  for { set round 0 } { $round < 3 } { incr round } {
+    set gaps {}
+    dict for {net target} $targets {
+      set mean [mean_arrival $net slow]
+      if { $mean eq {} } {
+        continue
+      }
+      if { ![dict exists $first $net] } {
+        dict set first $net $mean
+      }
+      dict set gaps $net [expr { $target - $mean }]
     }
-    set buffer [[ord::get_db_block] findInst ${net}_buffer]
-    set count 0
-    set first $mean
-    while { $target - $mean > $tolerance && $count < 24 } {
-      set kept 0
-      foreach master $::clock_delay_cells {
-        insert_region_delay $buffer $master ${net}_delay_$count
-        set next [mean_arrival $net slow]
-        if { $next - $target < $tolerance && $next > $mean + 0.005 } {
-          set mean $next
-          set kept 1
-          break
+    set removals {}
+    dict for {net gap} $gaps {
+      set buffer [[ord::get_db_block] findInst ${net}_buffer]
+      set count [dict get $added $net]
+      if { $gap > $tolerance } {
+        set stages [expr { max(1, int(round($gap / $step))) }]
+        for { set index 0 } { $index < $stages } { incr index } {
+          insert_region_delay $buffer $master ${net}_delay_$count 0
+          incr count
         }
-        remove_region_delay $buffer
+      } elseif { -$gap > $tolerance && $count > 0 } {
+        set stages [expr { min($count, max(1, int(round(-$gap / $step)))) }]
+        lappend removals $buffer $stages
+        incr count -$stages
       }
-      if { !$kept } {
-        break
-      }
-      incr count
+      dict set added $net $count
     }
-    puts [format "clock: %s sinks' mean arrival %.3f ns, then %.3f after %d cells, against %.3f at slow" \
-      $net $first $mean $count $target]
+    foreach {buffer stages} $removals {
+      for { set index 0 } { $index < $stages } { incr index } {
+        remove_region_delay $buffer 0
+      }
+    }
+    estimate_parasitics -placement
+  }
+  dict for {net target} $targets {
+    if { [dict exists $first $net] } {
+      puts [format "clock: %s sinks' mean arrival %.3f ns, then %.3f after %d stages, against %.3f at slow" \
+        $net [dict get $first $net] [mean_arrival $net slow] [dict get $added $net] $target]
+    }
   }
 }
 
-proc clock_regions::insert_region_delay { buffer master name } {
+# Stages stand in rows of eight beside their group buffer, since a pile of
+# them at one point was legalized up to 280 um away.
+proc clock_regions::insert_region_delay { buffer master name { estimate 1 } } {
   set iterm [input_iterm $buffer A]
   lassign [$buffer getLocation] x y
+  if { [regexp {_delay_([0-9]+)$} $name -> index] } {
+    set x [expr { $x + [dbu [expr { ($index % 8) * 4.8 }]] }]
+    set row [expr { $index / 8 }]
+    set y [expr { $y + [dbu [expr { ($row % 2 ? -1 : 1) * ($row / 2 + 1) * 3.78 }]] }]
+  }
+  set keep [$buffer isDoNotTouch]
+  $buffer setDoNotTouch 0
   insert_buffer -buffer_cell $master -load_pins [get_pins [iterm_name $iterm]] \
     -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-  estimate_parasitics -placement
+  $buffer setDoNotTouch $keep
+  if { $estimate } {
+    estimate_parasitics -placement
+  }
 }
 
-proc clock_regions::remove_region_delay { buffer } {
+proc clock_regions::remove_region_delay { buffer { estimate 1 } } {
   set iterm [input_iterm $buffer A]
   set delay [[output_iterm [$iterm getNet]] getInst]
   set source [[input_iterm $delay A] getNet]
@@ -322,5 +377,7 @@ proc clock_regions::remove_region_delay { buffer } {
   $iterm connect $source
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $inserted
-  estimate_parasitics -placement
+  if { $estimate } {
+    estimate_parasitics -placement
+  }
 }

@@ -64,6 +64,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_BLOCK)/place.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_BLOCK)/clock_muxes.tcl
 
+# timing repair keeps the buffers that design repair put on long nets, whose
+# removal left capacitance misses on the router's links to the partitions
+export SKIP_BUFFER_REMOVAL = 1
+
 # global route
 export FASTROUTE_TCL = $(FLOW_BLOCK)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_BLOCK)/antennas.tcl

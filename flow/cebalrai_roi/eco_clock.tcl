@@ -115,6 +115,26 @@ set edits [open $::env(ECO_OUT).tmp w]
 puts $edits "# clock group edits at the slow corner, written by eco_clock.tcl"
 puts $edits "proc ::eco_clock_remove [list [info args ::eco_clock_remove]] [list [info body ::eco_clock_remove]]"
 
+# The tree stage keeps every clock tree cell from repair, and the edits below
+# need the group buffers and gates free. They are kept again at the end.
+proc ::eco_clock_keep { keep } {
+  if { !$keep } {
+    set ::eco_clock_kept {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { !$keep && [$inst isDoNotTouch] && ([regexp {_buffer$|_delay_|_trunk_} $name] || [string match *lgcp* [[$inst getMaster] getName]]) } {
+      lappend ::eco_clock_kept $name
+      $inst setDoNotTouch 0
+    } elseif { $keep && ($name in $::eco_clock_kept || [string match *_delay_eco_* $name]) } {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+puts $edits "proc ::eco_clock_keep [list [info args ::eco_clock_keep]] [list [info body ::eco_clock_keep]]"
+eco_clock_keep 0
+puts $edits "eco_clock_keep 0"
+
 # The targets are the latest region or macro group of the ungated roots that
 # has no delay cells to give up, at each corner; the cfg and ro roots keep
 # targets of their own. A clock gate is matched to the targets but never
@@ -239,5 +259,7 @@ foreach pass {ungated gated} {
       $name {*}$first {*}$now $removed $added [dict get $target slow] [dict get $target fast]]
   }
 }
+eco_clock_keep 1
+puts $edits "eco_clock_keep 1"
 close $edits
 file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)

@@ -49,9 +49,17 @@ namespace eval block {
   # share one target. The clk_cfg and clk_ro trees are 2 to 3 ns shorter, which
   # shift mode's port skew cannot take at the chains' ends.
   variable scan_domain_order {
-    clk_core cfg_clock pll_clock/fall ro_clock sys_clock/fall sys_clock
+    clk_core cfg_clock ro_clock sys_clock
   }
-  variable scan_excluded {u_clock_mux/u_select_pll u_clock_mux/u_select_sys}
+
+  # The clock mux's select path runs on the falling edge of its sources, so
+  # its synchronizers stay out of the chains with its select flops. In a chain
+  # they would shift on the falling edge of clk_scan, and a lockup latch at
+  # each change of edge opens on the capturing edge.
+  variable scan_excluded {
+    u_clock_mux/u_select_pll u_clock_mux/u_select_sys
+    u_clock_mux/u_sync_pll/* u_clock_mux/u_sync_sys/*
+  }
 
   variable synchronizer_register stage
 

@@ -43,6 +43,8 @@ set last [expr { $band_lly + $margin }]
 place_edge_pins west $west $block::pin_layer $first $last
 
 set east [port_names $block::east_pins]
+set centre [expr { [llength $east] / 2 }]
+set east [linsert $east $centre {*}$block::clock_pins]
 set step [expr { ($first - $last) / ([llength $west] - 1) }]
 set middle [expr { ($band_lly + $band_ury) / 2 }]
 set half [expr { $step * ([llength $east] - 1) / 2 }]

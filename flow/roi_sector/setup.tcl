@@ -19,7 +19,7 @@ namespace eval block {
   variable west_pins {
     win_valid win_first win_data win_ready
     dbl_valid dbl_first dbl_data dbl_ready
-    clk_core rst_core_n scan_mode scan_en scan_in scan_out clk_sys rst_sys_n
+    rst_core_n scan_mode scan_en scan_in scan_out rst_sys_n
     par_tol_row par_tol_col par_drop_a par_drop_b
     hit_a_valid hit_a_data
   }
@@ -28,6 +28,11 @@ namespace eval block {
   variable east_pins {
     hit_b_valid hit_b_data
   }
+
+  # The clock pins sit at the middle of the inner edge, among the layer-B hit
+  # pins, where one H-tree from the centre of the partition array reaches all
+  # four partitions at equal length.
+  variable clock_pins {clk_sys clk_core}
 
   # chain input and output
   variable scan_ports {

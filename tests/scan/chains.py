@@ -13,6 +13,9 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate4sd\d|dlygate)\w*$")
 INVERTER = re.compile(r"^sg13g2_inv_\w+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 LOCKUP = re.compile(r"^sg13g2_dll\w+$")
+CLOCK_GATE = re.compile(r"^sg13g2_(slgcp|lgcp)\w*$")
+NAND = re.compile(r"^sg13g2_nand2_\w+$")
+TEST_MUX_OUTPUT = re.compile(r"(^|/)u_test_mux_\w+/u_nand_out$")
 
 
 def scan_sinks(design, net, outputs):
@@ -51,6 +54,37 @@ def flop_output(design, instance, outputs):
         if sinks:
             found.append((net, inverted))
     return found
+
+
+def clock_root(design, instance, pin):
+    """The root of a clock pin, past buffers, inverters and clock gates, and whether it arrives inverted."""
+    net = design.net(instance, pin)
+    inverted = False
+    while True:
+        drivers = design.drivers.get(net, [])
+        if not drivers:
+            return net, inverted
+        driver, _ = drivers[0]
+        cell = design.leaves[driver]
+        if PASS_THROUGH.match(cell):
+            net = design.net(driver, "A")
+        elif INVERTER.match(cell):
+            net = design.net(driver, "A")
+            inverted = not inverted
+        elif CLOCK_GATE.match(cell):
+            net = design.net(driver, "CLK")
+        elif NAND.match(cell) and tied_high(design, design.net(driver, "B")):
+            net = design.net(driver, "A")
+            inverted = not inverted
+        else:
+            return driver, inverted
+
+
+def tied_high(design, net):
+    if net == "const:1":
+        return True
+    drivers = design.drivers.get(net, [])
+    return len(drivers) == 1 and design.leaves[drivers[0][0]].startswith("sg13g2_tiehi")
 
 
 def trace(design, scan_in, outputs):
@@ -164,6 +198,26 @@ def main():
                 if (owner and not name.startswith(owner)) or (not owner and name.startswith("u_sector")):
                     failures.append(f"chain {index} passes through {name}")
                     break
+    # The bench counts one shift cycle a flop, which holds only while every
+    # element moves on the rising edge of clk_scan. A zero-delay run cannot
+    # show a lockup latch that opens on the capturing edge, so edges are
+    # checked on the netlist.
+    ports = set(top.directions)
+    for index, chain in enumerate(chains):
+        elements = [(name, "CLK") for name in chain["flops"]] + [(name, "GATE_N") for name in chain["lockups"]]
+        untraced = []
+        falling = []
+        for name, pin in elements:
+            root, inverted = clock_root(design, name, pin)
+            if root not in ports and not TEST_MUX_OUTPUT.search(root):
+                untraced.append(f"{name} from {root}")
+            elif inverted:
+                falling.append(name)
+        if untraced:
+            failures.append(f"chain {index}: {len(untraced)} clocks not traced to a test mux, such as {untraced[0]}")
+        if falling:
+            failures.append(f"chain {index}: {len(falling)} elements on the falling edge of clk_scan "
+                            f"(flops shifting, lockup latches closing on it): {', '.join(falling[:6])}")
     for failure in failures:
         print(f"FAIL scan: {failure}")
     return 1 if failures else 0
