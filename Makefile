@@ -12,7 +12,7 @@ include mk/flow.mk
 include mk/model.mk
 include mk/checks.mk
 
-# rtl lint with the kit's macro and cell models
+# rtl lint with the kit's macro and cell models, each waiver with its reason in lint/waivers.vlt
 RTL_FILES = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS = -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -22,7 +22,7 @@ KIT_MODELS = -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	-v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v +define+FUNCTIONAL
 
 lint:
-	verilator --lint-only -Wall --timescale 1ns/1ps --top-module cebalrai_roi $(RTL_FILES) $(KIT_MODELS)
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module cebalrai_roi lint/waivers.vlt $(RTL_FILES) $(KIT_MODELS)
 
 # function checks of both levels, as run in ci
 bench:
@@ -43,7 +43,7 @@ early: place-roi_sector netlist-cebalrai_roi
 	signoff run signoff/roi_sector.toml --early $(SECTOR_PLACED_ODB) -j $(NUM_CORES) --out build/signoff/roi_sector.early
 	signoff run signoff/cebalrai_roi.toml --early $(TOP_NETLIST) -j $(NUM_CORES) --out build/signoff/cebalrai_roi.early
 
-ci: check bench early floorplan-check
+ci: lint check bench early floorplan-check
 
 # full sign-off from a clean checkout: every level to gds, then the command at each level
 # The project's scripts read the command's netlists and parasitics, so they run after it, and every step

@@ -136,7 +136,7 @@ The writers use the ring only while ``sys_ring_ready`` and ``core_ready_synced``
 
 After ``rst_sys_n``, ``sys_ring_ready`` stays low until the slot control has seen it low, cleared its ring and dropped ``core_ring_ready``, however long ``clk_core`` is paused. After ``rst_core_n``, ``core_ring_ready`` stays low until the writers have seen it low and cleared their half. Both synchronizers that carry an acknowledge back to the side that was reset are reset high, so only a low sampled after that reset counts. When both resets overlap, the same sequence runs once.
 
-In the RTL each side also waits, after clearing its own half, until the other side's handshake is complete. The model therefore holds the writers while a ``clk_core`` reset is acknowledged and the slot control while a ``clk_sys`` reset is acknowledged. Its properties are unchanged. The model has one reset a run, so a second reset that starts while the handshake of the first is still completing is not checked. The testbench has no case in which ``rst_sys_n`` is pulsed while ``clk_core`` is paused.
+In the RTL each side also waits, after clearing its own half, until the other side's handshake is complete. The model therefore holds the writers while a ``clk_core`` reset is acknowledged and the slot control while a ``clk_sys`` reset is acknowledged. Its properties are unchanged. The model has one reset a run, so a second reset that starts while the handshake of the first is still completing is not checked. The testbench pulses ``rst_sys_n`` while ``clk_core`` is paused (run ``rate_switch``).
 
 Decisions
 ---------

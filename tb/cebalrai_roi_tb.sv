@@ -224,8 +224,18 @@ module cebalrai_roi_tb;
   int tracks_since_sys_reset = 0;
   bit watch_first_track = 0;
 
+  // event and word of each word taken on the link, newest last
+  int accepted_event[$];
+  int accepted_word[$];
+
   task automatic track_accepted();
     roi_event ev = events[trk_event_ptr];
+    accepted_event.push_back(trk_event_ptr);
+    accepted_word.push_back(trk_word_ptr);
+    if (accepted_event.size() > 64) begin
+      void'(accepted_event.pop_front());
+      void'(accepted_word.pop_front());
+    end
     if (trk_word_ptr == 0) begin
       ev.started = 1;
       ev.first_accept = $realtime;
@@ -700,6 +710,34 @@ module cebalrai_roi_tb;
     wait_status(full);
   endtask
 
+  // trk_ready stays low only while the port buffer and the track buffer are both full, and a core that
+  // takes nothing for a long run of cycles leaves the last words taken on the link in them
+  task automatic wait_track_buffer_full(int cycles);
+    int low = 0;
+    realtime start = $realtime;
+    while (low < cycles) begin
+      @(posedge clk_sys);
+      low = trk_ready ? 0 : low + 1;
+      if ($realtime - start > 40000.0) begin
+        fail("the track buffer never filled");
+        return;
+      end
+    end
+  endtask
+
+  function automatic void mark_buffered(int count);
+    int e;
+    int w;
+    for (int i = accepted_event.size() - count; i < accepted_event.size(); i++) begin
+      if (i < 0) continue;
+      e = accepted_event[i];
+      w = accepted_word[i];
+      if (w < events[e].tracks.size()) events[e].buffered[w] = 1;
+    end
+    note($sformatf("last %0d words taken on the link are in the track buffer, up to event %0d word %0d",
+                   count, accepted_event[$], accepted_word[$]));
+  endfunction
+
   // CTRL changes on the clk_cfg edge that raises its acknowledge
   realtime ctrl_changed = -1.0;
 
@@ -1016,6 +1054,9 @@ module cebalrai_roi_tb;
       mine.delete();
       foreach (ev.got[i]) if (ev.got[i][54:47] == ev.tracks[t].ident) mine.push_back(ev.got[i]);
       mine.sort();
+      if (ev.buffered[t] && mine.size() != 0)
+        fail($sformatf("%s, track %02x: in the track buffer when rst_sys_n emptied it, yet received%s", where,
+                       ev.tracks[t].ident, words_text(mine)));
       any = 0;
       cand_and = 1;
       cand_or = 0;
@@ -1499,13 +1540,16 @@ module cebalrai_roi_tb;
     pace_hits = 1;
     hit_stop_at = -1;
 
-    // rst_sys_n inside the stop of a switch
+    // rst_sys_n inside the stop of a switch, with the track buffer full behind readers that wait for
+    // the hits of event first + 2, so that the words in it are known and must be lost
     set_rate(1);
     first = events.size();
     add_workload(14, c, 6, 30, 0);
-    pace_events(first, $realtime, 1000.0);
+    pace_events(first, $realtime, 0.0);
+    hit_stop_at = first + 2;
     wait_event_started(first + 3);
-    sys_cycles(rand_range(0, 20));
+    wait_track_buffer_full(40);
+    mark_buffered(16);
     start = $realtime;
     fork
       set_rate(0);
@@ -1515,6 +1559,8 @@ module cebalrai_roi_tb;
         reset_now(RESET_SYS, real'(rand_range(2, 9)));
       end
     join
+    #(WRITER_MARGIN);
+    hit_stop_at = -1;
 
     drain(40000.0);
     check_all();
@@ -1523,6 +1569,25 @@ module cebalrai_roi_tb;
   endtask
 
   // one reset alone in mid-traffic
+
+  // rst_ro_n inside the stop of a switch, with words waiting in the readout buffer
+  task automatic ro_reset_in_pause();
+    realtime start;
+    wait_event_started(24);
+    ready_mode = 2;
+    #1500.0;
+    start = $realtime;
+    fork
+      set_rate(0);
+      begin
+        wait_core_paused(start);
+        #1.0;
+        reset_now(RESET_RO, real'(rand_range(2, 9)));
+      end
+    join
+    ready_mode = 1;
+    set_rate(1);
+  endtask
 
   // lost end-of-event word, then first track 0x00
   task automatic sys_reset_cases(config_t c);
@@ -1583,7 +1648,7 @@ module cebalrai_roi_tb;
       ready_mode = 1;
       ready_percent = 80;
     end
-    add_workload(34, c, 8, 30, 0);
+    add_workload(kind == RESET_RO ? 40 : 34, c, 8, 30, 0);
     wait_event_started(12);
     sys_cycles(rand_range(0, 32));
 
@@ -1603,6 +1668,7 @@ module cebalrai_roi_tb;
       note("first readout word after the reset offered with ro_ready high");
       repeat (20) @(posedge clk_ro);
       ready_mode = 1;
+      ro_reset_in_pause();
     end
     if (kind == RESET_SYS) sys_reset_cases(c);
     if (kind == RESET_CORE) begin

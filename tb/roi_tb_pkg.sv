@@ -85,6 +85,8 @@ package roi_tb_pkg;
     realtime track_accept[$];
     logic [3:0] exact_mask[$];
     logic [3:0] lost_mask[$];
+    // still in the track buffer when rst_sys_n emptied it
+    bit buffered[$];
 
     function new(logic [7:0] event_tag);
       tag = event_tag;
@@ -230,12 +232,14 @@ package roi_tb_pkg;
       track_accept.delete();
       exact_mask.delete();
       lost_mask.delete();
+      buffered.delete();
       foreach (tracks[i]) begin
         opt_lo.push_back(0);
         opt_hi.push_back(0);
         track_accept.push_back(0);
         exact_mask.push_back(4'h0);
         lost_mask.push_back(4'h0);
+        buffered.push_back(0);
       end
     endfunction
 
