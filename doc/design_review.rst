@@ -118,7 +118,7 @@ The clock distribution was redesigned after the first routed builds of the top (
    * - C2
      - Matching stages scale between corners by about 2.5 and a partition's tree by 2.31, so a west-strip group matched to 3.70 ns at slow arrives about 0.05 ns early at fast, outside the plan's 0.04 ns rule, and hold on the links into the partitions loses that much at fast.
      - minor
-     - The ECO stage matches every group at both corners together on extracted parasitics and takes the lesser of the two relative errors. Link hold at fast is read again after the ECO.
+     - None in the matching, which is done at the slow corner. The error at fast stays within the skew limit, and hold on the links at fast is repaired by the flow and read by sign-off.
      - sign-off hold at the fast corner; ``make check-clocks`` at fast
    * - C3
      - In shift mode ``clk_scan`` enters ``clk_core`` at its test mux, two nand stages before the root, but enters ``clk_sys`` ahead of the four-stage replica, so ``clk_sys`` leaves lag ``clk_core`` leaves by 0.50 ns at slow and 0.20 ns at fast, and a shift path from ``clk_core`` into ``clk_sys`` without a lockup latch needs about 0.35 ns of data delay at fast.

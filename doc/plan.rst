@@ -325,7 +325,7 @@ total                                           47
 
 On the path to a partition, the root buffer, five trunk stages and the tap buffer come to about +21 ps. The trunk's buffers lengthen the high phase and the ``sg13g2_buf_2`` matching stages shorten it, so on a top group's branch the two partly cancel. The longest branch to a top group (about eleven trunk stages and up to fifteen matching stages) and the partitions' trees, which use ``sg13g2_buf_4`` and ``sg13g2_buf_8``, are measured by the netlist simulation of the rate switch at the registers of every group, since a budget by stage count cannot be held for them.
 
-The trunk is built and the groups are matched on placement estimates ahead of the tree builder. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics at the slow and the fast corner, by adding or taking away matching stages. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
+The trunk is built and the groups are matched on placement estimates ahead of the tree builder. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics at the slow corner, by adding or taking away matching stages. It loads that corner alone, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
 
 A scan lockup latch takes its clock from the leaf net of the flip-flop that launches into it, once the trees stand, and is placed beside that flip-flop, so that it is a sink of the tree like any register.
 
