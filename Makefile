@@ -55,27 +55,69 @@ signoff: finish-roi_sector abstract-roi_sector finish-cebalrai_roi abstract-ceba
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml -j $(NUM_CORES) || failed=1; \
 	done; \
-	for check in $(PROJECT_CHECKS) handoff; do \
+	for check in $(PROJECT_CHECKS) handoff check-models check-pins; do \
 		$(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	exit $$failed
 
-# hand-off views of each level: gds, lef, liberty by corner, netlist, spef and sdc by mode
-HANDOFF = build/handoff
-MODES := full reduced shift
+# Hand-off views of each level: GDS and abstract from its results, netlist and
+# parasitics from its sign-off run, and constraints and timing models by mode,
+# written from those. HANDOFF, FLOW_BUILD and SIGNOFF_OUT can point elsewhere.
+HANDOFF ?= build/handoff
+HANDOFF_MODES = full reduced shift
+HANDOFF_CORNERS = slow typ fast
+corner_name.slow = slow_1p08V_125C
+corner_name.typ = typ_1p20V_25C
+corner_name.fast = fast_1p32V_m40C
 
-.PHONY: handoff $(addprefix handoff-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS))
+# transition at the clock pins of a timing model, in ns, which is sign-off's limit on clock slew
+HANDOFF_CLOCK_SLEW = 0.15
+
+sector_model = $(HANDOFF)/roi_sector/roi_sector.$(1).$(2).lib
+
+define handoff_spef
+	cp $(SIGNOFF_OUT)/$(1)/parasitics/$(corner_name.$(2)).spef $(HANDOFF)/$(1)/$(1).$(2).spef
+
+endef
+
+# one session for each mode and corner
+define handoff_model
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) \
+	HANDOFF_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb \
+	HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(corner_name.$(3)).spef \
+	HANDOFF_SECTOR_LIB=$(call sector_model,$(2),$(3)) HANDOFF_OUT=$(HANDOFF)/$(1)/$(1).$(2).$(3).lib \
+		openroad -no_splash -threads $(NUM_CORES) -exit scripts/write_timing_model.tcl \
+		> $(HANDOFF)/logs/$(1).$(2).$(3).lib.log 2>&1
+
+endef
+
+define handoff_sdc
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb \
+	HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(corner_name.slow).spef \
+	HANDOFF_SECTOR_LIB=$(call sector_model,$(2),slow) HANDOFF_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc \
+		openroad -no_splash -threads $(NUM_CORES) -exit scripts/write_mode_sdc.tcl \
+		> $(HANDOFF)/logs/$(1).$(2).sdc.log 2>&1
+
+endef
+
+.PHONY: handoff $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-views-,$(LEVELS))
+handoff: handoff-cebalrai_roi
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: finish-% abstract-%
-	@rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
-	cp $(call results,$*)/6_final.gds $(call results,$*)/6_final.v $(call results,$*)/6_final.spef \
-		$(call results,$*)/$*.lef $(HANDOFF)/$*/
-	cp $(foreach corner,slow typ fast,$(call results,$*)/$*_$(corner).lib) $(HANDOFF)/$*/
-	for mode in $(MODES); do \
-		HANDOFF_ODB=$(call results,$*)/6_final.odb HANDOFF_LEVEL=$* HANDOFF_MODE=$$mode \
-		$(if $(filter cebalrai_roi,$*),HANDOFF_SECTOR_LIB=$(call results,roi_sector)/roi_sector_typ.lib) \
-		HANDOFF_OUT=$(HANDOFF)/$*/$*.$$mode.sdc \
-			openroad -no_splash -exit scripts/write_mode_sdc.tcl > $(HANDOFF)/$*/$*.$$mode.sdc.log 2>&1 || exit 1; \
-	done
+	$(MAKE) --no-print-directory handoff-views-$*
+
+# the top's models hold the partition's of the same mode and corner, so the top's views bring the partition's
+handoff-views-cebalrai_roi: handoff-views-roi_sector
+
+$(addprefix handoff-views-,$(LEVELS)): handoff-views-%:
+	rm -rf $(HANDOFF)/$* $(HANDOFF)/logs/$*.*
+	mkdir -p $(HANDOFF)/$* $(HANDOFF)/logs
+	cp $(call results,$*)/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp $(call results,$*)/$*.lef $(HANDOFF)/$*/$*.lef
+	cp $(SIGNOFF_OUT)/$*/layout/final.v $(HANDOFF)/$*/$*.v
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$*,$(corner)))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$*,$(mode)))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$*,$(mode),$(corner))))
+	PIN_TABLE_ODB=$(call results,$*)/6_final.odb PIN_TABLE_OUT=$(HANDOFF)/$*/$*.pins.tsv \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/pin_table.tcl
 	@ls $(HANDOFF)/$*

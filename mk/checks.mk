@@ -70,3 +70,55 @@ sector-latency:
 	echo "}"; } > flow/cebalrai_roi/sector_latency.tcl.new
 	mv flow/cebalrai_roi/sector_latency.tcl.new flow/cebalrai_roi/sector_latency.tcl
 	cat flow/cebalrai_roi/sector_latency.tcl
+
+# Each hand-off timing model against the final database and parasitics at
+# its own mode and corner, then the top's full-mode paths against its
+# reduced-mode model, which must fail. The partition's full and reduced
+# models are alike, so the top's pair is the one that can show a wrong mode.
+MODEL_CHECK_WORK = $(CHECKS_WORK)/models
+WRONG_MODE_WORK = $(MODEL_CHECK_WORK)/cebalrai_roi.full.slow
+WRONG_MODE_MODEL = $(HANDOFF)/cebalrai_roi/cebalrai_roi.reduced.slow.lib
+
+.PHONY: check-models check-pins
+check-models:
+	@failed=0; \
+	for level in $(LEVELS); do \
+		for mode in $(HANDOFF_MODES); do \
+			for corner in $(HANDOFF_CORNERS); do \
+				work=$(MODEL_CHECK_WORK)/$$level.$$mode.$$corner; \
+				rm -rf $$work && mkdir -p $$work; \
+				CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$$work \
+				CHECK_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) CHECK_SECTOR_LIB=$(HANDOFF)/roi_sector/roi_sector.$$mode.$$corner.lib \
+					openroad -no_splash -threads $(NUM_CORES) -exit scripts/model_paths.tcl > $$work/paths.log 2>&1 && \
+				CHECK_LEVEL=$$level CHECK_WORK=$$work CHECK_MODEL=$(HANDOFF)/$$level/$$level.$$mode.$$corner.lib \
+					sta -no_splash -threads $(NUM_CORES) -exit scripts/model_check.tcl > $$work/check.log 2>&1 || failed=1; \
+				echo "$$level $$mode $$corner: $$(tail -n 1 $$work/check.log 2>/dev/null || tail -n 1 $$work/paths.log)"; \
+			done; \
+		done; \
+	done; \
+	CHECK_LEVEL=cebalrai_roi CHECK_WORK=$(WRONG_MODE_WORK) CHECK_MODEL=$(WRONG_MODE_MODEL) \
+		sta -no_splash -threads $(NUM_CORES) -exit scripts/model_check.tcl > $(MODEL_CHECK_WORK)/wrong_mode.log 2>&1; \
+	if [ $$? = 1 ] && grep -q '^FAIL ' $(MODEL_CHECK_WORK)/wrong_mode.log; then \
+		echo "wrong mode: $$(tail -n 1 $(MODEL_CHECK_WORK)/wrong_mode.log), as it must"; \
+	else \
+		echo "wrong mode: the reduced-mode model passed the full-mode paths"; failed=1; \
+	fi; \
+	if [ $$failed = 0 ]; then echo "check-models: PASS"; else echo "check-models: FAIL, logs in $(MODEL_CHECK_WORK)"; exit 1; fi
+
+# pin order of both levels' routed databases, then a swapped pair, which must fail
+check-pins:
+	@mkdir -p $(CHECKS_WORK)
+	@failed=0; \
+	for odb in $(foreach level,$(LEVELS),$(call results,$(level))/6_final.odb); do \
+		CHECK_ODB=$$odb openroad -no_splash -no_init -threads $(NUM_CORES) -exit tests/pin_check.tcl 2>&1 | \
+			grep -E '^(ok|FAIL|pin check)'; \
+		[ $${PIPESTATUS[0]} = 0 ] || failed=1; \
+	done; \
+	CHECK_ODB=$(call results,cebalrai_roi)/6_final.odb CHECK_CASE=tests/cases/pin_swap_north.tcl \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -exit tests/pin_check.tcl > $(CHECKS_WORK)/pin_swap.log 2>&1; \
+	if [ $$? = 1 ] && grep -q '^FAIL north order' $(CHECKS_WORK)/pin_swap.log; then \
+		echo "swapped pair: $$(grep '^FAIL' $(CHECKS_WORK)/pin_swap.log), as it must"; \
+	else \
+		echo "swapped pair: not found"; failed=1; \
+	fi; \
+	if [ $$failed = 0 ]; then echo "check-pins: PASS"; else echo "check-pins: FAIL"; exit 1; fi

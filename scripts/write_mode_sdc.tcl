@@ -1,23 +1,17 @@
-# usage: HANDOFF_ODB=... HANDOFF_LEVEL=... HANDOFF_MODE=... HANDOFF_OUT=... openroad -exit scripts/write_mode_sdc.tcl
-foreach name {HANDOFF_ODB HANDOFF_LEVEL HANDOFF_MODE HANDOFF_OUT} {
-  if {![info exists ::env($name)]} {
-    puts "write_mode_sdc: $name is not set"
-    exit 1
-  }
-}
+source [file join [file dirname [info script]] kit_views.tcl]
 
-# typical views, since the constraints name cells and pins only
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
-}
-if {[info exists ::env(HANDOFF_SECTOR_LIB)]} {
-  read_liberty $::env(HANDOFF_SECTOR_LIB)
-}
-read_db $::env(HANDOFF_ODB)
+set level [need_env HANDOFF_LEVEL {roi_sector cebalrai_roi}]
+set mode [need_env HANDOFF_MODE {full reduced shift}]
+set out [need_env HANDOFF_OUT]
 
-# the tree is built, so the port budgets count from the propagated arrival
+# the slow corner's session of sign-off, whose arrivals choose the reference pins of the port budgets
+read_corner_views slow
+if {$level eq "cebalrai_roi"} {
+  read_liberty [need_file [need_env HANDOFF_SECTOR_LIB]]
+}
+read_db [need_file [need_env HANDOFF_ODB]]
+read_parasitics [need_env HANDOFF_SPEF]
+
 set ::clock_tree_built 1
-source constraints/$::env(HANDOFF_LEVEL).$::env(HANDOFF_MODE).sdc
-write_sdc -no_timestamp $::env(HANDOFF_OUT)
+source constraints/$level.$mode.sdc
+write_sdc -no_timestamp $out

@@ -1,3 +1,7 @@
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/common/procs.tcl
+source $root/flow/roi_sector/setup.tcl
+
 set work $::env(CHECK_WORK)
 set results $work/results/ihp-sg13g2/roi_sector/base
 set odb [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$results/3_place.odb" }]
@@ -105,7 +109,11 @@ foreach inst $cells {
 result [expr { $intruders eq {} }] keep-outs "[llength $intruders] cells outside the band [lrange $intruders 0 2]"
 
 # pins
-# layer-B hit pins and the two core clocks on the east (inner) edge, all others on the west, both beside the band
+# the setup's inner edge group and any clock pins of their own on the east edge, all others on the west, both beside the band
+set east_names [port_names $block::east_pins]
+if { [info exists block::clock_pins] } {
+  lappend east_names {*}$block::clock_pins
+}
 set misplaced {}
 set layers {}
 foreach bterm [$block getBTerms] {
@@ -119,7 +127,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [lindex [$pin getBoxes] 0]
-  set want [expr { [string match hit_b_* $name] || $name in {clk_core clk_sys} ? "east" : "west" }]
+  set want [expr { $name in $east_names ? "east" : "west" }]
   set edge [expr { [$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : "other") }]
   if { $edge ne $want || [$box yMin] < $band_lly || [$box yMax] > $band_ury } {
     lappend misplaced "$name on $edge"

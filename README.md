@@ -79,7 +79,8 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make model` | the protocol models (rumur), outside CI |
 | `make finish-cebalrai_roi` | the top to GDS, after the partition's views |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of each level, in `build/handoff` |
+| `make handoff` | GDS, LEF, netlist, SPEF by corner, SDC by mode, Liberty by mode and corner, and the pin table of each level, in `build/handoff` |
+| `make check-models check-pins` | the timing models against the final databases, and the pin order of both levels, each with a case that must fail |
 | `make check-flat-timing check-clocks check-utilization check-fourstate check-scan check-rateswitch` | the project's checks on the sign-off netlists (flat timing of both levels, clock insertion and skew across the levels, utilization and channels, four-state simulation, scan shift through every chain, rate switches on the routed netlist) |
 
 `NUM_CORES` (default 4) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
@@ -90,6 +91,7 @@ The test command is `.ci/run`, which runs `make ci`: the model tests, the bench 
 
 - `doc/plan.rst`: the specification, with floorplan, clocking, power and test
 - `doc/interface.rst`: ports, words, registers and the outcome where requests meet
+- `doc/integration.rst`: the hand-off views, timing models and pin order
 - `doc/design_review.rst`: faults found in the plan, their fixes and the tests that cover them
 - `doc/models.rst`: the protocol models
 - `runs/`: the run table and a record of each run that decided something
