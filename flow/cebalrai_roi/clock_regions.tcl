@@ -237,6 +237,12 @@ proc clock_regions::mean_arrival { net_name corner } {
   return [expr { $total / $count }]
 }
 
+# a partition's mean insertion of the clock that a root carries
+proc clock_regions::root_latency { root } {
+  set pin [expr { [string match u_test_mux_sys_* $root] ? "clk_sys" : "clk_core" }]
+  return [dict get $block::sector_latency slow $pin]
+}
+
 # Each group's buffer gets matching stages ahead of it until its sinks' mean
 # arrival at the slow corner comes within the tolerance of the target. The
 # regions behind a clock gate are matched among themselves first. clk_core
@@ -261,7 +267,12 @@ proc clock_regions::balance { { tolerance 0.04 } } {
   }
   match_rounds $matched $tolerance
 
-  set common {}
+  # The partitions' clk_core and clk_sys pins are to arrive together, as the
+  # partition was closed with them, and every top group is to match the
+  # partitions' registers of its own clock. The common reference is that of
+  # the pins, and each group's target is the reference plus its clock's
+  # insertion inside the partition.
+  set reference 0.0
   set matched {}
   dict for {root nets} $split {
     if { ![string match u_test_mux_* $root] } {
@@ -272,20 +283,20 @@ proc clock_regions::balance { { tolerance 0.04 } } {
       set mean [mean_arrival $net slow]
       if { $mean ne {} } {
         set latest [expr { max($latest, $mean) }]
+        if { $root ni $own_targets } {
+          set reference [expr { max($reference, $mean - [root_latency $root]) }]
+        }
       }
     }
     if { $root in $own_targets } {
       dict set targets $root $latest
-    } else {
-      lappend common $latest
     }
   }
-  set common [tcl::mathfunc::max {*}$common]
-  puts [format "clock: clk_core and clk_sys groups matched to %.3f ns at slow" $common]
+  puts [format "clock: clk_core and clk_sys groups matched to partition pins at %.3f ns at slow" $reference]
   dict for {root nets} $split {
     if { [string match u_test_mux_* $root] } {
       foreach net $nets {
-        dict set matched $net [expr { $root in $own_targets ? [dict get $targets $root] : $common }]
+        dict set matched $net [expr { $root in $own_targets ? [dict get $targets $root] : $reference + [root_latency $root] }]
       }
     }
   }

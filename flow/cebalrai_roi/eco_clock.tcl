@@ -134,9 +134,11 @@ eco_clock_keep 0
 puts $edits "eco_clock_keep 0"
 
 # The targets are the latest region or macro group of the ungated roots that
-# has no delay cells to give up, at each corner; the cfg and ro roots keep
-# targets of their own. A clock gate is matched to the targets but never
-# sets them.
+# has no matching stages to give up; the cfg and ro roots keep targets of
+# their own. For clk_core and clk_sys the target is that of the partitions'
+# pins, and a group's own target adds its clock's insertion inside the
+# partition, as in the tree stage. A clock gate is matched to the targets but
+# never sets them.
 set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
 set targets [dict create]
 dict for {name group} $groups {
@@ -147,6 +149,9 @@ dict for {name group} $groups {
   set key [expr { $root in $own_targets ? $root : "common" }]
   foreach corner {slow} {
     set mean [clock_regions::mean_arrival [$net getName] $corner]
+    if { $mean ne {} && $key eq "common" } {
+      set mean [expr { $mean - [clock_regions::root_latency $root] }]
+    }
     if { $mean ne {} && (![dict exists $targets $key $corner] || $mean > [dict get $targets $key $corner]) } {
       dict set targets $key $corner $mean
     }
@@ -180,6 +185,9 @@ foreach pass {ungated gated} {
       continue
     }
     set target [dict get $targets $key]
+    if { $key eq "common" } {
+      set target [dict create slow [expr { [dict get $target slow] + [clock_regions::root_latency $root] }]]
+    }
     set net_name [$net getName]
     set now [means $net_name]
     if { [lindex $now 0] eq {} || [lindex $now 1] eq {} } {
