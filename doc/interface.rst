@@ -195,14 +195,14 @@ Rate select
 Resets
 ------
 
-Each domain has its own reset port. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. After a ``clk_sys`` or ``clk_core`` reset, the hit writers of a partition also wait until its slot control has acknowledged the reset through a synchronizer, which needs ``clk_core`` to run. Until then they discard every word, trailers included, and send nothing to the core. Hits discarded while only the core is in reset, or while the writers wait for the acknowledge, are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. A read of a status register, and a configuration write, wait for their acknowledge while the other domain is in reset or ``clk_core`` is paused.
+Each domain has its own reset port. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. After a ``clk_sys`` or ``clk_core`` reset, ``trk_ready`` stays low until both sides of the track buffer have cleared and acknowledged each other through synchronizers, and after a ``clk_core`` or ``clk_ro`` reset the same holds for ``ro_valid`` and the readout buffer. This needs ``clk_core`` to run, so a reset that ends while ``clk_core`` is stopped holds the port low until ``clk_core`` runs again and the handshake has gone round. After a ``clk_sys`` or ``clk_core`` reset, the hit writers of a partition also wait until its slot control has acknowledged the reset through a synchronizer, which needs ``clk_core`` to run. Until then they discard every word, trailers included, and send nothing to the core. Hits discarded while only the core is in reset, or while the writers wait for the acknowledge, are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. A read of a status register, and a configuration write, wait for their acknowledge while the other domain is in reset or ``clk_core`` is paused.
 
 ================ =================================================================================
 reset alone      effect
 ================ =================================================================================
-``rst_sys_n``    The track buffer is emptied, so its tracks and end-of-event words are lost. Every hit writer discards words up to and including the next trailer on its stream, and the slot rings in every partition are emptied. A track of an event whose slot was emptied, or whose hits were discarded, gives no doublet and its trailer shows the loss in ``drop_a`` or ``drop_b``. Events after the first trailer that follows the release are handled normally.
+``rst_sys_n``    The track buffer is emptied, also when the reset ends while ``clk_core`` is stopped, so its tracks and end-of-event words are lost. After such a stop the core can still take up to two of those tracks in its first two cycles. Every hit writer discards words up to and including the next trailer on its stream, and the slot rings in every partition are emptied. A track of an event whose slot was emptied, or whose hits were discarded, gives no doublet and its trailer shows the loss in ``drop_a`` or ``drop_b``. Events after the first trailer that follows the release are handled normally.
 ``rst_core_n``   The extrapolator, router, partitions' core logic, merge and the write side of the readout buffer are cleared, and so are the track buffer, the slot rings and the readout buffer as whole structures. Tracks and doublets in flight are lost, and so is every word in the readout buffer. Hit writers discard up to the next trailer. An event whose end-of-event word was lost gets no trailer. The configuration shadows reload before ``trk_ready`` rises.
-``rst_ro_n``     The readout buffer is emptied. Words in it are lost. The core's merge stalls while the buffer's read side is in reset and continues afterwards with the next word.
+``rst_ro_n``     The readout buffer is emptied, also when the reset ends while ``clk_core`` is stopped. Words in it are lost. The core's merge stalls while the buffer's read side is in reset and continues afterwards with the next word.
 ``rst_cfg_n``    Every configuration register, ``CTRL.rate_full`` included, returns to its reset value, so the core returns to the reduced rate. The shadows reload the reset values, and ``trk_ready`` is low until they have.
 ================ =================================================================================
 

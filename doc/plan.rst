@@ -211,7 +211,13 @@ Every Gray-coded crossing is bounded by one period of the faster of its two cloc
 Resets
 ~~~~~~
 
-Each domain has a ``roi_reset_sync`` for its own reset port, with asynchronous assertion and synchronous release, bypassed in scan mode. A reset of a domain that a crossing brings into another domain is passed through a ``roi_sync`` on the other domain's clock and clears that side of the crossing synchronously, so no flip-flop of a running domain changes between its clock edges. A crossing's pointer synchronizers have three stages, one more than the reset's. The synchronous clear therefore never comes later than the pointer value that the reset side took in its reset, and no such value is used. A side under clear shows itself full, or empty, to its own domain. The effect of each reset alone is given in the interface manual.
+Each domain has a ``roi_reset_sync`` for its own reset port, with asynchronous assertion and synchronous release, bypassed in scan mode. A reset of a domain that a crossing brings into another domain is passed through a ``roi_sync`` on the other domain's clock and clears that side of the crossing synchronously, so no flip-flop of a running domain changes between its clock edges. A crossing's pointer synchronizers have three stages, one more than the reset's. The synchronous clear therefore never comes later than the pointer value that the reset side took in its reset, and no such value is used. A side under clear shows itself full, or empty, to its own domain.
+
+A plain synchronizer never samples a reset that starts and ends while ``clk_core`` is stopped by a rate switch. The track buffer and the readout buffer therefore use the slot rings' handshake. Each side has a ready flip-flop that its own reset clears and a ``roi_sync`` of the other side's flip-flop. The side away from ``clk_core`` (``clk_sys`` or ``clk_ro``) sets its flip-flop once it has seen a low from the ``clk_core`` side after its reset, and that synchronizer resets high so that the low must be new. The ``clk_core`` side drops its flip-flop while the other side shows a low, and raises it again only after a second ``roi_sync`` has brought its own low back from the other side, which has then cleared its half. A side stays cleared until both flip-flops are seen high, so both pointers are at zero before either side takes or offers a word again, however short the reset was.
+
+A synchronizer needs two ``clk_core`` edges after a stop before it shows a reset that happened during the stop, and both buffers keep plain synchronizers on their ``clk_core`` side, so that no reset of another domain changes ``clk_core`` flip-flops between edges. In those two cycles the core can still take up to two tracks that were in the track buffer, and up to two words that the merge writes into the readout buffer are lost with the rest of it. None of them is offered on the readout port from the buffer that was cleared.
+
+The effect of each reset alone is given in the interface manual.
 
 Floorplan
 ---------

@@ -12,7 +12,10 @@ module roi_readout (
   output logic [63:0] ro_data
 );
 
-  logic        ro_side_ready;
+  logic        write_side_ready;
+  logic        read_ready_synced;
+  logic        write_acknowledged;
+  logic        write_clear;
   logic [8:0]  write_bin;
   logic [8:0]  write_gray;
   logic [8:0]  read_gray_synced;
@@ -21,7 +24,9 @@ module roi_readout (
   logic [7:0]  ram_write_address;
   logic [63:0] ram_write_data;
 
-  logic        core_side_ready;
+  logic        read_side_ready;
+  logic        write_ready_synced;
+  logic        read_clear;
   logic [8:0]  read_bin;
   logic [8:0]  read_gray;
   logic [8:0]  write_gray_synced;
@@ -31,14 +36,38 @@ module roi_readout (
   logic        fetched;
   logic [63:0] ram_read_data;
 
-  // write side
-  roi_sync u_sync_ro_reset (
+  // reset handshake, write side
+  // The write side drops its ready flop whenever the read side shows a low, and raises it only after
+  // that low has been acknowledged, because a short rst_ro_n inside a clk_core stop is never sampled
+  // by a plain reset synchronizer.
+  roi_sync u_sync_read_state (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .data_in(ro_rst_n),
-    .data_out(ro_side_ready)
+    .data_in(read_side_ready),
+    .data_out(read_ready_synced)
   );
 
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_side_ready <= 1'b0;
+    end else begin
+      write_side_ready <= (write_side_ready | ~write_acknowledged) & read_ready_synced;
+    end
+  end
+
+  // reset high, so that only a low sampled after a reset counts as an acknowledge
+  roi_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_sync_write_ack (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(write_ready_synced),
+    .data_out(write_acknowledged)
+  );
+
+  assign write_clear = ~(write_side_ready & write_acknowledged & read_ready_synced);
+
+  // write side
   for (genvar i = 0; i < 9; i++) begin : g_read_sync
     roi_sync #(
       .STAGES(3)
@@ -51,7 +80,7 @@ module roi_readout (
   end
 
   assign full = (write_bin ^ (write_bin >> 1)) == {~read_gray_synced[8:7], read_gray_synced[6:0]};
-  assign write_ready = ro_side_ready & ~full;
+  assign write_ready = ~write_clear & ~full;
 
   // the pointer is published a cycle after the pins are loaded, when the macro has written the word
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -60,7 +89,7 @@ module roi_readout (
       write_gray <= '0;
       ram_write <= 1'b0;
     end else begin
-      if (!ro_side_ready) begin
+      if (write_clear) begin
         write_bin <= '0;
       end else if (write_valid) begin
         write_bin <= write_bin + 9'd1;
@@ -97,14 +126,27 @@ module roi_readout (
     .read_data(ram_read_data[31:0])
   );
 
-  // read side
-  roi_sync u_sync_core_reset (
+  // reset handshake, read side
+  always_ff @(posedge clk_ro or negedge ro_rst_n) begin
+    if (!ro_rst_n) begin
+      read_side_ready <= 1'b0;
+    end else if (!write_ready_synced) begin
+      read_side_ready <= 1'b1;
+    end
+  end
+
+  roi_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_sync_write_state (
     .clk(clk_ro),
     .rst_n(ro_rst_n),
-    .data_in(core_rst_n),
-    .data_out(core_side_ready)
+    .data_in(write_side_ready),
+    .data_out(write_ready_synced)
   );
 
+  assign read_clear = ~(read_side_ready & write_ready_synced);
+
+  // read side
   for (genvar i = 0; i < 9; i++) begin : g_write_sync
     roi_sync #(
       .STAGES(3)
@@ -129,7 +171,7 @@ module roi_readout (
       fetched <= 1'b0;
       ro_valid <= 1'b0;
     end else begin
-      if (!core_side_ready) begin
+      if (read_clear) begin
         read_bin <= '0;
         fetched <= 1'b0;
         ro_valid <= 1'b0;

@@ -31,9 +31,14 @@ module roi_trk_in
 
   localparam int WIDTH = 81;
 
-  logic             core_ready;
+  logic             sys_side_ready;
+  logic             core_side_ready;
+  logic             sys_ready_synced;
+  logic             core_ready_synced;
+  logic             core_acknowledged;
+  logic             sys_clear;
+  logic             core_clear;
   logic             loaded_synced;
-  logic             sys_ready;
   logic [WIDTH-1:0] port_word [2];
   logic             port_write_index;
   logic             port_read_index;
@@ -44,25 +49,59 @@ module roi_trk_in
   logic             accepted_track;
   logic             fifo_full;
 
-  roi_sync u_sync_core_reset (
+  // reset handshake
+  // A reset side keeps its ready flop low until a low has come back from the other side, because a
+  // short rst_sys_n inside a clk_core stop is never sampled by a plain reset synchronizer.
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      sys_side_ready <= 1'b0;
+    end else if (!core_ready_synced) begin
+      sys_side_ready <= 1'b1;
+    end
+  end
+
+  roi_sync u_sync_sys_state (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(sys_side_ready),
+    .data_out(sys_ready_synced)
+  );
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_side_ready <= 1'b0;
+    end else begin
+      core_side_ready <= (core_side_ready | ~core_acknowledged) & sys_ready_synced;
+    end
+  end
+
+  // reset high, so that only a low sampled after a reset counts as an acknowledge
+  roi_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_sync_core_state (
     .clk(clk_sys),
     .rst_n(sys_rst_n),
-    .data_in(core_rst_n),
-    .data_out(core_ready)
+    .data_in(core_side_ready),
+    .data_out(core_ready_synced)
   );
+
+  roi_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_sync_core_ack (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(core_ready_synced),
+    .data_out(core_acknowledged)
+  );
+
+  assign sys_clear = ~(sys_side_ready & core_ready_synced);
+  assign core_clear = ~(core_side_ready & core_acknowledged & sys_ready_synced);
 
   roi_sync u_sync_loaded (
     .clk(clk_sys),
     .rst_n(sys_rst_n),
     .data_in(loaded),
     .data_out(loaded_synced)
-  );
-
-  roi_sync u_sync_sys_reset (
-    .clk(clk_core),
-    .rst_n(core_rst_n),
-    .data_in(sys_rst_n),
-    .data_out(sys_ready)
   );
 
   // port buffer
@@ -77,7 +116,7 @@ module roi_trk_in
       port_write_index <= 1'b0;
       port_read_index <= 1'b0;
       trk_ready <= 1'b0;
-    end else if (!core_ready) begin
+    end else if (sys_clear) begin
       port_level <= '0;
       port_write_index <= 1'b0;
       port_read_index <= 1'b0;
@@ -113,13 +152,13 @@ module roi_trk_in
   ) u_fifo (
     .write_clk(clk_sys),
     .write_rst_n(sys_rst_n),
-    .write_clear(~core_ready),
+    .write_clear(sys_clear),
     .write_valid(port_level != 2'd0),
     .write_data(port_word[port_read_index]),
     .full(fifo_full),
     .read_clk(clk_core),
     .read_rst_n(core_rst_n),
-    .read_clear(~sys_ready),
+    .read_clear(core_clear),
     .read_ready(track_take),
     .read_valid(track_valid),
     .read_data({track_eoe, track_event, track_id, track_cot, track_z0, track_phi, track_curv})

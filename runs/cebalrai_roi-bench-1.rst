@@ -30,7 +30,13 @@ The doublet ``aa4ea2850a4357e2`` is track 0x9d of event 0xaa, one of the tracks 
 Fix
 ---
 
-None in the RTL, which is frozen. A fix would give each of the two buffers the slot rings' handshake, in which the reset side holds its side cleared until the other side has shown a low through its own synchronizer and the reset side has seen that low come back. Until then both runs, and the coverage and mutant checks that need every run to pass, stand in the pending list at both levels.
+Both buffers now have the slot rings' reset handshake (plan, section Resets), which is an RTL change after the freeze with these two failing runs as its reason. Their ``clk_core`` sides keep plain synchronizers reset by ``core_rst_n``, so no reset of another domain changes ``clk_core`` flip-flops between edges. After the change ``reset_ro`` passes. ``rate_switch`` still fails, on a doublet of the event whose end-of-event word was lost with the track buffer:
+
+.. code-block:: text
+
+   BENCH FAIL at 92768.034 ns: readout word aa76a66c9485d040 belongs to no open event (58 of 68 closed), after: [88669.389 ns] RESET_SYS released
+
+In a probe build of an earlier variant of the fix, the late doublets came from tracks taken by the core before the reset. They left partition 1 after partitions 0 and 2 had sent doublets of the next event, because the merge had no marker of the event to wait for. The core can also still take up to two stale tracks in its first two cycles after the stop. The run stays in the pending list with this cause, which is not settled.
 
 Results
 -------
@@ -38,8 +44,8 @@ Results
 ================================= ================================ ======================================
 item                              before (sign-off at the landing) after
 ================================= ================================ ======================================
-top runs                          12 of 12 pass                    10 of 12 pass (rate_switch, reset_ro fail)
-partition runs                    12 of 12 pass                    10 of 12 pass (rate_switch, reset_ro fail)
+top runs                          12 of 12 pass                    10 of 12 on the frozen RTL, 11 of 12 with the fix (rate_switch fails)
+partition runs                    12 of 12 pass                    10 of 12 on the frozen RTL; with the fix not yet run at this level
 top coverage, lines and branches  844/844 lines, 354/355 branches  cannot run (a run fails)
 partition coverage                100% lines, 99.5% branches       cannot run (a run fails)
 top mutants                       26 of 30, 17 of 20 control       cannot run (a run fails)

@@ -114,6 +114,11 @@ reason = "Gray-coded pointers of the track buffer (sys to core and back) and of 
 stages = 3
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_trk_in*sys_side_ready*", "u_trk_in*core_side_ready*", "u_trk_in*u_sync_core_state*stage*", "u_readout*write_side_ready*", "u_readout*read_side_ready*", "u_readout*u_sync_write_state*stage*", "u_readout*u_sync_read_state*stage*"]
+reason = "The reset handshakes of the track buffer and the readout buffer: each side's ready flip-flop into a roi_sync on the other side, and one side's view of the other's ready back across as its acknowledge. Each side clears its half of the buffer synchronously while the handshake is incomplete."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_trk_in*u_fifo*store*"]
 reason = "Track buffer words in flip-flops, read only once the synchronized write pointer shows them written."

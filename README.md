@@ -4,12 +4,13 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 
 **Status: the partition `roi_sector` is signed off; the top `cebalrai_roi` is not.** `signoff run signoff/roi_sector.toml` gives SIGNOFF PASS (29 checks passed, every mode and corner, DRC and LVS with the kit's decks) on the sixth partition build, against the current RTL. The top was built again with its trees matched to the partitions' own insertion and an ECO stage that matches the clock groups on extracted parasitics (`runs/cebalrai_roi-route-2.rst`). Its sign-off now passes structure, crossings, gatesim and port skew; it misses full-mode setup by 0.342 ns at slow (21 endpoints), 215 slew and 78 capacitance limits left by the route stage, and clock slew at 19 pins. Across the levels, `clk_core` reaches 5.36 ns against 5.1 ns, with skew dominated by scan lockup latches and synchronizers hung high in the trees. Every open item stands in `signoff/pending` with its figure and cause.
 
-**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Two have been made since:
+**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Three have been made since:
 
 | commit | change | reason |
 |---|---|---|
 | af09bbf | three simulation assertions (the partition's bank-request latency, the top's router latency) are held off until the synchronized reset has cleared their registers | gate-level simulation from random starts failed on them before reset; no synthesized logic changes |
 | 75fe3c3 | the readout buffer's Gray pointer synchronizers have three stages, as the plan's reset scheme needs | the crossings check found two |
+| (this commit) | the track buffer and the readout buffer clear both sides through the slot rings' reset handshake | the bench's `rate_switch` and `reset_ro` runs found that a reset inside a `clk_core` stop was never seen (run record cebalrai_roi bench 1) |
 
 The partition's database in the build that this README reports was made from the RTL before af09bbf, which differs from the current RTL only in the assertion; the partition's sign-off (including its `rtl` and `equiv` proofs) was run again against the current RTL on that GDS and passes. `make` rebuilds the partition from the current RTL.
 
