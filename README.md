@@ -10,7 +10,7 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 |---|---|---|
 | af09bbf | three simulation assertions (the partition's bank-request latency, the top's router latency) are held off until the synchronized reset has cleared their registers | gate-level simulation from random starts failed on them before reset; no synthesized logic changes |
 | 75fe3c3 | the readout buffer's Gray pointer synchronizers have three stages, as the plan's reset scheme needs | the crossings check found two |
-| (this commit) | the track buffer and the readout buffer clear both sides through the slot rings' reset handshake | the bench's `rate_switch` and `reset_ro` runs found that a reset inside a `clk_core` stop was never seen (run record cebalrai_roi bench 1) |
+| 21be600 | the track buffer and the readout buffer clear both sides through the slot rings' reset handshake | the bench's `rate_switch` and `reset_ro` runs found that a reset inside a `clk_core` stop was never seen (run record cebalrai_roi bench 1) |
 
 The partition's database in the build that this README reports was made from the RTL before af09bbf, which differs from the current RTL only in the assertion; the partition's sign-off (including its `rtl` and `equiv` proofs) was run again against the current RTL on that GDS and passes. `make` rebuilds the partition from the current RTL.
 
