@@ -59,6 +59,9 @@ export POST_PDN_TCL = $(FLOW_BLOCK)/clock_stages.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# The global placer can leave a cell over a partition, more than the
+# legalizer's default reach of 500 sites from the nearest channel.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {800 800}
 export POST_DETAIL_PLACE_TCL = $(FLOW_BLOCK)/place.tcl
 
 # clock tree

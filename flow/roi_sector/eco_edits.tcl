@@ -18,3 +18,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $gates clock-gate enable drivers sized up"
 swap_master {u_writer_a/counts\[386\]$_DFF_P_} sg13g2_sdfrbpq_2
+
+# sixth build
+# With the clock pins on the inner edge, sign-off found five clk_core paths of
+# the readers up to 0.33 ns short at the slow corner, behind chains of
+# sg13g2_buf_1 from placement repair and a gated launch clock 0.26 ns later
+# than the capture clock, and two bank inputs 0.04 ns over the SRAM's slew
+# limit. Both are repaired on the extracted parasitics.
+repair_design -slew_margin 20 -cap_margin 15 -match_cell_footprint
+repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
