@@ -11,7 +11,8 @@ file                        content                                             
 =========================== ===================================================== =====================================
 ``LEVEL.gds``               final layout                                          the level's ``6_final.gds``, which sign-off reads
 ``LEVEL.lef``               abstract with signal pins, obstructions and supply    the level's abstract
-                            pins on TopMetal1
+                            pins (TopMetal2 at the top, TopMetal1 in the
+                            partition)
 ``LEVEL.v``                 final netlist, without physical cells                 sign-off's ``layout/final.v``
 ``LEVEL.CORNER.spef``       extracted parasitics (slow, typ, fast)                sign-off's extraction
 ``LEVEL.MODE.sdc``          constraints of one mode (full, reduced, shift)        the committed mode constraints
@@ -20,6 +21,143 @@ file                        content                                             
 =========================== ===================================================== =====================================
 
 The GDS and the abstract hold the same pins. The partition's clock pins are placed where ``flow/roi_sector/setup.tcl`` puts them at the time of the build, so the pin table of the build must be used rather than an older copy.
+
+Outline and pins
+----------------
+
+The top is a rectangle of 3,319.20 x 2,589.30 um, with its own logic in a north strip and two side strips around a 2 x 2 array of partitions of 1,419.84 x 1,130.22 um (the plan, section Sizes). The block routes its signals on Metal1 to Metal5 and its supply grids on Metal5, TopMetal1 and TopMetal2. The abstract obstructs every layer from Metal1 to TopMetal2 over the whole block, so no chip wiring can pass over it.
+
+Signal pins are placed on the north and west edges only, with their centres 0.5 um inside the edge. The groups below are taken from the pin table that ``make handoff`` writes from the routed top. Positions are counted west to east on the north edge and north to south on the west edge, and the span gives the first and last pin centre along the edge.
+
+====== ========== ==================================================== ====== ======== ====================
+edge   positions  group                                                pins   layer    span (um)
+====== ========== ==================================================== ====== ======== ====================
+north  1-132      layer-A streams (``hit_a0`` to ``hit_a3``)           132    Metal2   x 29.76 to 1,066.08
+north  133-215    track link (``trk_*``)                               83     Metal2   x 1,074.24 to 1,722.72
+north  216-347    layer-B streams (``hit_b0`` to ``hit_b3``)           132    Metal2   x 1,730.88 to 2,767.20
+north  348-413    readout (``ro_*``)                                   66     Metal2   x 2,775.36 to 3,289.44
+west   1-75       register port (``cfg_*``)                            75     Metal3   y 2,561.58 to 1,558.62
+west   76-80      clocks (``clk_pll``, ``clk_sys``, ``clk_ro``,        5      Metal3   y 1,545.18 to 1,491.00
+                  ``clk_cfg``, ``clk_scan``)
+west   81-84      resets (``rst_sys_n``, ``rst_core_n``, ``rst_ro_n``, 4      Metal3   y 1,477.56 to 1,436.82
+                  ``rst_cfg_n``)
+west   85-106     test (``scan_mode``, ``scan_en``, ``scan_in``,       22     Metal3   y 1,423.38 to 1,138.62
+                  ``scan_out``)
+====== ========== ==================================================== ====== ======== ====================
+
+The south and east edges have no signal pins. The pin table of each build must be used for the exact places, because a rebuild can move pins within their group.
+
+Pin order
+---------
+
+The pin table lists every signal port with its edge, its place along the edge (counted west to east on the north edge and north to south on the west and east edges), its layer, the centre of its pin in micrometres and its interface. The first line names the generator and the database that it read.
+
+The top's north edge carries the link block's order, west to east: the layer-A streams, the tracks, the layer-B streams and the readout. The west edge carries, north to south, the register port, the clocks, the resets and the test pins. ``make check-pins`` holds both levels to the order and layers of the groups in their setup files (``block::north_pins`` and ``block::west_pins`` at the top, ``block::west_pins``, ``block::east_pins`` and ``block::clock_pins`` in the partition), with the partition's clock pins at the middle of its inner edge among the layer-B hit pins when the setup gives them that place. The check then swaps ``trk_valid`` with the last layer-A pin of the top and must fail.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside the block, so the chip sees no other supply pin. The supply pins are the top's TopMetal2 straps, which run east-west across the whole die. Below them, TopMetal1 straps in the top's strips carry the supply down to the Metal1 rails, a macro grid joins the straps to the partitions' TopMetal1 pins, and Metal5 straps cross the readout SRAMs' Metal4 supply pins (the plan, section Power).
+
+The straps are set by the top's power grid script, and their positions below are read from the top's abstract.
+
+============================== ===========================
+item                           value
+============================== ===========================
+straps of each net             34
+width                          4.0 um
+pitch of one net               75.6 um
+``VSS`` to ``VDD`` spacing     37.8 um, centre to centre
+first ``VSS`` centre           y = 21.16 um
+first ``VDD`` centre           y = 58.96 um
+last ``VDD`` centre            y = 2,553.76 um
+extent                         x = 9.6 to 3,309.6 um
+============================== ===========================
+
+The chip grid joins these straps on TopMetal2, the kit's top metal, with chip straps at the same positions. Sign-off's IR analysis holds each TopMetal2 pin at the supply voltage over its whole length, so the chip straps must cover the block's straps along their length rather than meet them at their ends only.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% on each rail for the whole block. The plan's Power section shares it as 2% in the partition and 1% at the top, and each level is signed off against its share, measured from ideal supplies at its own supply pins. The whole 3% is thereby given to the two levels of the block, so none of it is left to the chip. The drop in the chip grid up to the TopMetal2 pins adds to the block's and must be budgeted at chip level.
+
+=========== ======= ================================== ==============================================
+level       limit   measured                           source
+=========== ======= ================================== ==============================================
+partition   2%      0.047%                             run record roi_sector route 3
+top         1%      0.16% on ``VDD``, 0.12% on ``VSS`` sign-off's IR reports of the second routed top
+=========== ======= ================================== ==============================================
+
+The top's analysis carries 0.110 W in all, with each partition at its bench-workload power of 19.03 mW (run record roi_sector route 3), so the drop that it reports includes the partitions' current through the top's grid. As built, the two levels add up to about 0.21% on ``VDD``. The block is held to the limits, not to these figures, and the top's figures will change with its next build.
+
+Clocks
+------
+
+Five clocks enter on the west edge. ``clk_core`` has no pin. It is made inside the block by a glitch-free mux from ``clk_pll`` or ``clk_sys``, and in shift mode all clocks inside the block are replaced by ``clk_scan``.
+
+========== ============ ============ ============ ========================================================
+clock      full         reduced      shift        relation to the other sources
+========== ============ ============ ============ ========================================================
+clk_pll    115 MHz      not used     not used     asynchronous to the others
+clk_sys    40 MHz       40 MHz       not used     asynchronous to the others
+clk_core   from clk_pll from clk_sys clk_scan     made inside, a generated clock of its source
+clk_ro     80 MHz       80 MHz       not used     asynchronous to the others
+clk_cfg    10 MHz       10 MHz       not used     asynchronous to the others
+clk_scan   not used     not used     25 MHz       the tester clock, ignored while ``scan_mode`` is low
+========== ============ ============ ============ ========================================================
+
+In full mode ``clk_pll`` and ``clk_sys`` need no phase or frequency relation, because every path between ``clk_core`` and ``clk_sys`` is one of the plan's crossings and is bounded by ``set_max_delay`` alone. In reduced mode ``clk_core`` is ``clk_sys`` through the mux and its own tree, and paths between the two are timed as synchronous inside the block. ``clk_pll`` is not used in reduced mode and can be stopped, but it must run again before full rate is selected (see Rate switch).
+
+The block's limit of 4.3 ns on each ``clk_core`` phase leaves 47 ps of the 4.348 ns half period for duty-cycle distortion inside the block, counted from a ``clk_pll`` of 50% at the pin (the plan, section Clock distribution). Any distortion of ``clk_pll`` before the pin comes out of these 47 ps.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The insertion below is counted from the clock pins to the registers. The plan builds ``clk_core`` and ``clk_sys`` as a trunk from the west edge to an H in the central channel, which reaches the four partitions' pins at equal length, and matches the top's register groups to the partitions' registers. The budget at the partitions' ``clk_core`` registers follows from the stages of the plan's Clock distribution section.
+
+=================================================== ============ ============
+point                                               slow (ns)    fast (ns)
+=================================================== ============ ============
+partition clock pins (sum of the stages up to them) 1.85         0.75
+partition ``clk_core`` registers                    3.81         1.60
+limit, ``clk_core`` and ``clk_sys``                 5.1          5.1
+limit, ``clk_ro`` and ``clk_cfg``                   2.7          2.7
+=================================================== ============ ============
+
+Skew is limited to 0.6 ns for ``clk_core`` in both rate modes, 0.8 ns for ``clk_sys`` and 0.5 ns for ``clk_ro`` and ``clk_cfg``, over the registers and SRAM clock pins of the top and the four partitions (the plan, section Clock trees).
+
+The measured insertion and skew of the routed top are given in the run record cebalrai_roi route 2 and stand on the pending list. ``clk_core`` and ``clk_sys`` exceed both their limits there (see Known limits). The timing models carry the as-built insertion of each clock pin, and chip timing should use those figures rather than the budget.
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints give the outside of each interface the delays below, referred to the mean clock arrival at the block's port registers. Hold is checked with no external delay.
+
+=================================================== ============ ===================
+ports                                               clock        external delay (ns)
+=================================================== ============ ===================
+``hit_*`` and ``trk_*`` inputs, ``trk_ready``       clk_sys      10.0
+``ro_ready``, ``ro_valid`` and ``ro_data``          clk_ro       5.6
+``cfg_*``                                           clk_cfg      50.0
+``scan_in`` and ``scan_out``, shift mode            clk_scan     10.0
+=================================================== ============ ===================
+
+Outputs are constrained with loads of 10 fF on ``trk_ready``, 50 fF on the readout outputs and 20 fF on the register and scan outputs, and inputs are driven by ``sg13g2_buf_2``.
+
+Modes
+-----
+
+The block has three modes, and each is one constraint set, fixed by case analysis. Full and reduced are the functional modes. Reduced is the state after reset, and full rate is selected by ``CTRL.rate_full`` through the register port. Shift mode is selected by the two test pins, which must be static while a mode lasts.
+
+======== ============= =========== ================== ================== =========================== ==================================
+mode     ``scan_mode`` ``scan_en`` ``CTRL.rate_full`` ``STATUS``         constraints                 timing models
+======== ============= =========== ================== ================== =========================== ==================================
+full     0             0           1                  bit 0 set          ``LEVEL.full.sdc``          ``LEVEL.full.CORNER.lib``
+reduced  0             0           0 (reset value)    bit 1 set          ``LEVEL.reduced.sdc``       ``LEVEL.reduced.CORNER.lib``
+shift    1             1           any                not used           ``LEVEL.shift.sdc``         ``LEVEL.shift.CORNER.lib``
+======== ============= =========== ================== ================== =========================== ==================================
+
+The mode decode is exclusive, so ``scan_mode`` alone selects shift whatever the mux holds. Chip timing must be run once for each mode with that mode's constraints and models, since a constraint set or model of one mode does not describe another. A capture cycle (``scan_mode`` high with ``scan_en`` low) belongs to no mode and is not timed.
 
 Constraints
 -----------
@@ -53,12 +191,66 @@ Model check
 
 ``make check-models`` compares each model with the final database and its parasitics at the same mode and corner, under the same settings. For each clock it takes the worst setup and the worst hold path from a data input to a register and the worst setup path from a register to an output. The model's slack is found in ``sta`` on a wrapper netlist that holds the model as its only cell, with the input arrivals and output required times of the netlist's paths. Every model's slack must agree with the netlist's within 30 ps. The check then times the partition's full-mode paths with its shift-mode model, which must fail.
 
-Pin order
----------
+Resets
+------
 
-The pin table lists every signal port with its edge, its place along the edge (counted west to east on the north edge and north to south on the west and east edges), its layer, the centre of its pin in micrometres and its interface. The first line names the generator and the database that it read.
+Each domain has an active-low reset pin (``rst_sys_n``, ``rst_core_n``, ``rst_ro_n``, ``rst_cfg_n``). A reset is asserted asynchronously and released in step with its domain's clock, so a domain leaves reset only while its clock runs. ``rst_core_n`` also clears the clock mux, and ``clk_core`` stays low while it is asserted. The interface manual defines each reset on its own and sets no order between them. A start from power-on runs as follows:
 
-The top's north edge carries the link block's order, west to east: the layer-A streams, the tracks, the layer-B streams and the readout. The west edge carries, north to south, the register port, the clocks, the resets and the test pins. ``make check-pins`` holds both levels to the order and layers of the groups in their setup files (``block::north_pins`` and ``block::west_pins`` at the top, ``block::west_pins``, ``block::east_pins`` and ``block::clock_pins`` in the partition), with the partition's clock pins at the middle of its inner edge among the layer-B hit pins when the setup gives them that place. The check then swaps ``trk_valid`` with the last layer-A pin of the top and must fail.
+1. Start ``clk_sys``, ``clk_ro`` and ``clk_cfg``. ``clk_pll`` is not needed until full rate is selected.
+2. Assert all four resets and release them. After the release ``clk_core`` runs from ``clk_sys``.
+3. Wait for ``trk_ready`` to rise. It stays low until the track buffer's two sides have cleared each other and the configuration shadows have loaded (``STATUS`` bit 2).
+4. Write the configuration registers. Each write is acknowledged once the core has taken the previous update.
+5. Start each hit stream with a trailer for the tag before its first event, because a hit writer discards words up to and including the first trailer after a reset.
+6. Select full rate if it is wanted (see Rate switch).
+
+No port accepts a transfer while the logic on either side of it is in reset. The track buffer, the readout buffer and the slot rings clear both their sides through a handshake that needs ``clk_core``, so a reset that ends while ``clk_core`` is stopped holds ``trk_ready`` or ``ro_valid`` low until ``clk_core`` runs again. Status reads and configuration writes also wait for their acknowledge while ``clk_core`` is in reset or paused.
+
+A reset of one domain alone is allowed during traffic. Its full effect is given in the interface manual, section Resets, and is summarized here.
+
+=============== ===========================================================================================
+reset alone     effect
+=============== ===========================================================================================
+``rst_sys_n``   Empties the track buffer and the slot rings of every partition. Hit writers discard up to the
+                next trailer, and affected events give no doublets and show the loss in ``drop_a`` or ``drop_b``.
+``rst_core_n``  Clears the core logic and, as whole structures, the track buffer, the slot rings and the readout
+                buffer. Tracks, doublets and readout words in flight are lost, and ``clk_core`` stops while it is held.
+``rst_ro_n``    Empties the readout buffer. The merge stalls and continues with the next word.
+``rst_cfg_n``   Returns every configuration register to its reset value, so the core returns to reduced rate and
+                the shadows reload before ``trk_ready`` rises again.
+=============== ===========================================================================================
+
+Rate switch
+-----------
+
+The rate is changed between runs while hits are still arriving, and traffic need not stop for it. The procedure is:
+
+1. For a switch to full rate, start ``clk_pll`` at 115 MHz and wait until it is stable.
+2. Write ``CTRL.rate_full`` (1 for full rate, 0 for reduced rate).
+3. Read ``STATUS`` until bit 0 (full rate) or bit 1 (reduced rate) is set. Both bits read low while the mux switches.
+4. ``clk_pll`` can be stopped once ``STATUS`` shows reduced rate.
+
+``clk_core`` stops low for at most four periods of each source, about 135 ns, and then runs from the new source. Hits keep being stored during the stop, and tracks, windows and doublets pause and resume without loss (the interface manual, section Rate select). ``trk_ready`` and ``ro_valid`` can fall during the stop as the buffers fill or drain.
+
+Both sources must run from the write until ``STATUS`` shows the new rate, because the mux deselects the old source on the falling edges of that source and only then selects the new one. If ``clk_pll`` stops while full rate is selected, ``clk_core`` stops with it. The block then needs ``rst_cfg_n``, which clears ``CTRL.rate_full``, and ``rst_core_n``, after whose release the mux starts on ``clk_sys``. The core's data in flight is lost and the configuration must be written again. The bench has no case of a source that stops, so this recovery follows from the interface manual and has not been simulated.
+
+Reduced rate carries at most 560 kHz of 32-track events (the plan, section Pipeline and rate), so a 1 MHz trigger stream cannot be held at reduced rate for long.
+
+Scan
+----
+
+The block has ten scan chains, two in each partition and two at the top. Shift mode is entered with ``scan_mode`` and ``scan_en`` high and the four resets held released. ``scan_mode`` bypasses the reset synchronizers and replaces every clock by ``clk_scan`` at 25 MHz, and every chain element shifts on the rising edge of ``clk_scan``. Functional inputs are ignored while the chains shift. A lockup latch is placed wherever a chain changes clock domain.
+
+========== ============================== ======================================== ============ ===============
+chains     level                          domains along the chain                  flip-flops   lockup latches
+========== ============================== ======================================== ============ ===============
+0, 2, 4, 6 ``u_sector0`` to ``u_sector3`` ``clk_core``                             2,657        0
+1, 3, 5, 7 ``u_sector0`` to ``u_sector3`` ``clk_core``, ``clk_sys``                2,657        1
+8          top                            ``clk_core``                             2,674        0
+9          top                            ``clk_core``, ``clk_cfg``, ``clk_ro``,   2,673        3
+                                          ``clk_sys``
+========== ============================== ======================================== ============ ===============
+
+Chain ``2N`` and ``2N + 1`` belong to ``u_sectorN`` for N from 0 to 3 (the interface manual, section Clocks, resets and test). The lengths come from the chain reports that scan insertion writes for each level. The partition's figures are those of its current build. The top's figures are those of the current top build, which leaves the clock mux's synchronizers out of the chains and has not yet been routed. The routed top that the views describe still has 2,671 flip-flops and 5 lockup latches in chain 9, with the clock mux's four synchronizer stages among them on falling edges, and that chain does not shift correctly (run record cebalrai_roi scan 1). Scan patterns and the shift-mode views must therefore be taken from the next top build.
 
 Results
 -------
@@ -75,3 +267,27 @@ swapped pair                 fails at north position 132, as it must
 ============================ =================================================================
 
 The partition's current database has ``clk_core`` and ``clk_sys`` on its west edge, which its setup at the time of that build gave them. Once the setup moves them to the inner edge, the pin check holds the rebuilt partition to the new place and fails on the current database.
+
+Known limits
+------------
+
+The partition is signed off and the top is not. The open items stand on the pending list with its figure and cause, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+
+======================================= ===================================================================================
+open item                               effect at integration
+======================================= ===================================================================================
+full-mode setup at the slow corner      Internal paths of the top miss 115 MHz at the slow corner. The models' arcs at the
+                                        pins do not show this.
+slew, capacitance and fanout            Nets of the top exceed the kit's slew and capacitance limits, and a cloned clock
+                                        buffer exceeds the fanout limit.
+clock insertion and skew                ``clk_core`` and ``clk_sys`` exceed their insertion and skew limits across the
+                                        levels. The models carry the as-built insertion.
+``clk_core`` phase                      The netlist simulation of the routed top sees ``clk_core`` phases below 4.3 ns in
+                                        steady full-rate running, so the interface manual's minimum phase is not yet met.
+flat timing                             Timing both levels flat shows setup and hold misses, among them hold on the
+                                        partitions' ``clk_sys`` to ``clk_core`` crossings in reduced mode.
+scan chain 9                            The routed top does not shift chain 9 correctly (see Scan).
+``rst_sys_n`` during a rate switch      A doublet of an event that was already closed can reach the readout. Until this is
+                                        closed, ``rst_sys_n`` should not be asserted while a rate switch is in progress.
+coverage and mutants                    Not measured on the current RTL, because the rate-switch bench run fails.
+======================================= ===================================================================================
