@@ -48,3 +48,10 @@ detailed_placement
 
 # the database keeps the adjustments of its floorplan, which may be older
 source $::env(FASTROUTE_TCL)
+
+# The layer-B hit streams of all four partitions turn from the north strip
+# into the central channel, and its mouth overflowed by one track in 25 places
+# of Metal2 to Metal4 once placement repair had buffered the long nets there.
+# The router keeps more of Metal2 and Metal3 than the placer assumed.
+set_global_routing_layer_adjustment Metal2 0.1
+set_global_routing_layer_adjustment Metal3 0.1

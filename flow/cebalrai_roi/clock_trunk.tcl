@@ -3,7 +3,7 @@
 # lays out from the floorplan: down the west strip to the horizontal channel,
 # east to the centre of the partition array, and as an H up and down the
 # central channel to the partitions' clock pins. The strips and channels hang
-# on it by branches. No net of the trunk is longer than the stage length, and
+# on it by branches, the north strip from the west strip. No net of the trunk is longer than the stage length, and
 # every net runs inside a strip or a channel, so its routed delay stays near
 # the estimate.
 namespace eval clock_trunk {
@@ -122,7 +122,9 @@ proc clock_trunk::build { root_name offset } {
   set south_tap [expr { [dict exists $taps channel_south] ? [tcl::mathop::+ {*}[dict get $taps channel_south]] / [llength [dict get $taps channel_south]] : $centre_y - 600 }]
   node $root_name north_tap centre [list [list $centre_x $north_tap]]
   node $root_name south_tap centre [list [list $centre_x $south_tap]]
-  node $root_name north north_tap [list [list $centre_x $north_y]]
+  # The north strip is reached up the west strip, because the mouth of the
+  # central channel is full with the layer-B hit streams.
+  node $root_name north west [list [list $west_x $north_y]]
   node $root_name east centre [list [list $east_x $centre_y]]
 
   # branches
