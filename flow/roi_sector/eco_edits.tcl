@@ -24,6 +24,8 @@ swap_master {u_writer_a/counts\[386\]$_DFF_P_} sg13g2_sdfrbpq_2
 # the readers up to 0.33 ns short at the slow corner, behind chains of
 # sg13g2_buf_1 from placement repair and a gated launch clock 0.26 ns later
 # than the capture clock, and two bank inputs 0.04 ns over the SRAM's slew
-# limit. Both are repaired on the extracted parasitics.
-repair_design -slew_margin 20 -cap_margin 15 -match_cell_footprint
-repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+# limit. Both are repaired on the extracted parasitics. The repair may size
+# across footprints, since the cells on those paths are sg13g2_buf_1 and the
+# changed cells are routed again.
+repair_design -slew_margin 20 -cap_margin 15
+repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
