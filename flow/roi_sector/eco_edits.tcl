@@ -26,6 +26,10 @@ swap_master {u_writer_a/counts\[386\]$_DFF_P_} sg13g2_sdfrbpq_2
 # than the capture clock, and two bank inputs 0.04 ns over the SRAM's slew
 # limit. Both are repaired on the extracted parasitics. The repair may size
 # across footprints, since the cells on those paths are sg13g2_buf_1 and the
-# changed cells are routed again.
+# changed cells are routed again. This session reads nominal parasitics, and
+# read +0.17 ns on the path that sign-off, with its capacitance at 1.12 times
+# nominal for the slow corner, reads at -0.33 ns, so setup is repaired to a
+# margin of 0.5 ns.
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
