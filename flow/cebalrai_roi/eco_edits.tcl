@@ -3,6 +3,9 @@
 # Steiner points among the partitions, and legalization took them up to
 # 1.5 mm from their loads. Long nets are now buffered at placement, and the
 # ECO repairs timing alone. It may size across footprints, because the
-# changed cells are routed again, and with matched footprints the partition's
-# ECO left its worst paths unrepaired.
-repair_timing -setup_margin 0.1 -hold_margin 0.05 -repair_tns 100 -verbose
+# changed cells are routed again. The session reads nominal parasitics,
+# while sign-off's slow corner takes 1.12 times the nominal capacitance, which
+# read 0.5 ns worse on the partition's worst path, so setup is repaired to a
+# margin of 0.5 ns.
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
