@@ -115,7 +115,7 @@ stages = 3
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trk_in*sys_side_ready*", "u_trk_in*core_side_ready*", "u_trk_in*u_sync_core_state*stage*", "u_readout*write_side_ready*", "u_readout*read_side_ready*", "u_readout*u_sync_write_state*stage*", "u_readout*u_sync_read_state*stage*"]
+from = ["u_trk_in*sys_side_ready*", "u_trk_in*core_side_ready*", "u_trk_in*u_sync_core_state*stage*", "u_readout*write_side_ready*", "u_readout*read_side_ready*", "u_readout*u_sync_write_state*stage*"]
 reason = "The reset handshakes of the track buffer and the readout buffer: each side's ready flip-flop into a roi_sync on the other side, and one side's view of the other's ready back across as its acknowledge. Each side clears its half of the buffer synchronously while the handshake is incomplete."
 
 [[crossing]]
@@ -151,8 +151,8 @@ reason = "Rate select (cfg to pll and sys) into the clock mux's own synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sys*stage*", "u_reset_core*stage*", "u_reset_ro*stage*", "u_reset_cfg*stage*"]
-reason = "A domain's synchronized reset, seen by the other side of each of its crossings through a roi_sync on that side's clock, which clears that side synchronously."
+from = ["u_reset_cfg*stage*"]
+reason = "The configuration domain's synchronized reset, seen by the shadows through a roi_sync on clk_core, which clears them synchronously. The track and readout buffers take the other domains' resets through their handshakes."
 
 # chain ends outside shift mode
 [[crossing]]

@@ -114,10 +114,13 @@ puts $edits "# clock group edits at the slow corner, written by eco_clock.tcl"
 puts $edits "proc ::eco_clock_remove [list [info args ::eco_clock_remove]] [list [info body ::eco_clock_remove]]"
 
 # The tree stage keeps every clock tree cell from repair, and the edits below
-# need the group buffers and gates free. They are kept again at the end.
+# need the group buffers and gates free. They are kept again at the end,
+# after their supplies are connected, since global_connect skips kept cells.
 proc ::eco_clock_keep { keep } {
   if { !$keep } {
     set ::eco_clock_kept {}
+  } else {
+    global_connect
   }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

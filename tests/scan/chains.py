@@ -15,7 +15,8 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 LOCKUP = re.compile(r"^sg13g2_dll\w+$")
 CLOCK_GATE = re.compile(r"^sg13g2_(slgcp|lgcp)\w*$")
 NAND = re.compile(r"^sg13g2_nand2_\w+$")
-TEST_MUX_OUTPUT = re.compile(r"(^|/)u_test_mux_\w+/u_nand_out$")
+# the clk_sys tree starts behind the layout's copy of the core test mux
+TEST_MUX_OUTPUT = re.compile(r"(^|/)(u_test_mux_\w+/u_nand_out|clock_replica_3)$")
 
 
 def scan_sinks(design, net, outputs):

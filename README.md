@@ -2,7 +2,9 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the partition `roi_sector` is signed off; the top `cebalrai_roi` is not.** `signoff run signoff/roi_sector.toml` gives SIGNOFF PASS (29 checks passed, every mode and corner, DRC and LVS with the kit's decks) on the sixth partition build, against the current RTL. The top was built again with its trees matched to the partitions' own insertion and an ECO stage that matches the clock groups on extracted parasitics (`runs/cebalrai_roi-route-2.rst`). Its sign-off now passes structure, crossings, gatesim and port skew; it misses full-mode setup by 0.342 ns at slow (21 endpoints), 215 slew and 78 capacitance limits left by the route stage, and clock slew at 19 pins. Across the levels, `clk_core` reaches 5.36 ns against 5.1 ns, with skew dominated by scan lockup latches and synchronizers hung high in the trees. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: neither level is signed off.** The partition `roi_sector` was built a seventh time with its clock pins on its inner edge, and `signoff run signoff/roi_sector.toml` passes 26 checks (timing in every mode and corner, electrical, DRC and LVS with the kit's decks, crossings, equivalence). It is OPEN only on the bench, coverage, mutant and gate-level items, which carry one fault of the top-level RTL that the bench's `rate_switch` run finds (run record cebalrai_roi bench 1). The top `cebalrai_roi` was built a third time with buffered clock trunks laid from the floorplan (`runs/cebalrai_roi-route-3.rst`): `clk_core` insertion across the levels fell from 5.36 ns to 5.02 ns and its skew from 3.27 ns to 0.95 ns, full-mode setup from -0.342 ns to -0.186 ns, and the slew and capacitance misses from 215 and 78 to 40 and 13. Every open item stands in `signoff/pending` with its figure and cause.
+
+A fix of the `rate_switch` fault (the router closes an event that lost its end-of-event word with a marker of its own) passes the bench at both levels and is held on the branch `rate-switch-marker`, because it changes the top's RTL and needs the top to be built again.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Three have been made since:
 
@@ -12,7 +14,7 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | 75fe3c3 | the readout buffer's Gray pointer synchronizers have three stages, as the plan's reset scheme needs | the crossings check found two |
 | 21be600 | the track buffer and the readout buffer clear both sides through the slot rings' reset handshake | the bench's `rate_switch` and `reset_ro` runs found that a reset inside a `clk_core` stop was never seen (run record cebalrai_roi bench 1) |
 
-The partition's database in the build that this README reports was made from the RTL before af09bbf, which differs from the current RTL only in the assertion; the partition's sign-off (including its `rtl` and `equiv` proofs) was run again against the current RTL on that GDS and passes. `make` rebuilds the partition from the current RTL.
+The partition and the top in the build that this README reports were made from the current RTL. The top's ECO and finish stages were run against the partition's final views, while its earlier stages read the views of the partition's first ECO, so a plain `make` rebuilds the top from synthesis.
 
 ![routed partition](runs/roi_sector_finish.png)
 
@@ -20,34 +22,34 @@ The partition's database in the build that this README reports was made from the
 
 ## Targets and results
 
-Each figure names the run that made it; sign-off figures are from `signoff run` at the commit that holds this README.
+Each figure names the run that made it. Sign-off figures are from `signoff run` on the build of this session (commit named in the closing commit's message); the top's figures come from one run with `-j 8`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` (`signoff run --only bench`) |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
-| bench on the RTL, both levels | every run passes | 12 of 12 runs pass | `make bench` |
-| coverage, lines and branches | 90% | top 844/844 lines, 354/355 branches | `make bench` |
-| mutants | 85% of 30, 70% of 20 control | partition passes (2 survivors); top 90% and 85% | `make bench` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/roi_sector-route-3.rst` |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.190 ns (sign-off, extracted) | `runs/roi_sector-route-3.rst` |
-| partition hold, all corners | slack at least 0 | +0.061 ns worst (fast) | `runs/roi_sector-route-3.rst` |
-| partition IR drop | 2% | 0.047% | `runs/roi_sector-route-3.rst` |
+| bench on the RTL, both levels | every run passes | 11 of 12 runs pass; `rate_switch` fails (a top-level fault, fix held on a branch) | `make bench`, run record cebalrai_roi bench 1 |
+| coverage, lines and branches | 90% | not measured while `rate_switch` fails; before the two new reset cases, top 844/844 lines, 354/355 branches | `make bench` |
+| mutants | 85% of 30, 70% of 20 control | not measured while `rate_switch` fails; before the two new reset cases, partition 29 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | `make bench` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; bench, coverage, mutants and gatesim open on the top's `rate_switch` fault | `runs/roi_sector-route-7.rst` |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.259 ns (sign-off, extracted) | `runs/roi_sector-route-7.rst` |
+| partition hold, all corners | slack at least 0 | +0.021 ns worst (shift, fast) | `runs/roi_sector-route-7.rst` |
+| partition IR drop | 2% | 0.05% (VDD, 0.57 mV) | sign-off `ir`, seventh build |
 | partition utilization | 53% placed | 53.0% placed; 74.7% of the core with macros at sign-off | `runs/roi_sector-place-1.rst`, `runs/roi_sector-route-3.rst` |
-| partition DRC and LVS (kit decks) | no error | pass, pass | `runs/roi_sector-route-3.rst` |
-| top global route, strips and channels | no overflow | 0 overflow (26.85% of the routing resources used) | `runs/cebalrai_roi-route-2.rst` |
-| top detailed route | no violation | 0 router violations, 0 antenna violations after the ECO | `runs/cebalrai_roi-route-2.rst` |
-| top setup, slow corner | slack at least 0 | -0.342 ns, 21 endpoints (sign-off, full mode) | `runs/cebalrai_roi-route-2.rst` |
-| top hold, every mode | slack at least 0 | met in every mode and corner (sign-off) | `runs/cebalrai_roi-route-2.rst` |
-| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 5.358 ns, 3.273 ns (slow); the partitions' registers at 4.87 to 5.36 ns, the top's from 2.09 ns (a scan lockup latch) to 5.04 ns | `make check-clocks`, `runs/cebalrai_roi-route-2.rst` |
-| clk_sys skew across the levels | 0.8 ns | 4.770 ns (slow), earliest a scan lockup latch at 1.03 ns; the clock mux's own flip-flops are left out | `make check-clocks` |
-| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.532 ns (full, slow); hold -0.489 ns (reduced, slow, 29 endpoints) | `make check-flat-timing` |
+| partition DRC and LVS (kit decks) | no error | pass, pass | `runs/roi_sector-route-7.rst` |
+| top global route, strips and channels | no overflow | 0 overflow (28.52% of the routing resources used) | `runs/cebalrai_roi-route-3.rst` |
+| top detailed route | no violation | 0 router violations, 0 antenna violations | `runs/cebalrai_roi-route-3.rst` |
+| top setup, slow corner | slack at least 0 | -0.186 ns, 6 endpoints (sign-off, full mode) | `runs/cebalrai_roi-route-3.rst` |
+| top hold, every mode | slack at least 0 | met in every mode and corner (sign-off) | `runs/cebalrai_roi-route-3.rst` |
+| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 5.024 ns, 0.954 ns (slow); 2.109 ns, 0.430 ns (fast) | `make check-clocks`, `runs/cebalrai_roi-route-3.rst` |
+| clk_sys skew across the levels | 0.8 ns | 0.874 ns (slow), 0.350 ns (fast); insertion 4.696 ns | `make check-clocks` |
+| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.337 ns (full, slow); hold -0.012 ns (full, fast) and -0.313 ns (reduced, slow, 40 endpoints) | `make check-flat-timing` |
 | partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
 | four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate` |
-| rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | low phases down to 4.098 ns (slow delays) and 4.258 ns (fast) at the clk_core root in steady running, from duty-cycle distortion; no hit lost or repeated | `make check-rateswitch` |
-| scan shift through ten chains | every bit | 6 bits wrong in chain 9 (bits 2670 to 2675) | `make check-scan` |
-| top DRC and LVS (kit decks) | no error | LVS passes; DRC had not finished when this was written | `runs/cebalrai_roi-route-2.rst` |
-| top sign-off | SIGNOFF PASS | not signed off: setup, electrical and clock slew open | `runs/cebalrai_roi-route-2.rst` |
+| rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL: passes (4.347 ns); netlist: see `signoff/pending` | `make check-rateswitch` |
+| scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan` |
+| top DRC and LVS (kit decks) | no error | see below | `runs/cebalrai_roi-route-3.rst` |
+| top sign-off | SIGNOFF PASS | not signed off: slack, electrical, grid, parasitics and the `rate_switch` items open | `runs/cebalrai_roi-route-3.rst` |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
 
@@ -55,15 +57,17 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 
 These were found by tests, probes or reasoning and are not closed:
 
-- The bench has no case of a second `rst_sys_n` during the slot ring's reset handshake, and none of a track buffer or readout reset inside a `clk_core` pause of a rate switch.
-- `make lint` stops on Verilator warnings; it is not part of CI.
-- Mutants that survive: at the partition, a synchronizer stage stuck at 1 and `dbl_valid` never reset; at the top, mutants on the test mux select, bit 2 of a subtraction, the scan-mode reset bypass and never-reset registers that no port shows.
-- The tree stage's timing repair cloned a clock group buffer (`clone_1_u_test_mux_core_root_north_buffer`, fanout 23), which hangs some track-buffer synchronizers about 3 ns ahead of the trees. The group buffers and delay cells should be kept from timing repair.
-- The scan lockup latches hang high in the trees (`scan_lockup_1_0` at 2.09 ns against 4.9 to 5.4 ns for the registers at slow), and they set most of the measured `clk_core` and `clk_sys` skew.
-- The `clk_sys` groups' delays grow 2.2 to 2.3 times from the fast to the slow corner and the `clk_core` groups' 1.7 times, so one delay-cell match cannot meet both corners; the ECO's match trades the two.
-- The top's ECO no longer runs `repair_design`, whose long-wire buffers landed among the partitions; the route stage's 215 slew and 78 capacitance misses need a placement-aware repair before routing.
-- The clock-tree scripts repeat their delay-cell insertion and session setup in places (`clock_regions.tcl`, `clock_pins.tcl`, `eco_clock.tcl` and `eco_shift.tcl`, found by the duplicates tool); they were left as built, since a change reruns the tree or ECO stage.
-- The partition was not rebuilt after the assertion fix in af09bbf; its database is the sixth build's, signed off again against the current RTL.
+- The bench's `rate_switch` run fails on the current RTL: after a `rst_sys_n` inside a `clk_core` stop, doublets of the event whose end-of-event word was lost reach the readout after the next event's. The fix is on the branch `rate-switch-marker` and is not built. While this run fails, sign-off cannot measure coverage or mutants at either level.
+- The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
+- The bench has no case of a second `rst_sys_n` during the slot ring's reset handshake.
+- Mutants that survive are classified in the testbench manual: two are equivalent, five can be killed only by a scan-mode capture run that the bench does not have, and two are open.
+- `clk_core` skew across the levels is 0.954 ns at slow against 0.6 ns, and `clk_sys` skew 0.874 ns against 0.8 ns. The trunks match each group's mean arrival, while the merge entries behind clock gates and the track buffer's synchronizers spread below their groups' means.
+- Full-mode setup misses by 0.186 ns (sign-off) on the track buffer's read side into the extrapolator. The ECO reads nominal parasitics, while sign-off's slow corner takes 1.12 times the nominal capacitance, and its margin of 0.5 ns was applied to the worst 30% of the endpoints below it.
+- Reduced-mode hold across the partitions' `clk_sys` to `clk_core` crossings misses by 0.313 ns in flat timing at slow, although each level meets hold alone.
+- The top's ECO left 144 supply pins of its matching stages unconnected and nine clock nets below the merge's gates without complete parasitics. The first is fixed in the scripts for the next ECO, the second is not traced.
+- The placement repair still leaves 40 slew misses (diodes beside the partitions' inputs, shift-mode hold cells) and 13 capacitance misses (the router's window registers, which drive two partitions' outer-edge pins).
+- The duty-cycle budget of `clk_core` (47 ps) is met at the registers in the rate-switch netlist runs reported below, but the partitions' trees use `sg13g2_buf_4`, whose rise and fall differ by 25 to 37 ps a stage.
+- The top's DRC with the kit's deck has not finished in any session, so it is unknown.
 
 ## Building
 
