@@ -50,7 +50,7 @@ The south and east edges have no signal pins. The pin table of each build must b
 Pin order
 ---------
 
-The pin table lists every signal port with its edge, its place along the edge (counted west to east on the north edge and north to south on the west and east edges), its layer, the centre of its pin in micrometres and its interface. The first line names the generator and the database that it read.
+The pin table lists every signal port with its edge, its place along the edge (counted west to east on the north edge and north to south on the west and east edges), its layer, the centre of its pin in micrometres and its interface. The first line names the generator and the database that it read. The tables of the build that the README reports are committed under ``doc/pins``, as generated.
 
 The top's north edge carries the link block's order, west to east: the layer-A streams, the tracks, the layer-B streams and the readout. The west edge carries, north to south, the register port, the clocks, the resets and the test pins. ``make check-pins`` holds both levels to the order and layers of the groups in their setup files (``block::north_pins`` and ``block::west_pins`` at the top, ``block::west_pins``, ``block::east_pins`` and ``block::clock_pins`` in the partition), with the partition's clock pins at the middle of its inner edge among the layer-B hit pins when the setup gives them that place. The check then swaps ``trk_valid`` with the last layer-A pin of the top and must fail.
 
@@ -126,7 +126,7 @@ limit, ``clk_ro`` and ``clk_cfg``                   2.7          2.7
 
 Skew is limited to 0.6 ns for ``clk_core`` in both rate modes, 0.8 ns for ``clk_sys`` and 0.5 ns for ``clk_ro`` and ``clk_cfg``, over the registers and SRAM clock pins of the top and the four partitions (the plan, section Clock trees).
 
-The measured insertion and skew of the routed top are given in the run record cebalrai_roi route 2 and stand on the pending list. ``clk_core`` and ``clk_sys`` exceed both their limits there (see Known limits). The timing models carry the as-built insertion of each clock pin, and chip timing should use those figures rather than the budget.
+The measured insertion and skew of the routed top are given in the run record cebalrai_roi route 3. There ``clk_core`` reaches 5.024 ns with 0.954 ns of skew and ``clk_sys`` 4.696 ns with 0.874 ns at the slow corner, so both skews exceed their limits (see Known limits). The timing models carry the as-built insertion of each clock pin, and chip timing should use those figures rather than the budget.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -43,10 +43,10 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | top hold, every mode | slack at least 0 | met in every mode and corner (sign-off) | `runs/cebalrai_roi-route-3.rst` |
 | clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 5.024 ns, 0.954 ns (slow); 2.109 ns, 0.430 ns (fast) | `make check-clocks`, `runs/cebalrai_roi-route-3.rst` |
 | clk_sys skew across the levels | 0.8 ns | 0.874 ns (slow), 0.350 ns (fast); insertion 4.696 ns | `make check-clocks` |
-| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.337 ns (full, slow); hold -0.012 ns (full, fast) and -0.313 ns (reduced, slow, 40 endpoints) | `make check-flat-timing` |
+| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.337 ns (full, slow); hold -0.313 ns (reduced, slow, 40 endpoints), -0.251 ns (shift, slow), -0.012 ns (full, fast) | `make check-flat-timing` |
 | partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
 | four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate` |
-| rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL: passes (4.347 ns); netlist: see `signoff/pending` | `make check-rateswitch` |
+| rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist: 4.318 ns at the root (from 4.098), 4.158 ns at the registers (from 3.938), low phases shortened by the buffer stages; no hit lost or repeated; fast netlist not finished at landing | `make check-rateswitch` |
 | scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan` |
 | top DRC and LVS (kit decks) | no error | see below | `runs/cebalrai_roi-route-3.rst` |
 | top sign-off | SIGNOFF PASS | not signed off: slack, electrical, grid, parasitics and the `rate_switch` items open | `runs/cebalrai_roi-route-3.rst` |
@@ -66,7 +66,7 @@ These were found by tests, probes or reasoning and are not closed:
 - Reduced-mode hold across the partitions' `clk_sys` to `clk_core` crossings misses by 0.313 ns in flat timing at slow, although each level meets hold alone.
 - The top's ECO left 144 supply pins of its matching stages unconnected and nine clock nets below the merge's gates without complete parasitics. The first is fixed in the scripts for the next ECO, the second is not traced.
 - The placement repair still leaves 40 slew misses (diodes beside the partitions' inputs, shift-mode hold cells) and 13 capacitance misses (the router's window registers, which drive two partitions' outer-edge pins).
-- The duty-cycle budget of `clk_core` (47 ps) is met at the registers in the rate-switch netlist runs reported below, but the partitions' trees use `sg13g2_buf_4`, whose rise and fall differ by 25 to 37 ps a stage.
+- The duty-cycle budget of `clk_core` (47 ps) is met at the root but not at the registers: the slow netlist run reads low phases down to 4.158 ns, because the `sg13g2_buf_8` and `sg13g2_buf_16` stages of the trunk and of the partitions' trees each shorten the low phase by 3 to 8 ps.
 - The top's DRC with the kit's deck has not finished in any session, so it is unknown.
 
 ## Building
