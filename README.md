@@ -70,6 +70,7 @@ These were found by tests, probes or reasoning and are not closed:
 - The placement repair still leaves 40 slew misses (diodes beside the partitions' inputs, shift-mode hold cells) and 13 capacitance misses (the router's window registers, which drive two partitions' outer-edge pins).
 - The duty-cycle budget of `clk_core` (47 ps) is met at the root but not at the registers: the slow netlist run reads low phases down to 4.158 ns, because the `sg13g2_buf_8` and `sg13g2_buf_16` stages of the trunk and of the partitions' trees each shorten the low phase by 3 to 8 ps.
 - The top's DRC with the kit's deck has not finished in any session, so it is unknown.
+- The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool); they were left as written this session.
 
 ## Building
 
