@@ -44,6 +44,12 @@ slew and capacitance misses, slow            215 and 78              40 and 13
 ``clk_core`` skew over both levels, slow     3.273 ns                0.954 ns
 ``clk_sys`` insertion, slow                  5.795 ns                4.696 ns
 ``clk_sys`` skew over both levels, slow      4.770 ns                0.874 ns
+flat hold, reduced, slow                     -0.489 ns               -0.313 ns
+flat hold, shift, slow                       -1.666 ns               -0.251 ns
+shortest ``clk_core`` phase, slow netlist    3.938 ns                4.158 ns (root 4.318 ns)
+shortest ``clk_core`` phase, fast netlist    4.168 ns                4.248 ns (root 4.347 ns)
+scan shift, ten chains                       6 bits wrong            intact
+LVS (kit deck)                               pass                    pass
 ============================================ ======================= =========================
 
 The worst setup path is again the track buffer's read side (``u_trk_in/u_fifo/read_gray[4]`` to ``u_extrap/in_cot[0]``). The earliest ``clk_core`` registers are merge entries behind clock gates (4.07 ns), the latest the partitions' (5.02 ns). The slew misses lie on diodes beside the partitions' inputs and on the ECO's hold cells, and the capacitance misses on the router's window registers (``u_router/win_data[208]`` 619 fF against 300 fF).
