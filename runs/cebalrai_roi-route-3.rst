@@ -1,5 +1,5 @@
 cebalrai_roi, third routed top: buffered clock trunks
-====================================================
+=====================================================
 
 The top was built again from synthesis (``NUM_CORES`` = 4) on the seventh partition build, whose clock pins stand at the middle of its inner edge. The changes are those of the plan's section Clock distribution and of the design review's cases C1 to C4, together with the reset handshakes of the track and readout buffers (run record cebalrai_roi bench 1). The top's synthesis, placement, tree and route stages read the partition's views of its first ECO. The partition's second ECO changed its timing views after that, and the top's ECO and finish stages were run with ``make -o`` on the earlier stages, so a plain ``make`` now rebuilds the top from synthesis.
 
