@@ -50,7 +50,7 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | as-built pin order | the specification's edge order | passes at both levels; a swapped pair fails | `make check-pins` |
 | rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist: 4.318 ns at the root (from 4.098), 4.158 ns at the registers (from 3.938); fast netlist: 4.347 ns at the root, 4.248 ns at the registers (from 4.168); low phases shortened by the buffer stages, no other finding | `make check-rateswitch` |
 | scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan` |
-| top DRC and LVS (kit decks) | no error | see below | `runs/cebalrai_roi-route-3.rst` |
+| top DRC and LVS (kit decks) | no error | LVS passes; DRC had not finished when this was written | `runs/cebalrai_roi-route-3.rst` |
 | top sign-off | SIGNOFF PASS | not signed off: slack, electrical, grid, parasitics and the `rate_switch` items open | `runs/cebalrai_roi-route-3.rst` |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
