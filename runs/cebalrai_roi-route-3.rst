@@ -65,4 +65,4 @@ Faults of this build
 What was not run
 ----------------
 
-The top's DRC with the kit's deck had not finished when this record was written, as in the earlier builds. The ECO that would mend the faults above was not run, and the top was not rebuilt on the partition's final views.
+Of sign-off's DRC decks on this build, the front, back and five of the six extra decks finished with no violation; the sixth (``extra0``) was still running after 50 minutes when this record was written, and sign-off's power and IR checks had not reported either. The ECO that would mend the faults above was not run, and the top was not rebuilt on the partition's final views.
