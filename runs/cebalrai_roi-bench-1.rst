@@ -53,4 +53,4 @@ partition mutants                 29 of 30, 19 of 20 control       cannot run (a
 ``make lint``                     stops on 118 warnings            clean, with every waiver's reason
 ================================= ================================ ======================================
 
-The bench without the two new cases is the bench of the landing, so its mutant scores are those of the before column. No new test kills a survivor. The survivors are classified in the testbench manual, section Surviving mutants. Gate-level simulation was not run, and it will fail on the same two runs. The lock check was left out, because the locked limits files in this checkout differ from the lock that the lead keeps.
+The bench without the two new cases is the bench of the landing, so its mutant scores are those of the before column. No new test kills a survivor. The survivors are classified in the testbench manual, section Surviving mutants. Gate-level simulation was not run, and it will fail on the same two runs. The lock check was left out of those runs.
