@@ -65,4 +65,4 @@ Faults of this build
 What was not run
 ----------------
 
-Of sign-off's DRC decks on this build, the front, back and five of the six extra decks finished with no violation; the sixth (``extra0``) was still running after 50 minutes when this record was written, and sign-off's power and IR checks had not reported either. The ECO that would mend the faults above was not run, and the top was not rebuilt on the partition's final views.
+Sign-off ended FAIL with 16 checks passed. The kit's DRC decks finished on the top for the first time: they find NBL.c, NBL.d and NW.b1 (10 in all) at x = 2406.05 um, where the two readout SRAMs stand 0.37 um apart, and nothing else. The power and IR checks stopped because sign-off's parasitics name the ECO's unconnected matching stages. Crossings and clocks failed on the crossings entries and a stale pending row, both corrected after the run (crossings passes in a run of its own). The ECO that would mend the faults above was not run, and the top was not rebuilt on the partition's final views.

@@ -50,8 +50,8 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | as-built pin order | the specification's edge order | passes at both levels; a swapped pair fails | `make check-pins` |
 | rate switch on the routed netlist, slow and fast delays | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist: 4.318 ns at the root (from 4.098), 4.158 ns at the registers (from 3.938); fast netlist: 4.347 ns at the root, 4.248 ns at the registers (from 4.168); low phases shortened by the buffer stages, no other finding | `make check-rateswitch` |
 | scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan` |
-| top DRC and LVS (kit decks) | no error | LVS passes; of sign-off's DRC decks, the front, back and five of the six extra decks finished with no violation, and the sixth had not finished when this was written | sign-off `drc`, `lvs` of this build |
-| top sign-off | SIGNOFF PASS | not signed off: slack, electrical, grid, parasitics and the `rate_switch` items open | `runs/cebalrai_roi-route-3.rst` |
+| top DRC and LVS (kit decks) | no error | LVS passes; DRC finds NBL.c, NBL.d and NW.b1 (10 in all) where the two readout SRAMs stand 0.37 um apart, every other rule clean | sign-off `drc`, `lvs` of this build |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 16 checks pass; failed grid, parasitics, power, IR (ECO stages), DRC (readout SRAM spacing), crossings and clocks (configuration and a stale pending row, both corrected after the run: crossings passes on its own run); open slack, electrical and the `rate_switch` items | `runs/cebalrai_roi-route-3.rst` |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
 
@@ -69,7 +69,7 @@ These were found by tests, probes or reasoning and are not closed:
 - The top's ECO left 144 supply pins of its matching stages unconnected and nine clock nets below the merge's gates without complete parasitics. The first is fixed in the scripts for the next ECO, the second is not traced.
 - The placement repair still leaves 40 slew misses (diodes beside the partitions' inputs, shift-mode hold cells) and 13 capacitance misses (the router's window registers, which drive two partitions' outer-edge pins).
 - The duty-cycle budget of `clk_core` (47 ps) is met at the root but not at the registers: the slow netlist run reads low phases down to 4.158 ns, because the `sg13g2_buf_8` and `sg13g2_buf_16` stages of the trunk and of the partitions' trees each shorten the low phase by 3 to 8 ps.
-- The top's DRC with the kit's decks has not finished as a whole in any session: in this build every deck that finished (front, back and five of six extra decks) reported no violation, and the sixth was still running at landing.
+- The top's DRC finds the two readout SRAMs 0.37 um apart, closer than their buried layers allow (NBL.c, NBL.d, NW.b1); the floorplan must space them by at least 3.2 um. Sign-off's power and IR checks stop on the ECO's unconnected matching stages.
 - The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool); they were left as written this session.
 
 ## Building
