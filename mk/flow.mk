@@ -10,9 +10,9 @@ ROI_SECTOR_SDC ?= constraints/roi_sector.flow.sdc
 CEBALRAI_ROI_SDC ?= constraints/cebalrai_roi.flow.sdc
 
 FLOW_LEVELS = roi_sector cebalrai_roi
-FLOW_STAGES = synth floorplan place cts route eco finish abstract
+FLOW_STAGES = synth floorplan place cts route eco antenna finish abstract
 stages.roi_sector = synth floorplan place cts route eco finish abstract
-stages.cebalrai_roi = synth floorplan place cts route eco finish abstract
+stages.cebalrai_roi = synth floorplan place cts route eco antenna finish abstract
 
 flow_sdc.roi_sector = $(ROI_SECTOR_SDC)
 flow_sdc.cebalrai_roi = $(CEBALRAI_ROI_SDC)
@@ -30,7 +30,8 @@ output.floorplan = 2_floorplan.odb
 output.place = 3_place.odb
 output.cts = 4_cts.odb
 output.route = 5_route.odb
-output.eco = 5_4_eco.odb
+output.eco = $(if $(filter cebalrai_roi,$(1)),5_4_eco2.odb,5_4_eco.odb)
+output.antenna = 5_4_eco3.odb
 output.finish = 6_final.gds
 output.abstract = $(1).lef
 
@@ -39,7 +40,9 @@ previous.place = floorplan
 previous.cts = place
 previous.route = cts
 previous.eco = route
+previous.antenna = eco
 previous.finish = eco
+previous.finish.cebalrai_roi = antenna
 previous.abstract = finish
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -51,14 +54,17 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each routed level gets a scripted ECO before its finish: its parasitics are
 # extracted in a session of their own, then come edits or repair, and at the
 # top first the hold of the scan shift mode, one corner a session, and the last
-# session routes the changed nets again. ORFS's run target does not pass on a
-# script's failure, so each step must leave its output behind.
+# session routes the changed nets again. The top then takes a second pass
+# (eco_repair.tcl) on parasitics extracted from the first pass's routes, for
+# setup at sign-off's capacitance and for the slew and capacitance of the nets
+# that routing took round the partitions. ORFS's run target does not pass on
+# a script's failure, so each step must leave its output behind.
 stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
 	flow/roi_sector/eco_edits.tcl
 stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/cebalrai_roi/eco_shift.tcl \
 	flow/common/eco_procs.tcl constraints/cebalrai_roi.shift.sdc flow/cebalrai_roi/eco_clock.tcl \
 	flow/cebalrai_roi/clock_regions.tcl flow/cebalrai_roi/sector_latency.tcl constraints/cebalrai_roi.full.sdc \
-	flow/cebalrai_roi/eco_edits.tcl
+	flow/cebalrai_roi/eco_edits.tcl flow/cebalrai_roi/eco_repair.tcl
 eco_results = $(abspath $(call results,$(1)))
 eco_step = rm -f $(call eco_results,$(1))/$(4) && \
 	ECO_IN=$(call eco_results,$(1))/$(3) ECO_OUT=$(call eco_results,$(1))/$(4) \
@@ -83,7 +89,18 @@ after.cebalrai_roi.eco = $(call eco_extract,cebalrai_roi) && \
 	$(call eco_step,cebalrai_roi,common/eco.tcl,5_3_fillcell.odb,5_4_eco.odb,\
 		$(call eco_spef,cebalrai_roi) ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_edits.tcl \
 		ECO_REPLAY="$(clock_edits) $(call shift_edits,fast) $(call shift_edits,slow)") && \
-	cp $(call eco_results,cebalrai_roi)/5_4_eco.odb $(call eco_results,cebalrai_roi)/5_route.odb
+	$(call eco_step,cebalrai_roi,common/eco_extract.tcl,5_4_eco.odb,5_4_eco2_in.spef) && \
+	$(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco.odb,5_4_eco2.odb,\
+		ECO_SPEF=$(call eco_results,cebalrai_roi)/5_4_eco2_in.spef ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_repair.tcl) && \
+	cp $(call eco_results,cebalrai_roi)/5_4_eco2.odb $(call eco_results,cebalrai_roi)/5_route.odb
+
+# The top's antenna pass: gates that the second pass's rounds of diodes leave
+# over an antenna ratio take a larger input (eco_antenna.tcl), and eco.tcl
+# routes them and runs its rounds again.
+stamp_files.cebalrai_roi.antenna = flow/common/eco.tcl flow/common/eco_procs.tcl flow/cebalrai_roi/eco_antenna.tcl
+after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco2.odb,5_4_eco3.odb,\
+		ECO_SPEF=$(call eco_results,cebalrai_roi)/5_4_eco2_in.spef ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_antenna.tcl) && \
+	cp $(call eco_results,cebalrai_roi)/5_4_eco3.odb $(call eco_results,cebalrai_roi)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps
 results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base

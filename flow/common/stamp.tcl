@@ -13,6 +13,7 @@ set orfs_stages {
   cts cts
   route {grt route}
   eco {}
+  antenna {}
   finish final
   abstract generate_abstract
 }
