@@ -422,10 +422,30 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_ga
 # takes its clock later through buffers beside its clock pin. Its scan input
 # takes as many buffers of the same cell, so that the scan shift's hold on
 # that pin, 0.083 ns at the fast corner, keeps its margin at every corner.
+# A stage adds 0.22 ns at slow (three of them added 0.66 ns to
+# dbl_ready[0] in the second trial), and the register's clock may come no
+# later than the latest clock pin of the top's registers on the same clocks,
+# so the stages stay inside the tree's spread (the second trial, without
+# that bound, took clk_core skew to 0.608 ns against 0.6).
 set skew_target 0.2
 set skew_cell sg13g2_buf_2
-set skew_stage 0.09
+set skew_stage 0.22
 set skewed 0
+# the latest clock arrival at the top's register clock pins, by the clocks that reach them
+proc eco_clock_key { pin } {
+  return [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+}
+set latest [dict create]
+foreach pin [all_registers -clock_pins] {
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    continue
+  }
+  set key [eco_clock_key $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![dict exists $latest $key] || $arrival > [dict get $latest $key] } {
+    dict set latest $key $arrival
+  }
+}
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $skew_target] {
   lappend endpoints [get_full_name [$path pin]]
@@ -439,12 +459,17 @@ foreach pin_name $endpoints {
     puts "eco: $pin_name at $slack ns is no scan register's D pin, left to sizing"
     continue
   }
+  set clock_pin [get_pins $name/CLK]
+  set latency [get_property $clock_pin arrival_max_rise]
+  set ceiling [dict get $latest [eco_clock_key $clock_pin]]
   set need [expr { $skew_target - $slack }]
   set count [expr { int(ceil($need / $skew_stage)) }]
+  set room [expr { int(floor(($ceiling - $latency) / $skew_stage)) }]
   set q_slack [get_property [get_pins $name/Q] slack_max]
   set holds [lmap pin {D RESET_B} { get_property [get_pins $name/$pin] slack_min }]
-  if { $count > 4 || $q_slack < $need + 1.0 || [tcl::mathfunc::min {*}$holds] < $need + 0.1 } {
-    puts "eco: $pin_name at $slack ns left: Q $q_slack ns, hold at D and RESET_B $holds ns"
+  if { $count > $room || $q_slack < $need + 1.0 || [tcl::mathfunc::min {*}$holds] < $count * $skew_stage + 0.1 } {
+    puts [format "eco: %s at %.3f ns left: %d stages needed, room for %d (clock %.3f ns, latest %.3f ns), Q %.3f ns, hold at D and RESET_B %s ns" \
+      $pin_name $slack $count $room $latency $ceiling $q_slack $holds]
     continue
   }
   lassign [$inst getLocation] x y
@@ -456,14 +481,16 @@ foreach pin_name $endpoints {
         -location [list [um $x] [um $y]] -buffer_name $buffer -net_name ${buffer}_net
     }
   }
-  # the clock stages are tree cells, kept from repair like the others
+  # The clock stages are tree cells, kept from repair like the others, after
+  # their supplies are connected, since global_connect skips kept cells.
+  global_connect
   set driver [[output_iterm [[$inst findITerm CLK] getNet]] getInst]
   for { set k 0 } { $k < $count } { incr k } {
     $driver setDoNotTouch 1
     set driver [[output_iterm [[$driver findITerm A] getNet]] getInst]
   }
-  puts [format "eco: %s at %.3f ns takes its clock and scan input %d stages later; Q has %.3f ns" \
-    $pin_name $slack $count $q_slack]
+  puts [format "eco: %s at %.3f ns takes its clock and scan input %d stages later (clock %.3f ns, latest %.3f ns); Q has %.3f ns" \
+    $pin_name $slack $count $latency $ceiling $q_slack]
 }
 
 # Clock tree cells are kept from repair; they are freed for the swap alone.
