@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the partition `roi_sector` is signed off (SIGNOFF PASS); the top `cebalrai_roi` is not.** The partition's seventh build passes all 29 checks of `signoff run signoff/roi_sector.toml`, the bench, coverage, mutant and gate-level items included, now that the top's `rate_switch` fault is fixed in the RTL. The top `cebalrai_roi` was built a fourth time by `make` from synthesis (`runs/cebalrai_roi-route-4.rst`). Its clock trees now meet the insertion and skew limits across both levels in every mode and corner (`clk_core` 4.694 ns and 0.513 ns at slow), grid, parasitics, power and IR pass, and what sign-off still finds open is full-mode setup (-0.066 ns, six endpoints in the merge), 16 slew and 4 capacitance misses, a clock slew of 169 ps on three pins at the typical corner, and the run record. Flat timing across both levels still misses hold in the reduced and shift modes at the partitions' `clk_sys` to `clk_core` synchronizers. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: the partition `roi_sector` is signed off (SIGNOFF PASS); the top `cebalrai_roi` is being signed off on its fifth build.** The partition's seventh build passes all 29 checks of `signoff run signoff/roi_sector.toml`. The top's fifth build (`runs/cebalrai_roi-route-5.rst`) is the fourth build's routed database taken through a second ECO pass and an antenna pass, all by `make` in one build folder. On the second trial of that pass, sign-off passed 25 checks, slack, electrical, clocks, DRC and LVS among them, and failed grid and IR on the supplies of nine useful-skew stages (and its stale pending rows); the fourth trial fixes both and bounds the skew stages so that `make check-clocks` keeps `clk_core` skew under 0.6 ns. Flat timing across both levels still misses hold in the reduced and shift modes at the partitions' `clk_sys` to `clk_core` synchronizers, and the rate-switch netlist run still sees short `clk_core` phases. Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Six have been made since:
 
@@ -59,9 +59,9 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 These were found by tests, probes or reasoning and are not closed:
 
 - Flat timing of both levels misses hold in the reduced and shift modes (-0.136 ns and -0.287 ns at slow) at the partitions' synchronizer inputs from `clk_sys` to `clk_core`. Both clocks part at the clock mux and reach each partition through separate trunks of about 3 ns, and the 5% on-chip variation on those takes about 0.3 ns that the partition never allowed for, because it was closed with both pins as ideal clocks. The fix is a hold uncertainty between the two clocks in the partition's reduced and shift constraints and a partition rebuild.
-- Full-mode setup misses by 0.066 ns at sign-off (six endpoints in the merge), and flat timing reads -0.297 ns. The ECO reads nominal parasitics, and its timing repair only sizes cells, since buffering fails without estimated parasitics in that session.
-- Sixteen slew and four capacitance misses remain at slow, mostly on long-wire repeaters of the global-route stage; the worst is 6.3 ns against 2.5 ns.
-- Three clock pins of one hit-relay leaf see 169 ps of slew against 150 ps at the typical corner.
+- The top's last setup paths were closed at the ECO, not at placement: `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock; the project's timer read +0.04 ns at slow on the fourth trial. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
+- Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
+- The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps.
 - Mutants 13, 20 and 27 at the top are equivalent, and 95 and 97 are equivalent while `scan_mode` is low; the capture-mode case does not reach them (testbench manual). The capture-mode case catches mutant 101 only while some doublet link is busy when `clk_scan` stops.
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
