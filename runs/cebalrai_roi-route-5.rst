@@ -42,4 +42,31 @@ trial                                       outcome
 Results
 -------
 
-Filled in from the sign-off of the build that ``make`` made with trial 4's scripts; see the table below.
+``signoff run signoff/cebalrai_roi.toml -j 6 --record`` on the build that ``make`` made with the fourth trial's scripts, run alone, and the project's checks on its sign-off netlists and parasitics (copied aside, so that they ran beside the sign-off run):
+
+============================================ ========================== ==========================
+item                                         fourth routed top          this build
+============================================ ========================== ==========================
+sign-off                                     FAIL, 20 checks pass       **SIGNOFF PASS**, 30 checks
+setup, full, slow (sign-off)                 -0.066 ns, 6 endpoints     +0.038 ns
+hold, every mode and corner (sign-off)       met                        +0.052 ns (fast)
+slew and capacitance misses, every corner    16 and 4 at slow           none
+clock slew, typical                          169 ps on 3 pins           146.6 ps worst
+``clk_core`` skew over both levels, slow     0.513 ns                   0.510 ns (4.175 to 4.685 ns)
+DRC, LVS (kit decks, in the full run)        one deck killed; LVS race  pass, pass
+antenna (sign-off)                           pass                       pass
+flat setup, full, slow                       -0.297 ns                  -0.189 ns
+flat hold, reduced, slow                     -0.136 ns                  -0.130 ns
+flat hold, shift, slow                       -0.287 ns                  -0.209 ns
+rate switch, slow netlist, top registers     4.128 ns                   4.148 ns (root 4.268 ns)
+scan, four-state, utilization                pass                       pass
+============================================ ========================== ==========================
+
+The ECO's second pass gave 48 repeaters on 19 nets, three tie cells, four larger placement buffers, two larger leaf clock buffers, buffers at ``clk_scan`` and ``scan_en`` (whose port met an input buffer and a second cell), 14 resized cells and 11 pin swaps, and one useful-skew stage each at ``u_merge/dbl_ready[0]`` and ``u_merge/beat_data[14]``. The worst setup path now ends at ``u_router/win_data[211]``.
+
+Flat timing of both levels reads the same top-level paths about 0.2 ns worse than sign-off (``u_merge/dbl_ready[0]``: launching clock 4.713 ns, capturing clock 4.167 ns, slack -0.151 ns); the cause of that difference was not traced in this session. Its hold misses at the partitions' synchronizers are unchanged, as the partition was not rebuilt.
+
+What was not run
+----------------
+
+The fast-corner rate-switch netlist run of this build had not ended when these figures were written. ``make handoff``, ``make check-models`` and ``make check-pins`` were not run on this build. No ``make signoff`` from an empty build folder has been run to its end, so release 1.0 is not made.

@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the partition `roi_sector` is signed off (SIGNOFF PASS); the top `cebalrai_roi` is being signed off on its fifth build.** The partition's seventh build passes all 29 checks of `signoff run signoff/roi_sector.toml`. The top's fifth build (`runs/cebalrai_roi-route-5.rst`) is the fourth build's routed database taken through a second ECO pass and an antenna pass, all by `make` in one build folder. On the second trial of that pass, sign-off passed 25 checks, slack, electrical, clocks, DRC and LVS among them, and failed grid and IR on the supplies of nine useful-skew stages (and its stale pending rows); the fourth trial fixes both and bounds the skew stages so that `make check-clocks` keeps `clk_core` skew under 0.6 ns. Flat timing across both levels still misses hold in the reduced and shift modes at the partitions' `clk_sys` to `clk_core` synchronizers, and the rate-switch netlist run still sees short `clk_core` phases. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: both levels are signed off (SIGNOFF PASS): the partition `roi_sector` on its seventh build (29 checks), the top `cebalrai_roi` on its fifth build (30 checks, run with `--record`).** The top's fifth build (`runs/cebalrai_roi-route-5.rst`) is the fourth build's routed database taken through a second ECO pass and an antenna pass, all by `make` in one build folder. Two of the project's own checks still fail on it: flat timing across both levels (hold in every mode at the partitions' `clk_sys` to `clk_core` synchronizers, and setup -0.189 ns on top registers where sign-off's hierarchical timing passes) and the rate-switch netlist run (short `clk_core` phases, 4.148 ns at the top's registers against 4.3 ns). Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not made: one `make signoff` from an empty build folder has not been run to its end.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Six have been made since:
 
@@ -15,7 +15,7 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | 6d70ed9 | the track buffer's FIFO output is registered | top sign-off of the third build: full-mode setup -0.186 ns from the FIFO's read pointer to the extrapolator's input register |
 | bab3243 | the router's tag compare for that marker is registered one cycle ahead from both tags' next values | the third routed top left the router's window registers +0.100 ns at slow, and the compare adds about 0.8 ns ahead of their selects |
 
-The partition and the top in the build that this README reports were made from the current RTL by `make` in one build folder. A second checkout with an empty build folder rebuilt the partition to the same bytes; its top was not finished.
+The partition and the top in the build that this README reports were made from the current RTL by `make` in one build folder; the top's ECO passes were rerun by `make` from its routed stage, which stayed up to date. A second checkout with an empty build folder rebuilt the partition to the same bytes; its top was not finished.
 
 ![routed partition](runs/roi_sector_finish.png)
 
@@ -37,20 +37,20 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | partition hold, all corners | slack at least 0 | +0.021 ns worst (shift, fast) | `runs/roi_sector-route-7.rst` |
 | partition DRC and LVS (kit decks) | no error | pass, pass | `runs/roi_sector-route-7.rst` |
 | top global route | no overflow | 0 overflow (28.07% of the routing resources used) | `runs/cebalrai_roi-route-4.rst` |
-| top detailed route | no violation | 0 router violations, 0 antenna violations | `runs/cebalrai_roi-route-4.rst` |
-| top setup, slow corner | slack at least 0 | -0.066 ns, 6 endpoints (sign-off, full mode) | `runs/cebalrai_roi-route-4.rst` |
-| top hold, every mode | slack at least 0 | met in every mode and corner (sign-off) | `runs/cebalrai_roi-route-4.rst` |
-| top slew, capacitance | no miss | 16 slew and 4 capacitance misses at slow | sign-off `electrical`, fourth routed top |
-| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 4.694 ns, 0.513 ns (slow); 1.990 ns, 0.238 ns (fast) | `make check-clocks`, fourth routed top |
+| top detailed route | no violation | 0 router violations and 0 antenna violations after the ECO passes; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-5.rst` |
+| top setup, slow corner | slack at least 0 | +0.038 ns (sign-off, full mode; `u_extrap/window_valid` to `u_router/win_data[211]`) | `runs/cebalrai_roi-route-5.rst` |
+| top hold, every mode | slack at least 0 | +0.052 ns worst (fast corner, every mode; sign-off) | `runs/cebalrai_roi-route-5.rst` |
+| top slew, capacitance | no miss | none at any corner; worst slew 0.587 ns against the SRAM's 0.595 ns | sign-off `electrical`, fifth routed top |
+| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 4.685 ns, 0.510 ns (slow); 1.991 ns, 0.243 ns (fast) | `make check-clocks`, fifth routed top |
 | clk_sys skew across the levels | 0.8 ns | 0.314 ns (slow), 0.172 ns (fast); insertion 4.355 ns | `make check-clocks` |
-| clock slew | 150 ps | 169 ps on 3 of 5,448 pins at the typical corner | sign-off `clocks` |
-| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.297 ns (full, slow); hold -0.043 ns (full, fast), -0.136 ns (reduced, slow), -0.080 ns (reduced, fast), -0.287 ns (shift, slow), -0.131 ns (shift, fast) | `make check-flat-timing` |
+| clock slew | 150 ps | 146.6 ps worst at the typical corner, 0 of 5,448 pins over | sign-off `clocks`, fifth routed top |
+| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.189 ns (full, slow, 9 top registers); hold -0.045 ns (full, fast), -0.130 ns (reduced, slow), -0.077 ns (reduced, fast), -0.209 ns (shift, slow), -0.102 ns (shift, fast) | `make check-flat-timing`, fifth routed top |
 | partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
-| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist: 4.268 ns at the root, 4.128 ns at the top's registers and 4.168 ns in the partitions, almost all short low phases; fast netlist: 4.328 ns at the root, 4.228 ns at the registers |  `make check-rateswitch` |
-| four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate` |
-| scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan` |
-| top DRC and LVS (kit decks) | no error | DRC passes with every deck of the kit in a run of its own (`--only drc`, the only failure there being its stale pending row, now removed), after one deck of the full run was killed for want of memory; LVS stopped with an error in the full run because the partition's sign-off report was being rewritten by a second sign-off run at the same time, and passes in a run of its own (`--only lvs,levels`, which passes levels too) |  sign-off `drc`, `lvs` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; grid, parasitics, power and IR failed only on their stale pending rows (each check itself passes, rows now removed), LVS and levels on the race with the partition's run, clocks on the typical-corner clock slew; open slack, electrical, record; DRC (one deck killed in this run) passes in a run of its own |  `runs/cebalrai_roi-route-4.rst` |
+| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist (fifth routed top): 4.268 ns at the root, 4.148 ns at the top's registers and 4.178 ns in the partitions, almost all short low phases; fast netlist (fourth routed top): 4.328 ns at the root, 4.228 ns at the registers |  `make check-rateswitch` |
+| four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate`, fifth routed top |
+| scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan`, fifth routed top |
+| top DRC and LVS (kit decks) | no error | pass, pass (in the full sign-off run) | sign-off `drc`, `lvs`, fifth routed top |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, DRC and LVS with the kit's decks included), run with `--record` | `runs/cebalrai_roi-route-5.rst`, commit b8d4898 |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
 
@@ -59,7 +59,7 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 These were found by tests, probes or reasoning and are not closed:
 
 - Flat timing of both levels misses hold in the reduced and shift modes (-0.136 ns and -0.287 ns at slow) at the partitions' synchronizer inputs from `clk_sys` to `clk_core`. Both clocks part at the clock mux and reach each partition through separate trunks of about 3 ns, and the 5% on-chip variation on those takes about 0.3 ns that the partition never allowed for, because it was closed with both pins as ideal clocks. The fix is a hold uncertainty between the two clocks in the partition's reduced and shift constraints and a partition rebuild.
-- The top's last setup paths were closed at the ECO, not at placement: `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock; the project's timer read +0.04 ns at slow on the fourth trial. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
+- The top's last setup paths were closed at the ECO, not at placement, and the margin is small (+0.038 ns at sign-off): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps.
