@@ -59,6 +59,7 @@ flat setup, full, slow                       -0.297 ns                  -0.189 n
 flat hold, reduced, slow                     -0.136 ns                  -0.130 ns
 flat hold, shift, slow                       -0.287 ns                  -0.209 ns
 rate switch, slow netlist, top registers     4.128 ns                   4.148 ns (root 4.268 ns)
+rate switch, fast netlist, top registers     4.228 ns                   4.228 ns (root 4.328 ns)
 scan, four-state, utilization                pass                       pass
 ============================================ ========================== ==========================
 
@@ -69,4 +70,4 @@ Flat timing of both levels reads the same top-level paths about 0.2 ns worse tha
 What was not run
 ----------------
 
-The fast-corner rate-switch netlist run of this build had not ended when these figures were written. ``make handoff``, ``make check-models`` and ``make check-pins`` were not run on this build. No ``make signoff`` from an empty build folder has been run to its end, so release 1.0 is not made.
+The rate-switch run with fast delays reads 4.328 ns at the root, 4.228 ns at the top's registers and 4.258 ns in the partitions. ``make handoff``, ``make check-models`` and ``make check-pins`` were not run on this build. No ``make signoff`` from an empty build folder has been run to its end, so release 1.0 is not made.

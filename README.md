@@ -46,7 +46,7 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | clock slew | 150 ps | 146.6 ps worst at the typical corner, 0 of 5,448 pins over | sign-off `clocks`, fifth routed top |
 | flat timing of both levels, every mode and corner | slack at least 0 | setup -0.189 ns (full, slow, 9 top registers); hold -0.045 ns (full, fast), -0.130 ns (reduced, slow), -0.077 ns (reduced, fast), -0.209 ns (shift, slow), -0.102 ns (shift, fast) | `make check-flat-timing`, fifth routed top |
 | partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
-| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist (fifth routed top): 4.268 ns at the root, 4.148 ns at the top's registers and 4.178 ns in the partitions, almost all short low phases; fast netlist (fourth routed top): 4.328 ns at the root, 4.228 ns at the registers |  `make check-rateswitch` |
+| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist (fifth routed top): 4.268 ns at the root, 4.148 ns at the top's registers and 4.178 ns in the partitions, almost all short low phases; fast netlist (fifth routed top): 4.328 ns at the root, 4.228 ns at the top's registers, 4.258 ns in the partitions |  `make check-rateswitch` |
 | four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate`, fifth routed top |
 | scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan`, fifth routed top |
 | top DRC and LVS (kit decks) | no error | pass, pass (in the full sign-off run) | sign-off `drc`, `lvs`, fifth routed top |
