@@ -70,4 +70,4 @@ Flat timing of both levels reads the same top-level paths about 0.2 ns worse tha
 What was not run
 ----------------
 
-The rate-switch run with fast delays reads 4.328 ns at the root, 4.228 ns at the top's registers and 4.258 ns in the partitions. ``make handoff``, ``make check-models`` and ``make check-pins`` were not run on this build. No ``make signoff`` from an empty build folder has been run to its end, so release 1.0 is not made.
+The rate-switch run with fast delays reads 4.328 ns at the root, 4.228 ns at the top's registers and 4.258 ns in the partitions. ``make handoff``, ``make check-models`` and ``make check-pins`` ran on this build after its sign-off and pass (the pin check's swapped-pair case fails, as it must). No ``make signoff`` from an empty build folder has been run to its end, so release 1.0 is not made.

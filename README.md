@@ -49,6 +49,7 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist (fifth routed top): 4.268 ns at the root, 4.148 ns at the top's registers and 4.178 ns in the partitions, almost all short low phases; fast netlist (fifth routed top): 4.328 ns at the root, 4.228 ns at the top's registers, 4.258 ns in the partitions |  `make check-rateswitch` |
 | four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate`, fifth routed top |
 | scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan`, fifth routed top |
+| hand-off views and their checks | every view; models agree with the netlist; pin order as specified | `make handoff`, `make check-models` and `make check-pins` pass on the fifth routed top (each check's bad case fails, as it must) | fifth routed top, after its sign-off |
 | top DRC and LVS (kit decks) | no error | pass, pass (in the full sign-off run) | sign-off `drc`, `lvs`, fifth routed top |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, DRC and LVS with the kit's decks included), run with `--record` | `runs/cebalrai_roi-route-5.rst`, commit b8d4898 |
 
