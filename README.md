@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: both levels are signed off (SIGNOFF PASS): the partition `roi_sector` on its seventh build (29 checks), the top `cebalrai_roi` on its fifth build (30 checks, run with `--record`).** The top's fifth build (`runs/cebalrai_roi-route-5.rst`) is the fourth build's routed database taken through a second ECO pass and an antenna pass, all by `make` in one build folder. Two of the project's own checks still fail on it: flat timing across both levels (hold in every mode at the partitions' `clk_sys` to `clk_core` synchronizers, and setup -0.189 ns on top registers where sign-off's hierarchical timing passes) and the rate-switch netlist run (short `clk_core` phases, 4.148 ns at the top's registers against 4.3 ns). Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not made. One `make -j2 release` (`make signoff` with the release bars) runs from a clean checkout of d157b41, begun with an empty build folder and resumed from its stage stamps in a later session. Its partition was rebuilt to the recorded figures (setup +0.259 ns, hold +0.021 ns) and passed `signoff run --release` twice (SIGNOFF PASS, 29 checks). On resuming, every stage of the top was rebuilt from synthesis, because the top's variable file had been written before the partition's views existed (fixed in the Makefile since). The rebuilt top repeated the fourth build's detailed routing again, including its last two hours at the north-west corner of `u_sector0` (`runs/cebalrai_roi-route-tail-1.rst`), and was stopped in its antenna rounds at the session's end. The route stage writes its stamp only when it has finished, so in the next session it started again from the tree stage's database. It was stopped again in its antenna rounds (17 violations), and it is not resumed, because its rate-switch netlist run is known to fail (`signoff/pending`). The clean run now comes from the branch `next` described under Known weaknesses. From an empty build folder at commit 5766c8a, `make -j2 cts-cebalrai_roi signoff-roi_sector SIGNOFF_FLAGS=--release` built the partition, which passed `signoff run --release` (SIGNOFF PASS, 29 checks), and took the top through its tree stage. The partition's Liberty views and LEF and the top's synthesis and tree-stage databases are byte-identical to those of the build that `next` was developed in; the partition's GDS differs only in its timestamps. That checkout has since moved to the route-stage changes of `next` (1cd6567), which leave the earlier stages' stamps unchanged. Its route stage, ECO, sign-off and the project's checks are still ahead. Release 1.0 waits for them.
+**Status: both levels are signed off (SIGNOFF PASS): the partition `roi_sector` on its seventh build (29 checks), the top `cebalrai_roi` on its fifth build (30 checks, run with `--record`).** The top's fifth build (`runs/cebalrai_roi-route-5.rst`) is the fourth build's routed database taken through a second ECO pass and an antenna pass, all by `make` in one build folder. Two of the project's own checks still fail on it: flat timing across both levels (hold in every mode at the partitions' `clk_sys` to `clk_core` synchronizers, and setup -0.189 ns on top registers where sign-off's hierarchical timing passes) and the rate-switch netlist run (short `clk_core` phases, 4.148 ns at the top's registers against 4.3 ns). Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not made. One `make -j2 release` (`make signoff` with the release bars) runs from a clean checkout of d157b41, begun with an empty build folder and resumed from its stage stamps in a later session. Its partition was rebuilt to the recorded figures (setup +0.259 ns, hold +0.021 ns) and passed `signoff run --release` twice (SIGNOFF PASS, 29 checks). On resuming, every stage of the top was rebuilt from synthesis, because the top's variable file had been written before the partition's views existed (fixed in the Makefile since). The rebuilt top repeated the fourth build's detailed routing again, including its last two hours at the north-west corner of `u_sector0` (`runs/cebalrai_roi-route-tail-1.rst`), and was stopped in its antenna rounds at the session's end. The route stage writes its stamp only when it has finished, so in the next session it started again from the tree stage's database. It was stopped again in its antenna rounds (17 violations), and it is not resumed, because its rate-switch netlist run is known to fail (`signoff/pending`). The clean run now comes from the branch `next` described under Known weaknesses. From an empty build folder at commit 5766c8a, `make -j2 cts-cebalrai_roi signoff-roi_sector SIGNOFF_FLAGS=--release` built the partition, which passed `signoff run --release` (SIGNOFF PASS, 29 checks), and took the top through its tree stage. The partition's Liberty views and LEF and the top's synthesis and tree-stage databases are byte-identical to those of the build that `next` was developed in; the partition's GDS differs only in its timestamps. That checkout has since moved to the route-stage changes of `next` (1cd6567), which leave the earlier stages' stamps unchanged. Its route stage has now run to its end in one session (5 h 45 min at four threads): 0 overflow, 0 router violations at the sixteenth iteration, and 166 antenna nets left to the ECO's rounds (`runs/cebalrai_roi-route-6.rst`). The ECO began after it and was stopped at the session's end before its stamp was written. The ECO, sign-off and the project's checks are still ahead. Release 1.0 waits for them.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Six have been made since:
 
@@ -63,10 +63,10 @@ These were found by tests, probes or reasoning and are not closed:
 - The top's last setup paths were closed at the ECO, not at placement, and the margin is small (+0.038 ns at sign-off): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
-- The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). No routed top with this tree has reached its ECO, sign-off, flat timing or rate-switch run.
+- The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), but no routed top with this tree has reached the end of its ECO, or sign-off, flat timing or the rate-switch run.
 - Mutants 13, 20 and 27 at the top are equivalent, and 95 and 97 are equivalent while `scan_mode` is low; the capture-mode case does not reach them (testbench manual). The capture-mode case catches mutant 101 only while some doublet link is busy when `clk_scan` stops.
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
-- No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour.
+- No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
 - The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool). It also pairs the track buffer's new output register with the hit writer's word register, and two adjacent six-line blocks of the bench, by shape alone, and the two rate-switch stop cases of `reset_sys`, which differ only in where the second pulse falls; they were left as written.
 
 ## Building
