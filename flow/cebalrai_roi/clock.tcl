@@ -43,6 +43,13 @@ puts "clock: $moved lockup latches on their launching flip-flops' leaf nets"
 detailed_placement
 estimate_parasitics -placement
 
+# trunk cells, kept through the tree builder
+foreach inst [$block getInsts] {
+  if { [string match *_trunk_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+  }
+}
+
 # The root nets cross the die from the clock muxes on the west edge, and the
 # tree builder's repair left 1.5 mm between repeaters, over which the east
 # side's groups came 2.5 ns after the west side's.

@@ -24,13 +24,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # clock mux cells
 # Placement pulled an inverter of the clock mux 2.2 mm across the die after a
-# scan lockup latch, and the clk_pll test mux then drove that long net. The
-# clock mux's cells go back beside its output stage.
-set anchor [[ord::get_db_block] findInst u_clock_mux/u_nand_out]
+# scan lockup latch, and the clk_pll test mux then drove that long net. It
+# also left the clock mux 220 um from the clk_pll test mux, whose output
+# stage then drove 41 fF against the 9 fF of the stage before it. The clock
+# mux and the core test mux therefore go beside the clk_pll test mux.
+set anchor [[ord::get_db_block] findInst u_test_mux_pll/u_nand_out]
 lassign [$anchor getLocation] anchor_x anchor_y
 foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if { [string match u_clock_mux/* $name] && ![regexp {^u_clock_mux/u_nand_[a-z]+$} $name] } {
+  if { [regexp {^u_(clock_mux|test_mux_core)/} [$inst getName]] } {
     $inst setLocation $anchor_x $anchor_y
   }
 }
@@ -40,9 +41,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 # mux's output stage would hang on the nets between the nand stages. A nand
 # stage that drives a long net also rises and falls at different speeds,
 # which eats the clock's high or low phase. Each test mux output therefore
-# drives only the clock mux's next nand stage and a strong buffer beside it,
-# and the clock mux's own flip-flops and inverters hang on a small buffer of
+# drives only the clock mux's next nand stage and a buffer beside it, and
+# the clock mux's own flip-flops and inverters hang on a small buffer of
 # their own.
+# A nand pair cancels its rise and fall only while both stages drive about
+# one nand input. With a sg13g2_buf_16 (16 fF) on the second stage, its
+# series pull-down fell 40 to 50 ps late at the slow corner, and the clk_core
+# root came out with its high phase 80 ps long. The core and sys roots start
+# on a sg13g2_buf_2 (2.5 fF) instead, and the trunk adds the drive. On the
+# root's uneven edges a sg13g2_buf_8 there lengthened the high phase by
+# 15 ps at slow and a sg13g2_buf_4 shortened it by 20 ps, which left the
+# partitions' ungated registers or the top's gated ones over the budget.
+set root_masters {u_test_mux_core sg13g2_buf_2 u_test_mux_sys sg13g2_buf_2}
 set muxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [regexp $block::clock_mux_output [$inst getName]] } {
@@ -66,19 +76,25 @@ foreach inst $muxes {
       lappend loads $iterm
     }
   }
-  set name [lindex [split [$inst getName] /] 0]_root
+  set mux [lindex [split [$inst getName] /] 0]
+  set name ${mux}_root
   lassign [$inst getLocation] x y
-  set buffer [new_inst sg13g2_buf_16 ${name}_buffer [um $x] [um $y]]
-  set root [new_net $name]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $root
+
+  # clk_pll has no tree of its own, and an idle root buffer was only load
+  if { $loads ne {} || [dict exists $root_masters $mux] } {
+    set master [expr { [dict exists $root_masters $mux] ? [dict get $root_masters $mux] : "sg13g2_buf_16" }]
+    set buffer [new_inst $master ${name}_buffer [um $x] [um $y]]
+    set root [new_net $name]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    [input_iterm $buffer A] connect $net
+    [input_iterm $buffer X] connect $root
+    lappend roots $name
   }
-  [input_iterm $buffer A] connect $net
-  [input_iterm $buffer X] connect $root
-  lappend roots $name
   if { $locals ne {} } {
-    set local [new_inst sg13g2_buf_4 ${name}_local_buffer [um $x] [um $y]]
+    set local [new_inst sg13g2_buf_1 ${name}_local_buffer [um $x] [um $y]]
     set local_net [new_net ${name}_local]
     foreach iterm $locals {
       $iterm disconnect
@@ -147,9 +163,17 @@ clock_trunk::build u_test_mux_core_root 0.0
 clock_trunk::build u_test_mux_sys_root 8.0
 
 # global_connect skips cells that are dont_touch
+# The flow clones every clock inverter beside each of its loads ahead of the
+# tree builder, which took the trunk's inverter pairs apart, so the trunk is
+# kept as built until the trees stand (clock.tcl).
 global_connect
 foreach inst $replica {
   $inst setDoNotTouch 1
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match *_trunk_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
 }
 detailed_placement
 puts "clock: trees from [llength $roots] nets, [llength $muxes] behind root buffers"

@@ -17,6 +17,13 @@ namespace eval clock_regions {
 source $::env(FLOW_BLOCK)/sector_latency.tcl
 # matching stages are buffers, which scale between corners as the trees do
 set ::clock_delay_cells {sg13g2_buf_2 sg13g2_buf_16}
+# The tree stage matches with pairs of sg13g2_inv_2 instead. Each buffer
+# stage rises and falls apart by an amount that depends on its wire: on the
+# placed top a sg13g2_buf_1 chain shortened the high phase by 2 to 3 ps a
+# stage, a sg13g2_buf_2 lengthens it by about 4 ps, and a west strip group
+# takes 25 to 30 stages. The two inverters of a pair see the same load and
+# cancel to well under 1 ps.
+set ::clock_stage_cell sg13g2_inv_2
 
 # name and box of each region, from the partitions' places
 # The north strip is cut into four tiles along its length and each side
@@ -112,6 +119,18 @@ proc clock_regions::split_root { net_name } {
   if { [dict size $groups] < 2 } {
     return [list $net_name]
   }
+  # A clock gate whose regions hang straight on its output drove 90 fF there
+  # and shortened the high phase by 85 ps at slow, three times what it does
+  # on a short net. It drives one buffer beside it instead.
+  set source $net
+  set driver [output_iterm $net]
+  if { $driver ne "" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]] } {
+    lassign [[$driver getInst] getLocation] gate_x gate_y
+    set drive [new_inst sg13g2_buf_8 ${net_name}_drive [um $gate_x] [um $gate_y]]
+    set source [new_net ${net_name}_driven]
+    [input_iterm $drive A] connect $net
+    [output_iterm_of $drive] connect $source
+  }
   set nets {}
   dict for {group iterms} $groups {
     set region [dict get $group_region $group]
@@ -133,7 +152,7 @@ proc clock_regions::split_root { net_name } {
       $iterm disconnect
       $iterm connect $region_net
     }
-    [input_iterm $buffer A] connect $net
+    [input_iterm $buffer A] connect $source
     [input_iterm $buffer X] connect $region_net
     if { $group ni $macros } {
       lappend nets $name
@@ -313,8 +332,7 @@ proc clock_regions::balance { { tolerance 0.04 } } {
 # after all are put in, because the resizer stops on an edit made through
 # the database alone before the parasitics are estimated again
 proc clock_regions::match_rounds { targets tolerance } {
-  set master [lindex $::clock_delay_cells 0]
-  set step 0.13
+  set step 0.085
   set first {}
   set added {}
   dict for {net target} $targets {
@@ -339,7 +357,7 @@ proc clock_regions::match_rounds { targets tolerance } {
       if { $gap > $tolerance } {
         set stages [expr { max(1, int(round($gap / $step))) }]
         for { set index 0 } { $index < $stages } { incr index } {
-          insert_region_delay $buffer $master ${net}_delay_$count 0
+          insert_region_delay $buffer ${net}_delay_$count 0
           incr count
         }
       } elseif { -$gap > $tolerance && $count > 0 } {
@@ -364,35 +382,65 @@ proc clock_regions::match_rounds { targets tolerance } {
   }
 }
 
+# the far end of a group's chain of stages, or its buffer when it has none
+proc clock_regions::chain_top { buffer } {
+  regsub {_buffer$} [$buffer getName] _delay_ prefix
+  set top $buffer
+  while { 1 } {
+    set driver [output_iterm [[input_iterm $top A] getNet]]
+    if { $driver eq "" || [string first $prefix [[$driver getInst] getName]] != 0 } {
+      return $top
+    }
+    set top [$driver getInst]
+  }
+}
+
 # Stages stand in rows of eight beside their group buffer, since a pile of
-# them at one point was legalized up to 280 um away.
-proc clock_regions::insert_region_delay { buffer master name { estimate 1 } } {
-  set iterm [input_iterm $buffer A]
+# them at one point was legalized up to 280 um away. A new stage goes in at
+# the far end of the chain.
+proc clock_regions::insert_region_delay { buffer name { estimate 1 } } {
+  set iterm [input_iterm [chain_top $buffer] A]
+  set source [$iterm getNet]
   lassign [$buffer getLocation] x y
   if { [regexp {_delay_([0-9]+)$} $name -> index] } {
     set x [expr { $x + [dbu [expr { ($index % 8) * 4.8 }]] }]
     set row [expr { $index / 8 }]
     set y [expr { $y + [dbu [expr { ($row % 2 ? -1 : 1) * ($row / 2 + 1) * 3.78 }]] }]
   }
-  set keep [$buffer isDoNotTouch]
-  $buffer setDoNotTouch 0
-  insert_buffer -buffer_cell $master -load_pins [get_pins [iterm_name $iterm]] \
-    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-  $buffer setDoNotTouch $keep
+  set first [new_inst $::clock_stage_cell ${name}_first [um $x] [um $y]]
+  set second [new_inst $::clock_stage_cell $name [um $x] [um $y]]
+  set inner [new_net ${name}_inner]
+  set out [new_net ${name}_net]
+  [input_iterm $first A] connect $source
+  [output_iterm_of $first] connect $inner
+  [input_iterm $second A] connect $inner
+  [output_iterm_of $second] connect $out
+  $iterm disconnect
+  $iterm connect $out
   if { $estimate } {
     estimate_parasitics -placement
   }
 }
 
 proc clock_regions::remove_region_delay { buffer { estimate 1 } } {
-  set iterm [input_iterm $buffer A]
-  set delay [[output_iterm [$iterm getNet]] getInst]
-  set source [[input_iterm $delay A] getNet]
-  set inserted [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $source
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $inserted
+  set first [chain_top $buffer]
+  if { $first eq $buffer } {
+    return
+  }
+  set source [[input_iterm $first A] getNet]
+  set inner [[output_iterm_of $first] getNet]
+  set second [[lindex [lmap iterm [$inner getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0] getInst]
+  set out [[output_iterm_of $second] getNet]
+  foreach iterm [$out getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $first
+  odb::dbInst_destroy $second
+  odb::dbNet_destroy $inner
+  odb::dbNet_destroy $out
   if { $estimate } {
     estimate_parasitics -placement
   }

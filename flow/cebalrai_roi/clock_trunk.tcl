@@ -6,9 +6,14 @@
 # on it by branches, the north strip from the west strip. No net of the trunk is longer than the stage length, and
 # every net runs inside a strip or a channel, so its routed delay stays near
 # the estimate.
+# Each stage is a sg13g2_inv_8 beside a sg13g2_inv_16 that drives the wire.
+# The two invert with about the same load for their size, so their errors
+# cancel to a few ps, where a sg13g2_buf_16 lengthens the high phase by 4 to
+# 7 ps at slow and 2 ps at fast on every stage.
 namespace eval clock_trunk {
   variable stage_length 450.0
-  variable master sg13g2_buf_16
+  variable first_master sg13g2_inv_8
+  variable master sg13g2_inv_16
   variable nodes {}
   variable count 0
 }
@@ -18,15 +23,28 @@ proc clock_trunk::centre { box } {
   return [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
 }
 
+# returns the stage's output inverter; its input is that of the first one
 proc clock_trunk::add_buffer { prefix x y } {
+  variable first_master
   variable master
   variable count
   set name ${prefix}_trunk_$count
   incr count
+  set first [new_inst $first_master ${name}_first $x $y]
   set inst [new_inst $master $name $x $y]
+  set inner [new_net ${name}_inner]
+  [output_iterm_of $first] connect $inner
+  [input_iterm $inst A] connect $inner
   set net [new_net ${name}_net]
-  [input_iterm $inst X] connect $net
+  [output_iterm_of $inst] connect $net
   return $inst
+}
+
+proc clock_trunk::stage_input { inst } {
+  if { [string match *_trunk_* [$inst getName]] } {
+    set inst [[output_iterm [[input_iterm $inst A] getNet]] getInst]
+  }
+  return [input_iterm $inst A]
 }
 
 # buffers along a path of points, each at most a stage length after the last;
@@ -60,7 +78,7 @@ proc clock_trunk::lay { prefix driver points } {
       set along [expr { $along - $size }]
     }
     set buffer [add_buffer $prefix $x $y]
-    [input_iterm $buffer A] connect [[output_iterm_of $driver] getNet]
+    [stage_input $buffer] connect [[output_iterm_of $driver] getNet]
     set driver $buffer
   }
   return $driver
@@ -73,7 +91,7 @@ proc clock_trunk::node { prefix name parent points } {
   set driver [lay $prefix $driver [concat [list [dict get $nodes $parent point]] $points]]
   lassign [lindex $points end] x y
   set inst [add_buffer $prefix $x $y]
-  [input_iterm $inst A] connect [[output_iterm_of $driver] getNet]
+  [stage_input $inst] connect [[output_iterm_of $driver] getNet]
   dict set nodes $name [list inst $inst point [list $x $y]]
 }
 
@@ -114,8 +132,11 @@ proc clock_trunk::build { root_name offset } {
       dict lappend taps $region [lindex [um_location $group] 1]
     }
   }
-  set nodes [dict create root [list inst $root_buffer point [um_location $root_buffer]]]
+  # the root buffer drives one stage beside it
   lassign [um_location $root_buffer] root_x root_y
+  set first [add_buffer $root_name $root_x $root_y]
+  [stage_input $first] connect $root
+  set nodes [dict create root [list inst $first point [list $root_x $root_y]]]
   node $root_name west root [list [list $west_x $root_y] [list $west_x $centre_y]]
   node $root_name centre west [list [list $centre_x $centre_y]]
   set north_tap [expr { [dict exists $taps channel_north] ? [tcl::mathop::+ {*}[dict get $taps channel_north]] / [llength [dict get $taps channel_north]] : $centre_y + 600 }]
@@ -170,7 +191,7 @@ proc clock_trunk::build { root_name offset } {
       }
     }
   }
-  puts "clock: $root_name trunk of [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] ${root_name}_trunk_*]] buffers"
+  puts "clock: $root_name trunk of [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] ${root_name}_trunk_*]] inverters"
 }
 
 proc clock_trunk::um_location { inst } {

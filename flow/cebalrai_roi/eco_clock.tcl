@@ -55,13 +55,14 @@ proc at_root { root group } {
   return [expr { [string first [$root getName]_ $group] == 0 }]
 }
 
-# back through the delay cells, and the repeaters on long root wires
+# back through the delay cells, the trunk's inverters and the repeaters on
+# long root wires
 proc chain_to_root { iterm prefix group } {
   set chain {}
   set root [$iterm getNet]
   while { ![at_root $root $group] } {
     set driver [output_iterm $root]
-    if { $driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]] } {
+    if { $driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]] } {
       break
     }
     set driver [$driver getInst]
@@ -71,7 +72,9 @@ proc chain_to_root { iterm prefix group } {
       break
     }
     # a cell inserted under a hierarchical name lands in that hierarchy again
-    if { [string first $prefix [$driver getName]] >= 0 } {
+    # The tree stage's inverter pairs stay, since taking out one inverter
+    # would invert the group's clock.
+    if { [string first $prefix [$driver getName]] >= 0 && ![string match sg13g2_inv* [[$driver getMaster] getName]] } {
       lappend chain $driver
     }
     set root [[input_iterm $driver A] getNet]
