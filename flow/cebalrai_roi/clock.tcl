@@ -43,9 +43,9 @@ puts "clock: $moved lockup latches on their launching flip-flops' leaf nets"
 detailed_placement
 estimate_parasitics -placement
 
-# trunk cells, kept through the tree builder
+# trunk and partition pin drivers, kept through the tree builder
 foreach inst [$block getInsts] {
-  if { [string match *_trunk_* [$inst getName]] } {
+  if { [regexp $block::clock_pair [$inst getName]] && [string match sg13g2_inv* [[$inst getMaster] getName]] } {
     $inst setDoNotTouch 0
   }
 }

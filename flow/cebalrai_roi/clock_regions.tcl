@@ -132,6 +132,12 @@ proc clock_regions::split_root { net_name } {
     [output_iterm_of $drive] connect $source
   }
   set nets {}
+  set partitions {}
+  foreach group $macros {
+    if { [[[[lindex [dict get $groups $group] 0] getInst] getMaster] getName] eq $block::sector } {
+      lappend partitions $group
+    }
+  }
   dict for {group iterms} $groups {
     set region [dict get $group_region $group]
     # the buffer stands at the loads' centre, inside the region
@@ -146,14 +152,30 @@ proc clock_regions::split_root { net_name } {
     set x [expr { min(max($sx / [llength $iterms], $x0 + 5), $x1 - 10) }]
     set y [expr { min(max($sy / [llength $iterms], $y0 + 5), $y1 - 10) }]
     set name ${net_name}_$group
-    set buffer [new_inst sg13g2_buf_8 ${name}_buffer $x $y]
+    # A partition pin is driven by a pair of sg13g2_inv_8 instead of a
+    # sg13g2_buf_8. The second inverter drives the pin's 140 fF, which
+    # shortens the high phase by about 15 ps at slow and 5 ps at fast. The
+    # partition's own tree lengthens it by up to 54 ps at its ungated
+    # registers and shortens it by up to 17 ps at its gated ones, so the
+    # pin must arrive with its high phase short by about 18 ps.
+    if { $group in $partitions } {
+      set first [new_inst sg13g2_inv_8 ${name}_buffer_first $x $y]
+      set buffer [new_inst sg13g2_inv_8 ${name}_buffer $x $y]
+      set inner [new_net ${name}_buffer_inner]
+      [output_iterm_of $first] connect $inner
+      [input_iterm $buffer A] connect $inner
+      set input [input_iterm $first A]
+    } else {
+      set buffer [new_inst sg13g2_buf_8 ${name}_buffer $x $y]
+      set input [input_iterm $buffer A]
+    }
     set region_net [new_net $name]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $region_net
     }
-    [input_iterm $buffer A] connect $source
-    [input_iterm $buffer X] connect $region_net
+    $input connect $source
+    [output_iterm_of $buffer] connect $region_net
     if { $group ni $macros } {
       lappend nets $name
     }
@@ -372,6 +394,12 @@ proc clock_regions::match_rounds { targets tolerance } {
         remove_region_delay $buffer 0
       }
     }
+
+    # The stages are legalized before they are measured. Left where they
+    # were put in, they came out 0.25 to 0.35 ns faster than after the
+    # legalizer had spread the longest chains up to 55 um, which left the
+    # west strip groups and the readout SRAMs the latest of all.
+    detailed_placement
     estimate_parasitics -placement
   }
   dict for {net target} $targets {
@@ -382,10 +410,19 @@ proc clock_regions::match_rounds { targets tolerance } {
   }
 }
 
-# the far end of a group's chain of stages, or its buffer when it has none
+# a group's own input cell, the first inverter of a partition's pair
+proc clock_regions::entry { buffer } {
+  set driver [output_iterm [[input_iterm $buffer A] getNet]]
+  if { $driver ne "" && [[$driver getInst] getName] eq "[$buffer getName]_first" } {
+    return [$driver getInst]
+  }
+  return $buffer
+}
+
+# the far end of a group's chain of stages, or its entry when it has none
 proc clock_regions::chain_top { buffer } {
   regsub {_buffer$} [$buffer getName] _delay_ prefix
-  set top $buffer
+  set top [entry $buffer]
   while { 1 } {
     set driver [output_iterm [[input_iterm $top A] getNet]]
     if { $driver eq "" || [string first $prefix [[$driver getInst] getName]] != 0 } {
@@ -424,7 +461,7 @@ proc clock_regions::insert_region_delay { buffer name { estimate 1 } } {
 
 proc clock_regions::remove_region_delay { buffer { estimate 1 } } {
   set first [chain_top $buffer]
-  if { $first eq $buffer } {
+  if { $first eq [entry $buffer] } {
     return
   }
   set source [[input_iterm $first A] getNet]

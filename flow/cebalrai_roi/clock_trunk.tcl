@@ -12,10 +12,21 @@
 # 7 ps at slow and 2 ps at fast on every stage.
 namespace eval clock_trunk {
   variable stage_length 450.0
+  variable stub_length 100.0
   variable first_master sg13g2_inv_8
   variable master sg13g2_inv_16
   variable nodes {}
   variable count 0
+}
+
+proc clock_trunk::length { points } {
+  set total 0.0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set total [expr { $total + abs($x1 - $x0) + abs($y1 - $y0) }]
+  }
+  return $total
 }
 
 proc clock_trunk::centre { box } {
@@ -100,6 +111,7 @@ proc clock_trunk::node { prefix name parent points } {
 # channel.
 proc clock_trunk::build { root_name offset } {
   variable nodes
+  variable stub_length
   set block [ord::get_db_block]
   set root [$block findNet $root_name]
   set root_buffer [[output_iterm $root] getInst]
@@ -170,7 +182,20 @@ proc clock_trunk::build { root_name offset } {
     }
     set iterm [input_iterm $group A]
     $iterm disconnect
-    set driver [lay $root_name [dict get $nodes $parent inst] [concat [list [dict get $nodes $parent point]] $path]]
+    set points [concat [list [dict get $nodes $parent point]] $path]
+    set driver [dict get $nodes $parent inst]
+
+    # A group's branch starts on a stage of its own beside the node. The
+    # north node drove seven branches side by side along the strip, 2.6 mm
+    # of wire in all, and its far ends rose in 300 ps at the typical corner.
+    # The spine between nodes keeps its heavy node stages, which shorten
+    # the high phase on the way to the partitions.
+    if { [length $points] > $stub_length } {
+      set stub [add_buffer $root_name {*}[lindex $points 0]]
+      [stage_input $stub] connect [[output_iterm_of $driver] getNet]
+      set driver $stub
+    }
+    set driver [lay $root_name $driver $points]
     $iterm connect [[output_iterm_of $driver] getNet]
     puts [format "clock: %s reaches %s in %s from the %s node" $root_name [$group getName] $region $parent]
   }

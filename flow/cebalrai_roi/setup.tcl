@@ -70,4 +70,7 @@ namespace eval block {
   # the nand and inverter stages of the clock muxes, and the test muxes' outputs
   variable clock_stage {^u_(test_mux_[a-z]+|clock_mux)/u_(nand|inv)_[a-z]+$}
   variable clock_mux_output {^u_test_mux_[a-z]+/u_nand_out$}
+
+  # the inverter pairs of the clock trunks and of the partitions' pin drivers
+  variable clock_pair {^u_test_mux_[a-z]+_root_(trunk_|.*_buffer(_first)?$)}
 }
