@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 
 # The root nets cross the die from the clock muxes on the west edge, and the
 # tree builder's repair left 1.5 mm between repeaters, over which the east
-# side's groups came 2.5 ns after the west side's.
-repair_clock_nets -max_wire_length 1000
+# side's groups came 2.5 ns after the west side's. At 1 mm the repeaters'
+# far ends still rose in 240 to 350 ps at the typical corner, so they stand
+# a trunk stage apart.
+repair_clock_nets -max_wire_length 450
 estimate_parasitics -placement
 source $::env(FLOW_BLOCK)/clock_regions.tcl
 set clock_regions::split $::clock_region_split

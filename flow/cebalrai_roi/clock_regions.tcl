@@ -152,15 +152,15 @@ proc clock_regions::split_root { net_name } {
     set x [expr { min(max($sx / [llength $iterms], $x0 + 5), $x1 - 10) }]
     set y [expr { min(max($sy / [llength $iterms], $y0 + 5), $y1 - 10) }]
     set name ${net_name}_$group
-    # A partition pin is driven by a pair of sg13g2_inv_8 instead of a
-    # sg13g2_buf_8. The second inverter drives the pin's 140 fF, which
-    # shortens the high phase by about 15 ps at slow and 5 ps at fast. The
+    # A partition pin is driven by a sg13g2_inv_8 and a sg13g2_inv_16
+    # instead of a sg13g2_buf_8. The inverter drives the pin's 140 fF, which
+    # shortens the high phase by about 8 ps at slow and 2 ps at fast. The
     # partition's own tree lengthens it by up to 54 ps at its ungated
-    # registers and shortens it by up to 17 ps at its gated ones, so the
-    # pin must arrive with its high phase short by about 18 ps.
+    # registers and shortens it by up to 21 ps at its gated ones, so the
+    # pin must arrive with its high phase about 17 ps short.
     if { $group in $partitions } {
       set first [new_inst sg13g2_inv_8 ${name}_buffer_first $x $y]
-      set buffer [new_inst sg13g2_inv_8 ${name}_buffer $x $y]
+      set buffer [new_inst sg13g2_inv_16 ${name}_buffer $x $y]
       set inner [new_net ${name}_buffer_inner]
       [output_iterm_of $first] connect $inner
       [input_iterm $buffer A] connect $inner
