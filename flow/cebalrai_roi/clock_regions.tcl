@@ -372,6 +372,22 @@ proc clock_regions::match_rounds { targets tolerance } {
       }
       dict set gaps $net [expr { $target - $mean }]
     }
+
+    # The four partitions of a root are reached through the same cells and
+    # equal wire, so they take the same stages, by their mean gap. Matched
+    # one by one, they ended 4 and 5 stages deep and their pins 90 ps apart.
+    set partition_gaps {}
+    dict for {net gap} $gaps {
+      if { [regexp {^(.*)_u_sector[0-9]+$} $net -> root] } {
+        dict lappend partition_gaps $root $gap
+      }
+    }
+    dict for {net gap} $gaps {
+      if { [regexp {^(.*)_u_sector[0-9]+$} $net -> root] } {
+        set values [dict get $partition_gaps $root]
+        dict set gaps $net [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+      }
+    }
     set removals {}
     dict for {net gap} $gaps {
       set buffer [[ord::get_db_block] findInst ${net}_buffer]
@@ -435,11 +451,18 @@ proc clock_regions::chain_top { buffer } {
 # Stages stand in rows of eight beside their group buffer, since a pile of
 # them at one point was legalized up to 280 um away. A new stage goes in at
 # the far end of the chain.
+# A partition's stages stand in a column along the channel instead, clk_sys's
+# upwards from its buffer and clk_core's downwards, since the two pins stand
+# 4.2 um apart and rows of both partitions' stages overlapped in the 60 um
+# channel.
 proc clock_regions::insert_region_delay { buffer name { estimate 1 } } {
   set iterm [input_iterm [chain_top $buffer] A]
   set source [$iterm getNet]
   lassign [$buffer getLocation] x y
-  if { [regexp {_delay_([0-9]+)$} $name -> index] } {
+  if { [regexp {_u_sector[0-9]+_delay_([0-9]+)$} $name -> index] } {
+    set direction [expr { [string match u_test_mux_sys_* $name] ? 1 : -1 }]
+    set y [expr { $y + [dbu [expr { $direction * ($index + 1) * 3.78 }]] }]
+  } elseif { [regexp {_delay_([0-9]+)$} $name -> index] } {
     set x [expr { $x + [dbu [expr { ($index % 8) * 4.8 }]] }]
     set row [expr { $index / 8 }]
     set y [expr { $y + [dbu [expr { ($row % 2 ? -1 : 1) * ($row / 2 + 1) * 3.78 }]] }]
