@@ -285,57 +285,54 @@ Clock distribution
 
 The sources enter on the west edge, the four partitions form a 2 x 2 array and the top's registers sit around them in the strips and channels. The ``clk_core`` and ``clk_sys`` trees are therefore built in two parts: a buffered trunk, placed by the flow from the floorplan, that carries each clock from its mux to a buffer at every group of sinks, and below each group buffer a tree that the tree builder makes for that group alone.
 
-Each test mux output drives only the next nand stage of its chain and one ``sg13g2_buf_16`` beside it, which starts the trunk. In the first routed build the ``clk_pll`` test mux's nand drove a net of more than 2 mm, and its output rose in 0.44 ns and fell in 0.67 ns at the slow corner. That one stage cost 0.2 ns of the ``clk_core`` high phase. The clock mux's select and synchronizer flip-flops and their inverters take their clocks from behind the trunk's first buffer.
+A nand pair cancels its rise and fall only while both stages drive about one nand input. The clock mux and the core test mux are therefore placed beside the ``clk_pll`` test mux, and each test mux output drives only the next nand stage of its chain and one ``sg13g2_buf_2`` beside it, which starts the trunk. In the first routed build the ``clk_pll`` test mux's nand drove a net of more than 2 mm, and its output rose in 0.44 ns and fell in 0.67 ns at the slow corner, which cost 0.2 ns of the ``clk_core`` high phase. With a ``sg13g2_buf_16`` as root buffer the second stage of the core test mux still fell 40 to 50 ps late, and the root's high phase came out 80 ps long. ``clk_pll`` has no tree of its own and gets no root buffer. The clock mux's select and synchronizer flip-flops and their inverters hang on a ``sg13g2_buf_1`` of their own behind each source's test mux.
 
-A partition's ``clk_core`` and ``clk_sys`` pins stand at the middle of its inner edge, at the height of the middle of its band, so that all four face the central channel. The trunk of each clock runs from its root buffer down the west strip to the horizontal channel, east along that channel to the centre of the array, and from there as an H up and down the central channel to two taps at the height of the partitions' pins. Each tap buffer drives the pins of the two partitions beside it, 30 um to either side. The four pins are then reached through the same cells and equal wire. The ``clk_core`` and ``clk_sys`` trunks run side by side on the same route, from the clock mux and from its replica, with the same cell at every stage.
+A partition's ``clk_core`` and ``clk_sys`` pins stand at the middle of its inner edge, at the height of the middle of its band, so that all four face the central channel. The trunk of each clock runs from its root buffer down the west strip to the horizontal channel, east along that channel to the centre of the array, and from there as an H up and down the central channel to two taps at the height of the partitions' pins. Each tap stage drives the two partitions beside it, 30 um to either side, and each pin is driven by a ``sg13g2_inv_8`` and a ``sg13g2_inv_16`` beside it. The four pins are then reached through the same cells and equal wire. The ``clk_core`` and ``clk_sys`` trunks run side by side on the same route, from the clock mux and from its replica, with the same cell at every stage.
 
 The top's groups hang on the trunk by branches that run through the strips and channels: the north strip is reached from the upper end of the H, the east strip from the east end of the horizontal channel, and the west strip from the west end. The north strip is split into four groups along its length and each side strip into three, so that no group tree spans more than about 830 um. Each SRAM and each region's clock gates form groups of their own, as before.
 
-Trunk and branch buffers are ``sg13g2_buf_16`` with at most 450 um of wire between two stages. A stage then takes 0.14 to 0.16 ns at the slow corner and 0.06 ns at the fast one, 2.3 times as long at slow, as the partition's own tree does (1.61 and 0.72 ns for ``clk_core``). A group that comes earlier than the target gets a chain of ``sg13g2_buf_2`` stages ahead of its buffer, each on a short net (0.13 ns at the slow corner, 0.055 ns at the fast one). No delay cell is used above the leaves of the ``clk_core`` and ``clk_sys`` trees, because the ``sg13g2_dlygate4sd*`` cells scale between corners unlike buffers. The trunk and group buffers, the matching stages and every clock net are kept from timing and design repair, which in the first routed build cloned a group buffer and hung 23 sinks on the clone.
+Every trunk and branch stage is a ``sg13g2_inv_8`` beside the ``sg13g2_inv_16`` that drives the wire, with at most 450 um of wire between two stages. A stage takes about 0.16 ns at the slow corner and 0.09 ns at the fast one. Each group's branch starts on a stage of its own beside its node, so that a node drives only the spine and those stages. The north node once drove seven branches side by side, 2.6 mm of wire, and their far ends rose in 300 ps at the typical corner. A group that comes earlier than the target gets a chain of matching stages ahead of its buffer, each a pair of ``sg13g2_inv_2`` on short nets (0.085 ns at the slow corner, 0.04 ns at the fast one). The four partitions of a clock take the same number of stages, which stand in a column along the channel, since rows of them overlapped there and left the pins 90 ps apart. No delay cell is used above the leaves of the ``clk_core`` and ``clk_sys`` trees, because the ``sg13g2_dlygate4sd*`` cells scale between corners unlike inverters. The root nets of ``clk_ro`` and ``clk_cfg`` and the nets behind clock gates that feed several regions get repeaters at most 450 um apart. The trunk and group buffers, the matching stages and every clock net are kept from timing and design repair, which in the first routed build cloned a group buffer and hung 23 sinks on the clone. The inverter pairs are also kept through the tree builder, because the flow clones every clock inverter beside each of its loads ahead of it.
 
-The insertion budget at the partitions' registers follows from these stages. The partition was closed with its ``clk_core`` and ``clk_sys`` pins arriving together, while its own trees reach its ``clk_core`` registers later than its ``clk_sys`` registers (1.61 against 1.40 ns at slow, measured by ``make sector-latency`` on its final database). The four partitions' pins of both clocks therefore share one target, and each top group is matched to the partitions' registers of its own clock, that is to the pins' target plus that clock's insertion inside the partition.
+The insertion budget at the partitions' registers follows from these stages. The partition was closed with its ``clk_core`` and ``clk_sys`` pins arriving together, while its own trees reach its ``clk_core`` registers later than its ``clk_sys`` registers (1.50 against 1.30 ns at slow with on-chip variation, measured by ``make sector-latency`` on its final database). The four partitions' pins of both clocks therefore share one target, and each top group is matched to the partitions' registers of its own clock, that is to the pins' target plus that clock's insertion inside the partition.
 
-The partition's insertion is measured with each clock pin driven by a ``sg13g2_buf_8``, the cell of the top's partition buffers. Measured with the ``sg13g2_buf_2`` that the partition's sign-off constraints assume at its clock ports, it came out at 1.96 and 1.67 ns, 0.35 and 0.27 ns more than the top sees. The antenna diode that stands beside each partition clock pin is no clock sink. In the third routed top both faults together left the partitions' registers 0.5 ns later than the top's groups, which the ECO stage had matched counting each diode as a sink with no insertion.
+The partition's insertion is measured with each clock pin driven by a ``sg13g2_inv_16``, the cell that drives it at the top, and is counted from the earliest load on the pin's net, because the top's arrival at the pin already includes that inverter. Counted from the port behind a ``sg13g2_buf_8``, it came out 0.07 ns too late at slow, and the partitions' registers about 0.1 ns earlier than the top's groups. Measured with the ``sg13g2_buf_2`` that the partition's sign-off constraints assume at its clock ports, it came out at 1.96 and 1.67 ns, 0.35 and 0.27 ns more than the top sees. The antenna diode that stands beside each partition clock pin is no clock sink. In the third routed top both faults together left the partitions' registers 0.5 ns later than the top's groups, which the ECO stage had matched counting each diode as a sink with no insertion.
+
+The stages to the partitions' ``clk_core`` registers, as built by the tree stage without on-chip variation:
 
 =============================================== ========== ==========
 stage                                           slow (ns)  fast (ns)
 =============================================== ========== ==========
-port and three muxes, six nand2 stages          0.75       0.30
-root buffer                                     0.15       0.06
-trunk to the array centre, about 1,960 um       0.65       0.27
-H arm to a partition pin, about 600 um          0.30       0.12
-partition tree, mean of ``clk_core``            1.61       0.72
-registers of the partitions                     3.46       1.47
+port and three muxes, six nand2 stages          0.51       0.22
+root buffer                                     0.17       0.07
+trunk to a tap, eight stages                    1.31       0.75
+matching stages and pin driver                  0.66       0.31
+partition tree, mean of ``clk_core``            1.43       0.64
+registers of the partitions                     4.08       1.99
 =============================================== ========== ==========
 
-The skew of 0.6 ns for ``clk_core`` is shared as follows. A partition's own registers spread over 0.37 to 0.45 ns about its mean insertion, which leaves about 0.15 ns for the top. The four pins must agree within 0.05 ns, and each top group's mean is matched to the partitions' mean within 0.04 ns, with its own tree's spread inside the partitions' spread. ``clk_sys`` has 0.8 ns, on the same structure.
+The skew of 0.6 ns for ``clk_core`` is shared as follows. A partition's own registers spread over 0.31 ns at slow, from 0.20 ns before its mean insertion to 0.12 ns after it, which leaves about 0.25 ns for the top. The four pins must agree within 0.05 ns, and each top group's mean is matched to the partitions' mean within 0.04 ns, with its own tree's spread inside the partitions' spread. ``clk_sys`` has 0.8 ns, on the same structure.
 
-A ``clk_core`` phase of 4.3 ns leaves 47 ps of the 4.348 ns half period of a 50% ``clk_pll`` for duty-cycle distortion, counted along every path from the port to a register. Every nand pair cancels its rise and fall only while both stages see equal small loads, so each mux stage drives the next stage or its root buffer over a short net. A buffer does not cancel its own rise and fall, and its error depends on its size and load. The kit's slow-corner tables give the following error a stage, counted as the change of the high phase.
+A ``clk_core`` phase of 4.3 ns leaves 47 ps of the 4.348 ns half period of a 50% ``clk_pll`` for duty-cycle distortion, counted along every path from the port to a register. A buffer does not cancel its own rise and fall, and its error depends on its size and load. A pair of inverters cancels most of it when both see a load in proportion to their size. The kit's slow-corner tables and the placed top give the following error a stage, counted as the change of the high phase.
 
-=============================================== ==================
-cell and load                                   high phase (ps)
-=============================================== ==================
-``sg13g2_buf_16``, trunk stage (about 85 fF)     +3
-``sg13g2_buf_8``, 10 to 40 fF                     +3 to +8
-``sg13g2_buf_4``, 10 to 40 fF                     -25 to -37
-``sg13g2_buf_2``, 10 fF                           -2
-pair of equal inverters                           0
-=============================================== ==================
+=================================================== ==================
+cell and load                                       high phase (ps)
+=================================================== ==================
+``sg13g2_nand2_2`` pair with equal loads             -4 to +5
+``sg13g2_buf_2`` root buffer, 30 fF                  +1
+trunk stage, ``sg13g2_inv_16`` on 90 fF              +2
+trunk node on the spine, 240 to 270 fF               -5 to -7
+matching stage, pair of ``sg13g2_inv_2``             -1 to +1
+``sg13g2_inv_2`` into a ``sg13g2_inv_8``             -6
+partition pin driver on 140 fF                       -5
+``sg13g2_buf_8`` tree stage, 10 to 40 fF             +3 to +9
+``sg13g2_buf_4``, 10 to 40 fF                        -25 to -37
+=================================================== ==================
 
-The budget of 47 ps is shared as follows, as a bound on the sum of the errors' sizes along one path.
+The partition's own tree lengthens the high phase by up to 54 ps at its ungated registers and shortens it by up to 21 ps at its gated ones at slow (-5 to +25 ps at fast), measured on its final database behind a ``sg13g2_inv_16``. Its registers stay inside the 47 ps only while each pin arrives with its high phase 7 to 26 ps short at slow, and 17 ps short leaves 37 ps on either side. The top sets that offset with the heavy nodes of the spine, the last matching stage and the pin driver, and it must hold at every partition pin. At the fast corner the pin may be up to 22 ps long or 42 ps short.
 
-=============================================== ==========
-part of the path                                budget (ps)
-=============================================== ==========
-three muxes, each a nand pair with equal loads  12
-root buffer, trunk, branch and matching stages  20
-group tree or partition tree                    15
-total                                           47
-=============================================== ==========
+The top's own registers are not budgeted stage by stage. Their trees use ``sg13g2_buf_8`` throughout, the trunk's inverter pairs and the matching stages add little, and each group's error is taken from the placed top and from the netlist simulation. The partitions' SRAM clock pins see up to 81 ps from their own tree at slow. They stay far above the macro's minimum pulse width of 0.4 ns and are not counted in the 4.3 ns, which is judged at the registers by the netlist simulation of the rate switch.
 
-On the path to a partition, the root buffer, five trunk stages and the tap buffer come to about +21 ps. The trunk's buffers lengthen the high phase and the ``sg13g2_buf_2`` matching stages shorten it, so on a top group's branch the two partly cancel. The longest branch to a top group (about eleven trunk stages and up to fifteen matching stages) and the partitions' trees, which use ``sg13g2_buf_4`` and ``sg13g2_buf_8``, are measured by the netlist simulation of the rate switch at the registers of every group, since a budget by stage count cannot be held for them.
-
-The trunk is built and the groups are matched on placement estimates ahead of the tree builder. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics at the slow corner, by adding or taking away matching stages. It loads that corner alone, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
+The trunk is built ahead of the tree builder, and the groups are matched on placement estimates once the trees stand. Every matching stage is legalized before it is measured, since the longest chains came out 0.25 to 0.35 ns later after legalization than where they were put in. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics at the slow corner, by adding or taking away matching stages. It loads that corner alone, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
 
 A scan lockup latch takes its clock from the leaf net of the flip-flop that launches into it, once the trees stand, and is placed beside that flip-flop, so that it is a sink of the tree like any register.
 
