@@ -127,7 +127,7 @@ proc ::eco_clock_keep { keep } {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if { !$keep && [$inst isDoNotTouch] && ([regexp {_buffer$|_delay_|_trunk_} $name] || [string match *lgcp* [[$inst getMaster] getName]]) } {
+    if { !$keep && [$inst isDoNotTouch] && ([regexp {_buffer(_first)?$|_delay_|_trunk_} $name] || [string match *lgcp* [[$inst getMaster] getName]]) } {
       lappend ::eco_clock_kept $name
       $inst setDoNotTouch 0
     } elseif { $keep && ($name in $::eco_clock_kept || [string match *_delay_eco_* $name]) } {
