@@ -130,3 +130,63 @@ The clock distribution was redesigned after the first routed builds of the top (
      - minor
      - One budget of 47 ps, under the clock distribution.
      - none needed
+
+Clock distribution with inverter pairs
+--------------------------------------
+
+The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the trunk, the matching stages and the partition pin drivers were changed to inverter pairs and the clock muxes were anchored together. The changed plan was given with the requirements to a reviewer with no part in it before any routed build. The reviewer found the stage sums (4.08 ns at slow and 1.99 ns at fast), the insertion with 5% on-chip variation (about 4.28 ns) and the skew shares sound, and every path described with an even number of inversions. The faults and risks found are listed below, none fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The pin-matching hold fix puts an ``sg13g2_buf_4`` (or ``buf_2``, ``buf_1``) on the earlier partition pin after its ``sg13g2_inv_16``. One ``buf_4`` on a clk_core pin moves it from -13 to -16 ps to -38 to -53 ps, about 4.27 to 4.29 ns at the gated registers, and moves one pin alone against the 0.05 ns pin agreement.
+     - serious
+     - No buffer on a clk_core pin. Hold at the pins is met on the data side, or by ``sg13g2_inv_2`` pairs on the clk_sys side only.
+     - D4's pin check; rate-switch netlist run
+   * - D2
+     - In reduced mode the two clocks part at the clk_sys test mux, and each then has about 2.48 ns (slow) or 1.28 ns (fast) of its own stages to the pins. On-chip variation of 5% each way takes about 0.25 ns (slow) and 0.13 ns (fast) off hold between them, which the partition never saw. The partition was also signed off behind an ``sg13g2_buf_2`` driving cell, and behind an ``sg13g2_inv_16`` its clk_core to clk_sys offset falls from about 0.29 ns to 0.20 ns at slow.
+     - serious
+     - The partition's constraints drive its clock pins as the top does and keep a hold uncertainty between the two clocks of the top's variation share plus the pin tolerance, which its repair then meets at the synchronizer inputs.
+     - flat timing in reduced and shift mode, both corners, both directions at every crossing register
+   * - D3
+     - The ECO stage's clock matching skips inverters, so it never takes a pair out, adds ``sg13g2_buf_2`` or ``buf_16`` stages (about +4 ps each), puts them between the two inverters of a partition's pin driver on one partition only, and still assumes that a match at slow holds at fast, while the slow to fast ratios now differ (about 1.8 for a trunk stage, 2.1 for an ``inv_2`` pair, 2.2 for the partition's tree).
+     - serious
+     - The ECO adds and removes ``inv_2`` pairs ahead of the pin-driver pair, with the same count on all four partitions, and rechecks both corners on extracted parasitics.
+     - D4's pin check after the ECO; rate-switch netlist run on the post-ECO netlist
+   * - D4
+     - The duty window at the partition pins (-26 to -7 ps at slow) is met only on placement estimates, and no check reads it. Summed from the plan's table, the path to a partition pin spans -39 to +6 ps.
+     - serious
+     - A check on the routed and post-ECO parasitics that reports each pin's high-phase change against its window at slow and fast.
+     - the new check
+   * - D5
+     - The top's own groups have no budget. North and east branches take about eleven trunk stages, west groups 25 to 30 ``inv_2`` pairs, and neither the ``sg13g2_slgcp_1`` gates nor the cell of the repeaters on gated nets is in the table. The least phase on estimates is 4.317 ns.
+     - risk
+     - The repeater cell is named as an inverter pair, and the phase is measured at every group root.
+     - D4's check extended to group roots
+   * - D6
+     - The clk_sys test mux drives the clock mux's nand, the replica's first nand and an ``sg13g2_buf_1``, not one stage and a ``buf_2`` as the plan says, and neither it nor the replica is anchored with the muxes, so the two roots can differ by corner.
+     - risk
+     - Both are anchored with the muxes.
+     - clk_sys arrival at both roots, both corners, reduced and shift mode
+   * - D7
+     - The tree stage releases the pairs just before repairing clock nets longer than 450 um, the planned stage spacing, so a net estimated just over it takes a buffer of the tool's choice. An inverted partition clock would still pass timing as half-cycle paths at the lower rates.
+     - risk
+     - The pairs stay fixed through that step, and a check counts the inversions from each root to every sink after the tree stage, the ECO and in the final netlist.
+     - the inversion check
+   * - D8
+     - The muxes' gating checks are never timed, because case analysis fixes both selects in every mode, and the switch simulation runs without on-chip variation.
+     - risk
+     - One timing run with the selects free reports the select to nand gating margins.
+     - that run
+   * - D9
+     - Matching at slow only leaves a west group of about 27 pairs about 0.08 ns ahead of the partitions at fast, and the plan gives one partition insertion both with and without variation.
+     - minor
+     - None in the matching, which stays within skew. The plan's figure is stated once.
+     - ``make check-clocks`` at fast
