@@ -28,6 +28,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_clock_groups -physically_exclusive -group clk_core -group clk_core_reduced
   set_clock_uncertainty -setup 0.75 [get_clocks clk_core_reduced]
   set_clock_uncertainty -hold 0.05 [get_clocks clk_core_reduced]
+  # At reduced rate and while shifting, clk_sys and clk_core part at the top's clock mux and reach the two pins
+  # through separate trunks of about 3 ns, whose on-chip variation (5% each way) takes about 0.3 ns off hold between
+  # the two clocks that the pins' ideal clocks never show; the flat timing of the fifth routed top missed hold by up to
+  # 0.209 ns at these crossings. Repair therefore keeps 0.3 ns of hold margin on every path between the two clocks.
+  set_clock_uncertainty -hold 0.3 -from [get_clocks clk_sys] -to [get_clocks clk_core_reduced]
+  set_clock_uncertainty -hold 0.3 -from [get_clocks clk_core_reduced] -to [get_clocks clk_sys]
 }
 
 # bank clock pins
