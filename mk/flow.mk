@@ -53,12 +53,15 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Each routed level gets a scripted ECO before its finish: its parasitics are
 # extracted in a session of their own, then come edits or repair, and at the
-# top first the hold of the scan shift mode, one corner a session, and the last
-# session routes the changed nets again. The top then takes a second pass
-# (eco_repair.tcl) on parasitics extracted from the first pass's routes, for
-# setup at sign-off's capacitance and for the slew and capacitance of the nets
-# that routing took round the partitions. ORFS's run target does not pass on
-# a script's failure, so each step must leave its output behind.
+# top first the clock matching and the hold of the scan shift mode, one corner
+# a session, and the last session routes the changed nets again. The clock
+# matching takes three sessions: the groups are measured at fast, the edits
+# are decided at slow, and they are replayed and checked at fast. The top then
+# takes a second pass (eco_repair.tcl) on parasitics extracted from the first
+# pass's routes, for setup at sign-off's capacitance and for the slew and
+# capacitance of the nets that routing took round the partitions. ORFS's run
+# target does not pass on a script's failure, so each step must leave its
+# output behind.
 stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
 	flow/roi_sector/eco_edits.tcl
 stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/cebalrai_roi/eco_shift.tcl \
@@ -79,9 +82,14 @@ after.roi_sector.eco = $(call eco_extract,roi_sector) && \
 	cp $(call eco_results,roi_sector)/5_4_eco.odb $(call eco_results,roi_sector)/5_route.odb
 shift_edits = $(call eco_results,cebalrai_roi)/5_4_eco_shift_$(1).tcl
 clock_edits = $(call eco_results,cebalrai_roi)/5_4_eco_clock.tcl
+clock_fast = $(call eco_results,cebalrai_roi)/5_4_eco_clock_fast.tcl
 after.cebalrai_roi.eco = $(call eco_extract,cebalrai_roi) && \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_clock.tcl,5_3_fillcell.odb,5_4_eco_clock_fast.tcl,\
+		$(call eco_spef,cebalrai_roi) ECO_CORNER=fast) && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_clock.tcl,5_3_fillcell.odb,5_4_eco_clock.tcl,\
-		$(call eco_spef,cebalrai_roi)) && \
+		$(call eco_spef,cebalrai_roi) ECO_CORNER=slow ECO_CLOCK_FAST=$(clock_fast)) && \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_clock.tcl,5_3_fillcell.odb,5_4_eco_clock_check.rpt,\
+		$(call eco_spef,cebalrai_roi) ECO_CORNER=fast ECO_CLOCK_FAST=$(clock_fast) ECO_REPLAY="$(clock_edits)") && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_fast.tcl,\
 		$(call eco_spef,cebalrai_roi) ECO_CORNER=fast ECO_REPLAY="$(clock_edits)") && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_slow.tcl,\

@@ -15,14 +15,12 @@ namespace eval clock_regions {
   variable targets {}
 }
 source $::env(FLOW_BLOCK)/sector_latency.tcl
-# matching stages are buffers, which scale between corners as the trees do
-set ::clock_delay_cells {sg13g2_buf_2 sg13g2_buf_16}
-# The tree stage matches with pairs of sg13g2_inv_2 instead. Each buffer
-# stage rises and falls apart by an amount that depends on its wire: on the
-# placed top a sg13g2_buf_1 chain shortened the high phase by 2 to 3 ps a
-# stage, a sg13g2_buf_2 lengthens it by about 4 ps, and a west strip group
-# takes 25 to 30 stages. The two inverters of a pair see the same load and
-# cancel to well under 1 ps.
+# Groups are matched with pairs of sg13g2_inv_2, here and in the ECO. Each
+# buffer stage rises and falls apart by an amount that depends on its wire:
+# on the placed top a sg13g2_buf_1 chain shortened the high phase by 2 to
+# 3 ps a stage, a sg13g2_buf_2 lengthens it by about 4 ps, and a west strip
+# group takes 25 to 30 stages. The two inverters of a pair see the same load
+# and cancel to well under 1 ps.
 set ::clock_stage_cell sg13g2_inv_2
 
 # name and box of each region, from the partitions' places
@@ -284,9 +282,9 @@ proc clock_regions::mean_arrival { net_name corner } {
 }
 
 # a partition's mean insertion of the clock that a root carries
-proc clock_regions::root_latency { root } {
+proc clock_regions::root_latency { root { corner slow } } {
   set pin [expr { [string match u_test_mux_sys_* $root] ? "clk_sys" : "clk_core" }]
-  return [dict get $block::sector_latency slow $pin]
+  return [dict get $block::sector_latency $corner $pin]
 }
 
 # Each group's buffer gets matching stages ahead of it until its sinks' mean

@@ -1,124 +1,140 @@
-# clock groups matched on the routed top
-# The trees were matched from placement estimates. Here each group (a region
-# tree or a macro's own buffer) is matched again from the extracted
-# parasitics, by taking matching stages out of the chain ahead of its buffer
-# or adding more. The session loads the slow corner alone, because with both
-# corners loaded the generated clk_core takes the slow latency to its root at
-# the fast corner too, 0.43 ns too late. The stages are buffers like the
-# trees', so a match at the slow corner holds at the fast one. The session
-# writes its edits as a script for the later sessions to replay.
+# clock groups matched again on the routed top
+# Each session loads one corner, because with both corners loaded the
+# generated clk_core takes the slow latency to its root at the fast corner
+# too, 0.43 ns too late.
 source $::env(FLOW_COMMON)/procs.tcl
 source $::env(FLOW_COMMON)/eco_procs.tcl
 source $::env(FLOW_BLOCK)/setup.tcl
-define_corners slow
-read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach corner {slow} {
-  foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
+set corner $::env(ECO_CORNER)
+set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+define_corners $corner
+read_liberty -corner $corner $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$suffix.lib
+foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
+  read_liberty -corner $corner $lib
 }
 read_db $::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $::env(ECO_SPEF)
+if { ![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)] } {
+  error "eco: no extracted parasitics (ECO_SPEF)"
+}
+read_spef -corner $corner $::env(ECO_SPEF)
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/cebalrai_roi.full.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_BLOCK)/clock_regions.tcl
 
-proc ::eco_clock_remove { name } {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    error "no delay cell $name"
+# A first fast session measures the groups, the slow session decides the
+# edits with those figures, and a second fast session, given the same
+# figures, replays the edits and checks them.
+if { $corner eq "slow" } {
+  set step match
+} elseif { [info exists ::env(ECO_CLOCK_FAST)] } {
+  set step check
+} else {
+  set step measure
+}
+if { $step ne "measure" } {
+  if { ![info exists ::env(ECO_CLOCK_FAST)] || ![file exists $::env(ECO_CLOCK_FAST)] } {
+    error "eco: no fast figures (ECO_CLOCK_FAST) for the $step session"
   }
-  set source [[input_iterm $inst A] getNet]
-  set inserted [[output_iterm_of $inst] getNet]
-  foreach iterm [$inserted getITerms] {
+  source $::env(ECO_CLOCK_FAST)
+}
+
+# matching pairs
+# Pairs of sg13g2_inv_2 are added and taken out only at the far end of the
+# chain ahead of a group's entry cell (its buffer, the sg13g2_inv_8 of a
+# partition's pin driver, or a clock gate's CLK pin), so that nothing comes
+# between the two inverters of a driver.
+proc ::eco_clock_chain { entry_name pin prefix } {
+  set entry [[ord::get_db_block] findInst $entry_name]
+  if { $entry eq "NULL" } {
+    error "eco: no clock cell $entry_name"
+  }
+  set iterm [input_iterm $entry $pin]
+  set chain {}
+  while { 1 } {
+    set driver [output_iterm [$iterm getNet]]
+    if { $driver eq "" || [string first $prefix [[$driver getInst] getName]] != 0 } {
+      return $chain
+    }
+    lappend chain [$driver getInst]
+    set iterm [input_iterm [$driver getInst] A]
+  }
+}
+
+proc ::eco_clock_even { entry_name pin } {
+  set domain [clock_domain [input_iterm [[ord::get_db_block] findInst $entry_name] $pin]]
+  if { [string match */fall $domain] } {
+    error "eco: $entry_name/$pin takes an odd number of inversions from [file dirname $domain]"
+  }
+}
+
+proc ::eco_clock_add_pair { entry_name pin prefix name master } {
+  set chain [eco_clock_chain $entry_name $pin $prefix]
+  if { $chain eq {} } {
+    set top [[ord::get_db_block] findInst $entry_name]
+    set iterm [input_iterm $top $pin]
+  } else {
+    set top [lindex $chain end]
+    set iterm [input_iterm $top A]
+  }
+  set source [$iterm getNet]
+
+  # a partition's pairs stand in a column along the channel, clk_core's
+  # downwards from its driver
+  lassign [$top getLocation] x y
+  set step [expr { [string match u_test_mux_core_root_u_sector* $prefix] ? -3.78 : 3.78 }]
+  set x [um $x]
+  set y [expr { [um $y] + $step }]
+  set first [new_inst $master ${name}_first $x $y]
+  set second [new_inst $master $name $x $y]
+  set inner [new_net ${name}_inner]
+  set out [new_net ${name}_net]
+  $iterm disconnect
+  [input_iterm $first A] connect $source
+  [output_iterm_of $first] connect $inner
+  [input_iterm $second A] connect $inner
+  [output_iterm_of $second] connect $out
+  $iterm connect $out
+  eco_clock_even $entry_name $pin
+}
+
+proc ::eco_clock_remove_pair { entry_name pin prefix } {
+  set chain [eco_clock_chain $entry_name $pin $prefix]
+  if { [llength $chain] < 2 } {
+    error "eco: $entry_name has no matching pair to give up"
+  }
+  set first [lindex $chain end]
+  set second [lindex $chain end-1]
+  if { [$first getName] ne "[$second getName]_first"
+       || ![string match sg13g2_inv_* [[$first getMaster] getName]]
+       || ![string match sg13g2_inv_* [[$second getMaster] getName]] } {
+    error "eco: [$first getName] and [$second getName] ahead of $entry_name are no matching pair"
+  }
+  set source [[input_iterm $first A] getNet]
+  set inner [[output_iterm_of $first] getNet]
+  set out [[output_iterm_of $second] getNet]
+  foreach iterm [$out getITerms] {
     if { [$iterm isInputSignal] } {
       $iterm disconnect
       $iterm connect $source
     }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $inserted
+  odb::dbInst_destroy $first
+  odb::dbInst_destroy $second
+  odb::dbNet_destroy $inner
+  odb::dbNet_destroy $out
+  # the source net's wires end at a cell that is gone
   if { [$source getWire] ne "NULL" } {
     odb::dbWire_destroy [$source getWire]
   }
+  eco_clock_even $entry_name $pin
 }
-
-# groups and their roots: region and macro buffers, and the clock gates that
-# the tree stage hung on a root net, each with the delay cells ahead of it
-proc at_root { root group } {
-  if { $group eq "" } {
-    return [regexp {^u_test_mux_[a-z]+_root$} [$root getName]]
-  }
-  return [expr { [string first [$root getName]_ $group] == 0 }]
-}
-
-# back through the delay cells, the trunk's inverters and the repeaters on
-# long root wires
-proc chain_to_root { iterm prefix group } {
-  set chain {}
-  set root [$iterm getNet]
-  while { ![at_root $root $group] } {
-    set driver [output_iterm $root]
-    if { $driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set driver [$driver getInst]
-
-    # a gate below a tree or a group buffer is no group of its own
-    if { $group eq "" && [regexp {^clkbuf_|_buffer$} [$driver getName]] } {
-      break
-    }
-    # a cell inserted under a hierarchical name lands in that hierarchy again
-    # The tree stage's inverter pairs stay, since taking out one inverter
-    # would invert the group's clock.
-    if { [string first $prefix [$driver getName]] >= 0 && ![string match sg13g2_inv* [[$driver getMaster] getName]] } {
-      lappend chain $driver
-    }
-    set root [[input_iterm $driver A] getNet]
-  }
-  return [list $root $chain]
-}
-
-set block [ord::get_db_block]
-set groups [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![regexp {^(.*)_buffer$} $name -> net_name] } {
-    continue
-  }
-  set net [$block findNet $net_name]
-  if { $net eq "NULL" || [output_iterm $net] eq "" || [[output_iterm $net] getInst] ne $inst } {
-    continue
-  }
-  lassign [chain_to_root [input_iterm $inst A] ${net_name}_delay_ $net_name] root chain
-
-  # a root buffer is no group
-  if { [at_root $root $net_name] } {
-    dict set groups $net_name [list [$root getName] $chain $inst A $net]
-  }
-}
-foreach inst [$block getInsts] {
-  if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set name [$inst getName]
-  lassign [chain_to_root [input_iterm $inst CLK] ${name}_delay_ ""] root chain
-  if { [at_root $root ""] } {
-    dict set groups $name [list [$root getName] $chain $inst CLK [[output_iterm_of $inst] getNet]]
-  }
-}
-puts "eco: [dict size $groups] clock groups"
-
-set edits [open $::env(ECO_OUT).tmp w]
-puts $edits "# clock group edits at the slow corner, written by eco_clock.tcl"
-puts $edits "proc ::eco_clock_remove [list [info args ::eco_clock_remove]] [list [info body ::eco_clock_remove]]"
 
 # The tree stage keeps every clock tree cell from repair, and the edits below
-# need the group buffers and gates free. They are kept again at the end,
-# after their supplies are connected, since global_connect skips kept cells.
+# need the group buffers, pairs and gates free. They are kept again at the
+# end, after their supplies are connected, since global_connect skips kept
+# cells.
 proc ::eco_clock_keep { keep } {
   if { !$keep } {
     set ::eco_clock_kept {}
@@ -130,218 +146,539 @@ proc ::eco_clock_keep { keep } {
     if { !$keep && [$inst isDoNotTouch] && ([regexp {_buffer(_first)?$|_delay_|_trunk_} $name] || [string match *lgcp* [[$inst getMaster] getName]]) } {
       lappend ::eco_clock_kept $name
       $inst setDoNotTouch 0
-    } elseif { $keep && ($name in $::eco_clock_kept || [string match *_delay_eco_* $name]) } {
+    } elseif { $keep && ($name in $::eco_clock_kept || [string match *_delay_eco* $name]) } {
       $inst setDoNotTouch 1
     }
   }
 }
-puts $edits "proc ::eco_clock_keep [list [info args ::eco_clock_keep]] [list [info body ::eco_clock_keep]]"
-eco_clock_keep 0
-puts $edits "eco_clock_keep 0"
 
-# The targets are the latest region or macro group of the ungated roots that
-# has no matching stages to give up; the cfg and ro roots keep targets of
-# their own. For clk_core and clk_sys the target is that of the partitions'
-# pins, and a group's own target adds its clock's insertion inside the
-# partition, as in the tree stage. A clock gate is matched to the targets but
-# never sets them.
-set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
-set targets [dict create]
-dict for {name group} $groups {
-  lassign $group root chain inst pin net
-  if { ![string match u_test_mux_* $root] || $pin ne "A" || [llength $chain] } {
+# test inputs and, in the check, the edits
+eco_clock_keep 0
+if { [info exists ::env(ECO_REPLAY)] } {
+  foreach script $::env(ECO_REPLAY) {
+    puts "eco: replaying $script"
+    source $script
+  }
+}
+
+# inversions from each root to its sinks
+proc odd_sinks { net inverted } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|inv|dlygate|.*lgcp)} $master -> kind] } {
+      if { [string match *lgcp $kind] && [[$iterm getMTerm] getName] ne "CLK" } {
+        continue
+      }
+      set out [[output_iterm_of $inst] getNet]
+      if { $out ne "NULL" } {
+        lappend found {*}[odd_sinks $out [expr { $kind eq "inv" ? !$inverted : $inverted }]]
+      }
+    } elseif { $inverted && ![string match sg13g2_antenna* $master] } {
+      lappend found [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $found
+}
+
+proc check_inversions { } {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![regexp {^u_test_mux_[a-z]+_root$} [$net getName]] } {
+      continue
+    }
+    set odd [odd_sinks $net 0]
+    if { $odd ne {} } {
+      error "eco: [llength $odd] sinks of [$net getName] take an odd number of inversions, the first [lindex $odd 0]"
+    }
+  }
+}
+check_inversions
+
+# groups below a root or a clock gate, and the gates of each gates group
+set block [ord::get_db_block]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^(.*)_buffer$} [$inst getName] -> net_name] } {
     continue
   }
-  set key [expr { $root in $own_targets ? $root : "common" }]
-  foreach corner {slow} {
-    set mean [clock_regions::mean_arrival [$net getName] $corner]
-    if { $mean ne {} && $key eq "common" } {
-      set mean [expr { $mean - [clock_regions::root_latency $root] }]
-    }
-    if { $mean ne {} && (![dict exists $targets $key $corner] || $mean > [dict get $targets $key $corner]) } {
-      dict set targets $key $corner $mean
-    }
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" || [output_iterm $net] eq "" || [[output_iterm $net] getInst] ne $inst || [regexp {^u_test_mux_[a-z]+_root$} $net_name] } {
+    continue
   }
+  set entry [clock_regions::entry $inst]
+  set root [[input_iterm $entry A] getNet]
+  while { [string first [$root getName]_ $net_name] != 0 } {
+    set driver [output_iterm $root]
+    if { $driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate|.*lgcp)} [[[$driver getInst] getMaster] getName]] } {
+      set root ""
+      break
+    }
+    set driver [$driver getInst]
+    set root [[input_iterm $driver [expr { [string match *lgcp* [[$driver getMaster] getName]] ? "CLK" : "A" }]] getNet]
+  }
+  if { $root eq "" } {
+    continue
+  }
+  set kind [expr { [regexp {_u_sector[0-9]+$} $net_name] ? "partition" : "region" }]
+  dict set groups [$entry getName] [dict create pin A prefix ${net_name}_delay_ net $net_name root [$root getName] kind $kind]
 }
-dict for {key target} $targets {
-  puts [format "eco: target %s %.3f ns at slow" $key [dict get $target slow]]
-}
-
-proc means { net_name } {
-  set slow [clock_regions::mean_arrival $net_name slow]
-  return [list $slow $slow]
-}
-
-proc error_of { means target } {
-  lassign $means slow
-  return [expr { abs($slow - [dict get $target slow]) / [dict get $target slow] }]
-}
-
-# 0.04 ns at the slow corner
-set tolerance 0.007
-set count 0
-
-# Clock gates under one gates group, each raised to the latest of them by
-# buffers ahead of its CLK pin. A gate whose registers the tree stage split
-# over regions has one stage more than a gate that drives its registers
-# alone: on the last build the registers behind the u_merge gates spread
-# from 4.07 to 4.78 ns at slow, while the groups were matched only by their
-# mean. The gates group is then matched as a whole in the passes below.
-set gate_groups [dict create]
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
     continue
   }
+  set name [$inst getName]
+  set prefix [regsub -all {[^A-Za-z0-9_]+} $name _]_delay_
   set net [[input_iterm $inst CLK] getNet]
-  set group ""
-  for { set depth 0 } { $depth < 20 && $net ne "NULL" } { incr depth } {
+  set gates ""
+  while { $net ne "NULL" } {
     set driver [output_iterm $net]
     if { $driver eq "" } {
       break
     }
     set driver [$driver getInst]
-    if { [string match *_gates_buffer [$driver getName]] } {
-      set group [$driver getName]
+    if { [regexp {^(.*_gates)_buffer$} [$driver getName] -> gates] } {
       break
     }
-    if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] } {
+    if { ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]] && [string first $prefix [$driver getName]] != 0 } {
       break
     }
     set net [[input_iterm $driver A] getNet]
   }
-  if { $group ne "" } {
-    dict lappend gate_groups $group $inst
+  if { $gates ne "" } {
+    dict set groups $name [dict create pin CLK prefix $prefix net [[[output_iterm_of $inst] getNet] getName] root "" kind gate gates $gates]
   }
 }
-set gate_step 0.10
-dict for {group gates} $gate_groups {
-  for { set round 0 } { $round < 2 } { incr round } {
-    set means {}
-    foreach gate $gates {
-      lappend means [clock_regions::mean_arrival [[[output_iterm_of $gate] getNet] getName] slow]
+puts "eco: [dict size $groups] clock groups"
+
+# mean arrival, pairs, and the delay of the far pair
+proc measure { groups corner } {
+  set figures [dict create]
+  dict for {name group} $groups {
+    set chain [eco_clock_chain $name [dict get $group pin] [dict get $group prefix]]
+    if { [llength $chain] % 2 } {
+      error "eco: $name has [llength $chain] inverters ahead of it, an odd number"
     }
-    set known [lsearch -all -inline -not $means {}]
-    if { [llength $known] < 2 } {
+    set pair {}
+    if { $chain ne {} } {
+      set first [input_iterm [lindex $chain end] A]
+      set second [output_iterm_of [lindex $chain end-1]]
+      set start [clock_regions::arrival $first $corner]
+      set end [clock_regions::arrival $second $corner]
+      if { $start ne {} && $end ne {} } {
+        set pair [expr { $end - $start }]
+      }
+    }
+    dict set figures $name [dict create mean [clock_regions::mean_arrival [dict get $group net] $corner] \
+      pairs [expr { [llength $chain] / 2 }] pair $pair]
+  }
+  return $figures
+}
+
+proc typical_pair { figures } {
+  set delays [lsort -real [lsearch -all -inline -not [lmap figure [dict values $figures] { dict get $figure pair }] {}]]
+  if { $delays eq {} } {
+    error "eco: no matching pair to measure"
+  }
+  return [lindex $delays [expr { [llength $delays] / 2 }]]
+}
+
+set now [measure $groups $corner]
+set typical [typical_pair $now]
+puts [format "eco: a matching pair takes %.3f ns at %s" $typical $corner]
+
+# clock of each group, and the span of its group means
+set domains [dict create]
+dict for {name group} $groups {
+  set iterm [input_iterm [$block findInst $name] [dict get $group pin]]
+  while { ![regexp {^u_test_mux_([a-z]+)_root$} [[$iterm getNet] getName] -> clock] } {
+    set driver [[output_iterm [$iterm getNet]] getInst]
+    set iterm [input_iterm $driver [expr { [string match *lgcp* [[$driver getMaster] getName]] ? "CLK" : "A" }]]
+  }
+  dict set domains $name clk_$clock
+}
+proc spans { means } {
+  set values [dict create]
+  dict for {name mean} $means {
+    if { $mean ne {} } {
+      dict lappend values [dict get $::domains $name] $mean
+    }
+  }
+  return [dict map {domain list} $values { expr { [tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list] } }]
+}
+
+# the pair delay of a group at a corner, from the first measurements
+proc pair_delay { name corner } {
+  set figures [expr { $corner eq "slow" ? $::first : $::eco_clock_fast }]
+  set typical [expr { $corner eq "slow" ? $::first_pair : $::eco_clock_fast_pair }]
+  if { ![dict exists $figures $name] || [dict get $figures $name pair] eq {} } {
+    return $typical
+  }
+  return [dict get $figures $name pair]
+}
+
+# a group's mean as the edits so far leave it, with the pairs of the groups
+# above it and, by their share of its sinks, of those below it
+proc expected { name corner } {
+  set figures [expr { $corner eq "slow" ? $::first : $::eco_clock_fast }]
+  if { ![dict exists $figures $name] || [dict get $figures $name mean] eq {} } {
+    return {}
+  }
+  set mean [expr { [dict get $figures $name mean] + [dict get $::counts $name] * [pair_delay $name $corner] }]
+  foreach above [dict get $::above $name] {
+    set mean [expr { $mean + [dict get $::counts $above] * [pair_delay $above $corner] }]
+  }
+  foreach {below share} [dict get $::below $name] {
+    set mean [expr { $mean + $share * [dict get $::counts $below] * [pair_delay $below $corner] }]
+  }
+  return $mean
+}
+
+# the latest group of each target that cannot come earlier; clk_core and
+# clk_sys share one target at the partitions' pins, cfg and ro keep their own
+set own_targets {u_test_mux_cfg_root u_test_mux_ro_root}
+proc targets { figures } {
+  set targets [dict create]
+  dict for {name group} $::groups {
+    set root [dict get $group root]
+    set mean [dict get $figures $name mean]
+    if { ![regexp {^u_test_mux_[a-z]+_root$} $root] || $mean eq {} } {
+      continue
+    }
+    set key [expr { $root in $::own_targets ? $root : "common" }]
+    set value [expr { $mean - [dict get $figures $name pairs] * [pair_delay $name slow] }]
+    if { $key eq "common" } {
+      set value [expr { $value - [clock_regions::root_latency $root] }]
+    }
+    if { ![dict exists $targets $key] || $value > [dict get $targets $key] } {
+      dict set targets $key $value
+    }
+  }
+  return $targets
+}
+
+proc target_of { name targets } {
+  set root [dict get $::groups $name root]
+  if { $root in $::own_targets } {
+    return [dict get $targets $root]
+  }
+  return [expr { [dict get $targets common] + [clock_regions::root_latency $root] }]
+}
+
+# spread of the expected fast means of the groups of one clock
+proc fast_span { domain } {
+  set means {}
+  dict for {name group} $::groups {
+    if { [dict get $::domains $name] eq $domain } {
+      set mean [expected $name fast]
+      if { $mean ne {} } {
+        lappend means $mean
+      }
+    }
+  }
+  return [expr { [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] }]
+}
+
+# Pairs to add to each of the names, or to take out when negative. Slow
+# asks for the count that brings their mean error nearest its target, once
+# the error is over 0.04 ns. Fast then takes the count nearest that whose
+# expected group means of the clock stay within the fast span, or within
+# their span before the change when that is wider already. The verdict says
+# whether fast took fewer pairs than slow asked for, and whether slow's
+# count widens the fast span.
+set fast_budget 0.45
+proc choose { names slow slow_pair pairs } {
+  if { abs($slow) <= 0.04 } {
+    return {0 within}
+  }
+  set wanted [expr { max(-$pairs, min(24, int(round(-$slow / $slow_pair)))) }]
+  if { abs($slow + $wanted * $slow_pair) > abs($slow) - 0.01 } {
+    return {0 "within a pair"}
+  }
+  set domain [dict get $::domains [lindex $names 0]]
+  set before [fast_span $domain]
+  set direction [expr { $wanted > 0 ? 1 : -1 }]
+  for { set count $wanted } { $count != 0 } { incr count [expr { -$direction }] } {
+    foreach name $names {
+      dict incr ::counts $name $count
+    }
+    set span [fast_span $domain]
+    foreach name $names {
+      dict incr ::counts $name [expr { -$count }]
+    }
+    if { $span <= $::fast_budget || $span <= $before + 1e-6 } {
       break
     }
-    set latest [tcl::mathfunc::max {*}$known]
-    set inserted 0
-    foreach gate $gates mean $means {
-      if { $mean eq {} || $latest - $mean <= 0.04 } {
+  }
+  if { $count != $wanted } {
+    set verdict [format "fast won, slow asked for %+d" $wanted]
+  } elseif { $span > $before + 1e-6 } {
+    set verdict [format "slow won, fast span %.3f then %.3f ns" $before $span]
+  } else {
+    set verdict [format "agreed, fast span %.3f then %.3f ns" $before $span]
+  }
+  return [list $count $verdict]
+}
+
+proc apply { name count } {
+  set group [dict get $::groups $name]
+  set pin [dict get $group pin]
+  set prefix [dict get $group prefix]
+  for { set index 0 } { $index < abs($count) } { incr index } {
+    if { $count > 0 } {
+      set edit [list eco_clock_add_pair $name $pin $prefix ${prefix}eco$::serial $::clock_stage_cell]
+      incr ::serial
+    } else {
+      set edit [list eco_clock_remove_pair $name $pin $prefix]
+    }
+    {*}$edit
+    lappend ::edits $edit
+  }
+  dict incr ::counts $name $count
+}
+
+proc means_of { figures } {
+  return [dict map {name figure} $figures { dict get $figure mean }]
+}
+
+proc expected_means { corner } {
+  return [dict map {name group} $::groups { expected $name $corner }]
+}
+
+proc report_change { unit slow slow_pair count verdict } {
+  puts [format "eco: %s %+d pairs, %s; slow error %+.3f ns, %+.3f expected" \
+    $unit $count $verdict $slow [expr { $slow + $count * $slow_pair }]]
+}
+
+# the first fast session writes its figures for the slow session
+if { $step eq "measure" } {
+  set table [open $::env(ECO_OUT).tmp w]
+  puts $table "# clock group figures at the fast corner, written by eco_clock.tcl"
+  puts $table [list set ::eco_clock_fast $now]
+  puts $table [list set ::eco_clock_fast_pair $typical]
+  close $table
+  file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)
+} elseif { $step eq "check" } {
+  # fast check of the replayed edits
+  # The edits may not widen the span of any clock's group means at fast
+  # beyond the fast budget. The means are also set against those that the
+  # slow session expected, in which every new pair takes the delay of the
+  # routed pairs.
+  if { ![info exists ::eco_clock_expected] } {
+    error "eco: the replayed scripts hold no expected fast figures"
+  }
+  set worst 0.0
+  dict for {name figure} $now {
+    if { ![dict exists $::eco_clock_expected $name] } {
+      error "eco: $name is no group of the replayed edits"
+    }
+    set mean [dict get $figure mean]
+    set wanted [dict get $::eco_clock_expected $name fast]
+    if { $mean ne {} && $wanted ne {} } {
+      set worst [expr { max($worst, abs($mean - $wanted)) }]
+    }
+  }
+  set before [spans [means_of $::eco_clock_fast]]
+  set after [spans [means_of $now]]
+  set wanted [spans [dict map {name figure} $::eco_clock_expected { dict get $figure fast }]]
+  set lines [list [format "largest difference from the expected fast means: %.3f ns" $worst]]
+  set misses {}
+  dict for {domain span} $before {
+    lappend lines [format "%s group means span %.3f ns at fast before the edits, %.3f after and %.3f expected" \
+      $domain $span [dict get $after $domain] [dict get $wanted $domain]]
+    if { [dict get $after $domain] > $fast_budget && [dict get $after $domain] > $span + 0.005 } {
+      lappend misses $domain
+    }
+  }
+  foreach line $lines {
+    puts "eco: $line"
+  }
+  if { $misses ne {} } {
+    error [format "eco: the edits widen the fast span of %s beyond %.2f ns" [join $misses ", "] $fast_budget]
+  }
+  set report [open $::env(ECO_OUT).tmp w]
+  puts $report [join $lines \n]
+  close $report
+  file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)
+} else {
+  set edits {}
+  set serial 0
+
+  # where each group stands among the others: the gates and gates groups
+  # above it, and the groups below it with their share of its sinks
+  set first $now
+  set first_pair $typical
+  set counts [dict map {name group} $groups { expr 0 }]
+  set above [dict create]
+  set below [dict map {name group} $groups { list }]
+  set sinks [dict map {name group} $groups {
+    llength [clock_regions::sinks [$block findNet [dict get $group net]] [string match *_gates [dict get $group net]]]
+  }]
+  dict for {name group} $groups {
+    set found {}
+    set iterm [input_iterm [$block findInst $name] [dict get $group pin]]
+    while { 1 } {
+      set driver [output_iterm [$iterm getNet]]
+      if { $driver eq "" } {
+        break
+      }
+      set driver [$driver getInst]
+      if { ![regexp {^sg13g2_(buf|inv|dlygate|.*lgcp)} [[$driver getMaster] getName]] } {
+        break
+      }
+      if { [dict exists $groups [$driver getName]] } {
+        lappend found [$driver getName]
+      }
+      set iterm [input_iterm $driver [expr { [string match *lgcp* [[$driver getMaster] getName]] ? "CLK" : "A" }]]
+    }
+    dict set above $name $found
+    foreach upper $found {
+      if { [dict get $sinks $upper] > 0 } {
+        dict lappend below $upper $name [expr { double([dict get $sinks $name]) / [dict get $sinks $upper] }]
+      }
+    }
+  }
+
+  # clock gates of a gates group
+  # A gate whose registers the tree stage split over regions has one stage
+  # more than a gate that drives its registers alone: on an earlier build the
+  # registers behind the u_merge gates spread from 4.07 to 4.78 ns at slow,
+  # while the groups were matched only by their mean. Each gate is brought to
+  # the latest gate of its group, and the gates group is then matched as a
+  # whole.
+  set gates_groups [dict create]
+  dict for {name group} $groups {
+    if { [dict get $group kind] eq "gate" } {
+      dict lappend gates_groups [dict get $group gates] $name
+    }
+  }
+  dict for {gates members} $gates_groups {
+    set latest {}
+    foreach name $members {
+      set mean [dict get $first $name mean]
+      if { $mean ne {} } {
+        set value [expr { $mean - [dict get $first $name pairs] * [pair_delay $name slow] }]
+        set latest [expr { $latest eq {} ? $value : max($latest, $value) }]
+      }
+    }
+    if { [llength $members] < 2 || $latest eq {} } {
+      continue
+    }
+    foreach name $members {
+      set mean [dict get $first $name mean]
+      if { $mean eq {} } {
         continue
       }
-      set stages [expr { max(1, int(round(($latest - $mean) / $gate_step))) }]
-      set base [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]
-      lassign [$gate getLocation] x y
-      for { set index 0 } { $index < $stages } { incr index } {
-        set sx [um [expr { $x + [dbu [expr { (($count % 8) - 4) * 4.8 }]] }]]
-        set sy [um [expr { $y + [dbu [expr { ((($count / 8) % 2) ? -3.78 : 3.78) }]] }]]
-        set edit [format {insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins {%s/CLK}] -location {%s %s} -buffer_name %s -net_name %s_net} \
-          [$gate getName] $sx $sy ${base}_delay_eco_$count ${base}_delay_eco_$count]
-        eval $edit
-        puts $edits $edit
-        incr count
-        incr inserted
+      set slow [expr { $mean - $latest }]
+      lassign [choose [list $name] $slow [pair_delay $name slow] [dict get $first $name pairs]] count verdict
+      if { $count != 0 } {
+        report_change $name $slow [pair_delay $name slow] $count $verdict
+        apply $name $count
       }
     }
-    puts [format "eco: gates of %s, round %d: latest %.3f ns at slow, %d stages ahead of gates" $group $round $latest $inserted]
   }
-}
-foreach pass {ungated gated} {
-  dict for {name group} $groups {
-    lassign $group root chain inst pin net
-    if { [string match u_test_mux_* $root] != ($pass eq "ungated") } {
-      continue
-    }
-    set key [expr { $root in $own_targets ? $root : "common" }]
-    if { ![dict exists $targets $key] } {
-      continue
-    }
-    set target [dict get $targets $key]
-    if { $key eq "common" } {
-      set target [dict create slow [expr { [dict get $target slow] + [clock_regions::root_latency $root] }]]
-    }
-    set net_name [$net getName]
-    # new cells and nets take a plain name: the escaped brackets of a
-    # generate block's name come out unescaped in the SPEF otherwise
-    set base [regsub -all {[^A-Za-z0-9_]+} $name _]
-    set now [means $net_name]
-    if { [lindex $now 0] eq {} || [lindex $now 1] eq {} } {
-      continue
-    }
-    set first $now
-    set removed 0
-    set added 0
 
-    # Delay cells out, nearest the buffer or gate first, while that lessens
-    # the error, alone or with one cell of another kind in its place: a delay
-    # gate slows by more at the slow corner than a buffer does.
-    lassign [$inst getLocation] x y
-    while { [llength $chain] && [error_of $now $target] > $tolerance } {
-      set cell [lindex $chain 0]
-      set cell_name [$cell getName]
-      set master [[$cell getMaster] getName]
-      eco_clock_remove $cell_name
-      set best [list {} [means $net_name]]
-      foreach other $::clock_delay_cells {
-        if { $other eq $master } {
-          continue
-        }
-        set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s/%s}] -location {%s %s} -buffer_name %s -net_name %s_net} \
-          $other [$inst getName] $pin [um $x] [um $y] ${base}_delay_eco_$count ${base}_delay_eco_$count]
-        eval $edit
-        set next [means $net_name]
-        eco_clock_remove [[[output_iterm [[input_iterm $inst $pin] getNet]] getInst] getName]
-        if { [error_of $next $target] < [error_of [lindex $best 1] $target] } {
-          set best [list $edit $next]
-        }
+  # groups, those on a root first and then those behind a clock gate
+  # Each change is judged by the delays of the routed pairs that the tree
+  # stage put in, as first measured. In this session's timing a new pair has
+  # no parasitics, and the net that drives it loses the load of its new pin,
+  # so on the stand-in an added pair read 0.051 ns at slow against 0.083 ns.
+  # The partitions of a root take the same pairs, by their mean error, since
+  # they are reached through the same cells and equal wire. Matched one by
+  # one in the tree stage, they ended 4 and 5 stages deep and their pins
+  # 90 ps apart.
+  set pairs [dict map {name figure} $first { dict get $figure pairs }]
+  set targets [targets [dict map {name group} $groups { dict create mean [expected $name slow] pairs [dict get $pairs $name] }]]
+  dict for {key value} $targets {
+    puts [format "eco: target %s %.3f ns at slow" $key $value]
+  }
+  foreach pass {root gate} {
+    set units [dict create]
+    dict for {name group} $groups {
+      set on_root [regexp {^u_test_mux_[a-z]+_root$} [dict get $group root]]
+      if { [dict get $group kind] eq "gate" || $on_root != ($pass eq "root") || [expected $name slow] eq {} } {
+        continue
       }
-      if { [error_of [lindex $best 1] $target] >= [error_of $now $target] - 0.001 } {
-        insert_buffer -buffer_cell $master -load_pins [get_pins [$inst getName]/$pin] \
-          -location [list [um $x] [um $y]] -buffer_name ${base}_delay_kept -net_name ${base}_delay_kept_net
-        break
+      if { [dict get $group root] ni $own_targets && ![dict exists $targets common] } {
+        continue
       }
-      set chain [lrange $chain 1 end]
-      puts $edits [list eco_clock_remove $cell_name]
-      lassign $best edit now
-      if { $edit ne {} } {
-        eval $edit
-        puts $edits $edit
-        incr count
-        incr added
+      set unit [expr { [dict get $group kind] eq "partition" ? "[dict get $group root] partitions" : $name }]
+      dict lappend units $unit $name
+    }
+    dict for {unit names} $units {
+      set slow 0.0
+      set slow_pair 0.0
+      set least 1000
+      foreach name $names {
+        set slow [expr { $slow + [expected $name slow] - [target_of $name $targets] }]
+        set slow_pair [expr { $slow_pair + [pair_delay $name slow] }]
+        set least [expr { min($least, [dict get $pairs $name] + [dict get $counts $name]) }]
       }
+      set slow [expr { $slow / [llength $names] }]
+      set slow_pair [expr { $slow_pair / [llength $names] }]
+      lassign [choose $names $slow $slow_pair $least] count verdict
+      if { $count == 0 } {
+        continue
+      }
+      report_change $unit $slow $slow_pair $count $verdict
+      foreach name $names {
+        apply $name $count
+      }
+    }
+  }
+  check_inversions
+
+  # figures before and after
+  set after [measure $groups slow]
+  set worst 0.0
+  dict for {name figure} $after {
+    set wanted [expected $name slow]
+    if { [dict get $figure mean] ne {} && $wanted ne {} } {
+      set worst [expr { max($worst, abs([dict get $figure mean] - $wanted)) }]
+    }
+  }
+  puts [format "eco: largest difference of this session's slow means from the expected: %.3f ns" $worst]
+  set before_slow [spans [means_of $first]]
+  set after_slow [spans [expected_means slow]]
+  set measured_slow [spans [means_of $after]]
+  set before_fast [spans [means_of $eco_clock_fast]]
+  set after_fast [spans [expected_means fast]]
+  dict for {domain span} $before_slow {
+    puts [format "eco: %s group means span %.3f ns at slow before the edits and %.3f expected after (%.3f in this timing), %.3f and %.3f at fast" \
+      $domain $span [dict get $after_slow $domain] [dict get $measured_slow $domain] [dict get $before_fast $domain] [dict get $after_fast $domain]]
+    if { [dict get $after_fast $domain] > $fast_budget } {
+      puts [format "eco: %s group means span more than %.2f ns at fast" $domain $fast_budget]
+    }
+  }
+  set added 0
+  set removed 0
+  foreach edit $edits {
+    if { [lindex $edit 0] eq "eco_clock_add_pair" } {
+      incr added
+    } else {
       incr removed
     }
-
-    # delay cells in, each the one that leaves the least error
-    while { [error_of $now $target] > $tolerance && $added < 24 } {
-      set best {}
-      foreach master $::clock_delay_cells {
-        set cell_name ${base}_delay_eco_$count
-        set edit [format {insert_buffer -buffer_cell %s -load_pins [get_pins {%s/%s}] -location {%s %s} -buffer_name %s -net_name %s_net} \
-          $master [$inst getName] $pin [um $x] [um $y] $cell_name $cell_name]
-        eval $edit
-        set next [means $net_name]
-        eco_clock_remove [[[output_iterm [[input_iterm $inst $pin] getNet]] getInst] getName]
-        if { [error_of $next $target] < [error_of $now $target] - 0.001
-             && ($best eq {} || [error_of $next $target] < [error_of [lindex $best 1] $target]) } {
-          set best [list $edit $next]
-        }
-      }
-      if { $best eq {} } {
-        break
-      }
-      lassign $best edit now
-      eval $edit
-      puts $edits $edit
-      incr count
-      incr added
-    }
-    puts [format "eco: %s mean %.3f ns, then %.3f with %d stages out and %d in, against %.3f at slow" \
-      $name [lindex $first 0] [lindex $now 0] $removed $added [dict get $target slow]]
   }
+  puts "eco: $added pairs added and $removed taken out in [llength [lsearch -all -not [dict values $counts] 0]] groups"
+
+  # the edits, for the later sessions to replay
+  set expected [dict map {name group} $groups {
+    list slow [expected $name slow] fast [expected $name fast]
+  }]
+  set script [open $::env(ECO_OUT).tmp w]
+  puts $script "# clock group edits, written by eco_clock.tcl at the slow corner"
+  foreach procedure {eco_clock_chain eco_clock_even eco_clock_add_pair eco_clock_remove_pair eco_clock_keep} {
+    puts $script [list proc ::$procedure [info args ::$procedure] [info body ::$procedure]]
+  }
+  puts $script "eco_clock_keep 0"
+  foreach edit $edits {
+    puts $script $edit
+  }
+  puts $script "eco_clock_keep 1"
+  puts $script [list set ::eco_clock_expected $expected]
+  close $script
+  file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)
 }
-eco_clock_keep 1
-puts $edits "eco_clock_keep 1"
-close $edits
-file rename -force $::env(ECO_OUT).tmp $::env(ECO_OUT)
