@@ -332,7 +332,9 @@ The partition's own tree lengthens the high phase by up to 54 ps at its ungated 
 
 The top's own registers are not budgeted stage by stage. Their trees use ``sg13g2_buf_8`` throughout, the trunk's inverter pairs and the matching stages add little, and each group's error is taken from the placed top and from the netlist simulation. The partitions' SRAM clock pins see up to 81 ps from their own tree at slow. They stay far above the macro's minimum pulse width of 0.4 ns and are not counted in the 4.3 ns, which is judged at the registers by the netlist simulation of the rate switch.
 
-The trunk is built ahead of the tree builder, and the groups are matched on placement estimates once the trees stand. Every matching stage is legalized before it is measured, since the longest chains came out 0.25 to 0.35 ns later after legalization than where they were put in. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics at the slow corner, by adding or taking away matching stages. It loads that corner alone, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
+The trunk is built ahead of the tree builder, and the groups are matched on placement estimates once the trees stand. Every matching stage is legalized before it is measured, since the longest chains came out 0.25 to 0.35 ns later after legalization than where they were put in. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics. It adds and takes out whole pairs of ``sg13g2_inv_2`` at the far end of a group's chain, ahead of its buffer or pin driver, and the four partitions of a clock take the same change. Each session loads one corner, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. A first session measures every group at the fast corner, the slow session decides the changes, and a last fast session replays them and checks the result.
+
+The pins' target is set by the latest group that cannot come earlier once its own pairs are taken out. A group gets a change when its mean at the slow corner lies outside the 0.04 ns tolerance of its target. The change is then judged at the fast corner, where the groups do not stay matched, because a trunk stage scales by about 1.8 between the corners, a pair by 2.1 and a partition's tree by 2.2. There the partitions' registers spread over about 0.14 ns (their 0.31 ns at slow over 2.2), which leaves 0.45 ns of the 0.6 ns for the span of the group means of a clock. A change that would widen that span at fast beyond 0.45 ns is cut back until it fits, and the same figure is used for every clock. Each change is judged by the delays of the routed pairs of the tree stage, since a new pair has no parasitics until it is routed. An edit that would leave a sink with an odd number of inversions from its root stops the stage. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
 
 A scan lockup latch takes its clock from the leaf net of the flip-flop that launches into it, once the trees stand, and is placed beside that flip-flop, so that it is a sink of the tree like any register.
 
