@@ -3,7 +3,6 @@
 # generated clk_core takes the slow latency to its root at the fast corner
 # too, 0.43 ns too late.
 source $::env(FLOW_COMMON)/procs.tcl
-source $::env(FLOW_COMMON)/eco_procs.tcl
 source $::env(FLOW_BLOCK)/setup.tcl
 set corner $::env(ECO_CORNER)
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
@@ -83,9 +82,9 @@ proc ::eco_clock_add_pair { entry_name pin prefix name master } {
   # a partition's pairs stand in a column along the channel, clk_core's
   # downwards from its driver
   lassign [$top getLocation] x y
-  set step [expr { [string match u_test_mux_core_root_u_sector* $prefix] ? -3.78 : 3.78 }]
+  set offset [expr { [string match u_test_mux_core_root_u_sector* $prefix] ? -3.78 : 3.78 }]
   set x [um $x]
-  set y [expr { [um $y] + $step }]
+  set y [expr { [um $y] + $offset }]
   set first [new_inst $master ${name}_first $x $y]
   set second [new_inst $master $name $x $y]
   set inner [new_net ${name}_inner]
@@ -379,16 +378,16 @@ proc fast_span { domain } {
       }
     }
   }
+  if { [llength $means] < 2 } {
+    return 0.0
+  }
   return [expr { [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] }]
 }
 
-# Pairs to add to each of the names, or to take out when negative. Slow
-# asks for the count that brings their mean error nearest its target, once
-# the error is over 0.04 ns. Fast then takes the count nearest that whose
-# expected group means of the clock stay within the fast span, or within
-# their span before the change when that is wider already. The verdict says
-# whether fast took fewer pairs than slow asked for, and whether slow's
-# count widens the fast span.
+# Pairs to add to each of the names, or to take out when negative. Slow asks
+# for the count nearest its target once the error is over 0.04 ns, and fast
+# cuts it back until the clock's group means span no more than the budget at
+# fast, or no more than before the change when they span more already.
 set fast_budget 0.45
 proc choose { names slow slow_pair pairs } {
   if { abs($slow) <= 0.04 } {
@@ -574,7 +573,7 @@ if { $step eq "measure" } {
       }
       set slow [expr { $mean - $latest }]
       lassign [choose [list $name] $slow [pair_delay $name slow] [dict get $first $name pairs]] count verdict
-      if { $count != 0 } {
+      if { $count != 0 || [string match fast* $verdict] } {
         report_change $name $slow [pair_delay $name slow] $count $verdict
         apply $name $count
       }
@@ -585,7 +584,8 @@ if { $step eq "measure" } {
   # Each change is judged by the delays of the routed pairs that the tree
   # stage put in, as first measured. In this session's timing a new pair has
   # no parasitics, and the net that drives it loses the load of its new pin,
-  # so on the stand-in an added pair read 0.051 ns at slow against 0.083 ns.
+  # so on the top's placement estimates an added pair read 0.051 ns at slow
+  # against 0.083 ns for a routed one.
   # The partitions of a root take the same pairs, by their mean error, since
   # they are reached through the same cells and equal wire. Matched one by
   # one in the tree stage, they ended 4 and 5 stages deep and their pins
@@ -620,7 +620,7 @@ if { $step eq "measure" } {
       set slow [expr { $slow / [llength $names] }]
       set slow_pair [expr { $slow_pair / [llength $names] }]
       lassign [choose $names $slow $slow_pair $least] count verdict
-      if { $count == 0 } {
+      if { $count == 0 && ![string match fast* $verdict] } {
         continue
       }
       report_change $unit $slow $slow_pair $count $verdict
