@@ -47,6 +47,12 @@ Two cases under ``tests/cases`` were replayed through ``ECO_REPLAY`` in all thre
 
    Error: eco_clock.tcl, 198 eco: 22 sinks of u_test_mux_core_root take an odd number of inversions, the first u_trk_in/track_cot\[0\]$_DFFE_PP_/CLK
 
+A third case (``eco_clock_wide_span.tcl``) adds sixteen pairs ahead of ``u_test_mux_core_root_north_0`` after the clean run's edits, in the check session only. The check read a clk_core span of 0.659 ns at fast against 0.189 ns before and stopped without output:
+
+.. code-block:: text
+
+   Error: eco_clock.tcl, 684 eco: the edits widen the fast span of clk_core beyond 0.45 ns
+
 The edits of the clean run were replayed in the fast shift-mode hold session (``eco_shift.tcl``, which then added 14 delay cells) and in a session that takes ``eco.tcl``'s steps up to legalization. The 59 pairs were legalized within 35.9 um and kept, with their supplies connected.
 
 Not checked
