@@ -39,7 +39,7 @@ clk_ro       0.194 ns        0.074 ns       0.075 ns        0.159 ns       0.161
 clk_cfg      0.027 ns        0.027 ns       0.046 ns        0.046 ns       0.046 ns
 ============ =============== ============== =============== ============== ===================
 
-The figures are the spans of the group means of each clock, partitions included with their insertion. Matching at slow widens the fast span, as the review's finding D9 foresaw. On placement estimates instead, the stage added 11 pairs and took out 2, and the clk_core span stayed at 0.325 ns at fast.
+The figures are the spans of the group means of each clock, partitions included with their insertion. Matching at slow widens the fast span, as the design review's finding D9 foresaw. On placement estimates instead, the stage added 11 pairs and took out 2, and the clk_core span stayed at 0.325 ns at fast.
 
 Two cases under ``tests/cases`` were replayed through ``ECO_REPLAY`` in all three sessions. In the first (``eco_clock_early_late.tcl``), three pairs were taken from ``u_test_mux_core_root_west_1``, three added to ``u_test_mux_core_root_north_2`` and two taken from each clk_sys partition. The stage gave west_1 two pairs back (slow error -0.263 ns, +0.027 ns expected), took one from north_2, which the clean run had given two, and gave the four clk_sys partitions four each. The clk_core span went from 0.378 ns to 0.103 ns expected at slow. In the second (``eco_clock_odd_inversion.tcl``), one inverter of a pair ahead of ``u_test_mux_core_root_north_1`` was bypassed, and the first session and the slow session both stopped without output:
 
@@ -58,4 +58,4 @@ The edits of the clean run were replayed in the fast shift-mode hold session (``
 Not checked
 -----------
 
-The incremental route of the new pairs, the extraction after it and sign-off were not run. The fast span budget never acted here. The high phase at the partition pins after the ECO (the review's finding D4) has no check yet, and the rate-switch netlist run was not repeated.
+The incremental route of the new pairs, the extraction after it and sign-off were not run. The fast span budget never cut back a change of the slow session here, and only the third case tested it. The high phase at the partition pins after the ECO (the review's finding D4) has no check yet, and the rate-switch netlist run was not repeated.
