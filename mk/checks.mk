@@ -55,6 +55,54 @@ check-rateswitch:
 	done; \
 	exit $$failed
 
+# clk_core phase at the partition pins and group roots, and inversions below every tree root
+# The sign-off netlists are read by default. With CHECK_ODB the check reads a flow database
+# of the top instead, with CHECK_SPEF or else placement estimates, and the partitions stand
+# as their timing views, so that the tree stage and the ECO can be judged.
+clock_duty_session = CHECK_MODE=full CHECK_CORNER=$(1) \
+	$(if $(2),CHECK_ODB=$(abspath $(2)) $(if $(3),CHECK_SPEF=$(abspath $(3))) CHECK_SECTOR_LIB=$(SECTOR_RESULTS)/roi_sector_$(1).lib openroad,sta) \
+	-no_splash -threads $(NUM_CORES) -exit scripts/clock_duty.tcl
+
+.PHONY: check-clock-duty check-clock-duty-cases
+check-clock-duty:
+	@mkdir -p $(CHECKS_WORK)
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+		log=$(CHECKS_WORK)/clock_duty.$$corner.log; \
+		$(call clock_duty_session,$$corner,$(CHECK_ODB),$(CHECK_SPEF)) > $$log 2>&1 || failed=1; \
+		grep -q '^PASS' $$log || failed=1; \
+		grep -E '^(PASS|FAIL)' $$log || echo "FAIL $$corner: no verdict in $$log"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "check-clock-duty: PASS"; else echo "check-clock-duty: FAIL, logs in $(CHECKS_WORK)"; exit 1; fi
+
+# Each bad case must bring a fault that the same database lacks without it. The cases run at
+# the fast corner, where the tree stage's database passes.
+CLOCK_DUTY_CASE_ODB ?= $(call results,cebalrai_roi)/4_cts.odb
+CLOCK_DUTY_CASES = clock_duty_extra_inverter clock_duty_pin_buffer
+clock_duty_fault.clock_duty_extra_inverter = sinks with an odd inversion count
+clock_duty_fault.clock_duty_pin_buffer = fault: u_sector2/clk_core .* outside
+
+define clock_duty_case
+	@CHECK_CASE=tests/cases/$(1).tcl $(call clock_duty_session,fast,$(CLOCK_DUTY_CASE_ODB)) > $(CHECKS_WORK)/$(1).log 2>&1; \
+	if grep -q '^FAIL' $(CHECKS_WORK)/$(1).log && grep -qE '$(clock_duty_fault.$(1))' $(CHECKS_WORK)/$(1).log && \
+		! grep -qE '$(clock_duty_fault.$(1))' $(CHECKS_WORK)/clock_duty_base.log; then \
+		echo "$(1): $$(grep -E '^FAIL' $(CHECKS_WORK)/$(1).log), as it must"; \
+	else \
+		echo "$(1): no fault of its own"; touch $(CHECKS_WORK)/clock_duty_cases.failed; \
+	fi
+
+endef
+
+check-clock-duty-cases:
+	@mkdir -p $(CHECKS_WORK)
+	@rm -f $(CHECKS_WORK)/clock_duty_cases.failed
+	@$(call clock_duty_session,fast,$(CLOCK_DUTY_CASE_ODB)) > $(CHECKS_WORK)/clock_duty_base.log 2>&1; \
+		echo "without a case: $$(grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/clock_duty_base.log || \
+			{ touch $(CHECKS_WORK)/clock_duty_cases.failed; echo no verdict; })"
+	$(foreach case,$(CLOCK_DUTY_CASES),$(call clock_duty_case,$(case)))
+	@if [ -f $(CHECKS_WORK)/clock_duty_cases.failed ]; then echo "check-clock-duty-cases: FAIL"; exit 1; fi
+	@echo "check-clock-duty-cases: PASS"
+
 # The top's clock trees start each partition's clock pins earlier by the
 # partition's own mean insertion, which this writes from its final database.
 SECTOR_RESULTS = $(call results,roi_sector)

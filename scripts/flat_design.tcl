@@ -40,6 +40,10 @@ if {[info exists ::env(CHECK_ODB)]} {
   if {[info commands read_db] eq ""} {
     check_fail "CHECK_ODB needs openroad"
   }
+  # the top's partitions, by their timing view of the same corner
+  if {[info exists ::env(CHECK_SECTOR_LIB)]} {
+    read_liberty [need_file $::env(CHECK_SECTOR_LIB)]
+  }
   if {[catch {read_db [need_file $::env(CHECK_ODB)]} message]} {
     check_fail "cannot read $::env(CHECK_ODB): $message"
   }
