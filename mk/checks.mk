@@ -57,10 +57,12 @@ check-rateswitch:
 
 # clk_core phase at the partition pins and group roots, and inversions below every tree root
 # The sign-off netlists are read by default. With CHECK_ODB the check reads a flow database
-# of the top instead, with CHECK_SPEF or else placement estimates, and the partitions stand
-# as their timing views, so that the tree stage and the ECO can be judged.
+# of the top instead, with CHECK_SPEF, or else with estimates from its placement or, with
+# CHECK_ESTIMATE=global_routing, its global route. The partitions then stand as their timing
+# views. This judges the tree stage and the ECO.
 clock_duty_session = CHECK_MODE=full CHECK_CORNER=$(1) \
-	$(if $(2),CHECK_ODB=$(abspath $(2)) $(if $(3),CHECK_SPEF=$(abspath $(3))) CHECK_SECTOR_LIB=$(SECTOR_RESULTS)/roi_sector_$(1).lib openroad,sta) \
+	$(if $(2),CHECK_ODB=$(abspath $(2)) $(if $(3),CHECK_SPEF=$(abspath $(3))) $(if $(CHECK_ESTIMATE),CHECK_ESTIMATE=$(CHECK_ESTIMATE)) \
+		CHECK_SECTOR_LIB=$(SECTOR_RESULTS)/roi_sector_$(1).lib openroad,sta) \
 	-no_splash -threads $(NUM_CORES) -exit scripts/clock_duty.tcl
 
 .PHONY: check-clock-duty check-clock-duty-cases

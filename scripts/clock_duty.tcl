@@ -157,6 +157,10 @@ foreach sector $sectors {
     if {$pin eq ""} {
       check_fail "no pin $pin_name"
     }
+    # without the timing view the pin's load is missing
+    if {![$pin is_hierarchical] && [$pin liberty_port] in {NULL {}}} {
+      check_fail "$pin_name has no timing view (CHECK_SECTOR_LIB)"
+    }
     set reading [pin_reading $pin $name]
     if {$reading eq "" || ![wired $reading]} {
       check_fail "no $name arrival or no parasitics at $pin_name"

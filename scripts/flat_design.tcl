@@ -53,11 +53,18 @@ if {[info exists ::env(CHECK_ODB)]} {
     read_spef [need_file $::env(CHECK_SPEF)]
     set check_parasitics "extracted ($::env(CHECK_SPEF))"
   } else {
-    # An unrouted level gets wire estimates from its placement, so its figures are estimates.
+    # An unrouted level gets wire estimates from its placement, or from its
+    # global route with CHECK_ESTIMATE=global_routing, so its figures are estimates.
+    set estimate placement
+    if {[info exists ::env(CHECK_ESTIMATE)]} {
+      set estimate [need_env CHECK_ESTIMATE {placement global_routing}]
+    }
     set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
     source [need_file $flow_home/platforms/ihp-sg13g2/setRC.tcl]
-    estimate_parasitics -placement
-    set check_parasitics "estimated from placement"
+    if {[catch {estimate_parasitics -$estimate} message]} {
+      check_fail "cannot estimate parasitics from the $estimate: $message"
+    }
+    set check_parasitics "estimated from [string map {_ { }} $estimate]"
   }
 } else {
   # whole die
