@@ -149,7 +149,7 @@ The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the 
      - The pin-matching hold fix puts an ``sg13g2_buf_4`` (or ``buf_2``, ``buf_1``) on the earlier partition pin after its ``sg13g2_inv_16``. One ``buf_4`` on a clk_core pin moves it from -13 to -16 ps to -38 to -53 ps, about 4.27 to 4.29 ns at the gated registers, and moves one pin alone against the 0.05 ns pin agreement.
      - serious
      - No buffer on a clk_core pin. Hold at the pins is met on the data side, or by ``sg13g2_inv_2`` pairs on the clk_sys side only.
-     - D4's pin check; rate-switch netlist run
+     - ``make check-clock-duty``; rate-switch netlist run
    * - D2
      - In reduced mode the two clocks part at the clk_sys test mux, and each then has about 2.48 ns (slow) or 1.28 ns (fast) of its own stages to the pins. On-chip variation of 5% each way takes about 0.25 ns (slow) and 0.13 ns (fast) off hold between them, which the partition never saw. The partition was also signed off behind an ``sg13g2_buf_2`` driving cell, and behind an ``sg13g2_inv_16`` its clk_core to clk_sys offset falls from about 0.29 ns to 0.20 ns at slow.
      - serious
@@ -159,17 +159,17 @@ The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the 
      - The ECO stage's clock matching skips inverters, so it never takes a pair out, adds ``sg13g2_buf_2`` or ``buf_16`` stages (about +4 ps each), puts them between the two inverters of a partition's pin driver on one partition only, and still assumes that a match at slow holds at fast, while the slow to fast ratios now differ (about 1.8 for a trunk stage, 2.1 for an ``inv_2`` pair, 2.2 for the partition's tree).
      - serious
      - The ECO adds and removes ``inv_2`` pairs ahead of the pin-driver pair, with the same count on all four partitions, and rechecks both corners on extracted parasitics.
-     - D4's pin check after the ECO; rate-switch netlist run on the post-ECO netlist
+     - ``make check-clock-duty`` on the post-ECO database; rate-switch netlist run on the post-ECO netlist
    * - D4
      - The duty window at the partition pins (-26 to -7 ps at slow) is met only on placement estimates, and no check reads it. Summed from the plan's table, the path to a partition pin spans -39 to +6 ps.
      - serious
      - A check on the routed and post-ECO parasitics that reports each pin's high-phase change against its window at slow and fast.
-     - the new check
+     - ``make check-clock-duty``, at slow and fast
    * - D5
      - The top's own groups have no budget. North and east branches take about eleven trunk stages, west groups 25 to 30 ``inv_2`` pairs, and neither the ``sg13g2_slgcp_1`` gates nor the cell of the repeaters on gated nets is in the table. The least phase on estimates is 4.317 ns.
      - risk
      - The repeater cell is named as an inverter pair, and the phase is measured at every group root.
-     - D4's check extended to group roots
+     - ``make check-clock-duty``, at every group buffer and clock gate
    * - D6
      - The clk_sys test mux drives the clock mux's nand, the replica's first nand and an ``sg13g2_buf_1``, not one stage and a ``buf_2`` as the plan says, and neither it nor the replica is anchored with the muxes, so the two roots can differ by corner.
      - risk
@@ -179,7 +179,7 @@ The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the 
      - The tree stage releases the pairs just before repairing clock nets longer than 450 um, the planned stage spacing, so a net estimated just over it takes a buffer of the tool's choice. An inverted partition clock would still pass timing as half-cycle paths at the lower rates.
      - risk
      - The pairs stay fixed through that step, and a check counts the inversions from each root to every sink after the tree stage, the ECO and in the final netlist.
-     - the inversion check
+     - ``make check-clock-duty`` on the tree stage's and the post-ECO databases and on the sign-off netlists
    * - D8
      - The muxes' gating checks are never timed, because case analysis fixes both selects in every mode, and the switch simulation runs without on-chip variation.
      - risk

@@ -332,6 +332,8 @@ The partition's own tree lengthens the high phase by up to 54 ps at its ungated 
 
 The top's own registers are not budgeted stage by stage. Their trees use ``sg13g2_buf_8`` throughout, the trunk's inverter pairs and the matching stages add little, and each group's error is taken from the placed top and from the netlist simulation. The partitions' SRAM clock pins see up to 81 ps from their own tree at slow. They stay far above the macro's minimum pulse width of 0.4 ns and are not counted in the 4.3 ns, which is judged at the registers by the netlist simulation of the rate switch.
 
+``make check-clock-duty`` reads these figures from STA in full mode, one corner a session, without on-chip variation. The change of the high phase at a pin is the time from the arrival caused by the clock's rising edge to that caused by its falling edge, less the same time at the ``clk_pll`` port, so the muxes' share up to the core root is counted in it. It is judged at each partition's ``clk_core`` pin against the window above, and at every group root of the top (each group buffer, the partitions' pin drivers among them, and each clock gate) against the 47 ps. The check also counts the inverting arcs, in the sense that STA finds under the mode's case analysis, from each tree root (the ``clk_core``, ``clk_sys``, ``clk_ro`` and ``clk_cfg`` root buffers) to every register, latch, clock gate, SRAM clock pin and partition pin, and every count must be even. The clock mux's own select path is left out, since it runs on inverted clocks by design. The check reads the sign-off netlists with their parasitics, or a flow database of the top with its estimates or extracted parasitics, where the partitions stand as their timing views. It is run on the tree stage's database, after the ECO and on the sign-off netlists.
+
 The trunk is built ahead of the tree builder, and the groups are matched on placement estimates once the trees stand. Every matching stage is legalized before it is measured, since the longest chains came out 0.25 to 0.35 ns later after legalization than where they were put in. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics at the slow corner, by adding or taking away matching stages. It loads that corner alone, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
 
 A scan lockup latch takes its clock from the leaf net of the flip-flop that launches into it, once the trees stand, and is placed beside that flip-flop, so that it is a sink of the tree like any register.

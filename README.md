@@ -88,6 +88,7 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make handoff` | GDS, LEF, netlist, SPEF by corner, SDC by mode, Liberty by mode and corner, and the pin table of each level, in `build/handoff` |
 | `make check-models check-pins` | the timing models against the final databases, and the pin order of both levels, each with a case that must fail |
 | `make check-flat-timing check-clocks check-utilization check-fourstate check-scan check-rateswitch` | the project's checks on the sign-off netlists (flat timing of both levels, clock insertion and skew across the levels, utilization and channels, four-state simulation, scan shift through every chain, rate switches on the routed netlist) |
+| `make check-clock-duty` | the change of the clk_core high phase at the partitions' pins and the top's group roots, and the inversions from each tree root to every clock sink, at slow and fast on the sign-off netlists, or with `CHECK_ODB` on a flow database of the top; `make check-clock-duty-cases` runs its two cases that must fail |
 
 `NUM_CORES` (default 4) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
 
