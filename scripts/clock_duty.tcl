@@ -181,8 +181,7 @@ foreach sector $sectors {
 set pin_changes [lsort -real -index 0 $pin_changes]
 
 # group roots
-# Every group buffer of the top drives a net named after it, and every
-# clock gate starts the tree behind it.
+# the top's group buffers, the partitions' pin drivers among them, and its clock gates
 set group_pins {}
 set group_changes {}
 set cells [concat [get_cells -quiet -hierarchical *_buffer] [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]]
