@@ -22,20 +22,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# clock mux cells
-# Placement pulled an inverter of the clock mux 2.2 mm across the die after a
-# scan lockup latch, and the clk_pll test mux then drove that long net. It
-# also left the clock mux 220 um from the clk_pll test mux, whose output
-# stage then drove 41 fF against the 9 fF of the stage before it. The clock
-# mux and the core test mux therefore go beside the clk_pll test mux.
-set anchor [[ord::get_db_block] findInst u_test_mux_pll/u_nand_out]
-lassign [$anchor getLocation] anchor_x anchor_y
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [regexp {^u_(clock_mux|test_mux_core)/} [$inst getName]] } {
-    $inst setLocation $anchor_x $anchor_y
-  }
-}
-
 # root buffers
 # The tree builder clones a gate that drives a root, and a clone of a test
 # mux's output stage would hang on the nets between the nand stages. A nand
@@ -147,9 +133,77 @@ set stage_in [new_net clock_replica_n3]
 lappend replica $stage
 [input_iterm $sys_buffer A] connect $stage_in
 
-# region trees
+# regions and trunk layout
 source $::env(FLOW_BLOCK)/clock_regions.tcl
+source $::env(FLOW_BLOCK)/clock_trunk.tcl
 clock_regions::find
+
+# clock mux rows
+# Each nand stage's rise and fall follow its load and its input edge, so the
+# stages are laid out in chain order in rows beside the clk_pll and clk_sys
+# ports. Piled on the clk_pll test mux and legalized, they came out up to
+# 40 um apart, the test mux stood 130 um from its port, and the muxes cost
+# the clk_core high phase 19 ps at slow. The stages stay firm, so that the
+# other cells give way whenever the flow legalizes: placed but not firm, the
+# select path's buffer was pushed out of its row by the tree stage's hold
+# buffers and lengthened the high phase by 4 ps.
+# The rows stand level with the clk_pll port, or lower where the trunk would
+# otherwise take a stage of its own between the root and its west node. At
+# the port's height it did, and every group came 68 ps later.
+set rows_start [expr { [lindex [core_box] 0] + 2.4 }]
+lassign [clock_trunk::centre [dict get $clock_regions::regions channel_cross]] - centre_y
+lassign [clock_trunk::centre [dict get $clock_regions::regions west_1]] west_x
+set rows_y [expr { min([um [[[[ord::get_db_block] findBTerm clk_pll] getBBox] yMin]],
+  $centre_y + $clock_trunk::stage_length - 30.0 - ($west_x - $rows_start)) }]
+set row_pitch 3.78
+set mux_rows {
+  0 {u_test_mux_pll/u_nand_func u_test_mux_pll/u_nand_out u_test_mux_pll_root_local_buffer
+     u_clock_mux/u_nand_pll u_clock_mux/u_nand_out u_test_mux_core/u_nand_func u_test_mux_core/u_nand_out
+     u_test_mux_core_root_buffer}
+  -1 {u_test_mux_sys/u_nand_func u_test_mux_sys/u_nand_out u_test_mux_sys_root_local_buffer
+      u_clock_mux/u_nand_sys clock_replica_0 clock_replica_1 clock_replica_2 clock_replica_3
+      u_test_mux_sys_root_buffer}
+  1 {u_test_mux_pll/u_inv_select u_test_mux_pll/u_nand_scan u_test_mux_core/u_inv_select
+     u_test_mux_core/u_nand_scan clock_replica_scan clock_replica_tie u_test_mux_sys/u_nand_scan
+     u_test_mux_sys/u_inv_select}
+}
+set firm {}
+dict for {offset names} $mux_rows {
+  set y [dbu [expr { $rows_y + $offset * $row_pitch }]]
+  set x [dbu $rows_start]
+  set row ""
+  foreach candidate [[ord::get_db_block] getRows] {
+    set box [$candidate getBBox]
+    if { [$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax] } {
+      set row $candidate
+    }
+  }
+  if { $row eq "" } {
+    error "no row at [um $x] [um $y] for the clock mux stages"
+  }
+  set site [[$row getSite] getWidth]
+  set x [expr { [[$row getBBox] xMin] + int(ceil(double($x - [[$row getBBox] xMin]) / $site)) * $site }]
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if { $inst eq "NULL" } {
+      error "no clock mux stage $name"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend firm $inst
+    set x [expr { $x + [[$inst getMaster] getWidth] }]
+  }
+}
+
+# the select path beside them
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match u_clock_mux/* [$inst getName]] && $inst ni $firm } {
+    $inst setLocation [dbu [expr { $rows_start + 10.0 }]] [dbu [expr { $rows_y - 2 * $row_pitch }]]
+  }
+}
+
+# region trees
 set tree_nets {}
 foreach root $roots {
   lappend tree_nets {*}[clock_regions::split_root $root]
@@ -158,7 +212,6 @@ set ::clock_region_split $clock_regions::split
 set roots $tree_nets
 
 # trunks of clk_core and clk_sys, side by side
-source $::env(FLOW_BLOCK)/clock_trunk.tcl
 clock_trunk::build u_test_mux_core_root 0.0
 clock_trunk::build u_test_mux_sys_root 8.0
 
