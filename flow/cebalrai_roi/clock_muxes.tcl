@@ -217,15 +217,17 @@ clock_trunk::build u_test_mux_sys_root 8.0
 
 # global_connect skips cells that are dont_touch
 # The flow clones every clock inverter beside each of its loads ahead of the
-# tree builder, which took the trunk's inverter pairs apart, so the trunk and
-# the partitions' pin drivers are kept as built until the trees stand
-# (clock.tcl).
+# tree builder, which took the trunk's inverter pairs apart, so the trunk,
+# the partitions' pin drivers and the pairs behind clock gates are kept as
+# built until the trees stand (clock.tcl).
 global_connect
 foreach inst $replica {
   $inst setDoNotTouch 1
 }
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [regexp $block::clock_pair [$inst getName]] && [string match sg13g2_inv* [[$inst getMaster] getName]] } {
+  set name [$inst getName]
+  if { ([regexp $block::clock_pair $name] || [regexp {_drive(_first)?$} $name])
+       && [string match sg13g2_inv* [[$inst getMaster] getName]] } {
     $inst setDoNotTouch 1
   }
 }

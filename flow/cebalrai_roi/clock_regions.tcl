@@ -121,14 +121,22 @@ proc clock_regions::split_root { net_name } {
   }
   # A clock gate whose regions hang straight on its output drove 90 fF there
   # and shortened the high phase by 85 ps at slow, three times what it does
-  # on a short net. It drives one buffer beside it instead.
+  # on a short net. It drives one inverter pair beside it instead, whose
+  # sg13g2_inv_1 into a sg13g2_inv_8 rises late on the clock's falling edge
+  # and gives back 15 ps of the high phase at slow and 6 ps at fast. The gate
+  # itself takes 26 ps and 13 ps. Behind a sg13g2_buf_8, which gave back
+  # 5 ps, the gated groups came out up to 59 ps short at slow.
   set source $net
   set driver [output_iterm $net]
   if { $driver ne "" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]] } {
     lassign [[$driver getInst] getLocation] gate_x gate_y
-    set drive [new_inst sg13g2_buf_8 ${net_name}_drive [um $gate_x] [um $gate_y]]
+    set first [new_inst sg13g2_inv_1 ${net_name}_drive_first [um $gate_x] [um $gate_y]]
+    set drive [new_inst sg13g2_inv_8 ${net_name}_drive [um $gate_x] [um $gate_y]]
+    set inner [new_net ${net_name}_drive_inner]
     set source [new_net ${net_name}_driven]
-    [input_iterm $drive A] connect $net
+    [input_iterm $first A] connect $net
+    [output_iterm_of $first] connect $inner
+    [input_iterm $drive A] connect $inner
     [output_iterm_of $drive] connect $source
   }
   set nets {}
