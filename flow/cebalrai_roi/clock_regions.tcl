@@ -475,7 +475,16 @@ proc clock_regions::insert_region_delay { buffer name { estimate 1 } } {
     set row [expr { $index / 8 }]
     set y [expr { $y + [dbu [expr { ($row % 2 ? -1 : 1) * ($row / 2 + 1) * 3.78 }]] }]
   }
-  set first [new_inst $::clock_stage_cell ${name}_first [um $x] [um $y]]
+  # A partition's pair next to its pin driver starts on a sg13g2_inv_1,
+  # which rises late on the clock's falling edge into the sg13g2_inv_2 and
+  # lengthens the high phase by about 7 ps at slow and 2 ps at fast. With
+  # the clock mux rows the root's high phase comes out about 6 ps short, and
+  # the pins would otherwise sit 1 ps inside the low end of their window.
+  set first_cell $::clock_stage_cell
+  if { [regexp {_u_sector[0-9]+_delay_0$} $name] } {
+    set first_cell sg13g2_inv_1
+  }
+  set first [new_inst $first_cell ${name}_first [um $x] [um $y]]
   set second [new_inst $::clock_stage_cell $name [um $x] [um $y]]
   set inner [new_net ${name}_inner]
   set out [new_net ${name}_net]
