@@ -43,20 +43,38 @@ puts "clock: $moved lockup latches on their launching flip-flops' leaf nets"
 detailed_placement
 estimate_parasitics -placement
 
-# trunk and partition pin drivers, kept through the tree builder
+# The root nets cross the die from the clock muxes on the west edge, and the
+# tree builder's repair left 1.5 mm between repeaters, over which the east
+# side's groups came 2.5 ns after the west side's. At 1 mm the repeaters'
+# far ends still rose in 240 to 350 ps at the typical corner, so they stand
+# about a trunk stage apart.
+# The trunk's and pin drivers' inverter pairs and their nets stay fixed
+# through this repair, since a buffer of the tool's choice on a trunk net
+# breaks the pairs' matched rise and fall. Trunk stages stand up to 450 um
+# apart and legalization adds up to about 20 um, so the limit is 500 um. A
+# pair's net beyond it stops the stage (RSZ-3006), because the tool cannot
+# buffer a fixed net. The net behind a clock gate's pair gets repeaters.
+set pair_nets {}
+foreach inst [$block getInsts] {
+  if { [regexp $block::clock_pair [$inst getName]] && [string match u_test_mux_* [$inst getName]]
+       && [string match sg13g2_inv* [[$inst getMaster] getName]] } {
+    set net [[output_iterm_of $inst] getNet]
+    $net setDoNotTouch 1
+    lappend pair_nets $net
+  }
+}
+repair_clock_nets -max_wire_length 500
+estimate_parasitics -placement
+
+# pairs released for the matching
+foreach net $pair_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if { [regexp $block::clock_pair [$inst getName]] && [string match sg13g2_inv* [[$inst getMaster] getName]] } {
     $inst setDoNotTouch 0
   }
 }
-
-# The root nets cross the die from the clock muxes on the west edge, and the
-# tree builder's repair left 1.5 mm between repeaters, over which the east
-# side's groups came 2.5 ns after the west side's. At 1 mm the repeaters'
-# far ends still rose in 240 to 350 ps at the typical corner, so they stand
-# a trunk stage apart.
-repair_clock_nets -max_wire_length 450
-estimate_parasitics -placement
 source $::env(FLOW_BLOCK)/clock_regions.tcl
 set clock_regions::split $::clock_region_split
 clock_regions::balance
