@@ -3,11 +3,15 @@
 # clock, and it was closed with the two arriving together. Its crossing
 # registers keep at least 0.5 ns of hold slack at the slow corner and
 # 0.165 ns at the fast one. The trees match each pin to its own registers'
-# insertion, which leaves the pins a little apart, so only a partition whose
-# pins differ by half their slack or more gets buffers on the earlier pin,
-# until the larger of the two differences, each against its own slack, is
-# least. The clocks are still those of the ports here, so clk_sys reaches the
-# clk_core pins through the clock mux with each corner's own delays.
+# insertion, which leaves the pins a little apart. Where the pins differ by
+# half their slack or more and clk_sys is the earlier one, every partition's
+# clk_sys group takes another sg13g2_inv_2 pair of matching stages, until the
+# largest difference, each against its own slack, is least. A clk_core pin
+# never gets a cell: one sg13g2_buf_4 there cost its high phase 25 to 37 ps.
+# Where clk_core is the earlier pin, the partition's own hold margin on the
+# data side takes it. The clocks are still those of the ports here, so
+# clk_sys reaches the clk_core pins through the clock mux with each corner's
+# own delays.
 set ::pin_slack {slow 0.5 fast 0.165}
 
 proc pin_arrival { pin corner } {
@@ -47,60 +51,61 @@ proc pin_differences { sector } {
   return $result
 }
 
-proc pin_driver { iterm } {
-  return [[output_iterm [$iterm getNet]] getInst]
+set sectors {u_sector0 u_sector1 u_sector2 u_sector3}
+proc worst_score { sectors } {
+  set worst 0.0
+  foreach sector $sectors {
+    set worst [expr { max($worst, [dict get [pin_differences $sector] score]) }]
+  }
+  return $worst
 }
 
-proc insert_delay { pin master name } {
-  set iterm [[ord::get_db_block] findITerm $pin]
-  lassign [[pin_driver $iterm] getLocation] x y
-  insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
-    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-  estimate_parasitics -placement
-}
-
-proc remove_delay { pin } {
-  set iterm [[ord::get_db_block] findITerm $pin]
-  set buffer [pin_driver $iterm]
-  set source [[input_iterm $buffer A] getNet]
-  set inserted [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $source
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $inserted
-  estimate_parasitics -placement
-}
-
-# Each step tries both pins and keeps the cell that leaves the lowest score,
-# so the last steps take the smaller buffers.
-set delay_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-foreach sector {u_sector0 u_sector1 u_sector2 u_sector3} {
-  set current [pin_differences $sector]
-  set first $current
+# stages already ahead of a clk_sys pin driver, by the matching
+proc pin_stages { buffer } {
   set count 0
-  while { $count < 16 && [dict get $first score] >= 0.5 } {
-    set best {}
-    foreach pin [list $sector/clk_core $sector/clk_sys] {
-      set name [string map {/ _} $pin]_delay_$count
-      foreach master $delay_cells {
-        insert_delay $pin $master $name
-        set next [pin_differences $sector]
-        remove_delay $pin
-        if { [dict get $next score] < [dict get $current score]
-             && ($best eq {} || [dict get $next score] < [dict get [lindex $best 2] score]) } {
-          set best [list $pin $master $next]
-        }
-      }
-    }
-    if { $best eq {} } {
-      break
-    }
-    lassign $best pin master
-    insert_delay $pin $master [string map {/ _} $pin]_delay_$count
-    set current [pin_differences $sector]
+  while { [[ord::get_db_block] findInst [regsub {_buffer$} [$buffer getName] _delay_$count]] ne "NULL" } {
     incr count
   }
-  puts [format "clock: %s clk_core minus clk_sys slow %.3f fast %.3f ns, then %.3f and %.3f ns after %d cells" \
-    $sector [dict get $first slow] [dict get $first fast] [dict get $current slow] [dict get $current fast] $count]
+  return $count
+}
+
+set first {}
+foreach sector $sectors {
+  dict set first $sector [pin_differences $sector]
+}
+set buffers [lmap sector $sectors { [ord::get_db_block] findInst u_test_mux_sys_root_${sector}_buffer }]
+set score [worst_score $sectors]
+set added 0
+while { $added < 4 && $score >= 0.5 } {
+  set early 0
+  foreach sector $sectors {
+    if { [dict get [pin_differences $sector] slow] > 0 } {
+      incr early
+    }
+  }
+  if { $early == 0 } {
+    break
+  }
+  foreach buffer $buffers {
+    set name [regsub {_buffer$} [$buffer getName] _delay_[pin_stages $buffer]]
+    clock_regions::insert_region_delay $buffer $name 0
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set next [worst_score $sectors]
+  if { $next >= $score } {
+    foreach buffer $buffers {
+      clock_regions::remove_region_delay $buffer 0
+    }
+    estimate_parasitics -placement
+    break
+  }
+  set score $next
+  incr added
+}
+foreach sector $sectors {
+  set current [pin_differences $sector]
+  puts [format "clock: %s clk_core minus clk_sys slow %.3f fast %.3f ns, then %.3f and %.3f ns after %d clk_sys pairs" \
+    $sector [dict get $first $sector slow] [dict get $first $sector fast] [dict get $current slow] [dict get $current fast] $added]
 }
 global_connect
