@@ -78,14 +78,15 @@ check-clock-duty:
 	if [ $$failed = 0 ]; then echo "check-clock-duty: PASS"; else echo "check-clock-duty: FAIL, logs in $(CHECKS_WORK)"; exit 1; fi
 
 # Each bad case must bring a fault that the same database lacks without it. The cases run at
-# the fast corner, where the tree stage's database passes.
+# the slow corner, where the partition pins' window is narrowest. At fast the pin buffer's
+# -37 ps stays inside the window.
 CLOCK_DUTY_CASE_ODB ?= $(call results,cebalrai_roi)/4_cts.odb
 CLOCK_DUTY_CASES = clock_duty_extra_inverter clock_duty_pin_buffer
 clock_duty_fault.clock_duty_extra_inverter = sinks with an odd inversion count
 clock_duty_fault.clock_duty_pin_buffer = fault: u_sector2/clk_core .* outside
 
 define clock_duty_case
-	@CHECK_CASE=tests/cases/$(1).tcl $(call clock_duty_session,fast,$(CLOCK_DUTY_CASE_ODB)) > $(CHECKS_WORK)/$(1).log 2>&1; \
+	@CHECK_CASE=tests/cases/$(1).tcl $(call clock_duty_session,slow,$(CLOCK_DUTY_CASE_ODB)) > $(CHECKS_WORK)/$(1).log 2>&1; \
 	if grep -q '^FAIL' $(CHECKS_WORK)/$(1).log && grep -qE '$(clock_duty_fault.$(1))' $(CHECKS_WORK)/$(1).log && \
 		! grep -qE '$(clock_duty_fault.$(1))' $(CHECKS_WORK)/clock_duty_base.log; then \
 		echo "$(1): $$(grep -E '^FAIL' $(CHECKS_WORK)/$(1).log), as it must"; \
@@ -98,7 +99,7 @@ endef
 check-clock-duty-cases:
 	@mkdir -p $(CHECKS_WORK)
 	@rm -f $(CHECKS_WORK)/clock_duty_cases.failed
-	@$(call clock_duty_session,fast,$(CLOCK_DUTY_CASE_ODB)) > $(CHECKS_WORK)/clock_duty_base.log 2>&1; \
+	@$(call clock_duty_session,slow,$(CLOCK_DUTY_CASE_ODB)) > $(CHECKS_WORK)/clock_duty_base.log 2>&1; \
 		echo "without a case: $$(grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/clock_duty_base.log || \
 			{ touch $(CHECKS_WORK)/clock_duty_cases.failed; echo no verdict; })"
 	$(foreach case,$(CLOCK_DUTY_CASES),$(call clock_duty_case,$(case)))
