@@ -134,7 +134,7 @@ The clock distribution was redesigned after the first routed builds of the top (
 Clock distribution with inverter pairs
 --------------------------------------
 
-The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the trunk, the matching stages and the partition pin drivers were changed to inverter pairs and the clock muxes were anchored together. The changed plan was given with the requirements to a reviewer with no part in it before any routed build. The reviewer found the stage sums (4.08 ns at slow and 1.99 ns at fast), the insertion with 5% on-chip variation (about 4.28 ns) and the skew shares sound, and every path described with an even number of inversions. The faults and risks found are listed below, none fixed yet.
+The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the trunk, the matching stages and the partition pin drivers were changed to inverter pairs and the clock muxes were anchored together. The changed plan was given with the requirements to a reviewer with no part in it before any routed build. The reviewer found the stage sums (4.08 ns at slow and 1.99 ns at fast), the insertion with 5% on-chip variation (about 4.28 ns) and the skew shares sound, and every path described with an even number of inversions. The faults and risks found are listed below. D1, D6 and D7 are fixed in the tree stage, where the run record cebalrai_roi, clock duty at the tree stage, gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +148,8 @@ The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the 
    * - D1
      - The pin-matching hold fix puts an ``sg13g2_buf_4`` (or ``buf_2``, ``buf_1``) on the earlier partition pin after its ``sg13g2_inv_16``. One ``buf_4`` on a clk_core pin moves it from -13 to -16 ps to -38 to -53 ps, about 4.27 to 4.29 ns at the gated registers, and moves one pin alone against the 0.05 ns pin agreement.
      - serious
-     - No buffer on a clk_core pin. Hold at the pins is met on the data side, or by ``sg13g2_inv_2`` pairs on the clk_sys side only.
-     - ``make check-clock-duty``; rate-switch netlist run
+     - Fixed in the tree stage. A clk_core pin never takes a cell. Where clk_sys is the earlier pin, the clk_sys groups of all four partitions take further ``sg13g2_inv_2`` pairs of matching stages together. Where clk_core is the earlier pin, hold is met on the data side, by the partition's margin at its crossing registers.
+     - ``make check-clock-duty`` on the tree stage's database, whose case with a buffer on a clk_core pin must fail; the tree stage's log of the pin differences; rate-switch netlist run
    * - D2
      - In reduced mode the two clocks part at the clk_sys test mux, and each then has about 2.48 ns (slow) or 1.28 ns (fast) of its own stages to the pins. On-chip variation of 5% each way takes about 0.25 ns (slow) and 0.13 ns (fast) off hold between them, which the partition never saw. The partition was also signed off behind an ``sg13g2_buf_2`` driving cell, and behind an ``sg13g2_inv_16`` its clk_core to clk_sys offset falls from about 0.29 ns to 0.20 ns at slow.
      - serious
@@ -173,12 +173,12 @@ The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the 
    * - D6
      - The clk_sys test mux drives the clock mux's nand, the replica's first nand and an ``sg13g2_buf_1``, not one stage and a ``buf_2`` as the plan says, and neither it nor the replica is anchored with the muxes, so the two roots can differ by corner.
      - risk
-     - Both are anchored with the muxes.
-     - clk_sys arrival at both roots, both corners, reduced and shift mode
+     - Fixed in the tree stage. The test muxes, the clock mux, the replica and the root buffers stand in chain order in fixed rows beside the clock ports. The clk_sys test mux drives the clock mux's nand, the replica's first nand and the select path's ``sg13g2_buf_1``, as the plan now states.
+     - clk_sys arrival at both roots, both corners, reduced and shift mode; ``make check-clock-duty`` for the muxes' share of the phase
    * - D7
      - The tree stage releases the pairs just before repairing clock nets longer than 450 um, the planned stage spacing, so a net estimated just over it takes a buffer of the tool's choice. An inverted partition clock would still pass timing as half-cycle paths at the lower rates.
      - risk
-     - The pairs stay fixed through that step, and a check counts the inversions from each root to every sink after the tree stage, the ECO and in the final netlist.
+     - Fixed in the tree stage. The trunk's and pin drivers' pairs and their nets stay fixed through that step, whose limit is 500 um, 50 um above the stage spacing, and a pair's net beyond it stops the stage. A check counts the inversions from each root to every sink after the tree stage, the ECO and in the final netlist.
      - ``make check-clock-duty`` on the tree stage's and the post-ECO databases and on the sign-off netlists
    * - D8
      - The muxes' gating checks are never timed, because case analysis fixes both selects in every mode, and the switch simulation runs without on-chip variation.

@@ -278,20 +278,22 @@ Clock trees
 
 The ``clk_core`` and ``clk_sys`` trees are built to a common insertion delay from their sources, below 5.1 ns, with skew within 0.6 ns for ``clk_core`` in both rate modes and 0.8 ns for ``clk_sys``, over every register and SRAM clock pin of the top and the four partitions. ``clk_ro`` and ``clk_cfg`` stay within 2.7 ns of insertion and 0.5 ns of skew. The top's tree allows for each partition's internal latency from its timing views.
 
-The clock mux takes ``clk_sys`` from the output of its test mux, ahead of the ``clk_sys`` tree, and the ``clk_sys`` tree starts behind a replica of the four nand stages that ``clk_sys`` passes on its way to the core root. The two trees are then alike at every corner up to their roots. A partition times its ``clk_sys`` and ``clk_core`` pins as one clock in reduced mode, and its crossing registers keep at least 0.5 ns of hold slack at the slow corner and 0.165 ns at the fast one. Only where a partition's two pins differ by half that slack or more does the earlier pin get buffers, until the larger of its two differences, each against its slack, is least.
+The clock mux takes ``clk_sys`` from the output of its test mux, ahead of the ``clk_sys`` tree, and the ``clk_sys`` tree starts behind a replica of the four nand stages that ``clk_sys`` passes on its way to the core root. The two trees are then alike at every corner up to their roots. A partition times its ``clk_sys`` and ``clk_core`` pins as one clock in reduced mode, and its crossing registers keep at least 0.5 ns of hold slack at the slow corner and 0.165 ns at the fast one. A ``clk_core`` pin never takes a cell, because one ``sg13g2_buf_4`` there shortens its high phase by 25 to 37 ps. Where a partition's two pins differ by half that slack or more and ``clk_sys`` is the earlier one, the ``clk_sys`` groups of all four partitions take one more pair of matching stages at a time, until the largest difference, each against its own slack, is least. Where ``clk_core`` is the earlier pin, hold is met on the data side, by the partition's own margin at its crossing registers.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 The sources enter on the west edge, the four partitions form a 2 x 2 array and the top's registers sit around them in the strips and channels. The ``clk_core`` and ``clk_sys`` trees are therefore built in two parts: a buffered trunk, placed by the flow from the floorplan, that carries each clock from its mux to a buffer at every group of sinks, and below each group buffer a tree that the tree builder makes for that group alone.
 
-A nand pair cancels its rise and fall only while both stages drive about one nand input. The clock mux and the core test mux are therefore placed beside the ``clk_pll`` test mux, and each test mux output drives only the next nand stage of its chain and one ``sg13g2_buf_2`` beside it, which starts the trunk. In the first routed build the ``clk_pll`` test mux's nand drove a net of more than 2 mm, and its output rose in 0.44 ns and fell in 0.67 ns at the slow corner, which cost 0.2 ns of the ``clk_core`` high phase. With a ``sg13g2_buf_16`` as root buffer the second stage of the core test mux still fell 40 to 50 ps late, and the root's high phase came out 80 ps long. ``clk_pll`` has no tree of its own and gets no root buffer. The clock mux's select and synchronizer flip-flops and their inverters hang on a ``sg13g2_buf_1`` of their own behind each source's test mux.
+A nand pair cancels its rise and fall only while both stages drive about one nand input and see like edges. The stages are therefore placed in chain order in three rows beside the clock ports on the west edge, and they stay fixed there, so that later legalization cannot pull them apart. The middle row holds the ``clk_pll`` test mux, the select path's ``sg13g2_buf_1``, the clock mux's ``clk_pll`` nand and output nand, the core test mux and the ``sg13g2_buf_2`` that starts the ``clk_core`` trunk. The row below holds the ``clk_sys`` test mux, its ``sg13g2_buf_1``, the clock mux's ``clk_sys`` nand, the replica and the ``clk_sys`` root buffer, and the row above the test muxes' scan nands and select inverters. Each nand drives only the next stage of its chain, except the ``clk_sys`` test mux, where the two chains part: it drives the clock mux's nand, the replica's first nand and its ``sg13g2_buf_1``. The clock mux's select and synchronizer flip-flops and their inverters hang on that ``sg13g2_buf_1`` of their own behind each source's test mux and stand beside the rows. ``clk_pll`` has no tree of its own and gets no root buffer.
+
+The rows stand level with the ``clk_pll`` port, unless the root buffer would then lie more than a trunk stage, less 30 um, from the trunk's west node. They then stand lower, because the trunk would take a stage of its own on the way, which at the port's height made every group 68 ps later. When the stages were piled on the ``clk_pll`` test mux and legalized, the test mux stood 130 um from its port, the stages up to 40 um apart, and the muxes shortened the ``clk_core`` high phase by 19 ps at slow. In the first routed build the ``clk_pll`` test mux's nand drove a net of more than 2 mm, and its output rose in 0.44 ns and fell in 0.67 ns at the slow corner, which cost 0.2 ns of the high phase. With a ``sg13g2_buf_16`` as root buffer the second stage of the core test mux fell 40 to 50 ps late, and the root's high phase came out 80 ps long.
 
 A partition's ``clk_core`` and ``clk_sys`` pins stand at the middle of its inner edge, at the height of the middle of its band, so that all four face the central channel. The trunk of each clock runs from its root buffer down the west strip to the horizontal channel, east along that channel to the centre of the array, and from there as an H up and down the central channel to two taps at the height of the partitions' pins. Each tap stage drives the two partitions beside it, 30 um to either side, and each pin is driven by a ``sg13g2_inv_8`` and a ``sg13g2_inv_16`` beside it. The four pins are then reached through the same cells and equal wire. The ``clk_core`` and ``clk_sys`` trunks run side by side on the same route, from the clock mux and from its replica, with the same cell at every stage.
 
 The top's groups hang on the trunk by branches that run through the strips and channels: the north strip is reached from the upper end of the H, the east strip from the east end of the horizontal channel, and the west strip from the west end. The north strip is split into four groups along its length and each side strip into three, so that no group tree spans more than about 830 um. Each SRAM and each region's clock gates form groups of their own, as before.
 
-Every trunk and branch stage is a ``sg13g2_inv_8`` beside the ``sg13g2_inv_16`` that drives the wire, with at most 450 um of wire between two stages. A stage takes about 0.16 ns at the slow corner and 0.09 ns at the fast one. Each group's branch starts on a stage of its own beside its node, so that a node drives only the spine and those stages. The north node once drove seven branches side by side, 2.6 mm of wire, and their far ends rose in 300 ps at the typical corner. A group that comes earlier than the target gets a chain of matching stages ahead of its buffer, each a pair of ``sg13g2_inv_2`` on short nets (0.085 ns at the slow corner, 0.04 ns at the fast one). The four partitions of a clock take the same number of stages, which stand in a column along the channel, since rows of them overlapped there and left the pins 90 ps apart. No delay cell is used above the leaves of the ``clk_core`` and ``clk_sys`` trees, because the ``sg13g2_dlygate4sd*`` cells scale between corners unlike inverters. The root nets of ``clk_ro`` and ``clk_cfg`` and the nets behind clock gates that feed several regions get repeaters at most 450 um apart. The trunk and group buffers, the matching stages and every clock net are kept from timing and design repair, which in the first routed build cloned a group buffer and hung 23 sinks on the clone. The inverter pairs are also kept through the tree builder, because the flow clones every clock inverter beside each of its loads ahead of it.
+Every trunk and branch stage is a ``sg13g2_inv_8`` beside the ``sg13g2_inv_16`` that drives the wire, with at most 450 um of wire between two stages. A stage takes about 0.16 ns at the slow corner and 0.09 ns at the fast one. Each group's branch starts on a stage of its own beside its node, so that a node drives only the spine and those stages. The north node once drove seven branches side by side, 2.6 mm of wire, and their far ends rose in 300 ps at the typical corner. A group that comes earlier than the target gets a chain of matching stages ahead of its buffer, each a pair of ``sg13g2_inv_2`` on short nets (0.085 ns at the slow corner, 0.04 ns at the fast one). The four partitions of a clock take the same number of stages, which stand in a column along the channel, since rows of them overlapped there and left the pins 90 ps apart. No delay cell is used above the leaves of the ``clk_core`` and ``clk_sys`` trees, because the ``sg13g2_dlygate4sd*`` cells scale between corners unlike inverters. A clock gate whose regions hang on its output drives them through a ``sg13g2_inv_1`` and a ``sg13g2_inv_8`` beside it. The root nets of ``clk_ro`` and ``clk_cfg`` and the nets behind those pairs get repeaters at most 500 um apart. The trunk's and pin drivers' inverter pairs and their nets stay fixed through that repair, and the limit lies 50 um above the trunk's stage spacing, so that legalization never makes a trunk net a long one. A pair's net beyond the limit stops the tree stage, because the tool cannot buffer a fixed net. The trunk and group buffers, the matching stages and every clock net are kept from timing and design repair, which in the first routed build cloned a group buffer and hung 23 sinks on the clone. The inverter pairs are also kept through the tree builder, because the flow clones every clock inverter beside each of its loads ahead of it.
 
 The insertion budget at the partitions' registers follows from these stages. The partition was closed with its ``clk_core`` and ``clk_sys`` pins arriving together, while its own trees reach its ``clk_core`` registers later than its ``clk_sys`` registers (1.50 against 1.30 ns at slow with on-chip variation, measured by ``make sector-latency`` on its final database). The four partitions' pins of both clocks therefore share one target, and each top group is matched to the partitions' registers of its own clock, that is to the pins' target plus that clock's insertion inside the partition.
 
@@ -302,35 +304,38 @@ The stages to the partitions' ``clk_core`` registers, as built by the tree stage
 =============================================== ========== ==========
 stage                                           slow (ns)  fast (ns)
 =============================================== ========== ==========
-port and three muxes, six nand2 stages          0.51       0.22
-root buffer                                     0.17       0.07
-trunk to a tap, eight stages                    1.31       0.75
-matching stages and pin driver                  0.66       0.31
+port and three muxes, six nand2 stages          0.44       0.19
+root buffer                                     0.16       0.07
+trunk to a tap, eight stages                    1.34       0.77
+matching stages and pin driver                  0.76       0.35
 partition tree, mean of ``clk_core``            1.43       0.64
-registers of the partitions                     4.08       1.99
+registers of the partitions                     4.12       2.02
 =============================================== ========== ==========
 
 The skew of 0.6 ns for ``clk_core`` is shared as follows. A partition's own registers spread over 0.31 ns at slow, from 0.20 ns before its mean insertion to 0.12 ns after it, which leaves about 0.25 ns for the top. The four pins must agree within 0.05 ns, and each top group's mean is matched to the partitions' mean within 0.04 ns, with its own tree's spread inside the partitions' spread. ``clk_sys`` has 0.8 ns, on the same structure.
 
-A ``clk_core`` phase of 4.3 ns leaves 47 ps of the 4.348 ns half period of a 50% ``clk_pll`` for duty-cycle distortion, counted along every path from the port to a register. A buffer does not cancel its own rise and fall, and its error depends on its size and load. A pair of inverters cancels most of it when both see a load in proportion to their size. The kit's slow-corner tables and the placed top give the following error a stage, counted as the change of the high phase.
+A ``clk_core`` phase of 4.3 ns leaves 47 ps of the 4.348 ns half period of a 50% ``clk_pll`` for duty-cycle distortion, counted along every path from the port to a register. A buffer does not cancel its own rise and fall, and its error depends on its size and load. A pair of inverters cancels most of it when both see a load in proportion to their size, and an inverter that drives far more than that rises late, which lengthens the high phase when it inverts the clock and shortens it when it does not. The tree stage's database gives the following error a stage on placement estimates, counted as the change of the high phase.
 
-=================================================== ==================
-cell and load                                       high phase (ps)
-=================================================== ==================
-``sg13g2_nand2_2`` pair with equal loads             -4 to +5
-``sg13g2_buf_2`` root buffer, 30 fF                  +1
-trunk stage, ``sg13g2_inv_16`` on 90 fF              +2
-trunk node on the spine, 240 to 270 fF               -5 to -7
-matching stage, pair of ``sg13g2_inv_2``             -1 to +1
-``sg13g2_inv_2`` into a ``sg13g2_inv_8``             -6
-partition pin driver on 140 fF                       -5
-``sg13g2_buf_8`` tree stage, 10 to 40 fF             +3 to +9
-``sg13g2_buf_4``, 10 to 40 fF                        -25 to -37
-=================================================== ==================
+=================================================== ========== ==========
+cell and load                                       slow (ps)  fast (ps)
+=================================================== ========== ==========
+``clk_pll`` port to the first nand, about 70 um     -3         -1
+``sg13g2_nand2_2`` pair in the rows                 -4 to +4   -3 to +1
+``sg13g2_buf_2`` root buffer, 27 fF                 0          +1
+trunk stage, ``sg13g2_inv_16`` on 90 fF             +2         +1
+trunk node on the spine, 240 to 270 fF              -5 to -7   -2
+matching stage, pair of ``sg13g2_inv_2``            -1 to +1   0
+partition's last pair, ``sg13g2_inv_1`` first       0          0
+partition pin driver on 140 fF                      -5         -2
+``sg13g2_slgcp_1`` into a ``sg13g2_inv_1``          -26        -13
+``sg13g2_inv_1`` into a ``sg13g2_inv_8``, 50 fF     +15        +6
+``sg13g2_buf_8`` tree stage, 10 to 40 fF            +3 to +9   not measured
+``sg13g2_buf_4``, 10 to 40 fF                       -25 to -37 not measured
+=================================================== ========== ==========
 
-The partition's own tree lengthens the high phase by up to 54 ps at its ungated registers and shortens it by up to 21 ps at its gated ones at slow (-5 to +25 ps at fast), measured on its final database behind a ``sg13g2_inv_16``. Its registers stay inside the 47 ps only while each pin arrives with its high phase 7 to 26 ps short at slow, and 17 ps short leaves 37 ps on either side. The top sets that offset with the heavy nodes of the spine, the last matching stage and the pin driver, and it must hold at every partition pin. At the fast corner the pin may be up to 22 ps long or 42 ps short.
+The three muxes bring the core root to -6 ps at slow and -3 ps at fast. The partition's own tree lengthens the high phase by up to 54 ps at its ungated registers and shortens it by up to 21 ps at its gated ones at slow (-5 to +25 ps at fast), measured on its final database behind a ``sg13g2_inv_16``. Its registers stay inside the 47 ps only while each pin arrives with its high phase 7 to 26 ps short at slow, and 17 ps short leaves 37 ps on either side. At the fast corner the pin may be up to 22 ps long or 42 ps short. The top sets that offset with the heavy nodes of the spine, the partition's last matching pair and the pin driver, and it must hold at every partition pin. The last pair starts on a ``sg13g2_inv_1``, which takes 6 ps less off at slow than a pair of ``sg13g2_inv_2`` into the pin driver, so the pins arrive 13 to 18 ps short at slow and 1 to 3 ps short at fast. On the global route they move up to 5 ps towards the long end at slow.
 
-The top's own registers are not budgeted stage by stage. Their trees use ``sg13g2_buf_8`` throughout, the trunk's inverter pairs and the matching stages add little, and each group's error is taken from the placed top and from the netlist simulation. The partitions' SRAM clock pins see up to 81 ps from their own tree at slow. They stay far above the macro's minimum pulse width of 0.4 ns and are not counted in the 4.3 ns, which is judged at the registers by the netlist simulation of the rate switch.
+The top's own registers are not budgeted stage by stage. Their trees use ``sg13g2_buf_8`` throughout, the trunk's inverter pairs and the matching stages add little, and each group's error is taken from the placed top and from the netlist simulation. A clock gate shortens the high phase by 26 ps at slow. Behind the extrapolator's gate, whose regions hang on its output, the ``sg13g2_inv_1`` and ``sg13g2_inv_8`` pair gives 15 ps of it back. The merge's gates each drive a small tree of their own straight from the gate, and their registers come out up to 39 ps short at slow on placement estimates and 47 ps on the global route. The partitions' SRAM clock pins see up to 81 ps from their own tree at slow. They stay far above the macro's minimum pulse width of 0.4 ns and are not counted in the 4.3 ns, which is judged at the registers by the netlist simulation of the rate switch.
 
 ``make check-clock-duty`` reads these figures from STA in full mode, one corner a session, without on-chip variation. The change of the high phase at a pin is the time from the arrival caused by the clock's rising edge to that caused by its falling edge, less the same time at the ``clk_pll`` port, so the muxes' share up to the core root is counted in it. It is judged at each partition's ``clk_core`` pin against the window above, and at every group root of the top (each group buffer, the partitions' pin drivers among them, and each clock gate) against the 47 ps. The check also counts the inverting arcs, in the sense that STA finds under the mode's case analysis, from each tree root (the ``clk_core``, ``clk_sys``, ``clk_ro`` and ``clk_cfg`` root buffers) to every register, latch, clock gate, SRAM clock pin and partition pin, and every count must be even. The clock mux's own select path is left out, since it runs on inverted clocks by design. The check reads the sign-off netlists with their parasitics, or a flow database of the top with its estimates or extracted parasitics, where the partitions stand as their timing views. It is run on the tree stage's database, after the ECO and on the sign-off netlists.
 
