@@ -20,6 +20,7 @@ cebalrai_roi route 3           GDS            -0.186     -0.455     met        0
 cebalrai_roi route 4           GDS            -0.066     -0.210     met        0          0         not recorded
 cebalrai_roi route 5           GDS            +0.038     0          +0.052     0          0         711,571 um2
 cebalrai_roi ECO clock 1       ECO clock only n/a        n/a        n/a        n/a        n/a       n/a
+cebalrai_roi cts 4             global route   n/a        n/a        n/a        0          n/a       n/a
 ============================== ============== ========== ========== ========== ========== ========= ==============
 
 WNS and hold are at the slow corner in full mode, except the hold of a routed level, which is the worst over all modes and corners. Slacks of routed runs are sign-off's, on extracted parasitics. DRC is the router's count. The kit's DRC deck passes on the sixth partition build and later ones; on the top see each route record. Each run that decided something has its own record in this folder.
