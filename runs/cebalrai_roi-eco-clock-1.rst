@@ -1,7 +1,7 @@
 cebalrai_roi, ECO clock matching with inverter pairs
 =====================================================
 
-No routed top with the inverter-pair trunk existed yet, so the ECO's clock sessions were run on the global route of the tree stage's database (``5_1_grt.odb`` of the current top), with parasitics estimated from that global route and written as SPEF in a session of its own. The figures are estimates, not extraction, and neither the ECO's routing session nor sign-off was run.
+The ECO script of this run is on branch ``candidate`` (and ``duty-comp``), not on the main line, whose ECO still matches the buffer trunk that it builds. No routed top with the inverter-pair trunk existed yet, so the ECO's clock sessions were run on the global route of the tree stage's database (``5_1_grt.odb`` of the current top), with parasitics estimated from that global route and written as SPEF in a session of its own. The figures are estimates, not extraction, and neither the ECO's routing session nor sign-off was run.
 
 Cause
 -----
