@@ -63,3 +63,5 @@ set_global_routing_layer_adjustment Metal3 0.1
 # reserve, and the router gets more rip-up rounds (config.mk).
 set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal5 0.0
+
+source $::env(FLOW_BLOCK)/trunk_rule.tcl
