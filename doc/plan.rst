@@ -339,7 +339,7 @@ The top's own registers are not budgeted stage by stage. Their trees use ``sg13g
 
 ``make check-clock-duty`` reads these figures from STA in full mode, one corner a session, without on-chip variation. The change of the high phase at a pin is the time from the arrival caused by the clock's rising edge to that caused by its falling edge, less the same time at the ``clk_pll`` port, so the muxes' share up to the core root is counted in it. It is judged at each partition's ``clk_core`` pin against the window above, and at every group root of the top (each group buffer, the partitions' pin drivers among them, and each clock gate) against the 47 ps. The check also counts the inverting arcs, in the sense that STA finds under the mode's case analysis, from each tree root (the ``clk_core``, ``clk_sys``, ``clk_ro`` and ``clk_cfg`` root buffers) to every register, latch, clock gate, SRAM clock pin and partition pin, and every count must be even. The clock mux's own select path is left out, since it runs on inverted clocks by design. The check reads the sign-off netlists with their parasitics, or a flow database of the top with its estimates or extracted parasitics, where the partitions stand as their timing views. It is run on the tree stage's database, after the ECO and on the sign-off netlists.
 
-The trunk is built ahead of the tree builder, and the groups are matched on placement estimates once the trees stand. Every matching stage is legalized before it is measured, since the longest chains came out 0.25 to 0.35 ns later after legalization than where they were put in. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. The ECO stage of the top matches the groups again from the extracted parasitics. It adds and takes out whole pairs of ``sg13g2_inv_2`` at the far end of a group's chain, ahead of its buffer or pin driver, and the four partitions of a clock take the same change. Each session loads one corner, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. A first session measures every group at the fast corner, the slow session decides the changes, and a last fast session replays them and checks the result.
+The trunk is built ahead of the tree builder, and the groups are matched on placement estimates once the trees stand. Every matching stage is legalized before it is measured, since the longest chains came out 0.25 to 0.35 ns later after legalization than where they were put in. Because every trunk net is shorter than 500 um and runs straight inside a strip or channel, its routed delay stays close to the estimate. To keep it inside, every trunk net gets a rule of its own before global routing, the layers' width at twice their spacing on Metal2 to Metal5, and the global router takes such nets ahead of the signal nets. Without it, the rounds that clear overflow once sent the ``clk_sys`` trunk's centre net round two partitions, and the north partitions' ``clk_sys`` pins came 4.5 ns late on the global route (run record cebalrai_roi grt trunk 1). The ECO stage of the top matches the groups again from the extracted parasitics. It adds and takes out whole pairs of ``sg13g2_inv_2`` at the far end of a group's chain, ahead of its buffer or pin driver, and the four partitions of a clock take the same change. Each session loads one corner, because with both corners in one session the generated ``clk_core`` takes the slow corner's latency to its root at the fast corner too (0.73 ns against about 0.30 ns on the first trunk build). The earlier figure of the ``clk_core`` groups scaling 1.7 times between corners against 2.2 for ``clk_sys`` came from such a session. A first session measures every group at the fast corner, the slow session decides the changes, and a last fast session replays them and checks the result.
 
 The pins' target is set by the latest group that cannot come earlier once its own pairs are taken out. A group gets a change when its mean at the slow corner lies outside the 0.04 ns tolerance of its target. The change is then judged at the fast corner, where the groups do not stay matched, because a trunk stage scales by about 1.8 between the corners, a pair by 2.1 and a partition's tree by 2.2. There the partitions' registers spread over about 0.14 ns (their 0.31 ns at slow over 2.2), which leaves 0.45 ns of the 0.6 ns for the span of the group means of a clock. A change that would widen that span at fast beyond 0.45 ns is cut back until it fits, and the same figure is used for every clock. Each change is judged by the delays of the routed pairs of the tree stage, since a new pair has no parasitics until it is routed. An edit that would leave a sink with an odd number of inversions from its root stops the stage. ``clk_ro`` and ``clk_cfg`` keep their own targets and region trees.
 
