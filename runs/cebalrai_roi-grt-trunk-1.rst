@@ -47,6 +47,24 @@ The route stage takes the rule (``flow/cebalrai_roi/trunk_rule.tcl``, sourced at
 
 With the rule, the pins arrive 0.04 to 0.11 ns later than on the base's south side. That cause was not traced. The ECO's clock matching balances the groups on extracted parasitics in any case.
 
+The route stage with the rule
+-----------------------------
+
+The flow's route stage on the same tree stage, with ``trunk_rule.tcl`` in its hook (``make finish-cebalrai_roi`` on the branch, four threads), then gave:
+
+.. code-block:: text
+
+   trunk_rule: clock_trunk rule on 117 trunk nets
+   [INFO GRT-0018] Total wirelength: 5362466 um
+   [INFO RSZ-0094] Found 38 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.866 |     -832.1 |       -9.8 |     38 | u_router/win_data\[211\]$_DFF_P_/D
+       final |       0 |      56 |       17 |      0 |    18 |    +0.0% |    0.003 |     -820.2 |        0.0 |      0 | u_extrap/curv_high\[19\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 76 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |  -0.166 |  -0.447 | u_readout/u_ram_high/u_ram/A_DIN[3]
+       final |       0 |      74 |            0 |    +0.0% |   0.080 |   0.000 | u_hit_relay/sector_a_data[4]$_DFF_P_/SCD
+
+Hold repair now starts from -0.166 ns at an SRAM input, where the stopped run started from -3.847 ns at the partitions' inputs, and it ends at the flow's 0.08 ns margin with 74 buffers.
+
 Not checked
 -----------
 
