@@ -1,7 +1,7 @@
 cebalrai_roi, the clock trunk's global route
 ============================================
 
-The inverter-pair tree stage (run record cebalrai_roi cts 4) reached global route with 0 overflow, but hold repair in its route stage began at -3.847 ns at ``u_sector0/hit_a_valid``. The global route of that tree stage had sent one clk_sys trunk net round two partitions. This record finds which trunk nets leave their box, tries two ways of keeping them in it, and chooses one for the route stage.
+The inverter-pair tree stage (run record cebalrai_roi cts 4) reached global route with 0 overflow, but hold repair in its route stage began at -3.847 ns at ``u_sector0/hit_a_valid``. The global route of that tree stage had sent one clk_sys trunk net round two partitions. This record finds which trunk nets leave their box, tries two ways of keeping them in it, and chooses one for the route stage. The work stands on branch ``next``, which is duty-comp with the main line merged in; it is not on the main line until a routed top on it is signed off.
 
 What was run
 ------------
