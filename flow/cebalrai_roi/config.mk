@@ -75,3 +75,10 @@ export SKIP_BUFFER_REMOVAL = 1
 export FASTROUTE_TCL = $(FLOW_BLOCK)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_BLOCK)/antennas.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
+# detailed route
+# The route stage leaves antenna repair to the ECO's rounds (eco.tcl), which
+# repair and route again in any case. The stage's own rounds added over an
+# hour of detailed routing to its four to five hours, and a stage is stamped
+# only once it has finished, so a shorter route stage is less often lost.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
