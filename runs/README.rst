@@ -25,6 +25,7 @@ cebalrai_roi route tail 1      tree stage     n/a        n/a        n/a        s
 cebalrai_roi ECO clock 1       ECO clock only n/a        n/a        n/a        n/a        n/a       n/a
 cebalrai_roi cts 4             global route   -0.228     n/a        -3.847     0          n/a       n/a
 cebalrai_roi grt trunk 1       global route   +0.003     n/a        -0.166     0          n/a       n/a
+cebalrai_roi route tail 2      detailed route n/a        n/a        n/a        0          see record n/a
 ============================== ============== ========== ========== ========== ========== ========= ==============
 
 WNS and hold are at the slow corner in full mode, except the hold of a routed level, which is the worst over all modes and corners. Slacks of routed runs are sign-off's, on extracted parasitics. DRC is the router's count. The kit's DRC deck passes on the sixth partition build and later ones; on the top see each route record. Each run that decided something has its own record in this folder.
