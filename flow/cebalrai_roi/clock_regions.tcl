@@ -17,6 +17,13 @@ namespace eval clock_regions {
 source $::env(FLOW_BLOCK)/sector_latency.tcl
 # matching stages are buffers, which scale between corners as the trees do
 set ::clock_delay_cells {sg13g2_buf_2 sg13g2_buf_16}
+# The tree stage matches with pairs of sg13g2_inv_2 instead. Each buffer
+# stage rises and falls apart by an amount that depends on its wire: on the
+# placed top a sg13g2_buf_1 chain shortened the high phase by 2 to 3 ps a
+# stage, a sg13g2_buf_2 lengthens it by about 4 ps, and a west strip group
+# takes 25 to 30 stages. The two inverters of a pair see the same load and
+# cancel to well under 1 ps.
+set ::clock_stage_cell sg13g2_inv_2
 
 # name and box of each region, from the partitions' places
 # The north strip is cut into four tiles along its length and each side
@@ -112,7 +119,33 @@ proc clock_regions::split_root { net_name } {
   if { [dict size $groups] < 2 } {
     return [list $net_name]
   }
+  # A clock gate whose regions hang straight on its output drove 90 fF there
+  # and shortened the high phase by 85 ps at slow, three times what it does
+  # on a short net. It drives one inverter pair beside it instead, whose
+  # sg13g2_inv_1 into a sg13g2_inv_8 rises late on the clock's falling edge
+  # and gives back 15 ps of the high phase at slow and 6 ps at fast. The gate
+  # itself takes 26 ps and 13 ps. Behind a sg13g2_buf_8, which gave back
+  # 5 ps, the gated groups came out up to 59 ps short at slow.
+  set source $net
+  set driver [output_iterm $net]
+  if { $driver ne "" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]] } {
+    lassign [[$driver getInst] getLocation] gate_x gate_y
+    set first [new_inst sg13g2_inv_1 ${net_name}_drive_first [um $gate_x] [um $gate_y]]
+    set drive [new_inst sg13g2_inv_8 ${net_name}_drive [um $gate_x] [um $gate_y]]
+    set inner [new_net ${net_name}_drive_inner]
+    set source [new_net ${net_name}_driven]
+    [input_iterm $first A] connect $net
+    [output_iterm_of $first] connect $inner
+    [input_iterm $drive A] connect $inner
+    [output_iterm_of $drive] connect $source
+  }
   set nets {}
+  set partitions {}
+  foreach group $macros {
+    if { [[[[lindex [dict get $groups $group] 0] getInst] getMaster] getName] eq $block::sector } {
+      lappend partitions $group
+    }
+  }
   dict for {group iterms} $groups {
     set region [dict get $group_region $group]
     # the buffer stands at the loads' centre, inside the region
@@ -127,14 +160,30 @@ proc clock_regions::split_root { net_name } {
     set x [expr { min(max($sx / [llength $iterms], $x0 + 5), $x1 - 10) }]
     set y [expr { min(max($sy / [llength $iterms], $y0 + 5), $y1 - 10) }]
     set name ${net_name}_$group
-    set buffer [new_inst sg13g2_buf_8 ${name}_buffer $x $y]
+    # A partition pin is driven by a sg13g2_inv_8 and a sg13g2_inv_16
+    # instead of a sg13g2_buf_8. The inverter drives the pin's 140 fF, which
+    # shortens the high phase by about 8 ps at slow and 2 ps at fast. The
+    # partition's own tree lengthens it by up to 54 ps at its ungated
+    # registers and shortens it by up to 21 ps at its gated ones, so the
+    # pin must arrive with its high phase about 17 ps short.
+    if { $group in $partitions } {
+      set first [new_inst sg13g2_inv_8 ${name}_buffer_first $x $y]
+      set buffer [new_inst sg13g2_inv_16 ${name}_buffer $x $y]
+      set inner [new_net ${name}_buffer_inner]
+      [output_iterm_of $first] connect $inner
+      [input_iterm $buffer A] connect $inner
+      set input [input_iterm $first A]
+    } else {
+      set buffer [new_inst sg13g2_buf_8 ${name}_buffer $x $y]
+      set input [input_iterm $buffer A]
+    }
     set region_net [new_net $name]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $region_net
     }
-    [input_iterm $buffer A] connect $net
-    [input_iterm $buffer X] connect $region_net
+    $input connect $source
+    [output_iterm_of $buffer] connect $region_net
     if { $group ni $macros } {
       lappend nets $name
     }
@@ -313,8 +362,7 @@ proc clock_regions::balance { { tolerance 0.04 } } {
 # after all are put in, because the resizer stops on an edit made through
 # the database alone before the parasitics are estimated again
 proc clock_regions::match_rounds { targets tolerance } {
-  set master [lindex $::clock_delay_cells 0]
-  set step 0.13
+  set step 0.085
   set first {}
   set added {}
   dict for {net target} $targets {
@@ -332,6 +380,22 @@ proc clock_regions::match_rounds { targets tolerance } {
       }
       dict set gaps $net [expr { $target - $mean }]
     }
+
+    # The four partitions of a root are reached through the same cells and
+    # equal wire, so they take the same stages, by their mean gap. Matched
+    # one by one, they ended 4 and 5 stages deep and their pins 90 ps apart.
+    set partition_gaps {}
+    dict for {net gap} $gaps {
+      if { [regexp {^(.*)_u_sector[0-9]+$} $net -> root] } {
+        dict lappend partition_gaps $root $gap
+      }
+    }
+    dict for {net gap} $gaps {
+      if { [regexp {^(.*)_u_sector[0-9]+$} $net -> root] } {
+        set values [dict get $partition_gaps $root]
+        dict set gaps $net [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+      }
+    }
     set removals {}
     dict for {net gap} $gaps {
       set buffer [[ord::get_db_block] findInst ${net}_buffer]
@@ -339,7 +403,7 @@ proc clock_regions::match_rounds { targets tolerance } {
       if { $gap > $tolerance } {
         set stages [expr { max(1, int(round($gap / $step))) }]
         for { set index 0 } { $index < $stages } { incr index } {
-          insert_region_delay $buffer $master ${net}_delay_$count 0
+          insert_region_delay $buffer ${net}_delay_$count 0
           incr count
         }
       } elseif { -$gap > $tolerance && $count > 0 } {
@@ -354,6 +418,12 @@ proc clock_regions::match_rounds { targets tolerance } {
         remove_region_delay $buffer 0
       }
     }
+
+    # The stages are legalized before they are measured. Left where they
+    # were put in, they came out 0.25 to 0.35 ns faster than after the
+    # legalizer had spread the longest chains up to 55 um, which left the
+    # west strip groups and the readout SRAMs the latest of all.
+    detailed_placement
     estimate_parasitics -placement
   }
   dict for {net target} $targets {
@@ -364,35 +434,90 @@ proc clock_regions::match_rounds { targets tolerance } {
   }
 }
 
+# a group's own input cell, the first inverter of a partition's pair
+proc clock_regions::entry { buffer } {
+  set driver [output_iterm [[input_iterm $buffer A] getNet]]
+  if { $driver ne "" && [[$driver getInst] getName] eq "[$buffer getName]_first" } {
+    return [$driver getInst]
+  }
+  return $buffer
+}
+
+# the far end of a group's chain of stages, or its entry when it has none
+proc clock_regions::chain_top { buffer } {
+  regsub {_buffer$} [$buffer getName] _delay_ prefix
+  set top [entry $buffer]
+  while { 1 } {
+    set driver [output_iterm [[input_iterm $top A] getNet]]
+    if { $driver eq "" || [string first $prefix [[$driver getInst] getName]] != 0 } {
+      return $top
+    }
+    set top [$driver getInst]
+  }
+}
+
 # Stages stand in rows of eight beside their group buffer, since a pile of
-# them at one point was legalized up to 280 um away.
-proc clock_regions::insert_region_delay { buffer master name { estimate 1 } } {
-  set iterm [input_iterm $buffer A]
+# them at one point was legalized up to 280 um away. A new stage goes in at
+# the far end of the chain.
+# A partition's stages stand in a column along the channel instead, clk_sys's
+# upwards from its buffer and clk_core's downwards, since the two pins stand
+# 4.2 um apart and rows of both partitions' stages overlapped in the 60 um
+# channel.
+proc clock_regions::insert_region_delay { buffer name { estimate 1 } } {
+  set iterm [input_iterm [chain_top $buffer] A]
+  set source [$iterm getNet]
   lassign [$buffer getLocation] x y
-  if { [regexp {_delay_([0-9]+)$} $name -> index] } {
+  if { [regexp {_u_sector[0-9]+_delay_([0-9]+)$} $name -> index] } {
+    set direction [expr { [string match u_test_mux_sys_* $name] ? 1 : -1 }]
+    set y [expr { $y + [dbu [expr { $direction * ($index + 1) * 3.78 }]] }]
+  } elseif { [regexp {_delay_([0-9]+)$} $name -> index] } {
     set x [expr { $x + [dbu [expr { ($index % 8) * 4.8 }]] }]
     set row [expr { $index / 8 }]
     set y [expr { $y + [dbu [expr { ($row % 2 ? -1 : 1) * ($row / 2 + 1) * 3.78 }]] }]
   }
-  set keep [$buffer isDoNotTouch]
-  $buffer setDoNotTouch 0
-  insert_buffer -buffer_cell $master -load_pins [get_pins [iterm_name $iterm]] \
-    -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
-  $buffer setDoNotTouch $keep
+  # A partition's pair next to its pin driver starts on a sg13g2_inv_1,
+  # which rises late on the clock's falling edge into the sg13g2_inv_2 and
+  # lengthens the high phase by about 7 ps at slow and 2 ps at fast. With
+  # the clock mux rows the root's high phase comes out about 6 ps short, and
+  # the pins would otherwise sit 1 ps inside the low end of their window.
+  set first_cell $::clock_stage_cell
+  if { [regexp {_u_sector[0-9]+_delay_0$} $name] } {
+    set first_cell sg13g2_inv_1
+  }
+  set first [new_inst $first_cell ${name}_first [um $x] [um $y]]
+  set second [new_inst $::clock_stage_cell $name [um $x] [um $y]]
+  set inner [new_net ${name}_inner]
+  set out [new_net ${name}_net]
+  [input_iterm $first A] connect $source
+  [output_iterm_of $first] connect $inner
+  [input_iterm $second A] connect $inner
+  [output_iterm_of $second] connect $out
+  $iterm disconnect
+  $iterm connect $out
   if { $estimate } {
     estimate_parasitics -placement
   }
 }
 
 proc clock_regions::remove_region_delay { buffer { estimate 1 } } {
-  set iterm [input_iterm $buffer A]
-  set delay [[output_iterm [$iterm getNet]] getInst]
-  set source [[input_iterm $delay A] getNet]
-  set inserted [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $source
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $inserted
+  set first [chain_top $buffer]
+  if { $first eq [entry $buffer] } {
+    return
+  }
+  set source [[input_iterm $first A] getNet]
+  set inner [[output_iterm_of $first] getNet]
+  set second [[lindex [lmap iterm [$inner getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0] getInst]
+  set out [[output_iterm_of $second] getNet]
+  foreach iterm [$out getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $first
+  odb::dbInst_destroy $second
+  odb::dbNet_destroy $inner
+  odb::dbNet_destroy $out
   if { $estimate } {
     estimate_parasitics -placement
   }

@@ -6,11 +6,27 @@
 # on it by branches, the north strip from the west strip. No net of the trunk is longer than the stage length, and
 # every net runs inside a strip or a channel, so its routed delay stays near
 # the estimate.
+# Each stage is a sg13g2_inv_8 beside a sg13g2_inv_16 that drives the wire.
+# The two invert with about the same load for their size, so their errors
+# cancel to a few ps, where a sg13g2_buf_16 lengthens the high phase by 4 to
+# 7 ps at slow and 2 ps at fast on every stage.
 namespace eval clock_trunk {
   variable stage_length 450.0
-  variable master sg13g2_buf_16
+  variable stub_length 100.0
+  variable first_master sg13g2_inv_8
+  variable master sg13g2_inv_16
   variable nodes {}
   variable count 0
+}
+
+proc clock_trunk::length { points } {
+  set total 0.0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    set total [expr { $total + abs($x1 - $x0) + abs($y1 - $y0) }]
+  }
+  return $total
 }
 
 proc clock_trunk::centre { box } {
@@ -18,15 +34,28 @@ proc clock_trunk::centre { box } {
   return [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
 }
 
+# returns the stage's output inverter; its input is that of the first one
 proc clock_trunk::add_buffer { prefix x y } {
+  variable first_master
   variable master
   variable count
   set name ${prefix}_trunk_$count
   incr count
+  set first [new_inst $first_master ${name}_first $x $y]
   set inst [new_inst $master $name $x $y]
+  set inner [new_net ${name}_inner]
+  [output_iterm_of $first] connect $inner
+  [input_iterm $inst A] connect $inner
   set net [new_net ${name}_net]
-  [input_iterm $inst X] connect $net
+  [output_iterm_of $inst] connect $net
   return $inst
+}
+
+proc clock_trunk::stage_input { inst } {
+  if { [string match *_trunk_* [$inst getName]] } {
+    set inst [[output_iterm [[input_iterm $inst A] getNet]] getInst]
+  }
+  return [input_iterm $inst A]
 }
 
 # buffers along a path of points, each at most a stage length after the last;
@@ -60,7 +89,7 @@ proc clock_trunk::lay { prefix driver points } {
       set along [expr { $along - $size }]
     }
     set buffer [add_buffer $prefix $x $y]
-    [input_iterm $buffer A] connect [[output_iterm_of $driver] getNet]
+    [stage_input $buffer] connect [[output_iterm_of $driver] getNet]
     set driver $buffer
   }
   return $driver
@@ -73,7 +102,7 @@ proc clock_trunk::node { prefix name parent points } {
   set driver [lay $prefix $driver [concat [list [dict get $nodes $parent point]] $points]]
   lassign [lindex $points end] x y
   set inst [add_buffer $prefix $x $y]
-  [input_iterm $inst A] connect [[output_iterm_of $driver] getNet]
+  [stage_input $inst] connect [[output_iterm_of $driver] getNet]
   dict set nodes $name [list inst $inst point [list $x $y]]
 }
 
@@ -82,6 +111,7 @@ proc clock_trunk::node { prefix name parent points } {
 # channel.
 proc clock_trunk::build { root_name offset } {
   variable nodes
+  variable stub_length
   set block [ord::get_db_block]
   set root [$block findNet $root_name]
   set root_buffer [[output_iterm $root] getInst]
@@ -114,8 +144,11 @@ proc clock_trunk::build { root_name offset } {
       dict lappend taps $region [lindex [um_location $group] 1]
     }
   }
-  set nodes [dict create root [list inst $root_buffer point [um_location $root_buffer]]]
+  # the root buffer drives one stage beside it
   lassign [um_location $root_buffer] root_x root_y
+  set first [add_buffer $root_name $root_x $root_y]
+  [stage_input $first] connect $root
+  set nodes [dict create root [list inst $first point [list $root_x $root_y]]]
   node $root_name west root [list [list $west_x $root_y] [list $west_x $centre_y]]
   node $root_name centre west [list [list $centre_x $centre_y]]
   set north_tap [expr { [dict exists $taps channel_north] ? [tcl::mathop::+ {*}[dict get $taps channel_north]] / [llength [dict get $taps channel_north]] : $centre_y + 600 }]
@@ -149,7 +182,20 @@ proc clock_trunk::build { root_name offset } {
     }
     set iterm [input_iterm $group A]
     $iterm disconnect
-    set driver [lay $root_name [dict get $nodes $parent inst] [concat [list [dict get $nodes $parent point]] $path]]
+    set points [concat [list [dict get $nodes $parent point]] $path]
+    set driver [dict get $nodes $parent inst]
+
+    # A group's branch starts on a stage of its own beside the node. The
+    # north node drove seven branches side by side along the strip, 2.6 mm
+    # of wire in all, and its far ends rose in 300 ps at the typical corner.
+    # The spine between nodes keeps its heavy node stages, which shorten
+    # the high phase on the way to the partitions.
+    if { [length $points] > $stub_length } {
+      set stub [add_buffer $root_name {*}[lindex $points 0]]
+      [stage_input $stub] connect [[output_iterm_of $driver] getNet]
+      set driver $stub
+    }
+    set driver [lay $root_name $driver $points]
     $iterm connect [[output_iterm_of $driver] getNet]
     puts [format "clock: %s reaches %s in %s from the %s node" $root_name [$group getName] $region $parent]
   }
@@ -170,7 +216,7 @@ proc clock_trunk::build { root_name offset } {
       }
     }
   }
-  puts "clock: $root_name trunk of [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] ${root_name}_trunk_*]] buffers"
+  puts "clock: $root_name trunk of [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] ${root_name}_trunk_*]] inverters"
 }
 
 proc clock_trunk::um_location { inst } {
