@@ -10,9 +10,9 @@ ROI_SECTOR_SDC ?= constraints/roi_sector.flow.sdc
 CEBALRAI_ROI_SDC ?= constraints/cebalrai_roi.flow.sdc
 
 FLOW_LEVELS = roi_sector cebalrai_roi
-FLOW_STAGES = synth floorplan place cts route eco antenna finish abstract
+FLOW_STAGES = synth floorplan place cts route eco antenna close finish abstract
 stages.roi_sector = synth floorplan place cts route eco finish abstract
-stages.cebalrai_roi = synth floorplan place cts route eco antenna finish abstract
+stages.cebalrai_roi = synth floorplan place cts route eco antenna close finish abstract
 
 flow_sdc.roi_sector = $(ROI_SECTOR_SDC)
 flow_sdc.cebalrai_roi = $(CEBALRAI_ROI_SDC)
@@ -32,6 +32,7 @@ output.cts = 4_cts.odb
 output.route = 5_route.odb
 output.eco = $(if $(filter cebalrai_roi,$(1)),5_4_eco2.odb,5_4_eco.odb)
 output.antenna = 5_4_eco3.odb
+output.close = 5_4_eco4.odb
 output.finish = 6_final.gds
 output.abstract = $(1).lef
 
@@ -42,7 +43,8 @@ previous.route = cts
 previous.eco = route
 previous.antenna = eco
 previous.finish = eco
-previous.finish.cebalrai_roi = antenna
+previous.close = antenna
+previous.finish.cebalrai_roi = close
 previous.abstract = finish
 
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -109,6 +111,34 @@ stamp_files.cebalrai_roi.antenna = flow/common/eco.tcl flow/common/eco_procs.tcl
 after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco2.odb,5_4_eco3.odb,\
 		ECO_SPEF=$(call eco_results,cebalrai_roi)/5_4_eco2_in.spef ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_antenna.tcl) && \
 	cp $(call eco_results,cebalrai_roi)/5_4_eco3.odb $(call eco_results,cebalrai_roi)/5_route.odb
+
+# The top's closing pass. Sign-off of the clean run's top (run record
+# cebalrai_roi route 7) read setup -0.180 ns on a path that took the second
+# pass's repeaters after that pass had timed it, and shift-mode hold -0.005 ns
+# where eco_shift.tcl, on nominal parasitics, read +0.060 ns. The antenna
+# pass's routes are extracted once; the recipe scales that extraction as
+# sign-off does (C_UNIT 1.12 PF at slow, 0.88 PF at fast); the scan shift's
+# hold is mended one corner a session (eco_close_shift.tcl), and the last
+# session replays those edits, repairs full-mode setup by sizing and hold
+# (eco_close.tcl), and routes the changed nets with its rounds of diodes.
+stamp_files.cebalrai_roi.close = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
+	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc
+close_results = $(call eco_results,cebalrai_roi)
+# close_scale CORNER FACTOR: the extraction with its capacitance unit scaled, which must be found and changed
+close_scale = sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(2) PF/' $(close_results)/5_4_eco4_in.spef > $(close_results)/5_4_eco4_$(1).spef && \
+	grep -q '^\*C_UNIT $(2) PF$$' $(close_results)/5_4_eco4_$(1).spef
+close_shift = $(close_results)/5_4_eco4_shift_$(1).tcl
+after.cebalrai_roi.close = $(call eco_step,cebalrai_roi,common/eco_extract.tcl,5_4_eco3.odb,5_4_eco4_in.spef) && \
+	$(call close_scale,slow,1.12) && $(call close_scale,fast,0.88) && \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_close_shift.tcl,5_4_eco3.odb,5_4_eco4_shift_fast.tcl,\
+		ECO_SPEF=$(close_results)/5_4_eco4_fast.spef ECO_CORNER=fast) && \
+	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_close_shift.tcl,5_4_eco3.odb,5_4_eco4_shift_slow.tcl,\
+		ECO_SPEF=$(close_results)/5_4_eco4_slow.spef ECO_CORNER=slow ECO_REPLAY="$(call close_shift,fast)") && \
+	$(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco3.odb,5_4_eco4.odb,\
+		ECO_SPEF=$(close_results)/5_4_eco4_in.spef ECO_SPEF_SLOW=$(close_results)/5_4_eco4_slow.spef \
+		ECO_SPEF_FAST=$(close_results)/5_4_eco4_fast.spef ECO_REPLAY="$(call close_shift,fast) $(call close_shift,slow)" \
+		ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_close.tcl) && \
+	cp $(close_results)/5_4_eco4.odb $(close_results)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps
 results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base

@@ -14,6 +14,7 @@ set orfs_stages {
   route {grt route}
   eco {}
   antenna {}
+  close {}
   finish final
   abstract generate_abstract
 }
