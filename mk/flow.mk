@@ -125,8 +125,9 @@ stamp_files.cebalrai_roi.close = flow/common/eco.tcl flow/common/eco_extract.tcl
 	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc
 close_results = $(call eco_results,cebalrai_roi)
 # close_scale CORNER FACTOR: the extraction with its capacitance unit scaled, which must be found and changed
-close_scale = sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(2) PF/' $(close_results)/5_4_eco4_in.spef > $(close_results)/5_4_eco4_$(1).spef && \
-	grep -q '^\*C_UNIT $(2) PF$$' $(close_results)/5_4_eco4_$(1).spef
+# (no dollar sign: the recipe is expanded twice)
+close_scale = sed 's/^\*C_UNIT 1 PF */*C_UNIT $(2) PF/' $(close_results)/5_4_eco4_in.spef > $(close_results)/5_4_eco4_$(1).spef && \
+	grep -qx '\*C_UNIT $(2) PF' $(close_results)/5_4_eco4_$(1).spef
 close_shift = $(close_results)/5_4_eco4_shift_$(1).tcl
 after.cebalrai_roi.close = $(call eco_step,cebalrai_roi,common/eco_extract.tcl,5_4_eco3.odb,5_4_eco4_in.spef) && \
 	$(call close_scale,slow,1.12) && $(call close_scale,fast,0.88) && \
