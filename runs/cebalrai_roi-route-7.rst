@@ -9,7 +9,7 @@ The clean run of branch ``next`` (run record cebalrai_roi route 6) was taken on 
 1. ``make finish-cebalrai_roi abstract-cebalrai_roi`` at 1cd6567: every stage up to the route stage reported up to date; the ECO (2 h 32 min), the antenna pass (20 min), the finish and the abstract ran.
 2. ``make -o signoff-roi_sector signoff-cebalrai_roi SIGNOFF_FLAGS=--release``: the top's sign-off failed its ``slack`` check (below) and was stopped in its DRC and LVS decks, so that the fix could run at once.
 3. A closing pass (stage ``close``, commit 3c88f96 and 66dc99d) was added after the antenna pass, and ``make finish-cebalrai_roi abstract-cebalrai_roi`` ran it, the finish and the abstract; every earlier stage stayed up to date.
-4. ``make -o signoff-roi_sector signoff-cebalrai_roi SIGNOFF_FLAGS="--release --record"`` on that build (results below).
+4. ``make -o signoff-roi_sector signoff-cebalrai_roi SIGNOFF_FLAGS="--release --record"`` was refused ("CI and releases compare figures with the record; write it in a run of your own"), and the same command with ``--release`` alone ran on that build (results below).
 
 The partition's sign-off verdict is the one from the same build folder's ``signoff run --release`` (run record cebalrai_roi route 6).
 
@@ -42,6 +42,19 @@ Cause:
 
 Fix: the closing pass (``flow/cebalrai_roi/eco_close.tcl``, ``eco_close_shift.tcl``) extracts the antenna pass's routes once, scales that extraction per corner as sign-off does, mends the scan shift's hold one corner a session, and repairs full-mode setup by sizing and pin swaps and full-mode hold, with the second pass's margins (0.15 ns and 0.05 ns). On its scaled extraction it read the same two setup misses as sign-off (-0.18 ns at ``u_sector1/par_tol_col[0]``, -0.01 ns at ``u_sector3/win_data[55]``); the shift session put a delay cell in front of ``u_extrap/sum_phi_lo[6]`` and ``u_extrap/cot_high[21]`` (+0.069 and +0.082 ns at fast after them); sizing resized 3 cells and swapped pins on 3 and ended at +0.058 ns, short of its 0.15 ns margin.
 
+Second sign-off of the top (``--release``, after the closing pass)
+--------------------------------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL cebalrai_roi (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+   FAIL  record       17 of 18 items passed
+         fail excepted_endpoints: 1224, recorded as 1220 (within 0.02)
+   figures: synth_cells=25853 cell_area_um2=7.1384e+05 wire_length_um=4.523e+06 power_mw=120.78
+            setup_slack_ns=0.034643 hold_slack_ns=0.056008 timed_endpoints=35825 exceptions=67 excepted_endpoints=1224
+
+Every other check passes, among them ``slack`` (63 of 63), ``electrical``, ``clocks``, ``drc`` and ``lvs`` with the kit's decks, ``ir``, ``gatesim`` and ``mutants``. The worst hold is in shift mode at fast. The figures in runs/signoff.csv are the fifth routed top's. The check ``record`` asks for a run with ``--record`` of its own after a change that moves them. Such a run and a release run after it (about 70 min each) did not fit in the session, so the top is not signed off on this build.
+
 Project checks on the database before the closing pass
 -------------------------------------------------------
 
@@ -61,6 +74,10 @@ check-rateswitch                FAIL. RTL: passes (4.347 ns). Slow netlist: 4.34
 Against the fifth routed top, the inverter-pair distribution takes the root from 4.268 to 4.347 ns, the top's registers from 4.148 to 4.278 ns and the partitions from 4.178 to 4.258 ns at slow, and the partitions' ``clk_sys`` to ``clk_core`` crossings no longer miss hold in flat timing. It does not reach 4.3 ns: the partitions' own trees and the top's register trees still shorten the low phase by 70 to 90 ps at slow.
 
 Flat against hierarchical timing at ``u_sector1/par_tol_col[0]``, read on the same parasitics (full mode, slow): inside the partition the pin runs through a hold delay cell (``u_sector1/hold8666``, ``sg13g2_dlygate4sd3_1``, 0.661 ns) and an input buffer (0.116 ns) to ``tolerance_col[0]``, whose clock comes 1.321 ns after the partition's clock pin, with a 0.323 ns setup time. Read flat, the data may reach the pin 0.221 ns after the clock reaches the partition's clock pin; the partition's timing view allows 0.358 ns. The view is 0.137 ns optimistic at this pin, and why was not traced further.
+
+Flat timing on the sign-off netlists after the closing pass (``make check-flat-timing`` on a copy of the second sign-off's folders): setup -0.345 ns (full, slow, 29 endpoints, ``u_sector1/tolerance_col[0]`` and ``u_readout/ram_write_data[60]`` the worst), hold -0.175 ns at slow in every mode (``u_router/win_data[165]`` scan input), -0.101 ns at fast in full mode (116 endpoints) and -0.085 ns in shift mode at fast. It fails.
+
+Project checks on the second sign-off's folders, by their make targets on a copy of its layout and parasitics folders: ``check-utilization``, ``check-fourstate``, ``check-scan``, ``check-clocks`` (clk_core insertion 4.249 ns and skew 0.375 ns at slow), ``make handoff``, ``check-models`` and ``check-pins`` pass (each check's bad case fails, as it must). ``check-flat-timing`` fails (above). ``check-clock-duty`` fails at slow, by 0.5 ps: partition pins -16.4 to -12.6 ps (window -26 to -7 ps), least group root 4.300 ns at ``u_test_mux_core_root_channel_east_buffer`` (-47.5 ps against 47 ps); its fast session and both rate-switch netlist runs on these folders were still running when the session ended and give no figure.
 
 Not reached
 -----------

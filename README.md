@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: both levels are signed off (SIGNOFF PASS): the partition `roi_sector` on its seventh build (29 checks), the top `cebalrai_roi` on its fifth build (30 checks, run with `--record`).** The top's fifth build (`runs/cebalrai_roi-route-5.rst`) is the fourth build's routed database taken through a second ECO pass and an antenna pass, all by `make` in one build folder. Two of the project's own checks still fail on it: flat timing across both levels (hold in every mode at the partitions' `clk_sys` to `clk_core` synchronizers, and setup -0.189 ns on top registers where sign-off's hierarchical timing passes) and the rate-switch netlist run (short `clk_core` phases, 4.148 ns at the top's registers against 4.3 ns). Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not made. One `make -j2 release` (`make signoff` with the release bars) runs from a clean checkout of d157b41, begun with an empty build folder and resumed from its stage stamps in a later session. Its partition was rebuilt to the recorded figures (setup +0.259 ns, hold +0.021 ns) and passed `signoff run --release` twice (SIGNOFF PASS, 29 checks). On resuming, every stage of the top was rebuilt from synthesis, because the top's variable file had been written before the partition's views existed (fixed in the Makefile since). The rebuilt top repeated the fourth build's detailed routing again, including its last two hours at the north-west corner of `u_sector0` (`runs/cebalrai_roi-route-tail-1.rst`), and was stopped in its antenna rounds at the session's end. The route stage writes its stamp only when it has finished, so in the next session it started again from the tree stage's database. It was stopped again in its antenna rounds (17 violations), and it is not resumed, because its rate-switch netlist run is known to fail (`signoff/pending`). The clean run now comes from the branch `next` described under Known weaknesses. From an empty build folder at commit 5766c8a, `make -j2 cts-cebalrai_roi signoff-roi_sector SIGNOFF_FLAGS=--release` built the partition, which passed `signoff run --release` (SIGNOFF PASS, 29 checks), and took the top through its tree stage. The partition's Liberty views and LEF and the top's synthesis and tree-stage databases are byte-identical to those of the build that `next` was developed in; the partition's GDS differs only in its timestamps. That checkout has since moved to the route-stage changes of `next` (1cd6567), which leave the earlier stages' stamps unchanged. Its route stage has now run to its end in one session (5 h 45 min at four threads): 0 overflow, 0 router violations at the sixteenth iteration, and 166 antenna nets left to the ECO's rounds (`runs/cebalrai_roi-route-6.rst`). The ECO began after it and was stopped at the session's end before its stamp was written. The ECO, sign-off and the project's checks are still ahead. Release 1.0 waits for them.
+**Status: both levels are signed off (SIGNOFF PASS), the partition `roi_sector` on its seventh build (29 checks) and the top `cebalrai_roi` on its fifth build (30 checks, run with `--record`). The figures in the table below are those builds', unless a row names the clean run. Release 1.0 is not made.** The clean run comes from branch `next`, now merged into the main line: the inverter-pair clock distribution, the partition with 0.3 ns of `clk_sys` to `clk_core_reduced` hold uncertainty, the trunk routing rule, and a closing pass after the antenna pass. It was built by `make` alone in one build folder, begun empty at 5766c8a, at `NUM_CORES` = 4. Each later commit reran only the stages whose inputs it changed. Its partition passed `signoff run --release` (SIGNOFF PASS, 29 checks). Its top went from RTL to GDS (`runs/cebalrai_roi-route-6.rst`, `runs/cebalrai_roi-route-7.rst`). The first `--release` sign-off of that top failed `slack`: setup -0.180 ns, on a path that took the second ECO pass's repeaters after that pass had timed it, and shift hold -0.005 ns. The new closing pass fixed both. The second `--release` run on the top passes 29 checks, DRC and LVS with the kit's decks among them: setup +0.035 ns and hold +0.056 ns. It fails only `record`, with 1,224 excepted endpoints against the 1,220 recorded for the fifth top. The check asks for a sign-off run with `--record` of its own after a change that moves the figures, and then a release run. Neither fitted in the session, so the clean run's top is not yet signed off. On that build the project's checks for scan, four-state, utilization, clocks, hand-off views, models and pins pass. Three fail: flat timing (setup -0.345 ns, hold -0.175 ns), the clock-duty check (least group root 4.300 ns, 0.5 ps short), and, on the database before the closing pass, the rate-switch netlist run (4.258 ns in the partitions at slow against 4.3 ns). Every open item stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Six have been made since:
 
@@ -67,6 +67,8 @@ These were found by tests, probes or reasoning and are not closed:
 - Mutants 13, 20 and 27 at the top are equivalent, and 95 and 97 are equivalent while `scan_mode` is low; the capture-mode case does not reach them (testbench manual). The capture-mode case catches mutant 101 only while some doublet link is busy when `clk_scan` stops.
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
+- The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's second pass still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
+- The partition's timing view reads 0.137 ns optimistic at `u_sector1/par_tol_col[0]` against flat timing through the partition (`runs/cebalrai_roi-route-7.rst`). That is one cause of flat timing's misses where hierarchical sign-off passes. It has not been traced to its source.
 - The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool). It also pairs the track buffer's new output register with the hit writer's word register, and two adjacent six-line blocks of the bench, by shape alone, and the two rate-switch stop cases of `reset_sys`, which differ only in where the second pulse falls; they were left as written.
 
 ## Building
