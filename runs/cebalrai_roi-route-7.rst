@@ -83,3 +83,4 @@ Not reached
 -----------
 
 The first sign-off was stopped in its DRC and LVS decks; ``drc``, ``lvs``, ``ir``, ``macros``, ``mutants``, ``faults``, ``levels``, ``record`` and the rest of its checks did not report on that database.
+The copies of the second sign-off's layout and parasitics that the checks read were compared byte for byte with the sign-off folder after its run and are the same.
