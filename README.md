@@ -63,7 +63,7 @@ These were found by tests, probes or reasoning and are not closed:
 - The top's last setup paths were closed at the ECO, not at placement, and the margin is small (+0.038 ns at sign-off): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
-- The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), but no routed top with this tree has reached the end of its ECO, or sign-off, flat timing or the rate-switch run.
+- The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). Its netlist run of the rate switch reads 4.347 ns at the root, 4.278 ns at the top's registers and 4.258 ns in the partitions at slow: still short of 4.3 ns, by the partitions' own trees and the top's register trees.
 - Mutants 13, 20 and 27 at the top are equivalent, and 95 and 97 are equivalent while `scan_mode` is low; the capture-mode case does not reach them (testbench manual). The capture-mode case catches mutant 101 only while some doublet link is busy when `clk_scan` stops.
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
