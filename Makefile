@@ -48,7 +48,7 @@ ci: lint check bench early floorplan-check
 # full sign-off from a clean checkout: every level to gds, then the command at each level
 # The project's scripts read the command's netlists and parasitics, so they run after it, and every step
 # runs even when one before it fails.
-PROJECT_CHECKS = check-flat-timing check-clocks check-utilization check-fourstate check-scan check-rateswitch
+PROJECT_CHECKS = check-flat-timing check-clocks check-utilization check-fourstate check-scan check-rateswitch check-clock-duty check-kit-views
 
 # Each level's sign-off runs once that level is built and keeps its verdict in SIGNOFF_VERDICT, so that
 # with `make -j2 signoff` the partition's sign-off runs while the top is built. The top's sign-off waits

@@ -30,7 +30,21 @@ if {![info exists ::env(PDK_ROOT)]} {
   check_fail "PDK_ROOT is not set"
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+# Standard cells: CELL_VIEWS=flow (the default) reads the copy of the kit's
+# views that the flow and sign-off read, in the flow's platform folder (revision
+# 0.1.3); CELL_VIEWS=kit reads the kit's own (revision 0.1.4), whose input
+# pins carry capacitance ranges that the timer takes at their upper end on late
+# paths and at their lower end on early ones. The two differ in nothing else
+# that times a path (delay tables within 0.3%).
+set check_cell_views flow
+if {[info exists ::env(CELL_VIEWS)]} {
+  set check_cell_views [need_env CELL_VIEWS {flow kit}]
+}
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set check_cell_lib [dict get [list flow $flow_home/platforms/ihp-sg13g2/lib kit $kit/sg13g2_stdcell/lib] \
+  $check_cell_views]/sg13g2_stdcell_$cell_corner.lib
+read_liberty [need_file $check_cell_lib]
+puts "$check_name: standard cells from $check_cell_lib"
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty [need_file $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]
 }
@@ -59,7 +73,6 @@ if {[info exists ::env(CHECK_ODB)]} {
     if {[info exists ::env(CHECK_ESTIMATE)]} {
       set estimate [need_env CHECK_ESTIMATE {placement global_routing}]
     }
-    set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
     source [need_file $flow_home/platforms/ihp-sg13g2/setRC.tcl]
     if {[catch {estimate_parasitics -$estimate} message]} {
       check_fail "cannot estimate parasitics from the $estimate: $message"

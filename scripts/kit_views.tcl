@@ -15,12 +15,20 @@ proc need_file {path} {
   return $path
 }
 
-# the kit's standard cells and both SRAMs at one corner
+# The kit's standard cells and both SRAMs at one corner. The standard cells are
+# the copy of the kit's views that the flow and sign-off read, in the flow's
+# platform folder (revision 0.1.3), or with CELL_VIEWS=kit the kit's own
+# (revision 0.1.4), whose input pins carry capacitance ranges.
 proc read_corner_views {corner} {
   set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
   set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
   set kit [need_env PDK_ROOT]/ihp-sg13g2/libs.ref
-  read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+  set views flow
+  if {[info exists ::env(CELL_VIEWS)]} {
+    set views [need_env CELL_VIEWS {flow kit}]
+  }
+  set cells [dict get [list flow [need_env FLOW_HOME]/platforms/ihp-sg13g2/lib kit $kit/sg13g2_stdcell/lib] $views]
+  read_liberty [need_file $cells/sg13g2_stdcell_$cell_corner.lib]
   foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_liberty [need_file $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib]
   }
