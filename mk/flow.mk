@@ -47,6 +47,20 @@ previous.close = antenna
 previous.finish.cebalrai_roi = close
 previous.abstract = finish
 
+# The partition's views for the top's closing pass and sign-off (write_sector_view.tcl), one corner a
+# session, beside the flow's own. The capacitance is scaled as sign-off scales it, as in the closing pass.
+c_scale.slow = 1.12
+c_scale.typ = 1
+c_scale.fast = 0.88
+sector_view = $(abspath $(call results,roi_sector))/roi_sector_$(1).signoff.lib
+stamp_files.roi_sector.abstract = scripts/write_sector_view.tcl scripts/kit_views.tcl
+after.roi_sector.abstract = $(foreach corner,slow typ fast,\
+	VIEW_CORNER=$(corner) VIEW_C_SCALE=$(c_scale.$(corner)) VIEW_RESULTS=$(abspath $(call results,roi_sector)) \
+	VIEW_DESIGN=roi_sector VIEW_OUT=$(call sector_view,$(corner)) \
+	openroad -no_splash -no_init -threads $(NUM_CORES) -exit scripts/write_sector_view.tcl \
+	> $(abspath $(FLOW_BUILD))/roi_sector/logs/ihp-sg13g2/roi_sector/base/signoff_view_$(corner).log && \
+	test -f $(call sector_view,$(corner)) &&) true
+
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
@@ -122,23 +136,28 @@ after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco
 # session replays those edits, repairs full-mode setup by sizing and hold
 # (eco_close.tcl), and routes the changed nets with its rounds of diodes.
 stamp_files.cebalrai_roi.close = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
-	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc
+	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc \
+	flow/cebalrai_roi/sector_views.sh scripts/write_sector_view.tcl scripts/kit_views.tcl
 close_results = $(call eco_results,cebalrai_roi)
 # close_scale CORNER FACTOR: the extraction with its capacitance unit scaled, which must be found and changed
 # (no dollar sign: the recipe is expanded twice)
 close_scale = sed 's/^\*C_UNIT 1 PF */*C_UNIT $(2) PF/' $(close_results)/5_4_eco4_in.spef > $(close_results)/5_4_eco4_$(1).spef && \
 	grep -qx '\*C_UNIT $(2) PF' $(close_results)/5_4_eco4_$(1).spef
 close_shift = $(close_results)/5_4_eco4_shift_$(1).tcl
+# The closing pass times the partitions by the views that sign-off reads (sector_views.sh), whose input
+# checks hold the derates: the flat timing of the clean run's sign-off netlists missed setup by 0.053 ns
+# at u_sector1/tolerance_col[0], where the flow's view, without them, let sign-off pass by 0.035 ns.
+close_views = $(CURDIR)/flow/cebalrai_roi/sector_views.sh $(abspath $(call vars_file,cebalrai_roi))
 after.cebalrai_roi.close = $(call eco_step,cebalrai_roi,common/eco_extract.tcl,5_4_eco3.odb,5_4_eco4_in.spef) && \
-	$(call close_scale,slow,1.12) && $(call close_scale,fast,0.88) && \
+	$(call close_scale,slow,$(c_scale.slow)) && $(call close_scale,fast,$(c_scale.fast)) && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_close_shift.tcl,5_4_eco3.odb,5_4_eco4_shift_fast.tcl,\
-		ECO_SPEF=$(close_results)/5_4_eco4_fast.spef ECO_CORNER=fast) && \
+		ECO_SPEF=$(close_results)/5_4_eco4_fast.spef ECO_CORNER=fast $(close_views)) && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_close_shift.tcl,5_4_eco3.odb,5_4_eco4_shift_slow.tcl,\
-		ECO_SPEF=$(close_results)/5_4_eco4_slow.spef ECO_CORNER=slow ECO_REPLAY="$(call close_shift,fast)") && \
+		ECO_SPEF=$(close_results)/5_4_eco4_slow.spef ECO_CORNER=slow ECO_REPLAY="$(call close_shift,fast)" $(close_views)) && \
 	$(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco3.odb,5_4_eco4.odb,\
 		ECO_SPEF=$(close_results)/5_4_eco4_in.spef ECO_SPEF_SLOW=$(close_results)/5_4_eco4_slow.spef \
 		ECO_SPEF_FAST=$(close_results)/5_4_eco4_fast.spef ECO_REPLAY="$(call close_shift,fast) $(call close_shift,slow)" \
-		ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_close.tcl) && \
+		ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_close.tcl $(close_views)) && \
 	cp $(close_results)/5_4_eco4.odb $(close_results)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps

@@ -20,7 +20,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "roi_sector"
 lef = "$sector_views/roi_sector.lef"
 gds = "$sector_views/6_final.gds"
-lib = { slow = "$sector_views/roi_sector_slow.lib", typical = "$sector_views/roi_sector_typ.lib", fast = "$sector_views/roi_sector_fast.lib" }
+# the views with the partition's derates in their input checks and sign-off's capacitance (scripts/write_sector_view.tcl)
+lib = { slow = "$sector_views/roi_sector_slow.signoff.lib", typical = "$sector_views/roi_sector_typ.signoff.lib", fast = "$sector_views/roi_sector_fast.signoff.lib" }
 
 [timing]
 max_delay_ns = 100.0
