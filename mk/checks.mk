@@ -139,9 +139,14 @@ sector-latency:
 # its own mode and corner, then the top's full-mode paths against its
 # reduced-mode model, which must fail. The partition's full and reduced
 # models are alike, so the top's pair is the one that can show a wrong mode.
+# Last, the partition's full-mode paths at slow against its model as
+# write_timing_model wrote it, without the derates in its input checks,
+# which must fail too.
 MODEL_CHECK_WORK = $(CHECKS_WORK)/models
 WRONG_MODE_WORK = $(MODEL_CHECK_WORK)/cebalrai_roi.full.slow
 WRONG_MODE_MODEL = $(HANDOFF)/cebalrai_roi/cebalrai_roi.reduced.slow.lib
+UNFOLDED_WORK = $(MODEL_CHECK_WORK)/roi_sector.full.slow
+UNFOLDED_MODEL = $(HANDOFF)/logs/roi_sector.full.slow.lib.unshifted
 
 .PHONY: check-models check-pins
 check-models:
@@ -166,6 +171,13 @@ check-models:
 		echo "wrong mode: $$(tail -n 1 $(MODEL_CHECK_WORK)/wrong_mode.log), as it must"; \
 	else \
 		echo "wrong mode: the reduced-mode model passed the full-mode paths"; failed=1; \
+	fi; \
+	CHECK_LEVEL=roi_sector CHECK_WORK=$(UNFOLDED_WORK) CHECK_MODEL=$(UNFOLDED_MODEL) \
+		sta -no_splash -threads $(NUM_CORES) -exit scripts/model_check.tcl > $(MODEL_CHECK_WORK)/without_derates.log 2>&1; \
+	if [ $$? = 1 ] && grep -q '^FAIL ' $(MODEL_CHECK_WORK)/without_derates.log; then \
+		echo "without derates: $$(tail -n 1 $(MODEL_CHECK_WORK)/without_derates.log), as it must"; \
+	else \
+		echo "without derates: the model without the derates passed"; failed=1; \
 	fi; \
 	if [ $$failed = 0 ]; then echo "check-models: PASS"; else echo "check-models: FAIL, logs in $(MODEL_CHECK_WORK)"; exit 1; fi
 

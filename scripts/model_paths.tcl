@@ -19,9 +19,8 @@ set ::clock_tree_built 1
 source_without_clock_drivers constraints/$level.$mode.sdc [need_env CHECK_CLOCK_SLEW]
 set_propagated_clock [all_clocks]
 
-# the models are written without derates
-unset_timing_derate
-
+# The models hold the derates in their input checks, and the checking
+# session derates their delay arcs as the constraints' derates say
 # parasitics after the constraints, as sign-off reads them
 read_parasitics $signoff_out/$level/parasitics/$cell_corner.spef
 
@@ -40,7 +39,7 @@ foreach line [split [string map [list \\\n { }] [read $file]] \n] {
     lappend kept $line
   } elseif {[regexp {^set_clock_uncertainty .* (\S+)$} $line -> clock] && ![dict exists $masters $clock]} {
     lappend kept $line
-  } elseif {[regexp {^(set_load|set_input_transition) } $line]} {
+  } elseif {[regexp {^(set_load|set_input_transition|set_timing_derate) } $line]} {
     lappend kept $line
   }
 }

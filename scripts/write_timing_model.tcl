@@ -23,9 +23,6 @@ if {$removed ne {}} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# no derates, which write_timing_model sets aside in any case
-unset_timing_derate
-
 # The model adds the integrator's load to each output, so the SDC's load is
 # taken off. The parasitics are read again after every load change, because
 # the timer keeps the reduced nets that it made while the SDC was read, and
@@ -33,5 +30,12 @@ unset_timing_derate
 set_load 0 [all_outputs]
 read_parasitics [need_env HANDOFF_SPEF]
 
-write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $out
-puts "wrote $out"
+# write_timing_model sets the derates aside, so they are folded into the
+# input checks afterwards (input_derate_shifts), as in the partition's views
+# for the top's sign-off; a reader derates the model's delay arcs itself. The
+# model as written stays in the logs folder beside the level's folder, where
+# check-models shows that it fails.
+set unshifted [file join [file dirname [file dirname $out]] logs [file tail $out].unshifted]
+write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $unshifted
+set arcs [shift_check_arcs $unshifted $out [input_derate_shifts $unshifted]]
+puts "wrote $out, $arcs check values moved by the derates"
