@@ -167,7 +167,7 @@ Each mode's SDC is the committed constraint file of that mode, read as sign-off 
 Timing models
 -------------
 
-A model is written for each mode and corner in an OpenROAD session of its own, because with several corners loaded every view receives the slow corner's delays. The session reads sign-off's final database and the parasitics of its corner, reads the mode's constraints, propagates every clock and writes the model with ``write_timing_model``. The top's models contain the partitions as their own models of the same mode and corner.
+A model is written for each mode and corner in an OpenROAD session of its own, because with several corners loaded every view receives the slow corner's delays. The session reads sign-off's final database and the parasitics of its corner, with the standard-cell views that sign-off reads (the flow platform's copy of the kit's views, revision 0.1.3), reads the mode's constraints, propagates every clock and writes the model with ``write_timing_model``. The top's models contain the partitions as their own models of the same mode and corner.
 
 The sessions differ from sign-off in four points, each because of how ``write_timing_model`` works:
 
@@ -176,7 +176,7 @@ setting                            reason
 ================================== ===================================================================
 no driving cell on clock ports     the driving cell's delay would be counted into every arc
 0.15 ns transition on clock ports  stands for the integrator's clock driver, at sign-off's limit on clock slew
-no on-chip variation derates       ``write_timing_model`` sets them aside whatever the SDC holds
+derates folded in afterwards       ``write_timing_model`` sets the SDC's derates aside (below)
 no load on outputs                 the model adds the integrator's load, and the SDC's would be counted twice
 ================================== ===================================================================
 
@@ -184,12 +184,12 @@ The parasitics are read again after the loads are removed, because the timer kee
 
 Each model contains setup and hold checks from the data inputs to the clock pins, clock-to-output arcs with tables over the output load, and the insertion of each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The models must be timed with propagated clocks, since the insertion is otherwise left out of the clock-to-output arcs. A clock that the constraints create on an inner pin has no pin on the model, so at the top the registers of ``clk_core`` are timed from ``clk_pll`` in full mode and from ``clk_sys`` in reduced mode, the master that reaches them through the clock mux under case analysis. The partition's full and reduced models are alike, because its two modes differ only in periods and path exceptions.
 
-The integrator's own derates reach the model's delay arcs but not its setup and hold values. These values therefore lack the derate of the internal data and clock paths, which was worth 0.20 ns of setup slack and 0.19 ns of hold slack on the partition's worst ``win_data`` paths at the slow corner. An output's hold at the far end must be timed with care, because the model gives each output only its latest arrival.
+The integrator's own derates reach the model's delay arcs but not its setup and hold values, and ``write_timing_model`` leaves the derates out of those values. After the model is written, the session therefore measures, for each data input that the model checks, how much the constraints' 5% derates take off that input's setup and hold slack inside the level (with an input delay of zero against the input's clock), and adds those figures to the input's setup and hold values. On the partition that moves the values by up to 0.119 ns at slow, 0.075 ns at typical and 0.050 ns at fast. The integrator applies the same 5% derates to the model's delay arcs (clock-to-output and the clock pins' insertion), as the constraint files do. An output's hold at the far end must be timed with care, because the model gives each output only its latest arrival.
 
 Model check
 ~~~~~~~~~~~
 
-``make check-models`` compares each model with the final database and its parasitics at the same mode and corner, under the same settings. For each clock it takes the worst setup and the worst hold path from a data input to a register and the worst setup path from a register to an output. The model's slack is found in ``sta`` on a wrapper netlist that holds the model as its only cell, with the input arrivals and output required times of the netlist's paths. Every model's slack must agree with the netlist's within 30 ps. The check then times the partition's full-mode paths with its shift-mode model, which must fail.
+``make check-models`` compares each model with the final database and its parasitics at the same mode and corner, under the same settings and the constraints' derates. For each clock it takes the worst setup and the worst hold path from a data input to a register and the worst setup path from a register to an output. The model's slack is found in ``sta`` on a wrapper netlist that holds the model as its only cell, with the input arrivals and output required times of the netlist's paths and the same derates on the model's delay arcs. Every model's slack must agree with the netlist's within 30 ps. The check then times the top's full-mode paths with its reduced-mode model, and the partition's full-mode paths at slow with its model as ``write_timing_model`` wrote it, before the derates were added; both must fail.
 
 Resets
 ------
