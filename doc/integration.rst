@@ -126,7 +126,7 @@ limit, ``clk_ro`` and ``clk_cfg``                   2.7          2.7
 
 Skew is limited to 0.6 ns for ``clk_core`` in both rate modes, 0.8 ns for ``clk_sys`` and 0.5 ns for ``clk_ro`` and ``clk_cfg``, over the registers and SRAM clock pins of the top and the four partitions (the plan, section Clock trees).
 
-The measured insertion and skew of the routed top are given in the run record cebalrai_roi route 4. There ``clk_core`` reaches 4.694 ns with 0.513 ns of skew and ``clk_sys`` 4.355 ns with 0.314 ns at the slow corner, and 1.990 and 1.885 ns with 0.238 and 0.172 ns at the fast corner, within every limit. The timing models carry the as-built insertion of each clock pin, and chip timing should use those figures rather than the budget.
+The measured insertion and skew of the release 1.0 top are given in the run record cebalrai_roi route 8 (``make check-clocks`` on its sign-off netlists). There ``clk_core`` reaches 4.051 ns with 0.348 ns of skew and ``clk_sys`` 3.922 ns with 0.349 ns at the slow corner, and 1.834 and 1.752 ns with 0.204 and 0.166 ns at the fast corner, within every limit. The timing models carry the as-built insertion of each clock pin, and chip timing should use those figures rather than the budget.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -255,13 +255,15 @@ Chain ``2N`` and ``2N + 1`` belong to ``u_sectorN`` for N from 0 to 3 (the inter
 Results
 -------
 
-The views, the model check and the pin check were run on the current routed databases and sign-off outputs of both levels.
+The views, the model check and the pin check were run on the databases and sign-off outputs of release 1.0 (run record cebalrai_roi route 8).
 
 ============================ =================================================================
 check                        result
 ============================ =================================================================
-model check                  18 models, 111 paths, largest difference 10 ps
-wrong-mode model             the top's reduced model misses the ``clk_pll`` arc to ``scan_out``
+model check                  18 models, 111 paths, largest difference 4 ps
+wrong-mode model             the top's reduced model fails one of the 10 full-mode paths
+model without derates        the partition's full slow model as written fails 4 of 6 paths,
+                             by up to 0.100 ns at its inputs
 pin order                    both levels pass
 swapped pair                 fails at north position 132, as it must
 ============================ =================================================================
@@ -271,19 +273,18 @@ The partition's current database has ``clk_core`` and ``clk_sys`` on its west ed
 Known limits
 ------------
 
-The partition is signed off and the top is not. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+Both levels are signed off, and release 1.0 is made (``runs/release-1.0.rst``). The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
 
 ======================================= ===================================================================================
 open item                               effect at integration
 ======================================= ===================================================================================
-full-mode setup at the slow corner      Six paths inside the top's merge miss 115 MHz by up to 0.066 ns at the slow
-                                        corner. The models' arcs at the pins do not show this.
-slew and capacitance                    Sixteen pins of the top exceed the kit's slew limit and four its capacitance
-                                        limit at the slow corner, and three clock pins see 169 ps at the typical corner.
-``clk_core`` phase                      The netlist simulation of the rate switch with slow delays sees ``clk_core`` phases
-                                        down to 4.128 ns at the registers, so the minimum phase of 4.3 ns is not met.
-flat timing                             Timing both levels flat shows hold misses on the partitions' ``clk_sys`` to
-                                        ``clk_core`` synchronizer inputs in the reduced and shift modes (up to 0.287 ns),
-                                        because the on-chip variation of the two separate trunks was not allowed for
-                                        inside the partition.
+``clk_core`` phase                      The netlist simulation of the rate switch with slow delays sees ``clk_core`` low
+                                        phases down to 4.228 ns at the partitions' registers and 4.288 ns at the top's,
+                                        against the minimum phase of 4.3 ns. The static duty check misses its budget by
+                                        0.2 ps at one group root at slow.
+standard-cell views                     The block is signed off, and its models written, on the copy of the kit's
+                                        standard-cell views that the flow carries (revision 0.1.3). On the kit's own
+                                        revision 0.1.4, whose input pins carry capacitance ranges, flat timing misses
+                                        setup by 0.342 ns and hold by 0.175 ns. Chip timing on revision 0.1.4 will see
+                                        such misses inside the block that its models do not show.
 ======================================= ===================================================================================

@@ -148,6 +148,15 @@ WRONG_MODE_MODEL = $(HANDOFF)/cebalrai_roi/cebalrai_roi.reduced.slow.lib
 UNFOLDED_WORK = $(MODEL_CHECK_WORK)/roi_sector.full.slow
 UNFOLDED_MODEL = $(HANDOFF)/logs/roi_sector.full.slow.lib.unshifted
 
+# model_bad_case LEVEL WORK MODEL LOG LABEL: the paths in WORK against MODEL, which must fail
+model_bad_case = CHECK_LEVEL=$(1) CHECK_WORK=$(2) CHECK_MODEL=$(3) \
+		sta -no_splash -threads $(NUM_CORES) -exit scripts/model_check.tcl > $(MODEL_CHECK_WORK)/$(4).log 2>&1; \
+	if [ $$? = 1 ] && grep -q '^FAIL ' $(MODEL_CHECK_WORK)/$(4).log; then \
+		echo "$(5): $$(tail -n 1 $(MODEL_CHECK_WORK)/$(4).log), as it must"; \
+	else \
+		echo "$(5): $(3) passed paths that it must fail"; failed=1; \
+	fi;
+
 .PHONY: check-models check-pins
 check-models:
 	@failed=0; \
@@ -165,20 +174,8 @@ check-models:
 			done; \
 		done; \
 	done; \
-	CHECK_LEVEL=cebalrai_roi CHECK_WORK=$(WRONG_MODE_WORK) CHECK_MODEL=$(WRONG_MODE_MODEL) \
-		sta -no_splash -threads $(NUM_CORES) -exit scripts/model_check.tcl > $(MODEL_CHECK_WORK)/wrong_mode.log 2>&1; \
-	if [ $$? = 1 ] && grep -q '^FAIL ' $(MODEL_CHECK_WORK)/wrong_mode.log; then \
-		echo "wrong mode: $$(tail -n 1 $(MODEL_CHECK_WORK)/wrong_mode.log), as it must"; \
-	else \
-		echo "wrong mode: the reduced-mode model passed the full-mode paths"; failed=1; \
-	fi; \
-	CHECK_LEVEL=roi_sector CHECK_WORK=$(UNFOLDED_WORK) CHECK_MODEL=$(UNFOLDED_MODEL) \
-		sta -no_splash -threads $(NUM_CORES) -exit scripts/model_check.tcl > $(MODEL_CHECK_WORK)/without_derates.log 2>&1; \
-	if [ $$? = 1 ] && grep -q '^FAIL ' $(MODEL_CHECK_WORK)/without_derates.log; then \
-		echo "without derates: $$(tail -n 1 $(MODEL_CHECK_WORK)/without_derates.log), as it must"; \
-	else \
-		echo "without derates: the model without the derates passed"; failed=1; \
-	fi; \
+	$(call model_bad_case,cebalrai_roi,$(WRONG_MODE_WORK),$(WRONG_MODE_MODEL),wrong_mode,wrong mode) \
+	$(call model_bad_case,roi_sector,$(UNFOLDED_WORK),$(UNFOLDED_MODEL),without_derates,without derates) \
 	if [ $$failed = 0 ]; then echo "check-models: PASS"; else echo "check-models: FAIL, logs in $(MODEL_CHECK_WORK)"; exit 1; fi
 
 # pin order of both levels' routed databases, then a swapped pair, which must fail

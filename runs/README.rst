@@ -28,6 +28,8 @@ cebalrai_roi grt trunk 1       global route   +0.003     n/a        -0.166     0
 cebalrai_roi route tail 2      detailed route n/a        n/a        n/a        0          in record n/a
 cebalrai_roi route 6           detailed route -0.360     n/a        -0.040     0          0         n/a
 cebalrai_roi route 7           GDS            +0.035     0          +0.056     0          0         713,836 um2
+cebalrai_roi views 1           timing probes  n/a        n/a        n/a        n/a        n/a       n/a
+cebalrai_roi route 8           GDS            +0.113     0          +0.056     0          0         713,867 um2
 ============================== ============== ========== ========== ========== ========== ========= ==============
 
 WNS and hold are at the slow corner in full mode, except the hold of a routed level, which is the worst over all modes and corners. Slacks of routed runs are sign-off's, on extracted parasitics, except route 6, whose slacks are the ECO's first reading of the routed database before it was stopped. DRC is the router's count. The kit's DRC deck passes on the sixth partition build and later ones; on the top see each route record. Each run that decided something has its own record in this folder.
