@@ -84,3 +84,15 @@ Not reached
 
 The first sign-off was stopped in its DRC and LVS decks; ``drc``, ``lvs``, ``ir``, ``macros``, ``mutants``, ``faults``, ``levels``, ``record`` and the rest of its checks did not report on that database.
 The copies of the second sign-off's layout and parasitics that the checks read were compared byte for byte with the sign-off folder after its run and are the same.
+
+Record and release runs on this build
+-------------------------------------
+
+In the session after, ``signoff run signoff/cebalrai_roi.toml -j 4 --record`` on this build gave SIGNOFF PASS (29 checks) and wrote its figures to runs/signoff.csv (commit 3d2197d). ``make -o signoff-roi_sector signoff-cebalrai_roi SIGNOFF_FLAGS=--release`` at 3d2197d, with the lock compared, then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS cebalrai_roi: 31 passed; not applicable: frozen, rebuilt, faults
+   figures: cell_area_um2=7.1384e+05 power_mw=120.78 setup_slack_ns=0.034643 hold_slack_ns=0.056008 excepted_endpoints=1224
+
+The netlist and database that this release run wrote are the same bytes as those the checks above read, and its parasitics differ only in their date line. Read again on them with the standard-cell views that sign-off reads (``make check-flat-timing``, which read the kit's own views until 7b4efe7), flat timing fails at one endpoint only: setup -0.053 ns at ``u_sector1/tolerance_col[0]`` (run record cebalrai_roi views 1). This build was not made release 1.0: route 8, on the same build folder with the partition views that close that endpoint, was (``runs/release-1.0.rst``).

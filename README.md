@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: both levels are signed off (SIGNOFF PASS), the partition `roi_sector` on its seventh build (29 checks) and the top `cebalrai_roi` on its fifth build (30 checks, run with `--record`). The figures in the table below are those builds', unless a row names the clean run. Release 1.0 is not made.** The clean run comes from branch `next`, now merged into the main line: the inverter-pair clock distribution, the partition with 0.3 ns of `clk_sys` to `clk_core_reduced` hold uncertainty, the trunk routing rule, and a closing pass after the antenna pass. It was built by `make` alone in one build folder, begun empty at 5766c8a, at `NUM_CORES` = 4. Each later commit reran only the stages whose inputs it changed. Its partition passed `signoff run --release` (SIGNOFF PASS, 29 checks). Its top went from RTL to GDS (`runs/cebalrai_roi-route-6.rst`, `runs/cebalrai_roi-route-7.rst`). The first `--release` sign-off of that top failed `slack`: setup -0.180 ns, on a path that took the second ECO pass's repeaters after that pass had timed it, and shift hold -0.005 ns. The new closing pass fixed both. The second `--release` run on the top passes 29 checks, DRC and LVS with the kit's decks among them: setup +0.035 ns and hold +0.056 ns. It fails only `record`, with 1,224 excepted endpoints against the 1,220 recorded for the fifth top. The check asks for a sign-off run with `--record` of its own after a change that moves the figures, and then a release run. Neither fitted in the session, so the clean run's top is not yet signed off. On that build the project's checks for scan, four-state, utilization, clocks, hand-off views, models and pins pass. Three fail: flat timing (setup -0.345 ns, hold -0.175 ns), the clock-duty check (least group root 4.300 ns, 0.5 ps short), and, on the database before the closing pass, the rate-switch netlist run (4.258 ns in the partitions at slow against 4.3 ns). Every open item stands in `signoff/pending` with its figure and cause.
+**Status: release 1.0 is made (`runs/release-1.0.rst`), built from commit 114aa84. Both levels pass `signoff run --release` (SIGNOFF PASS): the partition `roi_sector` (29 checks) and the top `cebalrai_roi` (31 checks, the lock and the record compared). The figures in the table below are this build's unless a row says otherwise.** The build is the clean run of the main line: one build folder, begun empty at 5766c8a and built by `make` alone at `NUM_CORES` = 4, each later commit rerunning only the stages whose inputs it changed (`runs/cebalrai_roi-route-6.rst` to `runs/cebalrai_roi-route-8.rst`). Its last change gives the top's closing pass and sign-off timing views of the partition with the on-chip-variation derates folded into their input checks and sign-off's scaled capacitance; the flow's own views leave both out (`runs/cebalrai_roi-views-1.rst`). With them the top's setup at sign-off rose from +0.035 to +0.113 ns, and flat timing of both levels now passes in every mode and corner. The project's checks for flat timing, clocks, utilization, four-state, scan, hand-off views, models and pins pass on this build. Three items stay open, each in `signoff/pending` with its figure and cause: the netlist simulation of the rate switch (4.228 ns in the partitions at slow against 4.3 ns), the static clock-duty check (0.2 ps over its budget at one group root at slow), and timing on the kit's own standard-cell views (revision 0.1.4), which neither the flow nor sign-off reads (flat setup -0.342 ns).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Six have been made since:
 
@@ -15,7 +15,7 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | 6d70ed9 | the track buffer's FIFO output is registered | top sign-off of the third build: full-mode setup -0.186 ns from the FIFO's read pointer to the extrapolator's input register |
 | bab3243 | the router's tag compare for that marker is registered one cycle ahead from both tags' next values | the third routed top left the router's window registers +0.100 ns at slow, and the compare adds about 0.8 ns ahead of their selects |
 
-The partition and the top in the build that this README reports were made from the current RTL by `make` in one build folder; the top's ECO passes were rerun by `make` from its routed stage, which stayed up to date. A second checkout with an empty build folder rebuilt the partition to the same bytes; its top was not finished.
+The partition and the top of release 1.0 were made from the current RTL by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
 ![routed partition](runs/roi_sector_finish.png)
 
@@ -23,7 +23,7 @@ The partition and the top in the build that this README reports were made from t
 
 ## Targets and results
 
-Each figure names the run that made it. Sign-off figures are from `signoff run` on the build of this session (commit named in the closing commit's message); the top's figures come from one run with `-j 8`.
+Each figure names the run that made it. Sign-off figures are from the release runs of release 1.0 (`-j 4`), and the project's checks ran on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -32,26 +32,28 @@ Each figure names the run that made it. Sign-off figures are from `signoff run` 
 | bench on the RTL, both levels | every run passes | 12 of 12 runs pass, `reset_sys` with a second `rst_sys_n` inside the reset handshake; coverage and mutants pass | sign-off `bench`, `coverage`, `mutants` in CI (`make bench`), commit f8c0638 |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | passes at both levels; five survivors left at the top and none at the partition, each of the five argued equivalent in the testbench manual | sign-off `mutants` |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, DRC and LVS with the kit's decks included), run with `--record` after the power figure moved by 3% with the new bench cases' activity (19.625 against 19.029 mW) | partition sign-off of this session, commit 45c3e26 |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.259 ns (sign-off, extracted) | `runs/roi_sector-route-7.rst` |
-| partition hold, all corners | slack at least 0 | +0.021 ns worst (shift, fast) | `runs/roi_sector-route-7.rst` |
-| partition DRC and LVS (kit decks) | no error | pass, pass | `runs/roi_sector-route-7.rst` |
-| top global route | no overflow | 0 overflow (28.07% of the routing resources used) | `runs/cebalrai_roi-route-4.rst` |
-| top detailed route | no violation | 0 router violations and 0 antenna violations after the ECO passes; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-5.rst` |
-| top setup, slow corner | slack at least 0 | +0.038 ns (sign-off, full mode; `u_extrap/window_valid` to `u_router/win_data[211]`) | `runs/cebalrai_roi-route-5.rst` |
-| top hold, every mode | slack at least 0 | +0.052 ns worst (fast corner, every mode; sign-off) | `runs/cebalrai_roi-route-5.rst` |
-| top slew, capacitance | no miss | none at any corner; worst slew 0.587 ns against the SRAM's 0.595 ns | sign-off `electrical`, fifth routed top |
-| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 4.685 ns, 0.510 ns (slow); 1.991 ns, 0.243 ns (fast) | `make check-clocks`, fifth routed top |
-| clk_sys skew across the levels | 0.8 ns | 0.314 ns (slow), 0.172 ns (fast); insertion 4.355 ns | `make check-clocks` |
-| clock slew | 150 ps | 146.6 ps worst at the typical corner, 0 of 5,448 pins over | sign-off `clocks`, fifth routed top |
-| flat timing of both levels, every mode and corner | slack at least 0 | setup -0.189 ns (full, slow, 9 top registers); hold -0.045 ns (full, fast), -0.130 ns (reduced, slow), -0.077 ns (reduced, fast), -0.209 ns (shift, slow), -0.102 ns (shift, fast) | `make check-flat-timing`, fifth routed top |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 checks, DRC and LVS with the kit's decks included); lock compared at 114aa84 with `--only lock` | the clean run's partition release run (`runs/release-1.0.rst`) |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.188 ns (sign-off, extracted) | partition release run; `runs/roi_sector-route-8.rst` |
+| partition hold, all corners | slack at least 0 | +0.020 ns worst (shift, fast) | partition release run; `runs/roi_sector-route-8.rst` |
+| partition DRC and LVS (kit decks) | no error | pass, pass | partition release run |
+| top global route | no overflow | 0 overflow | `runs/cebalrai_roi-route-6.rst` |
+| top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-8.rst` |
+| top setup, slow corner | slack at least 0 | +0.113 ns (sign-off, full mode; `u_extrap/in_radius[30]` to `u_extrap/curv_high[39]`) | `runs/cebalrai_roi-route-8.rst` |
+| top hold, every mode | slack at least 0 | +0.056 ns worst (shift, fast; sign-off) | `runs/cebalrai_roi-route-8.rst` |
+| top slew, capacitance | no miss | none at any corner (sign-off `electrical`, 28 items) | `runs/cebalrai_roi-route-8.rst` |
+| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 4.051 ns, 0.348 ns (slow); 1.834 ns, 0.204 ns (fast) | `make check-clocks`, route 8 |
+| clk_sys skew across the levels | 0.8 ns | 0.349 ns (slow), 0.166 ns (fast); insertion 3.922 ns | `make check-clocks`, route 8 |
+| clock slew | 150 ps | 103.5 ps worst | sign-off `clocks`, route 8 |
+| flat timing of both levels, every mode and corner | slack at least 0 | passes: setup +0.105 ns (full, slow), hold +0.121 ns (slow) and +0.056 ns (fast) | `make check-flat-timing`, route 8 |
 | partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
-| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | RTL passes (4.347 ns); slow netlist (fifth routed top): 4.268 ns at the root, 4.148 ns at the top's registers and 4.178 ns in the partitions, almost all short low phases; fast netlist (fifth routed top): 4.328 ns at the root, 4.228 ns at the top's registers, 4.258 ns in the partitions |  `make check-rateswitch` |
-| four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate`, fifth routed top |
-| scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan`, fifth routed top |
-| hand-off views and their checks | every view; models agree with the netlist; pin order as specified | `make handoff`, `make check-models` and `make check-pins` pass on the fifth routed top (each check's bad case fails, as it must) | fifth routed top, after its sign-off |
-| top DRC and LVS (kit decks) | no error | pass, pass (in the full sign-off run) | sign-off `drc`, `lvs`, fifth routed top |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, DRC and LVS with the kit's decks included), run with `--record` | `runs/cebalrai_roi-route-5.rst`, commit b8d4898 |
+| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | **fails**: RTL passes (4.347 ns); slow netlist: 4.347 ns at the root, 4.288 ns at the top's registers, 4.228 to 4.268 ns in the partitions, short low phases; fast netlist: 4.337 ns at the root, 4.288 ns at the top's registers and in the partitions | `make check-rateswitch`, route 8 |
+| clk_core duty from static timing | 47 ps from a 50% source at every group root; partition pins in their window | **fails** at slow by 0.2 ps (4.300 ns at `u_test_mux_core_root_channel_east_buffer`); fast passes | `make check-clock-duty`, route 8 |
+| timing on the kit's own cell views (revision 0.1.4) | as above | **fails**: flat setup -0.342 ns, hold -0.175 ns (slow) and -0.101 ns (fast); clock duty -47.5 ps; rate switch 4.258 ns at slow | `make check-kit-views`, route 8 |
+| four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate`, route 8 |
+| scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan`, route 8 |
+| hand-off views and their checks | every view; models agree with the netlist; pin order as specified | `make handoff`, `make check-models` (18 models, 111 paths, within 4 ps) and `make check-pins` pass (each check's bad cases fail, as they must) | route 8, after its sign-off |
+| top DRC and LVS (kit decks) | no error | pass, pass | sign-off `drc`, `lvs`, route 8 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (31 checks, DRC and LVS with the kit's decks included, the lock and the record compared) | `runs/release-1.0.rst`, commit 114aa84 |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
 
@@ -59,16 +61,16 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 
 These were found by tests, probes or reasoning and are not closed:
 
-- Flat timing of both levels misses hold in the reduced and shift modes (-0.136 ns and -0.287 ns at slow) at the partitions' synchronizer inputs from `clk_sys` to `clk_core`. Both clocks part at the clock mux and reach each partition through separate trunks of about 3 ns, and the 5% on-chip variation on those takes about 0.3 ns that the partition never allowed for, because it was closed with both pins as ideal clocks. The fix is a hold uncertainty between the two clocks in the partition's reduced and shift constraints and a partition rebuild.
-- The top's last setup paths were closed at the ECO, not at placement, and the margin is small (+0.038 ns at sign-off): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
+- The top's last setup paths were closed at the ECO, not at placement, and the margin was small (+0.038 ns at sign-off on the fifth build): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
-- The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). Its netlist run of the rate switch reads 4.347 ns at the root, 4.278 ns at the top's registers and 4.258 ns in the partitions at slow: still short of 4.3 ns, by the partitions' own trees and the top's register trees.
+- The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
 - Mutants 13, 20 and 27 at the top are equivalent, and 95 and 97 are equivalent while `scan_mode` is low; the capture-mode case does not reach them (testbench manual). The capture-mode case catches mutant 101 only while some doublet link is busy when `clk_scan` stops.
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's second pass still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
-- The partition's timing view reads 0.137 ns optimistic at `u_sector1/par_tol_col[0]` against flat timing through the partition (`runs/cebalrai_roi-route-7.rst`). That is one cause of flat timing's misses where hierarchical sign-off passes. It has not been traced to its source.
+- The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
+- The partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`) are read by the top's closing pass and sign-off only. The top's stages before the closing pass still read the flow's own views, which leave the derates out and read the partition's extraction unscaled (0.10 ns optimistic at `u_sector1/par_tol_col[0]`), so the closing pass had to mend -0.25 ns there. Moving every stage to the new views reruns the top from synthesis, and was left for its next full build.
 - The duplicates tool, run on what came into the main line this session, also pairs 11 lines of `flow/cebalrai_roi/clock_regions.tcl` (510 to 520) with `eco_clock.tcl` (115 to 125), the same walk shape in `tests/cases/eco_clock_odd_inversion.tcl`, the two clock-duty bad cases with each other, and two six-line blocks within `clock_regions.tcl`. They are left as written, since sharing them would change the inputs of the tree and ECO stages and rerun the top.
 - The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool). It also pairs the track buffer's new output register with the hit writer's word register, and two adjacent six-line blocks of the bench, by shape alone, and the two rate-switch stop cases of `reset_sys`, which differ only in where the second pulse falls; they were left as written.
 
@@ -89,9 +91,10 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks; with `-j2` the partition's sign-off runs while the top is built |
 | `make release` | `make signoff` with the sign-off command's release bars (`signoff run --release`) |
 | `make handoff` | GDS, LEF, netlist, SPEF by corner, SDC by mode, Liberty by mode and corner, and the pin table of each level, in `build/handoff` |
-| `make check-models check-pins` | the timing models against the final databases, and the pin order of both levels, each with a case that must fail |
+| `make check-models check-pins` | the timing models against the final databases, with the wrong mode's model and a model without the derates as cases that must fail, and the pin order of both levels with a swapped pair that must fail |
 | `make check-flat-timing check-clocks check-utilization check-fourstate check-scan check-rateswitch` | the project's checks on the sign-off netlists (flat timing of both levels, clock insertion and skew across the levels, utilization and channels, four-state simulation, scan shift through every chain, rate switches on the routed netlist) |
 | `make check-clock-duty` | the change of the clk_core high phase at the partitions' pins and the top's group roots, and the inversions from each tree root to every clock sink, at slow and fast on the sign-off netlists, or with `CHECK_ODB` on a flow database of the top; `make check-clock-duty-cases` runs its two cases that must fail |
+| `make check-kit-views` | flat timing, clock duty and the rate switch again on the kit's own standard-cell views (revision 0.1.4); every other check, the hand-off models and sign-off read the copy in the flow's platform folder (revision 0.1.3), and `CELL_VIEWS=kit` moves a check or the hand-off models to the kit's |
 
 `NUM_CORES` (default 4) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
 
