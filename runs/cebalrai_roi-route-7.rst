@@ -1,5 +1,5 @@
 cebalrai_roi route 7: the clean run of branch next, from its ECO to sign-off
-===========================================================================
+============================================================================
 
 What was run
 ------------

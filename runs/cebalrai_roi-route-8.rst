@@ -1,5 +1,5 @@
 cebalrai_roi route 8: the clean run's top closed again on the partition views with derates
-=========================================================================================
+==========================================================================================
 
 What was run
 ------------

@@ -1,5 +1,5 @@
 cebalrai_roi views 1: flat against hierarchical timing, traced to the cell views and the partition's timing view
-==============================================================================================================
+================================================================================================================
 
 What was run
 ------------
@@ -50,7 +50,7 @@ Hierarchical timing with the new views, same copies: setup -0.04 ns at slow (aga
 A trap met on the way: a view written after a timing report in the same session counts the SDC's output load twice (clock-to-output arcs 0.10 to 0.19 ns too slow at slow). The flow's and the new writer's sessions write before any report.
 
 The top with the new views (run record cebalrai_roi route 8)
------------------------------------------------------------
+------------------------------------------------------------
 
 On a copy of the clean run's build folder, ``make finish-cebalrai_roi abstract-cebalrai_roi`` at a19ad3f (branch ``next``) reran the partition's abstract stage, which wrote the new views and the flow's own views again to the same bytes, and the top's closing pass, finish and abstract; every other stage of both levels was reported up to date. The closing pass, now timing the partitions by the new views, read setup -0.25 ns at ``u_sector1/par_tol_col[0]`` and -0.08 ns at ``u_sector3/win_data[55]`` on its scaled extraction and left +0.15 ns after sizing (7 cells new, resized or moved).
 

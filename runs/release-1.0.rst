@@ -28,7 +28,7 @@ What was run and passed
    figures: synth_cells=25853 cell_area_um2=7.1387e+05 wire_length_um=4.5231e+06 power_mw=120.77
             setup_slack_ns=0.11343 hold_slack_ns=0.056007 timed_endpoints=35825 excepted_endpoints=1224
 
-- Project checks, by their make targets on a copy of the top's record run's layout and parasitics folders (run record cebalrai_roi route 8; its netlist and database are the same bytes as the release run wrote, and its parasitics differ only in their date line): flat timing of both levels in every mode and corner, clock insertion and skew across the levels, utilization and channels, four-state simulation, scan shift through all ten chains, the hand-off views with the model check (18 models within 4 ps) and the pin check pass. Each of their bad cases fails, as it must.
+- Project checks, by their make targets on a copy of the top's record run's layout and parasitics folders (run record cebalrai_roi route 8; its netlist and database are the same bytes as the release run wrote, and its parasitics differ only in their date line): flat timing of both levels in every mode and corner, clock insertion and skew across the levels, utilization and channels, four-state simulation, scan shift through all ten chains, the hand-off views with the model check (18 models within 4 ps) and the pin check pass. The model check's two bad cases and the pin check's swapped pair fail, as they must.
 
 What stays open
 ---------------
