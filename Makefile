@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export NUM_CORES
 
 LEVELS := roi_sector cebalrai_roi
@@ -43,7 +43,24 @@ early: place-roi_sector netlist-cebalrai_roi
 	signoff run signoff/roi_sector.toml --early $(SECTOR_PLACED_ODB) -j $(NUM_CORES) --out build/signoff/roi_sector.early
 	signoff run signoff/cebalrai_roi.toml --early $(TOP_NETLIST) -j $(NUM_CORES) --out build/signoff/cebalrai_roi.early
 
-ci: lint check bench early floorplan-check
+ci: lint check check-verdict bench early floorplan-check
+
+# the verdict reader on written last lines of the command: pass.log must give PASS, every other case not
+VERDICT_CASES = tests/cases/signoff_verdict
+.PHONY: check-verdict
+check-verdict:
+	@test -f $(VERDICT_CASES)/pass.log -a -f $(VERDICT_CASES)/open.log || { echo "check-verdict: FAIL, no cases in $(VERDICT_CASES)"; exit 1; }
+	@failed=0; \
+	for case in $(VERDICT_CASES)/*.log; do \
+		got=$$($(call signoff_verdict,$$case)); \
+		if [ "$$(basename $$case)" = pass.log ]; then want=PASS; else want=other; fi; \
+		if { [ $$want = PASS ] && [ "$$got" = PASS ]; } || { [ $$want = other ] && [ "$$got" != PASS ]; }; then \
+			echo "$$case: $$got"; \
+		else \
+			echo "$$case: $$got, expected $$want"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "check-verdict: PASS"; else echo "check-verdict: FAIL"; exit 1; fi
 
 # full sign-off from a clean checkout: every level to gds, then the command at each level
 # The project's scripts read the command's netlists and parasitics, so they run after it, and every step
@@ -54,12 +71,17 @@ PROJECT_CHECKS = check-flat-timing check-clocks check-utilization check-fourstat
 # with `make -j2 signoff` the partition's sign-off runs while the top is built. The top's sign-off waits
 # for the partition's, so the two never run together.
 SIGNOFF_VERDICT = build/signoff-verdict
+# The command exits 0 for SIGNOFF OPEN and SIGNOFF PARTIAL as well, so the verdict is taken from its
+# last line, and only SIGNOFF PASS is written as PASS.
+signoff_verdict = verdict=$$(tail -n 1 $(1) 2>/dev/null | tr -d '\r'); \
+	case "$$verdict" in "SIGNOFF PASS "*) echo PASS ;; *) echo "$${verdict:-no verdict}" ;; esac
 # `make release` is the same run with the command's release bars
 SIGNOFF_FLAGS ?=
 .PHONY: $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: finish-% abstract-%
 	@mkdir -p $(SIGNOFF_VERDICT); rm -f $(SIGNOFF_VERDICT)/$*
-	signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) && echo PASS > $(SIGNOFF_VERDICT)/$* || echo FAIL > $(SIGNOFF_VERDICT)/$*
+	signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_VERDICT)/$*.log; \
+	$(call signoff_verdict,$(SIGNOFF_VERDICT)/$*.log) > $(SIGNOFF_VERDICT)/$*
 signoff-cebalrai_roi: | signoff-roi_sector
 
 signoff: $(addprefix signoff-,$(LEVELS))

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # the thread count changes results, so it is pinned and part of every stamp
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export NUM_CORES
 
 FLOW_BUILD ?= build

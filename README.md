@@ -88,7 +88,8 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make place-cebalrai_roi` | the top through placement with the partition's views |
 | `make model` | the protocol models (rumur), outside CI |
 | `make finish-cebalrai_roi` | the top to GDS, after the partition's views |
-| `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks; with `-j2` the partition's sign-off runs while the top is built |
+| `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks; with `-j2` the partition's sign-off runs while the top is built. A level counts as passed only when the command's last line is SIGNOFF PASS (`build/signoff-verdict`) |
+| `make check-verdict` | that verdict reader on written last lines of the command, of which only SIGNOFF PASS may give PASS |
 | `make release` | `make signoff` with the sign-off command's release bars (`signoff run --release`) |
 | `make handoff` | GDS, LEF, netlist, SPEF by corner, SDC by mode, Liberty by mode and corner, and the pin table of each level, in `build/handoff` |
 | `make check-models check-pins` | the timing models against the final databases, with the wrong mode's model and a model without the derates as cases that must fail, and the pin order of both levels with a swapped pair that must fail |
@@ -96,9 +97,9 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make check-clock-duty` | the change of the clk_core high phase at the partitions' pins and the top's group roots, and the inversions from each tree root to every clock sink, at slow and fast on the sign-off netlists, or with `CHECK_ODB` on a flow database of the top; `make check-clock-duty-cases` runs its two cases that must fail |
 | `make check-kit-views` | flat timing, clock duty and the rate switch again on the kit's own standard-cell views (revision 0.1.4); every other check, the hand-off models and sign-off read the copy in the flow's platform folder (revision 0.1.3), and `CELL_VIEWS=kit` moves a check or the hand-off models to the kit's |
 
-`NUM_CORES` (default 4) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
+`NUM_CORES` (default 8) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
 
-The test command is `.ci/run`, which runs `make ci`: the model tests, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
+The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
 
 ## Documents
 
