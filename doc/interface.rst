@@ -27,7 +27,7 @@ Stream ``hit_aN`` and ``hit_bN`` carry the hits of sector N (partition ``u_secto
 Track link
 ~~~~~~~~~~
 
-The track link is a valid/ready link. A track word is transferred in each ``clk_sys`` cycle in which ``trk_valid`` and ``trk_ready`` are both high. ``trk_ready`` does not depend on ``trk_valid`` in the same cycle.
+The track link is a valid/ready link. A track word is transferred in each ``clk_sys`` cycle in which ``trk_valid`` and ``trk_ready`` are both high. ``trk_ready`` does not depend on ``trk_valid`` in the same cycle. An event whose end-of-event word is left out is closed when the core takes the first word of a later event.
 
 =================== ===== ========= ==============================================
 port                dir   clock     description
@@ -70,7 +70,7 @@ port                dir   clock     description
 ``cfg_rdata[31:0]`` out   clk_cfg   read data, valid while ``cfg_ack`` is high, zero otherwise
 =================== ===== ========= ==============================================
 
-The port uses a four-phase handshake. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and holds them until it sees ``cfg_ack``. ``cfg_ack`` is high for exactly one cycle. The requester must then drop ``cfg_req`` for at least one cycle before the next access, and the port starts no access until it has seen ``cfg_req`` low after an acknowledge. A write takes effect in the register in the cycle of its acknowledge. The acknowledge of a write comes at the earliest two cycles after ``cfg_req`` is first sampled high. A write to a configuration register is acknowledged only once the previous configuration update has been taken by the core (see configuration shadows below), so a write can take up to about 1 us when ``clk_core`` is slow or paused. A read of a status register is acknowledged at the earliest two cycles after the request.
+The port uses a four-phase handshake. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and holds them until it sees ``cfg_ack``. ``cfg_ack`` is high for exactly one cycle. The requester must then drop ``cfg_req`` for at least one cycle before the next access, and the port starts no access until it has seen ``cfg_req`` low after an acknowledge. A write takes effect in the register in the cycle of its acknowledge. Reads of ``TRACKS`` and ``HIT_DROPS`` wait while the ``clk_sys`` logic is in reset, and reads of ``EVENTS`` while the ``clk_core`` logic is in reset or ``clk_core`` is paused. A write to any register from ``RADIUS_A`` to ``MATCH`` waits until the core has taken the previous update (see configuration shadows below). Every other access, ``STATUS`` included, is acknowledged at the earliest two cycles after ``cfg_req`` is first sampled high.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +144,7 @@ bits    field          description
 ======= ============== ==========================================
 63:56   tag            event tag
 55      kind           1 for a trailer
-54:39   count          number of doublets of the event, over all sectors
+54:39   count          number of doublets of the event, over all sectors, modulo 2^16
 38:35   drop_a[3:0]    a track of the event in sector N found it lost in layer A (bit 35 + N)
 34:31   drop_b[3:0]    a track of the event in sector N found it lost in layer B (bit 31 + N)
 30      cand_full      some track of the event had more than eight candidates
@@ -155,7 +155,7 @@ bits    field          description
 Output order
 ~~~~~~~~~~~~
 
-The readout carries, for each event in tag order, all doublets of the event followed by exactly one event trailer. The order of doublets within an event is free. An event whose end-of-event word was lost with the track buffer keeps its place in this order if the core had taken a track of it. The core closes such an event when it takes the first word of a later event, and the event then gets a trailer whose count covers the doublets sent. Tracks lost with the buffer give no doublet and set no drop flag. An event of which the core took no track, or whose end-of-event word was lost to a ``clk_core`` reset, gets no trailer.
+The readout carries, for each event in tag order, all doublets of the event followed by exactly one event trailer. The order of doublets within an event is free. An event whose end-of-event word was lost with the track buffer keeps its place in this order if the core had taken a track of it. The core closes such an event when it takes the first word of a later event, and the event then gets a trailer whose count covers the doublets sent. Tracks lost with the buffer give no doublet and set no drop flag. An event of which the core took neither a track nor its end-of-event word gets no trailer.
 
 Registers
 ---------
@@ -175,27 +175,27 @@ address name            type  reset       fields
 0x08    ``STATUS``      RO    see below   bit 0 full rate running, bit 1 reduced rate running, bit 2 shadows loaded
 0x09    ``TRACKS``      RO    0           tracks accepted on the track link (not end-of-event words), modulo 2^32
 0x0A    ``EVENTS``      RO    0           event trailers written to the readout buffer, modulo 2^32
-0x0B    ``HIT_DROPS``   RO    0           hits not stored, all sixteen streams together, modulo 2^32
+0x0B    ``HIT_DROPS``   RO    0           hits not stored, all eight streams together, modulo 2^32
 ======= =============== ===== =========== ==========================================================
 
-Unused bits of RW registers read as zero and ignore writes. ``STATUS`` bits 0 and 1 show the clock mux's state, and both are low while it switches. ``TRACKS`` and ``HIT_DROPS`` are counted on ``clk_sys``, ``EVENTS`` on ``clk_core``. Each is cleared by its own domain's reset. A read returns a snapshot that is at most four cycles of the slower of the two clocks old, so a read that follows a change by less than that may return the old value. ``HIT_DROPS`` counts every hit word that is not written to a bank: hits beyond the eighth of a bin, hits of a dropped event and hits discarded after a reset.
+Unused bits of RW registers read as zero and ignore writes. ``STATUS`` bits 0 and 1 show the clock mux's state, and both are low while it switches. ``TRACKS`` and ``HIT_DROPS`` are counted on ``clk_sys``, ``EVENTS`` on ``clk_core``. Each is cleared by its own domain's reset. ``TRACKS`` counts a track one ``clk_sys`` cycle after its transfer and ``HIT_DROPS`` a hit five cycles after it. A read returns a snapshot that is at most three ``clk_cfg`` cycles old when ``cfg_ack`` rises, so a read that follows a change by less than that may return the old value. ``HIT_DROPS`` counts every hit word that is not written to a bank: hits beyond the eighth of a bin, hits of a dropped event and hits discarded after a reset.
 
 Configuration shadows
 ~~~~~~~~~~~~~~~~~~~~~
 
-``RADIUS_A``, ``RADIUS_B``, ``WINDOW_A``, ``WINDOW_B`` and ``MATCH`` are copied into shadow registers on ``clk_core``, which the extrapolator, router and partitions use. After each configuration write, the register port sends one update request to the core, which copies all five registers at once. A track uses the radius and window shadows as they are when it enters the extrapolator, so a track in flight during an update uses either the old or the new set of all four, never a mix of two writes. The tolerances reach the partitions as a static bus, so a track whose layer-B hits are being compared during an update of ``MATCH`` can use the old tolerances for some hits and the new ones for others. Which values such a track uses is free.
+``RADIUS_A``, ``RADIUS_B``, ``WINDOW_A``, ``WINDOW_B`` and ``MATCH`` are copied into shadow registers on ``clk_core``, which the extrapolator, router and partitions use. After each configuration write, the register port sends one update request to the core, which copies all five registers at once. A track uses the radius and window shadows as they are when it enters the extrapolator, so a track in flight during an update uses either the old or the new set of all four, never a mix of two writes. While ``clk_core`` runs, a track that enters the extrapolator two ``clk_cfg`` cycles and four ``clk_core`` cycles or more after a write's acknowledge uses that write. The tolerances reach the partitions as a static bus, so a track whose layer-B hits are being compared during an update of ``MATCH`` can use the old tolerances for some hits and the new ones for others. Which values such a track uses is free.
 
 The shadows are reloaded from the registers when ``clk_core``'s logic leaves reset and when ``clk_cfg``'s logic leaves reset. Until the reload has completed, ``trk_ready`` stays low and ``STATUS.shadows_loaded`` reads 0.
 
 Rate select
 ~~~~~~~~~~~
 
-``CTRL.rate_full`` drives the core clock mux through the mux's own synchronizers. When it changes, ``clk_core`` stops low for at most four periods of each of the two source clocks and then runs from the selected source. No phase of ``clk_core`` is shorter than 4.3 ns, except when ``rst_core_n`` is asserted. The clock mux is cleared by ``rst_core_n``, so ``clk_core`` stays low while that reset is held, and its assertion can cut short a pulse that only logic in the same reset sees. After the release the mux starts the source that ``CTRL.rate_full`` selects. Hit streams keep being stored during a switch. Tracks, windows and doublets in flight pause and resume without loss.
+``CTRL.rate_full`` drives the core clock mux through the mux's own synchronizers. When it changes, ``clk_core`` stops low for at most four periods of each of the two source clocks and then runs from the selected source. A read of ``STATUS`` whose acknowledge comes three ``clk_cfg`` cycles or more after ``clk_core`` starts from the new source shows the new rate. No phase of ``clk_core`` is shorter than 4.3 ns, except when ``rst_core_n`` is asserted. The clock mux is cleared by ``rst_core_n``, so ``clk_core`` stays low while that reset is held, and its assertion can cut short a pulse that only logic in the same reset sees. After the release the mux starts the source that ``CTRL.rate_full`` selects. Hit streams keep being stored during a switch. Tracks, windows and doublets in flight pause and resume without loss.
 
 Resets
 ------
 
-Each domain has its own reset port. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. After a ``clk_sys`` or ``clk_core`` reset, ``trk_ready`` stays low until both sides of the track buffer have cleared and acknowledged each other through synchronizers, and after a ``clk_core`` or ``clk_ro`` reset the same holds for ``ro_valid`` and the readout buffer. This needs ``clk_core`` to run, so a reset that ends while ``clk_core`` is stopped holds the port low until ``clk_core`` runs again and the handshake has gone round. After a ``clk_sys`` or ``clk_core`` reset, the hit writers of a partition also wait until its slot control has acknowledged the reset through a synchronizer, which needs ``clk_core`` to run. Until then they discard every word, trailers included, and send nothing to the core. Hits discarded while only the core is in reset, or while the writers wait for the acknowledge, are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. A read of a status register, and a configuration write, wait for their acknowledge while the other domain is in reset or ``clk_core`` is paused.
+Each domain has its own reset port. A reset pulse may be of any length. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. After a ``clk_sys`` or ``clk_core`` reset, ``trk_ready`` stays low until both sides of the track buffer have cleared and acknowledged each other through synchronizers, and after a ``clk_core`` or ``clk_ro`` reset the same holds for ``ro_valid`` and the readout buffer. This needs ``clk_core`` to run, so a reset that ends while ``clk_core`` is stopped holds the port low until ``clk_core`` runs again and the handshake has gone round. After a ``clk_sys`` or ``clk_core`` reset, the hit writers of a partition also wait until its slot control has acknowledged the reset through a synchronizer, which needs ``clk_core`` to run. Until then they discard every word, trailers included, and send nothing to the core. The acknowledge comes at the latest seven ``clk_sys`` cycles and six ``clk_core`` cycles after both resets have ended and ``clk_core`` runs. A trailer that arrives after that ends the discard, and an earlier one may be discarded with the words before it. An event whose trailer reaches a stream before the acknowledge gets its own trailer only after a later event has closed on that stream, and its tracks wait for a close record until then. Hits discarded while only the core is in reset, or while the writers wait for the acknowledge, are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. ``HIT_DROPS`` counts again from the hits transferred on the third ``clk_sys`` edge after the release of ``rst_sys_n``.
 
 ================ =================================================================================
 reset alone      effect
@@ -203,7 +203,7 @@ reset alone      effect
 ``rst_sys_n``    The track buffer is emptied, also when the reset ends while ``clk_core`` is stopped, so its tracks and end-of-event words are lost. An event that lost its end-of-event word is closed as given in output order. After such a stop the core can still take up to two of those tracks in its first two cycles. Every hit writer discards words up to and including the next trailer on its stream, and the slot rings in every partition are emptied. A track of an event whose slot was emptied, or whose hits were discarded, gives no doublet and its trailer shows the loss in ``drop_a`` or ``drop_b``. Events after the first trailer that follows the release are handled normally.
 ``rst_core_n``   The extrapolator, router, partitions' core logic, merge and the write side of the readout buffer are cleared, and so are the track buffer, the slot rings and the readout buffer as whole structures. Tracks and doublets in flight are lost, and so is every word in the readout buffer. Hit writers discard up to the next trailer. An event whose end-of-event word was lost gets no trailer. The configuration shadows reload before ``trk_ready`` rises.
 ``rst_ro_n``     The readout buffer is emptied, also when the reset ends while ``clk_core`` is stopped. Words in it are lost. The core's merge stalls while the buffer's read side is in reset and continues afterwards with the next word.
-``rst_cfg_n``    Every configuration register, ``CTRL.rate_full`` included, returns to its reset value, so the core returns to the reduced rate. The shadows reload the reset values, and ``trk_ready`` is low until they have.
+``rst_cfg_n``    Every configuration register, ``CTRL.rate_full`` included, returns to its reset value, so the core returns to the reduced rate. The shadows reload the reset values, and ``trk_ready`` is low until they have. Tracks taken before ``trk_ready`` falls can use the old or the reset values.
 ================ =================================================================================
 
 A transfer on any port in the first cycle in which that port accepts again after a reset is handled normally. A port learns of a reset on the other side of its crossing through a synchronizer, so it can still accept transfers for up to three cycles of its own clock after that reset is asserted. Such transfers are lost with the rest of the structure. After ``rst_ro_n`` the first event sent can be partly lost, with a trailer whose count includes doublets that were lost.
@@ -315,7 +315,8 @@ configuration write during traffic               A track uses either the old or 
 a rate switch during traffic                     ``clk_core`` pauses. Hits keep being stored. Nothing is lost or repeated.
 a track of an event whose hits are still to come The track waits in its reader until the event is complete in both layers, or is known to be dropped.
 a track of an event dropped in either layer      No doublet. The event's trailer shows the drop.
-ring full when an event's first word arrives     The whole event is dropped in that layer, and its hits are counted in ``HIT_DROPS``.
+ring full when an event's first word arrives     The whole event is dropped in that layer, and its hits are counted in ``HIT_DROPS``. A slot is free for a new event within nine ``clk_sys`` cycles (six at full rate) after the later of its event's trailer on the readout and its trailers on both streams of the sector.
+close record lost to a full close-record buffer  Can happen only when a stream carries more than eight trailers within a stop of ``clk_core`` and the eight ``clk_sys`` cycles either side of it. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the buffer (four at full rate). The event is taken as dropped in that layer and its trailer shows the drop. Its hits, already stored, are not counted in ``HIT_DROPS``. A track of the event waits until the record of a later event arrives in that layer.
 end-of-event word lost to a core reset           A later track or end-of-event word ends all earlier events in the partitions, which release their slots once no reader uses them.
 end-of-event word lost with the track buffer     The core sends a marker of the event to every partition before the first word of a later event, so the event gets a trailer (see output order).
 a transfer in the first cycle after a reset      Handled normally, see resets.

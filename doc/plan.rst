@@ -112,7 +112,7 @@ The writer works on one event at a time:
 3. A hit of a stored event is written to its bank and counted. A hit of a dropped event is discarded.
 4. The trailer closes the event. The writer sends a close record of the tag and whether it was stored, and a stored event advances the fill position.
 
-Every hit word not stored is counted in ``HIT_DROPS`` through ``par_drop_a`` or ``par_drop_b``. The close records cross to ``clk_core`` through an eight-entry asynchronous FIFO with Gray pointers. A record that finds the FIFO full is lost, and its event is then taken as dropped. This needs more than eight events closed while ``clk_core`` is paused, or a run of trailer-only events, since a record is taken in every core cycle. Because a record carries the tag and the outcome together, the core can never see an event closed before it sees it stored. ``roi_slot_ctl`` takes a record in every cycle in which one is present. It keeps, for each layer, the tag of each stored slot, the number of stored slots and the tag of the last closed event.
+Every hit word not stored is counted in ``HIT_DROPS`` through ``par_drop_a`` or ``par_drop_b``. The close records cross to ``clk_core`` through an eight-entry asynchronous FIFO with Gray pointers. A record that finds the FIFO full is lost, and its event is then taken as dropped. This needs more than eight events closed around a pause of ``clk_core``. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the FIFO as the writer sees it (four at full rate). Because a record carries the tag and the outcome together, the core can never see an event closed before it sees it stored. ``roi_slot_ctl`` takes a record in every cycle in which one is present. It keeps, for each layer, the tag of each stored slot, the number of stored slots and the tag of the last closed event.
 
 A track of tag T finds its slot in layer L by comparing T with the tags of the stored, unreleased slots. When no slot matches, the event is dropped in L if the last closed tag of L is at or after T, and still to come otherwise. Tags are compared modulo 256: tag X is at or after tag T when ``(X - T) mod 256 < 128``.
 
