@@ -13,14 +13,14 @@ Hit streams
 
 The eight hit streams are valid-only. A word is transferred in every ``clk_sys`` cycle in which its valid is high. There is no back-pressure.
 
-============================== ===== ========= ==========================================
-port                           dir   clock     description
-============================== ===== ========= ==========================================
-``hit_a0_valid`` .. ``hit_a3_valid`` in clk_sys  layer-A word valid, one per sector
-``hit_a0_data[31:0]`` ..       in    clk_sys   layer-A hit or trailer word
-``hit_b0_valid`` .. ``hit_b3_valid`` in clk_sys  layer-B word valid, one per sector
-``hit_b0_data[31:0]`` ..       in    clk_sys   layer-B hit or trailer word
-============================== ===== ========= ==========================================
+==================================== ===== ========= ==========================================
+port                                 dir   clock     description
+==================================== ===== ========= ==========================================
+``hit_a0_valid`` .. ``hit_a3_valid`` in    clk_sys   layer-A word valid, one per sector
+``hit_a0_data[31:0]`` ..             in    clk_sys   layer-A hit or trailer word
+``hit_b0_valid`` .. ``hit_b3_valid`` in    clk_sys   layer-B word valid, one per sector
+``hit_b0_data[31:0]`` ..             in    clk_sys   layer-B hit or trailer word
+==================================== ===== ========= ==========================================
 
 Stream ``hit_aN`` and ``hit_bN`` carry the hits of sector N (partition ``u_sectorN``).
 
