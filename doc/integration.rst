@@ -81,14 +81,14 @@ IR drop
 
 The specification allows a static drop of 3% on each rail for the whole block. The plan's Power section shares it as 2% in the partition and 1% at the top, and each level is signed off against its share, measured from ideal supplies at its own supply pins. The whole 3% is thereby given to the two levels of the block, so none of it is left to the chip. The drop in the chip grid up to the TopMetal2 pins adds to the block's and must be budgeted at chip level.
 
-=========== ======= ================================== ==============================================
-level       limit   measured                           source
-=========== ======= ================================== ==============================================
-partition   2%      0.047%                             run record roi_sector route 3
-top         1%      0.16% on ``VDD``, 0.12% on ``VSS`` sign-off's IR reports of the second routed top
-=========== ======= ================================== ==============================================
+=========== ======= ============================================ ==============================================
+level       limit   release 1.0                                  source
+=========== ======= ============================================ ==============================================
+partition   2%      ``ir`` check passed                          the partition's release sign-off, in the release record
+top         1%      ``ir`` check passed, at 120.77 mW            the top's release sign-off, in the release record
+=========== ======= ============================================ ==============================================
 
-The top's analysis carries 0.110 W in all, with each partition at its bench-workload power of 19.03 mW (run record roi_sector route 3), so the drop that it reports includes the partitions' current through the top's grid. As built, the two levels add up to about 0.21% on ``VDD``. The block is held to the limits, not to these figures, and the top's figures will change with its next build.
+The release record (Release 1.0, section What was run and passed) and run record cebalrai_roi route 8 keep each level's sign-off verdict and the top's power, but not the drop on each rail, so no drop figure of the release build is given here. The block is held to the limits.
 
 Clocks
 ------
@@ -113,13 +113,13 @@ The block's limit of 4.3 ns on each ``clk_core`` phase leaves 47 ps of the 4.348
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The insertion below is counted from the clock pins to the registers. The plan builds ``clk_core`` and ``clk_sys`` as a trunk from the west edge to an H in the central channel, which reaches the four partitions' pins at equal length, and matches the top's register groups to the partitions' registers. The budget at the partitions' ``clk_core`` registers follows from the stages of the plan's Clock distribution section.
+The insertion below is counted from the clock pins to the registers. The plan builds ``clk_core`` and ``clk_sys`` as a trunk from the west edge to an H in the central channel, which reaches the four partitions' pins at equal length, and matches the top's register groups to the partitions' registers. The budget below is the sum of the stages in the stage table of the plan's Clock distribution section, as the tree stage built them without on-chip variation. It is a plan figure, not a measurement.
 
 =================================================== ============ ============
 point                                               slow (ns)    fast (ns)
 =================================================== ============ ============
-partition clock pins (sum of the stages up to them) 1.85         0.75
-partition ``clk_core`` registers                    3.46         1.47
+partition clock pins                                2.70         1.38
+partition ``clk_core`` registers, mean              4.12         2.02
 limit, ``clk_core`` and ``clk_sys``                 5.1          5.1
 limit, ``clk_ro`` and ``clk_cfg``                   2.7          2.7
 =================================================== ============ ============
@@ -203,7 +203,7 @@ Each domain has an active-low reset pin (``rst_sys_n``, ``rst_core_n``, ``rst_ro
 5. Start each hit stream with a trailer for the tag before its first event, because a hit writer discards words up to and including the first trailer after a reset.
 6. Select full rate if it is wanted (see Rate switch).
 
-No port accepts a transfer while the logic on either side of it is in reset. The track buffer, the readout buffer and the slot rings clear both their sides through a handshake that needs ``clk_core``, so a reset that ends while ``clk_core`` is stopped holds ``trk_ready`` or ``ro_valid`` low until ``clk_core`` runs again. Status reads and configuration writes also wait for their acknowledge while ``clk_core`` is in reset or paused.
+No port accepts a transfer while the logic on either side of it is in reset. The track buffer, the readout buffer and the slot rings clear both their sides through a handshake that needs ``clk_core``, so a reset that ends while ``clk_core`` is stopped holds ``trk_ready`` or ``ro_valid`` low until ``clk_core`` runs again. Reads of ``TRACKS`` and ``HIT_DROPS`` wait while the ``clk_sys`` logic is in reset, and reads of ``EVENTS`` while the ``clk_core`` logic is in reset or ``clk_core`` is paused. A write to any register from ``RADIUS_A`` to ``MATCH`` waits until the core has taken the previous update. Every other access, ``STATUS`` included, is acknowledged at the earliest two cycles after the request.
 
 A reset of one domain alone is allowed during traffic. Its full effect is given in the interface manual, section Resets, and is summarized here.
 
@@ -273,7 +273,7 @@ The partition's current database has ``clk_core`` and ``clk_sys`` on its west ed
 Known limits
 ------------
 
-Both levels are signed off, and release 1.0 is made (``runs/release-1.0.rst``). The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+Both levels are signed off, and release 1.0 is made (release record, Release 1.0). The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
 
 ======================================= ===================================================================================
 open item                               effect at integration
