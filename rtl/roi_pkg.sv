@@ -20,6 +20,14 @@ package roi_pkg;
   localparam int OUTPUT_DEPTH = 4;
   localparam int WIN_READY_FREE = 8;
 
+  // slot control counts
+  // Each layer's lead over the track side is counted in EVENT_WIDTH bits, so it is exact up to 2^39
+  // events. Slots and readers keep NEAR_WIDTH bits of their event, and a writer sees no released slot
+  // while its layer leads by HOLD_LEAD events or more.
+  localparam int EVENT_WIDTH = 40;
+  localparam int NEAR_WIDTH = 12;
+  localparam int HOLD_LEAD = 1024;
+
   // reader output word, a doublet or the end of a track
   typedef struct packed {
     logic       track_end;

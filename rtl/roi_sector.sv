@@ -271,6 +271,7 @@ module roi_sector
   logic                                take_valid;
   logic                                take_marker;
   logic [7:0]                          take_tag;
+  logic [READERS-1:0]                  dispatch;
   logic [READERS-1:0]                  reader_busy;
   logic [READERS-1:0][7:0]             reader_tag;
   logic [READERS-1:0][1:0][SLOTS-1:0]  match;
@@ -285,8 +286,8 @@ module roi_sector
     .take_valid(take_valid),
     .take_marker(take_marker),
     .take_tag(take_tag),
+    .dispatch(dispatch),
     .reader_busy(reader_busy),
-    .reader_tag(reader_tag),
     .match(match),
     .dropped(dropped),
     .release_gray(release_gray)
@@ -294,7 +295,6 @@ module roi_sector
 
   // window queue
   logic                queue_empty;
-  logic [READERS-1:0]  dispatch;
   logic [READERS-1:0]  beat_load;
   logic [63:1]         beat;
   logic                marker_ready;
