@@ -21,12 +21,13 @@ package roi_pkg;
   localparam int WIN_READY_FREE = 8;
 
   // slot control counts
-  // Each layer's lead over the track side is counted in EVENT_WIDTH bits, so it is exact up to 2^39
-  // events. Slots and readers keep NEAR_WIDTH bits of their event, and a writer sees no released slot
-  // while its layer leads by HOLD_LEAD events or more.
-  localparam int EVENT_WIDTH = 40;
-  localparam int NEAR_WIDTH = 12;
-  localparam int HOLD_LEAD = 1024;
+  // Each layer's lead over the track side is counted in LEAD_WIDTH bits, so it is exact up to 2^31
+  // events. A writer sees no released slot while its layer leads the oldest event in the core by
+  // HOLD_LEAD events or more, so that 8-bit tags of slots and readers stay within a window of
+  // -BEHIND_LIMIT to 255 - BEHIND_LIMIT events of the track side.
+  localparam int LEAD_WIDTH = 32;
+  localparam int HOLD_LEAD = 112;
+  localparam int BEHIND_LIMIT = 112;
 
   // reader output word, a doublet or the end of a track
   typedef struct packed {

@@ -288,6 +288,7 @@ module roi_sector
     .take_tag(take_tag),
     .dispatch(dispatch),
     .reader_busy(reader_busy),
+    .reader_tag(reader_tag),
     .match(match),
     .dropped(dropped),
     .release_gray(release_gray)

@@ -14,6 +14,7 @@ module roi_slot_ctl
 
   input  logic [READERS-1:0]                dispatch,
   input  logic [READERS-1:0]                reader_busy,
+  input  logic [READERS-1:0][7:0]           reader_tag,
 
   output logic [READERS-1:0][1:0][SLOTS-1:0] match,
   output logic [READERS-1:0][1:0]           dropped,
@@ -21,42 +22,28 @@ module roi_slot_ctl
   output logic [1:0][3:0]                   release_gray
 );
 
-  typedef logic [EVENT_WIDTH-1:0] lead_t;
-  typedef logic [NEAR_WIDTH-1:0] near_t;
+  typedef logic [LEAD_WIDTH-1:0] lead_t;
 
-  // A near count is the tag below a few higher bits, which a new count takes from a reference and moves
-  // by at most one.
-  function automatic near_t place(logic [NEAR_WIDTH-9:0] high, logic [7:0] tag, logic up, logic down);
-    return {high + (NEAR_WIDTH - 8)'(signed'({down, up | down})), tag};
+  // tag distance from the track side, within -BEHIND_LIMIT to 255 - BEHIND_LIMIT events
+  function automatic logic signed [8:0] from_front(logic [7:0] tag, logic [7:0] front_tag);
+    logic [7:0] ahead;
+    ahead = tag - front_tag;
+    return (ahead >= 8'(256 - BEHIND_LIMIT)) ? 9'(ahead) - 9'd256 : 9'(ahead);
   endfunction
 
-  // the event with this tag nearest to a reference, within 128 events either side
-  function automatic near_t nearest(near_t reference, logic [7:0] tag);
-    logic behind;
-    behind = 8'(tag - reference[7:0]) > 8'd127;
-    return place(reference[NEAR_WIDTH-1:8], tag, ~behind & (tag < reference[7:0]), behind & (tag > reference[7:0]));
-  endfunction
-
-  near_t                      front;
+  logic [7:0]                 front;
   logic                       front_valid;
   logic                       front_marker;
-  logic [7:0]                 take_step;
-  near_t                      take_reference;
-  near_t                      take_event;
-
-  near_t [1:0]                last_closed;
+  logic [7:0]                 last_closed [2];
   logic [1:0]                 closed_valid;
   logic [1:0]                 base_valid;
-  near_t [1:0]                record_event;
-
-  near_t [1:0][SLOTS-1:0]     slot_event;
+  logic [1:0][SLOTS-1:0][7:0] slot_tag;
   logic [1:0][SLOTS-1:0]      occupied;
   logic [1:0][2:0]            fill;
-  near_t [READERS-1:0]        reader_event;
   logic [READERS-1:0][1:0]    closed;
 
-  // the same counts one cycle late, against which the leads are kept
-  near_t                      front_seen;
+  // the same values one cycle late, against which the leads are kept
+  logic [7:0]                 front_seen;
   logic                       front_seen_valid;
   logic                       front_seen_marker;
   logic [7:0]                 step_taken;
@@ -65,22 +52,11 @@ module roi_slot_ctl
   logic [1:0]                 lead_valid;
   logic                       clearing;
 
+  // how far each reader's event lies behind the track side, for readers whose tag is settled
+  logic [READERS-1:0][7:0]    back;
+  logic [READERS-1:0]         back_valid;
+
   // track side, the last event taken from the window queue
-  assign take_step = take_tag - front[7:0];
-
-  always_comb begin
-    if (base_valid[0]) begin
-      take_reference = last_closed[0];
-    end else if (base_valid[1]) begin
-      take_reference = last_closed[1];
-    end else begin
-      take_reference = '0;
-    end
-  end
-
-  assign take_event = front_valid ? place(front[NEAR_WIDTH-1:8], take_tag, take_tag < front[7:0], 1'b0)
-                                  : nearest(take_reference, take_tag);
-
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       front_valid <= 1'b0;
@@ -91,16 +67,8 @@ module roi_slot_ctl
 
   always_ff @(posedge clk_core) begin
     if (take_valid) begin
-      front <= take_event;
+      front <= take_tag;
       front_marker <= take_marker;
-    end
-  end
-
-  for (genvar r = 0; r < READERS; r++) begin : g_reader_event
-    always_ff @(posedge clk_core) begin
-      if (dispatch[r]) begin
-        reader_event[r] <= take_event;
-      end
     end
   end
 
@@ -119,48 +87,37 @@ module roi_slot_ctl
   always_ff @(posedge clk_core) begin
     front_seen <= front;
     front_seen_marker <= front_marker;
-    step_taken <= (take_valid && front_valid) ? take_step : 8'd0;
+    step_taken <= (take_valid && front_valid) ? 8'(take_tag - front) : 8'd0;
+  end
+
+  for (genvar r = 0; r < READERS; r++) begin : g_back
+    assign back[r] = 8'(front_seen - reader_tag[r]);
+    assign back_valid[r] = reader_busy[r] & ~dispatch[r] & ~dispatch_seen[r];
   end
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_layer
     localparam int OTHER = 1 - layer;
 
-    logic [7:0]  record_tag;
-    near_t       record_reference;
-    logic [8:0]  step_closed;
-    logic        pair_valid;
-    logic        record_stored;
-    logic [3:0]  released;
-    logic [3:0]  published;
-    logic [3:0]  publish_next;
-    logic [2:0]  oldest;
-    near_t       oldest_event;
-    near_t       relative;
-    logic        other_closed;
-    logic        end_passed;
-    logic        hold;
-    logic        oldest_held;
-    logic        release_ready;
-    logic        release_slot;
+    logic [7:0]        record_tag;
+    logic [8:0]        step_closed;
+    logic              record_stored;
+    logic [3:0]        released;
+    logic [3:0]        published;
+    logic [3:0]        publish_next;
+    logic [2:0]        oldest;
+    logic [7:0]        oldest_tag;
+    logic signed [8:0] relative;
+    logic              lead_small;
+    logic              other_small;
+    logic              other_closed;
+    logic              end_passed;
+    logic              hold;
+    logic              oldest_held;
+    logic              release_ready;
+    logic              release_slot;
 
     assign record_tag = record_data[layer][8:1];
     assign record_stored = record_valid[layer] & record_data[layer][0];
-
-    // Each record follows the last one of its own layer, 1 to 256 events on. After a core reset the
-    // first record is placed against the track side, or against the other layer.
-    always_comb begin
-      if (front_valid) begin
-        record_reference = front;
-      end else if (base_valid[OTHER]) begin
-        record_reference = last_closed[OTHER];
-      end else begin
-        record_reference = '0;
-      end
-    end
-
-    assign record_event[layer] = base_valid[layer]
-                               ? place(last_closed[layer][NEAR_WIDTH-1:8], record_tag, record_tag <= last_closed[layer][7:0], 1'b0)
-                               : nearest(record_reference, record_tag);
 
     // close records
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -173,7 +130,7 @@ module roi_slot_ctl
       end
     end
 
-    // the count survives ring_clear, so records after a clk_sys reset go on from it
+    // the lead survives ring_clear, so records after a clk_sys reset go on from it
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         base_valid[layer] <= 1'b0;
@@ -184,13 +141,13 @@ module roi_slot_ctl
 
     always_ff @(posedge clk_core) begin
       if (record_valid[layer]) begin
-        last_closed[layer] <= record_event[layer];
+        last_closed[layer] <= record_tag;
       end
     end
 
     always_ff @(posedge clk_core) begin
       if (record_stored) begin
-        slot_event[layer][fill[layer]] <= record_event[layer];
+        slot_tag[layer][fill[layer]] <= record_tag;
       end
     end
 
@@ -205,13 +162,11 @@ module roi_slot_ctl
     end
 
     // How far the layer has closed past the track side, in full width and one cycle late, so that
-    // its adder sees only registers. It starts from the near counts once both sides are valid, which
-    // are then within 256 events of each other, and then moves by the registered steps of both sides.
-    assign pair_valid = front_valid & base_valid[layer];
-
+    // its adder sees only registers. Each record moves it 1 to 256 events on. It starts from the two
+    // tags, taken within 128 events of each other, once both sides have one after a core reset.
     always_ff @(posedge clk_core) begin
       step_closed <= (record_valid[layer] && base_valid[layer])
-                   ? {record_tag == last_closed[layer][7:0], 8'(record_tag - last_closed[layer][7:0])}
+                   ? {record_tag == last_closed[layer], 8'(record_tag - last_closed[layer])}
                    : 9'd0;
     end
 
@@ -219,17 +174,19 @@ module roi_slot_ctl
       if (!rst_core_n) begin
         lead_valid[layer] <= 1'b0;
       end else begin
-        lead_valid[layer] <= pair_valid;
+        lead_valid[layer] <= front_valid & base_valid[layer];
       end
     end
 
     always_ff @(posedge clk_core) begin
       if (!lead_valid[layer]) begin
-        lead[layer] <= EVENT_WIDTH'(signed'(near_t'(last_closed[layer] - front)));
+        lead[layer] <= LEAD_WIDTH'(signed'(8'(last_closed[layer] - front)));
       end else begin
-        lead[layer] <= lead[layer] + EVENT_WIDTH'(step_closed) - EVENT_WIDTH'(step_taken);
+        lead[layer] <= lead[layer] + LEAD_WIDTH'(step_closed) - LEAD_WIDTH'(step_taken);
       end
     end
+
+    assign lead_small = (lead[layer][LEAD_WIDTH-1:8] == '0) | (lead[layer][LEAD_WIDTH-1:8] == '1);
 
     // release of the oldest slot
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -243,28 +200,23 @@ module roi_slot_ctl
     end
 
     assign oldest = released[2:0];
-    assign oldest_event = slot_event[layer][oldest];
-    assign relative = oldest_event - front_seen;
+    assign oldest_tag = slot_tag[layer][oldest];
+    assign relative = from_front(oldest_tag, front_seen);
 
     // the other layer has closed the oldest event
-    always_comb begin
-      if (lead[OTHER][EVENT_WIDTH-1:NEAR_WIDTH-1] == '0 || lead[OTHER][EVENT_WIDTH-1:NEAR_WIDTH-1] == '1) begin
-        other_closed = $signed(lead[OTHER][NEAR_WIDTH-1:0]) >= $signed(relative);
-      end else begin
-        other_closed = ~lead[OTHER][EVENT_WIDTH-1];
-      end
-    end
+    assign other_small = (lead[OTHER][LEAD_WIDTH-1:8] == '0) | (lead[OTHER][LEAD_WIDTH-1:8] == '1);
+    assign other_closed = other_small ? ($signed(lead[OTHER][8:0]) >= relative) : ~lead[OTHER][LEAD_WIDTH-1];
 
-    assign end_passed = relative[NEAR_WIDTH-1] | (front_seen_marker & (relative == '0));
+    assign end_passed = relative[8] | (front_seen_marker & (relative == '0));
 
     always_comb begin
       oldest_held = 1'b0;
       for (int r = 0; r < READERS; r++) begin
-        oldest_held |= reader_busy[r] & (reader_event[r] == oldest_event);
+        oldest_held |= reader_busy[r] & (reader_tag[r] == oldest_tag);
       end
     end
 
-    // The conditions are registered, and taken from counts a cycle old. Each stays true once it holds,
+    // The conditions are registered, and taken from values a cycle old. Each stays true once it holds,
     // and a stored slot does not change, so a release comes late but never early. The flag is dropped
     // for the cycle after a release, whose oldest slot is another one.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -285,10 +237,26 @@ module roi_slot_ctl
     assign release_slot = release_ready & ~oldest_held;
 
     // The writer sees a released slot only while its layer has closed fewer than HOLD_LEAD events past
-    // the track side. Until then the ring looks full to it, so it never opens a slot for an event that
-    // a near count could not name. The pointer crosses in Gray code, so it moves one step a cycle.
-    assign hold = lead_valid[layer] & ~lead[layer][EVENT_WIDTH-1]
-                & (lead[layer][EVENT_WIDTH-2:0] >= (EVENT_WIDTH - 1)'(HOLD_LEAD));
+    // the track side and past each reader's event. Until then the ring looks full to it, so a stored
+    // slot never lies far enough ahead for its tag to name an older event. The pointer crosses in Gray
+    // code, so it moves one step a cycle.
+    localparam logic signed [9:0] HOLD_AT = 10'(HOLD_LEAD);
+    logic signed [9:0] lead_near;
+
+    assign lead_near = {lead[layer][8], lead[layer][8:0]};
+
+    always_comb begin
+      if (!lead_valid[layer]) begin
+        hold = 1'b0;
+      end else if (!lead_small) begin
+        hold = ~lead[layer][LEAD_WIDTH-1];
+      end else begin
+        hold = lead_near >= HOLD_AT;
+        for (int r = 0; r < READERS; r++) begin
+          hold |= back_valid[r] & ((lead_near + signed'({2'b00, back[r]})) >= HOLD_AT);
+        end
+      end
+    end
 
     assign published[3] = release_gray[layer][3];
     assign published[2] = published[3] ^ release_gray[layer][2];
@@ -327,35 +295,19 @@ module roi_slot_ctl
       end
     end
 
-    // Slot lookup for each reader. A reader's event lies less than 256 events behind the track side,
-    // and a stored slot less than HOLD_LEAD plus the close-record backlog ahead of it, or less than 2048
-    // behind while it waits for the other layer, so equal near counts name the same event.
+    // Slot lookup for each reader. A stored slot lies less than HOLD_LEAD plus the close-record backlog
+    // ahead of every reader's event, and less than BEHIND_LIMIT behind it, so equal tags name the same
+    // event.
     for (genvar r = 0; r < READERS; r++) begin : g_reader
-      logic [7:0] back;
-      logic       reached;
+      logic reached;
 
-      // The bits above the tag are compared a cycle ahead, from the values that the slot and the
-      // reader load, so the lookup itself stays an 8-bit compare.
       for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-        logic [NEAR_WIDTH-9:0] slot_high;
-        logic [NEAR_WIDTH-9:0] reader_high;
-        logic                  high_same;
-
-        assign slot_high = (record_stored && fill[layer] == 3'(s)) ? record_event[layer][NEAR_WIDTH-1:8]
-                                                                   : slot_event[layer][s][NEAR_WIDTH-1:8];
-        assign reader_high = dispatch[r] ? take_event[NEAR_WIDTH-1:8] : reader_event[r][NEAR_WIDTH-1:8];
-
-        always_ff @(posedge clk_core) begin
-          high_same <= slot_high == reader_high;
-        end
-
-        assign match[r][layer][s] = occupied[layer][s] & high_same & (slot_event[layer][s][7:0] == reader_event[r][7:0]);
+        assign match[r][layer][s] = occupied[layer][s] & (slot_tag[layer][s] == reader_tag[r]);
       end
 
-      // The layer has closed the reader's event, from counts a cycle old. A reader that took its track
+      // The layer has closed the reader's event, from values a cycle old. A reader that took its track
       // in either of the last two cycles is not yet counted in them.
-      assign back = 8'(front_seen - reader_event[r]);
-      assign reached = 9'(lead[layer][7:0]) + 9'(back) > 9'd255;
+      assign reached = 9'(lead[layer][7:0]) + 9'(back[r]) > 9'd255;
 
       always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -366,7 +318,7 @@ module roi_slot_ctl
                             & ~dispatch_seen[r]
                             & lead_valid[layer]
                             & closed_valid[layer]
-                            & (~lead[layer][EVENT_WIDTH-1] | (&lead[layer][EVENT_WIDTH-1:8] & reached));
+                            & (~lead[layer][LEAD_WIDTH-1] | (&lead[layer][LEAD_WIDTH-1:8] & reached));
         end
       end
 
