@@ -20,6 +20,15 @@ package roi_pkg;
   localparam int OUTPUT_DEPTH = 4;
   localparam int WIN_READY_FREE = 8;
 
+  // slot control counts
+  // Each layer's lead over the track side is counted in LEAD_WIDTH bits, so it is exact up to 2^31
+  // events. A writer sees no released slot while its layer leads the oldest event in the core by
+  // HOLD_LEAD events or more, so that 8-bit tags of slots and readers stay within a window of
+  // -BEHIND_LIMIT to 255 - BEHIND_LIMIT events of the track side.
+  localparam int LEAD_WIDTH = 32;
+  localparam int HOLD_LEAD = 112;
+  localparam int BEHIND_LIMIT = 112;
+
   // reader output word, a doublet or the end of a track
   typedef struct packed {
     logic       track_end;

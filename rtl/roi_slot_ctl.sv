@@ -12,6 +12,7 @@ module roi_slot_ctl
   input  logic                              take_marker,
   input  logic [7:0]                        take_tag,
 
+  input  logic [READERS-1:0]                dispatch,
   input  logic [READERS-1:0]                reader_busy,
   input  logic [READERS-1:0][7:0]           reader_tag,
 
@@ -21,39 +22,101 @@ module roi_slot_ctl
   output logic [1:0][3:0]                   release_gray
 );
 
+  typedef logic [LEAD_WIDTH-1:0] lead_t;
+
+  // tag distance from the track side, within -BEHIND_LIMIT to 255 - BEHIND_LIMIT events
+  function automatic logic signed [8:0] from_front(logic [7:0] tag, logic [7:0] front_tag);
+    logic [7:0] ahead;
+    ahead = tag - front_tag;
+    return (ahead >= 8'(256 - BEHIND_LIMIT)) ? 9'(ahead) - 9'd256 : 9'(ahead);
+  endfunction
+
+  logic [7:0]                 front;
+  logic                       front_valid;
+  logic                       front_marker;
+  logic [7:0]                 last_closed [2];
+  logic [1:0]                 closed_valid;
+  logic [1:0]                 base_valid;
   logic [1:0][SLOTS-1:0][7:0] slot_tag;
   logic [1:0][SLOTS-1:0]      occupied;
   logic [1:0][2:0]            fill;
-  logic [1:0][7:0]            last_closed;
-  logic [1:0]                 closed_valid;
+  logic [READERS-1:0][1:0]    closed;
 
-  logic [7:0] end_tag;
-  logic       end_valid;
+  // the same values one cycle late, against which the leads are kept
+  logic [7:0]                 front_seen;
+  logic                       front_seen_valid;
+  logic                       front_seen_marker;
+  logic [7:0]                 step_taken;
+  logic [READERS-1:0]         dispatch_seen;
+  lead_t [1:0]                lead;
+  logic [1:0]                 lead_valid;
+  logic                       clearing;
 
-  // end of event in the core
+  // how far each reader's event lies behind the track side, for readers whose tag is settled
+  logic [READERS-1:0][7:0]    back;
+  logic [READERS-1:0]         back_valid;
+
+  // track side, the last event taken from the window queue
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      end_valid <= 1'b0;
+      front_valid <= 1'b0;
     end else if (take_valid) begin
-      end_valid <= 1'b1;
+      front_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (take_valid) begin
-      end_tag <= take_marker ? take_tag : take_tag - 8'd1;
+      front <= take_tag;
+      front_marker <= take_marker;
     end
   end
 
-  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
-    logic [3:0] release_bin;
-    logic [3:0] release_next;
-    logic [2:0] oldest;
-    logic [7:0] oldest_tag;
-    logic       oldest_held;
-    logic       release_slot;
-    logic       record_stored;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      front_seen_valid <= 1'b0;
+      dispatch_seen <= '0;
+      clearing <= 1'b0;
+    end else begin
+      front_seen_valid <= front_valid;
+      dispatch_seen <= dispatch;
+      clearing <= ring_clear;
+    end
+  end
 
+  always_ff @(posedge clk_core) begin
+    front_seen <= front;
+    front_seen_marker <= front_marker;
+    step_taken <= (take_valid && front_valid) ? 8'(take_tag - front) : 8'd0;
+  end
+
+  for (genvar r = 0; r < READERS; r++) begin : g_back
+    assign back[r] = 8'(front_seen - reader_tag[r]);
+    assign back_valid[r] = reader_busy[r] & ~dispatch[r] & ~dispatch_seen[r];
+  end
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_layer
+    localparam int OTHER = 1 - layer;
+
+    logic [7:0]        record_tag;
+    logic [8:0]        step_closed;
+    logic              record_stored;
+    logic [3:0]        released;
+    logic [3:0]        published;
+    logic [3:0]        publish_next;
+    logic [2:0]        oldest;
+    logic [7:0]        oldest_tag;
+    logic signed [8:0] relative;
+    logic              lead_small;
+    logic              other_small;
+    logic              other_closed;
+    logic              end_passed;
+    logic              hold;
+    logic              oldest_held;
+    logic              release_ready;
+    logic              release_slot;
+
+    assign record_tag = record_data[layer][8:1];
     assign record_stored = record_valid[layer] & record_data[layer][0];
 
     // close records
@@ -67,15 +130,24 @@ module roi_slot_ctl
       end
     end
 
+    // the lead survives ring_clear, so records after a clk_sys reset go on from it
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        base_valid[layer] <= 1'b0;
+      end else if (record_valid[layer]) begin
+        base_valid[layer] <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk_core) begin
       if (record_valid[layer]) begin
-        last_closed[layer] <= record_data[layer][8:1];
+        last_closed[layer] <= record_tag;
       end
     end
 
     always_ff @(posedge clk_core) begin
       if (record_stored) begin
-        slot_tag[layer][fill[layer]] <= record_data[layer][8:1];
+        slot_tag[layer][fill[layer]] <= record_tag;
       end
     end
 
@@ -89,15 +161,53 @@ module roi_slot_ctl
       end
     end
 
-    // release of the oldest slot
-    assign release_bin[3] = release_gray[layer][3];
-    assign release_bin[2] = release_bin[3] ^ release_gray[layer][2];
-    assign release_bin[1] = release_bin[2] ^ release_gray[layer][1];
-    assign release_bin[0] = release_bin[1] ^ release_gray[layer][0];
-    assign release_next = release_bin + 4'd1;
+    // How far the layer has closed past the track side, in full width and one cycle late, so that
+    // its adder sees only registers. Each record moves it 1 to 256 events on. It starts from the two
+    // tags, taken within 128 events of each other, once both sides have one after a core reset.
+    always_ff @(posedge clk_core) begin
+      step_closed <= (record_valid[layer] && base_valid[layer])
+                   ? {record_tag == last_closed[layer], 8'(record_tag - last_closed[layer])}
+                   : 9'd0;
+    end
 
-    assign oldest = release_bin[2:0];
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        lead_valid[layer] <= 1'b0;
+      end else begin
+        lead_valid[layer] <= front_valid & base_valid[layer];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!lead_valid[layer]) begin
+        lead[layer] <= LEAD_WIDTH'(signed'(8'(last_closed[layer] - front)));
+      end else begin
+        lead[layer] <= lead[layer] + LEAD_WIDTH'(step_closed) - LEAD_WIDTH'(step_taken);
+      end
+    end
+
+    assign lead_small = (lead[layer][LEAD_WIDTH-1:8] == '0) | (lead[layer][LEAD_WIDTH-1:8] == '1);
+
+    // release of the oldest slot
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        released <= 4'd0;
+      end else if (ring_clear) begin
+        released <= 4'd0;
+      end else if (release_slot) begin
+        released <= released + 4'd1;
+      end
+    end
+
+    assign oldest = released[2:0];
     assign oldest_tag = slot_tag[layer][oldest];
+    assign relative = from_front(oldest_tag, front_seen);
+
+    // the other layer has closed the oldest event
+    assign other_small = (lead[OTHER][LEAD_WIDTH-1:8] == '0) | (lead[OTHER][LEAD_WIDTH-1:8] == '1);
+    assign other_closed = other_small ? ($signed(lead[OTHER][8:0]) >= relative) : ~lead[OTHER][LEAD_WIDTH-1];
+
+    assign end_passed = relative[8] | (front_seen_marker & (relative == '0));
 
     always_comb begin
       oldest_held = 1'b0;
@@ -106,20 +216,66 @@ module roi_slot_ctl
       end
     end
 
-    assign release_slot = occupied[layer][oldest]
-                        & closed_valid[1-layer]
-                        & at_or_after(last_closed[1-layer], oldest_tag)
-                        & end_valid
-                        & at_or_after(end_tag, oldest_tag)
-                        & ~oldest_held;
+    // The conditions are registered, and taken from values a cycle old. Each stays true once it holds,
+    // and a stored slot does not change, so a release comes late but never early. The flag is dropped
+    // for the cycle after a release, whose oldest slot is another one.
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        release_ready <= 1'b0;
+      end else begin
+        release_ready <= ~ring_clear
+                       & ~release_slot
+                       & occupied[layer][oldest]
+                       & front_seen_valid
+                       & lead_valid[OTHER]
+                       & closed_valid[OTHER]
+                       & other_closed
+                       & end_passed;
+      end
+    end
 
+    assign release_slot = release_ready & ~oldest_held;
+
+    // The writer sees a released slot only while its layer has closed fewer than HOLD_LEAD events past
+    // the track side and past each reader's event. Until then the ring looks full to it, so a stored
+    // slot never lies far enough ahead for its tag to name an older event. The pointer crosses in Gray
+    // code, so it moves one step a cycle.
+    localparam logic signed [9:0] HOLD_AT = 10'(HOLD_LEAD);
+    logic signed [9:0] lead_near;
+
+    assign lead_near = {lead[layer][8], lead[layer][8:0]};
+
+    always_comb begin
+      if (!lead_valid[layer]) begin
+        hold = 1'b0;
+      end else if (!lead_small) begin
+        hold = ~lead[layer][LEAD_WIDTH-1];
+      end else begin
+        hold = lead_near >= HOLD_AT;
+        for (int r = 0; r < READERS; r++) begin
+          hold |= back_valid[r] & ((lead_near + signed'({2'b00, back[r]})) >= HOLD_AT);
+        end
+      end
+    end
+
+    assign published[3] = release_gray[layer][3];
+    assign published[2] = published[3] ^ release_gray[layer][2];
+    assign published[1] = published[2] ^ release_gray[layer][1];
+    assign published[0] = published[1] ^ release_gray[layer][0];
+    assign publish_next = published + 4'd1;
+
+    // A clear that starts during a hold leaves the emptied ring full to the writer (pointer 8, Gray
+    // 1100). The value is chosen in the first cycle of the clear and kept to its end, because the writer
+    // can leave its own clear first.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         release_gray[layer] <= 4'd0;
       end else if (ring_clear) begin
-        release_gray[layer] <= 4'd0;
-      end else if (release_slot) begin
-        release_gray[layer] <= release_next ^ (release_next >> 1);
+        if (!clearing) begin
+          release_gray[layer] <= hold ? 4'b1100 : 4'b0000;
+        end
+      end else if (!hold && published != released) begin
+        release_gray[layer] <= publish_next ^ (publish_next >> 1);
       end
     end
 
@@ -139,15 +295,34 @@ module roi_slot_ctl
       end
     end
 
-    // slot lookup for each reader
+    // Slot lookup for each reader. A stored slot lies less than HOLD_LEAD plus the close-record backlog
+    // ahead of every reader's event, and less than BEHIND_LIMIT behind it, so equal tags name the same
+    // event.
     for (genvar r = 0; r < READERS; r++) begin : g_reader
+      logic reached;
+
       for (genvar s = 0; s < SLOTS; s++) begin : g_slot
         assign match[r][layer][s] = occupied[layer][s] & (slot_tag[layer][s] == reader_tag[r]);
       end
 
-      assign dropped[r][layer] = ~|match[r][layer]
-                               & closed_valid[layer]
-                               & at_or_after(last_closed[layer], reader_tag[r]);
+      // The layer has closed the reader's event, from values a cycle old. A reader that took its track
+      // in either of the last two cycles is not yet counted in them.
+      assign reached = 9'(lead[layer][7:0]) + 9'(back[r]) > 9'd255;
+
+      always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+          closed[r][layer] <= 1'b0;
+        end else begin
+          closed[r][layer] <= ~ring_clear
+                            & ~dispatch[r]
+                            & ~dispatch_seen[r]
+                            & lead_valid[layer]
+                            & closed_valid[layer]
+                            & (~lead[layer][LEAD_WIDTH-1] | (&lead[layer][LEAD_WIDTH-1:8] & reached));
+        end
+      end
+
+      assign dropped[r][layer] = ~|match[r][layer] & closed[r][layer];
     end
   end
 
