@@ -125,6 +125,8 @@ module cebalrai_roi_tb;
   string test_name;
   int seed;
   int errors = 0;
+  realtime watchdog_us = 400.0;
+  bit watchdog_set = 0;
 
   function automatic string now_text();
     return $sformatf("%0.3f ns", $realtime);
@@ -1046,6 +1048,10 @@ module cebalrai_roi_tb;
     logic [63:0] part[$];
     track_outcome out;
     logic [3:0] flagged;
+    logic [3:0] routed;
+    logic [3:0] looked;
+    logic [3:0] track_looked;
+    window_t w[4];
     bit ok;
     bit any;
     bit cand_low = 0;
@@ -1068,6 +1074,21 @@ module cebalrai_roi_tb;
 
     flagged = ev.has_trailer ? (ev.trailer[38:35] | ev.trailer[34:31]) : 4'h0;
     if (ev.has_trailer && flagged != 0) events_with_drops++;
+
+    // sectors where a track has a window, and where every configuration it may use reads both layers
+    routed = '0;
+    looked = '0;
+    foreach (ev.tracks[t]) begin
+      track_looked = '1;
+      for (int o = ev.opt_lo[t]; o <= ev.opt_hi[t]; o++) begin
+        route(ev.tracks[t], cfg_hist[o], w);
+        for (int s = 0; s < 4; s++) begin
+          routed[s] |= w[s].valid;
+          track_looked[s] &= w[s].valid && !w[s].empty_b;
+        end
+      end
+      looked |= track_looked;
+    end
 
     foreach (ev.got[i]) begin
       if (ev.got[i][4:3] != 0) fail($sformatf("%s: doublet %016x has reserved bits set", where, ev.got[i]));
@@ -1171,6 +1192,9 @@ module cebalrai_roi_tb;
         if (flagged[s]) begin
           drop_high += ev.hit_count(l * 4 + s);
           drop_low += ev.trailer[l == 0 ? 35 + s : 31 + s] ? ev.hit_count(l * 4 + s) : stores[s].lost[l];
+        end else if (ev.quiet_drops && !looked[s] && !ev.ring_free[l * 4 + s]) begin
+          drop_high += ev.hit_count(l * 4 + s);
+          drop_low += stores[s].lost[l];
         end else begin
           drop_high += stores[s].lost[l];
           drop_low += stores[s].lost[l];
@@ -1190,6 +1214,17 @@ module cebalrai_roi_tb;
     end
 
     if (ev.trailer[28:0] != 0) fail($sformatf("%s: trailer %016x has reserved bits set", where, ev.trailer));
+
+    // ring rule
+    for (int k = 0; k < 8; k++)
+      if (ev.ring_free[k] && ev.trailer[k < 4 ? 35 + k : 27 + k])
+        fail($sformatf("%s: trailer %016x drops the event in layer %s of sector %0d, yet its ring had a free slot when the first word arrived",
+                       where, ev.trailer, k < 4 ? "A" : "B", k % 4));
+    if (ev.quiet_drops)
+      for (int s = 0; s < 4; s++)
+        if (flagged[s] && !routed[s])
+          fail($sformatf("%s: trailer %016x shows a drop in sector %0d, where no track of the event has a window",
+                         where, ev.trailer, s));
     if ((!ev.lossy || ev.lossy_count_ok) && ev.trailer[54:39] != ev.got.size())
       fail($sformatf("%s: trailer %016x counts %0d doublets, %0d received", where, ev.trailer,
                      ev.trailer[54:39], ev.got.size()));
@@ -2002,6 +2037,133 @@ module cebalrai_roi_tb;
     check_counters(1, 1);
   endtask
 
+  // readout stalled for hundreds of events at the trigger rate
+
+  localparam realtime TRIGGER_PERIOD = 1000.0;
+
+  // a slot is back with its writer at most this long after the event's trailer and its last stream trailer
+  // in that sector, which covers the close records and the release pointer's crossing to clk_sys
+  localparam realtime RELEASE_MARGIN = 500.0;
+
+  int stall_first = -1;
+  int stall_events = 0;
+  int stall_lead = 0;
+
+  function automatic int stall_length();
+    int count;
+    if (!$value$plusargs("stall_events=%d", count)) count = 200;
+    return count;
+  endfunction
+
+  task automatic stall_readout(config_t c, int stall);
+    roi_event ev;
+    realtime start;
+    realtime limit;
+    realtime ready_seen;
+    int first = events.size();
+    for (int n = 0; n < stall + 300; n++) begin
+      ev = open_event();
+      for (int i = rand_range(2, 6); i > 0; i--) void'(ev.add_random_track(rng, c, rand_range(0, 3), 0));
+      for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, rand_range(1, 3));
+      close_event(ev);
+      ev.droppable = 1;
+      ev.quiet_drops = 1;
+    end
+    start = $realtime + TRIGGER_PERIOD;
+    pace_events(first, start, TRIGGER_PERIOD);
+    limit = events[events.size() - 1].not_before + 50000.0;
+    if (!watchdog_set && watchdog_us * 1000.0 < limit + 20000.0) watchdog_us = (limit + 20000.0) / 1000.0;
+    stall_first = first;
+    stall_events = stall;
+
+    // hits and trailers keep the trigger rate while the track link waits for trk_ready
+    pace_hits = 0;
+    ready_mode = 2;
+    while ($realtime < start + real'(stall) * TRIGGER_PERIOD) begin
+      @(posedge clk_sys);
+      stall_lead = max2(stall_lead, hit_event_ptr[0] - trk_event_ptr);
+    end
+    ready_mode = 0;
+    note($sformatf("readout released after %0d events, hit streams up to %0d events ahead of the track link",
+                   stall, stall_lead));
+
+    // idle once every word is taken, every trailer is out and the readout is quiet
+    ready_seen = $realtime;
+    while (!inputs_sent() || mon_next < events.size() || ro_valid || $realtime - last_ro_time < 2000.0) begin
+      @(posedge clk_sys);
+      if (trk_ready) ready_seen = $realtime;
+      if ($realtime > limit) begin
+        fail($sformatf("hang: %0.1f us after the last event the track link is at event %0d word %0d of %0d, trk_ready has been low for %0.1f us, and the next trailer due is event %0d's (tag %02x), last readout word at %0.1f ns",
+                       ($realtime - events[events.size() - 1].not_before) / 1000.0, trk_event_ptr,
+                       trk_word_ptr, events.size(), ($realtime - ready_seen) / 1000.0, mon_next,
+                       mon_next < events.size() ? events[mon_next].tag : 8'h00, last_ro_time));
+        break;
+      end
+    end
+    pace_hits = 1;
+  endtask
+
+  // an event finds a free slot in a ring when fewer than eight earlier events can still hold one there
+  function automatic void mark_free_rings(int first);
+    realtime freed[$];
+    realtime t;
+    int held;
+    int s;
+    foreach (events[p]) begin
+      for (s = 0; s < 4; s++) begin
+        t = 1.0e15;
+        if (events[p].has_trailer && events[p].stream_done[s] && events[p].stream_done[4 + s]) begin
+          t = events[p].trailer_time;
+          if (events[p].stream_last[s] > t) t = events[p].stream_last[s];
+          if (events[p].stream_last[4 + s] > t) t = events[p].stream_last[4 + s];
+          t += RELEASE_MARGIN;
+        end
+        freed.push_back(t);
+      end
+    end
+    for (int e = first; e < events.size(); e++) begin
+      for (int k = 0; k < 8; k++) begin
+        s = k % 4;
+        held = 0;
+        for (int p = 0; p < e && held < 8; p++)
+          if (freed[4 * p + s] > events[e].stream_first[k]) held++;
+        events[e].ring_free[k] = events[e].stream_done[k] && held < 8;
+      end
+    end
+  endfunction
+
+  task automatic check_stall();
+    int dropped = 0;
+    int free_all = 0;
+    int late = -1;
+    for (int e = stall_first; e < events.size(); e++) begin
+      if (events[e].has_trailer && events[e].trailer[38:31] != 0) dropped++;
+      if (events[e].ring_free == 8'hFF) free_all++;
+      else if (e >= events.size() - 100) late = e;
+    end
+    note($sformatf("stall: %0d events, %0d shown dropped, %0d found every ring free", events.size() - stall_first,
+                   dropped, free_all));
+    if (dropped == 0) fail("no event was dropped, so the stall never filled the rings");
+    // the readout buffer and the queues absorb about 64 events, so shorter stalls may stay below the tag half range
+    if (stall_events >= 200 && stall_lead < 128)
+      fail($sformatf("the hit streams ran only %0d events ahead of the track link", stall_lead));
+    if (late >= 0)
+      fail($sformatf("event %0d, among the last 100, may have found a ring full, so recovery is not shown", late));
+  endtask
+
+  task automatic test_readout_stall();
+    config_t c = default_config();
+    next_tag = 8'h7D;
+    set_rate(1);
+    hit_drops_exact = 0;
+    stall_readout(c, stall_length());
+    mark_free_rings(stall_first);
+    check_all();
+    check_stall();
+    check_counters(1, 1);
+    expect_register(ADDR_STATUS, STATUS_FULL);
+  endtask
+
   // ring full behind a stalled readout
 
   function automatic void bins_first(roi_event ev, int k, int bin_list[4]);
@@ -2162,9 +2324,15 @@ module cebalrai_roi_tb;
     #10000.0;
     ready_mode = 0;
     drain(20000.0);
+
+    // the bench takes twelve runs at most, so this run also carries the long stall
+    if (stall_length() > 0) stall_readout(c, stall_length());
+
     foreach (events[e]) events[e].droppable = 1;
     foreach (held_events[i]) events[held_events[i]].droppable = 0;
+    if (stall_first >= 0) mark_free_rings(stall_first);
     check_all();
+    if (stall_first >= 0) check_stall();
     foreach (held_events[i]) begin
       if (!events[held_events[i] + 8].has_trailer || !events[held_events[i] + 8].trailer[33])
         fail($sformatf("event %0d was not dropped in layer B of sector 2, although the reader of event %0d held a slot",
@@ -2556,6 +2724,7 @@ module cebalrai_roi_tb;
       "reset_ro": test_reset(RESET_RO);
       "reset_cfg": test_reset_cfg();
       "ring_full": test_ring_full();
+      "readout_stall": test_readout_stall();
       "corners": test_corners();
       "vectors": test_vectors();
       "random": test_random();
@@ -2579,12 +2748,12 @@ module cebalrai_roi_tb;
 
   // watchdog
 
+  // a run whose traffic needs longer moves the limit on while it waits
   initial begin
-    realtime limit;
-    if (!$value$plusargs("limit_us=%f", limit)) limit = 400.0;
-    #(limit * 1000.0);
+    if ($value$plusargs("limit_us=%f", watchdog_us)) watchdog_set = 1;
+    while ($realtime < watchdog_us * 1000.0 - 1.0) #(watchdog_us * 1000.0 - $realtime);
     fail($sformatf("watchdog: run still going after %0.0f us (next readout event %0d of %0d)",
-                   limit, mon_next, events.size()));
+                   watchdog_us, mon_next, events.size()));
     $display("BENCH FAIL watchdog in %s", test_name);
     $finish;
   end

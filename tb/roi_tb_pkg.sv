@@ -81,6 +81,10 @@ package roi_tb_pkg;
     bit lossy_count_ok;
     bit trailer_needed;
     bit droppable;
+    // a layer of a sector where no track looks may be dropped without a flag
+    bit quiet_drops;
+    // streams whose ring had a free slot when the event's first word arrived
+    logic [7:0] ring_free;
     // per track, sectors where a track taken after a reset is judged exactly
     realtime track_accept[$];
     logic [3:0] exact_mask[$];
@@ -98,6 +102,8 @@ package roi_tb_pkg;
       lossy_count_ok = 1;
       trailer_needed = 0;
       droppable = 0;
+      quiet_drops = 0;
+      ring_free = '0;
       for (int k = 0; k < 8; k++) begin
         trail_delay[k] = -1;
         stream_done[k] = 0;
