@@ -3,7 +3,7 @@ Cebalrai-ROI testbench
 
 ``cebalrai_roi_tb`` drives every port of ``cebalrai_roi`` as the link block, the readout framer and slow control would, and judges each event on the readout against its own reference model (``roi_ref_pkg``), which the ``vectors`` run holds to the Python model. The same bench serves both levels. At the partition level ``roi_sector`` is judged as ``dut.u_sector0`` inside the top.
 
-A track may take any configuration that was current between its acceptance on the track link and its trailer, and its doublets must match one of them. Events that a reset can touch are judged as a subset of what the model gives, and every event after the recovery is judged exactly. The watchdog stops a run after 400 us of simulated time.
+A track may take any configuration that was current between its acceptance on the track link and its trailer, and its doublets must match one of them. Events that a reset can touch are judged as a subset of what the model gives, and every event after the recovery is judged exactly. The watchdog stops a run after 400 us of simulated time, or 20 us after the idle limit of a long readout stall.
 
 Runs
 ----
@@ -22,8 +22,9 @@ run                 content
                     (see below)
 ``reset_ro``        ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
 ``reset_cfg``       ``rst_cfg_n`` with a read waiting, then ``rst_core_n`` with tracks waiting on the link
-``ring_full``       full slot rings behind a stalled readout, a release in mid-event, and slots held by one
-                    reader alone (see below)
+``ring_full``       full slot rings behind a stalled readout, a release in mid-event, slots held by one
+                    reader alone, and then a long readout stall (see below)
+``readout_stall``   the long readout stall alone, not listed for sign-off because ``ring_full`` carries it
 ``corners``         split and empty windows, sector and row ends, full bins, more than eight candidates,
                     unequal loads and a configuration change in flight
 ``vectors``         the Python model's layer points, window beats and doublets
@@ -95,6 +96,36 @@ Slots held by one reader
 ------------------------
 
 ``ring_full`` ends with two cases in sector 2 behind a stalled readout. Flooded tracks in the other three sectors fill the readout buffer. The next event has a flooded track and a track without hits in sector 2. The reader with the track without hits finishes, and the other stalls in layer B with the event's marker already taken. Eight events with noise hits follow, and the last of them has a track and sixteen layer-B hits in the flooded bins of sector 2. The layer-B ring is then full, so that event must show a drop in ``drop_b[2]``, and the flooded event must come out exactly. The second case swaps the two tracks, so that each reader is once the one that stalls.
+
+Long readout stall
+------------------
+
+The hit streams have no back-pressure, and no port limits how long the framer may hold ``ro_ready`` low. A long stall therefore lets the streams run far ahead of the track link. ``readout_stall`` runs at full rate with the reset configuration. Events start every microsecond, each with 2 to 6 tracks that have their own hits, and one to three noise hits and a trailer on every stream. The streams keep this rate whatever the link does, and the link offers a word whenever ``trk_ready`` is high. ``ro_ready`` is held low for the first 240 events (``+stall_events=N``) and then kept high while 300 more events arrive. The readout buffer and the queues take about 64 events before ``trk_ready`` falls, so the default stall leaves the streams about 175 events ahead of the link, well past the 128 events within which an 8-bit tag is unambiguous. The bench takes twelve runs at most, so ``ring_full`` ends with the same stall after its own cases, and ``readout_stall`` runs it alone.
+
+Which events a full ring drops depends on when the core releases its slots, which is not seen at the ports, so the reference does not predict the drops. Every event is judged for consistency instead. In a sector whose trailer shows no drop, each track must give exactly the reference doublets, and in a sector with ``drop_a`` or ``drop_b`` it must give none. A drop flag in a sector where no track of the event has a window fails. The rule of the interface manual (section Requests that meet) still fixes the outcome wherever a ring cannot be full. A slot is taken as free again 500 ns after both its event's trailer and the event's last stream trailer in that sector, which covers the close records and the release pointer's crossing. An event that finds fewer than eight earlier events that may still hold one of its rings when its first word arrives on that stream must be stored in that ring, so its trailer must not show that layer's drop. Each of the last 100 events must find all eight rings free in this way, or recovery is not shown. ``HIT_DROPS`` is bounded by the same outcomes. A layer of a sector where no track reads both layers can be dropped without a flag, so its hits only widen the upper bound.
+
+The run is idle once every track and end-of-event word has been taken, every trailer is out and the readout has been quiet for 2 us. If it is not idle 50 us after the last event starts, the run fails with the state of the track link and of the readout. It also fails when no event shows a drop, and when a stall of 200 events or more leaves the streams fewer than 128 events ahead of the link.
+
+On the RTL of commit 7e21f46 the run passes while the streams stay fewer than 128 events ahead of the link and fails beyond that. Event 64 of the default run (tag 0xbd) is the first whose tracks arrive after the streams have closed events 128 tags on. From there the tracks are neither dropped nor matched. Trailers such as 0xbe80000000000000 come out with no doublet and no drop flag, and the readout stops with tracks waiting on the link. ``ring_full`` fails in the same way.
+
+.. code-block:: text
+
+   BENCH FAIL at 593224.963 ns: hang: 50.0 us after the last event the track link is at event 294 word 0 of 540, trk_ready has been low for 49.5 us, and the next trailer due is event 284's (tag 99), last readout word at 543651.2 ns
+   BENCH FAIL at 593224.963 ns: event bd (number 64, trailer at 324638.7 ns), track 89: received none, expected bd44adb780dc7480
+   BENCH FAIL 2080 errors in readout_stall
+
+====== ==== ============= ================================
+stall  seed events ahead  result on commit 7e21f46
+====== ==== ============= ================================
+100    2    33            pass, 37 events shown dropped
+120    3    56            pass, 59 events shown dropped
+180    3    116           pass, 126 events shown dropped
+240    1    176           fail, hang, 2,080 errors
+240    2    173           fail, hang
+300    4    238           fail, hang
+====== ==== ============= ================================
+
+A stall of 60 events fills only the readout buffer, so no event is dropped and the run fails on that check alone.
 
 Surviving mutants
 -----------------

@@ -2051,7 +2051,7 @@ module cebalrai_roi_tb;
 
   function automatic int stall_length();
     int count;
-    if (!$value$plusargs("stall_events=%d", count)) count = 200;
+    if (!$value$plusargs("stall_events=%d", count)) count = 240;
     return count;
   endfunction
 
