@@ -115,6 +115,12 @@ bits    field      description
 
 Bits 22:0 of a trailer are reserved and ignored. Every event on a stream ends with a trailer. After power-on and after every ``clk_sys`` or ``clk_core`` reset, a hit writer discards words up to and including the first trailer it sees once the reset has been acknowledged (see resets), so a stream should start with a trailer for the tag before its first event. Events arrive in tag order, each tag one more than the last, modulo 256. An event can have no hits, in which case the stream carries its trailer alone.
 
+A hit stream can run ahead of the track link by up to 2^31 events (over 35 minutes at the 1 MHz trigger rate), for instance while ``ro_ready`` is held low and ``trk_ready`` falls. The partitions relate the 8-bit tags of the two sides under three limits:
+
+- No hit stream may fall 112 or more events behind the track link, that is the track link must not carry an event 112 events past the last trailer on any stream.
+- A ``clk_sys`` reset, with its acknowledge, must end before a stream has passed 256 trailers since the last trailer before the reset.
+- After a ``clk_core`` reset, the first event that the core takes from the track link and the first trailer that each stream passes after the acknowledge must lie within 127 events of each other.
+
 Doublet
 ~~~~~~~
 
@@ -315,7 +321,8 @@ configuration write during traffic               A track uses either the old or 
 a rate switch during traffic                     ``clk_core`` pauses. Hits keep being stored. Nothing is lost or repeated.
 a track of an event whose hits are still to come The track waits in its reader until the event is complete in both layers, or is known to be dropped.
 a track of an event dropped in either layer      No doublet. The event's trailer shows the drop.
-ring full when an event's first word arrives     The whole event is dropped in that layer, and its hits are counted in ``HIT_DROPS``. A slot is free for a new event within nine ``clk_sys`` cycles (six at full rate) after the later of its event's trailer on the readout and its trailers on both streams of the sector.
+ring full when an event's first word arrives     The whole event is dropped in that layer, and its hits are counted in ``HIT_DROPS``. A slot is free for a new event within twelve ``clk_sys`` cycles (seven at full rate) after the later of its event's trailer on the readout and its trailers on both streams of the sector.
+a stream 112 or more events ahead of the core    The partition keeps that layer's ring full to its writer while the layer has closed 112 or more events past the last event that the core took, or past the event of a track in a reader. New events of that stream are dropped in that layer as for a full ring, and each track still gets the outcome of its own event.
 close record lost to a full close-record buffer  Can happen only when a stream carries more than eight trailers within a stop of ``clk_core`` and the eight ``clk_sys`` cycles either side of it. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the buffer (four at full rate). The event is taken as dropped in that layer and its trailer shows the drop. Its hits, already stored, are not counted in ``HIT_DROPS``. A track of the event waits until the record of a later event arrives in that layer.
 end-of-event word lost to a core reset           A later track or end-of-event word ends all earlier events in the partitions, which release their slots once no reader uses them.
 end-of-event word lost with the track buffer     The core sends a marker of the event to every partition before the first word of a later event, so the event gets a trailer (see output order).

@@ -113,7 +113,7 @@ Each of the following was a counterexample against the plan as first written. Ea
      - A reader holds a track from the cycle it takes it until the end entry of the track has entered its output FIFO.
      - ``hold_until_drained``, marker sent before a doublet of its event
 
-A lost close record is safe only if the writer gives the slot of a stored event back without moving its fill position, since the slot control would otherwise count one slot too few from then on. A track whose event lost its record waits until a later record of that layer arrives, so it ends only when that stream closes another event. The modular tag comparison is sound only while every tag in use lies within 128 events, so the hit streams and the track link must never run 128 events past the oldest event that a partition holds.
+A lost close record is safe only if the writer gives the slot of a stored event back without moving its fill position, since the slot control would otherwise count one slot too few from then on. A track whose event lost its record waits until a later record of that layer arrives, so it ends only when that stream closes another event. The model compares tags modulo 16 and keeps every tag in use within half that space. The RTL compares slot, reader and take tags modulo 256 within a window that a hold of the writers' release pointers keeps short, and judges whether a layer has closed an event from a 32-bit lead of that layer over the track side (the plan, section Slot ring). The model leaves out the lead and the hold, so it checks no stream far ahead of the track link.
 
 State of the RTL
 ----------------
@@ -144,12 +144,12 @@ Decisions
 The models fix the following points, which the plan leaves open:
 
 - A reader is free, and can take the next track, in the cycle in which its last request is granted. Its candidate list is cleared when the first request of the next track, an empty bin included, reaches the comparison.
-- A release takes place in the cycle in which its condition holds, ahead of the window words taken in that cycle.
+- A release takes place in the cycle in which its condition holds, ahead of the window words taken in that cycle. The RTL releases two cycles later, from registered conditions, which is safe because each condition stays true once it holds.
 - A writer whose close record is lost frees the event's slot and leaves its fill position where it was.
 - The end entry of a track follows its last doublet through the matcher queue, and ``roi_doublet_out`` takes one entry a cycle.
 - The stall holds back every layer-B request, an empty bin included.
 - ``roi_doublet_out`` keeps the markers that it has not sent in a queue of its own, and the window queue waits while that queue is full.
-- A lookup sees a close record in the cycle in which the record is taken.
+- A lookup sees a close record in the cycle in which the record is taken. In the RTL a stored event is matched in the next cycle and a dropped one is seen three cycles later.
 
 Results
 -------
