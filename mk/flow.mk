@@ -136,28 +136,23 @@ after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco
 # session replays those edits, repairs full-mode setup by sizing and hold
 # (eco_close.tcl), and routes the changed nets with its rounds of diodes.
 stamp_files.cebalrai_roi.close = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
-	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc \
-	flow/cebalrai_roi/sector_views.sh scripts/write_sector_view.tcl scripts/kit_views.tcl
+	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc
 close_results = $(call eco_results,cebalrai_roi)
 # close_scale CORNER FACTOR: the extraction with its capacitance unit scaled, which must be found and changed
 # (no dollar sign: the recipe is expanded twice)
 close_scale = sed 's/^\*C_UNIT 1 PF */*C_UNIT $(2) PF/' $(close_results)/5_4_eco4_in.spef > $(close_results)/5_4_eco4_$(1).spef && \
 	grep -qx '\*C_UNIT $(2) PF' $(close_results)/5_4_eco4_$(1).spef
 close_shift = $(close_results)/5_4_eco4_shift_$(1).tcl
-# The closing pass times the partitions by the views that sign-off reads (sector_views.sh), whose input
-# checks hold the derates: the flat timing of the clean run's sign-off netlists missed setup by 0.053 ns
-# at u_sector1/tolerance_col[0], where the flow's view, without them, let sign-off pass by 0.035 ns.
-close_views = $(CURDIR)/flow/cebalrai_roi/sector_views.sh $(abspath $(call vars_file,cebalrai_roi))
 after.cebalrai_roi.close = $(call eco_step,cebalrai_roi,common/eco_extract.tcl,5_4_eco3.odb,5_4_eco4_in.spef) && \
 	$(call close_scale,slow,$(c_scale.slow)) && $(call close_scale,fast,$(c_scale.fast)) && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_close_shift.tcl,5_4_eco3.odb,5_4_eco4_shift_fast.tcl,\
-		ECO_SPEF=$(close_results)/5_4_eco4_fast.spef ECO_CORNER=fast $(close_views)) && \
+		ECO_SPEF=$(close_results)/5_4_eco4_fast.spef ECO_CORNER=fast) && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_close_shift.tcl,5_4_eco3.odb,5_4_eco4_shift_slow.tcl,\
-		ECO_SPEF=$(close_results)/5_4_eco4_slow.spef ECO_CORNER=slow ECO_REPLAY="$(call close_shift,fast)" $(close_views)) && \
+		ECO_SPEF=$(close_results)/5_4_eco4_slow.spef ECO_CORNER=slow ECO_REPLAY="$(call close_shift,fast)") && \
 	$(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco3.odb,5_4_eco4.odb,\
 		ECO_SPEF=$(close_results)/5_4_eco4_in.spef ECO_SPEF_SLOW=$(close_results)/5_4_eco4_slow.spef \
 		ECO_SPEF_FAST=$(close_results)/5_4_eco4_fast.spef ECO_REPLAY="$(call close_shift,fast) $(call close_shift,slow)" \
-		ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_close.tcl $(close_views)) && \
+		ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_close.tcl) && \
 	cp $(close_results)/5_4_eco4.odb $(close_results)/5_route.odb
 
 stamps = $(FLOW_BUILD)/$(1)/stamps

@@ -31,8 +31,11 @@ export FLOW_SDC = $(SDC_FILE)
 # Synthesis takes the partition as a black box from its Liberty view. Before the
 # partition has views, it reads the partition's RTL as a black box instead, so
 # that the early checks can run on the top's netlist. Later stages need the views.
+# Every stage reads the views that sign-off reads (scripts/write_sector_view.tcl),
+# whose input checks hold the derates and whose parasitics are scaled as sign-off
+# scales them; the flow's own views leave both out.
 SECTOR_VIEWS = $(abspath $(WORK_HOME)/../roi_sector/results/ihp-sg13g2/roi_sector/base)
-ifeq ($(wildcard $(SECTOR_VIEWS)/roi_sector_typ.lib),)
+ifeq ($(wildcard $(SECTOR_VIEWS)/roi_sector_typ.signoff.lib),)
 export SYNTH_BLACKBOXES = roi_sector
 export SYNTH_CANONICALIZE_TCL = $(FLOW_BLOCK)/synth_blackbox.tcl
 VERILOG_FILES += $(addprefix $(RTL)/,roi_sector.sv roi_hit_writer.sv roi_slot_ctl.sv roi_win_in.sv \
@@ -40,10 +43,10 @@ VERILOG_FILES += $(addprefix $(RTL)/,roi_sector.sv roi_hit_writer.sv roi_slot_ct
 endif
 export ADDITIONAL_LEFS += $(wildcard $(SECTOR_VIEWS)/roi_sector.lef)
 export ADDITIONAL_GDS += $(wildcard $(SECTOR_VIEWS)/6_final.gds)
-export ADDITIONAL_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_typ.lib)
-export ADDITIONAL_TYP_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_typ.lib)
-export ADDITIONAL_SLOW_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_slow.lib)
-export ADDITIONAL_FAST_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_fast.lib)
+export ADDITIONAL_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_typ.signoff.lib)
+export ADDITIONAL_TYP_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_typ.signoff.lib)
+export ADDITIONAL_SLOW_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_slow.signoff.lib)
+export ADDITIONAL_FAST_LIBS += $(wildcard $(SECTOR_VIEWS)/roi_sector_fast.signoff.lib)
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 8695
