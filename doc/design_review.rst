@@ -190,3 +190,21 @@ The rate-switch netlist run missed the 4.3 ns phase on the buffer trunk, so the 
      - minor
      - None in the matching, which stays within skew. The plan's figure is stated once.
      - ``make check-clocks`` at fast
+
+Faults found in the design
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``ro_ready`` is held low for 200 events or more at the trigger rate. The hit streams keep closing events while ``trk_ready`` is low, so the last closed tag runs 128 or more events past the oldest track in the core, and an 8-bit tag names the wrong event. Tracks of dropped events wait, read a later event's slots, or hang the readout.
+     - blocker
+     - Each layer keeps a 32-bit lead over the track side, from which drops and releases are judged. The writer's release pointer is held while a layer leads the oldest event in the core by 112 events or more, so that stored slots stay within reach of their 8-bit tags (plan, section Slot ring).
+     - ``ring_full`` (its long readout stall) and ``readout_stall``

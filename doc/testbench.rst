@@ -106,24 +106,7 @@ Which events a full ring drops depends on when the core releases its slots, whic
 
 The run is idle once every track and end-of-event word has been taken, every trailer is out and the readout has been quiet for 2 us. If it is not idle 50 us after the last event starts, the run fails with the state of the track link and of the readout. It also fails when no event shows a drop, and when a stall of 200 events or more leaves the streams fewer than 128 events ahead of the link.
 
-On the RTL of commit 7e21f46 the run passes while the streams stay fewer than 128 events ahead of the link and fails beyond that. Event 64 of the default run (tag 0xbd) is the first whose tracks arrive after the streams have closed events 128 tags on. From there the tracks are neither dropped nor matched. Trailers such as 0xbe80000000000000 come out with no doublet and no drop flag, and the readout stops with tracks waiting on the link. ``ring_full`` fails in the same way.
-
-.. code-block:: text
-
-   BENCH FAIL at 593224.963 ns: hang: 50.0 us after the last event the track link is at event 294 word 0 of 540, trk_ready has been low for 49.5 us, and the next trailer due is event 284's (tag 99), last readout word at 543651.2 ns
-   BENCH FAIL at 593224.963 ns: event bd (number 64, trailer at 324638.7 ns), track 89: received none, expected bd44adb780dc7480
-   BENCH FAIL 2080 errors in readout_stall
-
-====== ==== ============= ================================
-stall  seed events ahead  result on commit 7e21f46
-====== ==== ============= ================================
-100    2    33            pass, 37 events shown dropped
-120    3    56            pass, 59 events shown dropped
-180    3    116           pass, 126 events shown dropped
-240    1    176           fail, hang, 2,080 errors
-240    2    173           fail, hang
-300    4    238           fail, hang
-====== ==== ============= ================================
+With the default stall the streams run about 175 events ahead of the track link. Both levels pass ``ring_full`` with it (run record cebalrai_roi bench 2, which also gives its failure on the RTL before the slot control's lead counts).
 
 A stall of 60 events fills only the readout buffer, so no event is dropped and the run fails on that check alone.
 
