@@ -43,7 +43,7 @@ Results
 level           before (7e21f46)            after
 =============== =========================== ===========================
 roi_sector      ``ring_full`` fails (hang)  bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (96.7%)
-cebalrai_roi    ``ring_full`` fails (hang)  bench 19 of 19, coverage 3 of 3, mutants: see below
+cebalrai_roi    ``ring_full`` fails (hang)  bench 19 of 19, coverage 3 of 3, mutants 2 of 2 (90.0%)
 =============== =========================== ===========================
 
 .. code-block:: text
@@ -53,4 +53,10 @@ cebalrai_roi    ``ring_full`` fails (hang)  bench 19 of 19, coverage 3 of 3, mut
    [648771.437 ns] 604 events checked, 604 exact, 197 with drops, 4561 doublets, 604 trailers
    BENCH PASS
 
-Two mutants of the new logic survive at the partition level: ``base_valid[1]`` stuck at 1 and ``base_valid`` never reset (the control draw). They change the lead only when the core takes a track before a layer's first record after a ``clk_core`` reset, which no run of the bench does. The protocol models (``make model``) were not rerun and leave out the lead and the hold. The stall lengths that reach the hold at 112 events are covered only by ``ring_full`` and ``readout_stall`` with their default of 240 events.
+Mutants of the slot control that survive:
+
+- partition 29, ``base_valid[1]`` stuck at 1, and control 93, ``base_valid`` never reset; top 106, ``base_valid`` of ``u_sector3`` never reset. They change the lead only when the core takes a track before a layer's first record after power-on or a ``clk_core`` reset, which no run of the bench does.
+- top 27, the sign bit inverted in the far branch of ``other_closed``, which is used only while the other layer leads or trails by 256 events or more. The default stall of ``ring_full`` reaches 174.
+- top 3, ``occupied`` of ``u_sector3`` never reset. The ring clear of the reset handshake clears it while ``clk_core`` runs.
+
+The draw and the design are left as they are, and the bench needs runs that reach the first two cases. The protocol models (``make model``) were not rerun and leave out the lead and the hold. The stall lengths that reach the hold at 112 events are covered only by ``ring_full`` and ``readout_stall`` with their default of 240 events.
