@@ -193,3 +193,35 @@ check-pins:
 		echo "swapped pair: not found"; failed=1; \
 	fi; \
 	if [ $$failed = 0 ]; then echo "check-pins: PASS"; else echo "check-pins: FAIL"; exit 1; fi
+
+# The slot control alone against a reference with unbounded event numbers: streams
+# thousands of events ahead of the track link, lost records, skipped events, a ring
+# clear and a core reset. The case moves the writers' hold to 240 events, past the
+# window that 8-bit tags can name, and must fail.
+SLOT_CTL_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+SLOT_CTL_CASE = tests/cases/roi_pkg.late_hold.patch
+# slot_ctl_unit RTL_DIR WORK: PASS only when every seed passes
+slot_ctl_unit = mkdir -p $(2) && \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) -Mdir $(2)/obj \
+		$(1)/roi_pkg.sv $(1)/roi_slot_ctl.sv tests/slot_ctl/slot_ctl_test.sv --top-module slot_ctl_test \
+		> $(2)/build.log 2>&1 || { echo "FAIL: build, $(2)/build.log"; exit 0; }; \
+	failed=0; \
+	for seed in $(SLOT_CTL_SEEDS); do \
+		$(2)/obj/Vslot_ctl_test +seed=$$seed > $(2)/seed$$seed.log 2>&1; \
+		grep -qx 'UNIT PASS' $(2)/seed$$seed.log || { failed=1; echo "seed $$seed: $$(grep -m1 -E 'ERROR|UNIT FAIL' $(2)/seed$$seed.log)"; }; \
+	done; \
+	if [ $$failed = 0 ]; then echo PASS; else echo FAIL; fi
+
+.PHONY: check-slot-ctl
+check-slot-ctl:
+	@rm -rf $(CHECKS_WORK)/slot_ctl && mkdir -p $(CHECKS_WORK)/slot_ctl/case/rtl
+	@result=$$($(call slot_ctl_unit,rtl,$(CHECKS_WORK)/slot_ctl/rtl)); echo "$$result" | sed 's/^/rtl: /'; \
+	cp rtl/roi_pkg.sv rtl/roi_slot_ctl.sv $(CHECKS_WORK)/slot_ctl/case/rtl/ && \
+	patch -s -p1 -d $(CHECKS_WORK)/slot_ctl/case < $(SLOT_CTL_CASE) || { echo "check-slot-ctl: FAIL, $(SLOT_CTL_CASE) does not apply"; exit 1; }; \
+	case_result=$$($(call slot_ctl_unit,$(CHECKS_WORK)/slot_ctl/case/rtl,$(CHECKS_WORK)/slot_ctl/case/work)); \
+	echo "$$case_result" | sed 's/^/late hold case: /' | tail -3; \
+	if [ "$$(echo "$$result" | tail -1)" = PASS ] && [ "$$(echo "$$case_result" | tail -1)" = FAIL ]; then \
+		echo "check-slot-ctl: PASS"; \
+	else \
+		echo "check-slot-ctl: FAIL, logs in $(CHECKS_WORK)/slot_ctl"; exit 1; \
+	fi
