@@ -32,7 +32,7 @@ Each layer keeps a 32-bit lead, the number of events it has closed past the last
 
 A first version named events by 12-bit near counts in every slot and reader, with the hold at 1,024 events. It passed the bench at both levels, but added about 30,000 um2 to each partition (Yosys estimate), which would have taken the partition past 55% utilization in a core that cannot grow (its outline is at the die-area goal). The version adopted (f616214) adds 17,287 um2 of placed cells: the partition's placement reads 54.9% utilization (538,844 um2 of 980,619 um2 free), against 53.2% for the same flow on the RTL of 7e21f46, inside the 53% with 2 points of the floorplan check.
 
-A randomized unit test of ``roi_slot_ctl`` alone, against a reference with unbounded event numbers (streams up to about 9,000 events ahead, lost records, skipped events, a ring clear and a core reset), passed 32 seeds. It stands outside the repository and CI. The most a slot was stored ahead of the oldest event in the core was 119 events, within the window of 143 that the tags allow.
+A randomized unit test of ``roi_slot_ctl`` alone, against a reference with unbounded event numbers (streams up to about 9,000 events ahead, lost records, skipped events, a ring clear and a core reset), passed 32 seeds. The most a slot was stored ahead of the oldest event in the core was 119 events, within the window of 143 that the tags allow. It is now ``make check-slot-ctl`` in CI (16 seeds), with a copy whose hold is moved to 240 events as the case that must fail: there every seed failed, with slots released before the core had reached their events.
 
 Results
 -------

@@ -2,9 +2,9 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: release 1.0 is made (`runs/release-1.0.rst`), built from commit 114aa84. Both levels pass `signoff run --release` (SIGNOFF PASS): the partition `roi_sector` (29 checks) and the top `cebalrai_roi` (31 checks, the lock and the record compared). The figures in the table below are this build's unless a row says otherwise.** The build is the clean run of the main line: one build folder, begun empty at 5766c8a and built by `make` alone at `NUM_CORES` = 4, each later commit rerunning only the stages whose inputs it changed (`runs/cebalrai_roi-route-6.rst` to `runs/cebalrai_roi-route-8.rst`). Its last change gives the top's closing pass and sign-off timing views of the partition with the on-chip-variation derates folded into their input checks and sign-off's scaled capacitance; the flow's own views leave both out (`runs/cebalrai_roi-views-1.rst`). With them the top's setup at sign-off rose from +0.035 to +0.113 ns, and flat timing of both levels now passes in every mode and corner. The project's checks for flat timing, clocks, utilization, four-state, scan, hand-off views, models and pins pass on this build. Three items stay open, each in `signoff/pending` with its figure and cause: the netlist simulation of the rate switch (4.228 ns in the partitions at slow against 4.3 ns), the static clock-duty check (0.2 ps over its budget at one group root at slow), and timing on the kit's own standard-cell views (revision 0.1.4), which neither the flow nor sign-off reads (flat setup -0.342 ns).
+**Status: the RTL has changed since release 1.0, and no layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8: the partition `roi_sector` has been built to GDS and signed off (PARTITION_SIGNOFF), and the top `cebalrai_roi` has been built through TOP_STAGE. Its route, ECO, closing pass, finish and sign-off have not run. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
-**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Six have been made since:
+**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Seven have been made since:
 
 | commit | change | reason |
 |---|---|---|
@@ -14,8 +14,9 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | 214c3c7 | the router closes an event that lost its end-of-event word with a marker of its own before the next event's first window | the bench's `rate_switch` run: doublets of such an event reached the readout after the next event's |
 | 6d70ed9 | the track buffer's FIFO output is registered | top sign-off of the third build: full-mode setup -0.186 ns from the FIFO's read pointer to the extrapolator's input register |
 | bab3243 | the router's tag compare for that marker is registered one cycle ahead from both tags' next values | the third routed top left the router's window registers +0.100 ns at slow, and the compare adds about 0.8 ns ahead of their selects |
+| f616214 | the slot control keeps a 32-bit lead of each layer over the track side and holds the writers' release pointers at a lead of 112 events | the bench's long readout stall (`ring_full`, `readout_stall`): tracks of dropped events matched a later event's slots or hung the readout once the streams ran 128 events ahead (run record cebalrai_roi bench 2) |
 
-The partition and the top of release 1.0 were made from the current RTL by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
+The partition and the top of release 1.0 were made from the RTL of 114aa84 by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
 ![routed partition](runs/roi_sector_finish.png)
 
@@ -29,9 +30,9 @@ Each figure names the run that made it. Sign-off figures are from the release ru
 |---|---|---|---|
 | event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
-| bench on the RTL, both levels | every run passes | 12 of 12 runs pass, `reset_sys` with a second `rst_sys_n` inside the reset handshake; coverage and mutants pass | sign-off `bench`, `coverage`, `mutants` in CI (`make bench`), commit f8c0638 |
+| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top), `ring_full` with a long readout stall of 240 events (streams 174 events ahead of the track link); coverage and mutants pass | sign-off `bench`, `coverage`, `mutants` (`make bench`), commit d4998d0 with f616214's RTL |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | passes at both levels; five survivors left at the top and none at the partition, each of the five argued equivalent in the testbench manual | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 control | passes at both levels: 96.7% at the partition, 90.0% at the top; survivors in the slot control's lead logic need longer stalls or tracks ahead of the first trailers after a reset (run record cebalrai_roi bench 2) | sign-off `mutants` (`make bench`) |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 checks, DRC and LVS with the kit's decks included); lock compared at 114aa84 with `--only lock` | the clean run's partition release run (`runs/release-1.0.rst`) |
 | partition setup, slow corner, 115 MHz | slack at least 0 | +0.188 ns (sign-off, extracted) | partition release run; `runs/roi_sector-route-8.rst` |
 | partition hold, all corners | slack at least 0 | +0.020 ns worst (shift, fast) | partition release run; `runs/roi_sector-route-8.rst` |
@@ -89,6 +90,7 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make model` | the protocol models (rumur), outside CI |
 | `make finish-cebalrai_roi` | the top to GDS, after the partition's views |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks; with `-j2` the partition's sign-off runs while the top is built. A level counts as passed only when the command's last line is SIGNOFF PASS (`build/signoff-verdict`) |
+| `make check-slot-ctl` | the slot control alone against a reference with unbounded event numbers over 16 seeds (streams thousands of events ahead, lost records, skipped events, a ring clear and a core reset), and a copy with the writers' hold moved to 240 events, which must fail |
 | `make check-verdict` | that verdict reader on written last lines of the command, of which only SIGNOFF PASS may give PASS |
 | `make release` | `make signoff` with the sign-off command's release bars (`signoff run --release`) |
 | `make handoff` | GDS, LEF, netlist, SPEF by corner, SDC by mode, Liberty by mode and corner, and the pin table of each level, in `build/handoff` |
@@ -99,7 +101,7 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 
 `NUM_CORES` (default 8) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
 
-The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
+The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the slot control's unit test, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
 
 ## Documents
 
