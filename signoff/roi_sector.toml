@@ -91,8 +91,8 @@ reason = "Test controls, set before a mode starts and held by case analysis in e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_close_a*write_gray*", "u_close_a*read_gray*", "u_close_b*write_gray*", "u_close_b*read_gray*", "u_slot_ctl*release_gray*"]
-reason = "Gray-coded pointers of the close record buffers (sys to core and back) and the slot rings' release pointers (core to sys), each bit into a three-stage roi_sync."
+from = ["u_close_a*write_gray*", "u_close_a*read_gray*", "u_close_b*write_gray*", "u_close_b*read_gray*", "u_slot_ctl*release_gray*", "release_gray*"]
+reason = "Gray-coded pointers of the close record buffers (sys to core and back) and the slot rings' release pointers (core to sys), each bit into a three-stage roi_sync. Synthesis names some release pointer registers after the partition's own release_gray net."
 stages = 3
 
 [[crossing]]
