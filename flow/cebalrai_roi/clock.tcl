@@ -43,6 +43,20 @@ puts "clock: $moved lockup latches on their launching flip-flops' leaf nets"
 detailed_placement
 estimate_parasitics -placement
 
+# trunk nets stretched by legalization
+set stages {}
+foreach root {u_test_mux_core_root u_test_mux_sys_root} {
+  lappend stages {*}[clock_trunk::split_long $root 480.0]
+}
+if { $stages ne {} } {
+  global_connect
+  foreach inst $stages {
+    $inst setDoNotTouch 1
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The root nets cross the die from the clock muxes on the west edge, and the
 # tree builder's repair left 1.5 mm between repeaters, over which the east
 # side's groups came 2.5 ns after the west side's. At 1 mm the repeaters'
@@ -51,9 +65,10 @@ estimate_parasitics -placement
 # The trunk's and pin drivers' inverter pairs and their nets stay fixed
 # through this repair, since a buffer of the tool's choice on a trunk net
 # breaks the pairs' matched rise and fall. Trunk stages stand up to 450 um
-# apart and legalization adds up to about 20 um, so the limit is 500 um. A
-# pair's net beyond it stops the stage (RSZ-3006), because the tool cannot
-# buffer a fixed net. The net behind a clock gate's pair gets repeaters.
+# apart and legalization adds up to about 20 um, so the limit is 500 um, and a
+# trunk net stretched past 480 um has been split above. A pair's net beyond
+# the limit stops the stage (RSZ-3006), because the tool cannot buffer a
+# fixed net. The net behind a clock gate's pair gets repeaters.
 set pair_nets {}
 foreach inst [$block getInsts] {
   if { [regexp $block::clock_pair [$inst getName]] && [string match u_test_mux_* [$inst getName]]

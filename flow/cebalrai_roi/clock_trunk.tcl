@@ -219,6 +219,55 @@ proc clock_trunk::build { root_name offset } {
   puts "clock: $root_name trunk of [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] ${root_name}_trunk_*]] inverters"
 }
 
+# A trunk net that legalization has stretched past the limit takes one more
+# stage halfway to its farthest load, and the loads nearer that stage move to
+# it. The tree builder's buffers pushed a group buffer of the north channel
+# 66 um along it, 500 um from its node, which stops the repair of clock nets
+# (RSZ-3006). Both inverters of each new stage are returned.
+proc clock_trunk::split_long { root_name limit } {
+  set block [ord::get_db_block]
+  set stages {}
+  foreach net [$block getNets] {
+    if { ![string match ${root_name}_trunk_*_net [$net getName]] } {
+      continue
+    }
+    lassign [um_location [[output_iterm $net] getInst]] x0 y0
+    set far 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lassign [um_location [$iterm getInst]] x y
+      set distance [expr { abs($x - $x0) + abs($y - $y0) }]
+      lappend loads [list $iterm $x $y $distance]
+      if { $distance > $far } {
+        set far $distance
+        set far_x $x
+        set far_y $y
+      }
+    }
+    if { $far <= $limit } {
+      continue
+    }
+    set x [expr { ($x0 + $far_x) / 2 }]
+    set y [expr { ($y0 + $far_y) / 2 }]
+    set stage [add_buffer $root_name $x $y]
+    set stage_net [[output_iterm_of $stage] getNet]
+    foreach load $loads {
+      lassign $load iterm lx ly distance
+      if { abs($lx - $x) + abs($ly - $y) < $distance } {
+        $iterm disconnect
+        $iterm connect $stage_net
+      }
+    }
+    [stage_input $stage] connect $net
+    puts [format "clock: %s was %.0f um to its farthest load, split at %.1f %.1f" [$net getName] $far $x $y]
+    lappend stages $stage [[output_iterm [[input_iterm $stage A] getNet]] getInst]
+  }
+  return $stages
+}
+
 proc clock_trunk::um_location { inst } {
   lassign [$inst getLocation] x y
   return [list [um $x] [um $y]]
