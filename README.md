@@ -46,7 +46,7 @@ Each figure names the run that made it. Sign-off figures are from the release ru
 | clk_sys skew across the levels | 0.8 ns | 0.349 ns (slow), 0.166 ns (fast); insertion 3.922 ns | `make check-clocks`, route 8 |
 | clock slew | 150 ps | 103.5 ps worst | sign-off `clocks`, route 8 |
 | flat timing of both levels, every mode and corner | slack at least 0 | passes: setup +0.105 ns (full, slow), hold +0.121 ns (slow) and +0.056 ns (fast) | `make check-flat-timing`, route 8 |
-| partition utilization and channels | 53%, channels at most 60 um | 53.2%; channels 60.00 and 59.64 um | `make check-utilization` |
+| partition utilization and channels | 53%, channels at most 60 um | 54.9% on the current RTL (538,844 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the rebuilt partition's placement; `make check-utilization`, route 8 |
 | rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | **fails**: RTL passes (4.347 ns); slow netlist: 4.347 ns at the root, 4.288 ns at the top's registers, 4.228 to 4.268 ns in the partitions, short low phases; fast netlist: 4.337 ns at the root, 4.288 ns at the top's registers and in the partitions | `make check-rateswitch`, route 8 |
 | clk_core duty from static timing | 47 ps from a 50% source at every group root; partition pins in their window | **fails** at slow by 0.2 ps (4.300 ns at `u_test_mux_core_root_channel_east_buffer`); fast passes | `make check-clock-duty`, route 8 |
 | timing on the kit's own cell views (revision 0.1.4) | as above | **fails**: flat setup -0.342 ns, hold -0.175 ns (slow) and -0.101 ns (fast); clock duty -47.5 ps; rate switch 4.258 ns at slow | `make check-kit-views`, route 8 |
@@ -68,10 +68,12 @@ These were found by tests, probes or reasoning and are not closed:
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
 - Mutants 13, 20 and 27 at the top are equivalent, and 95 and 97 are equivalent while `scan_mode` is low; the capture-mode case does not reach them (testbench manual). The capture-mode case catches mutant 101 only while some doublet link is busy when `clk_scan` stops.
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
+- The slot control's fix added 17,300 um2 of placed cells to each partition: its placement reads 54.9% utilization against the 53% of the plan, inside the 2 points that the floorplan check allows but with 0.1 point to spare. The partition's outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall of more than about 112 events (plan, section Slot ring).
+- The tree stage splits a trunk net that legalization stretches past 480 um (`clock_trunk::split_long`). On the rebuilt top one clk_sys net in the north channel took such a stage, which route 8's trunk did not have, and its effect on the clock duty has not been measured.
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's second pass still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
-- The partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`) are read by the top's closing pass and sign-off only. The top's stages before the closing pass still read the flow's own views, which leave the derates out and read the partition's extraction unscaled (0.10 ns optimistic at `u_sector1/par_tol_col[0]`), so the closing pass had to mend -0.25 ns there. Moving every stage to the new views reruns the top from synthesis, and was left for its next full build.
+- Every stage of the top now reads the partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`). The top built so has not reached its closing pass, so whether the closing pass still has to mend the partitions' inputs, as on route 8 (-0.25 ns at `u_sector1/par_tol_col[0]`), is not known.
 - The duplicates tool, run on what came into the main line this session, also pairs 11 lines of `flow/cebalrai_roi/clock_regions.tcl` (510 to 520) with `eco_clock.tcl` (115 to 125), the same walk shape in `tests/cases/eco_clock_odd_inversion.tcl`, the two clock-duty bad cases with each other, and two six-line blocks within `clock_regions.tcl`. They are left as written, since sharing them would change the inputs of the tree and ECO stages and rerun the top.
 - The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool). It also pairs the track buffer's new output register with the hit writer's word register, and two adjacent six-line blocks of the bench, by shape alone, and the two rate-switch stop cases of `reset_sys`, which differ only in where the second pulse falls; they were left as written.
 
