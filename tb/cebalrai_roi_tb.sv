@@ -357,16 +357,15 @@ module cebalrai_roi_tb;
       hit_active[k] = 0;
       hit_valid[k] = 0;
       hit_data[k] = '0;
-      preamble_pending[k] = 0;
     end
   end
 
-  // a writer leaving reset drops everything up to its first trailer, so each
-  // stream opens with the trailer of the tag before the first event
-  bit preamble_pending [8];
+  // trailers of events that the track link leaves out, sent ahead of the next event; a writer leaving
+  // reset drops everything up to its first trailer, so each stream opens with the trailer of the tag
+  // before the first event
+  logic [7:0] extra_trailers [8][$];
   longint hits_since_sys_reset = 0;
   realtime sys_reset_time = 0;
-  logic [7:0] preamble_tag;
 
   function automatic bit stream_may_start(int k);
     int e = hit_event_ptr[k];
@@ -386,10 +385,9 @@ module cebalrai_roi_tb;
 
   task automatic drive_stream(int k);
     roi_event ev;
-    if (!hit_active[k] && preamble_pending[k]) begin
-      preamble_pending[k] = 0;
+    if (!hit_active[k] && extra_trailers[k].size() > 0) begin
       hit_valid[k] = 1;
-      hit_data[k] = stream_trailer(preamble_tag);
+      hit_data[k] = stream_trailer(extra_trailers[k].pop_front());
       return;
     end
     if (!hit_active[k] && stream_may_start(k)) begin
@@ -793,10 +791,8 @@ module cebalrai_roi_tb;
   function automatic void append_event(roi_event ev);
     ev.open_options();
     ev.index = events.size();
-    if (ev.index == 0) begin
-      preamble_tag = ev.tag - 8'd1;
-      for (int k = 0; k < 8; k++) preamble_pending[k] = 1;
-    end
+    if (ev.index == 0)
+      for (int k = 0; k < 8; k++) extra_trailers[k].push_back(ev.tag - 8'd1);
     events.push_back(ev);
   endfunction
 
@@ -1901,6 +1897,41 @@ module cebalrai_roi_tb;
     trailers_since_core_reset = 0;
   endtask
 
+  // rst_core_n while the hit streams pass a run of trailer-only events that the track link leaves out, longer
+  // than the tag half range, and the core then takes the next event before any stream's first trailer
+  localparam int GAP_EVENTS = 140;
+
+  task automatic core_reset_over_gap(config_t c);
+    int first;
+    logic [7:0] gap_tag;
+    drain(20000.0);
+    gap_tag = next_tag;
+    next_tag += 8'(GAP_EVENTS);
+    first = events.size();
+    add_workload(16, c, 2, 30, 0);
+    track_stop_at = first;
+    hit_stop_at = first;
+    sys_cycles(rand_range(0, 20));
+    #(real'(rand_range(1, 24)));
+
+    fork
+      reset_now(RESET_CORE, real'(GAP_EVENTS + 20) * SYS_PERIOD + real'(rand_range(0, 999)) / 10.0);
+      begin
+        wait (!rst_core_n);
+        for (int k = 0; k < 8; k++)
+          for (int i = 0; i < GAP_EVENTS - 1; i++) extra_trailers[k].push_back(gap_tag + 8'(i));
+      end
+    join
+    trailers_since_core_reset = 0;
+    track_stop_at = -1;
+
+    // the last trailer of the run waits until every partition has taken the first event
+    while (!events[first].eoe_done) @(posedge clk_sys);
+    #1000.0;
+    for (int k = 0; k < 8; k++) extra_trailers[k].push_back(gap_tag + 8'(GAP_EVENTS - 1));
+    hit_stop_at = -1;
+  endtask
+
   task automatic test_reset(reset_kind_t kind);
     config_t c = default_config();
     next_tag = kind == RESET_SYS ? 8'hD6 : kind == RESET_CORE ? 8'hA3 : 8'h17;
@@ -1938,6 +1969,7 @@ module cebalrai_roi_tb;
     if (kind == RESET_CORE) begin
       wait_event_started(22);
       core_reset_after_trailers();
+      core_reset_over_gap(c);
       capture_case(c);
     end
     drain(20000.0);
