@@ -357,6 +357,7 @@ module cebalrai_roi_tb;
       hit_active[k] = 0;
       hit_valid[k] = 0;
       hit_data[k] = '0;
+      follow_readout[k] = 0;
     end
   end
 
@@ -366,6 +367,28 @@ module cebalrai_roi_tb;
   logic [7:0] extra_trailers [8][$];
   longint hits_since_sys_reset = 0;
   realtime sys_reset_time = 0;
+
+  // a slot is back with its writer at most this long after the event's trailer and its last stream trailer
+  // in that sector, which covers the close records and the release pointer's crossing to clk_sys
+  localparam realtime RELEASE_MARGIN = 500.0;
+
+  function automatic realtime slot_freed(int p, int s);
+    roi_event ev = events[p];
+    realtime t = 1.0e15;
+    if (ev.has_trailer && ev.stream_done[s] && ev.stream_done[4 + s]) begin
+      t = ev.trailer_time;
+      if (ev.stream_last[s] > t) t = ev.stream_last[s];
+      if (ev.stream_last[4 + s] > t) t = ev.stream_last[4 + s];
+      t += RELEASE_MARGIN;
+    end
+    return t;
+  endfunction
+
+  // a stream that follows the readout starts an event only once the event FOLLOW_LEAD before it has left
+  // its slots, so its ring always has a free slot
+  localparam int FOLLOW_LEAD = 6;
+  bit follow_readout [8];
+  int far_partner_starts = 0;
 
   function automatic bit stream_may_start(int k);
     int e = hit_event_ptr[k];
@@ -380,6 +403,7 @@ module cebalrai_roi_tb;
       if (!ev.eoe_done) return 0;
       if ($realtime < ev.eoe_accept + ev.trail_delay[k] * SYS_PERIOD) return 0;
     end
+    if (follow_readout[k] && e >= FOLLOW_LEAD && slot_freed(e - FOLLOW_LEAD, k % 4) > $realtime) return 0;
     return 1;
   endfunction
 
@@ -394,6 +418,7 @@ module cebalrai_roi_tb;
       hit_active[k] = 1;
       hit_word_ptr[k] = 0;
       events[hit_event_ptr[k]].stream_first[k] = $realtime;
+      if (follow_readout[k] && hit_event_ptr[k ^ 4] - trk_event_ptr >= 256) far_partner_starts++;
     end
     if (hit_active[k] && hit_event_ptr[k] == hold_event && hit_word_ptr[k] == hold_word[k]) begin
       hit_valid[k] = 0;
@@ -2073,17 +2098,20 @@ module cebalrai_roi_tb;
 
   localparam realtime TRIGGER_PERIOD = 1000.0;
 
-  // a slot is back with its writer at most this long after the event's trailer and its last stream trailer
-  // in that sector, which covers the close records and the release pointer's crossing to clk_sys
-  localparam realtime RELEASE_MARGIN = 500.0;
-
   int stall_first = -1;
   int stall_events = 0;
   int stall_lead = 0;
+  int follow_behind = 0;
+
+  // the track link must not carry an event 112 events past the last trailer on any stream
+  function automatic void watch_followers();
+    for (int k = 0; k < 8; k++)
+      if (follow_readout[k]) follow_behind = max2(follow_behind, trk_event_ptr - hit_event_ptr[k] + 1);
+  endfunction
 
   function automatic int stall_length();
     int count;
-    if (!$value$plusargs("stall_events=%d", count)) count = 240;
+    if (!$value$plusargs("stall_events=%d", count)) count = 300;
     return count;
   endfunction
 
@@ -2096,6 +2124,9 @@ module cebalrai_roi_tb;
     for (int n = 0; n < stall + 300; n++) begin
       ev = open_event();
       for (int i = rand_range(2, 6); i > 0; i--) void'(ev.add_random_track(rng, c, rand_range(0, 3), 0));
+      // a reader holds this event's slot in the layer that runs ahead, while that ring fills behind it
+      if (n == FOLLOW_LEAD)
+        for (int s = 0; s < 4; s++) void'(ev.add_random_track(rng, c, s, 0));
       for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, rand_range(1, 3));
       close_event(ev);
       ev.droppable = 1;
@@ -2108,12 +2139,17 @@ module cebalrai_roi_tb;
     stall_first = first;
     stall_events = stall;
 
-    // hits and trailers keep the trigger rate while the track link waits for trk_ready
+    // hits and trailers keep the trigger rate while the track link waits for trk_ready, except that one
+    // layer of sectors 0, 1 and 3 follows the readout, so that the other layer runs far ahead alone
     pace_hits = 0;
+    follow_readout[1] = 1;
+    follow_readout[4] = 1;
+    follow_readout[7] = 1;
     ready_mode = 2;
     while ($realtime < start + real'(stall) * TRIGGER_PERIOD) begin
       @(posedge clk_sys);
       stall_lead = max2(stall_lead, hit_event_ptr[0] - trk_event_ptr);
+      watch_followers();
     end
     ready_mode = 0;
     note($sformatf("readout released after %0d events, hit streams up to %0d events ahead of the track link",
@@ -2123,6 +2159,7 @@ module cebalrai_roi_tb;
     ready_seen = $realtime;
     while (!inputs_sent() || mon_next < events.size() || ro_valid || $realtime - last_ro_time < 2000.0) begin
       @(posedge clk_sys);
+      watch_followers();
       if (trk_ready) ready_seen = $realtime;
       if ($realtime > limit) begin
         fail($sformatf("hang: %0.1f us after the last event the track link is at event %0d word %0d of %0d, trk_ready has been low for %0.1f us, and the next trailer due is event %0d's (tag %02x), last readout word at %0.1f ns",
@@ -2133,26 +2170,16 @@ module cebalrai_roi_tb;
       end
     end
     pace_hits = 1;
+    for (int k = 0; k < 8; k++) follow_readout[k] = 0;
   endtask
 
   // an event finds a free slot in a ring when fewer than eight earlier events can still hold one there
   function automatic void mark_free_rings(int first);
     realtime freed[$];
-    realtime t;
     int held;
     int s;
-    foreach (events[p]) begin
-      for (s = 0; s < 4; s++) begin
-        t = 1.0e15;
-        if (events[p].has_trailer && events[p].stream_done[s] && events[p].stream_done[4 + s]) begin
-          t = events[p].trailer_time;
-          if (events[p].stream_last[s] > t) t = events[p].stream_last[s];
-          if (events[p].stream_last[4 + s] > t) t = events[p].stream_last[4 + s];
-          t += RELEASE_MARGIN;
-        end
-        freed.push_back(t);
-      end
-    end
+    foreach (events[p])
+      for (s = 0; s < 4; s++) freed.push_back(slot_freed(p, s));
     for (int e = first; e < events.size(); e++) begin
       for (int k = 0; k < 8; k++) begin
         s = k % 4;
@@ -2175,10 +2202,17 @@ module cebalrai_roi_tb;
     end
     note($sformatf("stall: %0d events, %0d shown dropped, %0d found every ring free", events.size() - stall_first,
                    dropped, free_all));
+    note($sformatf("streams that follow the readout: at most %0d events behind the track link, %0d events started while the other layer was 256 or more events ahead of it",
+                   follow_behind, far_partner_starts));
+    if (follow_behind >= 112)
+      fail($sformatf("the track link ran %0d events past the last trailer of a stream that follows the readout",
+                     follow_behind));
     if (dropped == 0) fail("no event was dropped, so the stall never filled the rings");
-    // the readout buffer and the queues absorb about 64 events, so shorter stalls may stay below the tag half range
+    // the track link stops about 15 events into the stall, so shorter stalls may stay below the tag half range
     if (stall_events >= 200 && stall_lead < 128)
       fail($sformatf("the hit streams ran only %0d events ahead of the track link", stall_lead));
+    if (stall_events >= 300 && far_partner_starts < 16)
+      fail("no ring of a stream that follows the readout had to turn over while the other layer was 256 events ahead");
     if (late >= 0)
       fail($sformatf("event %0d, among the last 100, may have found a ring full, so recovery is not shown", late));
   endtask
