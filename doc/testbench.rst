@@ -18,8 +18,8 @@ run                 content
 ``reset_sys``       ``rst_sys_n`` in mid-traffic, a lost end-of-event word with a whole event lost behind it,
                     a first track of tag 0x00, and a second ``rst_sys_n`` during the reset handshake
                     (see below)
-``reset_core``      ``rst_core_n`` in mid-traffic, a short one while close records cross, and one in capture mode
-                    (see below)
+``reset_core``      ``rst_core_n`` in mid-traffic, a short one while close records cross, one while the hit
+                    streams pass events that the track link leaves out, and one in capture mode (see below)
 ``reset_ro``        ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
 ``reset_cfg``       ``rst_cfg_n`` with a read waiting, then ``rst_core_n`` with tracks waiting on the link
 ``ring_full``       full slot rings behind a stalled readout, a release in mid-event, slots held by one
@@ -87,6 +87,13 @@ They were seen to fail on two copies of the RTL in which the ``clk_sys`` side ta
 
 With the partition patch, the writers leave their clear inside the long stop while the core keeps its side of the rings, and the two events after the stop lose their doublets (176 errors, the first at event number 62). No other run fails with that patch. ``rate_switch`` passes because its pulse starts 1 ns after the first falling ``clk_sys`` edge of the stop. The ``clk_sys`` side then sets its ready flip-flop on the third rising edge after the pulse, on which ``clk_core`` starts again, so the core still samples the low.
 
+A core reset across events left out on the link
+-----------------------------------------------
+
+In ``reset_core`` the streams and the link first drain, and ``rst_core_n`` is then held for 160 ``clk_sys`` cycles. The next 140 events exist only on the hit streams, as trailers alone. The track link leaves them out entirely, so the core takes no word of them and they get no trailer. Every stream sends the first 139 of these trailers during the reset, one a cycle. After the release the link offers 16 events with two tracks a sector while the streams wait. Once the end-of-event word of the first of them has been taken and 1 us more has passed, every stream sends the last left-out trailer and then the 16 events. Every partition has thus taken its first event after the reset before its first close record, and that record lies 140 events past the last record before the reset. The first trailer after the acknowledge is one event before the first event taken, within the 127 events that the interface manual (section Hit-stream words) allows.
+
+The slot control must then start each layer's lead from the first take and the first record after the reset alone (plan, section Slot ring). A lead that also counts the step from the last record before the reset comes out 256 events too large. It holds the release pointers, so the ninth event after the reset and all later ones are dropped. The first event is judged as after any ``rst_core_n``, and the other 15 are judged exactly.
+
 Capture mode
 ------------
 
@@ -100,20 +107,37 @@ Slots held by one reader
 Long readout stall
 ------------------
 
-The hit streams have no back-pressure, and no port limits how long the framer may hold ``ro_ready`` low. A long stall therefore lets the streams run far ahead of the track link. ``readout_stall`` runs at full rate with the reset configuration. Events start every microsecond, each with 2 to 6 tracks that have their own hits, and one to three noise hits and a trailer on every stream. The streams keep this rate whatever the link does, and the link offers a word whenever ``trk_ready`` is high. ``ro_ready`` is held low for the first 240 events (``+stall_events=N``) and then kept high while 300 more events arrive. The readout buffer and the queues take about 64 events before ``trk_ready`` falls, so the default stall leaves the streams about 175 events ahead of the link, well past the 128 events within which an 8-bit tag is unambiguous. The bench takes twelve runs at most, so ``ring_full`` ends with the same stall after its own cases, and ``readout_stall`` runs it alone.
+The hit streams have no back-pressure, and no port limits how long the framer may hold ``ro_ready`` low. A long stall therefore lets the streams run far ahead of the track link. ``readout_stall`` runs at full rate with the reset configuration. Events start every microsecond, each with 2 to 6 tracks that have their own hits, and one to three noise hits and a trailer on every stream. The link offers a word whenever ``trk_ready`` is high. ``ro_ready`` is held low for the first 300 events (``+stall_events=N``) and then kept high while 300 more events arrive. The bench takes twelve runs at most, so ``ring_full`` ends with the same stall after its own cases, and ``readout_stall`` runs it alone.
+
+Five streams keep the trigger rate whatever the link does. Layer B of sectors 0 and 3 and layer A of sector 1 follow the readout instead. Such a stream starts an event only once the event six before it has left its slots (see below), so its ring always has a free slot and none of its events may be dropped. These three streams stop six events into the stall, the readers of their sectors wait for them, and ``trk_ready`` falls about 15 events into the stall. With the default stall the other five streams then run about 285 events ahead of the link, and the following streams stay at most 13 events behind it, within the 112 events that the interface manual allows. The seventh event of the stall has a track in every sector, so in sectors 0, 1 and 3 a reader holds its slot in the layer that runs ahead while that ring fills and then drops events. After the stall about 110 events of the following streams start while the other layer of their sector is still 256 or more events ahead of the link. Their slots must be released and taken again although the slot control then judges the other layer's progress from the far part of its lead. Sector 2 keeps both layers far ahead.
 
 Which events a full ring drops depends on when the core releases its slots, which is not seen at the ports, so the reference does not predict the drops. Every event is judged for consistency instead. In a sector whose trailer shows no drop, each track must give exactly the reference doublets, and in a sector with ``drop_a`` or ``drop_b`` it must give none. A drop flag in a sector where no track of the event has a window fails. The rule of the interface manual (section Requests that meet) still fixes the outcome wherever a ring cannot be full. A slot is taken as free again 500 ns after both its event's trailer and the event's last stream trailer in that sector, which covers the close records and the release pointer's crossing. An event that finds fewer than eight earlier events that may still hold one of its rings when its first word arrives on that stream must be stored in that ring, so its trailer must not show that layer's drop. Each of the last 100 events must find all eight rings free in this way, or recovery is not shown. ``HIT_DROPS`` is bounded by the same outcomes. A layer of a sector where no track reads both layers can be dropped without a flag, so its hits only widen the upper bound.
 
-The run is idle once every track and end-of-event word has been taken, every trailer is out and the readout has been quiet for 2 us. If it is not idle 50 us after the last event starts, the run fails with the state of the track link and of the readout. It also fails when no event shows a drop, and when a stall of 200 events or more leaves the streams fewer than 128 events ahead of the link.
+The run is idle once every track and end-of-event word has been taken, every trailer is out and the readout has been quiet for 2 us. If it is not idle 50 us after the last event starts, the run fails with the state of the track link and of the readout. It also fails in these cases:
 
-With the default stall the streams run about 175 events ahead of the track link. Both levels pass ``ring_full`` with it (run record cebalrai_roi bench 2, which also gives its failure on the RTL before the slot control's lead counts).
+- no event shows a drop,
+- a stall of 200 events or more leaves the streams fewer than 128 events ahead of the link,
+- a stall of 300 events or more has fewer than 16 events of the following streams start while the other layer of their sector is 256 or more events ahead of the link,
+- the link carries an event 112 or more events past the last trailer of a following stream.
 
-A stall of 60 events fills only the readout buffer, so no event is dropped and the run fails on that check alone.
+``readout_stall`` with seed 1 gives the following figures for the default and shorter stalls. Even a stall of 60 events fills the rings.
+
+======= ============== ============== ====================================
+stall   streams ahead  events showing following events started with the
+        of the link    a drop         other layer 256 or more events ahead
+======= ============== ============== ====================================
+60      47             49             0
+120     107            117            0
+240     227            259            0
+300     287            330            114
+======= ============== ============== ====================================
+
+Both levels pass ``ring_full`` with the default stall, which simulates 709 us in about 3 s of processor time. The run record cebalrai_roi bench 2 gives the stall's failure on the RTL before the slot control's lead counts, with the earlier stall of 240 events in which all eight streams kept the trigger rate.
 
 Surviving mutants
 -----------------
 
-The survivors below come from the sign-off draw at each level. The partition's survivors are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports.
+The table gives the survivors of the sign-off draw at each level and the mutants that only the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. ``make bench`` now catches 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -124,43 +148,59 @@ The survivors below come from the sign-off draw at each level. The partition's s
      - mutant
      - verdict and reason
    * - top
+     - 3
+     - ``u_sector3.u_slot_ctl.occupied`` never reset
+     - Equivalent, also in scan mode, see below.
+   * - top
      - 13
      - ``u_test_mux_core.func_select`` stuck at 1
      - Equivalent. The mutant passes ``mux_clock`` in shift mode as well, but there both mux sources are ``clk_scan`` through their own test muxes, so ``mux_clock`` is either ``clk_scan`` or low and the output is ``clk_scan`` in both cases.
    * - top
-     - 20
-     - bit 2 of ``x - t`` inverted in ``at_or_after``
-     - Equivalent. ``8'(x - t) < 128`` reads only bit 7 of the difference.
-   * - top
-     - 23
-     - scan bypass of ``roi_reset_sync`` stuck at 0
-     - Killed by ``reset_core`` in capture mode (watchdog). In functional operation the mux selects the synchronized reset. In scan mode the mutant holds the ``clk_sys`` logic of ``u_sector2`` in reset, so its slot rings never leave their clear and its readers wait for ever.
+     - 22
+     - scan bypass of a partition's ``u_reset_sys`` stuck at 0
+     - Killed by ``reset_core`` in capture mode (watchdog). In functional operation the mux selects the synchronized reset. In scan mode the mutant holds the partition's ``clk_sys`` logic in reset, so its slot rings never leave their clear and its readers wait for ever.
    * - top
      - 27
-     - ``u_slot_ctl.occupied`` never reset
-     - Equivalent, also in scan mode, see below.
+     - sign bit of the other layer's lead inverted in the far branch of ``other_closed``, layer B of ``u_sector0``
+     - Killed by ``ring_full``, in its long readout stall. Layer A of sector 0 runs 256 or more events ahead while layer B follows the readout, so layer B releases no slot, its ring fills and its events are dropped although the ring had free slots.
    * - top
      - 91
-     - ``reader_tag[r] == oldest_tag`` stuck at 0
-     - Killed by ``ring_full``, in its second held-slot case. The mutated comparator is the one of reader 1.
+     - ``reader_tag[r] == oldest_tag`` stuck at 0 in ``oldest_held``, layer B of ``u_sector2``
+     - Killed by ``ring_full``, in its second held-slot case. The slot under the stalled reader is released and taken by a later event, and the flooded event comes out with wrong doublets.
    * - top
      - 95
-     - ``u_reader.read_valid`` never reset
+     - ``u_sector0`` ``u_reader.read_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Survives the capture case.
    * - top
-     - 97
-     - ``u_writer_b.word_valid`` never reset
+     - 98
+     - ``u_sector0`` ``u_writer_b.word_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Survives the capture case.
    * - top
-     - 105
-     - ``at_or_after`` stuck at 0 in the ``jump`` of ``u_sector0.u_doublet_out``
+     - 99
+     - ``record_stored`` stuck at 1 as the write enable of ``slot_tag``, layer A of ``u_sector3``
+     - Killed by ``ring_full``, in its long readout stall. A dropped event's record overwrites the tag of the oldest slot once the ring is full. The reader that waits on that slot for layer B then finds no slot, and an event that was stored shows ``drop_a``.
+   * - top
+     - 106
+     - ``u_sector3.u_slot_ctl.base_valid`` never reset
+     - Killed by ``reset_core``, in the core reset across events left out on the link. The lead counts the step from the last record before the reset and comes out 256 events too large, so the ninth event after the reset is dropped.
+   * - top
+     - 108
+     - ``8'(x - t) < 128`` stuck at 0 in the ``jump`` of ``u_sector0.u_doublet_out``
      - Killed by ``reset_sys``. The partition sends a marker for the event that was lost whole and then runs one event behind the other partitions, so the readout carries words of events that are already closed.
    * - partition
-     - 10
+     - 9
      - ``u_close_a`` read pointer synchronizer stage stuck at 1
      - Killed by ``rate_switch``. In the second long stop the write side sees the buffer full with seven records, and the eighth event is dropped.
    * - partition
-     - 101
+     - 29
+     - ``base_valid[1]`` stuck at 1
+     - Killed by ``reset_core`` (watchdog), in the core reset across events left out on the link, for the same reason as top 106 in layer B.
+   * - partition
+     - 93
+     - ``base_valid`` never reset
+     - Killed by ``reset_core`` (watchdog), as partition 29.
+   * - partition
+     - 105
      - ``u_doublet_out.dbl_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Killed by ``reset_core`` in capture mode, where the merge takes a stale beat as a word.
 
