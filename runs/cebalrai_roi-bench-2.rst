@@ -1,7 +1,7 @@
 cebalrai_roi bench 2: long readout stall
 ========================================
 
-The bench gained a long readout stall, at the end of ``ring_full`` and alone as ``readout_stall`` (testbench manual, section Long readout stall). ``ro_ready`` is held low for 240 events at the 1 MHz trigger rate, and the hit streams keep closing events while ``trk_ready`` is low. On the RTL of commit 7e21f46 both runs failed at both levels.
+The bench gained a long readout stall, at the end of ``ring_full`` and alone as ``readout_stall`` (testbench manual, section Long readout stall). In its first form ``ro_ready`` was held low for 240 events at the 1 MHz trigger rate, and the hit streams keep closing events while ``trk_ready`` is low. On the RTL of commit 7e21f46 both runs failed at both levels.
 
 Cause
 -----
@@ -53,10 +53,15 @@ cebalrai_roi    ``ring_full`` fails (hang)  bench 19 of 19, coverage 3 of 3, mut
    [648771.437 ns] 604 events checked, 604 exact, 197 with drops, 4561 doublets, 604 trailers
    BENCH PASS
 
-Mutants of the slot control that survive:
+On that first bench, mutants of the slot control survived: partition 29 (``base_valid[1]`` stuck at 1) and control 93 and top 106 (``base_valid`` never reset), which matter only when the core takes a track before a layer's first record after a reset, and top 27, the sign bit inverted in the far branch of ``other_closed``, which is used only while a layer is 256 or more events from the track side. The bench then gained a ``clk_core`` reset across events left out of the track link in ``reset_core``, and a 300-event stall in ``ring_full`` in which one layer of three sectors follows the readout while the other runs about 285 events ahead (testbench manual). ``make bench NUM_CORES=4`` at f89e7fc:
 
-- partition 29, ``base_valid[1]`` stuck at 1, and control 93, ``base_valid`` never reset; top 106, ``base_valid`` of ``u_sector3`` never reset. They change the lead only when the core takes a track before a layer's first record after power-on or a ``clk_core`` reset, which no run of the bench does.
-- top 27, the sign bit inverted in the far branch of ``other_closed``, which is used only while the other layer leads or trails by 256 events or more. The default stall of ``ring_full`` reaches 174.
-- top 3, ``occupied`` of ``u_sector3`` never reset. The ring clear of the reset handshake clears it while ``clk_core`` runs.
+=============== ========= ======================== ================== =================
+level           bench     coverage (lines, branch) mutants, all       mutants, control
+=============== ========= ======================== ================== =================
+roi_sector      16 of 16  100%, 99.57%             100% (was 96.7%)   100%
+cebalrai_roi    19 of 19  100%, 99.75%             93.3% (was 90.0%)  90% (was 85%)
+=============== ========= ======================== ================== =================
 
-The draw and the design are left as they are, and the bench needs runs that reach the first two cases. The protocol models (``make model``) were not rerun and leave out the lead and the hold. The stall lengths that reach the hold at 112 events are covered only by ``ring_full`` and ``readout_stall`` with their default of 240 events.
+Top 27 and 99 are killed by ``ring_full``, and top 106 and partition 29 and 93 by ``reset_core``. The top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual.
+
+The protocol models (``make model``) were not rerun and leave out the lead and the hold. The stall lengths that reach the hold at 112 events are covered only by ``ring_full`` and ``readout_stall``.

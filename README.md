@@ -30,9 +30,9 @@ Each figure names the run that made it. Sign-off figures are from the release ru
 |---|---|---|---|
 | event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
-| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top), `ring_full` with a long readout stall of 240 events (streams 174 events ahead of the track link); coverage and mutants pass | sign-off `bench`, `coverage`, `mutants` (`make bench`), commit d4998d0 with f616214's RTL |
+| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link, and `reset_core` with a core reset across events left out of the link | sign-off `bench`, `coverage`, `mutants` (`make bench`), commit f89e7fc |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | passes at both levels: 96.7% at the partition, 90.0% at the top; survivors in the slot control's lead logic need longer stalls or tracks ahead of the first trailers after a reset (run record cebalrai_roi bench 2) | sign-off `mutants` (`make bench`) |
+| mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition, 93.3% at the top (90% of the control draw); the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants` (`make bench`), commit f89e7fc |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 checks, DRC and LVS with the kit's decks included); lock compared at 114aa84 with `--only lock` | the clean run's partition release run (`runs/release-1.0.rst`) |
 | partition setup, slow corner, 115 MHz | slack at least 0 | +0.188 ns (sign-off, extracted) | partition release run; `runs/roi_sector-route-8.rst` |
 | partition hold, all corners | slack at least 0 | +0.020 ns worst (shift, fast) | partition release run; `runs/roi_sector-route-8.rst` |
@@ -66,7 +66,7 @@ These were found by tests, probes or reasoning and are not closed:
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
-- Mutants 13, 20 and 27 at the top are equivalent, and 95 and 97 are equivalent while `scan_mode` is low; the capture-mode case does not reach them (testbench manual). The capture-mode case catches mutant 101 only while some doublet link is busy when `clk_scan` stops.
+- Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 3 (`occupied` never reset) and 13, and 95 and 98 while `scan_mode` is low. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
 - The slot control's fix added 17,300 um2 of placed cells to each partition: its placement reads 54.9% utilization against the 53% of the plan, inside the 2 points that the floorplan check allows but with 0.1 point to spare. The partition's outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall of more than about 112 events (plan, section Slot ring).
 - The tree stage splits a trunk net that legalization stretches past 480 um (`clock_trunk::split_long`). On the rebuilt top one clk_sys net in the north channel took such a stage, which route 8's trunk did not have, and its effect on the clock duty has not been measured.
