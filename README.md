@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8: the partition `roi_sector` has been built to GDS and signed off (PARTITION_SIGNOFF), and the top `cebalrai_roi` has been built through TOP_STAGE. Its route, ECO, closing pass, finish and sign-off have not run. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8: the partition `roi_sector` has been built to GDS and passes `signoff run --release` (SIGNOFF PASS, 30 checks; run record `runs/roi_sector-route-9.rst`), and the top `cebalrai_roi` has been built through TOP_STAGE. Its route, ECO, closing pass, finish and sign-off have not run. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Seven have been made since:
 
@@ -18,13 +18,13 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 
 The partition and the top of release 1.0 were made from the RTL of 114aa84 by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
-![routed partition](runs/roi_sector_finish.png)
+![routed partition, route 9 on the current RTL](runs/roi_sector_finish.png)
 
-![routed top: four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
+![routed top of release 1.0 (route 8): four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
 
 ## Targets and results
 
-Each figure names the run that made it. Sign-off figures are from the release runs of release 1.0 (`-j 4`), and the project's checks ran on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`).
+Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 9, `-j 4`). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,10 +33,10 @@ Each figure names the run that made it. Sign-off figures are from the release ru
 | bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link, and `reset_core` with a core reset across events left out of the link | sign-off `bench`, `coverage`, `mutants` (`make bench`), commit f89e7fc |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition, 93.3% at the top (90% of the control draw); the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants` (`make bench`), commit f89e7fc |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (29 checks, DRC and LVS with the kit's decks included); lock compared at 114aa84 with `--only lock` | the clean run's partition release run (`runs/release-1.0.rst`) |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.188 ns (sign-off, extracted) | partition release run; `runs/roi_sector-route-8.rst` |
-| partition hold, all corners | slack at least 0 | +0.020 ns worst (shift, fast) | partition release run; `runs/roi_sector-route-8.rst` |
-| partition DRC and LVS (kit decks) | no error | pass, pass | partition release run |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock compared) and with `--record` (29 checks) | route 9 (`runs/roi_sector-route-9.rst`), commits 77cd139 and ff0d356 |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.240 ns (sign-off, extracted) | route 9 |
+| partition hold, all corners | slack at least 0 | +0.034 ns worst (sign-off) | route 9 |
+| partition DRC and LVS (kit decks) | no error | pass, pass | route 9, release run |
 | top global route | no overflow | 0 overflow | `runs/cebalrai_roi-route-6.rst` |
 | top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-8.rst` |
 | top setup, slow corner | slack at least 0 | +0.113 ns (sign-off, full mode; `u_extrap/in_radius[30]` to `u_extrap/curv_high[39]`) | `runs/cebalrai_roi-route-8.rst` |
