@@ -5,22 +5,29 @@ Earlier tops spent most of their detailed routing on markers within 25 um of the
 
 A trial copy of the build (branch ``corner-trial``, not merged) capped placement density at 30% over two 100 um boxes beside the corner, one in the north strip and one in the west strip (``create_blockage -max_density 30`` in the floorplan). It ran from the floorplan through the route stage at eight threads beside the main build, on the same RTL, before the tree stage's trunk split (259acb2), which its placement did not need.
 
-================================== ======================== ========================
-                                   main build (no cap)      density cap
-================================== ======================== ========================
-global route, wire                 5.31 m                   5.42 m
-setup after the route stage's      0.000 ns                 -0.373 ns
-repair (flow, slow)                                         (``u_merge/dbl_ready[2]``)
-markers at iteration 5             282                      185
-of them within 25 um of the corner 110                      0
-markers at iteration 10            see below                47 (0 at the corner)
-detailed route to 0 violations     see below                26 iterations, 1 h 7 min
-================================== ======================== ========================
+===================================== ======================== ========================
+figure                                main build (no cap)      density cap
+===================================== ======================== ========================
+global route, wire                    5.31 m                   5.42 m
+setup after the route stage's repair  0.000 ns                 -0.373 ns
+markers at iteration 5                282                      185
+of them within 25 um of the corner    110                      0
+markers at iteration 10               67 (65 near the corner)  47 (0 at the corner)
+detailed route, iterations 0 to 10    1 h 11 min               44 min
+===================================== ======================== ========================
+
+The trial's worst setup path after the route stage's repair ends at ``u_merge/dbl_ready[2]`` (flow timing at slow).
 
 Violations after each iteration of the trial:
 
 .. code-block:: text
 
    46596 21213 20187 2191 524 185 126 82 73 73 47 44 37 36 36 36 2 2 2 2 2 2 2 2 2 0
+
+Violations after each iteration of the main build, whose tenth iteration left 65 of 67 markers near the corner and whose later iterations each took about 10 minutes on few threads:
+
+.. code-block:: text
+
+   45785 21333 19549 1542 428 282 173 103 97 78 67
 
 The cap clears the corner. The trial's last markers stood at the west mouth of the central channel (200, 1140 um) and along the east strip, on the merge's clock nets. It also costs setup at the global route, on the long ``dbl_ready`` path that the ECO has repaired on every earlier top, and 2% of wire. The main build keeps its floorplan, and the cap is not adopted while the main build's own route time is not known to be worse.
