@@ -13,7 +13,7 @@ setup after the route stage's repair  0.000 ns                 -0.373 ns
 markers at iteration 5                282                      185
 of them within 25 um of the corner    110                      0
 markers at iteration 10               67 (65 near the corner)  47 (0 at the corner)
-detailed route, iterations 0 to 10    1 h 11 min               44 min
+detailed route, wall clock            67 left after 70 min     0 left after 67 min
 ===================================== ======================== ========================
 
 The trial's worst setup path after the route stage's repair ends at ``u_merge/dbl_ready[2]`` (flow timing at slow).
