@@ -13,7 +13,7 @@ setup after the route stage's repair  0.000 ns                 -0.373 ns
 markers at iteration 5                282                      185
 of them within 25 um of the corner    110                      0
 markers at iteration 10               67 (65 near the corner)  47 (0 at the corner)
-detailed route, wall clock            67 left after 70 min     0 left after 67 min
+detailed route to 0 violations        1 h 28 min               1 h 7 min
 ===================================== ======================== ========================
 
 The trial's worst setup path after the route stage's repair ends at ``u_merge/dbl_ready[2]`` (flow timing at slow).
@@ -24,10 +24,10 @@ Violations after each iteration of the trial:
 
    46596 21213 20187 2191 524 185 126 82 73 73 47 44 37 36 36 36 2 2 2 2 2 2 2 2 2 0
 
-Violations after each iteration of the main build, whose tenth iteration left 65 of 67 markers near the corner and whose later iterations each took about 10 minutes on few threads:
+Violations after each iteration of the main build, whose tenth iteration left 65 of 67 markers near the corner:
 
 .. code-block:: text
 
-   45785 21333 19549 1542 428 282 173 103 97 78 67
+   45785 21333 19549 1542 428 282 173 103 97 78 67 67 3 3 0
 
-The cap clears the corner. The trial's last markers stood at the west mouth of the central channel (200, 1140 um) and along the east strip, on the merge's clock nets. It also costs setup at the global route, on the long ``dbl_ready`` path that the ECO has repaired on every earlier top, and 2% of wire. The main build keeps its floorplan, and the cap is not adopted while the main build's own route time is not known to be worse.
+The cap clears the corner, and the trial's detailed route took 21 minutes less (the step's own elapsed times, both at eight threads on a shared machine). The trial's last markers stood at the west mouth of the central channel (200, 1140 um) and along the east strip, on the merge's clock nets. It also costs setup at the global route, on the long ``dbl_ready`` path that the ECO has repaired on every earlier top, and 2% of wire. The main build keeps its floorplan: at eight threads its route stage took 1 h 28 min in detailed routing, so the corner no longer costs hours, and the setup lost at the global route would have to be won back by the ECO.
