@@ -1,0 +1,32 @@
+cebalrai_roi route 9: the top on the slot control's lead counts
+================================================================
+
+The top was built from an empty build folder by ``make`` at ``NUM_CORES`` = 8, over the partition of run record roi_sector route 9, on the RTL of f616214. Every stage read the partition's sign-off views, whose input checks hold the derates (29fc4f1), and the tree stage started the partitions' pins earlier by the new partition's insertion (d41a94f).
+
+Tree stage
+----------
+
+The first tree stage stopped in the repair of clock nets:
+
+.. code-block:: text
+
+   [WARNING ODB-1202] InsertBufferBeforeLoads: Target net 'u_test_mux_sys_root_trunk_87_net' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_test_mux_sys_root_trunk_87_net
+
+The clk_sys group buffer of the north channel was placed at its loads' centre (1653.8, 1608.7 um), 447 um along the trunk from the centre node, so the trunk laid no stage between them. The tree builder's buffers in the channel then pushed it to (1666, 1676 um), and the fixed net ran 500 um, past the repair's limit. A trial copy with the group buffers legalized before the trunk was laid failed the same way, because the move comes later. The tree stage now splits a trunk net that is longer than 480 um after legalization with one more inverter pair halfway to its farthest load (``clock_trunk::split_long``, 259acb2). That net took one stage at (1665.1, 1426.9 um), and the stage passed. The clk_sys groups balanced to 3.933 to 3.998 ns against 3.966 ns at slow.
+
+Route stage
+-----------
+
+Global routing had no overflow (27.7% of the tracks used, 5.31 m of wire), and the stage's repair ended with no setup violation on the flow's estimates. Detailed routing reached 0 violations after 14 iterations in 1 h 28 min. At the tenth iteration 65 of its 67 markers stood at the north-west corner of ``u_sector0``, as on earlier tops. A trial with a density cap at that corner is recorded in cebalrai_roi route tail 3 and was not adopted.
+
+.. code-block:: text
+
+   45785 21333 19549 1542 428 282 173 103 97 78 67 67 3 3 0
+
+ECO and later stages
+--------------------
+
+The route stage is stamped, and ``make abstract-cebalrai_roi`` started the ECO stage at once. Its sessions of clock matching and scan-shift hold ran. Its main session read setup -0.60 ns and hold -0.01 ns at slow on the route stage's extraction, replayed their edits, resized 48 cells (169 cells new, resized or moved, the wires of 125 nets removed) and was still in its incremental global route, on one thread for over 40 minutes, when the session's runs were stopped. No ECO figure after repair is recorded, and the ECO, antenna, closing, finish and abstract stages start again from the route stage's database.
+
+Not run on this build: the top's sign-off and the project's checks that read its sign-off netlists (flat timing, clocks, utilization of the channels, four-state, scan, rate switch, clock duty, kit views, models, pins).
