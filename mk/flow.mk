@@ -83,7 +83,7 @@ stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flo
 stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/cebalrai_roi/eco_shift.tcl \
 	flow/common/eco_procs.tcl constraints/cebalrai_roi.shift.sdc flow/cebalrai_roi/eco_clock.tcl \
 	flow/cebalrai_roi/clock_regions.tcl flow/cebalrai_roi/sector_latency.tcl constraints/cebalrai_roi.full.sdc \
-	flow/cebalrai_roi/eco_edits.tcl flow/cebalrai_roi/eco_repair.tcl
+	flow/cebalrai_roi/eco_edits.tcl flow/cebalrai_roi/eco_repair.tcl flow/cebalrai_roi/eco_grt.tcl
 eco_results = $(abspath $(call results,$(1)))
 eco_step = rm -f $(call eco_results,$(1))/$(4) && \
 	ECO_IN=$(call eco_results,$(1))/$(3) ECO_OUT=$(call eco_results,$(1))/$(4) \
@@ -121,7 +121,8 @@ after.cebalrai_roi.eco = $(call eco_extract,cebalrai_roi) && \
 # The top's antenna pass: gates that the second pass's rounds of diodes leave
 # over an antenna ratio take a larger input (eco_antenna.tcl), and eco.tcl
 # routes them and runs its rounds again.
-stamp_files.cebalrai_roi.antenna = flow/common/eco.tcl flow/common/eco_procs.tcl flow/cebalrai_roi/eco_antenna.tcl
+stamp_files.cebalrai_roi.antenna = flow/common/eco.tcl flow/common/eco_procs.tcl flow/cebalrai_roi/eco_antenna.tcl \
+	flow/cebalrai_roi/eco_grt.tcl
 after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco2.odb,5_4_eco3.odb,\
 		ECO_SPEF=$(call eco_results,cebalrai_roi)/5_4_eco2_in.spef ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_antenna.tcl) && \
 	cp $(call eco_results,cebalrai_roi)/5_4_eco3.odb $(call eco_results,cebalrai_roi)/5_route.odb
@@ -136,7 +137,8 @@ after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco
 # session replays those edits, repairs full-mode setup by sizing and hold
 # (eco_close.tcl), and routes the changed nets with its rounds of diodes.
 stamp_files.cebalrai_roi.close = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
-	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc
+	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc \
+	flow/cebalrai_roi/eco_grt.tcl
 close_results = $(call eco_results,cebalrai_roi)
 # close_scale CORNER FACTOR: the extraction with its capacitance unit scaled, which must be found and changed
 # (no dollar sign: the recipe is expanded twice)

@@ -7,6 +7,7 @@
 # routes its nets again and runs its rounds of diodes after it. No timing is
 # read here: the parasitics are the second pass's, and a larger input of the
 # same function only loads its driver a little more.
+source $::env(FLOW_BLOCK)/eco_grt.tcl
 
 set report [file rootname $::env(ECO_OUT)]_antennas_before.log
 check_antennas -report_file $report

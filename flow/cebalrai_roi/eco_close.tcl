@@ -12,6 +12,7 @@
 # scaled per corner as sign-off scales them (C_UNIT 1.12 PF at slow, 0.88 PF
 # at fast, written by the stage's recipe), and repairs setup by sizing and
 # pin swaps only, then full-mode hold, with the second pass's margins.
+source $::env(FLOW_BLOCK)/eco_grt.tcl
 foreach corner {slow fast} {
   set spef $::env(ECO_SPEF_[string toupper $corner])
   read_spef -corner $corner $spef

@@ -7,5 +7,6 @@
 # while sign-off's slow corner takes 1.12 times the nominal capacitance, which
 # read 0.5 ns worse on the partition's worst path, so setup is repaired to a
 # margin of 0.5 ns.
+source $::env(FLOW_BLOCK)/eco_grt.tcl
 repair_timing -setup -setup_margin 0.5 -repair_tns 30 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose

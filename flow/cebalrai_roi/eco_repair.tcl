@@ -9,6 +9,7 @@
 # tie cell that fed four partitions; 169 ps of clock slew at the typical
 # corner on one leaf; and the clk_scan port, which met six gates with no
 # buffer between. Every edit is made here and routed by eco.tcl after it.
+source $::env(FLOW_BLOCK)/eco_grt.tcl
 
 # Sign-off reads one extraction at every corner and scales its capacitance
 # through the SPEF header (C_UNIT 1.12 PF at the slow corner, 0.88 PF at the
