@@ -11,7 +11,11 @@
 # (sign-off's routing check reads any violation that it leaves). eco.tcl also
 # serves the partition, whose ECO stage reruns when that file changes, so the
 # top's edit scripts source this file, which adds the two options to the
-# command's incremental end.
+# command's incremental end. The overflow then stays in the router's map, and
+# repair_antennas, which routes its diodes' nets through the same map, marks
+# their guides congested unless it too allows the overflow; the detailed route
+# after its first round then stopped with DRT-0352 (input route guides are
+# congested). It gets -allow_congestion as well.
 if { [info commands ::eco_global_route_stock] eq "" } {
   rename ::global_route ::eco_global_route_stock
   proc ::global_route { args } {
@@ -19,5 +23,9 @@ if { [info commands ::eco_global_route_stock] eq "" } {
       lappend args -congestion_iterations 5 -allow_congestion
     }
     ::eco_global_route_stock {*}$args
+  }
+  rename ::repair_antennas ::eco_repair_antennas_stock
+  proc ::repair_antennas { args } {
+    ::eco_repair_antennas_stock {*}$args -allow_congestion
   }
 }
