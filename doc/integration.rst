@@ -81,14 +81,14 @@ IR drop
 
 The specification allows a static drop of 3% on each rail for the whole block. The plan's Power section shares it as 2% in the partition and 1% at the top, and each level is signed off against its share, measured from ideal supplies at its own supply pins. The whole 3% is thereby given to the two levels of the block, so none of it is left to the chip. The drop in the chip grid up to the TopMetal2 pins adds to the block's and must be budgeted at chip level.
 
-=========== ======= ============================================ ==============================================
-level       limit   release 1.0                                  source
-=========== ======= ============================================ ==============================================
-partition   2%      ``ir`` check passed                          the partition's release sign-off, in the release record
-top         1%      ``ir`` check passed, at 120.77 mW            the top's release sign-off, in the release record
-=========== ======= ============================================ ==============================================
+=========== ======= ================================================== ==========================================
+level       limit   drop, worst rail                                   source
+=========== ======= ================================================== ==========================================
+partition   2%      VDD 0.049% (0.588 mV), VSS 0.041% (0.496 mV)       the partition's release sign-off of route 9
+top         1%      ``ir`` check passed, at 120.77 mW (release 1.0)    the top's release sign-off of release 1.0
+=========== ======= ================================================== ==========================================
 
-The release record (Release 1.0, section What was run and passed) and run record cebalrai_roi route 8 keep each level's sign-off verdict and the top's power, but not the drop on each rail, so no drop figure of the release build is given here. The block is held to the limits.
+The partition's figures are sign-off's ``ir`` items from ``signoff run signoff/roi_sector.toml --release`` on the route 9 partition (run record roi_sector route 9), with ideal supplies on the 18 VDD and 19 VSS pin shapes on TopMetal1. The worst VDD point is a leaf clock buffer of ``clk_core``, the worst VSS point a register of a hit reader. Release 1.0's records keep the top's verdict and power but not its drop on each rail, and the top of the current RTL has not yet been signed off, so no top figure is given here. The block is held to the limits.
 
 Clocks
 ------

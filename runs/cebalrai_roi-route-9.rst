@@ -27,6 +27,13 @@ Global routing had no overflow (27.7% of the tracks used, 5.31 m of wire), and t
 ECO and later stages
 --------------------
 
-The route stage is stamped, and ``make abstract-cebalrai_roi`` started the ECO stage at once. Its sessions of clock matching and scan-shift hold ran. Its main session read setup -0.60 ns and hold -0.01 ns at slow on the route stage's extraction, replayed their edits, resized 48 cells (169 cells new, resized or moved, the wires of 125 nets removed) and was still in its incremental global route, on one thread for over 40 minutes, when the session's runs were stopped. No ECO figure after repair is recorded, and the ECO, antenna, closing, finish and abstract stages start again from the route stage's database.
+The route stage is stamped, and ``make abstract-cebalrai_roi`` started the ECO stage at once. Its sessions of clock matching and scan-shift hold ran. Its main session read setup -0.60 ns and hold -0.01 ns at slow on the route stage's extraction, replayed their edits, resized 48 cells (169 cells new, resized or moved, the wires of 125 nets removed) and was still in its incremental global route, on one thread for over 40 minutes, when the first session's runs were stopped.
+
+In the next session the same command ran the ECO stage again from the route stage's database. Its main session reached the same point and was again in ``global_route -end_incremental`` after 75 minutes, on one thread, in FastRoute's rounds of congestion repair (a stack trace showed ``mazeRouteMSMD`` under ``updateDirtyRoutes``); it had switched off the spacing rule of at least ten trunk nets (GRT-0273). Two probes on copies of the route stage's database:
+
+- Incremental global routing of a routed top counts the wires in place as blockages: 1.33 million track resources against the route stage's 2.28 million, with only the rerouted nets as demand.
+- The same main session, with ``-congestion_iterations 5 -allow_congestion`` on the incremental end, routed its 187 nets in 6 s with 3 edges over capacity. Detailed routing of the changed nets then went from 3,823 violations to 0 in 7 iterations (about 10 minutes at 6 threads).
+
+The top's edit scripts now source ``flow/cebalrai_roi/eco_grt.tcl``, which adds those two options to the incremental end (13754a7); ``eco.tcl`` itself also serves the partition and is unchanged. The stage was run again: the main session reached 0 violations in the same 7 iterations, and its first round of antenna repair (156 violations, 210 diodes) stopped the following detailed route with ``DRT-0352`` (input route guides are congested), because ``repair_antennas`` routes its diodes' nets through the map that still holds the 3 edges. ``repair_antennas`` now gets ``-allow_congestion`` as well, and the stage was started once more.
 
 Not run on this build: the top's sign-off and the project's checks that read its sign-off netlists (flat timing, clocks, utilization of the channels, four-state, scan, rate switch, clock duty, kit views, models, pins).

@@ -29,3 +29,17 @@ Route 8's utilization at placement is that of the same flow on the RTL of 7e21f4
 The flow's own report of the final database (``make report-roi_sector REPORT_STAGE=finish``), on its extraction without sign-off's scaling, reads setup +0.485 ns and hold +0.236 ns at slow, +0.036 ns hold at fast.
 
 Not run on this build: the flat timing, clocks, rate-switch, clock-duty, four-state, scan, model and pin checks, which need the top's sign-off netlists.
+
+Release sign-off at f5f59d0
+---------------------------
+
+``make signoff-roi_sector SIGNOFF_FLAGS=--release`` on the same build folder at f5f59d0 (every stage of the partition reported up to date; the lock compared):
+
+.. code-block:: text
+
+   SIGNOFF PASS roi_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed
+
+Its ``ir`` items: VDD 0.049% (0.588 mV, at a ``clk_core`` leaf buffer) and VSS 0.041% (0.496 mV, at a hit reader's register), against 2%, with ideal supplies on the partition's TopMetal1 pin shapes.
+
+A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (a driver's diffusion is not counted; only a diode of over 0.16 um2 is), run with KLayout on this GDS, marks two gates in the partition, inside the SRAM ``u_bank_a0/u_ram`` about 48 um above its pin edge and level with its ``A_ADDR[2]`` and ``A_ADDR[6]`` pins: cumulative ratios 259 and 262 (Metal2 74, Metal4 183 to 187) against 200, with no diode on the nets. The same deck on the kit's SRAM GDS alone marks nothing. Sign-off's ``antenna`` and ``drc`` checks pass on this GDS, and the kit's own antenna deck was not run here. The two gates are listed in the README's known weaknesses.
