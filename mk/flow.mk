@@ -85,11 +85,16 @@ stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/common/eco_extract.tcl f
 	flow/cebalrai_roi/clock_regions.tcl flow/cebalrai_roi/sector_latency.tcl constraints/cebalrai_roi.full.sdc \
 	flow/cebalrai_roi/eco_edits.tcl flow/cebalrai_roi/eco_repair.tcl flow/cebalrai_roi/eco_grt.tcl
 eco_results = $(abspath $(call results,$(1)))
-eco_step = rm -f $(call eco_results,$(1))/$(4) && \
+# A step whose output and marker are there from the same stage fingerprint is
+# not run again (flow/common/step_done.sh), so that a stage stopped part way,
+# when a session ends, restarts from its first unfinished step.
+eco_step = { $(CURDIR)/flow/common/step_done.sh $(call eco_results,$(1))/$(4) && \
+	echo "$(1) $(4): finished earlier on the same inputs"; } || \
+	{ rm -f $(call eco_results,$(1))/$(4) $(call eco_results,$(1))/$(4).done && \
 	ECO_IN=$(call eco_results,$(1))/$(3) ECO_OUT=$(call eco_results,$(1))/$(4) \
 	$(5) \
 	$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(2) RUN_LOG_NAME_STEM=$(basename $(4)) run > /dev/null && \
-	test -f $(call eco_results,$(1))/$(4)
+	$(CURDIR)/flow/common/step_mark.sh $(call eco_results,$(1))/$(4); }
 eco_extract = $(call eco_step,$(1),common/eco_extract.tcl,5_3_fillcell.odb,5_4_eco_in.spef)
 eco_spef = ECO_SPEF=$(call eco_results,$(1))/5_4_eco_in.spef
 after.roi_sector.eco = $(call eco_extract,roi_sector) && \
@@ -178,7 +183,7 @@ $(2)-$(1): $(if $(or $(previous.$(2).$(1)),$(previous.$(2))),$(or $(previous.$(2
 			echo "$(1) $(2): inputs changed"; \
 			diff $(call stamps,$(1))/$(2).inputs $(call stamps,$(1))/$(2).inputs.new | head -20; \
 		fi; \
-		rm -f $(call stamps,$(1))/$(2) && \
+		rm -f $(call stamps,$(1))/$(2) && export STAGE_HASH="$$$$hash" && \
 		$(foreach goal,$(orfs_goals.$(2)),$(call orfs,$(1)) $(subst @, CORNERS=,$(goal)) &&) \
 		$(if $(after.$(1).$(2)),$(after.$(1).$(2)) &&) \
 		mv $(call stamps,$(1))/$(2).inputs.new $(call stamps,$(1))/$(2).inputs && \
