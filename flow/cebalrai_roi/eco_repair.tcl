@@ -73,8 +73,11 @@ proc eco_iterm_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# A routed net as a set of 2 um squares that its wires cover, all layers
-# together: the wires of one net touch only where they connect.
+# A routed net as a set of 2 um squares that its wires and its pins cover,
+# all layers together: the wires of one net touch only where they connect.
+# The router may reach one pin at two access points and leave the pin's own
+# shape to join them; on the route 9 top, net16869's driver so joined its two
+# halves, which met only corner to corner in the squares of the wires alone.
 set ::eco_grid 2000
 proc eco_route_cells { net } {
   set wire [$net getWire]
@@ -108,6 +111,14 @@ proc eco_route_cells { net } {
         }
       }
       set last [list $cx $cy]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    for { set i [expr { [$box xMin] / $g }] } { $i <= [$box xMax] / $g } { incr i } {
+      for { set j [expr { [$box yMin] / $g }] } { $j <= [$box yMax] / $g } { incr j } {
+        dict set cells "$i $j" 1
+      }
     }
   }
   return $cells
