@@ -36,4 +36,8 @@ In the next session the same command ran the ECO stage again from the route stag
 
 The top's edit scripts now source ``flow/cebalrai_roi/eco_grt.tcl``, which adds those two options to the incremental end (13754a7); ``eco.tcl`` itself also serves the partition and is unchanged. The stage was run again: the main session reached 0 violations in the same 7 iterations, and its first round of antenna repair (156 violations, 210 diodes) stopped the following detailed route with ``DRT-0352`` (input route guides are congested), because ``repair_antennas`` routes its diodes' nets through the map that still holds the 3 edges. ``repair_antennas`` now gets ``-allow_congestion`` as well, and the stage was started once more.
 
+That run's first pass ended at 05:17, after its rounds of antenna repair: the first round's detailed route (156 violations, 210 diodes) took 1 h 6 min, its iterations 6 and 7 alone 13 and 17 minutes with one thread busy; the second round (9 violations, 24 diodes) took about 3 minutes of detailed routing. Its second pass (``eco_repair.tcl``) read setup -0.34 ns and hold +0.05 ns at sign-off's scaled capacitance, 17 pins over their slew limit and 2 over their capacitance limit, and stopped while it laid repeaters along routed nets: ``the wires of net16869 do not join wire16869/X to wire17543/A``. The router had reached that net's driver at two access points, and only the pin's own shape joined the two parts of its wire, which in the script's 2 um squares met corner to corner. The script now counts each pin's box among the net's squares (4a85001). On a copy of the first pass's database the mended second pass laid 29 repeaters on 11 nets (up to 5.4 mm of wire each), sized 3 cells, added 3 tie cells and the ``clk_scan`` and ``scan_en`` port buffers, and left ``u_router/win_data[209]`` at -0.041 ns for the closing pass; its detailed route was at 24 violations after seven iterations when this record was written.
+
+The stage's steps now leave markers with the stage's fingerprint (9023463), so that a stopped stage restarts at its first unfinished step. Since 4a85001 changed one of the stage's inputs, the stage was started a fourth time, on that commit.
+
 Not run on this build: the top's sign-off and the project's checks that read its sign-off netlists (flat timing, clocks, utilization of the channels, four-state, scan, rate switch, clock duty, kit views, models, pins).

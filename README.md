@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8: the partition `roi_sector` has been built to GDS and passes `signoff run --release` (SIGNOFF PASS, 30 checks; run record `runs/roi_sector-route-9.rst`), and the top `cebalrai_roi` has been built through its route stage (0 router violations, `runs/cebalrai_roi-route-9.rst`). Its ECO, antenna pass, closing pass, finish and sign-off have not run to their end. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8. The partition `roi_sector` has been built to GDS and passes `signoff run --release` (SIGNOFF PASS, 30 checks, last run at f5f59d0; run record `runs/roi_sector-route-9.rst`). The top `cebalrai_roi` has been built through its route stage (0 router violations). Its ECO stage has not yet run to its end: its incremental global route and its second pass each stopped it once, and both are mended (`runs/cebalrai_roi-route-9.rst`). The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Seven have been made since:
 
@@ -35,7 +35,7 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 | bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link, and `reset_core` with a core reset across events left out of the link | sign-off `bench`, `coverage`, `mutants` (`make bench`), commit f89e7fc |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition, 93.3% at the top (90% of the control draw); the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants` (`make bench`), commit f89e7fc |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock compared) and with `--record` (29 checks) | route 9 (`runs/roi_sector-route-9.rst`), commits 77cd139 and ff0d356 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock compared) and with `--record` (29 checks) | route 9 (`runs/roi_sector-route-9.rst`), commits 77cd139, ff0d356 and f5f59d0 |
 | partition setup, slow corner, 115 MHz | slack at least 0 | +0.240 ns (sign-off, extracted) | route 9 |
 | partition hold, all corners | slack at least 0 | +0.034 ns worst (sign-off) | route 9 |
 | partition DRC and LVS (kit decks) | no error | pass, pass | route 9, release run |
@@ -73,6 +73,8 @@ These were found by tests, probes or reasoning and are not closed:
 - The slot control's fix added 17,300 um2 of placed cells to each partition: its placement reads 54.9% utilization against the 53% of the plan, inside the 2 points that the floorplan check allows but with 0.1 point to spare. The partition's outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall of more than about 112 events (plan, section Slot ring).
 - The tree stage splits a trunk net that legalization stretches past 480 um (`clock_trunk::split_long`). On the rebuilt top one clk_sys net in the north channel took such a stage, which route 8's trunk did not have, and its effect on the clock duty has not been measured.
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
+- The top's ECO sessions end their incremental global route after 5 rounds of congestion repair and let the overflow stand (`flow/cebalrai_roi/eco_grt.tcl`), since the stock 50 rounds ran for over 75 minutes on one thread on the route 9 top; detailed routing then resolves the 3 edges over capacity. In that reroute the router switched off the double-spacing rule of three clock trunk nets (`u_test_mux_core_root_trunk_38_net`, `_57_net`, `u_test_mux_sys_root_trunk_89_net`, GRT-0273), whose rerouted pieces now keep only the layers' own spacing. The rule's effect on those nets' delay has not been measured. The first ECO pass's antenna round (156 violations, 210 diodes) then took 1 h 6 min of detailed routing, most of it in iterations of 13 to 17 minutes on one thread (run record cebalrai_roi route 9).
+- A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marks two gates in each partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200. There is no diode on those nets. The same deck marks nothing on the kit's SRAM alone, and sign-off's `antenna` and `drc` checks pass (run record roi_sector route 9). A diode on each of those nets needs a partition rebuild, and this was not done.
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's second pass still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
 - Every stage of the top now reads the partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`). The top built so has not reached its closing pass, so whether the closing pass still has to mend the partitions' inputs, as on route 8 (-0.25 ns at `u_sector1/par_tol_col[0]`), is not known.
@@ -103,7 +105,7 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make check-clock-duty` | the change of the clk_core high phase at the partitions' pins and the top's group roots, and the inversions from each tree root to every clock sink, at slow and fast on the sign-off netlists, or with `CHECK_ODB` on a flow database of the top; `make check-clock-duty-cases` runs its two cases that must fail |
 | `make check-kit-views` | flat timing, clock duty and the rate switch again on the kit's own standard-cell views (revision 0.1.4); every other check, the hand-off models and sign-off read the copy in the flow's platform folder (revision 0.1.3), and `CELL_VIEWS=kit` moves a check or the hand-off models to the kit's |
 
-`NUM_CORES` (default 8) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. Build results go to `build/`.
+`NUM_CORES` (default 8) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. In the scripted stages after routing (ECO, antenna pass, closing pass), a step whose output was finished on the same inputs is not run again, so a stage that was stopped restarts at its first unfinished step. Build results go to `build/`.
 
 The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the slot control's unit test, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
 
