@@ -34,9 +34,9 @@ In the next session the same command ran the ECO stage again from the route stag
 - Incremental global routing of a routed top counts the wires in place as blockages: 1.33 million track resources against the route stage's 2.28 million, with only the rerouted nets as demand.
 - The same main session, with ``-congestion_iterations 5 -allow_congestion`` on the incremental end, routed its 187 nets in 6 s with 3 edges over capacity. Detailed routing of the changed nets then went from 3,823 violations to 0 in 7 iterations (about 10 minutes at 6 threads).
 
-The top's edit scripts now source ``flow/cebalrai_roi/eco_grt.tcl``, which adds those two options to the incremental end (13754a7); ``eco.tcl`` itself also serves the partition and is unchanged. The stage was run again: the main session reached 0 violations in the same 7 iterations, and its first round of antenna repair (156 violations, 210 diodes) stopped the following detailed route with ``DRT-0352`` (input route guides are congested), because ``repair_antennas`` routes its diodes' nets through the map that still holds the 3 edges. ``repair_antennas`` now gets ``-allow_congestion`` as well, and the stage was started once more.
+The top's edit scripts now source ``flow/cebalrai_roi/eco_grt.tcl``, which adds those two options to the incremental end (13754a7); ``eco.tcl`` itself also serves the partition and is unchanged. The stage was run again: the main session reached 0 violations in the same 7 iterations, and its first round of antenna repair (156 violations, 210 diodes) stopped the following detailed route with ``DRT-0352`` (input route guides are congested), because ``repair_antennas`` routes its diodes' nets through the map that still holds the 3 edges. ``repair_antennas`` now gets ``-allow_congestion`` as well (a364341), and the stage was started once more.
 
-That run's first pass ended at 05:17, after its rounds of antenna repair: the first round's detailed route (156 violations, 210 diodes) took 1 h 6 min, its iterations 6 and 7 alone 13 and 17 minutes with one thread busy; the second round (9 violations, 24 diodes) took about 3 minutes of detailed routing. Its second pass (``eco_repair.tcl``) read setup -0.34 ns and hold +0.05 ns at sign-off's scaled capacitance, 17 pins over their slew limit and 2 over their capacitance limit, and stopped while it laid repeaters along routed nets: ``the wires of net16869 do not join wire16869/X to wire17543/A``. The router had reached that net's driver at two access points, and only the pin's own shape joined the two parts of its wire, which in the script's 2 um squares met corner to corner. The script now counts each pin's box among the net's squares (4a85001). On a copy of the first pass's database the mended second pass laid 29 repeaters on 11 nets (up to 5.4 mm of wire each), sized 3 cells, added 3 tie cells and the ``clk_scan`` and ``scan_en`` port buffers, and left ``u_router/win_data[209]`` at -0.041 ns for the closing pass; its detailed route was at 24 violations after seven iterations when this record was written.
+That run's first pass ended at 05:17, after its rounds of antenna repair: the first round's detailed route (156 violations, 210 diodes) took 1 h 6 min, its iterations 6 and 7 alone 13 and 17 minutes with one thread busy; the second round (9 violations, 24 diodes) took about 3 minutes of detailed routing. Its second pass (``eco_repair.tcl``) read setup -0.34 ns and hold +0.05 ns at sign-off's scaled capacitance, 17 pins over their slew limit and 2 over their capacitance limit, and stopped while it laid repeaters along routed nets: ``the wires of net16869 do not join wire16869/X to wire17543/A``. The router had reached that net's driver at two access points, and only the pin's own shape joined the two parts of its wire, which in the script's 2 um squares met corner to corner. The script now counts each pin's box among the net's squares (4a85001). On a copy of the first pass's database the mended second pass laid 29 repeaters on 11 nets (up to 5.4 mm of wire each), sized 3 cells, added 3 tie cells and the ``clk_scan`` and ``scan_en`` port buffers, and left ``u_router/win_data[209]`` at -0.041 ns for the closing pass; its detailed route reached 0 violations, and its antenna check found none. On the same copy, the antenna pass (``eco_antenna.tcl``) and the closing pass's sessions were then run outside their stages, with the stage recipes' settings, at six threads. The antenna pass found no gate to enlarge and routed to 0 violations (9 minutes). The closing pass's scan-shift sessions added 2 delay cells at fast and none at slow. Its last session read setup -0.24 ns at slow on the scaled extraction (6 endpoints, worst ``u_router/win_data[209]``), sized 4 cells and swapped 3 pins' inputs, and reported the worst setup slack as 0.00 ns and hold as +0.05 ns, short of its 0.15 ns margin (RSZ-0062). These readings are from a copy outside the build and are not sign-off's.
 
 The stage's steps now leave markers with the stage's fingerprint (9023463), so that a stopped stage restarts at its first unfinished step. Since 4a85001 changed one of the stage's inputs, the stage was started a fourth time, on that commit.
 
