@@ -40,4 +40,6 @@ That run's first pass ended at 05:17, after its rounds of antenna repair: the fi
 
 The stage's steps now leave markers with the stage's fingerprint (9023463), so that a stopped stage restarts at its first unfinished step. Since 4a85001 changed one of the stage's inputs, the stage was started a fourth time, on that commit.
 
+The fourth run of the stage, on 4a85001, repeated the first pass (its first detailed route and its first antenna round gave the same violation counts after each iteration as in the third run) and finished it at 07:01, after a third antenna round of 3 diodes; that pass and the second pass's extraction left their markers. The second pass was still running when the session's runs were stopped, so the stage resumes at the second pass.
+
 Not run on this build: the top's sign-off and the project's checks that read its sign-off netlists (flat timing, clocks, utilization of the channels, four-state, scan, rate switch, clock duty, kit views, models, pins).

@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8. The partition `roi_sector` has been built to GDS and passes `signoff run --release` (SIGNOFF PASS, 30 checks, last run at f5f59d0; run record `runs/roi_sector-route-9.rst`). The top `cebalrai_roi` has been built through its route stage (0 router violations). Its ECO stage has not yet run to its end: its incremental global route and its second pass each stopped it once, and both are mended (`runs/cebalrai_roi-route-9.rst`). The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8. The partition `roi_sector` has been built to GDS and passes `signoff run --release` (SIGNOFF PASS, 30 checks, last run at f5f59d0; run record `runs/roi_sector-route-9.rst`). The top `cebalrai_roi` has been built through its route stage (0 router violations). Its ECO stage has not yet run to its end: its incremental global route and its second pass each stopped it once, and both are mended (`runs/cebalrai_roi-route-9.rst`). On 4a85001 the stage's first pass and the second pass's extraction finished and left their step markers, so `make` resumes the stage at its second pass. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Seven have been made since:
 
