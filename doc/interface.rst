@@ -115,11 +115,12 @@ bits    field      description
 
 Bits 22:0 of a trailer are reserved and ignored. Every event on a stream ends with a trailer. After power-on and after every ``clk_sys`` or ``clk_core`` reset, a hit writer discards words up to and including the first trailer it sees once the reset has been acknowledged (see resets), so a stream should start with a trailer for the tag before its first event. Events arrive in tag order, each tag one more than the last, modulo 256. An event can have no hits, in which case the stream carries its trailer alone.
 
-A hit stream can run ahead of the track link by up to 2^31 events (over 35 minutes at the 1 MHz trigger rate), for instance while ``ro_ready`` is held low and ``trk_ready`` falls. The partitions relate the 8-bit tags of the two sides under three limits:
+A hit stream can run ahead of the track link by up to 2^31 events (over 35 minutes at the 1 MHz trigger rate), for instance while ``ro_ready`` is held low and ``trk_ready`` falls. The distance is kept through a reset of ``clk_sys`` or ``clk_core`` alone. The partitions relate the 8-bit tags of the two sides under these limits:
 
 - No hit stream may fall 112 or more events behind the track link, that is the track link must not carry an event 112 events past the last trailer on any stream.
-- A ``clk_sys`` reset, with its acknowledge, must end before a stream has passed 256 trailers since the last trailer before the reset.
-- After a ``clk_core`` reset, the first event that the core takes from the track link and the first trailer that each stream passes after the acknowledge must lie within 127 events of each other.
+- The track link must not leave out 160 or more events in a row.
+- A reset of ``clk_sys`` or ``clk_core`` alone, with its acknowledge, must end before a stream has passed 256 trailers since the last trailer before the reset.
+- After a start, in which ``rst_sys_n`` and ``rst_core_n`` are low together (power-on included), the first event that the core takes from the track link and the first trailer that each stream passes after the acknowledge must lie within 127 events of each other.
 
 Doublet
 ~~~~~~~

@@ -113,7 +113,7 @@ Each of the following was a counterexample against the plan as first written. Ea
      - A reader holds a track from the cycle it takes it until the end entry of the track has entered its output FIFO.
      - ``hold_until_drained``, marker sent before a doublet of its event
 
-A lost close record is safe only if the writer gives the slot of a stored event back without moving its fill position, since the slot control would otherwise count one slot too few from then on. A track whose event lost its record waits until a later record of that layer arrives, so it ends only when that stream closes another event. The model compares tags modulo 16 and keeps every tag in use within half that space. The RTL compares slot, reader and take tags modulo 256 within a window that a hold of the writers' release pointers keeps short, and judges whether a layer has closed an event from a 32-bit lead of that layer over the track side (the plan, section Slot ring). The model leaves out the lead and the hold, so it checks no stream far ahead of the track link.
+A lost close record is safe only if the writer gives the slot of a stored event back without moving its fill position, since the slot control would otherwise count one slot too few from then on. A track whose event lost its record waits until a later record of that layer arrives, so it ends only when that stream closes another event. The model compares tags modulo 16 and keeps every tag in use within half that space. The RTL compares slot, reader and take tags modulo 256 within a window that a hold of the writers' release pointers keeps short, and judges whether a layer has closed an event from a 32-bit lead of that layer over the track side (the plan, section Slot ring). The lead is kept through a reset of either domain alone and cleared only by a start. The model leaves out the lead and the hold, so it checks no stream far ahead of the track link, and no core reset with the streams far ahead. The slot control's unit test (``make check-slot-ctl``) covers both against a reference with unbounded event numbers.
 
 State of the RTL
 ----------------

@@ -128,7 +128,9 @@ The end of an event in the core is the last marker taken from the window queue, 
 
 The first two conditions are taken from the previous cycle's values and registered. Each stays true once it holds, and a stored slot does not change, so a release comes two cycles late but never early, and a layer releases at most one slot every two cycles.
 
-The lead survives a ring clear, so the first record after a ``clk_sys`` reset moves on from the last record before it. A ``clk_core`` reset clears both leads, and each starts again from the tags of the first take and the layer's first record once both are present, which the interface requires to lie within 127 events of each other.
+A reset of one domain alone leaves the leads, the last take and each layer's last record in place, because after a readout stall neither side can tell from 8-bit tags how far the streams run ahead. The first record after the reset moves the lead on by its tag step from the last record before it, which the interface keeps within 256 events. The first take moves it back by its tag step from the last take before the reset. That step counts the events left out on the link (fewer than 160) and those whose words were lost in the track path (at most 18 words in the port register and track buffer, 24 beats in the window queue and the few pipeline registers between them, under 64 events), so it stays below 256. A ``clk_core`` reset also resets the release pointers, and in the first cycle of its ring clear the hold is judged from the kept lead, so a writer far ahead of the track side finds its ring full once it leaves the clear.
+
+Only a start clears the leads: the partition's ``u_reset_start`` synchronizer on ``clk_core`` is asserted while ``rst_core_n`` and ``rst_sys_n`` are both low. Each lead then starts again from the tags of the first take and the layer's first record once both are present, which the interface requires to lie within 127 events of each other after a start.
 
 Because tags arrive in order on every link, a track or marker of a later event ends all earlier ones. An end-of-event word lost to a reset therefore does not block the ring. An event dropped in one layer only is released in the other two cycles after its close record arrives, so the two rings move independently.
 

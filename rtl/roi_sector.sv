@@ -36,6 +36,7 @@ module roi_sector
   // resets
   logic core_rst_n;
   logic sys_rst_n;
+  logic start_rst_n;
 
   roi_reset_sync u_reset_core (
     .clk(clk_core),
@@ -49,6 +50,16 @@ module roi_sector
     .rst_n(rst_sys_n),
     .scan_mode(scan_mode),
     .rst_sync_n(sys_rst_n)
+  );
+
+  // A start resets both domains together. Only a start clears the slot control's leads, which relate the
+  // hit streams to the track side and cannot be found again from 8-bit tags after a reset of one domain.
+
+  roi_reset_sync u_reset_start (
+    .clk(clk_core),
+    .rst_n(rst_core_n | rst_sys_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(start_rst_n)
   );
 
   // slot ring reset handshake
@@ -280,6 +291,7 @@ module roi_sector
   roi_slot_ctl u_slot_ctl (
     .clk_core(clk_core),
     .rst_core_n(core_rst_n),
+    .rst_start_n(start_rst_n),
     .ring_clear(core_ring_clear),
     .record_valid(record_valid),
     .record_data(record_data),

@@ -3,6 +3,7 @@ module roi_slot_ctl
 (
   input  logic                              clk_core,
   input  logic                              rst_core_n,
+  input  logic                              rst_start_n,
   input  logic                              ring_clear,
 
   input  logic [1:0]                        record_valid,
@@ -56,9 +57,13 @@ module roi_slot_ctl
   logic [READERS-1:0][7:0]    back;
   logic [READERS-1:0]         back_valid;
 
+  // Whether a first take and a first record have been seen, and the leads, are cleared only by a start,
+  // in which clk_sys and clk_core are reset together. A reset of either domain alone keeps them, so that
+  // the first take and record after it move the leads on by their tag steps from the last ones before it.
+
   // track side, the last event taken from the window queue
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_start_n) begin
+    if (!rst_start_n) begin
       front_valid <= 1'b0;
     end else if (take_valid) begin
       front_valid <= 1'b1;
@@ -130,9 +135,8 @@ module roi_slot_ctl
       end
     end
 
-    // the lead survives ring_clear, so records after a clk_sys reset go on from it
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
+    always_ff @(posedge clk_core or negedge rst_start_n) begin
+      if (!rst_start_n) begin
         base_valid[layer] <= 1'b0;
       end else if (record_valid[layer]) begin
         base_valid[layer] <= 1'b1;
@@ -163,15 +167,15 @@ module roi_slot_ctl
 
     // How far the layer has closed past the track side, in full width and one cycle late, so that
     // its adder sees only registers. Each record moves it 1 to 256 events on. It starts from the two
-    // tags, taken within 128 events of each other, once both sides have one after a core reset.
+    // tags, taken within 128 events of each other, once both sides have one after a start.
     always_ff @(posedge clk_core) begin
       step_closed <= (record_valid[layer] && base_valid[layer])
                    ? {record_tag == last_closed[layer], 8'(record_tag - last_closed[layer])}
                    : 9'd0;
     end
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
+    always_ff @(posedge clk_core or negedge rst_start_n) begin
+      if (!rst_start_n) begin
         lead_valid[layer] <= 1'b0;
       end else begin
         lead_valid[layer] <= front_valid & base_valid[layer];
