@@ -90,9 +90,9 @@ With the partition patch, the writers leave their clear inside the long stop whi
 A core reset across events left out on the link
 -----------------------------------------------
 
-In ``reset_core`` the streams and the link first drain, and ``rst_core_n`` is then held for 160 ``clk_sys`` cycles. The next 140 events exist only on the hit streams, as trailers alone. The track link leaves them out entirely, so the core takes no word of them and they get no trailer. Every stream sends the first 139 of these trailers during the reset, one a cycle. After the release the link offers 16 events with two tracks a sector while the streams wait. Once the end-of-event word of the first of them has been taken and 1 us more has passed, every stream sends the last left-out trailer and then the 16 events. Every partition has thus taken its first event after the reset before its first close record, and that record lies 140 events past the last record before the reset. The first trailer after the acknowledge is one event before the first event taken, within the 127 events that the interface manual (section Hit-stream words) allows.
+In ``reset_core`` the streams and the link first drain, and ``rst_core_n`` is then held for 160 ``clk_sys`` cycles. The next 140 events exist only on the hit streams, as trailers alone. The track link leaves them out entirely, so the core takes no word of them and they get no trailer. Every stream sends the first 139 of these trailers during the reset, one a cycle. After the release the link offers 16 events with two tracks a sector while the streams wait. Once the end-of-event word of the first of them has been taken and 1 us more has passed, every stream sends the last left-out trailer and then the 16 events. Every partition has thus taken its first event after the reset before its first close record. That record lies 140 events past the last record before the reset, and the first take 141 events past the last take before it, each within the 256 events that the interface manual (section Hit-stream words) allows.
 
-The slot control must then start each layer's lead from the first take and the first record after the reset alone (plan, section Slot ring). A lead that also counts the step from the last record before the reset comes out 256 events too large. It holds the release pointers, so the ninth event after the reset and all later ones are dropped. The first event is judged as after any ``rst_core_n``, and the other 15 are judged exactly.
+The slot control keeps each layer's lead through the reset and moves it on by both steps (plan, section Slot ring), so the lead stays exact. The first event is judged as after any ``rst_core_n``, and the other 15 are judged exactly.
 
 Capture mode
 ------------
