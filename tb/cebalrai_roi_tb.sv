@@ -1167,7 +1167,8 @@ module cebalrai_roi_tb;
           for (int s = 0; s < 4; s++) begin
             part.delete();
             foreach (mine[i]) if (mine[i][46:45] == s) part.push_back(mine[i]);
-            if (ev.exact_mask[t][s]) begin
+            // a sector that a droppable event shows dropped must give nothing, which the subset above holds
+            if (ev.exact_mask[t][s] && !(ev.droppable && flagged[s])) begin
               want.delete();
               foreach (out.words[i]) if (out.word_sector[i] == s) want.push_back(out.words[i]);
               want.sort();
@@ -1261,6 +1262,13 @@ module cebalrai_roi_tb;
 
   endfunction
 
+  // a writer drops everything up to the first trailer after the reset
+  function automatic int writer_clean_from(int k, realtime released);
+    for (int e = 0; e < events.size(); e++)
+      if (events[e].stream_done[k] && events[e].stream_last[k] >= released + WRITER_MARGIN) return e + 1;
+    return events.size();
+  endfunction
+
   function automatic void classify();
     int rec;
     int first;
@@ -1282,16 +1290,8 @@ module cebalrai_roi_tb;
         end
         rec = e;
       end else begin
-        // a writer drops everything up to the first trailer after the reset
         for (int k = 0; k < 8; k++) begin
-          clean_from[k] = events.size();
-          for (e = 0; e < events.size(); e++) begin
-            if (events[e].stream_done[k] &&
-                events[e].stream_last[k] >= resets[r].released + WRITER_MARGIN) begin
-              clean_from[k] = e + 1;
-              break;
-            end
-          end
+          clean_from[k] = writer_clean_from(k, resets[r].released);
           rec = max2(rec, clean_from[k]);
         end
         for (e = first; e < events.size(); e++)
@@ -1996,9 +1996,12 @@ module cebalrai_roi_tb;
       core_reset_after_trailers();
       core_reset_over_gap(c);
       capture_case(c);
+      stall_core_reset(c);
     end
     drain(20000.0);
+    if (stall_first >= 0) mark_free_rings(stall_first);
     check_all();
+    if (stall_first >= 0) check_stall();
     if (kind == RESET_SYS && events[short_event].has_trailer)
       fail($sformatf("event %0d lost every word with the track buffer, yet has trailer %016x", short_event,
                      events[short_event].trailer));
@@ -2101,7 +2104,12 @@ module cebalrai_roi_tb;
   int stall_first = -1;
   int stall_events = 0;
   int stall_lead = 0;
+  bit stall_followers = 0;
   int follow_behind = 0;
+
+  // rst_core_n alone, a number of events after the end of the stall (negative inside it)
+  bit stall_reset = 0;
+  int stall_reset_offset = 0;
 
   // the track link must not carry an event 112 events past the last trailer on any stream
   function automatic void watch_followers();
@@ -2109,19 +2117,38 @@ module cebalrai_roi_tb;
       if (follow_readout[k]) follow_behind = max2(follow_behind, trk_event_ptr - hit_event_ptr[k] + 1);
   endfunction
 
-  function automatic int stall_length();
+  function automatic int stall_length(int fallback);
     int count;
-    if (!$value$plusargs("stall_events=%d", count)) count = 300;
+    if (!$value$plusargs("stall_events=%d", count)) count = fallback;
     return count;
   endfunction
 
-  task automatic stall_readout(config_t c, int stall);
+  // the case is shown only with every stream more than 127 events past the oldest track word on the link
+  task automatic core_reset_behind_link();
+    int passed;
+    int apart;
+    #(real'(rand_range(0, 9999)) * SYS_PERIOD / 10000.0);
+    passed = hit_event_ptr[0] - 1;
+    for (int k = 1; k < 8; k++) passed = min2(passed, hit_event_ptr[k] - 1);
+    apart = passed - trk_event_ptr;
+    note($sformatf("rst_core_n with every stream past event %0d and the track link at event %0d word %0d, %0d events apart",
+                   passed, trk_event_ptr, trk_word_ptr, apart));
+    if (apart <= 127)
+      fail($sformatf("the hit streams were only %0d events past the oldest track word on the link at the core reset",
+                     apart));
+    reset_now(RESET_CORE, real'(rand_range(5, 7)) * SYS_PERIOD + real'(rand_range(0, 9999)) * SYS_PERIOD / 10000.0);
+    trailers_since_core_reset = 0;
+    stall_reset = 0;
+  endtask
+
+  task automatic stall_readout(config_t c, int stall, bit followers, int after);
     roi_event ev;
     realtime start;
     realtime limit;
     realtime ready_seen;
+    realtime reset_time;
     int first = events.size();
-    for (int n = 0; n < stall + 300; n++) begin
+    for (int n = 0; n < stall + after; n++) begin
       ev = open_event();
       for (int i = rand_range(2, 6); i > 0; i--) void'(ev.add_random_track(rng, c, rand_range(0, 3), 0));
       // a reader holds this event's slot in the layer that runs ahead, while that ring fills behind it
@@ -2138,18 +2165,21 @@ module cebalrai_roi_tb;
     if (!watchdog_set && watchdog_us * 1000.0 < limit + 20000.0) watchdog_us = (limit + 20000.0) / 1000.0;
     stall_first = first;
     stall_events = stall;
+    stall_followers = followers;
+    reset_time = start + real'(stall + stall_reset_offset) * TRIGGER_PERIOD;
 
     // hits and trailers keep the trigger rate while the track link waits for trk_ready, except that one
-    // layer of sectors 0, 1 and 3 follows the readout, so that the other layer runs far ahead alone
+    // layer of sectors 0, 1 and 3 can follow the readout, so that the other layer runs far ahead alone
     pace_hits = 0;
-    follow_readout[1] = 1;
-    follow_readout[4] = 1;
-    follow_readout[7] = 1;
+    follow_readout[1] = followers;
+    follow_readout[4] = followers;
+    follow_readout[7] = followers;
     ready_mode = 2;
     while ($realtime < start + real'(stall) * TRIGGER_PERIOD) begin
       @(posedge clk_sys);
       stall_lead = max2(stall_lead, hit_event_ptr[0] - trk_event_ptr);
       watch_followers();
+      if (stall_reset && $realtime >= reset_time) core_reset_behind_link();
     end
     ready_mode = 0;
     note($sformatf("readout released after %0d events, hit streams up to %0d events ahead of the track link",
@@ -2157,9 +2187,11 @@ module cebalrai_roi_tb;
 
     // idle once every word is taken, every trailer is out and the readout is quiet
     ready_seen = $realtime;
-    while (!inputs_sent() || mon_next < events.size() || ro_valid || $realtime - last_ro_time < 2000.0) begin
+    while (stall_reset || !inputs_sent() || mon_next < events.size() || ro_valid ||
+           $realtime - last_ro_time < 2000.0) begin
       @(posedge clk_sys);
       watch_followers();
+      if (stall_reset && $realtime >= reset_time) core_reset_behind_link();
       if (trk_ready) ready_seen = $realtime;
       if ($realtime > limit) begin
         fail($sformatf("hang: %0.1f us after the last event the track link is at event %0d word %0d of %0d, trk_ready has been low for %0.1f us, and the next trailer due is event %0d's (tag %02x), last readout word at %0.1f ns",
@@ -2173,20 +2205,44 @@ module cebalrai_roi_tb;
     for (int k = 0; k < 8; k++) follow_readout[k] = 0;
   endtask
 
+  // A core reset empties the rings, so an event that lost its trailer to it no longer holds a slot after it.
+  // Events whose trailer came out after the reset and before the link caught up still count, which covers
+  // the hold of a stream far ahead of the core.
+  function automatic realtime ring_freed(int p, int s);
+    realtime t = slot_freed(p, s);
+    if (!events[p].has_trailer)
+      foreach (resets[r])
+        if (resets[r].kind == RESET_CORE && resets[r].asserted > events[p].stream_first[s] &&
+            resets[r].asserted > events[p].stream_first[4 + s] && resets[r].asserted < t)
+          t = resets[r].asserted;
+    return t;
+  endfunction
+
   // an event finds a free slot in a ring when fewer than eight earlier events can still hold one there
   function automatic void mark_free_rings(int first);
     realtime freed[$];
+    int clean_from[$];
     int held;
     int s;
+    bit touched;
     foreach (events[p])
-      for (s = 0; s < 4; s++) freed.push_back(slot_freed(p, s));
+      for (s = 0; s < 4; s++) freed.push_back(ring_freed(p, s));
+    foreach (resets[r])
+      for (int k = 0; k < 8; k++) clean_from.push_back(writer_clean_from(k, resets[r].released));
     for (int e = first; e < events.size(); e++) begin
       for (int k = 0; k < 8; k++) begin
         s = k % 4;
         held = 0;
         for (int p = 0; p < e && held < 8; p++)
           if (freed[4 * p + s] > events[e].stream_first[k]) held++;
-        events[e].ring_free[k] = events[e].stream_done[k] && held < 8;
+
+        // an event that a reset of the rings can reach is judged by the rules of that reset instead
+        touched = 0;
+        foreach (resets[r])
+          if ((resets[r].kind == RESET_CORE || resets[r].kind == RESET_SYS) && e < clean_from[8 * r + k] &&
+              !(events[e].has_trailer && events[e].trailer_time < resets[r].asserted))
+            touched = 1;
+        events[e].ring_free[k] = events[e].stream_done[k] && held < 8 && !touched;
       end
     end
   endfunction
@@ -2202,19 +2258,21 @@ module cebalrai_roi_tb;
     end
     note($sformatf("stall: %0d events, %0d shown dropped, %0d found every ring free", events.size() - stall_first,
                    dropped, free_all));
+    if (dropped == 0) fail("no event was dropped, so the stall never filled the rings");
+    // the track link stops about 15 events into the stall, so shorter stalls may stay below the tag half range
+    if (stall_events >= 200 && stall_lead < 128)
+      fail($sformatf("the hit streams ran only %0d events ahead of the track link", stall_lead));
+    if (late >= 0)
+      fail($sformatf("event %0d, among the last 100, may have found a ring full, so recovery is not shown", late));
+    if (!stall_followers) return;
+
     note($sformatf("streams that follow the readout: at most %0d events behind the track link, %0d events started while the other layer was 256 or more events ahead of it",
                    follow_behind, far_partner_starts));
     if (follow_behind >= 112)
       fail($sformatf("the track link ran %0d events past the last trailer of a stream that follows the readout",
                      follow_behind));
-    if (dropped == 0) fail("no event was dropped, so the stall never filled the rings");
-    // the track link stops about 15 events into the stall, so shorter stalls may stay below the tag half range
-    if (stall_events >= 200 && stall_lead < 128)
-      fail($sformatf("the hit streams ran only %0d events ahead of the track link", stall_lead));
     if (stall_events >= 300 && far_partner_starts < 16)
       fail("no ring of a stream that follows the readout had to turn over while the other layer was 256 events ahead");
-    if (late >= 0)
-      fail($sformatf("event %0d, among the last 100, may have found a ring full, so recovery is not shown", late));
   endtask
 
   task automatic test_readout_stall();
@@ -2222,7 +2280,28 @@ module cebalrai_roi_tb;
     next_tag = 8'h7D;
     set_rate(1);
     hit_drops_exact = 0;
-    stall_readout(c, stall_length());
+    stall_readout(c, stall_length(300), 1, 300);
+    mark_free_rings(stall_first);
+    check_all();
+    check_stall();
+    check_counters(1, 1);
+    expect_register(ADDR_STATUS, STATUS_FULL);
+  endtask
+
+  // rst_core_n alone near the end of a long stall, with every stream far ahead of the track link
+  task automatic stall_core_reset(config_t c);
+    stall_reset = 1;
+    if (!$value$plusargs("reset_offset=%d", stall_reset_offset)) stall_reset_offset = 0;
+    stall_readout(c, stall_length(240), 0, 300);
+    if (stall_reset) fail("the stall ended without its core reset");
+  endtask
+
+  task automatic test_reset_core_stall();
+    config_t c = default_config();
+    next_tag = 8'h5E;
+    set_rate(1);
+    hit_drops_exact = 0;
+    stall_core_reset(c);
     mark_free_rings(stall_first);
     check_all();
     check_stall();
@@ -2392,7 +2471,7 @@ module cebalrai_roi_tb;
     drain(20000.0);
 
     // the bench takes twelve runs at most, so this run also carries the long stall
-    if (stall_length() > 0) stall_readout(c, stall_length());
+    if (stall_length(300) > 0) stall_readout(c, stall_length(300), 1, 300);
 
     foreach (events[e]) events[e].droppable = 1;
     foreach (held_events[i]) events[held_events[i]].droppable = 0;
@@ -2791,6 +2870,7 @@ module cebalrai_roi_tb;
       "reset_cfg": test_reset_cfg();
       "ring_full": test_ring_full();
       "readout_stall": test_readout_stall();
+      "reset_core_stall": test_reset_core_stall();
       "corners": test_corners();
       "vectors": test_vectors();
       "random": test_random();
