@@ -1191,10 +1191,17 @@ module cebalrai_roi_tb;
       end
       if (!any) begin
         out = track_output(ev.tag, ev.tracks[t], cfg_hist[ev.opt_hi[t]], stores);
-        want = out.words;
+        want.delete();
+        foreach (out.words[i])
+          if (!ev.lost_mask[t][out.word_sector[i]] && !(ev.droppable && flagged[out.word_sector[i]]))
+            want.push_back(out.words[i]);
         want.sort();
         detail = "";
         if ((ev.exact_mask[t] | ev.lost_mask[t]) != 0) detail = " (taken after the reset)";
+        for (int s = 0; s < 4; s++)
+          if (ev.lost_mask[t][s] && out.read[s] && ev.has_trailer && !flagged[s])
+            detail = {detail, $sformatf(" (its hits in sector %0d were lost, yet trailer %016x shows no drop there)", s,
+                                        ev.trailer)};
         if (ev.opt_lo[t] != ev.opt_hi[t]) detail = {detail, " (or another configuration)"};
         fail($sformatf("%s, track %02x%s: received%s, expected%s", where, ev.tracks[t].ident,
                        detail, words_text(mine), words_text(want)));
