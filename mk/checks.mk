@@ -196,7 +196,7 @@ check-pins:
 
 # The slot control alone against a reference with unbounded event numbers: streams
 # thousands of events ahead of the track link, lost records, skipped events, a ring
-# clear and a core reset. The case moves the writers' hold to 240 events, past the
+# clear, two core resets with the streams 130 to 900 events ahead, and a start. The case moves the writers' hold to 240 events, past the
 # window that 8-bit tags can name, and must fail.
 SLOT_CTL_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 SLOT_CTL_CASE = tests/cases/roi_pkg.late_hold.patch

@@ -3,6 +3,7 @@ module slot_ctl_test;
 
   logic clk = 0;
   logic rst_n = 0;
+  logic rst_start_n = 0;
   logic ring_clear = 0;
   logic [1:0] record_valid = 0;
   logic [1:0][8:0] record_data = 0;
@@ -17,7 +18,7 @@ module slot_ctl_test;
   logic [1:0][3:0] release_gray;
 
   roi_slot_ctl dut (
-    .clk_core(clk), .rst_core_n(rst_n), .ring_clear(ring_clear),
+    .clk_core(clk), .rst_core_n(rst_n), .rst_start_n(rst_start_n), .ring_clear(ring_clear),
     .record_valid(record_valid), .record_data(record_data),
     .take_valid(take_valid), .take_marker(take_marker), .take_tag(take_tag),
     .dispatch(dispatch), .reader_busy(reader_busy), .reader_tag(reader_tag),
@@ -234,6 +235,46 @@ module slot_ctl_test;
     repeat (cycles) step();
   endtask
 
+  // the track side takes until it is close to the slower stream, while both go on slowly
+  task automatic catch_up();
+    int cycles = 0;
+    stream_ahead = 3000000;
+    p_take = 100; p_stream = 2;
+    while (take_next < stream_next[0] - 20 && take_next < stream_next[1] - 20 && cycles < 100000) begin
+      run(100);
+      cycles += 100;
+    end
+    if (cycles >= 100000)
+      fail($sformatf("track side still at %0d, streams at %0d and %0d", take_next, stream_next[0], stream_next[1]));
+    p_stream = 10;
+    run(2000);
+  endtask
+
+  // then the streams run ahead while the track side takes nothing
+  task automatic streams_ahead(longint ahead);
+    catch_up();
+    p_take = 0; p_stream = 100;
+    while (stream_next[0] < take_next + ahead || stream_next[1] < take_next + ahead) step();
+  endtask
+
+  // A clk_core reset alone keeps the leads, the last take and the last records, so the reference keeps
+  // its front. The events whose tracks were in flight are lost, and the writers lose a few records.
+  task automatic core_reset(int lost);
+    $display("core reset: streams %0d and %0d events past the track side, %0d events lost in flight",
+             stream_next[0] - take_next, stream_next[1] - take_next, lost);
+    rst_n = 0;
+    ring_clear = 1;
+    clearing = 1;
+    take_next += lost;
+    tracks_left = $urandom_range(3);
+    for (int r = 0; r < READERS; r++) busy[r] = 0;
+    for (int l = 0; l < 2; l++) stream_next[l] += $urandom_range(4);
+    run(4);
+    rst_n = 1;
+    run(4);
+    clear_ring(1);
+  endtask
+
   task automatic clear_ring(int cycles);
     ring_clear = 1;
     clearing = 1;
@@ -263,7 +304,9 @@ module slot_ctl_test;
     tracks_left = 2;
     front_ok = 0;
     repeat (3) @(posedge clk);
-    #1 rst_n = 1;
+    #1;
+    rst_n = 1;
+    rst_start_n = 1;
 
     // normal traffic
     run(5000);
@@ -302,8 +345,24 @@ module slot_ctl_test;
     run(5000);
     $display("after ring clear: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
 
-    // clk_core reset
+    // clk_core reset with the streams past the tag half range, then several hundred events ahead
+    streams_ahead($urandom_range(130, 250));
+    core_reset($urandom_range(40));
+    catch_up();
+    $display("after core reset: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
+    streams_ahead($urandom_range(300, 900));
+    core_reset($urandom_range(40));
+    catch_up();
+    $display("after core reset far ahead: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
+
+    // balanced again
+    stream_ahead = 30; p_take = 70; p_stream = 30;
+    run(20000);
+    $display("balanced: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
+
+    // a start, as from power-on: both resets, with the streams and the track side close together
     rst_n = 0;
+    rst_start_n = 0;
     ring_clear = 1;
     clearing = 1;
     if (stream_next[1] > stream_next[0]) stream_next[0] = stream_next[1];
@@ -314,15 +373,11 @@ module slot_ctl_test;
     front_ok = 0;
     run(4);
     rst_n = 1;
+    rst_start_n = 1;
     run(4);
     clear_ring(1);
     run(5000);
-    $display("after core reset: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
-
-    // balanced again
-    stream_ahead = 30; p_take = 70; p_stream = 30;
-    run(20000);
-    $display("balanced: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
+    $display("after start: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
     stream_ahead = 3000000;
 
     // streams then a long stall again with random knobs
