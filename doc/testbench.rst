@@ -8,28 +8,31 @@ A track may take any configuration that was current between its acceptance on th
 Runs
 ----
 
-=================== ===========================================================================================
-run                 content
-=================== ===========================================================================================
-``workload``        64 events of 32 tracks at full rate, back to back, giving the event rate and the activity
-``reduced``         register map, then 26 events at the reduced rate, giving its event rate
-``rate_switch``     seven rate switches under paced traffic, trailer-only events around a stop of ``clk_core``,
-                    two long stops with ``clk_pll`` halted, and ``rst_sys_n`` inside a stop (see below)
-``reset_sys``       ``rst_sys_n`` in mid-traffic, a lost end-of-event word with a whole event lost behind it,
-                    a first track of tag 0x00, and a second ``rst_sys_n`` during the reset handshake
-                    (see below)
-``reset_core``      ``rst_core_n`` in mid-traffic, a short one while close records cross, one while the hit
-                    streams pass events that the track link leaves out, and one in capture mode (see below)
-``reset_ro``        ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
-``reset_cfg``       ``rst_cfg_n`` with a read waiting, then ``rst_core_n`` with tracks waiting on the link
-``ring_full``       full slot rings behind a stalled readout, a release in mid-event, slots held by one
-                    reader alone, and then a long readout stall (see below)
-``readout_stall``   the long readout stall alone, not listed for sign-off because ``ring_full`` carries it
-``corners``         split and empty windows, sector and row ends, full bins, more than eight candidates,
-                    unequal loads and a configuration change in flight
-``vectors``         the Python model's layer points, window beats and doublets
-``random``          random configurations and loads, seeds 1 (full rate) and 2 (reduced rate)
-=================== ===========================================================================================
+==================== ==========================================================================================
+run                  content
+==================== ==========================================================================================
+``workload``         64 events of 32 tracks at full rate, back to back, giving the event rate and the activity
+``reduced``          register map, then 26 events at the reduced rate, giving its event rate
+``rate_switch``      seven rate switches under paced traffic, trailer-only events around a stop of ``clk_core``,
+                     two long stops with ``clk_pll`` halted, and ``rst_sys_n`` inside a stop (see below)
+``reset_sys``        ``rst_sys_n`` in mid-traffic, a lost end-of-event word with a whole event lost behind it,
+                     a first track of tag 0x00, and a second ``rst_sys_n`` during the reset handshake
+                     (see below)
+``reset_core``       ``rst_core_n`` in mid-traffic, a short one while close records cross, one while the hit
+                     streams pass events that the track link leaves out, one in capture mode, and one behind
+                     a long readout stall (see below)
+``reset_ro``         ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
+``reset_cfg``        ``rst_cfg_n`` with a read waiting, then ``rst_core_n`` with tracks waiting on the link
+``ring_full``        full slot rings behind a stalled readout, a release in mid-event, slots held by one
+                     reader alone, and then a long readout stall (see below)
+``readout_stall``    the long readout stall alone, not listed for sign-off because ``ring_full`` carries it
+``reset_core_stall`` the core reset behind a long readout stall alone, not listed because ``reset_core``
+                     carries it
+``corners``          split and empty windows, sector and row ends, full bins, more than eight candidates,
+                     unequal loads and a configuration change in flight
+``vectors``          the Python model's layer points, window beats and doublets
+``random``           random configurations and loads, seeds 1 (full rate) and 2 (reduced rate)
+==================== ==========================================================================================
 
 Resets inside a ``clk_core`` stop
 ---------------------------------
@@ -90,9 +93,9 @@ With the partition patch, the writers leave their clear inside the long stop whi
 A core reset across events left out on the link
 -----------------------------------------------
 
-In ``reset_core`` the streams and the link first drain, and ``rst_core_n`` is then held for 160 ``clk_sys`` cycles. The next 140 events exist only on the hit streams, as trailers alone. The track link leaves them out entirely, so the core takes no word of them and they get no trailer. Every stream sends the first 139 of these trailers during the reset, one a cycle. After the release the link offers 16 events with two tracks a sector while the streams wait. Once the end-of-event word of the first of them has been taken and 1 us more has passed, every stream sends the last left-out trailer and then the 16 events. Every partition has thus taken its first event after the reset before its first close record, and that record lies 140 events past the last record before the reset. The first trailer after the acknowledge is one event before the first event taken, within the 127 events that the interface manual (section Hit-stream words) allows.
+In ``reset_core`` the streams and the link first drain, and ``rst_core_n`` is then held for 160 ``clk_sys`` cycles. The next 140 events exist only on the hit streams, as trailers alone. The track link leaves them out entirely, so the core takes no word of them and they get no trailer. Every stream sends the first 139 of these trailers during the reset, one a cycle. After the release the link offers 16 events with two tracks a sector while the streams wait. Once the end-of-event word of the first of them has been taken and 1 us more has passed, every stream sends the last left-out trailer and then the 16 events. Every partition has thus taken its first event after the reset before its first close record, and that record lies 140 events past the last record before the reset. The first trailer after the acknowledge is one event before the first event taken.
 
-The slot control must then start each layer's lead from the first take and the first record after the reset alone (plan, section Slot ring). A lead that also counts the step from the last record before the reset comes out 256 events too large. It holds the release pointers, so the ninth event after the reset and all later ones are dropped. The first event is judged as after any ``rst_core_n``, and the other 15 are judged exactly.
+The slot control keeps each layer's lead through the reset (plan, section Slot ring). The first record after the reset must therefore move the lead on by 140 events from the last record before it, and the first take must move it back by 141 events from the last take before it. The 140 left-out events are within the 160 that the interface manual (section Hit-stream words) allows. The first event is judged as after any ``rst_core_n``, and the other 15 are judged exactly.
 
 Capture mode
 ------------
@@ -133,6 +136,43 @@ stall   streams ahead  events showing following events started with the
 ======= ============== ============== ====================================
 
 Both levels pass ``ring_full`` with the default stall, which simulates 709 us in about 3 s of processor time. The run record cebalrai_roi bench 2 gives the stall's failure on the RTL before the slot control's lead counts, with the earlier stall of 240 events in which all eight streams kept the trigger rate.
+
+A core reset behind a long readout stall
+----------------------------------------
+
+A reset of one domain alone is allowed during traffic, however far the hit streams have run ahead of the track link. ``reset_core_stall`` runs the long readout stall with every stream at the trigger rate and asserts ``rst_core_n`` alone at its end. ``reset_core`` ends with the same case. ``ro_ready`` is held low for 240 events (``+stall_events=N``). ``rst_core_n`` is asserted at a random phase of the ``clk_sys`` cycle in which the stall ends and held for 5 to 8 ``clk_sys`` cycles, and ``ro_ready`` is high from then on while 300 more events arrive. ``+reset_offset=N`` moves the reset N events past the end of the stall, or into it when N is negative.
+
+No stream follows the readout, so the core takes tracks until the readout buffer is full, and the track link stops about 64 events into the stall. At the end of the default stall every stream is then about 175 events past the oldest track word still waiting on the link. The bench takes this distance at the assertion, from the last trailer passed on the slowest stream and the event of the word on offer on the link, and fails the run when it is 127 events or less, because the case would then not be shown. Once the readout runs, the link gains about seven events a microsecond on the streams, so the distance stays above 127 only near the end of a long stall. With the default stall a reset 20 events before its end finds the streams about 155 events ahead, and one 10 events after it about 107.
+
+The reset clears the core, the slot rings and the readout buffer, while the link still holds the tracks of about 175 events whose hits are gone. The events are judged as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - required outcome
+   * - tracks taken before the reset
+     - As after any ``rst_core_n``. The doublets are a subset of the reference, and the trailer can be lost.
+   * - tracks taken after the reset, hits on a stream before its release
+     - No doublet in that sector, and the trailer shows ``drop_a`` or ``drop_b`` there.
+   * - hits after the writers' acknowledge
+     - Stored or dropped as the rings allow. In a sector whose trailer shows no drop each track gives exactly the reference doublets, and in a sector with a drop it gives none.
+
+The ring rule of the long readout stall applies as well, so an event whose ring had a free slot when its first word arrived must be stored. An event that lost its trailer to the reset holds no slot after it. An event of the link's backlog counts as holding one until its trailer is out, which covers the writers' hold while a stream is 112 or more events ahead of the core. Events that the writers can still discard after the reset are left out of the rule. The run goes on until the block is idle, and every event is checked. The checks of the long stall on drops and recovery apply, including the last 100 events finding every ring free, and those on the streams that follow the readout do not.
+
+On the RTL at commit 849ab1f the case fails. The slot control then started each lead again from the 8-bit distance between the first take and the first close record after a core reset, which cannot show a distance over 127 events. Tracks taken after the reset come out with no doublet and no drop flag, the events after the acknowledge come out with count 0 and no drop flag although their own hits give doublets, and from event 284 on no trailer comes out. With seed 1:
+
+.. code-block:: text
+
+   [244289.428 ns] rst_core_n with every stream past event 239 and the track link at event 64 word 1, 175 events apart
+   BENCH FAIL at 593265.205 ns: hang: 50.0 us after the last event the track link is at event 293 word 5 of 540, trk_ready has been low for 50.4 us, and the next trailer due is event 284's (tag 7a), last readout word at 543682.3 ns
+   BENCH FAIL at 593265.205 ns: event 9e (number 64, trailer at 324669.8 ns), track a0 (taken after the reset) (its hits in sector 1 were lost, yet trailer 9e80000000000000 shows no drop there): received none, expected none
+   BENCH FAIL 2091 errors in reset_core_stall
+
+``+list_events`` shows the events after the acknowledge, from event 242 (trailer ``5080000000000000``) to event 283, each with count 0 and no drop flag. At commit 6622d87 the slot control keeps each lead through a reset of one domain alone, and the case passes. Event 64 then ends with trailer ``9e80001100000000`` (``drop_a`` and ``drop_b`` in sector 1). Events 242 to 249 and 258 to 263 show drops, the other 28 events up to 283 give their doublets, and 274 of the 540 events find every ring free.
+
+``reset_core_stall`` was run with this bench on the RTL of both commits, with seeds 1 to 4, stalls of 200, 240 and 300 events and resets 20 and 10 events before, at and 10 events after the end of the stall. The 33 runs in which the streams were more than 127 events ahead all fail at 849ab1f and pass at 6622d87. The other 15 stop at the bench's own check of the distance on both, and at 6622d87 fail on nothing else. One of them, at exactly 127 events, shows the fault at 849ab1f as well (1,303 errors).
 
 Surviving mutants
 -----------------
