@@ -34,6 +34,7 @@ cebalrai_roi bench 2           RTL bench      n/a        n/a        n/a        n
 roi_sector route 9             GDS            +0.240     0          +0.034     0          0         602,635 um2
 cebalrai_roi route tail 3      detailed route n/a        n/a        n/a        0          in record n/a
 cebalrai_roi route 9           detailed route n/a        n/a        n/a        0          0         709,048 um2
+cebalrai_roi bench 3           RTL bench      n/a        n/a        n/a        n/a        n/a       n/a
 roi_sector route 10            GDS            +0.341     0          +0.024     0          0         598,061 um2
 ============================== ============== ========== ========== ========== ========== ========= ==============
 
