@@ -273,7 +273,7 @@ The partition's current database has ``clk_core`` and ``clk_sys`` on its west ed
 Known limits
 ------------
 
-Both levels are signed off, and release 1.0 is made (release record, Release 1.0). The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+Release 1.0 is signed off at both levels (release record, Release 1.0). The current RTL mends two faults of release 1.0's slot control, and its layout is signed off at the partition only, while its top is built again. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
 
 ======================================= ===================================================================================
 open item                               effect at integration
@@ -282,6 +282,11 @@ open item                               effect at integration
                                         phases down to 4.228 ns at the partitions' registers and 4.288 ns at the top's,
                                         against the minimum phase of 4.3 ns. The static duty check misses its budget by
                                         0.2 ps at one group root at slow.
+slot control of release 1.0             Release 1.0 mishandles a readout stall that lets the hit streams run 128 or more
+                                        events ahead of the track link, and a ``clk_core`` reset while they are so far
+                                        ahead: tracks read a later event's hits, slots are released before their tracks
+                                        arrive, or the readout stops. The current RTL mends both, and its top is not yet
+                                        signed off.
 standard-cell views                     The block is signed off, and its models written, on the copy of the kit's
                                         standard-cell views that the flow carries (revision 0.1.3). On the kit's own
                                         revision 0.1.4, whose input pins carry capacitance ranges, flat timing misses
