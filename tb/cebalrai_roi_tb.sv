@@ -365,6 +365,8 @@ module cebalrai_roi_tb;
   // reset drops everything up to its first trailer, so each stream opens with the trailer of the tag
   // before the first event
   logic [7:0] extra_trailers [8][$];
+  realtime extra_sent [8][$];
+  int extra_before [8][$];
   longint hits_since_sys_reset = 0;
   realtime sys_reset_time = 0;
 
@@ -412,6 +414,8 @@ module cebalrai_roi_tb;
     if (!hit_active[k] && extra_trailers[k].size() > 0) begin
       hit_valid[k] = 1;
       hit_data[k] = stream_trailer(extra_trailers[k].pop_front());
+      extra_sent[k].push_back($realtime);
+      extra_before[k].push_back(hit_event_ptr[k]);
       return;
     end
     if (!hit_active[k] && stream_may_start(k)) begin
@@ -1269,11 +1273,26 @@ module cebalrai_roi_tb;
 
   endfunction
 
-  // a writer drops everything up to the first trailer after the reset
+  // a writer drops everything up to the first trailer after the reset, which can be the trailer of an event
+  // that the track link leaves out
   function automatic int writer_clean_from(int k, realtime released);
-    for (int e = 0; e < events.size(); e++)
-      if (events[e].stream_done[k] && events[e].stream_last[k] >= released + WRITER_MARGIN) return e + 1;
-    return events.size();
+    realtime settled = released + WRITER_MARGIN;
+    realtime closed = 1.0e15;
+    int from = events.size();
+    for (int e = 0; e < events.size(); e++) begin
+      if (events[e].stream_done[k] && events[e].stream_last[k] >= settled) begin
+        from = e + 1;
+        closed = events[e].stream_last[k];
+        break;
+      end
+    end
+    foreach (extra_sent[k][i]) begin
+      if (extra_sent[k][i] >= settled) begin
+        if (extra_sent[k][i] < closed) from = extra_before[k][i];
+        break;
+      end
+    end
+    return from;
   endfunction
 
   function automatic void classify();
@@ -1929,29 +1948,37 @@ module cebalrai_roi_tb;
     trailers_since_core_reset = 0;
   endtask
 
-  // rst_core_n while the hit streams pass a run of trailer-only events that the track link leaves out, longer
-  // than the tag half range, and the core then takes the next event before any stream's first trailer
+  // rst_core_n, or a start, while the hit streams pass a run of trailer-only events that the track link leaves
+  // out, longer than the tag half range, and the core then takes the next event before any stream's first trailer
   localparam int GAP_EVENTS = 140;
+  localparam int GAP_FOLLOW = 16;
 
-  task automatic core_reset_over_gap(config_t c);
+  task automatic reset_over_gap(config_t c, bit start, int gap);
     int first;
+    int closed = 0;
+    int dropped = 0;
+    realtime width;
     logic [7:0] gap_tag;
+    string name = start ? "start" : "core reset";
     drain(20000.0);
     gap_tag = next_tag;
-    next_tag += 8'(GAP_EVENTS);
+    next_tag += 8'(gap);
     first = events.size();
-    add_workload(16, c, 2, 30, 0);
+    add_workload(GAP_FOLLOW, c, 2, 30, 0);
     track_stop_at = first;
     hit_stop_at = first;
     sys_cycles(rand_range(0, 20));
     #(real'(rand_range(1, 24)));
 
+    // a start holds rst_sys_n and rst_core_n low together, each released on its own
+    width = real'(gap + 20) * SYS_PERIOD;
     fork
-      reset_now(RESET_CORE, real'(GAP_EVENTS + 20) * SYS_PERIOD + real'(rand_range(0, 999)) / 10.0);
+      reset_now(RESET_CORE, width + real'(rand_range(0, 999)) / 10.0);
+      if (start) reset_now(RESET_SYS, width + real'(rand_range(0, 999)) / 10.0);
       begin
         wait (!rst_core_n);
         for (int k = 0; k < 8; k++)
-          for (int i = 0; i < GAP_EVENTS - 1; i++) extra_trailers[k].push_back(gap_tag + 8'(i));
+          for (int i = 0; i < gap - 1; i++) extra_trailers[k].push_back(gap_tag + 8'(i));
       end
     join
     trailers_since_core_reset = 0;
@@ -1960,8 +1987,25 @@ module cebalrai_roi_tb;
     // the last trailer of the run waits until every partition has taken the first event
     while (!events[first].eoe_done) @(posedge clk_sys);
     #1000.0;
-    for (int k = 0; k < 8; k++) extra_trailers[k].push_back(gap_tag + 8'(GAP_EVENTS - 1));
+    note($sformatf("%s: %0d events left out from %02x, first event %02x taken, streams open with trailer %02x",
+                   name, gap, gap_tag, events[first].tag, gap_tag + 8'(gap - 1)));
+    for (int k = 0; k < 8; k++) extra_trailers[k].push_back(gap_tag + 8'(gap - 1));
     hit_stop_at = -1;
+
+    // every event after the gap is stored
+    wait_trailers(first + GAP_FOLLOW - 1, 20000.0);
+    for (int e = first; e < first + GAP_FOLLOW; e++) begin
+      if (!events[e].has_trailer) continue;
+      closed++;
+      if (events[e].trailer[38:31] != 0) dropped++;
+    end
+    note($sformatf("%s: %0d of %0d trailers out, %0d showing a drop", name, closed, GAP_FOLLOW, dropped));
+    if (dropped != 0)
+      fail($sformatf("%s: %0d of %0d events after the gap show a drop, yet none may be dropped", name, dropped,
+                     GAP_FOLLOW));
+    if (mon_next < first + GAP_FOLLOW)
+      fail($sformatf("%s: event %0d (tag %02x) has no trailer 20 us after the last readout word", name, mon_next,
+                     events[mon_next].tag));
   endtask
 
   task automatic test_reset(reset_kind_t kind);
@@ -2001,7 +2045,8 @@ module cebalrai_roi_tb;
     if (kind == RESET_CORE) begin
       wait_event_started(22);
       core_reset_after_trailers();
-      core_reset_over_gap(c);
+      reset_over_gap(c, 0, GAP_EVENTS);
+      reset_over_gap(c, 1, rand_range(129, 159));
       capture_case(c);
       stall_core_reset(c);
     end
