@@ -19,8 +19,9 @@ run                  content
                      a first track of tag 0x00, and a second ``rst_sys_n`` during the reset handshake
                      (see below)
 ``reset_core``       ``rst_core_n`` in mid-traffic, a short one while close records cross, one while the hit
-                     streams pass events that the track link leaves out, one in capture mode, and one behind
-                     a long readout stall (see below)
+                     streams pass events that the track link leaves out, a start in which the core takes the
+                     first event before any stream's first trailer, ``rst_core_n`` in capture mode, and
+                     ``rst_core_n`` behind a long readout stall (see below)
 ``reset_ro``         ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
 ``reset_cfg``        ``rst_cfg_n`` with a read waiting, then ``rst_core_n`` with tracks waiting on the link
 ``ring_full``        full slot rings behind a stalled readout, a release in mid-event, slots held by one
@@ -95,7 +96,35 @@ A core reset across events left out on the link
 
 In ``reset_core`` the streams and the link first drain, and ``rst_core_n`` is then held for 160 ``clk_sys`` cycles. The next 140 events exist only on the hit streams, as trailers alone. The track link leaves them out entirely, so the core takes no word of them and they get no trailer. Every stream sends the first 139 of these trailers during the reset, one a cycle. After the release the link offers 16 events with two tracks a sector while the streams wait. Once the end-of-event word of the first of them has been taken and 1 us more has passed, every stream sends the last left-out trailer and then the 16 events. Every partition has thus taken its first event after the reset before its first close record, and that record lies 140 events past the last record before the reset. The first trailer after the acknowledge is one event before the first event taken.
 
-The slot control keeps each layer's lead through the reset (plan, section Slot ring). The first record after the reset must therefore move the lead on by 140 events from the last record before it, and the first take must move it back by 141 events from the last take before it. The 140 left-out events are within the 160 that the interface manual (section Hit-stream words) allows. The first event is judged as after any ``rst_core_n``, and the other 15 are judged exactly.
+The slot control keeps each layer's lead through the reset (plan, section Slot ring). The first record after the reset must therefore move the lead on by 140 events from the last record before it, and the first take must move it back by 141 events from the last take before it. The 140 left-out events are within the 160 that the interface manual (section Hit-stream words) allows. The last left-out trailer reaches the writers after their acknowledge and ends their discard, so all 16 events are judged exactly. The bench takes the first trailer after a reset from the left-out trailers as well as from the events.
+
+A start across events left out on the link
+------------------------------------------
+
+After the core reset across left-out events, ``reset_core`` makes the same case with a start. The link leaves out 129 to 159 events (drawn). ``rst_sys_n`` and ``rst_core_n`` are asserted in the same instant and held for as many ``clk_sys`` cycles as there are left-out events, plus 20, and each is released on its own up to 100 ns later. Every stream sends all but the last of the left-out trailers while the resets are held, and the writers discard them. As above, the last left-out trailer follows once the first of the 16 events has been taken whole, so every partition takes its first event before its first close record, and that record is one event behind it.
+
+A start clears the leads, and each lead starts again from the first take and the layer's first record once both are present (plan, section Slot ring). Every lead must therefore start at -1. A lead taken from the last record before the start, and then moved on by the tag step of the first record, comes out 256 events too large, because the first event lies more than 128 events past that record. With seed 1 the last trailer before the start is 0x60, the link leaves out 0x61 to 0xEE, and the first event is 0xEF. A lead taken from 0x60 starts at +113 and becomes +255 with the record of 0xEE, where -1 is right. It then holds the writers' release pointers, and every track whose layer-B record has not yet arrived is taken as dropped.
+
+All 16 events are judged exactly. For this case and the core reset above, the bench also waits for their 16 trailers, for at most 20 us after the last readout word, and fails if one is missing or shows a drop.
+
+The case was run with ``+test=reset_core``, built with Verilator as sign-off builds the bench, on the RTL and on a copy of it in which ``base_valid[1]`` of ``roi_slot_ctl`` is set by its reset and by every clock edge, which is the sign-off mutant 29 of the partition.
+
+================================ ===================================================================
+RTL                              result with seed 1
+================================ ===================================================================
+as committed                     BENCH PASS, the 16 trailers out with no drop
+``base_valid[1]`` stuck at 1     16 of the 16 trailers show a drop, the capture case after it never
+                                 ends, and the watchdog stops the run at 400 us
+================================ ===================================================================
+
+.. code-block:: text
+
+   [57106.004 ns] start: 142 events left out from 61, first event ef taken, streams open with trailer ee
+   [61743.611 ns] start: 16 of 16 trailers out, 16 showing a drop
+   BENCH FAIL at 61743.611 ns: start: 16 of 16 events after the gap show a drop, yet none may be dropped
+   BENCH FAIL at 400000.000 ns: watchdog: run still going after 400 us (next readout event 67 of 73)
+
+Seeds 2 to 5 (142 to 154 left-out events) give the same outcome. The RTL passes, and on the copy 10 to 16 of the 16 events show a drop and the run ends on the watchdog.
 
 Capture mode
 ------------
@@ -177,7 +206,7 @@ On the RTL at commit 849ab1f the case fails. The slot control then started each 
 Surviving mutants
 -----------------
 
-The table gives the survivors of the sign-off draw at each level and the mutants that only the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. ``make bench`` now catches 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20).
+The table gives the survivors of the sign-off draw at each level and the mutants that only the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. On the RTL before 6622d87 ``make bench`` caught 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20). Neither draw has been run again with the start case.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +251,7 @@ The table gives the survivors of the sign-off draw at each level and the mutants
    * - top
      - 106
      - ``u_sector3.u_slot_ctl.base_valid`` never reset
-     - Killed by ``reset_core``, in the core reset across events left out on the link. The lead counts the step from the last record before the reset and comes out 256 events too large, so the ninth event after the reset is dropped.
+     - Killed by ``reset_core`` on the RTL before 6622d87, in the core reset across events left out on the link. Since 6622d87 a core reset alone keeps ``base_valid``, so only a start tells the mutant apart. The start across left-out events should kill it as it kills partition 29, but it has not been run on this mutant.
    * - top
      - 108
      - ``8'(x - t) < 128`` stuck at 0 in the ``jump`` of ``u_sector0.u_doublet_out``
@@ -234,11 +263,11 @@ The table gives the survivors of the sign-off draw at each level and the mutants
    * - partition
      - 29
      - ``base_valid[1]`` stuck at 1
-     - Killed by ``reset_core`` (watchdog), in the core reset across events left out on the link, for the same reason as top 106 in layer B.
+     - Survived the partition's draw on the RTL of 6622d87 (run record roi_sector route 10), whose bench had no start with the take first. Killed by ``reset_core``, in the start across events left out on the link (see above).
    * - partition
      - 93
      - ``base_valid`` never reset
-     - Killed by ``reset_core`` (watchdog), as partition 29.
+     - Killed by ``reset_core`` (watchdog) on the RTL before 6622d87. Since then as top 106: expected to be killed by the start across left-out events, not run.
    * - partition
      - 105
      - ``u_doublet_out.dbl_valid`` never reset
