@@ -2,9 +2,9 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control now judges drops and releases from a 32-bit lead of each layer over the track side, and holds the writers back while a layer leads the oldest event in the core by 112 events or more, so a long readout stall no longer aliases the 8-bit tags (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). Both levels pass the bench, coverage and mutants on this RTL (`make bench`). The layout is being rebuilt from an empty build folder by `make` at `NUM_CORES` = 8. The partition `roi_sector` has been built to GDS and passes `signoff run --release` (SIGNOFF PASS, 30 checks, last run at f5f59d0; run record `runs/roi_sector-route-9.rst`). The top `cebalrai_roi` has been built through its route stage (0 router violations). Its ECO stage has not yet run to its end: its incremental global route and its second pass each stopped it once, and both are mended (`runs/cebalrai_roi-route-9.rst`). On 4a85001 the stage's first pass and the second pass's extraction finished and left their step markers, so `make` resumes the stage at its second pass. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the fault. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them, so a `clk_core` reset behind a long readout stall no longer releases the slots stored after it (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). Both levels pass the bench, coverage and mutants on this RTL (`signoff run --only lock,design,bench,coverage,mutants` at 486c6db). The partition `roi_sector` was built again on it (route 10) and passes `signoff run --record` (SIGNOFF PASS, 29 checks, at 9b3abe9; run record `runs/roi_sector-route-10.rst`); its release run has not been made. The top `cebalrai_roi` is being built again over that partition by `make` at `NUM_CORES` = 8 (run record `runs/cebalrai_roi-route-10.rst`). Its route stage finished with 0 router violations and no global-route overflow, and its ECO stage was running at this commit. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries both slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
-**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Seven have been made since:
+**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eight have been made since:
 
 | commit | change | reason |
 |---|---|---|
@@ -15,10 +15,11 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | 6d70ed9 | the track buffer's FIFO output is registered | top sign-off of the third build: full-mode setup -0.186 ns from the FIFO's read pointer to the extrapolator's input register |
 | bab3243 | the router's tag compare for that marker is registered one cycle ahead from both tags' next values | the third routed top left the router's window registers +0.100 ns at slow, and the compare adds about 0.8 ns ahead of their selects |
 | f616214 | the slot control keeps a 32-bit lead of each layer over the track side and holds the writers' release pointers at a lead of 112 events | the bench's long readout stall (`ring_full`, `readout_stall`): tracks of dropped events matched a later event's slots or hung the readout once the streams ran 128 events ahead (run record cebalrai_roi bench 2) |
+| 6622d87 | the slot control keeps its leads, last take and last records through a reset of one domain alone, and a start synchronizer (`u_reset_start`) clears them only while both resets are low | the bench's `reset_core_stall` (carried by `reset_core`): a `clk_core` reset with the streams 175 events ahead of the track link restarted the lead at -81 and released every slot stored after the reset (run record cebalrai_roi bench 3) |
 
 The partition and the top of release 1.0 were made from the RTL of 114aa84 by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
-![routed partition, route 9 on the current RTL](runs/roi_sector_finish.png)
+![routed partition, route 10 on the current RTL](runs/roi_sector_finish.png)
 
 ![routed top of release 1.0 (route 8): four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
 
@@ -26,19 +27,19 @@ The partition and the top of release 1.0 were made from the RTL of 114aa84 by `m
 
 ## Targets and results
 
-Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 9, `-j 4`). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
+Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 10, `-j 6`). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
-| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link, and `reset_core` with a core reset across events left out of the link | sign-off `bench`, `coverage`, `mutants` (`make bench`), commit f89e7fc |
+| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link, and `reset_core` with a core reset across events left out of the link and a core reset at the end of a 240-event stall with the streams 178 events ahead | sign-off `bench`, `coverage`, `mutants`, commit 486c6db |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition, 93.3% at the top (90% of the control draw); the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants` (`make bench`), commit f89e7fc |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock compared) and with `--record` (29 checks) | route 9 (`runs/roi_sector-route-9.rst`), commits 77cd139, ff0d356 and f5f59d0 |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.240 ns (sign-off, extracted) | route 9 |
-| partition hold, all corners | slack at least 0 | +0.034 ns worst (sign-off) | route 9 |
-| partition DRC and LVS (kit decks) | no error | pass, pass | route 9, release run |
+| mutants | 85% of 30, 70% of 20 control | passes at both levels: 96.7% at the partition (100% of the control draw), 93.3% at the top (90% of the control draw); the partition's survivor 29 (`base_valid[1]` stuck at 1) needs a run in which the first take after a start precedes the first close record; the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants`, commit 486c6db |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--record` (29 checks, DRC and LVS with the kit's decks included, the lock compared); the release run has not been made on this build | route 10 (`runs/roi_sector-route-10.rst`), commit 9b3abe9 |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.341 ns (sign-off, extracted) | route 10 |
+| partition hold, all corners | slack at least 0 | +0.024 ns worst (sign-off, shift, fast) | route 10 |
+| partition DRC and LVS (kit decks) | no error | pass, pass | route 10, record run |
 | top global route | no overflow | 0 overflow | `runs/cebalrai_roi-route-6.rst` |
 | top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-8.rst` |
 | top setup, slow corner | slack at least 0 | +0.113 ns (sign-off, full mode; `u_extrap/in_radius[30]` to `u_extrap/curv_high[39]`) | `runs/cebalrai_roi-route-8.rst` |
@@ -48,7 +49,7 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 | clk_sys skew across the levels | 0.8 ns | 0.349 ns (slow), 0.166 ns (fast); insertion 3.922 ns | `make check-clocks`, route 8 |
 | clock slew | 150 ps | 103.5 ps worst | sign-off `clocks`, route 8 |
 | flat timing of both levels, every mode and corner | slack at least 0 | passes: setup +0.105 ns (full, slow), hold +0.121 ns (slow) and +0.056 ns (fast) | `make check-flat-timing`, route 8 |
-| partition utilization and channels | 53%, channels at most 60 um | 54.9% on the current RTL (538,844 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the rebuilt partition's placement; `make check-utilization`, route 8 |
+| partition utilization and channels | 53%, channels at most 60 um | 54.99% on the current RTL (539,272 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the route 10 partition's placement; `make check-utilization`, route 8 |
 | rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | **fails**: RTL passes (4.347 ns); slow netlist: 4.347 ns at the root, 4.288 ns at the top's registers, 4.228 to 4.268 ns in the partitions, short low phases; fast netlist: 4.337 ns at the root, 4.288 ns at the top's registers and in the partitions | `make check-rateswitch`, route 8 |
 | clk_core duty from static timing | 47 ps from a 50% source at every group root; partition pins in their window | **fails** at slow by 0.2 ps (4.300 ns at `u_test_mux_core_root_channel_east_buffer`); fast passes | `make check-clock-duty`, route 8 |
 | timing on the kit's own cell views (revision 0.1.4) | as above | **fails**: flat setup -0.342 ns, hold -0.175 ns (slow) and -0.101 ns (fast); clock duty -47.5 ps; rate switch 4.258 ns at slow | `make check-kit-views`, route 8 |
@@ -70,11 +71,13 @@ These were found by tests, probes or reasoning and are not closed:
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
 - Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 3 (`occupied` never reset) and 13, and 95 and 98 while `scan_mode` is low. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
-- The slot control's fix added 17,300 um2 of placed cells to each partition: its placement reads 54.9% utilization against the 53% of the plan, inside the 2 points that the floorplan check allows but with 0.1 point to spare. The partition's outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall of more than about 112 events (plan, section Slot ring).
+- The slot control's fix added 17,300 um2 of placed cells to each partition: its placement reads 54.9% utilization against the 53% of the plan (54.99% on route 10, with the start synchronizer), inside the 2 points that the floorplan check allows with 0.01 point to spare. The partition's outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall of more than about 112 events (plan, section Slot ring).
+- A `clk_core` reset whose assertion falls within a setup or hold window of a `clk_core` edge that carries a take or a close record can leave a slot-control lead wrong until the next start, because the registers that carry the take or record are cleared asynchronously while the lead registers keep their state. No simulation shows it, and none was tried (run record cebalrai_roi bench 3).
+- A `clk_core` reset while the streams run far ahead leaves the leads large, so the writers drop every new event until the track link has caught up to within 112 events, as after a long readout stall.
 - The tree stage splits a trunk net that legalization stretches past 480 um (`clock_trunk::split_long`). On the rebuilt top one clk_sys net in the north channel took such a stage, which route 8's trunk did not have, and its effect on the clock duty has not been measured.
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
 - The top's ECO sessions end their incremental global route after 5 rounds of congestion repair and let the overflow stand (`flow/cebalrai_roi/eco_grt.tcl`), since the stock 50 rounds ran for over 75 minutes on one thread on the route 9 top; detailed routing then resolves the 3 edges over capacity. In that reroute the router switched off the double-spacing rule of three clock trunk nets (`u_test_mux_core_root_trunk_38_net`, `_57_net`, `u_test_mux_sys_root_trunk_89_net`, GRT-0273), whose rerouted pieces now keep only the layers' own spacing. The rule's effect on those nets' delay has not been measured. The first ECO pass's antenna round (156 violations, 210 diodes) then took 1 h 6 min of detailed routing, most of it in iterations of 13 to 17 minutes on one thread (run record cebalrai_roi route 9).
-- A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marks two gates in each partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200. There is no diode on those nets. The same deck marks nothing on the kit's SRAM alone, and sign-off's `antenna` and `drc` checks pass (run record roi_sector route 9). A diode on each of those nets needs a partition rebuild, and this was not done.
+- A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marked two gates in each route 9 partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200 (run record roi_sector route 9). On the route 10 partition the same probe marks nothing. Nothing in the flow was changed for it, so a later build can mark such gates again, and the probe has not been run on a top.
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's second pass still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
 - Every stage of the top now reads the partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`). The top built so has not reached its closing pass, so whether the closing pass still has to mend the partitions' inputs, as on route 8 (-0.25 ns at `u_sector1/par_tol_col[0]`), is not known.
