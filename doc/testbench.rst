@@ -206,7 +206,7 @@ On the RTL at commit 849ab1f the case fails. The slot control then started each 
 Surviving mutants
 -----------------
 
-The table gives the survivors of the sign-off draw at each level and the mutants that only the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. On the RTL before 6622d87 ``make bench`` caught 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20). Neither draw has been run again with the start case.
+The table gives the survivors of the sign-off draw at each level and some of the mutants that the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. ``signoff run --only lock,design,bench,coverage,mutants`` at bc2b07e catches 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +224,6 @@ The table gives the survivors of the sign-off draw at each level and the mutants
      - 13
      - ``u_test_mux_core.func_select`` stuck at 1
      - Equivalent. The mutant passes ``mux_clock`` in shift mode as well, but there both mux sources are ``clk_scan`` through their own test muxes, so ``mux_clock`` is either ``clk_scan`` or low and the output is ``clk_scan`` in both cases.
-   * - top
-     - 22
-     - scan bypass of a partition's ``u_reset_sys`` stuck at 0
-     - Killed by ``reset_core`` in capture mode (watchdog). In functional operation the mux selects the synchronized reset. In scan mode the mutant holds the partition's ``clk_sys`` logic in reset, so its slot rings never leave their clear and its readers wait for ever.
    * - top
      - 27
      - sign bit of the other layer's lead inverted in the far branch of ``other_closed``, layer B of ``u_sector0``
@@ -249,11 +245,7 @@ The table gives the survivors of the sign-off draw at each level and the mutants
      - ``record_stored`` stuck at 1 as the write enable of ``slot_tag``, layer A of ``u_sector3``
      - Killed by ``ring_full``, in its long readout stall. A dropped event's record overwrites the tag of the oldest slot once the ring is full. The reader that waits on that slot for layer B then finds no slot, and an event that was stored shows ``drop_a``.
    * - top
-     - 106
-     - ``u_sector3.u_slot_ctl.base_valid`` never reset
-     - Killed by ``reset_core`` on the RTL before 6622d87, in the core reset across events left out on the link. Since 6622d87 a core reset alone keeps ``base_valid``, so only a start tells the mutant apart. The start across left-out events should kill it as it kills partition 29, but it has not been run on this mutant.
-   * - top
-     - 108
+     - 107
      - ``8'(x - t) < 128`` stuck at 0 in the ``jump`` of ``u_sector0.u_doublet_out``
      - Killed by ``reset_sys``. The partition sends a marker for the event that was lost whole and then runs one event behind the other partitions, so the readout carries words of events that are already closed.
    * - partition
@@ -263,15 +255,12 @@ The table gives the survivors of the sign-off draw at each level and the mutants
    * - partition
      - 29
      - ``base_valid[1]`` stuck at 1
-     - Survived the partition's draw on the RTL of 6622d87 (run record roi_sector route 10), whose bench had no start with the take first. Killed by ``reset_core``, in the start across events left out on the link (see above).
+     - Killed by ``reset_core``, in the start across events left out on the link (see above). Each layer-B lead is started from the last record before the start and comes out 256 events too large, so the events after the start are dropped. The draw on the RTL of 6622d87 with the bench before the start case left it as the only survivor (run record roi_sector route 10).
    * - partition
-     - 93
-     - ``base_valid`` never reset
-     - Killed by ``reset_core`` (watchdog) on the RTL before 6622d87. Since then as top 106: expected to be killed by the start across left-out events, not run.
-   * - partition
-     - 105
+     - 103
      - ``u_doublet_out.dbl_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Killed by ``reset_core`` in capture mode, where the merge takes a stale beat as a word.
+
 
 A register without its reset keeps its old value while its domain's reset is asserted and takes its input on each clock edge instead. ``rst_core_n`` clears the clock mux, so ``clk_core`` has no edge while the reset is asserted. Afterwards the reset synchronizer holds the domain in reset for two more ``clk_core`` edges. At the first of these, ``read_valid`` loads the arbiter grant (zero, since no reader requests in reset) and ``dbl_valid`` loads zero (its inputs are all reset registers). The top's own port registers release on the same edge as the partition's, because both synchronizers see the same reset and clock, so none of them samples the stale value. ``clk_sys`` keeps running through ``rst_sys_n``, and ``word_valid`` loads the relay's valid, which is in reset, at the first edge. In scan mode the synchronizers are bypassed, so a reset pulse without a ``clk_scan`` edge leaves the stale value in place at the release. A stale ``dbl_valid`` then puts a word into the merge, a stale ``read_valid`` passes the last word read to an idle matcher, and a stale ``word_valid`` can add one hit to ``HIT_DROPS``. The capture case catches the first, given that a link is busy when ``clk_scan`` stops, which the flooded tracks make likely but not certain. ``occupied`` is different, because the slot ring clear is high whenever the core side leaves reset (``core_ring_ready`` is reset low), so ``occupied`` loads zero at the first edge in every mode, and in that cycle the same clear holds the release pointer and no reader is looking up a slot.
 

@@ -33,7 +33,14 @@ IR drop VDD, VSS         0.049%, 0.041% 0.055%, 0.042%
 
 The new figures are in ``runs/signoff.csv``. The worst removal check is from ``u_reset_start`` to the slot control's ``base_valid`` flip-flops (+0.995 ns at slow), and the crossings check accepted the start synchronizer with no new entry.
 
-Open
-----
+Mutant survivor 29
+------------------
 
-The mutant survivor 29 ties the slot control's ``base_valid`` high. When the first take after a start comes before the first close record, the lead is then started and moved on by the first record's step from whatever the last-record register holds, which no bench run does. It needs a run in which, after a start, the track link's first event is taken before the streams' first trailer, with tags that wrap. The partition's release run, and the stricter antenna probe, have not been run on this build.
+The mutant survivor 29 ties the slot control's ``base_valid`` high. When the first take after a start comes before the first close record, the lead is then started and moved on by the first record's step from whatever the last-record register holds, which no bench run did. ``reset_core`` now adds a start across events left out on the link in which the core takes the first event before any stream's first trailer (testbench manual). ``signoff run --only lock,design,bench,coverage,mutants`` at bc2b07e then caught 30 of 30 mutants at the partition, 29 by ``reset_core``, and 28 of 30 at the top, with the four survivors argued equivalent before.
+
+Not run
+-------
+
+The partition's release run has not been made on this build.
+
+The stricter antenna probe of run record roi_sector route 9 (the kit's antenna deck with no credit for a driver's diffusion) was run again on this build's GDS and marks nothing.
