@@ -38,9 +38,17 @@ Mutant survivor 29
 
 The mutant survivor 29 ties the slot control's ``base_valid`` high. When the first take after a start comes before the first close record, the lead is then started and moved on by the first record's step from whatever the last-record register holds, which no bench run did. ``reset_core`` now adds a start across events left out on the link in which the core takes the first event before any stream's first trailer (testbench manual). ``signoff run --only lock,design,bench,coverage,mutants`` at bc2b07e then caught 30 of 30 mutants at the partition, 29 by ``reset_core``, and 28 of 30 at the top, with the four survivors argued equivalent before.
 
-Not run
--------
+Release sign-off at 449d499
+---------------------------
 
-The partition's release run has not been made on this build.
+``signoff run signoff/roi_sector.toml -j 6 --release`` on the same build folder at 449d499, with the bench that carries the start case (the lock and the record compared):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 394 s
+   PASS  bench        16 of 16 items passed, 537 s
+   PASS  mutants      2 of 2 items passed, 753 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS roi_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The stricter antenna probe of run record roi_sector route 9 (the kit's antenna deck with no credit for a driver's diffusion) was run again on this build's GDS and marks nothing.

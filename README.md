@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them, so a `clk_core` reset behind a long readout stall no longer releases the slots stored after it (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). Both levels pass the bench, coverage and mutants on this RTL (`signoff run --only lock,design,bench,coverage,mutants` at bc2b07e). The partition `roi_sector` was built again on it (route 10) and passes `signoff run --record` (SIGNOFF PASS, 29 checks, at 9b3abe9; run record `runs/roi_sector-route-10.rst`); its release run has not been made. The top `cebalrai_roi` is being built again over that partition by `make` at `NUM_CORES` = 8 (run record `runs/cebalrai_roi-route-10.rst`). Its route stage finished with 0 router violations and no global-route overflow, and its ECO stage was running at this commit. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries both slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them, so a `clk_core` reset behind a long readout stall no longer releases the slots stored after it (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). Both levels pass the bench, coverage and mutants on this RTL (`signoff run --only lock,design,bench,coverage,mutants` at bc2b07e). The partition `roi_sector` was built again on it (route 10) and passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 449d499; run record `runs/roi_sector-route-10.rst`). The top `cebalrai_roi` is being built again over that partition by `make` at `NUM_CORES` = 8 (run record `runs/cebalrai_roi-route-10.rst`). Its route stage finished with 0 router violations and no global-route overflow, and its ECO stage was running at this commit. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries both slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eight have been made since:
 
@@ -36,10 +36,10 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 | bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link, and `reset_core` with a core reset across events left out of the link a core reset at the end of a 240-event stall with the streams 178 events ahead, and a start (both resets together) in which the core takes the first event before the streams' first trailer | sign-off `bench`, `coverage`, `mutants`, commit bc2b07e |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition (100% of the control draw), 93.3% at the top (90% of the control draw); the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants`, commit bc2b07e |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--record` (29 checks, DRC and LVS with the kit's decks included, the lock compared); the release run has not been made on this build | route 10 (`runs/roi_sector-route-10.rst`), commit 9b3abe9 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared) and with `--record` (29 checks) | route 10 (`runs/roi_sector-route-10.rst`), commits 9b3abe9 and 449d499 |
 | partition setup, slow corner, 115 MHz | slack at least 0 | +0.341 ns (sign-off, extracted) | route 10 |
 | partition hold, all corners | slack at least 0 | +0.024 ns worst (sign-off, shift, fast) | route 10 |
-| partition DRC and LVS (kit decks) | no error | pass, pass | route 10, record run |
+| partition DRC and LVS (kit decks) | no error | pass, pass | route 10, release run |
 | top global route | no overflow | 0 overflow | `runs/cebalrai_roi-route-6.rst` |
 | top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-8.rst` |
 | top setup, slow corner | slack at least 0 | +0.113 ns (sign-off, full mode; `u_extrap/in_radius[30]` to `u_extrap/curv_high[39]`) | `runs/cebalrai_roi-route-8.rst` |
