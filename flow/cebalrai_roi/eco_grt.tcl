@@ -16,16 +16,83 @@
 # their guides congested unless it too allows the overflow; the detailed route
 # after its first round then stopped with DRT-0352 (input route guides are
 # congested). It gets -allow_congestion as well.
+#
+# With the overflow allowed, a net that must go round a partition can be left
+# straight across it. The partition's abstract blocks Metal1 to TopMetal1 over
+# its whole area, and detailed routing cannot leave such a guide: on the route
+# 10 top, net18479 (wire18479 west of u_sector0 to place12831 east of it) kept
+# a 1,420 um Metal3 short through u_sector0 over 50 iterations of the ECO's
+# first antenna round. Each such net is therefore routed again on its own, with
+# 30 rounds in which the maze router can widen its search round the partition,
+# and a net still across a partition stops the session.
+proc ::eco_nets_over_partitions { } {
+  set block [ord::get_db_block]
+  # guides of a partition pin's net reach one tile inside the edge
+  set margin [expr { 30 * [$block getDbUnitsPerMicron] }]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "roi_sector" } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr { [$box xMin] + $margin }] [expr { [$box yMin] + $margin }] \
+                          [expr { [$box xMax] - $margin }] [expr { [$box yMax] - $margin }]]
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set over 0
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if { [$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1 } {
+          set over 1
+          break
+        }
+      }
+      if { $over } {
+        break
+      }
+    }
+    if { $over } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc ::eco_route_round_partitions { } {
+  set nets [::eco_nets_over_partitions]
+  if { [llength $nets] == 0 } {
+    return
+  }
+  puts "eco: [llength $nets] nets routed across a partition, routed again: [lmap net $nets { $net getName }]"
+  ::eco_global_route_stock -start_incremental
+  # a reconnected pin marks its net for the incremental router
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  ::eco_global_route_stock -end_incremental -congestion_iterations 30 -allow_congestion
+  set nets [::eco_nets_over_partitions]
+  if { [llength $nets] > 0 } {
+    error "eco: nets still routed across a partition: [lmap net $nets { $net getName }]"
+  }
+}
+
 if { [info commands ::eco_global_route_stock] eq "" } {
   rename ::global_route ::eco_global_route_stock
   proc ::global_route { args } {
-    if { "-end_incremental" in $args } {
-      lappend args -congestion_iterations 5 -allow_congestion
+    if { "-end_incremental" ni $args } {
+      return [::eco_global_route_stock {*}$args]
     }
-    ::eco_global_route_stock {*}$args
+    ::eco_global_route_stock {*}$args -congestion_iterations 5 -allow_congestion
+    ::eco_route_round_partitions
   }
   rename ::repair_antennas ::eco_repair_antennas_stock
   proc ::repair_antennas { args } {
-    ::eco_repair_antennas_stock {*}$args -allow_congestion
+    set violations [::eco_repair_antennas_stock {*}$args -allow_congestion]
+    ::eco_route_round_partitions
+    return $violations
   }
 }
