@@ -17,4 +17,14 @@ The routed wire is 4.57 m. The stage's summary (``make report-cebalrai_roi REPOR
 ECO and later stages
 --------------------
 
-The ECO stage started at 09:57. It was running when this record was written.
+The ECO stage started at 09:57. Its main session rerouted the changed nets with the shortened incremental global route (5 rounds, overflow allowed), and its first detailed route reached 0 violations after 8 iterations at 10:20. The first antenna round (162 violations, 225 diodes) then went from 7,449 violations to one Metal3 short by its seventh iteration and kept it to the 64th, at 11:37:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: inst:u_sector0 net:net18479
+   	bbox = (209.7600, 1912.5800) - (1629.6000, 1912.7800) on Layer Metal3
+
+``net18479`` joins ``wire18479`` (193.4, 1916.5 um), west of ``u_sector0``, to ``place12831`` (1671.8, 2014.7 um), east of it. The partition's abstract blocks Metal1 to TopMetal1 over its whole area, so the net has to go round it. The incremental route left its guide straight across the partition, and detailed routing cannot leave its guides that far. The second antenna round had started when the run was stopped.
+
+The top's ECO sessions now look, after each incremental global route and each antenna repair, for nets with a guide more than 30 um inside a partition, route them again in an incremental session of their own with 30 rounds, and stop if one is still across (095c0d9). On the route stage's database, ``net18479`` with its wire removed went round the partition in 6 s, and the route stage's guides have no net across a partition. The ECO stage was started again on 095c0d9 at 11:42. ECO_STATE
