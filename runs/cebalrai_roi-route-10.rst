@@ -27,4 +27,14 @@ The ECO stage started at 09:57. Its main session rerouted the changed nets with 
 
 ``net18479`` joins ``wire18479`` (193.4, 1916.5 um), west of ``u_sector0``, to ``place12831`` (1671.8, 2014.7 um), east of it. The partition's abstract blocks Metal1 to TopMetal1 over its whole area, so the net has to go round it. The incremental route left its guide straight across the partition, and detailed routing cannot leave its guides that far. The second antenna round had started when the run was stopped.
 
-The top's ECO sessions now look, after each incremental global route and each antenna repair, for nets with a guide more than 30 um inside a partition, route them again in an incremental session of their own with 30 rounds, and stop if one is still across (095c0d9). On the route stage's database, ``net18479`` with its wire removed went round the partition in 6 s, and the route stage's guides have no net across a partition. The ECO stage was started again on 095c0d9 at 11:42. ECO_STATE
+The top's ECO sessions now look, after each incremental global route and each antenna repair, for nets with a guide more than 30 um inside a partition, route them again in an incremental session of their own with 30 rounds, and stop if one is still across (095c0d9). On the route stage's database, ``net18479`` with its wire removed went round the partition in 6 s, and the route stage's guides have no net across a partition. The ECO stage was started again on 095c0d9 at 11:42 and resumed at its main session, since the extraction, clock-matching and scan-shift steps had their markers. The main session reached the same first detailed route (0 violations after 8 iterations) and the same first antenna repair (162 violations, 225 diodes). No net was across a partition after the incremental global route, but ``net18479`` was after the antenna repair, which reroutes the nets that take diodes. Its own incremental session of 30 rounds left it across again, and the session stopped at 12:15 as the check requires:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 225 diodes.
+   eco: 1 nets routed across a partition, routed again: net18479
+   Error: eco.tcl, 45 eco: nets still routed across a partition: net18479
+
+In the ECO's incremental router the wires already in place count as blockages, so the channels round ``u_sector0`` show little room, and with the overflow allowed the cheapest route for this 1.5 mm net is straight across the partition. On the route stage's database, with no other wire removed, the same net went round the partition in 6 s. The route stage's own guides took it round.
+
+Not done: a route for ``net18479`` with its diode that keeps to the channels. A copy of the ECO's main session outside the build (the same inputs, the partition's views linked in) writes the database before and after the first antenna repair, so that a fix can be tried on it without running the session's first hour again. The antenna pass, closing pass, finish, abstract and the top's sign-off have not run on this build.
