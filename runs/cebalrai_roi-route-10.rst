@@ -35,6 +35,8 @@ The top's ECO sessions now look, after each incremental global route and each an
    eco: 1 nets routed across a partition, routed again: net18479
    Error: eco.tcl, 45 eco: nets still routed across a partition: net18479
 
-In the ECO's incremental router the wires already in place count as blockages, so the channels round ``u_sector0`` show little room, and with the overflow allowed the cheapest route for this 1.5 mm net is straight across the partition. On the route stage's database, with no other wire removed, the same net went round the partition in 6 s. The route stage's own guides took it round.
+On the route stage's database, with its wire removed and no other change, the same net went round the partition in 6 s, and the route stage's own guides took it round. A first reading was that the incremental router, which counts the wires already in place as blockages, finds the channels round ``u_sector0`` full and takes the overflow across the partition. The probe below does not bear that out.
 
-Not done: a route for ``net18479`` with its diode that keeps to the channels. A copy of the ECO's main session outside the build (the same inputs, the partition's views linked in) writes the database before and after the first antenna repair, so that a fix can be tried on it without running the session's first hour again. The antenna pass, closing pass, finish, abstract and the top's sign-off have not run on this build.
+A copy of the ECO's main session outside the build, with the same inputs and the partition's views linked in, reproduced the stop and wrote the database after the first antenna repair. In fresh sessions on that database, ``net18479`` was routed again by an incremental global route after its pin was reconnected (and, in one try, its load moved and put back) with 50 rounds, with and without the overflow allowed. Each time its Metal3 guide stayed straight across the partition (201.6 to 1670.4 um at y 1908 to 1915 um), and without the overflow allowed the router reported none. The incremental router therefore seems not to count the partition's blockage at that row, or not to route the net again at all. Neither was settled.
+
+Not done: a route for ``net18479`` with its diode that keeps to the channels. The antenna pass, closing pass, finish, abstract and the top's sign-off have not run on this build.

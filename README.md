@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them, so a `clk_core` reset behind a long readout stall no longer releases the slots stored after it (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). Both levels pass the bench, coverage and mutants on this RTL (`signoff run --only lock,design,bench,coverage,mutants` at bc2b07e). The partition `roi_sector` was built again on it (route 10) and passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 449d499; run record `runs/roi_sector-route-10.rst`). The top `cebalrai_roi` is being built again over that partition by `make` at `NUM_CORES` = 8 (run record `runs/cebalrai_roi-route-10.rst`). Its route stage finished with 0 router violations and no global-route overflow. Its ECO stage has not yet run to its end: in the first antenna round, the antenna repair rerouted `net18479` (1.5 mm, round `u_sector0`) straight across the partition, whose abstract blocks every routing layer. In the first run detailed routing kept that short to its 64th iteration. The ECO now checks for such nets and routes them again, and in the second run the net stayed across, so the check stopped the session. A route for that net which keeps to the channels is still to be found. The stage's extraction, clock-matching and scan-shift steps are marked, so `make` resumes at its main session. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries both slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them, so a `clk_core` reset behind a long readout stall no longer releases the slots stored after it (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). Both levels pass the bench, coverage and mutants on this RTL (`signoff run --only lock,design,bench,coverage,mutants` at bc2b07e). The partition `roi_sector` was built again on it (route 10) and passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 449d499; run record `runs/roi_sector-route-10.rst`). The top `cebalrai_roi` is being built again over that partition by `make` at `NUM_CORES` = 8 (run record `runs/cebalrai_roi-route-10.rst`). Its route stage finished with 0 router violations and no global-route overflow. Its ECO stage has not yet run to its end: in the first antenna round, the antenna repair rerouted `net18479` (1.5 mm, round `u_sector0`) straight across the partition, whose abstract blocks every routing layer. In the first run detailed routing kept that short to its 64th iteration. The ECO now checks for such nets and routes them again, and in the second run the net stayed across, so the check stopped the session. On a copy of that session's database, an incremental global route of the net alone, with and without the overflow allowed, left it across and reported no overflow; why is not yet known, and a route for that net which keeps to the channels is still to be found. The stage's extraction, clock-matching and scan-shift steps are marked, so `make` resumes at its main session. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries both slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eight have been made since:
 
