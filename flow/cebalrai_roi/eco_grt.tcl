@@ -66,11 +66,20 @@ proc ::eco_route_round_partitions { } {
     return
   }
   puts "eco: [llength $nets] nets routed across a partition, routed again: [lmap net $nets { $net getName }]"
-  ::eco_global_route_stock -start_incremental
-  # a reconnected pin marks its net for the incremental router
+  # A pin connected inside the incremental session marks its net for the
+  # router. Disconnected and connected again inside the session, the pin of a
+  # net without wires left the net unmarked and its guides in place.
+  set iterms {}
   foreach net $nets {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
     set iterm [lindex [$net getITerms] 0]
     $iterm disconnect
+    lappend iterms $iterm $net
+  }
+  ::eco_global_route_stock -start_incremental
+  foreach {iterm net} $iterms {
     $iterm connect $net
   }
   ::eco_global_route_stock -end_incremental -congestion_iterations 30 -allow_congestion
