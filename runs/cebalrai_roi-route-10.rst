@@ -37,6 +37,6 @@ The top's ECO sessions now look, after each incremental global route and each an
 
 On the route stage's database, with its wire removed and no other change, the same net went round the partition in 6 s, and the route stage's own guides took it round. A first reading was that the incremental router, which counts the wires already in place as blockages, finds the channels round ``u_sector0`` full and takes the overflow across the partition. The probe below does not bear that out.
 
-A copy of the ECO's main session outside the build, with the same inputs and the partition's views linked in, reproduced the stop and wrote the database after the first antenna repair. In fresh sessions on that database, ``net18479`` was routed again by an incremental global route after its pin was reconnected (and, in one try, its load moved and put back) with 50 rounds, with and without the overflow allowed. Each time its Metal3 guide stayed straight across the partition (201.6 to 1670.4 um at y 1908 to 1915 um), and without the overflow allowed the router reported none. The incremental router therefore seems not to count the partition's blockage at that row, or not to route the net again at all. Neither was settled.
+A copy of the ECO's main session outside the build, with the same inputs and the partition's views linked in, reproduced the stop and wrote the database after the first antenna repair. In fresh sessions on that database, ``net18479`` was routed again by an incremental global route after its pin was reconnected (and, in one try, its load moved and put back) with 50 rounds, with and without the overflow allowed. Each time its Metal3 guide stayed straight across the partition (201.6 to 1670.4 um at y 1908 to 1915 um), and without the overflow allowed the router reported none. With the net's guides removed first, the same step left it with no guides at all, so the net had not been routed again. A pin disconnected before ``-start_incremental`` and connected inside the session does mark the net: the net then took 77 guides round the partition in under a second, with and without the overflow allowed, and no net was left across. The ECO's step now does so, and removes the stale guides first (ff5d9a3). Run on the database after the first antenna repair, it leaves no net across a partition.
 
-Not done: a route for ``net18479`` with its diode that keeps to the channels. The antenna pass, closing pass, finish, abstract and the top's sign-off have not run on this build.
+The ECO stage was started again on ff5d9a3 at 12:57. Since its stamped inputs changed, it began again at its extraction, and it had not reached its first antenna repair when this record was written. The antenna pass, closing pass, finish, abstract and the top's sign-off have not run on this build.
