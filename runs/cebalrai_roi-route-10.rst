@@ -39,4 +39,10 @@ On the route stage's database, with its wire removed and no other change, the sa
 
 A copy of the ECO's main session outside the build, with the same inputs and the partition's views linked in, reproduced the stop and wrote the database after the first antenna repair. In fresh sessions on that database, ``net18479`` was routed again by an incremental global route after its pin was reconnected (and, in one try, its load moved and put back) with 50 rounds, with and without the overflow allowed. Each time its Metal3 guide stayed straight across the partition (201.6 to 1670.4 um at y 1908 to 1915 um), and without the overflow allowed the router reported none. With the net's guides removed first, the same step left it with no guides at all, so the net had not been routed again. A pin disconnected before ``-start_incremental`` and connected inside the session does mark the net: the net then took 77 guides round the partition in under a second, with and without the overflow allowed, and no net was left across. The ECO's step now does so, and removes the stale guides first (ff5d9a3). Run on the database after the first antenna repair, it leaves no net across a partition.
 
-The ECO stage was started again on ff5d9a3 at 12:57. Since its stamped inputs changed, it began again at its extraction, and it had not reached its first antenna repair when this record was written. The antenna pass, closing pass, finish, abstract and the top's sign-off have not run on this build.
+The ECO stage was started again on ff5d9a3 at 12:57. Since its stamped inputs changed, it began again at its extraction. Its main session reached the same first antenna repair at 13:34, routed ``net18479`` again round the partition, found no net left across and began the round's detailed route, which was running when this record was written:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 225 diodes.
+   eco: 1 nets routed across a partition, routed again: net18479
+   [INFO DRT-0194] Start detail routing. The antenna pass, closing pass, finish, abstract and the top's sign-off have not run on this build.
