@@ -112,13 +112,13 @@ The writer works on one event at a time:
 3. A hit of a stored event is written to its bank and counted. A hit of a dropped event is discarded.
 4. The trailer closes the event. The writer sends a close record of the tag and whether it was stored, and a stored event advances the fill position.
 
-Every hit word not stored is counted in ``HIT_DROPS`` through ``par_drop_a`` or ``par_drop_b``. The close records cross to ``clk_core`` through an eight-entry asynchronous FIFO with Gray pointers. A record that finds the FIFO full is lost, and its event is then taken as dropped. This needs more than eight events closed around a pause of ``clk_core``. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the FIFO as the writer sees it (four at full rate). Because a record carries the tag and the outcome together, the core can never see an event closed before it sees it stored. ``roi_slot_ctl`` takes a record in every cycle in which one is present. It keeps, for each layer, the tag of each stored slot, the number of stored slots, the tag of the last closed event and the layer's lead.
+Every hit word not stored is counted in ``HIT_DROPS`` through ``par_drop_a`` or ``par_drop_b``. The close records cross to ``clk_core`` through an eight-entry asynchronous FIFO with Gray pointers, which only a start clears. A record that finds the FIFO full is lost, and its event is then taken as dropped. This needs more than eight events closed around a pause of ``clk_core``. The writer side counts, in 32 bits for each layer, the trailers passed since the last record written, so that a lost record still counts in the lead. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the FIFO as the writer sees it (four at full rate). Because a record carries the tag and the outcome together, the core can never see an event closed before it sees it stored. ``roi_slot_ctl`` takes a record in every cycle in which one is present. It keeps, for each layer, the tag of each stored slot, the number of stored slots, the tag of the last closed event and the layer's lead.
 
 A track of tag T finds its slot in layer L by comparing T with the tags of the stored, unreleased slots. When no slot matches, the event is dropped in L if L has closed it, and still to come otherwise.
 
 An 8-bit tag names an event only within 256 events, while the hit streams can run any distance ahead of the track link when the readout stalls. Whether a layer has closed an event is therefore judged from a count. For each layer, ``roi_slot_ctl`` keeps a 32-bit lead, the number of events that the layer has closed past the last event taken from the window queue. Events arrive in order on every link, so a record moves the lead on by the tag step from the layer's last record (1 to 256 events, so up to 255 records in a row can be lost to a full FIFO), and a take moves it back by the tag step from the last take. The steps are registered and the lead follows a cycle later, so that its adder sees only registers. The lead is exact while the two sides are less than 2^31 events apart, which is over 35 minutes at the 1 MHz trigger rate. A reader's event lies less than 256 events behind the last take, so the layer has closed it when the lead is at least that distance back. The decision is made from the previous cycle's values and registered, so a drop is seen three cycles after the record that decides it, and not within two cycles of the reader taking the track.
 
-A stored slot is kept within reach of the 8-bit tags by holding the writer back. While a layer has closed 112 or more events past the last take, or past the event of a reader that holds a track, its release pointer is held, so the ring looks full to the writer and every new event of that layer is dropped. Once the lead is below 112 again, the pointer moves one step a cycle up to the slots already released in the core. A clear that starts during a hold sets the pointer to 8 (Gray 1100), which shows the emptied ring full to the writer, and keeps it there to the end of the clear, because the writer can leave its own clear first. With the hold, a stored slot lies at most 112 events plus the records in flight and the free slots (together under 32) ahead of every event in the core. A slot behind the last take waits only for the other layer, whose lag the interface limits to 112 events. Every slot, reader and take therefore lies within a window of 256 events, so equal tags name the same event, and a slot's distance from the last take is read from the tags in the range -112 to 143.
+A stored slot is kept within reach of the 8-bit tags by holding the writer back. While a layer has closed 112 or more events past the last take, or past the event of a reader that holds a track, its release pointer is held, so the ring looks full to the writer and every new event of that layer is dropped. Once the lead is below 112 again, the pointer moves one step a cycle up to the slots already released in the core. At the end of a ring clear the pointer is set to 0, or to 8 (Gray 1100) while the hold applies, which shows the emptied ring full to the writer. The value is chosen from the leads after the hand-over described below, and the writers leave their clear only after it has settled. With the hold, a stored slot lies at most 112 events plus the records in flight and the free slots (together under 32) ahead of every event in the core. A slot behind the last take waits only for the other layer, whose lag the interface limits to 112 events. Every slot, reader and take therefore lies within a window of 256 events, so equal tags name the same event, and a slot's distance from the last take is read from the tags in the range -112 to 143.
 
 The end of an event in the core is the last marker taken from the window queue, or the event before the last track taken. Each layer releases its oldest stored slot, of event S, when:
 
@@ -128,13 +128,20 @@ The end of an event in the core is the last marker taken from the window queue, 
 
 The first two conditions are taken from the previous cycle's values and registered. Each stays true once it holds, and a stored slot does not change, so a release comes two cycles late but never early, and a layer releases at most one slot every two cycles.
 
-A reset of one domain alone leaves the leads, the last take and each layer's last record in place, because after a readout stall neither side can tell from 8-bit tags how far the streams run ahead. The first record after the reset moves the lead on by its tag step from the last record before it, which the interface keeps within 256 events. The first take moves it back by its tag step from the last take before the reset. That step counts the events left out on the link (fewer than 160) and those whose words were lost in the track path (at most 18 words in the port register and track buffer, 24 beats in the window queue and the few pipeline registers between them, under 64 events), so it stays below 256. A ``clk_core`` reset also resets the release pointers, and in the first cycle of its ring clear the hold is judged from the kept lead, so a writer far ahead of the track side finds its ring full once it leaves the clear.
+A reset of one domain alone leaves the leads, the last take, each layer's last record and the close-record FIFOs in place, because after a readout stall neither side can tell from 8-bit tags how far the streams run ahead. The ring clear that follows the reset runs in this order:
 
-Only a start clears the leads: the partition's ``u_reset_start`` synchronizer on ``clk_core`` is asserted while ``rst_core_n`` and ``rst_sys_n`` are both low. Each lead then starts again from the tags of the first take and the layer's first record once both are present, which the interface requires to lie within 127 events of each other after a start.
+1. The writers stop writing records and keep counting trailers. ``clk_sys`` runs through a ``clk_core`` stop or reset, so the count covers every trailer that passes while the core is stopped or held in reset, however many.
+2. The slot control drains the records written before the clear into the leads and the last records, without storing slots.
+3. Once the core is out of reset and ready, each writer freezes its count and hands it over. The slot control adds it to the layer's lead and to the tag of the last record, and two cycles later chooses the release pointers from the new leads.
+4. Two cycles after that the ring opens, and the writers leave their clear.
+
+The lead is then exact however long ``clk_core`` was stopped. Two steps are still counted from tags. Trailers that pass after the hand-over, or while the ``clk_sys`` logic itself is in reset, are counted by the tag step of the first record after the clear, which the interface keeps within 256 events for a ``clk_sys`` reset. The first take after a ``clk_core`` reset moves the lead back by its tag step from the last take before the reset. That step counts the events left out on the link (fewer than 160) and those whose words were lost in the track path (at most 18 words in the port register and track buffer, 24 beats in the window queue and the few pipeline registers between them, under 64 events), so it stays below 256. A pause of ``clk_core`` without a reset (a rate switch) has no hand-over, so trailers lost in it are counted by the tag step of the next record.
+
+Only a start clears the leads, the close-record FIFOs and the writers' counts: the partition's ``u_reset_start`` synchronizer on ``clk_core`` and ``u_reset_start_sys`` on ``clk_sys`` are asserted while ``rst_core_n`` and ``rst_sys_n`` are both low. Each lead then starts again from the tags of the first take and the layer's first record once both are present, which the interface requires to lie within 127 events of each other after a start.
 
 Because tags arrive in order on every link, a track or marker of a later event ends all earlier ones. An end-of-event word lost to a reset therefore does not block the ring. An event dropped in one layer only is released in the other two cycles after its close record arrives, so the two rings move independently.
 
-After a reset of either domain, the side that was reset uses none of the slot-ring crossing until the other side has cleared its own side and acknowledged through a synchronizer. Until then the writers discard every word and send no close record, and the slot control takes no record. A ``clk_sys`` reset empties both rings of every partition. The core side sees it through a synchronizer and clears its ring state synchronously. A reader whose track was in an emptied slot ends the track with the doublets already sent, and the event's marker carries ``drop_a`` and ``drop_b``.
+After a reset of either domain, the side that was reset uses none of the slot-ring crossing until the other side has cleared its own side and acknowledged through a synchronizer, and the hand-over above has completed. Until then the writers discard every word and write no close record, and the slot control stores no slot. A ``clk_sys`` reset empties both rings of every partition. The core side sees it through a synchronizer and clears its ring state synchronously. A reader whose track was in an emptied slot ends the track with the doublets already sent, and the event's marker carries ``drop_a`` and ``drop_b``.
 
 Readers and banks
 ~~~~~~~~~~~~~~~~~

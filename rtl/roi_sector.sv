@@ -52,8 +52,9 @@ module roi_sector
     .rst_sync_n(sys_rst_n)
   );
 
-  // A start resets both domains together. Only a start clears the slot control's leads, which relate the
-  // hit streams to the track side and cannot be found again from 8-bit tags after a reset of one domain.
+  // A start resets both domains together. Only a start clears the slot control's leads and the close record
+  // buffers, which relate the hit streams to the track side and cannot be found again from 8-bit tags after
+  // a reset of one domain.
 
   roi_reset_sync u_reset_start (
     .clk(clk_core),
@@ -62,10 +63,21 @@ module roi_sector
     .rst_sync_n(start_rst_n)
   );
 
+  logic sys_start_rst_n;
+
+  roi_reset_sync u_reset_start_sys (
+    .clk(clk_sys),
+    .rst_n(rst_core_n | rst_sys_n),
+    .scan_mode(scan_mode),
+    .rst_sync_n(sys_start_rst_n)
+  );
+
   // slot ring reset handshake
   // After its own reset each side keeps its ready flop low until a low has come back from the other
   // side, which has then cleared its half of the ring. The pointer synchronizers alone miss a reset
-  // that starts and ends while clk_core is paused.
+  // that starts and ends while clk_core is paused. Once the core is ready again, the writers hand it
+  // their counts of lost close records, held until the core has applied them and chosen the release
+  // pointers, and only then does the core open the ring to the writers.
   logic sys_ring_ready;
   logic core_ring_ready;
   logic sys_ready_synced;
@@ -73,6 +85,15 @@ module roi_sector
   logic core_acknowledged;
   logic sys_ring_clear;
   logic core_ring_clear;
+  logic core_low_seen;
+  logic sys_handed;
+  logic sys_handed_synced;
+  logic sys_open;
+  logic core_open;
+  logic core_open_synced;
+  logic handover;
+  logic handover_done;
+  logic [3:0] opening;
 
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
@@ -107,17 +128,66 @@ module roi_sector
     .data_out(core_ready_synced)
   );
 
+  roi_sync u_core_open (
+    .clk(clk_sys),
+    .rst_n(sys_rst_n),
+    .data_in(core_open),
+    .data_out(core_open_synced)
+  );
+
+  // The counts are handed over only when the core's ready rises after a low, since the two flags of the
+  // core can be seen to fall in either order.
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      core_low_seen <= 1'b1;
+      sys_handed <= 1'b0;
+      sys_open <= 1'b0;
+    end else begin
+      if (!core_ready_synced) begin
+        core_low_seen <= 1'b1;
+      end else if (core_open_synced) begin
+        core_low_seen <= 1'b0;
+      end
+      sys_handed <= sys_ring_ready & core_ready_synced & ~core_open_synced & (sys_handed | core_low_seen);
+      sys_open <= sys_ring_ready & core_ready_synced & core_open_synced;
+    end
+  end
+
+  roi_sync u_sys_handed (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(sys_handed),
+    .data_out(sys_handed_synced)
+  );
+
   roi_sync #(
     .RESET_VALUE(1'b1)
   ) u_core_ack (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .data_in(core_ready_synced),
+    .data_in(sys_open),
     .data_out(core_acknowledged)
   );
 
-  assign sys_ring_clear = ~(sys_ring_ready & core_ready_synced);
-  assign core_ring_clear = ~(core_ring_ready & core_acknowledged & sys_ready_synced);
+  // The counts are applied once the records written before the clear have been drained. The release
+  // pointers are chosen two cycles later from the new leads, and the ring opens two cycles after that, so
+  // that the pointers have settled at the writers before they leave their clear.
+  assign handover = core_ring_ready & sys_handed_synced & ~handover_done & ~|record_pending;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      handover_done <= 1'b0;
+      opening <= '0;
+      core_open <= 1'b0;
+    end else begin
+      handover_done <= core_ring_ready & (handover_done | handover);
+      opening <= {opening[2:0], handover};
+      core_open <= core_ring_ready & (core_open | opening[3]);
+    end
+  end
+
+  assign sys_ring_clear = ~sys_open;
+  assign core_ring_clear = ~(core_open & core_acknowledged & sys_ready_synced);
 
   // core port registers
   logic        win_valid_q;
@@ -193,41 +263,51 @@ module roi_sector
   );
 
   // close records, tag and outcome of each event
-  roi_async_fifo #(
-    .WIDTH(9),
-    .DEPTH(CLOSE_DEPTH)
-  ) u_close_a (
-    .write_clk(clk_sys),
-    .write_rst_n(sys_rst_n),
-    .write_clear(sys_ring_clear),
-    .write_valid(close_valid[0]),
-    .write_data(close_data[0]),
-    .full(close_full[0]),
-    .read_clk(clk_core),
-    .read_rst_n(core_rst_n),
-    .read_clear(core_ring_clear),
-    .read_ready(1'b1),
-    .read_valid(record_valid[0]),
-    .read_data(record_data[0])
-  );
+  // The buffers are cleared only by a start. Records are written only outside the writers' clear, and
+  // those written before a clear are drained into the leads before the hand-over, so that with the lost
+  // counts every trailer reaches the slot control.
+  logic [1:0]       fifo_full;
+  logic [1:0]       close_write;
+  logic [1:0]       record_pending;
+  logic             record_ready;
+  logic [1:0][LEAD_WIDTH-1:0] lost;
 
-  roi_async_fifo #(
-    .WIDTH(9),
-    .DEPTH(CLOSE_DEPTH)
-  ) u_close_b (
-    .write_clk(clk_sys),
-    .write_rst_n(sys_rst_n),
-    .write_clear(sys_ring_clear),
-    .write_valid(close_valid[1]),
-    .write_data(close_data[1]),
-    .full(close_full[1]),
-    .read_clk(clk_core),
-    .read_rst_n(core_rst_n),
-    .read_clear(core_ring_clear),
-    .read_ready(1'b1),
-    .read_valid(record_valid[1]),
-    .read_data(record_data[1])
-  );
+  assign record_ready = ~(core_ring_clear & handover_done);
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_close
+    assign close_full[layer] = fifo_full[layer] | sys_ring_clear;
+    assign close_write[layer] = close_valid[layer] & ~close_full[layer];
+    assign record_valid[layer] = record_pending[layer] & record_ready;
+
+    roi_async_fifo #(
+      .WIDTH(9),
+      .DEPTH(CLOSE_DEPTH)
+    ) u_close (
+      .write_clk(clk_sys),
+      .write_rst_n(sys_start_rst_n),
+      .write_clear(1'b0),
+      .write_valid(close_write[layer]),
+      .write_data(close_data[layer]),
+      .full(fifo_full[layer]),
+      .read_clk(clk_core),
+      .read_rst_n(start_rst_n),
+      .read_clear(1'b0),
+      .read_ready(record_ready),
+      .read_valid(record_pending[layer]),
+      .read_data(record_data[layer])
+    );
+
+    // trailers since the last written record, frozen while handed to the core
+    always_ff @(posedge clk_sys or negedge sys_start_rst_n) begin
+      if (!sys_start_rst_n) begin
+        lost[layer] <= '0;
+      end else if (close_write[layer]) begin
+        lost[layer] <= '0;
+      end else if (close_valid[layer] && !sys_handed) begin
+        lost[layer] <= lost[layer] + 1'b1;
+      end
+    end
+  end
 
   // banks
   logic [3:0]       read_enable;
@@ -295,6 +375,9 @@ module roi_sector
     .ring_clear(core_ring_clear),
     .record_valid(record_valid),
     .record_data(record_data),
+    .lost(lost),
+    .count_apply(opening[0]),
+    .count_choose(opening[1]),
     .take_valid(take_valid),
     .take_marker(take_marker),
     .take_tag(take_tag),

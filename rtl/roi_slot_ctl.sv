@@ -9,6 +9,10 @@ module roi_slot_ctl
   input  logic [1:0]                        record_valid,
   input  logic [1:0][8:0]                   record_data,
 
+  input  logic [1:0][LEAD_WIDTH-1:0]        lost,
+  input  logic                              count_apply,
+  input  logic                              count_choose,
+
   input  logic                              take_valid,
   input  logic                              take_marker,
   input  logic [7:0]                        take_tag,
@@ -51,15 +55,16 @@ module roi_slot_ctl
   logic [READERS-1:0]         dispatch_seen;
   lead_t [1:0]                lead;
   logic [1:0]                 lead_valid;
-  logic                       clearing;
 
   // how far each reader's event lies behind the track side, for readers whose tag is settled
   logic [READERS-1:0][7:0]    back;
   logic [READERS-1:0]         back_valid;
 
   // Whether a first take and a first record have been seen, and the leads, are cleared only by a start,
-  // in which clk_sys and clk_core are reset together. A reset of either domain alone keeps them, so that
-  // the first take and record after it move the leads on by their tag steps from the last ones before it.
+  // in which clk_sys and clk_core are reset together. A reset of either domain alone keeps them. The
+  // records written before it are drained into the leads during the clear, and the writers' counts of
+  // trailers whose records were lost are added in the hand-over, so the leads stay exact however long
+  // clk_core was stopped.
 
   // track side, the last event taken from the window queue
   always_ff @(posedge clk_core or negedge rst_start_n) begin
@@ -81,11 +86,9 @@ module roi_slot_ctl
     if (!rst_core_n) begin
       front_seen_valid <= 1'b0;
       dispatch_seen <= '0;
-      clearing <= 1'b0;
     end else begin
       front_seen_valid <= front_valid;
       dispatch_seen <= dispatch;
-      clearing <= ring_clear;
     end
   end
 
@@ -146,6 +149,8 @@ module roi_slot_ctl
     always_ff @(posedge clk_core) begin
       if (record_valid[layer]) begin
         last_closed[layer] <= record_tag;
+      end else if (count_apply) begin
+        last_closed[layer] <= last_closed[layer] + lost[layer][7:0];
       end
     end
 
@@ -166,8 +171,9 @@ module roi_slot_ctl
     end
 
     // How far the layer has closed past the track side, in full width and one cycle late, so that
-    // its adder sees only registers. Each record moves it 1 to 256 events on. It starts from the two
-    // tags, taken within 128 events of each other, once both sides have one after a start.
+    // its adder sees only registers. Each record moves it 1 to 256 events on, and the hand-over by the
+    // trailers lost since the last record. It starts from the two tags, taken within 128 events of each
+    // other, once both sides have one after a start.
     always_ff @(posedge clk_core) begin
       step_closed <= (record_valid[layer] && base_valid[layer])
                    ? {record_tag == last_closed[layer], 8'(record_tag - last_closed[layer])}
@@ -186,7 +192,7 @@ module roi_slot_ctl
       if (!lead_valid[layer]) begin
         lead[layer] <= LEAD_WIDTH'(signed'(8'(last_closed[layer] - front)));
       end else begin
-        lead[layer] <= lead[layer] + LEAD_WIDTH'(step_closed) - LEAD_WIDTH'(step_taken);
+        lead[layer] <= lead[layer] + (count_apply ? lost[layer] : LEAD_WIDTH'(step_closed)) - LEAD_WIDTH'(step_taken);
       end
     end
 
@@ -268,14 +274,13 @@ module roi_slot_ctl
     assign published[0] = published[1] ^ release_gray[layer][0];
     assign publish_next = published + 4'd1;
 
-    // A clear that starts during a hold leaves the emptied ring full to the writer (pointer 8, Gray
-    // 1100). The value is chosen in the first cycle of the clear and kept to its end, because the writer
-    // can leave its own clear first.
+    // A clear that ends during a hold leaves the emptied ring full to the writer (pointer 8, Gray
+    // 1100). The value is chosen from the leads of the hand-over, before the writers leave their clear.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         release_gray[layer] <= 4'd0;
       end else if (ring_clear) begin
-        if (!clearing) begin
+        if (count_choose) begin
           release_gray[layer] <= hold ? 4'b1100 : 4'b0000;
         end
       end else if (!hold && published != released) begin

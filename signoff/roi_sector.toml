@@ -91,13 +91,13 @@ reason = "Test controls, set before a mode starts and held by case analysis in e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_close_a*write_gray*", "u_close_a*read_gray*", "u_close_b*write_gray*", "u_close_b*read_gray*", "u_slot_ctl*release_gray*", "release_gray*"]
+from = ["*u_close*write_gray*", "*u_close*read_gray*", "u_slot_ctl*release_gray*", "release_gray*"]
 reason = "Gray-coded pointers of the close record buffers (sys to core and back) and the slot rings' release pointers (core to sys), each bit into a three-stage roi_sync. Synthesis names some release pointer registers after the partition's own release_gray net."
 stages = 3
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_close_a*store*", "u_close_b*store*"]
+from = ["*u_close*store*"]
 reason = "Close records in flip-flops, read only once the synchronized write pointer shows them written."
 
 [[crossing]]
@@ -107,8 +107,13 @@ reason = "Count table, read on clk_core only for slots whose close record has ar
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sys_ring_ready*", "core_ring_ready*", "u_core_state*stage*"]
-reason = "The slot rings' reset handshake: each side's ready flip-flop into a roi_sync on the other side (u_sys_state, u_core_state), and the writers' view of the core's ready back into the core (u_core_ack) as its acknowledge. Each side clears its half of the crossings synchronously while the handshake is incomplete."
+from = ["sys_ring_ready*", "core_ring_ready*", "sys_handed*", "core_open*", "sys_open*"]
+reason = "The slot rings' reset handshake: each side's ready flip-flop into a roi_sync on the other side (u_sys_state, u_core_state), the writers' hand-over flag into the core (u_sys_handed), the core's open flag into the writers (u_core_open), and the writers' open flag back into the core (u_core_ack) as its acknowledge. Each side clears its half of the crossings synchronously while the handshake is incomplete."
+
+[[crossing]]
+scheme = "qualified"
+from = ["*lost*"]
+reason = "Counts of the trailers passed since each layer's last written close record. The writers freeze them before they raise the hand-over flag, and hold them until they see the core open the ring. The slot control reads them only in the cycle after the hand-over flag has come through u_sys_handed."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,5 +1,5 @@
 # crossings
-# close records, count table and the clk_sys reset seen by the core, bounded by one clk_core period
+# close records, count table, trailer counts and the clk_sys reset seen by the core, bounded by one clk_core period
 set_max_delay -ignore_clock_latency 8.695 -from [get_clocks $sys_clock] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks $sys_clock] -to [get_clocks $core_clock]
 # release pointers, close record read pointers and the clk_core reset seen by clk_sys, bounded by one clk_core period

@@ -16,10 +16,14 @@ module slot_ctl_test;
   logic [READERS-1:0][1:0][SLOTS-1:0] match;
   logic [READERS-1:0][1:0] dropped;
   logic [1:0][3:0] release_gray;
+  logic [1:0][LEAD_WIDTH-1:0] lost = 0;
+  logic count_apply = 0;
+  logic count_choose = 0;
 
   roi_slot_ctl dut (
     .clk_core(clk), .rst_core_n(rst_n), .rst_start_n(rst_start_n), .ring_clear(ring_clear),
     .record_valid(record_valid), .record_data(record_data),
+    .lost(lost), .count_apply(count_apply), .count_choose(count_choose),
     .take_valid(take_valid), .take_marker(take_marker), .take_tag(take_tag),
     .dispatch(dispatch), .reader_busy(reader_busy), .reader_tag(reader_tag),
     .match(match), .dropped(dropped), .release_gray(release_gray)
@@ -59,6 +63,7 @@ module slot_ctl_test;
   longint stream_ahead = 30;
   bit clearing = 0;
   int skip_percent = 0;
+  int drain_left[2];
 
   function automatic int gray2bin(logic [3:0] g);
     logic [3:0] b;
@@ -158,9 +163,18 @@ module slot_ctl_test;
       end
     end
 
-    // streams
+    // streams, and during a clear the records written before it
     record_valid = 0;
     for (int l = 0; l < 2; l++) begin
+      if (ring_clear && drain_left[l] > 0 && chance(50)) begin
+        longint e = stream_next[l];
+        stream_next[l]++;
+        drain_left[l]--;
+        record_valid[l] = 1;
+        record_data[l] = {8'(e), 1'($urandom_range(1))};
+        closed_upto[l] = e;
+        last_seen[l] = e;
+      end
       if (!ring_clear && chance(p_stream) && stream_next[l] < take_next + stream_ahead) begin
         longint e = stream_next[l];
         bit lose = chance(lose_percent);
@@ -258,32 +272,54 @@ module slot_ctl_test;
   endtask
 
   // A clk_core reset alone keeps the leads, the last take and the last records, so the reference keeps
-  // its front. The events whose tracks were in flight are lost, and the writers lose a few records.
-  task automatic core_reset(int lost);
-    $display("core reset: streams %0d and %0d events past the track side, %0d events lost in flight",
-             stream_next[0] - take_next, stream_next[1] - take_next, lost);
+  // its front. The events whose tracks were in flight are lost, and the streams pass some trailers while
+  // clk_core is stopped or the core is in reset.
+  task automatic core_reset(int in_flight, int passed);
+    $display("core reset: streams %0d and %0d events past the track side, %0d events lost in flight, %0d trailers passed",
+             stream_next[0] - take_next, stream_next[1] - take_next, in_flight, passed);
     rst_n = 0;
     ring_clear = 1;
     clearing = 1;
-    take_next += lost;
+    take_next += in_flight;
     tracks_left = $urandom_range(3);
     for (int r = 0; r < READERS; r++) busy[r] = 0;
-    for (int l = 0; l < 2; l++) stream_next[l] += $urandom_range(4);
     run(4);
     rst_n = 1;
     run(4);
-    clear_ring(1);
+    clear_ring(passed);
   endtask
 
-  task automatic clear_ring(int cycles);
+  // A ring clear as the partition runs it. The records written before it are drained, then the writers
+  // hand over how many trailers they passed since the last written record, the release pointers are
+  // chosen, and the ring opens.
+  task automatic clear_ring(int passed);
+    int drained[2];
     ring_clear = 1;
     clearing = 1;
     for (int l = 0; l < 2; l++) begin
       wfill[l] = 0;
       wrel[l] = 0;
       wpub[l] = 0;
+      drain_left[l] = (passed < 8) ? $urandom_range(passed) : $urandom_range(8);
+      drained[l] = drain_left[l];
     end
-    run(cycles);
+    while (drain_left[0] > 0 || drain_left[1] > 0) step();
+    run(2 + $urandom_range(3));
+    for (int l = 0; l < 2; l++) begin
+      int rest = passed - drained[l];
+      lost[l] = LEAD_WIDTH'(stream_next[l] - closed_upto[l] - 1 + rest);
+      stream_next[l] += rest;
+      closed_upto[l] = stream_next[l] - 1;
+      last_seen[l] = stream_next[l] - 1;
+    end
+    count_apply = 1;
+    run(1);
+    count_apply = 0;
+    lost = 'x;
+    count_choose = 1;
+    run(1);
+    count_choose = 0;
+    run(2);
     for (int l = 0; l < 2; l++) wpub[l] = (gray2bin(release_gray[l]) == 8) ? -8 : 0;
     ring_clear = 0;
     clearing = 0;
@@ -340,20 +376,31 @@ module slot_ctl_test;
     // clk_sys reset: the ring is emptied while the core goes on
     p_stream = 30; p_take = 50;
     run(500);
-    clear_ring(6);
+    clear_ring($urandom_range(12));
     for (int l = 0; l < 2; l++) stream_next[l] += 20;
     run(5000);
     $display("after ring clear: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
 
     // clk_core reset with the streams past the tag half range, then several hundred events ahead
     streams_ahead($urandom_range(130, 250));
-    core_reset($urandom_range(40));
+    core_reset($urandom_range(40), $urandom_range(4));
     catch_up();
     $display("after core reset: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
     streams_ahead($urandom_range(300, 900));
-    core_reset($urandom_range(40));
+    core_reset($urandom_range(40), $urandom_range(4));
     catch_up();
     $display("after core reset far ahead: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
+
+    // clk_core stopped while the streams pass more trailers than the tags can tell apart, and a stop of
+    // 100 to 255 trailers after which the hold must apply from the first event
+    core_reset($urandom_range(40), $urandom_range(300, 2000));
+    catch_up();
+    $display("after long core stop: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
+    core_reset($urandom_range(40), $urandom_range(120, 255));
+    p_take = 0; p_stream = 100;
+    run(300);
+    catch_up();
+    $display("after core stop past the hold: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
 
     // balanced again
     stream_ahead = 30; p_take = 70; p_stream = 30;
