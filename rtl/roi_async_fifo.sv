@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module roi_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4

@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module roi_bank_ram (
   input  logic        write_clk,
   input  logic        write_enable,

@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module roi_clock_gate (
   input  logic clk,
   input  logic enable,

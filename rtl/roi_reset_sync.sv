@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module roi_reset_sync (
   input  logic clk,
   input  logic rst_n,

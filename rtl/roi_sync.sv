@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module roi_sync #(
   parameter int STAGES = 2,
   parameter logic RESET_VALUE = 1'b0
