@@ -205,7 +205,7 @@ Each domain has an active-low reset pin (``rst_sys_n``, ``rst_core_n``, ``rst_ro
 
 No port accepts a transfer while the logic on either side of it is in reset. The track buffer, the readout buffer and the slot rings clear both their sides through a handshake that needs ``clk_core``, so a reset that ends while ``clk_core`` is stopped holds ``trk_ready`` or ``ro_valid`` low until ``clk_core`` runs again. Reads of ``TRACKS`` and ``HIT_DROPS`` wait while the ``clk_sys`` logic is in reset, and reads of ``EVENTS`` while the ``clk_core`` logic is in reset or ``clk_core`` is paused. A write to any register from ``RADIUS_A`` to ``MATCH`` waits until the core has taken the previous update. Every other access, ``STATUS`` included, is acknowledged at the earliest two cycles after the request.
 
-A reset of one domain alone is allowed during traffic, however far the hit streams have run ahead of the track link. Its full effect is given in the interface manual, section Resets, and is summarized here. Resets of ``clk_sys`` and ``clk_core`` that are low together make a start, after which the hit streams and the track link must begin within 127 events of each other, as in the start from power-on (interface manual, section Hit-stream words).
+A reset of one domain alone is allowed during traffic, however far the hit streams have run ahead of the track link. A ``clk_core`` reset may also be held, and ``clk_pll`` may be lost at full rate, for any number of events, because the partitions count the trailers that pass while ``clk_core`` is stopped. A ``clk_sys`` reset must end within 256 trailers (interface manual, section Hit-stream words). The full effect of each reset is given in the interface manual, section Resets, and is summarized here. Resets of ``clk_sys`` and ``clk_core`` that are low together make a start, after which the hit streams and the track link must begin within 127 events of each other, as in the start from power-on (interface manual, section Hit-stream words).
 
 =============== ===========================================================================================
 reset alone     effect
