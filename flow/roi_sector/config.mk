@@ -8,6 +8,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
 # synchronizers and FIFOs are kept as modules (keep_hierarchy in the RTL), so
 # that their instance names stay as the constraints and sign-off expect.
 export SYNTH_HIERARCHICAL = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_BLOCK)/scan.tcl
 
 RTL = $(PROJECT_DIR)/rtl
 export VERILOG_FILES ?= \

@@ -25,7 +25,9 @@ if { $gates == 0 } {
 # 1.12 at the slow corner, which cost 0.5 ns on the readers' paths behind
 # placement repair buffers. Setup is therefore repaired to a margin of 0.5 ns.
 # The repair may size across footprints, since the changed cells are routed
-# again.
+# again. It adds no buffers and clones no gates: inside the incremental global
+# route, rebuffering a net whose sink had just been resized stopped the session
+# (RSZ-0074, found route to 1 pins, expected 2).
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
