@@ -369,6 +369,7 @@ module cebalrai_roi_tb;
   int extra_before [8][$];
   longint hits_since_sys_reset = 0;
   realtime sys_reset_time = 0;
+  realtime sys_released = 0;
 
   // a slot is back with its writer at most this long after the event's trailer and its last stream trailer
   // in that sector, which covers the close records and the release pointer's crossing to clk_sys
@@ -384,6 +385,35 @@ module cebalrai_roi_tb;
       t += RELEASE_MARGIN;
     end
     return t;
+  endfunction
+
+  // writers' hold
+
+  // a layer that has closed this many events past the core's last take holds its writer back
+  localparam int HOLD_LEAD = 112;
+
+  // events whose trailer passed the stream RELEASE_MARGIN ago or more, so that the core has counted them
+  int closed_count [8];
+  // the hold was certain at every clk_sys edge since the rings were last cleared
+  bit hold_kept [8];
+
+  // The core has taken nothing past the event on offer on the link. Two events spare cover a count taken
+  // one way or the other.
+  function automatic bit hold_certain(int k);
+    return closed_count[k] - 1 - trk_event_ptr >= HOLD_LEAD + 2;
+  endfunction
+
+  function automatic void follow_hold();
+    for (int k = 0; k < 8; k++) begin
+      while (closed_count[k] < events.size() && events[closed_count[k]].stream_done[k] &&
+             events[closed_count[k]].stream_last[k] <= $realtime - RELEASE_MARGIN)
+        closed_count[k]++;
+      hold_kept[k] &= hold_certain(k);
+    end
+  endfunction
+
+  function automatic void judge_hold();
+    for (int k = 0; k < 8; k++) hold_kept[k] = hold_certain(k);
   endfunction
 
   // a stream that follows the readout starts an event only once the event FOLLOW_LEAD before it has left
@@ -422,6 +452,7 @@ module cebalrai_roi_tb;
       hit_active[k] = 1;
       hit_word_ptr[k] = 0;
       events[hit_event_ptr[k]].stream_first[k] = $realtime;
+      events[hit_event_ptr[k]].ring_held[k] = hold_kept[k];
       if (follow_readout[k] && hit_event_ptr[k ^ 4] - trk_event_ptr >= 256) far_partner_starts++;
     end
     if (hit_active[k] && hit_event_ptr[k] == hold_event && hit_word_ptr[k] == hold_word[k]) begin
@@ -449,6 +480,7 @@ module cebalrai_roi_tb;
 
   always @(posedge clk_sys) begin
     #1;
+    follow_hold();
     for (int k = 0; k < 8; k++) drive_stream(k);
   end
 
@@ -888,6 +920,7 @@ module cebalrai_roi_tb;
         tracks_since_sys_reset = 0;
         hits_since_sys_reset = 0;
         sys_reset_time = $realtime;
+        if (rst_core_n) judge_hold();
       end
       RESET_CORE: begin
         hits_reset = 1;
@@ -905,8 +938,15 @@ module cebalrai_roi_tb;
     note($sformatf("%s asserted", kind.name()));
     #(width);
     case (kind)
-      RESET_SYS: rst_sys_n = 1;
-      RESET_CORE: rst_core_n = 1;
+      RESET_SYS: begin
+        rst_sys_n = 1;
+        sys_released = $realtime;
+      end
+      RESET_CORE: begin
+        rst_core_n = 1;
+        // a start, with rst_sys_n low as well, clears the leads instead
+        if (rst_sys_n && sys_released < r.asserted) judge_hold();
+      end
       RESET_RO: rst_ro_n = 1;
       default: rst_cfg_n = 1;
     endcase
@@ -1253,6 +1293,15 @@ module cebalrai_roi_tb;
       if (ev.ring_free[k] && ev.trailer[k < 4 ? 35 + k : 27 + k])
         fail($sformatf("%s: trailer %016x drops the event in layer %s of sector %0d, yet its ring had a free slot when the first word arrived",
                        where, ev.trailer, k < 4 ? "A" : "B", k % 4));
+    for (int k = 0; k < 8; k++) begin
+      if (!ev.ring_held[k]) continue;
+      if (ev.ring_free[k])
+        fail($sformatf("%s: the bench finds both a free slot and the writers' hold in layer %s of sector %0d", where,
+                       k < 4 ? "A" : "B", k % 4));
+      if (looked[k % 4] && !ev.trailer[k < 4 ? 35 + k : 27 + k])
+        fail($sformatf("%s: trailer %016x shows no drop in layer %s of sector %0d, yet that layer had closed %0d or more events past the track link from the clear of the rings to the event's first word",
+                       where, ev.trailer, k < 4 ? "A" : "B", k % 4, HOLD_LEAD + 2));
+    end
     if (ev.quiet_drops)
       for (int s = 0; s < 4; s++)
         if (flagged[s] && !routed[s])
@@ -1366,9 +1415,25 @@ module cebalrai_roi_tb;
       foreach (ev.words[k][i]) $display("h %0d %08x", k, ev.words[k][i]);
   endfunction
 
+  // an event that a writer can still discard after a reset is judged by the rules of that reset instead
+  function automatic void settle_held();
+    int clean_from[$];
+    foreach (resets[r])
+      for (int k = 0; k < 8; k++) clean_from.push_back(writer_clean_from(k, resets[r].released));
+    foreach (events[e]) begin
+      if (events[e].ring_held == 0) continue;
+      for (int k = 0; k < 8; k++)
+        foreach (resets[r])
+          if ((resets[r].kind == RESET_CORE || resets[r].kind == RESET_SYS) &&
+              resets[r].asserted < events[e].stream_first[k] && e < clean_from[8 * r + k])
+            events[e].ring_held[k] = 0;
+    end
+  endfunction
+
   task automatic check_all();
     int shown;
     classify();
+    settle_held();
     if ($value$plusargs("dump_event=%d", shown) && shown < events.size()) dump_event(events[shown]);
     if ($test$plusargs("list_events"))
       foreach (events[e])
@@ -2048,12 +2113,15 @@ module cebalrai_roi_tb;
       reset_over_gap(c, 0, GAP_EVENTS);
       reset_over_gap(c, 1, rand_range(129, 159));
       capture_case(c);
+      core_hold_case(c);
       stall_core_reset(c);
     end
     drain(20000.0);
-    if (stall_first >= 0) mark_free_rings(stall_first);
+    if (stop_first >= 0) mark_free_rings(stop_first);
+    else if (stall_first >= 0) mark_free_rings(stall_first);
     check_all();
     if (stall_first >= 0) check_stall();
+    if (stop_first >= 0) check_stop();
     if (kind == RESET_SYS && events[short_event].has_trailer)
       fail($sformatf("event %0d lost every word with the track buffer, yet has trailer %016x", short_event,
                      events[short_event].trailer));
@@ -2143,9 +2211,19 @@ module cebalrai_roi_tb;
     expect_register(ADDR_CTRL, 32'h0);
     expect_config(later);
     expect_register(ADDR_STATUS, STATUS_REDUCED);
+
+    // the bench takes twelve runs at most, so this run also carries the loss of clk_pll
+    write_config(default_config());
+    pll_loss_case(default_config());
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_config(default_config());
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+
+    mark_free_rings(stop_first);
     check_all();
-    for (int e = base + 4; e < events.size(); e++)
+    for (int e = base + 4; e < stop_first; e++)
       if (events[e].lossy) fail($sformatf("event %0d after the core reset is not counted as clean", e));
+    check_stop();
     check_counters(1, 1);
   endtask
 
@@ -2302,14 +2380,16 @@ module cebalrai_roi_tb;
   task automatic check_stall();
     int dropped = 0;
     int free_all = 0;
+    int held = 0;
     int late = -1;
     for (int e = stall_first; e < events.size(); e++) begin
       if (events[e].has_trailer && events[e].trailer[38:31] != 0) dropped++;
+      if (events[e].ring_held != 0) held++;
       if (events[e].ring_free == 8'hFF) free_all++;
       else if (e >= events.size() - 100) late = e;
     end
-    note($sformatf("stall: %0d events, %0d shown dropped, %0d found every ring free", events.size() - stall_first,
-                   dropped, free_all));
+    note($sformatf("stall: %0d events, %0d shown dropped, %0d held after a clear, %0d found every ring free",
+                   events.size() - stall_first, dropped, held, free_all));
     if (dropped == 0) fail("no event was dropped, so the stall never filled the rings");
     // the track link stops about 15 events into the stall, so shorter stalls may stay below the tag half range
     if (stall_events >= 200 && stall_lead < 128)
@@ -2357,6 +2437,163 @@ module cebalrai_roi_tb;
     mark_free_rings(stall_first);
     check_all();
     check_stall();
+    check_counters(1, 1);
+    expect_register(ADDR_STATUS, STATUS_FULL);
+  endtask
+
+  // clk_core stopped across hundreds of trailers, by a lost clk_pll or a long rst_core_n
+
+  localparam int STOP_LEAD_IN = 10;
+  localparam int STOP_AFTER = 300;
+
+  int stop_first = -1;
+  int stop_end = -1;
+
+  function automatic int stop_length(int fallback);
+    int count;
+    if (!$value$plusargs("stop_events=%d", count)) count = fallback;
+    return count;
+  endfunction
+
+  function automatic int trailers_passed(int since[8]);
+    int passed = hit_event_ptr[0] - since[0];
+    for (int k = 1; k < 8; k++) passed = min2(passed, hit_event_ptr[k] - since[k]);
+    return passed;
+  endfunction
+
+  function automatic void add_trigger_events(config_t c, int count);
+    roi_event ev;
+    for (int n = 0; n < count; n++) begin
+      ev = open_event();
+      for (int i = rand_range(2, 6); i > 0; i--) void'(ev.add_random_track(rng, c, rand_range(0, 3), 0));
+      for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, rand_range(1, 3));
+      close_event(ev);
+      ev.droppable = 1;
+      ev.quiet_drops = 1;
+    end
+  endfunction
+
+  // events at the trigger rate with the readout always ready, returning after the lead-in
+  task automatic start_stop_traffic(config_t c, int stop, output realtime limit);
+    realtime start = $realtime + TRIGGER_PERIOD;
+    stop_first = events.size();
+    add_trigger_events(c, STOP_LEAD_IN + stop + STOP_AFTER);
+    stop_end = events.size();
+    pace_events(stop_first, start, TRIGGER_PERIOD);
+    limit = events[stop_end - 1].not_before + 50000.0;
+    if (!watchdog_set && watchdog_us * 1000.0 < limit + 20000.0) watchdog_us = (limit + 20000.0) / 1000.0;
+    pace_hits = 0;
+    ready_mode = 0;
+    while ($realtime < start + real'(STOP_LEAD_IN) * TRIGGER_PERIOD) @(posedge clk_sys);
+  endtask
+
+  // idle once every word is taken, every trailer is out and the readout is quiet
+  task automatic wait_idle(realtime limit);
+    realtime ready_seen = $realtime;
+    while (!inputs_sent() || mon_next < events.size() || ro_valid || $realtime - last_ro_time < 2000.0) begin
+      @(posedge clk_sys);
+      if (trk_ready) ready_seen = $realtime;
+      if ($realtime > limit) begin
+        fail($sformatf("hang: %0.1f us after the last event the track link is at event %0d word %0d of %0d, trk_ready has been low for %0.1f us, and the next trailer due is event %0d's (tag %02x), last readout word at %0.1f ns",
+                       ($realtime - events[events.size() - 1].not_before) / 1000.0, trk_event_ptr,
+                       trk_word_ptr, events.size(), ($realtime - ready_seen) / 1000.0, mon_next,
+                       mon_next < events.size() ? events[mon_next].tag : 8'h00, last_ro_time));
+        break;
+      end
+    end
+    pace_hits = 1;
+  endtask
+
+  // clk_pll lost at full rate and the block recovered as the integration manual gives it, so that clk_core
+  // runs again from clk_sys
+  task automatic pll_loss_case(config_t c);
+    int stop = stop_length(460);
+    int since [8];
+    realtime limit;
+    realtime delay;
+    realtime width;
+    set_rate(1);
+    start_stop_traffic(c, stop, limit);
+
+    #(real'(rand_range(0, 8694)) / 1000.0);
+    pll_running = 0;
+    for (int k = 0; k < 8; k++) since[k] = hit_event_ptr[k];
+    note($sformatf("clk_pll stopped with the hit streams at event %0d and the track link at event %0d", since[0],
+                   trk_event_ptr));
+    while (trailers_passed(since) < stop) @(posedge clk_sys);
+    #(real'(rand_range(0, 9999)) * SYS_PERIOD / 10000.0);
+    note($sformatf("%0d trailers on every stream since clk_pll stopped, the track link at event %0d",
+                   trailers_passed(since), trk_event_ptr));
+
+    // rst_cfg_n lies inside rst_core_n, so the mux leaves reset with rate_full clear
+    delay = 20.0 + real'(rand_range(0, 800)) / 10.0;
+    width = 2000.0 + real'(rand_range(0, 999)) / 10.0;
+    fork
+      reset_now(RESET_CORE, delay + width + 20.0 + real'(rand_range(0, 1800)) / 10.0);
+      begin
+        #(delay);
+        reset_now(RESET_CFG, width);
+      end
+    join
+    trailers_since_core_reset = 0;
+    wait_idle(limit);
+  endtask
+
+  // rst_core_n alone, held while hundreds of trailers pass on every stream
+  task automatic core_hold_case(config_t c);
+    int hold = stop_length(538);
+    int since [8];
+    realtime limit;
+    start_stop_traffic(c, hold, limit);
+    #(real'(rand_range(0, 9999)) * SYS_PERIOD / 10000.0);
+    for (int k = 0; k < 8; k++) since[k] = hit_event_ptr[k];
+    reset_now(RESET_CORE, real'(hold) * TRIGGER_PERIOD + real'(rand_range(0, 9999)) / 10.0);
+    note($sformatf("%0d trailers on every stream while rst_core_n was held, the track link at event %0d",
+                   trailers_passed(since), trk_event_ptr));
+    trailers_since_core_reset = 0;
+    wait_idle(limit);
+  endtask
+
+  // the case is shown once some event opened under the hold after the clear, and recovery once each of the last
+  // 100 events found every ring free
+  task automatic check_stop();
+    int held = 0;
+    int dropped = 0;
+    int free_all = 0;
+    int late = -1;
+    for (int e = stop_first; e < stop_end; e++) begin
+      if (events[e].ring_held != 0) held++;
+      if (events[e].has_trailer && events[e].trailer[38:31] != 0) dropped++;
+      if (events[e].ring_free == 8'hFF) free_all++;
+      else if (e >= stop_end - 100) late = e;
+    end
+    note($sformatf("stop: %0d events, %0d held after the clear, %0d shown dropped, %0d found every ring free",
+                   stop_end - stop_first, held, dropped, free_all));
+    if (held == 0) fail("no event opened on a held stream after the clear, so the hold is not shown");
+    if (late >= 0)
+      fail($sformatf("event %0d, among the last 100, may have found a ring full, so recovery is not shown", late));
+  endtask
+
+  task automatic test_pll_loss();
+    config_t c = default_config();
+    next_tag = 8'hB2;
+    pll_loss_case(c);
+    mark_free_rings(stop_first);
+    check_all();
+    check_stop();
+    check_counters(1, 1);
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+  endtask
+
+  task automatic test_reset_core_hold();
+    config_t c = default_config();
+    next_tag = 8'h4C;
+    set_rate(1);
+    core_hold_case(c);
+    mark_free_rings(stop_first);
+    check_all();
+    check_stop();
     check_counters(1, 1);
     expect_register(ADDR_STATUS, STATUS_FULL);
   endtask
@@ -2923,6 +3160,8 @@ module cebalrai_roi_tb;
       "ring_full": test_ring_full();
       "readout_stall": test_readout_stall();
       "reset_core_stall": test_reset_core_stall();
+      "reset_core_hold": test_reset_core_hold();
+      "pll_loss": test_pll_loss();
       "corners": test_corners();
       "vectors": test_vectors();
       "random": test_random();

@@ -85,6 +85,8 @@ package roi_tb_pkg;
     bit quiet_drops;
     // streams whose ring had a free slot when the event's first word arrived
     logic [7:0] ring_free;
+    // streams whose writer was certainly held from the last clear of the rings until the event's first word
+    logic [7:0] ring_held;
     // per track, sectors where a track taken after a reset is judged exactly
     realtime track_accept[$];
     logic [3:0] exact_mask[$];
@@ -104,6 +106,7 @@ package roi_tb_pkg;
       droppable = 0;
       quiet_drops = 0;
       ring_free = '0;
+      ring_held = '0;
       for (int k = 0; k < 8; k++) begin
         trail_delay[k] = -1;
         stream_done[k] = 0;
