@@ -20,15 +20,19 @@ run                  content
                      (see below)
 ``reset_core``       ``rst_core_n`` in mid-traffic, a short one while close records cross, one while the hit
                      streams pass events that the track link leaves out, a start in which the core takes the
-                     first event before any stream's first trailer, ``rst_core_n`` in capture mode, and
-                     ``rst_core_n`` behind a long readout stall (see below)
+                     first event before any stream's first trailer, ``rst_core_n`` in capture mode,
+                     ``rst_core_n`` held across 538 trailers, and ``rst_core_n`` behind a long readout stall
+                     (see below)
 ``reset_ro``         ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
-``reset_cfg``        ``rst_cfg_n`` with a read waiting, then ``rst_core_n`` with tracks waiting on the link
+``reset_cfg``        ``rst_cfg_n`` with a read waiting, ``rst_core_n`` with tracks waiting on the link, and
+                     ``clk_pll`` lost at full rate for 460 events, with the recovery (see below)
 ``ring_full``        full slot rings behind a stalled readout, a release in mid-event, slots held by one
                      reader alone, and then a long readout stall (see below)
 ``readout_stall``    the long readout stall alone, not listed for sign-off because ``ring_full`` carries it
 ``reset_core_stall`` the core reset behind a long readout stall alone, not listed because ``reset_core``
                      carries it
+``reset_core_hold``  ``rst_core_n`` held across 538 trailers alone, not listed because ``reset_core`` carries it
+``pll_loss``         the loss of ``clk_pll`` alone, not listed because ``reset_cfg`` carries it
 ``corners``          split and empty windows, sector and row ends, full bins, more than eight candidates,
                      unequal loads and a configuration change in flight
 ``vectors``          the Python model's layer points, window beats and doublets
@@ -188,7 +192,7 @@ The reset clears the core, the slot rings and the readout buffer, while the link
    * - hits after the writers' acknowledge
      - Stored or dropped as the rings allow. In a sector whose trailer shows no drop each track gives exactly the reference doublets, and in a sector with a drop it gives none.
 
-The ring rule of the long readout stall applies as well, so an event whose ring had a free slot when its first word arrived must be stored. An event that lost its trailer to the reset holds no slot after it. An event of the link's backlog counts as holding one until its trailer is out, which covers the writers' hold while a stream is 112 or more events ahead of the core. Events that the writers can still discard after the reset are left out of the rule. The run goes on until the block is idle, and every event is checked. The checks of the long stall on drops and recovery apply, including the last 100 events finding every ring free, and those on the streams that follow the readout do not.
+The ring rule of the long readout stall applies as well, so an event whose ring had a free slot when its first word arrived must be stored. An event that lost its trailer to the reset holds no slot after it. An event of the link's backlog counts as holding one until its trailer is out, which covers the writers' hold while a stream is 112 or more events ahead of the core. Events that the writers can still discard after the reset are left out of the rule. The run goes on until the block is idle, and every event is checked. The checks of the long stall on drops and recovery apply, including the last 100 events finding every ring free, and those on the streams that follow the readout do not. The rule of the writers' hold (see the next section) applies too. With seeds 1 to 6 and the reset at or 20 events before the end of the stall, 5 to 9 events open under it.
 
 On the RTL at commit 849ab1f the case fails. The slot control then started each lead again from the 8-bit distance between the first take and the first close record after a core reset, which cannot show a distance over 127 events. Tracks taken after the reset come out with no doublet and no drop flag, the events after the acknowledge come out with count 0 and no drop flag although their own hits give doublets, and from event 284 on no trailer comes out. With seed 1:
 
@@ -202,6 +206,44 @@ On the RTL at commit 849ab1f the case fails. The slot control then started each 
 ``+list_events`` shows the events after the acknowledge, from event 242 (trailer ``5080000000000000``) to event 283, each with count 0 and no drop flag. At commit 6622d87 the slot control keeps each lead through a reset of one domain alone, and the case passes. Event 64 then ends with trailer ``9e80001100000000`` (``drop_a`` and ``drop_b`` in sector 1). Events 242 to 249 and 258 to 263 show drops, the other 28 events up to 283 give their doublets, and 274 of the 540 events find every ring free.
 
 ``reset_core_stall`` was run with this bench on the RTL of both commits, with seeds 1 to 4, stalls of 200, 240 and 300 events and resets 20 and 10 events before, at and 10 events after the end of the stall. The 33 runs in which the streams were more than 127 events ahead all fail at 849ab1f and pass at 6622d87. The other 15 stop at the bench's own check of the distance on both, and at 6622d87 fail on nothing else. One of them, at exactly 127 events, shows the fault at 849ab1f as well (1,303 errors).
+
+Long stops of ``clk_core`` across many trailers
+------------------------------------------------
+
+``clk_sys`` keeps running while ``clk_core`` is stopped, so the hit streams go on while the slot control takes no close record. Two cases stop ``clk_core`` for hundreds of trailers. ``pll_loss`` stops ``clk_pll`` at full rate and is carried by ``reset_cfg``. ``reset_core_hold`` holds ``rst_core_n`` alone and is carried by ``reset_core``, ahead of its core reset behind a long readout stall. Both use the traffic of the long readout stall with every stream at the trigger rate and ``ro_ready`` always high, and the reset configuration. Ten events run first. The stop then lasts until every stream has passed ``+stop_events=N`` trailers, 460 for ``pll_loss`` and 538 for ``reset_core_hold`` by default, and 300 more events follow.
+
+In ``pll_loss`` ``clk_pll`` stops low at a random phase. ``trk_ready`` falls about three events later, and the rings and close-record buffers fill. The block is then recovered as the integration manual gives it (section Rate switch). ``rst_core_n`` is asserted, ``rst_cfg_n`` follows 20 to 100 ns later, and about 2 us later ``rst_cfg_n`` is released and then ``rst_core_n``, 20 to 200 ns after it. ``clk_core`` then runs from ``clk_sys``, and ``clk_pll`` stays stopped to the end of the run. In ``reset_core_hold`` ``rst_core_n`` is held for 538 us, and ``clk_core`` then runs again at full rate.
+
+Events are judged as after any ``rst_core_n``. Tracks taken after the reset of an event whose hits passed a stream before the release give no doublet in that sector, and the trailer shows the drop there. Events whose first word arrives after the writers' acknowledge are judged exactly. They are stored or dropped as the ring rule of the long readout stall and the writers' hold allow, and no track may read the hits of another event.
+
+The writers' hold is judged from the events that the core can have taken. For each stream the bench counts the events whose trailer passed it at least 500 ns earlier, which the slot control has certainly counted. The core can have taken no event past the one on offer on the track link, and a reader's event lies at or before the last take. The hold is therefore certain while the count lies 114 or more events past that event, which is two more than the interface manual's 112 to allow for a count taken one way or the other. A clear of the rings (the release of ``rst_core_n``, or the assertion of ``rst_sys_n`` without a start) judges the hold afresh. When it is certain at the clear and at every ``clk_sys`` edge from then until an event's first word on the stream, the event must be dropped in that layer, and its trailer must show ``drop_a`` or ``drop_b`` in that sector wherever a track of the event reads both layers. Events that the writers can still discard after a reset are left out of this rule.
+
+The run is idle once every word is taken, every trailer is out and the readout has been quiet for 2 us. It fails when it is not idle 50 us after the last event starts, when no event opens under the hold after the clear, or when one of the last 100 events may have found a ring full.
+
+=================== ============================ ===============================================================
+case, seeds 1 to 5  RTL at 6622d87               RTL at 9c534dc
+=================== ============================ ===============================================================
+``pll_loss``        fails 5 of 5                 passes 5 of 5, 97 to 100 events held after the clear, 577 to
+                                                 579 of 770 events show a drop
+``reset_core_hold`` fails 5 of 5                 passes 5 of 5, 58 to 60 events held after the clear, 605 to
+                                                 607 of 848 events show a drop
+=================== ============================ ===============================================================
+
+At 6622d87 every lead comes out short by a multiple of 256 after the stop, because it is moved on by the 8-bit tag step of the first record after the clear. Both cases end with the block stopped, ``trk_ready`` low and track words waiting on the link. Tracks of events whose hits were lost come out with no doublet and no drop flag before that. With seed 1:
+
+.. code-block:: text
+
+   [473410.855 ns] 460 trailers on every stream since clk_pll stopped, the track link at event 13
+   BENCH FAIL at 823266.705 ns: hang: 50.0 us after the last event the track link is at event 525 word 1 of 770, trk_ready has been low for 49.1 us, and the next trailer due is event 514's (tag b4), last readout word at 773987.3 ns
+   BENCH FAIL at 823266.705 ns: event a5 (number 243, trailer at 528537.3 ns), track fc (taken after the reset) (its hits in sector 0 were lost, yet trailer a580000000000000 shows no drop there): received none, expected none
+
+A shorter stop shows the hold at the clear. With ``+stop_events=150`` ``pll_loss`` fails at 6622d87 with 32 errors, from event 164 on, because the first events after the clear are stored although the hold was certain. The first error reads as follows.
+
+.. code-block:: text
+
+   BENCH FAIL at 466216.705 ns: event 56 (number 164, trailer at 200712.3 ns): trailer 5680010000000000 shows no drop in layer A of sector 1, yet that layer had closed 114 or more events past the track link from the clear of the rings to the event's first word
+
+With 200 and 240 the case passes at 6622d87. At 9c534dc the writers count the trailers that pass while ``clk_core`` is stopped or in reset and hand the counts over during the ring clear, and both cases pass. Their runs simulate about 800 us each, in 3 to 5 s.
 
 Surviving mutants
 -----------------
