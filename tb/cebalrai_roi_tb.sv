@@ -27,8 +27,12 @@ module cebalrai_roi_tb;
   localparam logic [31:0] STATUS_FULL = 32'h5;
   localparam logic [31:0] STATUS_REDUCED = 32'h6;
 
-  // settle time after a reset before the hit writers are sure to be out of it
-  localparam realtime WRITER_MARGIN = 300.0;
+  // latest acknowledge of the hit writers after a reset, eleven clk_sys and sixteen clk_core cycles (675 ns at
+  // reduced rate), rounded up
+  localparam realtime WRITER_MARGIN = 700.0;
+
+  // hits resume this long after a reset is released, so that some trailers land before the acknowledge
+  localparam realtime RESUME_DELAY = 300.0;
 
   // ports
 
@@ -1781,7 +1785,7 @@ module cebalrai_roi_tb;
         reset_now(RESET_SYS, real'(rand_range(2, 9)));
       end
     join
-    #(WRITER_MARGIN);
+    #(RESUME_DELAY);
     hit_stop_at = -1;
 
     drain(40000.0);
@@ -1903,7 +1907,7 @@ module cebalrai_roi_tb;
     sys_cycles(rand_range(2, 7));
     #(real'(rand_range(1, 24)));
     reset_again(real'(rand_range(1, 4)) * SYS_PERIOD + real'(rand_range(0, 24)));
-    #(WRITER_MARGIN);
+    #(RESUME_DELAY);
     hit_stop_at = -1;
 
     // both pulses inside a long stop, with clk_pll halted
@@ -1919,7 +1923,7 @@ module cebalrai_roi_tb;
     if (trk_ready_seen) fail("trk_ready rose while clk_core was stopped after the two rst_sys_n pulses");
     pll_running = 1;
     wait_status(1);
-    #(WRITER_MARGIN);
+    #(RESUME_DELAY);
     hit_stop_at = -1;
 
     // both pulses inside one stop of clk_core
@@ -1939,7 +1943,7 @@ module cebalrai_roi_tb;
         reset_again(real'(rand_range(2, 9)));
       end
     join
-    #(WRITER_MARGIN);
+    #(RESUME_DELAY);
     hit_stop_at = -1;
 
     // the first pulse inside a stop, the second once clk_core runs again
@@ -1958,7 +1962,7 @@ module cebalrai_roi_tb;
         reset_again(real'(rand_range(1, 3)) * SYS_PERIOD + real'(rand_range(0, 24)));
       end
     join
-    #(WRITER_MARGIN);
+    #(RESUME_DELAY);
     hit_stop_at = -1;
   endtask
 
@@ -2204,7 +2208,7 @@ module cebalrai_roi_tb;
       end
     join
     trailers_since_core_reset = 0;
-    #(WRITER_MARGIN + 100.0);
+    #(RESUME_DELAY + 100.0);
     hit_stop_at = -1;
 
     drain(20000.0);
