@@ -103,7 +103,7 @@ reason = "Close records in flip-flops, read only once the synchronized write poi
 [[crossing]]
 scheme = "other"
 from = ["u_writer_a*counts*", "u_writer_b*counts*"]
-reason = "Count table, read on clk_core only for slots whose close record has arrived through the record buffer, and left unchanged by the writer until the slot is released and reopened. The qualification runs through the slot state, not a single enable. The last count flip-flop of chain 1 also drives scan_out[1], which is used only while shifting."
+reason = "Count table, read on clk_core only for slots whose close record has arrived through the record buffer, and left unchanged by the writer until the slot is released and reopened. The qualification runs through the slot state, not a single enable."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -114,6 +114,13 @@ reason = "The slot rings' reset handshake: each side's ready flip-flop into a ro
 scheme = "qualified"
 from = ["*lost*"]
 reason = "Counts of the trailers passed since each layer's last written close record. The writers freeze them before they raise the hand-over flag, and hold them until they see the core open the ring. The slot control reads them only in the cycle after the hand-over flag has come through u_sys_handed."
+
+# chain ends outside shift mode
+[[crossing]]
+scheme = "other"
+from = ["u_writer_a*", "u_writer_b*"]
+to = ["scan_out"]
+reason = "Chain 1 ends on a clk_sys register of a hit writer, where the stitching by place ends it, while scan_out is timed on clk_core. The port carries data only in shift mode, where every register runs on clk_scan, and nothing reads it in the functional modes."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
