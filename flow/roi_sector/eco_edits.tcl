@@ -21,16 +21,20 @@ if { $gates == 0 } {
 }
 
 # repair on extracted parasitics
-# This session reads nominal parasitics, and sign-off scales the capacitance by
-# 1.12 at the slow corner and derates every delay by 5%. Without the derates
-# the repair left a reader's request path at +0.46 ns here and -0.037 ns at
-# sign-off, so the derates are applied here too, and setup is repaired to a
-# margin of 0.5 ns for the capacitance.
-# The repair may size across footprints, since the changed cells are routed
-# again. It adds no buffers and clones no gates: inside the incremental global
-# route, rebuffering a net whose sink had just been resized stopped the session
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner. Read
+# with nominal capacitance, the repair left a reader's request path at +0.46 ns
+# here and -0.037 ns at sign-off, so the slow corner reads a scaled copy. The
+# repair may size across footprints, since the changed cells are routed again.
+# It adds no buffers and clones no gates: inside the incremental global route,
+# rebuffering a net whose sink had just been resized stopped the session
 # (RSZ-0074, found route to 1 pins, expected 2).
-source $::env(PROJECT_DIR)/constraints/common/derate.tcl
+set scaled [file rootname $::env(ECO_SPEF)]_slow.spef
+exec sed {s/^\*C_UNIT 1 PF */*C_UNIT 1.12 PF/} $::env(ECO_SPEF) > $scaled
+if { [catch { exec grep -qx {\*C_UNIT 1.12 PF} $scaled }] } {
+  error "eco: $scaled has no scaled C_UNIT"
+}
+read_spef -corner slow $scaled
+report_worst_slack -max
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
