@@ -118,9 +118,9 @@ reason = "Counts of the trailers passed since each layer's last written close re
 # chain ends outside shift mode
 [[crossing]]
 scheme = "other"
-from = ["u_writer_a*", "u_writer_b*"]
+from = ["u_writer_a*"]
 to = ["scan_out"]
-reason = "Chain 1 ends on a clk_sys register of a hit writer, where the stitching by place ends it, while scan_out is timed on clk_core. The port carries data only in shift mode, where every register runs on clk_scan, and nothing reads it in the functional modes."
+reason = "Chain 1 ends on a clk_sys register of the layer-A hit writer, where the stitching by place ends it, while scan_out is timed on clk_core. The port carries data only in shift mode, where every register runs on clk_scan, and nothing reads it in the functional modes."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
