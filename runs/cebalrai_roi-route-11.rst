@@ -1,0 +1,19 @@
+cebalrai_roi route 11: the top over the route 11 partition
+==========================================================
+
+The top was built again by ``make abstract-cebalrai_roi`` at ``NUM_CORES`` = 8 over the route 11 partition, in the same build folder as that partition, from 15:40. The top's RTL is unchanged since route 10; the partition's RTL, netlist and views changed (run record roi_sector route 11). Route 10's ECO stage, on the earlier partition, was stopped in the antenna round of its first pass when this build started; up to then the ECO's step that routes a net left across a partition again had taken ``net18479`` round ``u_sector0``, and that round's detailed route went from 65 to 22 violations in three iterations.
+
+The top was placed and routed on the first route 11 partition build, whose placement was then redone for a net name (run record roi_sector route 11). That partition's abstract LEF is byte for byte the final one, and the partition's timing views were replaced by the final ones at 17:20, after the top's ECO had begun its first pass. The ECO's later passes, the finish (which merges the partition's GDS) and sign-off read the final partition.
+
+================================= ===================== ========================================
+stage                             finished              result
+================================= ===================== ========================================
+synthesis, floorplan              15:41
+placement                         15:46
+clock tree                        15:48
+global route                      15:57                 0 overflow, 5.34 m of wire, 37,163 nets
+detailed route                    17:12                 0 violations after 14 iterations (1 h 16 min)
+ECO, first pass                   running at 18:00      see below
+================================= ===================== ========================================
+
+The ECO's first pass read setup -0.39 ns and hold -0.05 ns on the route database (nominal extraction), resized 38 cells and left 12 endpoints short of its margin. It changed 319 cells and removed the wires of 112 nets, and its detailed route ended with 0 violations after 12 iterations. Its antenna round found 130 violations and inserted 148 diodes, and no net was left across a partition.

@@ -1,0 +1,48 @@
+roi_sector route 11: the partition with the writers' trailer counts, synthesized as one
+=======================================================================================
+
+The partition was built again by ``make abstract-roi_sector`` at ``NUM_CORES`` = 8 on the RTL of 9c534dc, in a build folder of its own. The slot control now drains the close records written before a ring clear into its leads and takes, at the end of each clear, the writers' counts of the trailers that passed since their last written record, so that a ``clk_core`` stop or reset of any length leaves the leads exact (plan, section Slot ring).
+
+Utilization
+-----------
+
+Synthesized unit by unit, as before, the new RTL placed 548,929 um2 of cells, 56.0% of the free core area, against the 53% of the plan and the 2 points that the floorplan check allows. The counts add 64 flip-flops with their incrementers, and the hand-over eight flip-flops and two synchronizers (9,657 um2 in all at placement). The outline is at its die-area goal. Six synthesis settings were tried on the same RTL, each in a build folder of its own (the area after synthesis includes the SRAMs and is not comparable with the placed cells):
+
+========================================================== ============================== ===========
+synthesis                                                  cell area                      utilization
+========================================================== ============================== ===========
+unit by unit (``SYNTH_HIERARCHICAL`` = 1)                  548,929 um2 placed             56.0%
+unit by unit, ``ABC_AREA`` = 0                             557,739 um2 placed             56.9%
+unit by unit, constants across units (``SYNTH_OPT_HIER``)  1,052,503 um2 synthesized      not placed
+modules under 5,000 gates flattened into their parents     1,046,714 um2 synthesized      not placed
+flattened (``SYNTH_HIERARCHICAL`` = 0)                     530,551 um2 placed             54.1%
+flattened, wrappers kept (the build)                       533,161 um2 placed             54.4%
+========================================================== ============================== ===========
+
+Unit by unit, the first setting synthesized to 1,054,244 um2.
+
+Fully flattened, eleven Gray pointer flip-flops lost their names (``_36248_`` and the like), which the crossing entries could not name, and the flow SDC's SRAM clock pins were not found. The wrappers of SRAMs, clock gates, synchronizers and FIFOs therefore carry ``keep_hierarchy`` in their RTL, and the units around them are flattened. That netlist has the two unnamed flip-flops of the earlier builds, and 5,514 flip-flops against 5,516. ``make floorplan-check`` passes on its placement at 54.4%.
+
+Faults found on the way
+-----------------------
+
+The first ECO stopped in its setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_18660_/Y' and net '_05956_' at grid (118800, 428400): found route to 1 pins, expected 2
+
+Inside the incremental global route, rebuffering a net whose sink had just been resized found a stale route tree. The repair now sizes cells and swaps pins only (``-skip_buffering -skip_gate_cloning``).
+
+Sign-off of that build then failed ``structure`` on ``scan_out[0]`` (drivers that can fight). Flat synthesis ties ``scan_out`` low through the same net as the close-record FIFOs' unused clear inputs. Once the chain drove the port, that net kept the name ``scan_out[0]``, and the netlist written from the database drove the port from the tie cell as well. ``flow/roi_sector/scan.tcl`` now renames such a net after its driver once the chains are stitched, and the partition was placed again.
+
+Sign-off of the next build (``--record``, at 4226388 with the merged bench) found two more faults:
+
+.. code-block:: text
+
+   FAIL  slack        56 of 57 items passed, 758 s
+           fail setup/full/slow_1p08V_125C: -0.037322 ns (at least 0), g_reader[0].u_reader.tag[7]$_DFF_P_/Q to g_reader[0].u_reader.request_valid$_DFF_PN0_/D; 2 of 11313 endpoints miss, by 0.06385 ns in all
+   FAIL  crossings    9 of 11 items passed, 914 s
+           fail unlisted/full: 1 crossings with no [[crossing]] entry: u_writer_a.write_data[0] (clk_sys) to scan_out[1] (clk_core).
+
+The ECO had read that path at +0.46 ns, with nominal capacitance, where sign-off scales it by 1.12 at the slow corner. The ECO's slow corner now reads a scaled copy of its extraction and repairs setup to 0.1 ns: it found -0.41 ns before the repair and +0.115 ns after it, with 25 cells sized. Chain 1 now ends on a layer-A writer register, timed at ``scan_out`` on ``clk_core``, and the entry that listed the count table's last flip-flop as the chain end is replaced by one for the writer.

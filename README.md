@@ -2,9 +2,9 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them, so a `clk_core` reset behind a long readout stall no longer releases the slots stored after it (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). Both levels pass the bench, coverage and mutants on this RTL (`signoff run --only lock,design,bench,coverage,mutants` at bc2b07e). The partition `roi_sector` was built again on it (route 10) and passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 449d499; run record `runs/roi_sector-route-10.rst`). The top `cebalrai_roi` is being built again over that partition by `make` at `NUM_CORES` = 8 (run record `runs/cebalrai_roi-route-10.rst`). Its route stage finished with 0 router violations and no global-route overflow. Its ECO stage has not yet run to its end: in the first antenna round, the antenna repair rerouted `net18479` (1.5 mm, round `u_sector0`) straight across the partition, whose abstract blocks every routing layer. In the first run detailed routing kept that short to its 64th iteration. The ECO now checks for such nets and routes them again, and in the second run the net stayed across, so the check stopped the session. On a copy of that session's database the cause was found: a pin disconnected and connected inside the incremental session does not mark a net that has no wires, so the net had not been routed again. Marked by a pin disconnected before the session, it goes round the partition. The ECO stage was started again with that change (ff5d9a3); inside it the step routed the net round the partition after the first antenna repair, and the round's detailed route was running at this commit. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries both slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers now also count the trailers passed since each layer's last written close record, the close-record FIFOs are cleared only by a start, and a ring clear drains them and hands the counts to the slot control before the ring opens, so a `clk_core` stop or reset of any length keeps the leads exact (commit 9c534dc, run record `runs/cebalrai_roi-bench-4.rst`). The bench passes every run on this RTL, with the two long stops of `clk_core` (`pll_loss`, `reset_core_hold`). The partition `roi_sector` was built again on it (route 11, run record `runs/roi_sector-route-11.rst`), synthesized as one for the first time, which keeps it within the utilization check (54.4%). Its `signoff run --record` at a074237 passed 28 checks with setup +0.041 ns and hold +0.035 ns; crossings failed there only on an entry pattern, mended in 68917a5, and the `--release` run on the final commit is described in that record. The top `cebalrai_roi` is being built again over that partition (route 11, `runs/cebalrai_roi-route-11.rst`): its route stage ended with 0 router violations and no global-route overflow, and its ECO stage was running when this commit was made. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the three slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
-**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eight have been made since:
+**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Ten have been made since:
 
 | commit | change | reason |
 |---|---|---|
@@ -16,10 +16,12 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | bab3243 | the router's tag compare for that marker is registered one cycle ahead from both tags' next values | the third routed top left the router's window registers +0.100 ns at slow, and the compare adds about 0.8 ns ahead of their selects |
 | f616214 | the slot control keeps a 32-bit lead of each layer over the track side and holds the writers' release pointers at a lead of 112 events | the bench's long readout stall (`ring_full`, `readout_stall`): tracks of dropped events matched a later event's slots or hung the readout once the streams ran 128 events ahead (run record cebalrai_roi bench 2) |
 | 6622d87 | the slot control keeps its leads, last take and last records through a reset of one domain alone, and a start synchronizer (`u_reset_start`) clears them only while both resets are low | the bench's `reset_core_stall` (carried by `reset_core`): a `clk_core` reset with the streams 175 events ahead of the track link restarted the lead at -81 and released every slot stored after the reset (run record cebalrai_roi bench 3) |
+| 9c534dc | the writers count the trailers since each layer's last written close record, the close-record FIFOs are cleared only by a start and drained into the leads during a ring clear, and the counts are handed to the slot control in a second round of the reset handshake before the ring opens | the bench's `pll_loss` and `reset_core_hold`: a `clk_core` stop across 460 or 538 trailers left each lead short by a multiple of 256, so tracks read other events' hits or the block stopped (run record cebalrai_roi bench 4) |
+| b9867e4 | `keep_hierarchy` on the wrappers of SRAMs, clock gates, synchronizers and FIFOs, for the partition's synthesis as one | the floorplan check: synthesized unit by unit, the partition with 9c534dc placed at 56.0% utilization (run record roi_sector route 11); no logic changes |
 
 The partition and the top of release 1.0 were made from the RTL of 114aa84 by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
-![routed partition, route 10 on the current RTL](runs/roi_sector_finish.png)
+![routed partition, route 11 on the current RTL](runs/roi_sector_finish.png)
 
 ![routed top of release 1.0 (route 8): four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
 
@@ -27,7 +29,7 @@ The partition and the top of release 1.0 were made from the RTL of 114aa84 by `m
 
 ## Targets and results
 
-Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 10, `-j 6`). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
+Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 11, `-j 5` and `-j 4`). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,9 +39,9 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition (100% of the control draw), 93.3% at the top (90% of the control draw); the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants`, commit bc2b07e |
 | partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared) and with `--record` (29 checks) | route 10 (`runs/roi_sector-route-10.rst`), commits 9b3abe9 and 449d499 |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.341 ns (sign-off, extracted) | route 10 |
-| partition hold, all corners | slack at least 0 | +0.024 ns worst (sign-off, shift, fast) | route 10 |
-| partition DRC and LVS (kit decks) | no error | pass, pass | route 10, release run |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.041 ns (sign-off, extracted) | route 11, `--record` at a074237 |
+| partition hold, all corners | slack at least 0 | +0.035 ns worst (sign-off) | route 11, `--record` at a074237 |
+| partition DRC and LVS (kit decks) | no error | pass, pass | route 11, `--record` at a074237 |
 | top global route | no overflow | 0 overflow | `runs/cebalrai_roi-route-6.rst` |
 | top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-8.rst` |
 | top setup, slow corner | slack at least 0 | +0.113 ns (sign-off, full mode; `u_extrap/in_radius[30]` to `u_extrap/curv_high[39]`) | `runs/cebalrai_roi-route-8.rst` |
@@ -49,7 +51,7 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 | clk_sys skew across the levels | 0.8 ns | 0.349 ns (slow), 0.166 ns (fast); insertion 3.922 ns | `make check-clocks`, route 8 |
 | clock slew | 150 ps | 103.5 ps worst | sign-off `clocks`, route 8 |
 | flat timing of both levels, every mode and corner | slack at least 0 | passes: setup +0.105 ns (full, slow), hold +0.121 ns (slow) and +0.056 ns (fast) | `make check-flat-timing`, route 8 |
-| partition utilization and channels | 53%, channels at most 60 um | 54.99% on the current RTL (539,272 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the route 10 partition's placement; `make check-utilization`, route 8 |
+| partition utilization and channels | 53%, channels at most 60 um | 54.4% on the current RTL (533,161 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the route 11 partition's placement; `make check-utilization`, route 8 |
 | rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | **fails**: RTL passes (4.347 ns); slow netlist: 4.347 ns at the root, 4.288 ns at the top's registers, 4.228 to 4.268 ns in the partitions, short low phases; fast netlist: 4.337 ns at the root, 4.288 ns at the top's registers and in the partitions | `make check-rateswitch`, route 8 |
 | clk_core duty from static timing | 47 ps from a 50% source at every group root; partition pins in their window | **fails** at slow by 0.2 ps (4.300 ns at `u_test_mux_core_root_channel_east_buffer`); fast passes | `make check-clock-duty`, route 8 |
 | timing on the kit's own cell views (revision 0.1.4) | as above | **fails**: flat setup -0.342 ns, hold -0.175 ns (slow) and -0.101 ns (fast); clock duty -47.5 ps; rate switch 4.258 ns at slow | `make check-kit-views`, route 8 |
