@@ -273,7 +273,7 @@ The partition's current database has ``clk_core`` and ``clk_sys`` on its west ed
 Known limits
 ------------
 
-Release 1.0 is signed off at both levels (release record, Release 1.0). The current RTL mends two faults of release 1.0's slot control, and its layout is signed off at the partition only, while its top is built again. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+Release 1.0 is signed off at both levels (release record, Release 1.0). The current RTL mends three faults of release 1.0's slot control, and its top has not yet been signed off on it. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
 
 ======================================= ===================================================================================
 open item                               effect at integration
@@ -283,10 +283,11 @@ open item                               effect at integration
                                         against the minimum phase of 4.3 ns. The static duty check misses its budget by
                                         0.2 ps at one group root at slow.
 slot control of release 1.0             Release 1.0 mishandles a readout stall that lets the hit streams run 128 or more
-                                        events ahead of the track link, and a ``clk_core`` reset while they are so far
-                                        ahead: tracks read a later event's hits, slots are released before their tracks
-                                        arrive, or the readout stops. The current RTL mends both, and its top is not yet
-                                        signed off.
+                                        events ahead of the track link, a ``clk_core`` reset while they are so far ahead,
+                                        and a ``clk_core`` stop (a lost ``clk_pll`` or a held ``rst_core_n``) across 256 or
+                                        more trailers: tracks read another event's hits, slots are released before their
+                                        tracks arrive, or the readout stops. The current RTL mends all three, and its top
+                                        is not yet signed off.
 standard-cell views                     The block is signed off, and its models written, on the copy of the kit's
                                         standard-cell views that the flow carries (revision 0.1.3). On the kit's own
                                         revision 0.1.4, whose input pins carry capacitance ranges, flat timing misses

@@ -73,7 +73,10 @@ These were found by tests, probes or reasoning and are not closed:
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
 - Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 3 (`occupied` never reset) and 13, and 95 and 98 while `scan_mode` is low. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
-- The slot control's fix added 17,300 um2 of placed cells to each partition: its placement reads 54.9% utilization against the 53% of the plan (54.99% on route 10, with the start synchronizer), inside the 2 points that the floorplan check allows with 0.01 point to spare. The partition's outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall of more than about 112 events (plan, section Slot ring).
+- The slot control's lead, added for the long readout stall, and the writers' trailer counts with their hand-over cost about 27,000 um2 of placed cells in each partition. Synthesized unit by unit, as up to route 10, the current RTL places at 56.0% utilization, over the 2 points that the floorplan check allows around the plan's 53%. The partition is therefore synthesized as one, with only the wrappers kept as modules, and places at 54.4% (run record roi_sector route 11). The outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall or a `clk_core` stop of more than about 112 events (plan, section Slot ring).
+- The writers' trailer counts reach the slot control only in the hand-over of a ring clear, that is after a reset. A `clk_core` pause without a reset (a rate switch, or a `clk_pll` that comes back by itself instead of the recovery that the integration manual gives) loses the records of the trailers that fill the close-record FIFO during it, and the first record after it counts them by its tag step, which is right only below 256 trailers. A rate switch pauses for at most four periods of each source. A `clk_pll` that stops at full rate and comes back without the resets after 256 trailers or more is not covered, and no bench run tries it.
+- The writers' acknowledge bound of the interface manual (eleven `clk_sys` and sixteen `clk_core` cycles after the resets end) is counted from the handshake's registers and synchronizers, not measured; the bench uses it only as the margin within which a writer may still discard.
+- The partition's ECO repairs setup by sizing and pin swaps only, because rebuffering inside its incremental global route stopped the session with RSZ-0074 on route 11.
 - A `clk_core` reset whose assertion falls within a setup or hold window of a `clk_core` edge that carries a take or a close record can leave a slot-control lead wrong until the next start, because the registers that carry the take or record are cleared asynchronously while the lead registers keep their state. No simulation shows it, and none was tried (run record cebalrai_roi bench 3).
 - A `clk_core` reset while the streams run far ahead leaves the leads large, so the writers drop every new event until the track link has caught up to within 112 events, as after a long readout stall.
 - The tree stage splits a trunk net that legalization stretches past 480 um (`clock_trunk::split_long`). On the rebuilt top one clk_sys net in the north channel took such a stage, which route 8's trunk did not have, and its effect on the clock duty has not been measured.
