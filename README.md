@@ -87,6 +87,7 @@ These were found by tests, probes or reasoning and are not closed:
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
 - Every stage of the top now reads the partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`). The top built so has not reached its closing pass, so whether the closing pass still has to mend the partitions' inputs, as on route 8 (-0.25 ns at `u_sector1/par_tol_col[0]`), is not known.
 - The duplicates tool, run on what came into the main line this session, also pairs 11 lines of `flow/cebalrai_roi/clock_regions.tcl` (510 to 520) with `eco_clock.tcl` (115 to 125), the same walk shape in `tests/cases/eco_clock_odd_inversion.tcl`, the two clock-duty bad cases with each other, and two six-line blocks within `clock_regions.tcl`. They are left as written, since sharing them would change the inputs of the tree and ECO stages and rerun the top.
+- The duplicates tool, run on this session's changes against fcdea9c, pairs the bench's new idle wait of the two long `clk_core` stops (`wait_idle`) with the idle loop of the long readout stall, whose hang report it repeats, and the partition ECO's clock-gate sizing with its copy in `flow/roi_sector/archive`, which is kept as the route 10 edits. The other pairs are port lists and synchronizer instances of the same shape.
 - The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool). It also pairs the track buffer's new output register with the hit writer's word register, and two adjacent six-line blocks of the bench, by shape alone, and the two rate-switch stop cases of `reset_sys`, which differ only in where the second pulse falls; they were left as written. Since 849ab1f it pairs seven lines of the bench's `test_readout_stall` and `test_reset_core_stall`, the checks that end each stall, also left as written.
 
 ## Building
