@@ -2452,6 +2452,7 @@ module cebalrai_roi_tb;
 
   int stop_first = -1;
   int stop_end = -1;
+  logic [7:0] stop_gap_tag;
 
   function automatic int stop_length(int fallback);
     int count;
@@ -2477,11 +2478,15 @@ module cebalrai_roi_tb;
     end
   endfunction
 
-  // events at the trigger rate with the readout always ready, returning after the lead-in
-  task automatic start_stop_traffic(config_t c, int stop, output realtime limit);
+  // events at the trigger rate with the readout always ready, returning after the lead-in; a gap leaves that
+  // many tags out of the link after the stop, for trailers that the caller sends alone
+  task automatic start_stop_traffic(config_t c, int stop, output realtime limit, input int gap = 0);
     realtime start = $realtime + TRIGGER_PERIOD;
     stop_first = events.size();
-    add_trigger_events(c, STOP_LEAD_IN + stop + STOP_AFTER);
+    add_trigger_events(c, STOP_LEAD_IN + stop);
+    stop_gap_tag = next_tag;
+    next_tag += 8'(gap);
+    add_trigger_events(c, STOP_AFTER);
     stop_end = events.size();
     pace_events(stop_first, start, TRIGGER_PERIOD);
     limit = events[stop_end - 1].not_before + 50000.0;
@@ -2543,18 +2548,50 @@ module cebalrai_roi_tb;
     wait_idle(limit);
   endtask
 
+  // trailers of events left out on the link, one a clk_sys cycle across the release of a long core reset
+  localparam int BURST_EVENTS = 64;
+
   // rst_core_n alone, held while hundreds of trailers pass on every stream
   task automatic core_hold_case(config_t c);
     int hold = stop_length(538);
     int since [8];
+    int after_gap;
     realtime limit;
-    start_stop_traffic(c, hold, limit);
+    realtime release_at;
+    realtime burst_start;
+    realtime burst_end;
+    start_stop_traffic(c, hold, limit, BURST_EVENTS);
     #(real'(rand_range(0, 9999)) * SYS_PERIOD / 10000.0);
     for (int k = 0; k < 8; k++) since[k] = hit_event_ptr[k];
-    reset_now(RESET_CORE, real'(hold) * TRIGGER_PERIOD + real'(rand_range(0, 9999)) / 10.0);
+
+    // The burst starts once every stream has closed the last event before the gap, and the release falls
+    // 600 to 800 ns after that event's start. Records written in the writers' clear after the core has
+    // drained the buffer would then reach the lead, moved on by only the 8-bit tag step.
+    after_gap = stop_first + STOP_LEAD_IN + hold;
+    release_at = events[after_gap - 1].not_before + 600.0 + real'(rand_range(0, 2000)) / 10.0;
+    fork
+      reset_now(RESET_CORE, release_at - $realtime);
+      begin
+        for (int k = 0; k < 8; k++) while (hit_event_ptr[k] < after_gap) @(posedge clk_sys);
+        for (int k = 0; k < 8; k++)
+          for (int i = 0; i < BURST_EVENTS; i++) extra_trailers[k].push_back(stop_gap_tag + 8'(i));
+      end
+    join
     note($sformatf("%0d trailers on every stream while rst_core_n was held, the track link at event %0d",
                    trailers_passed(since), trk_event_ptr));
     trailers_since_core_reset = 0;
+
+    // the burst must cover the release and the latest acknowledge of the writers
+    while (extra_trailers[0].size() > 0) @(posedge clk_sys);
+    sys_cycles(2);
+    burst_start = extra_sent[0][extra_sent[0].size() - BURST_EVENTS];
+    burst_end = extra_sent[0][extra_sent[0].size() - 1];
+    note($sformatf("%0d trailers left out on the link from %02x, one a cycle from %0.1f ns to %0.1f ns before and after the release",
+                   BURST_EVENTS, stop_gap_tag, resets[resets.size() - 1].released - burst_start,
+                   burst_end - resets[resets.size() - 1].released));
+    if (burst_start > resets[resets.size() - 1].released ||
+        burst_end < resets[resets.size() - 1].released + WRITER_MARGIN)
+      fail("the trailers left out on the link do not cover the release of rst_core_n and the writers' acknowledge");
     wait_idle(limit);
   endtask
 
