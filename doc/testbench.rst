@@ -21,8 +21,8 @@ run                  content
 ``reset_core``       ``rst_core_n`` in mid-traffic, a short one while close records cross, one while the hit
                      streams pass events that the track link leaves out, a start in which the core takes the
                      first event before any stream's first trailer, ``rst_core_n`` in capture mode,
-                     ``rst_core_n`` held across 538 trailers, and ``rst_core_n`` behind a long readout stall
-                     (see below)
+                     ``rst_core_n`` held across 538 trailers and released among trailers of left-out events,
+                     and ``rst_core_n`` behind a long readout stall (see below)
 ``reset_ro``         ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
 ``reset_cfg``        ``rst_cfg_n`` with a read waiting, ``rst_core_n`` with tracks waiting on the link, and
                      ``clk_pll`` lost at full rate for 460 events, with the recovery (see below)
@@ -214,6 +214,8 @@ Long stops of ``clk_core`` across many trailers
 
 In ``pll_loss`` ``clk_pll`` stops low at a random phase. ``trk_ready`` falls about three events later, and the rings and close-record buffers fill. The block is then recovered as the integration manual gives it (section Rate switch). ``rst_core_n`` is asserted, ``rst_cfg_n`` follows 20 to 100 ns later, and about 2 us later ``rst_cfg_n`` is released and then ``rst_core_n``, 20 to 200 ns after it. ``clk_core`` then runs from ``clk_sys``, and ``clk_pll`` stays stopped to the end of the run. In ``reset_core_hold`` ``rst_core_n`` is held for 538 us, and ``clk_core`` then runs again at full rate.
 
+In ``reset_core_hold`` the link then leaves out 64 events, whose trailers every stream sends alone, one a ``clk_sys`` cycle. They start once every stream has closed the last held event, and ``rst_core_n`` is released 600 to 800 ns after that event started, so that they run from before the release to past the writers' latest acknowledge. The run fails if they do not cover both. Until the acknowledge the writers must send nothing to the core (interface manual, section Resets). A close record written in their clear after the slot control has drained the buffer would reach the lead before the hand-over, moved on by only the 8-bit tag step from the last record written, which lies more than 256 events back. Each written record also clears the writer's count of lost trailers, so the hand-over would add nothing and the lead would come out short by a multiple of 256.
+
 Events are judged as after any ``rst_core_n``. Tracks taken after the reset of an event whose hits passed a stream before the release give no doublet in that sector, and the trailer shows the drop there. Events whose first word arrives after the writers' acknowledge are judged exactly. They are stored or dropped as the ring rule of the long readout stall and the writers' hold allow, and no track may read the hits of another event.
 
 The writers' hold is judged from the events that the core can have taken. For each stream the bench counts the events whose trailer passed it at least 500 ns earlier, which the slot control has certainly counted. The core can have taken no event past the one on offer on the track link, and a reader's event lies at or before the last take. The hold is therefore certain while the count lies 114 or more events past that event, which is two more than the interface manual's 112 to allow for a count taken one way or the other. A clear of the rings (the release of ``rst_core_n``, or the assertion of ``rst_sys_n`` without a start) judges the hold afresh. When it is certain at the clear and at every ``clk_sys`` edge from then until an event's first word on the stream, the event must be dropped in that layer, and its trailer must show ``drop_a`` or ``drop_b`` in that sector wherever a track of the event reads both layers. Events that the writers can still discard after a reset are left out of this rule.
@@ -245,10 +247,18 @@ A shorter stop shows the hold at the clear. With ``+stop_events=150`` ``pll_loss
 
 With 200 and 240 the case passes at 6622d87. At 9c534dc the writers count the trailers that pass while ``clk_core`` is stopped or in reset and hand the counts over during the ring clear, and both cases pass. Their runs simulate about 800 us each, in 3 to 5 s.
 
+With seeds 1 to 5 the trailers start 500 to 635 ns before the release and end 940 to 1,075 ns after it, and ``reset_core_hold`` passes 5 of 5 on the RTL at 96b51a1 (59 to 61 events held after the clear, 605 to 607 of 848 events show a drop). On a copy in which the writers' clear no longer marks the close-record buffers full (partition mutant 109 below) it fails 5 of 5, each with a hang 50 us after the last event. With seed 1:
+
+.. code-block:: text
+
+   BENCH FAIL at 901254.250 ns: hang: 50.0 us after the last event the track link is at event 411 word 1 of 848, trk_ready has been low for 49.4 us, and the next trailer due is event 400's (tag dc), last readout word at 851649.7 ns
+   BENCH FAIL at 901254.250 ns: event 91 (number 69, trailer at 559724.7 ns), track 1f (taken after the reset) (its hits in sector 1 were lost, yet trailer 9180000000000000 shows no drop there): received none, expected none
+   BENCH FAIL 2699 errors in reset_core_hold
+
 Surviving mutants
 -----------------
 
-The table gives the survivors of the sign-off draw at each level and some of the mutants that the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. ``signoff run --only lock,design,bench,coverage,mutants`` at bc2b07e catches 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20).
+The table gives the survivors of the sign-off draw at each level and some of the mutants that the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. ``signoff run --only lock,design,bench,coverage,mutants`` at bc2b07e catches 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20). The partition's draw on the RTL and bench of 4c0c54e catches 30 of 30 and 19 of 20 in control logic, with 109 as the survivor.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +308,10 @@ The table gives the survivors of the sign-off draw at each level and some of the
      - 29
      - ``base_valid[1]`` stuck at 1
      - Killed by ``reset_core``, in the start across events left out on the link (see above). Each layer-B lead is started from the last record before the start and comes out 256 events too large, so the events after the start are dropped. The draw on the RTL of 6622d87 with the bench before the start case left it as the only survivor (run record roi_sector route 10).
+   * - partition
+     - 109
+     - ``sys_open`` stuck at 1 in ``~sys_open``, the logic of ``sys_ring_clear``
+     - Killed by ``reset_core``, in the core reset held across 538 trailers (see above), which ends on the watchdog. As Yosys reads the RTL, the writers take their clear from ``sys_open`` itself, and only ``close_full`` still sees the inverter, so the writers discard as they should but write close records during their clear. A record written before the slot control has drained the buffer changes nothing, and none of the earlier cases had a trailer arrive between that drain and the hand-over after more than 256 unrecorded trailers. Tying ``sys_ring_clear`` low in the RTL is a stronger fault, which ``reset_core`` and ``reset_cfg`` already kill.
    * - partition
      - 103
      - ``u_doublet_out.dbl_valid`` never reset
