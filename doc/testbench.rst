@@ -258,7 +258,7 @@ With seeds 1 to 5 the trailers start 500 to 635 ns before the release and end 94
 Surviving mutants
 -----------------
 
-The table gives the survivors of the sign-off draw at each level and some of the mutants that the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. ``signoff run --only lock,design,bench,coverage,mutants`` at bc2b07e catches 30 of 30 mutants at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20). The partition's draw on the RTL and bench of 4c0c54e catches 30 of 30 and 19 of 20 in control logic, with 109 as the survivor.
+The table gives the survivors of the sign-off draw at each level and some of the mutants that the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. The draw changes with the RTL. The survivors carry the numbers of the current draw, and the killed mutants those of the draw in which the named case first killed them. The partition's draw on the RTL and bench of 4c0c54e caught 30 of 30 mutants and 19 of 20 in control logic, with 109 as the survivor. ``make bench`` (``signoff run --only lock,design,bench,coverage,mutants`` at both levels) in a fresh clone at 9b258b3, with the case that kills 109, catches 30 of 30 at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20). The top's survivors 5, 14, 94 and 97 are the mutants 3, 13, 95 and 98 of the draw at bc2b07e.
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +269,11 @@ The table gives the survivors of the sign-off draw at each level and some of the
      - mutant
      - verdict and reason
    * - top
-     - 3
+     - 5
      - ``u_sector3.u_slot_ctl.occupied`` never reset
      - Equivalent, also in scan mode, see below.
    * - top
-     - 13
+     - 14
      - ``u_test_mux_core.func_select`` stuck at 1
      - Equivalent. The mutant passes ``mux_clock`` in shift mode as well, but there both mux sources are ``clk_scan`` through their own test muxes, so ``mux_clock`` is either ``clk_scan`` or low and the output is ``clk_scan`` in both cases.
    * - top
@@ -285,11 +285,11 @@ The table gives the survivors of the sign-off draw at each level and some of the
      - ``reader_tag[r] == oldest_tag`` stuck at 0 in ``oldest_held``, layer B of ``u_sector2``
      - Killed by ``ring_full``, in its second held-slot case. The slot under the stalled reader is released and taken by a later event, and the flooded event comes out with wrong doublets.
    * - top
-     - 95
+     - 94
      - ``u_sector0`` ``u_reader.read_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Survives the capture case.
    * - top
-     - 98
+     - 97
      - ``u_sector0`` ``u_writer_b.word_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Survives the capture case.
    * - top

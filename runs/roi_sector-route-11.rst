@@ -46,3 +46,36 @@ Sign-off of the next build (``--record``, at 4226388 with the merged bench) foun
            fail unlisted/full: 1 crossings with no [[crossing]] entry: u_writer_a.write_data[0] (clk_sys) to scan_out[1] (clk_core).
 
 The ECO had read that path at +0.46 ns, with nominal capacitance, where sign-off scales it by 1.12 at the slow corner. The ECO's slow corner now reads a scaled copy of its extraction and repairs setup to 0.1 ns: it found -0.41 ns before the repair and +0.115 ns after it, with 25 cells sized. Chain 1 now ends on a layer-A writer register, timed at ``scan_out`` on ``clk_core``, and the entry that listed the count table's last flip-flop as the chain end is replaced by one for the writer.
+
+Sign-off
+--------
+
+``signoff run signoff/roi_sector.toml --record -j 5`` at a074237, on the build with the scaled repair, passed 28 checks and failed crossings only on the new chain-end entry, whose second pattern (``u_writer_b*``) matched no crossing. The entry names the layer-A writer alone since 68917a5, and its figures went into ``runs/signoff.csv`` (c6bafc3). ``signoff run signoff/roi_sector.toml --release -j 4`` at c6bafc3 on the same build:
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 210 s
+   PASS  drc          3 of 3 items passed, 605 s
+   PASS  slack        57 of 57 items passed, 863 s
+   PASS  lvs          10 of 10 items passed, 1468 s
+   PASS  bench        16 of 16 items passed, 1468 s
+   PASS  mutants      2 of 2 items passed, 1685 s
+           note: survivor 109 (control): rtl/roi_sector.sv:189: sys_open stuck at 1 in '~sys_open', in the logic of sys_ring_clear
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS roi_sector: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+======================== ============== ==============
+figure                   route 10       route 11
+======================== ============== ==============
+setup, full, slow        +0.341 ns      +0.041 ns
+hold, worst              +0.024 ns      +0.035 ns
+cell area                598,061 um2    593,720 um2
+synthesized cells        25,248         24,287
+wire length              1.914 m        1.937 m
+power                    20.56 mW       20.88 mW
+IR drop VDD, VSS         0.055%, 0.042% 0.04%, 0.04%
+======================== ============== ==============
+
+The survivor 109 is the writers' ``close_full`` without the clear term, since synthesis folds the writers' own clear onto ``sys_open``: records are then written during the clear. The bench kills it since 96b51a1, where the long core reset of ``reset_core`` is released among trailers sent alone (testbench manual), on a copy of the RTL with that change; the draw of sign-off has not been run on that bench at this point.
+
+The top was placed and routed on the first build of this partition, which differs from the signed-off one in its placement (the net rename) and its ECO (run record cebalrai_roi route 11). The LEF is the same.
