@@ -76,6 +76,6 @@ power                    20.56 mW       20.88 mW
 IR drop VDD, VSS         0.055%, 0.042% 0.04%, 0.04%
 ======================== ============== ==============
 
-The survivor 109 is the writers' ``close_full`` without the clear term, since synthesis folds the writers' own clear onto ``sys_open``: records are then written during the clear. The bench kills it since 96b51a1, where the long core reset of ``reset_core`` is released among trailers sent alone (testbench manual), on a copy of the RTL with that change; the draw of sign-off has not been run on that bench at this point.
+The survivor 109 is the writers' ``close_full`` without the clear term, since synthesis folds the writers' own clear onto ``sys_open``: records are then written during the clear. Since 96b51a1 the long core reset of ``reset_core`` is released among trailers sent alone (testbench manual). ``signoff run signoff/roi_sector.toml --release -j 4`` at 9b258b3, with that bench and the same build, passes again (SIGNOFF PASS, 30 checks, record 18 of 18, the same figures), and its mutant draw has no survivor.
 
 The top was placed and routed on the first build of this partition, which differs from the signed-off one in its placement (the net rename) and its ECO (run record cebalrai_roi route 11). The LEF is the same.

@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers now also count the trailers passed since each layer's last written close record, the close-record FIFOs are cleared only by a start, and a ring clear drains them and hands the counts to the slot control before the ring opens, so a `clk_core` stop or reset of any length keeps the leads exact (commit 9c534dc, run record `runs/cebalrai_roi-bench-4.rst`). The bench passes every run on this RTL, with the two long stops of `clk_core` (`pll_loss`, `reset_core_hold`). The partition `roi_sector` was built again on it (route 11, run record `runs/roi_sector-route-11.rst`), synthesized as one for the first time, which keeps it within the utilization check (54.4%). Its `signoff run --record` at a074237 passed 28 checks with setup +0.041 ns and hold +0.035 ns; crossings failed there only on an entry pattern, mended in 68917a5, and the `--release` run on the final commit is described in that record. The top `cebalrai_roi` is being built again over that partition (route 11, `runs/cebalrai_roi-route-11.rst`): its route stage ended with 0 router violations and no global-route overflow, and its ECO stage was running when this commit was made. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the three slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers now also count the trailers passed since each layer's last written close record, the close-record FIFOs are cleared only by a start, and a ring clear drains them and hands the counts to the slot control before the ring opens, so a `clk_core` stop or reset of any length keeps the leads exact (commit 9c534dc, run record `runs/cebalrai_roi-bench-4.rst`). The bench passes every run on this RTL, with the two long stops of `clk_core` (`pll_loss`, `reset_core_hold`). The partition `roi_sector` was built again on it (route 11, run record `runs/roi_sector-route-11.rst`), synthesized as one for the first time, which keeps it within the utilization check (54.4%). It passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 9b258b3 with the final bench, and at c6bafc3), with setup +0.041 ns and hold +0.035 ns. `.ci/run` passes in a fresh clone at 9b258b3 with `NUM_CORES` = 6 and an empty `HOME`. The top `cebalrai_roi` is being built again over that partition (route 11, `runs/cebalrai_roi-route-11.rst`): its route stage ended with 0 router violations and no global-route overflow, and its ECO stage was running when this commit was made. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the three slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Ten have been made since:
 
@@ -35,10 +35,10 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 |---|---|---|---|
 | event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
-| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link, and `reset_core` with a core reset across events left out of the link a core reset at the end of a 240-event stall with the streams 178 events ahead, and a start (both resets together) in which the core takes the first event before the streams' first trailer | sign-off `bench`, `coverage`, `mutants`, commit bc2b07e |
+| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link; `reset_core` has a core reset at the end of a 240-event stall with the streams 178 events ahead, `rst_core_n` held for 538 trailers and released among trailers sent alone, and a start in which the core takes the first event before the streams' first trailer; `reset_cfg` loses `clk_pll` at full rate for 460 trailers and recovers | `make bench` in a fresh clone at 9b258b3 |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition (100% of the control draw), 93.3% at the top (90% of the control draw); the top's survivors 3, 13, 95 and 98 are argued equivalent in the testbench manual | sign-off `mutants`, commit bc2b07e |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared) and with `--record` (29 checks) | route 10 (`runs/roi_sector-route-10.rst`), commits 9b3abe9 and 449d499 |
+| mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition (100% of the control draw), 93.3% at the top (90% of the control draw); the top's survivors 5, 14, 94 and 97 are argued equivalent in the testbench manual | `make bench` in a fresh clone at 9b258b3 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared), and with `--record` (28 checks) before a crossing entry was mended | route 11 (`runs/roi_sector-route-11.rst`), commits 9b258b3 and c6bafc3 (`--release`), a074237 (`--record`) |
 | partition setup, slow corner, 115 MHz | slack at least 0 | +0.041 ns (sign-off, extracted) | route 11, `--record` at a074237 |
 | partition hold, all corners | slack at least 0 | +0.035 ns worst (sign-off) | route 11, `--record` at a074237 |
 | partition DRC and LVS (kit decks) | no error | pass, pass | route 11, `--record` at a074237 |
@@ -71,7 +71,7 @@ These were found by tests, probes or reasoning and are not closed:
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
-- Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 3 (`occupied` never reset) and 13, and 95 and 98 while `scan_mode` is low. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
+- Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 5 (`occupied` never reset) and 14, and 94 and 97 while `scan_mode` is low. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
 - The slot control's lead, added for the long readout stall, and the writers' trailer counts with their hand-over cost about 27,000 um2 of placed cells in each partition. Synthesized unit by unit, as up to route 10, the current RTL places at 56.0% utilization, over the 2 points that the floorplan check allows around the plan's 53%. The partition is therefore synthesized as one, with only the wrappers kept as modules, and places at 54.4% (run record roi_sector route 11). The outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall or a `clk_core` stop of more than about 112 events (plan, section Slot ring).
 - The writers' trailer counts reach the slot control only in the hand-over of a ring clear, that is after a reset. A `clk_core` pause without a reset (a rate switch, or a `clk_pll` that comes back by itself instead of the recovery that the integration manual gives) loses the records of the trailers that fill the close-record FIFO during it, and the first record after it counts them by its tag step, which is right only below 256 trailers. A rate switch pauses for at most four periods of each source. A `clk_pll` that stops at full rate and comes back without the resets after 256 trailers or more is not covered, and no bench run tries it.
