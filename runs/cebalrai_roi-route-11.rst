@@ -13,7 +13,22 @@ placement                         15:46
 clock tree                        15:48
 global route                      15:57                 0 overflow, 5.34 m of wire, 37,163 nets
 detailed route                    17:12                 0 violations after 14 iterations (1 h 16 min)
-ECO, first pass                   running at 18:00      see below
+ECO, first pass                   running at 19:10      see below
 ================================= ===================== ========================================
 
 The ECO's first pass read setup -0.39 ns and hold -0.05 ns on the route database (nominal extraction), resized 38 cells and left 12 endpoints short of its margin. It changed 319 cells and removed the wires of 112 nets, and its detailed route ended with 0 violations after 12 iterations. Its antenna round found 130 violations and inserted 148 diodes, and no net was left across a partition.
+
+The first antenna round's detailed route reached 0 violations at its sixth iteration, after about 35 minutes on the fourth and fifth, most of that on one thread. The second round found 8 antenna violations and inserted 19 diodes, and its detailed route was at its second iteration (133 violations) at 19:10.
+
+``make report-cebalrai_roi REPORT_STAGE=route`` on the route database (estimated parasitics, not extracted) gives the picture ``runs/cebalrai_roi_route.png`` and these figures:
+
+.. code-block:: text
+
+   cells                       37762
+   flops                        5445
+   cell area                     711005 um2
+   setup slack slow           -1.098 ns, total -6.230 ns
+   hold slack slow             0.259 ns, total 0.000 ns
+   hold slack fast             0.040 ns, total 0.000 ns
+
+Not run on this build: the ECO's second pass, antenna pass and closing pass, the finish, the abstract, the top's sign-off and the project's checks on its netlists.

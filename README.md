@@ -25,7 +25,7 @@ The partition and the top of release 1.0 were made from the RTL of 114aa84 by `m
 
 ![routed top of release 1.0 (route 8): four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
 
-![top of the current RTL after its route stage (route 9)](runs/cebalrai_roi_route.png)
+![top of the current RTL after its route stage (route 11)](runs/cebalrai_roi_route.png)
 
 ## Targets and results
 
