@@ -79,3 +79,5 @@ IR drop VDD, VSS         0.055%, 0.042% 0.04%, 0.04%
 The survivor 109 is the writers' ``close_full`` without the clear term, since synthesis folds the writers' own clear onto ``sys_open``: records are then written during the clear. Since 96b51a1 the long core reset of ``reset_core`` is released among trailers sent alone (testbench manual). ``signoff run signoff/roi_sector.toml --release -j 4`` at 9b258b3, with that bench and the same build, passes again (SIGNOFF PASS, 30 checks, record 18 of 18, the same figures), and its mutant draw has no survivor.
 
 The top was placed and routed on the first build of this partition, which differs from the signed-off one in its placement (the net rename) and its ECO (run record cebalrai_roi route 11). The LEF is the same.
+
+The stricter antenna probe of the sign-off command's notes on closing (the kit's deck with no credit for a driver's diffusion), run with KLayout on this GDS, marks two gates of one net at (372.98, 958.2 to 960.8), inside the SRAM ``u_bank_a0/u_ram``, at a cumulative ratio of 268 against 200 (Metal2 92, Metal4 156, no diode). Route 10 had none and route 9 had two such gates in the same SRAM. Sign-off's ``antenna`` and the kit's deck in ``drc`` pass.
