@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers now also count the trailers passed since each layer's last written close record, the close-record FIFOs are cleared only by a start, and a ring clear drains them and hands the counts to the slot control before the ring opens, so a `clk_core` stop or reset of any length keeps the leads exact (commit 9c534dc, run record `runs/cebalrai_roi-bench-4.rst`). The bench passes every run on this RTL, with the two long stops of `clk_core` (`pll_loss`, `reset_core_hold`). The partition `roi_sector` was built again on it (route 11, run record `runs/roi_sector-route-11.rst`), synthesized as one for the first time, which keeps it within the utilization check (54.4%). It passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 9b258b3 with the final bench, and at c6bafc3), with setup +0.041 ns and hold +0.035 ns. `.ci/run` passes in a fresh clone at 9b258b3 with `NUM_CORES` = 6 and an empty `HOME`. The top `cebalrai_roi` is being built again over that partition (route 11, `runs/cebalrai_roi-route-11.rst`): its route stage ended with 0 router violations and no global-route overflow, and its ECO stage was running when this commit was made. The antenna pass, closing pass, finish and the top's sign-off have not run on this build. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the three slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers now also count the trailers passed since each layer's last written close record, the close-record FIFOs are cleared only by a start, and a ring clear drains them and hands the counts to the slot control before the ring opens, so a `clk_core` stop or reset of any length keeps the leads exact (commit 9c534dc, run record `runs/cebalrai_roi-bench-4.rst`). The bench passes every run on this RTL, with the two long stops of `clk_core` (`pll_loss`, `reset_core_hold`). The partition `roi_sector` was built again on it (route 11, run record `runs/roi_sector-route-11.rst`), synthesized as one for the first time, which keeps it within the utilization check (54.4%). It passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 9b258b3 with the final bench, and at c6bafc3), with setup +0.041 ns and hold +0.035 ns. `.ci/run` passes in a fresh clone at 9b258b3 with `NUM_CORES` = 6 and an empty `HOME`. The top `cebalrai_roi` is being built again over that partition (route 11, `runs/cebalrai_roi-route-11.rst`): its route stage ended with 0 router violations and no global-route overflow, and its ECO's first pass with 0 router and antenna violations. The second pass, which read setup -0.53 ns with sign-off's scaled capacitance, was routing when the build was stopped at this commit. The rest of the ECO stage, the finish and the top's sign-off have not run on this build, which lies in a build folder of its own (the run record gives it). Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the three slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Ten have been made since:
 
