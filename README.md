@@ -105,7 +105,7 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make model` | the protocol models (rumur), outside CI |
 | `make finish-cebalrai_roi` | the top to GDS, after the partition's views |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks; with `-j2` the partition's sign-off runs while the top is built. A level counts as passed only when the command's last line is SIGNOFF PASS (`build/signoff-verdict`) |
-| `make check-slot-ctl` | the slot control alone against a reference with unbounded event numbers over 16 seeds (streams thousands of events ahead, lost records, skipped events, a ring clear and a core reset), and a copy with the writers' hold moved to 240 events, which must fail |
+| `make check-slot-ctl` | the slot control alone against a reference with unbounded event numbers over 16 seeds (streams thousands of events ahead, lost records, skipped events, ring clears with drained records and handed-over trailer counts, core stops of up to 2,000 trailers), and a copy with the writers' hold moved to 240 events, which must fail |
 | `make check-verdict` | that verdict reader on written last lines of the command, of which only SIGNOFF PASS may give PASS |
 | `make release` | `make signoff` with the sign-off command's release bars (`signoff run --release`) |
 | `make handoff` | GDS, LEF, netlist, SPEF by corner, SDC by mode, Liberty by mode and corner, and the pin table of each level, in `build/handoff` |
@@ -115,6 +115,8 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make check-kit-views` | flat timing, clock duty and the rate switch again on the kit's own standard-cell views (revision 0.1.4); every other check, the hand-off models and sign-off read the copy in the flow's platform folder (revision 0.1.3), and `CELL_VIEWS=kit` moves a check or the hand-off models to the kit's |
 
 `NUM_CORES` (default 8) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. In the scripted stages after routing (ECO, antenna pass, closing pass), a step whose output was finished on the same inputs is not run again, so a stage that was stopped restarts at its first unfinished step. Build results go to `build/`.
+
+`flow/roi_sector/archive/route10_eco_edits.tcl` holds the partition ECO's edits by instance name of the route 10 netlist. They run in that build, at commit fcdea9c, and neither the flow nor CI runs them now.
 
 The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the slot control's unit test, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
 
