@@ -13,6 +13,11 @@ lint_off -rule SPECIFYIGN -file "*/libs.ref/sg13g2_stdcell/verilog/*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cebalrai_roi.sv" -match "*'scan_in'[9:8]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/roi_sector.sv" -match "*'scan_in'*"
 
+// unused outputs
+// The track buffer does not use the write side's view of its FIFO, which the close-record buffers use.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/roi_trk_in.sv" -match "*'empty'*"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/roi_trk_in.sv" -match "*'read_seen'*"
+
 // reserved and replaced fields
 // Bit 0 of a window beat is reserved in both beats.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/roi_sector.sv" -match "*'win_data'[0]*"

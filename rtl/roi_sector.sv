@@ -75,28 +75,25 @@ module roi_sector
   // slot ring reset handshake
   // After its own reset each side keeps its ready flop low until a low has come back from the other
   // side, which has then cleared its half of the ring. The pointer synchronizers alone miss a reset
-  // that starts and ends while clk_core is paused. Once the core is ready again, the writers hand it
-  // their counts of lost close records, held until the core has applied them and chosen the release
-  // pointers, and only then does the core open the ring to the writers.
-  logic sys_ring_ready;
-  logic core_ring_ready;
-  logic sys_ready_synced;
-  logic core_ready_synced;
-  logic core_acknowledged;
-  logic sys_ring_clear;
-  logic core_ring_clear;
-  logic core_low_seen;
-  logic sys_handed;
-  logic sys_handed_synced;
-  logic sys_open;
-  logic core_open;
-  logic core_open_synced;
-  logic handover;
-  logic handover_done;
-  logic [3:0] opening;
+  // that starts and ends while clk_core is paused. The writers also drop their ready while a layer has
+  // trailers whose close records could not be written, until the slot control has read their count, so
+  // that a clk_core stop across a full close-record buffer clears the rings as a reset does and the
+  // release pointers are chosen from the counted leads. The writers leave their clear one cycle after
+  // the core's ready comes through, by which time the pointers chosen before it have settled at them.
+  logic       sys_ring_ready;
+  logic       core_ring_ready;
+  logic       sys_ready_synced;
+  logic       core_ready_synced;
+  logic       core_acknowledged;
+  logic       sys_open;
+  logic       sys_ring_clear;
+  logic       core_ring_clear;
+  logic [1:0] counting;
 
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
+      sys_ring_ready <= 1'b0;
+    end else if (|counting) begin
       sys_ring_ready <= 1'b0;
     end else if (!core_ready_synced) begin
       sys_ring_ready <= 1'b1;
@@ -128,37 +125,13 @@ module roi_sector
     .data_out(core_ready_synced)
   );
 
-  roi_sync u_core_open (
-    .clk(clk_sys),
-    .rst_n(sys_rst_n),
-    .data_in(core_open),
-    .data_out(core_open_synced)
-  );
-
-  // The counts are handed over only when the core's ready rises after a low, since the two flags of the
-  // core can be seen to fall in either order.
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      core_low_seen <= 1'b1;
-      sys_handed <= 1'b0;
       sys_open <= 1'b0;
     end else begin
-      if (!core_ready_synced) begin
-        core_low_seen <= 1'b1;
-      end else if (core_open_synced) begin
-        core_low_seen <= 1'b0;
-      end
-      sys_handed <= sys_ring_ready & core_ready_synced & ~core_open_synced & (sys_handed | core_low_seen);
-      sys_open <= sys_ring_ready & core_ready_synced & core_open_synced;
+      sys_open <= sys_ring_ready & core_ready_synced;
     end
   end
-
-  roi_sync u_sys_handed (
-    .clk(clk_core),
-    .rst_n(core_rst_n),
-    .data_in(sys_handed),
-    .data_out(sys_handed_synced)
-  );
 
   roi_sync #(
     .RESET_VALUE(1'b1)
@@ -169,25 +142,8 @@ module roi_sector
     .data_out(core_acknowledged)
   );
 
-  // The counts are applied once the records written before the clear have been drained. The release
-  // pointers are chosen two cycles later from the new leads, and the ring opens two cycles after that, so
-  // that the pointers have settled at the writers before they leave their clear.
-  assign handover = core_ring_ready & sys_handed_synced & ~handover_done & ~|record_pending;
-
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      handover_done <= 1'b0;
-      opening <= '0;
-      core_open <= 1'b0;
-    end else begin
-      handover_done <= core_ring_ready & (handover_done | handover);
-      opening <= {opening[2:0], handover};
-      core_open <= core_ring_ready & (core_open | opening[3]);
-    end
-  end
-
   assign sys_ring_clear = ~sys_open;
-  assign core_ring_clear = ~(core_open & core_acknowledged & sys_ready_synced);
+  assign core_ring_clear = ~(core_ring_ready & core_acknowledged & sys_ready_synced);
 
   // core port registers
   logic        win_valid_q;
@@ -221,7 +177,7 @@ module roi_sector
   logic [1:0][8:0]                       close_data;
   logic [1:0]                            close_full;
   logic [1:0]                            record_valid;
-  logic [1:0][8:0]                       record_data;
+  logic [1:0][9:0]                       record_data;
   logic [1:0][3:0]                       release_gray;
 
   roi_hit_writer u_writer_a (
@@ -263,48 +219,79 @@ module roi_sector
   );
 
   // close records, tag and outcome of each event
-  // The buffers are cleared only by a start. Records are written only outside the writers' clear, and
-  // those written before a clear are drained into the leads before the hand-over, so that with the lost
-  // counts every trailer reaches the slot control.
-  logic [1:0]       fifo_full;
-  logic [1:0]       close_write;
-  logic [1:0]       record_pending;
-  logic             record_ready;
+  // The buffers are cleared only by a start. A trailer that finds its buffer full has no record written
+  // and is counted in lost. The count goes to the core in a register beside the buffer, with the flag of
+  // the next record written, which waits for the next trailer with the buffer empty, so that the slot
+  // control has taken every record before it and the register is free. The count stays in the register
+  // until the record has been read. Records are written during the writers' clear as well, without a
+  // slot, so every trailer reaches the slot control.
+  logic [1:0]                 fifo_full;
+  logic [1:0]                 fifo_empty;
+  logic [1:0][3:0]            read_seen;
+  logic [1:0]                 close_write;
+  logic [1:0]                 count_write;
+  logic [1:0][9:0]            fifo_data;
+  logic [1:0]                 record_pending;
+  logic [1:0]                 record_ready;
   logic [1:0][LEAD_WIDTH-1:0] lost;
-
-  assign record_ready = ~(core_ring_clear & handover_done);
+  logic [1:0][LEAD_WIDTH-1:0] close_count;
+  logic [1:0]                 count_sent;
+  logic [1:0][3:0]            count_seen;
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_close
-    assign close_full[layer] = fifo_full[layer] | sys_ring_clear;
-    assign close_write[layer] = close_valid[layer] & ~close_full[layer];
-    assign record_valid[layer] = record_pending[layer] & record_ready;
+    logic lost_none;
+
+    assign lost_none = lost[layer] == '0;
+    assign count_write[layer] = close_valid[layer] & ~lost_none & fifo_empty[layer];
+    assign close_write[layer] = count_write[layer] | (close_valid[layer] & lost_none & ~fifo_full[layer]);
+    assign close_full[layer] = lost_none ? fifo_full[layer] : ~fifo_empty[layer];
+    assign fifo_data[layer] = {~lost_none, close_data[layer]};
+    assign record_valid[layer] = record_pending[layer] & record_ready[layer];
+    assign counting[layer] = ~lost_none | count_sent[layer];
 
     roi_async_fifo #(
-      .WIDTH(9),
+      .WIDTH(10),
       .DEPTH(CLOSE_DEPTH)
     ) u_close (
       .write_clk(clk_sys),
       .write_rst_n(sys_start_rst_n),
       .write_clear(1'b0),
       .write_valid(close_write[layer]),
-      .write_data(close_data[layer]),
+      .write_data(fifo_data[layer]),
       .full(fifo_full[layer]),
+      .empty(fifo_empty[layer]),
+      .read_seen(read_seen[layer]),
       .read_clk(clk_core),
       .read_rst_n(start_rst_n),
       .read_clear(1'b0),
-      .read_ready(record_ready),
+      .read_ready(record_ready[layer]),
       .read_valid(record_pending[layer]),
       .read_data(record_data[layer])
     );
 
-    // trailers since the last written record, frozen while handed to the core
     always_ff @(posedge clk_sys or negedge sys_start_rst_n) begin
       if (!sys_start_rst_n) begin
         lost[layer] <= '0;
-      end else if (close_write[layer]) begin
-        lost[layer] <= '0;
-      end else if (close_valid[layer] && !sys_handed) begin
-        lost[layer] <= lost[layer] + 1'b1;
+        count_sent[layer] <= 1'b0;
+      end else begin
+        if (close_write[layer]) begin
+          lost[layer] <= '0;
+        end else if (close_valid[layer]) begin
+          lost[layer] <= lost[layer] + 1'b1;
+        end
+        // the flagged record has been read once the read pointer has moved on from where it stood
+        if (count_write[layer]) begin
+          count_sent[layer] <= 1'b1;
+        end else if (read_seen[layer] != count_seen[layer]) begin
+          count_sent[layer] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_sys) begin
+      if (count_write[layer]) begin
+        close_count[layer] <= lost[layer];
+        count_seen[layer] <= read_seen[layer];
       end
     end
   end
@@ -375,9 +362,9 @@ module roi_sector
     .ring_clear(core_ring_clear),
     .record_valid(record_valid),
     .record_data(record_data),
-    .lost(lost),
-    .count_apply(opening[0]),
-    .count_choose(opening[1]),
+    .record_ready(record_ready),
+    .close_count(close_count),
+    .choose(~sys_ready_synced),
     .take_valid(take_valid),
     .take_marker(take_marker),
     .take_tag(take_tag),

@@ -7,11 +7,10 @@ module roi_slot_ctl
   input  logic                              ring_clear,
 
   input  logic [1:0]                        record_valid,
-  input  logic [1:0][8:0]                   record_data,
-
-  input  logic [1:0][LEAD_WIDTH-1:0]        lost,
-  input  logic                              count_apply,
-  input  logic                              count_choose,
+  input  logic [1:0][9:0]                   record_data,
+  output logic [1:0]                        record_ready,
+  input  logic [1:0][LEAD_WIDTH-1:0]        close_count,
+  input  logic                              choose,
 
   input  logic                              take_valid,
   input  logic                              take_marker,
@@ -61,10 +60,10 @@ module roi_slot_ctl
   logic [READERS-1:0]         back_valid;
 
   // Whether a first take and a first record have been seen, and the leads, are cleared only by a start,
-  // in which clk_sys and clk_core are reset together. A reset of either domain alone keeps them. The
-  // records written before it are drained into the leads during the clear, and the writers' counts of
-  // trailers whose records were lost are added in the hand-over, so the leads stay exact however long
-  // clk_core was stopped.
+  // in which clk_sys and clk_core are reset together. A reset of either domain alone keeps them. Records
+  // are taken during a clear as well, and a record flagged by the writer brings the count of the trailers
+  // before it whose records could not be written, so the leads stay exact however long clk_core was
+  // stopped.
 
   // track side, the last event taken from the window queue
   always_ff @(posedge clk_core or negedge rst_start_n) begin
@@ -107,7 +106,11 @@ module roi_slot_ctl
     localparam int OTHER = 1 - layer;
 
     logic [7:0]        record_tag;
+    logic              record_flag;
+    logic [7:0]        residual;
     logic [8:0]        step_closed;
+    logic              count_add;
+    logic              count_added;
     logic              record_stored;
     logic [3:0]        released;
     logic [3:0]        published;
@@ -124,6 +127,7 @@ module roi_slot_ctl
     logic              release_ready;
     logic              release_slot;
 
+    assign record_flag = record_data[layer][9];
     assign record_tag = record_data[layer][8:1];
     assign record_stored = record_valid[layer] & record_data[layer][0];
 
@@ -149,8 +153,6 @@ module roi_slot_ctl
     always_ff @(posedge clk_core) begin
       if (record_valid[layer]) begin
         last_closed[layer] <= record_tag;
-      end else if (count_apply) begin
-        last_closed[layer] <= last_closed[layer] + lost[layer][7:0];
       end
     end
 
@@ -171,14 +173,29 @@ module roi_slot_ctl
     end
 
     // How far the layer has closed past the track side, in full width and one cycle late, so that
-    // its adder sees only registers. Each record moves it 1 to 256 events on, and the hand-over by the
-    // trailers lost since the last record. It starts from the two tags, taken within 128 events of each
-    // other, once both sides have one after a start.
+    // its adder sees only registers. Each record moves it on by its trailer and the trailers that the
+    // writers did not see in a clk_sys reset, 1 to 256 events from the tags, and a flagged record also
+    // by the count of trailers without a record before it, in the cycle after. The count stays in its
+    // register until the writer has seen the record read, so the next record waits that cycle. The
+    // lead starts from the two tags, taken within 128 events of each other, once both sides have one
+    // after a start.
+    assign residual = 8'(record_tag - last_closed[layer] - (record_flag ? close_count[layer][7:0] : 8'd0));
+
     always_ff @(posedge clk_core) begin
-      step_closed <= (record_valid[layer] && base_valid[layer])
-                   ? {record_tag == last_closed[layer], 8'(record_tag - last_closed[layer])}
-                   : 9'd0;
+      step_closed <= (record_valid[layer] && base_valid[layer]) ? {residual == 8'd0, residual} : 9'd0;
     end
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        count_add <= 1'b0;
+        count_added <= 1'b0;
+      end else begin
+        count_add <= record_valid[layer] & base_valid[layer] & record_flag;
+        count_added <= count_add;
+      end
+    end
+
+    assign record_ready[layer] = ~count_add;
 
     always_ff @(posedge clk_core or negedge rst_start_n) begin
       if (!rst_start_n) begin
@@ -192,7 +209,7 @@ module roi_slot_ctl
       if (!lead_valid[layer]) begin
         lead[layer] <= LEAD_WIDTH'(signed'(8'(last_closed[layer] - front)));
       end else begin
-        lead[layer] <= lead[layer] + (count_apply ? lost[layer] : LEAD_WIDTH'(step_closed)) - LEAD_WIDTH'(step_taken);
+        lead[layer] <= lead[layer] + (count_added ? close_count[layer] : LEAD_WIDTH'(step_closed)) - LEAD_WIDTH'(step_taken);
       end
     end
 
@@ -275,12 +292,13 @@ module roi_slot_ctl
     assign publish_next = published + 4'd1;
 
     // A clear that ends during a hold leaves the emptied ring full to the writer (pointer 8, Gray
-    // 1100). The value is chosen from the leads of the hand-over, before the writers leave their clear.
+    // 1100). The value follows the hold while the writers' ready is low, and is kept once it has come
+    // through, which is after the slot control has read every count that held it low.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         release_gray[layer] <= 4'd0;
       end else if (ring_clear) begin
-        if (count_choose) begin
+        if (choose) begin
           release_gray[layer] <= hold ? 4'b1100 : 4'b0000;
         end
       end else if (!hold && published != released) begin
