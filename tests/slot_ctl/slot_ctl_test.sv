@@ -6,7 +6,8 @@ module slot_ctl_test;
   logic rst_start_n = 0;
   logic ring_clear = 0;
   logic [1:0] record_valid = 0;
-  logic [1:0][8:0] record_data = 0;
+  logic [1:0][9:0] record_data = 0;
+  logic [1:0] record_ready;
   logic take_valid = 0;
   logic take_marker = 0;
   logic [7:0] take_tag = 0;
@@ -16,14 +17,13 @@ module slot_ctl_test;
   logic [READERS-1:0][1:0][SLOTS-1:0] match;
   logic [READERS-1:0][1:0] dropped;
   logic [1:0][3:0] release_gray;
-  logic [1:0][LEAD_WIDTH-1:0] lost = 0;
-  logic count_apply = 0;
-  logic count_choose = 0;
+  logic [1:0][LEAD_WIDTH-1:0] close_count = 'x;
+  logic choose = 0;
 
   roi_slot_ctl dut (
     .clk_core(clk), .rst_core_n(rst_n), .rst_start_n(rst_start_n), .ring_clear(ring_clear),
-    .record_valid(record_valid), .record_data(record_data),
-    .lost(lost), .count_apply(count_apply), .count_choose(count_choose),
+    .record_valid(record_valid), .record_data(record_data), .record_ready(record_ready),
+    .close_count(close_count), .choose(choose),
     .take_valid(take_valid), .take_marker(take_marker), .take_tag(take_tag),
     .dispatch(dispatch), .reader_busy(reader_busy), .reader_tag(reader_tag),
     .match(match), .dropped(dropped), .release_gray(release_gray)
@@ -64,6 +64,8 @@ module slot_ctl_test;
   bit clearing = 0;
   int skip_percent = 0;
   int drain_left[2];
+  int count_left[2];
+  int after_left[2];
 
   function automatic int gray2bin(logic [3:0] g);
     logic [3:0] b;
@@ -163,17 +165,42 @@ module slot_ctl_test;
       end
     end
 
-    // streams, and during a clear the records written before it
+    // streams, and during a clear the records written before it, the flagged record with the count of
+    // the trailers that found the buffer full, and records written during the clear, none with a slot
     record_valid = 0;
     for (int l = 0; l < 2; l++) begin
-      if (ring_clear && drain_left[l] > 0 && chance(50)) begin
-        longint e = stream_next[l];
-        stream_next[l]++;
-        drain_left[l]--;
-        record_valid[l] = 1;
-        record_data[l] = {8'(e), 1'($urandom_range(1))};
-        closed_upto[l] = e;
-        last_seen[l] = e;
+      if (!record_ready[l]) continue;
+      if (ring_clear && drain_left[l] > 0) begin
+        if (chance(50)) begin
+          longint e = stream_next[l];
+          stream_next[l]++;
+          drain_left[l]--;
+          record_valid[l] = 1;
+          record_data[l] = {1'b0, 8'(e), 1'($urandom_range(1))};
+          closed_upto[l] = e;
+          last_seen[l] = e;
+        end
+      end else if (ring_clear && count_left[l] > 0) begin
+        if (chance(30)) begin
+          longint e = stream_next[l] + count_left[l];
+          close_count[l] = LEAD_WIDTH'(count_left[l]);
+          stream_next[l] = e + 1;
+          count_left[l] = 0;
+          record_valid[l] = 1;
+          record_data[l] = {1'b1, 8'(e), 1'b0};
+          closed_upto[l] = e;
+          last_seen[l] = e;
+        end
+      end else if (ring_clear && after_left[l] > 0) begin
+        if (chance(20)) begin
+          longint e = stream_next[l];
+          stream_next[l]++;
+          after_left[l]--;
+          record_valid[l] = 1;
+          record_data[l] = {1'b0, 8'(e), 1'b0};
+          closed_upto[l] = e;
+          last_seen[l] = e;
+        end
       end
       if (!ring_clear && chance(p_stream) && stream_next[l] < take_next + stream_ahead) begin
         longint e = stream_next[l];
@@ -182,7 +209,7 @@ module slot_ctl_test;
         stream_next[l]++;
         if (!lose) begin
           record_valid[l] = 1;
-          record_data[l] = {8'(e), room};
+          record_data[l] = {1'b0, 8'(e), room};
           closed_upto[l] = e;
           last_seen[l] = e;
           if (room) begin
@@ -289,36 +316,28 @@ module slot_ctl_test;
     clear_ring(passed);
   endtask
 
-  // A ring clear as the partition runs it. The records written before it are drained, then the writers
-  // hand over how many trailers they passed since the last written record, the release pointers are
-  // chosen, and the ring opens.
+  // A ring clear as the partition runs it. The records written before it are drained. Trailers past a
+  // full buffer come as one flagged record with their count, and a few records may follow during the
+  // clear. The release pointers follow the hold until the writers' ready comes through, which is after
+  // the last count has been read, and the ring opens a few cycles later.
   task automatic clear_ring(int passed);
-    int drained[2];
     ring_clear = 1;
     clearing = 1;
+    choose = 1;
     for (int l = 0; l < 2; l++) begin
       wfill[l] = 0;
       wrel[l] = 0;
       wpub[l] = 0;
       drain_left[l] = (passed < 8) ? $urandom_range(passed) : $urandom_range(8);
-      drained[l] = drain_left[l];
+      count_left[l] = passed - drain_left[l];
+      after_left[l] = $urandom_range(3);
     end
-    while (drain_left[0] > 0 || drain_left[1] > 0) step();
-    run(2 + $urandom_range(3));
-    for (int l = 0; l < 2; l++) begin
-      int rest = passed - drained[l];
-      lost[l] = LEAD_WIDTH'(stream_next[l] - closed_upto[l] - 1 + rest);
-      stream_next[l] += rest;
-      closed_upto[l] = stream_next[l] - 1;
-      last_seen[l] = stream_next[l] - 1;
-    end
-    count_apply = 1;
-    run(1);
-    count_apply = 0;
-    lost = 'x;
-    count_choose = 1;
-    run(1);
-    count_choose = 0;
+    while (drain_left[0] > 0 || drain_left[1] > 0 || count_left[0] > 0 || count_left[1] > 0) step();
+    run(4 + $urandom_range(3));
+    close_count = 'x;
+    choose = 0;
+    run(1 + $urandom_range(2));
+    while (after_left[0] > 0 || after_left[1] > 0) step();
     run(2);
     for (int l = 0; l < 2; l++) wpub[l] = (gray2bin(release_gray[l]) == 8) ? -8 : 0;
     ring_clear = 0;
@@ -380,6 +399,14 @@ module slot_ctl_test;
     for (int l = 0; l < 2; l++) stream_next[l] += 20;
     run(5000);
     $display("after ring clear: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
+
+    // clk_core stopped across a full buffer without a reset: the writers clear the ring for the count
+    streams_ahead($urandom_range(20, 90));
+    clear_ring($urandom_range(300, 2000));
+    p_take = 0; p_stream = 100;
+    run(300);
+    catch_up();
+    $display("after core stop without reset: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
 
     // clk_core reset with the streams past the tag half range, then several hundred events ahead
     streams_ahead($urandom_range(130, 250));
