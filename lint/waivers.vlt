@@ -14,9 +14,8 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/cebalrai_roi.sv" -match "*'scan_in'[9:8]
 lint_off -rule UNUSEDSIGNAL -file "*rtl/roi_sector.sv" -match "*'scan_in'*"
 
 // unused outputs
-// The track buffer does not use the write side's view of its FIFO, which the close-record buffers use.
+// The track buffer does not use the write side's empty flag, which the close-record buffers use.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/roi_trk_in.sv" -match "*'empty'*"
-lint_off -rule PINCONNECTEMPTY -file "*rtl/roi_trk_in.sv" -match "*'read_seen'*"
 
 // reserved and replaced fields
 // Bit 0 of a window beat is reserved in both beats.

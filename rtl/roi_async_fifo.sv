@@ -10,7 +10,6 @@ module roi_async_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
   output logic             empty,
-  output logic [$clog2(DEPTH):0] read_seen,
 
   input  logic             read_clk,
   input  logic             read_rst_n,
@@ -51,9 +50,8 @@ module roi_async_fifo #(
   assign full = write_clear | (write_gray == {~read_gray_synced[ADDR:ADDR-1], read_gray_synced[ADDR-2:0]});
   assign write_take = write_valid & ~full;
 
-  // the write side's view: every entry written has been read, and the read pointer as it has come through
+  // the write side's view, every entry written has been read
   assign empty = write_gray == read_gray_synced;
-  assign read_seen = read_gray_synced;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin

@@ -177,6 +177,7 @@ module roi_sector
   logic [1:0][8:0]                       close_data;
   logic [1:0]                            close_full;
   logic [1:0]                            record_valid;
+  logic                                  record_ready;
   logic [1:0][9:0]                       record_data;
   logic [1:0][3:0]                       release_gray;
 
@@ -220,34 +221,46 @@ module roi_sector
 
   // close records, tag and outcome of each event
   // The buffers are cleared only by a start. A trailer that finds its buffer full has no record written
-  // and is counted in lost. The count goes to the core in a register beside the buffer, with the flag of
-  // the next record written, which waits for the next trailer with the buffer empty, so that the slot
-  // control has taken every record before it and the register is free. The count stays in the register
-  // until the record has been read. Records are written during the writers' clear as well, without a
-  // slot, so every trailer reaches the slot control.
+  // and is counted in lost. Once the buffer is empty again, the count goes to the core as a group of
+  // flagged entries, one byte of it each from the lowest up to its highest nonzero byte, the last entry
+  // marked. Each entry takes its byte out of the count, so trailers that pass during the group stay
+  // counted. Records wait until the group has been read, and records are written during the writers'
+  // clear as well, without a slot, so every trailer reaches the slot control.
   logic [1:0]                 fifo_full;
   logic [1:0]                 fifo_empty;
-  logic [1:0][3:0]            read_seen;
   logic [1:0]                 close_write;
-  logic [1:0]                 count_write;
   logic [1:0][9:0]            fifo_data;
-  logic [1:0]                 record_pending;
-  logic [1:0]                 record_ready;
   logic [1:0][LEAD_WIDTH-1:0] lost;
-  logic [1:0][LEAD_WIDTH-1:0] close_count;
+  logic [1:0]                 count_sending;
+  logic [1:0][1:0]            count_byte;
   logic [1:0]                 count_sent;
-  logic [1:0][3:0]            count_seen;
+
+  assign record_ready = 1'b1;
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_close
-    logic lost_none;
+    logic                  lost_none;
+    logic                  record_open;
+    logic                  record_write;
+    logic                  count_write;
+    logic [1:0]            byte_index;
+    logic [7:0]            byte_value;
+    logic                  byte_last;
+    logic [LEAD_WIDTH-1:0] byte_mask;
+    logic [LEAD_WIDTH-1:0] above_mask;
 
     assign lost_none = lost[layer] == '0;
-    assign count_write[layer] = close_valid[layer] & ~lost_none & fifo_empty[layer];
-    assign close_write[layer] = count_write[layer] | (close_valid[layer] & lost_none & ~fifo_full[layer]);
-    assign close_full[layer] = lost_none ? fifo_full[layer] : ~fifo_empty[layer];
-    assign fifo_data[layer] = {~lost_none, close_data[layer]};
-    assign record_valid[layer] = record_pending[layer] & record_ready[layer];
-    assign counting[layer] = ~lost_none | count_sent[layer];
+    assign record_open = lost_none & ~count_sending[layer] & ~count_sent[layer];
+    assign record_write = close_valid[layer] & record_open & ~fifo_full[layer];
+    assign count_write = count_sending[layer] | (~lost_none & ~count_sent[layer] & fifo_empty[layer]);
+    assign close_write[layer] = record_write | count_write;
+    assign close_full[layer] = ~(record_open & ~fifo_full[layer]);
+
+    assign byte_index = count_sending[layer] ? count_byte[layer] : 2'd0;
+    assign byte_value = 8'(lost[layer] >> {byte_index, 3'd0});
+    assign byte_mask = LEAD_WIDTH'(8'hff) << {byte_index, 3'd0};
+    assign above_mask = LEAD_WIDTH'({LEAD_WIDTH{1'b1}}) << {3'(byte_index) + 3'd1, 3'd0};
+    assign byte_last = (lost[layer] & above_mask) == '0;
+    assign fifo_data[layer] = count_write ? {1'b1, byte_value, byte_last} : {1'b0, close_data[layer]};
 
     roi_async_fifo #(
       .WIDTH(10),
@@ -260,40 +273,41 @@ module roi_sector
       .write_data(fifo_data[layer]),
       .full(fifo_full[layer]),
       .empty(fifo_empty[layer]),
-      .read_seen(read_seen[layer]),
       .read_clk(clk_core),
       .read_rst_n(start_rst_n),
       .read_clear(1'b0),
-      .read_ready(record_ready[layer]),
-      .read_valid(record_pending[layer]),
+      .read_ready(record_ready),
+      .read_valid(record_valid[layer]),
       .read_data(record_data[layer])
     );
 
+    // A group starts only with an empty buffer, so its four entries at most always find room. Its
+    // trailers add to the lowest byte, which the group has already taken and which cannot carry.
     always_ff @(posedge clk_sys or negedge sys_start_rst_n) begin
       if (!sys_start_rst_n) begin
         lost[layer] <= '0;
+        count_sending[layer] <= 1'b0;
+        count_byte[layer] <= 2'd0;
         count_sent[layer] <= 1'b0;
       end else begin
-        if (close_write[layer]) begin
-          lost[layer] <= '0;
-        end else if (close_valid[layer]) begin
+        if (count_write) begin
+          lost[layer] <= (lost[layer] & ~byte_mask) + LEAD_WIDTH'(close_valid[layer]);
+        end else if (close_valid[layer] && !record_write) begin
           lost[layer] <= lost[layer] + 1'b1;
         end
-        // the flagged record has been read once the read pointer has moved on from where it stood
-        if (count_write[layer]) begin
+        if (count_write) begin
+          count_sending[layer] <= ~byte_last;
+          count_byte[layer] <= byte_index + 2'd1;
+        end
+        if (count_write && byte_last) begin
           count_sent[layer] <= 1'b1;
-        end else if (read_seen[layer] != count_seen[layer]) begin
+        end else if (fifo_empty[layer]) begin
           count_sent[layer] <= 1'b0;
         end
       end
     end
 
-    always_ff @(posedge clk_sys) begin
-      if (count_write[layer]) begin
-        close_count[layer] <= lost[layer];
-        count_seen[layer] <= read_seen[layer];
-      end
-    end
+    assign counting[layer] = ~lost_none | count_sending[layer] | count_sent[layer];
   end
 
   // banks
@@ -362,8 +376,6 @@ module roi_sector
     .ring_clear(core_ring_clear),
     .record_valid(record_valid),
     .record_data(record_data),
-    .record_ready(record_ready),
-    .close_count(close_count),
     .choose(~sys_ready_synced),
     .take_valid(take_valid),
     .take_marker(take_marker),

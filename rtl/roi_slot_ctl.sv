@@ -8,8 +8,6 @@ module roi_slot_ctl
 
   input  logic [1:0]                        record_valid,
   input  logic [1:0][9:0]                   record_data,
-  output logic [1:0]                        record_ready,
-  input  logic [1:0][LEAD_WIDTH-1:0]        close_count,
   input  logic                              choose,
 
   input  logic                              take_valid,
@@ -61,9 +59,8 @@ module roi_slot_ctl
 
   // Whether a first take and a first record have been seen, and the leads, are cleared only by a start,
   // in which clk_sys and clk_core are reset together. A reset of either domain alone keeps them. Records
-  // are taken during a clear as well, and a record flagged by the writer brings the count of the trailers
-  // before it whose records could not be written, so the leads stay exact however long clk_core was
-  // stopped.
+  // are taken during a clear as well, and flagged entries bring the writers' counts of the trailers whose
+  // records could not be written, so the leads stay exact however long clk_core was stopped.
 
   // track side, the last event taken from the window queue
   always_ff @(posedge clk_core or negedge rst_start_n) begin
@@ -106,11 +103,13 @@ module roi_slot_ctl
     localparam int OTHER = 1 - layer;
 
     logic [7:0]        record_tag;
-    logic              record_flag;
-    logic [7:0]        residual;
+    logic              record_count;
+    logic              record_closed;
     logic [8:0]        step_closed;
-    logic              count_add;
-    logic              count_added;
+    logic              step_count;
+    logic [1:0]        count_byte;
+    logic [1:0]        step_byte;
+    lead_t             step;
     logic              record_stored;
     logic [3:0]        released;
     logic [3:0]        published;
@@ -127,9 +126,10 @@ module roi_slot_ctl
     logic              release_ready;
     logic              release_slot;
 
-    assign record_flag = record_data[layer][9];
+    assign record_count = record_data[layer][9];
     assign record_tag = record_data[layer][8:1];
-    assign record_stored = record_valid[layer] & record_data[layer][0];
+    assign record_closed = record_valid[layer] & ~record_count;
+    assign record_stored = record_closed & record_data[layer][0];
 
     // close records
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -145,14 +145,25 @@ module roi_slot_ctl
     always_ff @(posedge clk_core or negedge rst_start_n) begin
       if (!rst_start_n) begin
         base_valid[layer] <= 1'b0;
-      end else if (record_valid[layer]) begin
+      end else if (record_closed) begin
         base_valid[layer] <= 1'b1;
       end
     end
 
+    // the byte of the count that the next flagged entry carries, lowest first
+    always_ff @(posedge clk_core or negedge rst_start_n) begin
+      if (!rst_start_n) begin
+        count_byte <= 2'd0;
+      end else if (record_valid[layer] && record_count) begin
+        count_byte <= record_data[layer][0] ? 2'd0 : count_byte + 2'd1;
+      end
+    end
+
     always_ff @(posedge clk_core) begin
-      if (record_valid[layer]) begin
+      if (record_closed) begin
         last_closed[layer] <= record_tag;
+      end else if (record_valid[layer] && count_byte == 2'd0) begin
+        last_closed[layer] <= last_closed[layer] + record_tag;
       end
     end
 
@@ -173,29 +184,22 @@ module roi_slot_ctl
     end
 
     // How far the layer has closed past the track side, in full width and one cycle late, so that
-    // its adder sees only registers. Each record moves it on by its trailer and the trailers that the
-    // writers did not see in a clk_sys reset, 1 to 256 events from the tags, and a flagged record also
-    // by the count of trailers without a record before it, in the cycle after. The count stays in its
-    // register until the writer has seen the record read, so the next record waits that cycle. The
-    // lead starts from the two tags, taken within 128 events of each other, once both sides have one
-    // after a start.
-    assign residual = 8'(record_tag - last_closed[layer] - (record_flag ? close_count[layer][7:0] : 8'd0));
-
+    // its adder sees only registers. Each record moves it 1 to 256 events on, its own trailer and those
+    // that the writer missed while its clk_sys logic was in reset, and each flagged entry by its byte of
+    // the count of trailers without a record. It starts from the two tags, taken within 128 events of
+    // each other, once both sides have one after a start.
     always_ff @(posedge clk_core) begin
-      step_closed <= (record_valid[layer] && base_valid[layer]) ? {residual == 8'd0, residual} : 9'd0;
-    end
-
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        count_add <= 1'b0;
-        count_added <= 1'b0;
+      step_count <= record_valid[layer] & record_count;
+      step_byte <= count_byte;
+      if (record_valid[layer] && base_valid[layer]) begin
+        step_closed <= record_count ? {1'b0, record_tag}
+                                    : {record_tag == last_closed[layer], 8'(record_tag - last_closed[layer])};
       end else begin
-        count_add <= record_valid[layer] & base_valid[layer] & record_flag;
-        count_added <= count_add;
+        step_closed <= 9'd0;
       end
     end
 
-    assign record_ready[layer] = ~count_add;
+    assign step = step_count ? LEAD_WIDTH'(step_closed[7:0]) << {step_byte, 3'd0} : LEAD_WIDTH'(step_closed);
 
     always_ff @(posedge clk_core or negedge rst_start_n) begin
       if (!rst_start_n) begin
@@ -209,7 +213,7 @@ module roi_slot_ctl
       if (!lead_valid[layer]) begin
         lead[layer] <= LEAD_WIDTH'(signed'(8'(last_closed[layer] - front)));
       end else begin
-        lead[layer] <= lead[layer] + (count_added ? close_count[layer] : LEAD_WIDTH'(step_closed)) - LEAD_WIDTH'(step_taken);
+        lead[layer] <= lead[layer] + step - LEAD_WIDTH'(step_taken);
       end
     end
 

@@ -160,7 +160,6 @@ module roi_trk_in
     .write_data(port_word[port_read_index]),
     .full(fifo_full),
     .empty(),
-    .read_seen(),
     .read_clk(clk_core),
     .read_rst_n(core_rst_n),
     .read_clear(core_clear),

@@ -107,13 +107,8 @@ reason = "Count table, read on clk_core only for slots whose close record has ar
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sys_ring_ready*", "core_ring_ready*", "sys_handed*", "core_open*", "sys_open*"]
-reason = "The slot rings' reset handshake: each side's ready flip-flop into a roi_sync on the other side (u_sys_state, u_core_state), the writers' hand-over flag into the core (u_sys_handed), the core's open flag into the writers (u_core_open), and the writers' open flag back into the core (u_core_ack) as its acknowledge. Each side clears its half of the crossings synchronously while the handshake is incomplete."
-
-[[crossing]]
-scheme = "qualified"
-from = ["*lost*"]
-reason = "Counts of the trailers passed since each layer's last written close record. The writers freeze them before they raise the hand-over flag, and hold them until they see the core open the ring. The slot control reads them only in the cycle after the hand-over flag has come through u_sys_handed."
+from = ["sys_ring_ready*", "core_ring_ready*", "sys_open*"]
+reason = "The slot rings' reset handshake: each side's ready flip-flop into a roi_sync on the other side (u_sys_state, u_core_state), and the writers' open flag back into the core (u_core_ack) as its acknowledge. Each side clears its half of the crossings synchronously while the handshake is incomplete."
 
 # chain ends outside shift mode
 [[crossing]]

@@ -7,7 +7,6 @@ module slot_ctl_test;
   logic ring_clear = 0;
   logic [1:0] record_valid = 0;
   logic [1:0][9:0] record_data = 0;
-  logic [1:0] record_ready;
   logic take_valid = 0;
   logic take_marker = 0;
   logic [7:0] take_tag = 0;
@@ -17,13 +16,11 @@ module slot_ctl_test;
   logic [READERS-1:0][1:0][SLOTS-1:0] match;
   logic [READERS-1:0][1:0] dropped;
   logic [1:0][3:0] release_gray;
-  logic [1:0][LEAD_WIDTH-1:0] close_count = 'x;
   logic choose = 0;
 
   roi_slot_ctl dut (
     .clk_core(clk), .rst_core_n(rst_n), .rst_start_n(rst_start_n), .ring_clear(ring_clear),
-    .record_valid(record_valid), .record_data(record_data), .record_ready(record_ready),
-    .close_count(close_count), .choose(choose),
+    .record_valid(record_valid), .record_data(record_data), .choose(choose),
     .take_valid(take_valid), .take_marker(take_marker), .take_tag(take_tag),
     .dispatch(dispatch), .reader_busy(reader_busy), .reader_tag(reader_tag),
     .match(match), .dropped(dropped), .release_gray(release_gray)
@@ -65,6 +62,8 @@ module slot_ctl_test;
   int skip_percent = 0;
   int drain_left[2];
   int count_left[2];
+  longint count_value[2];
+  int count_entry[2];
   int after_left[2];
 
   function automatic int gray2bin(logic [3:0] g);
@@ -165,11 +164,11 @@ module slot_ctl_test;
       end
     end
 
-    // streams, and during a clear the records written before it, the flagged record with the count of
-    // the trailers that found the buffer full, and records written during the clear, none with a slot
+    // streams, and during a clear the records written before it, the flagged entries with the count of
+    // the trailers that found the buffer full, one byte each from the lowest, and records written during
+    // the clear, none with a slot
     record_valid = 0;
     for (int l = 0; l < 2; l++) begin
-      if (!record_ready[l]) continue;
       if (ring_clear && drain_left[l] > 0) begin
         if (chance(50)) begin
           longint e = stream_next[l];
@@ -181,15 +180,19 @@ module slot_ctl_test;
           last_seen[l] = e;
         end
       end else if (ring_clear && count_left[l] > 0) begin
-        if (chance(30)) begin
-          longint e = stream_next[l] + count_left[l];
-          close_count[l] = LEAD_WIDTH'(count_left[l]);
-          stream_next[l] = e + 1;
-          count_left[l] = 0;
+        if (chance(60)) begin
+          longint rest = longint'(count_left[l]) >> (8 * (count_entry[l] + 1));
+          bit last = (rest == 0) || count_entry[l] == 3;
           record_valid[l] = 1;
-          record_data[l] = {1'b1, 8'(e), 1'b0};
-          closed_upto[l] = e;
-          last_seen[l] = e;
+          record_data[l] = {1'b1, 8'(longint'(count_left[l]) >> (8 * count_entry[l])), last};
+          count_entry[l]++;
+          if (last) begin
+            stream_next[l] += count_left[l];
+            closed_upto[l] = stream_next[l] - 1;
+            last_seen[l] = stream_next[l] - 1;
+            count_left[l] = 0;
+            count_entry[l] = 0;
+          end
         end
       end else if (ring_clear && after_left[l] > 0) begin
         if (chance(20)) begin
@@ -317,8 +320,8 @@ module slot_ctl_test;
   endtask
 
   // A ring clear as the partition runs it. The records written before it are drained. Trailers past a
-  // full buffer come as one flagged record with their count, and a few records may follow during the
-  // clear. The release pointers follow the hold until the writers' ready comes through, which is after
+  // full buffer come as a group of flagged entries with their count, and a few records may follow during
+  // the clear. The release pointers follow the hold until the writers' ready comes through, which is after
   // the last count has been read, and the ring opens a few cycles later.
   task automatic clear_ring(int passed);
     ring_clear = 1;
@@ -334,7 +337,6 @@ module slot_ctl_test;
     end
     while (drain_left[0] > 0 || drain_left[1] > 0 || count_left[0] > 0 || count_left[1] > 0) step();
     run(4 + $urandom_range(3));
-    close_count = 'x;
     choose = 0;
     run(1 + $urandom_range(2));
     while (after_left[0] > 0 || after_left[1] > 0) step();
