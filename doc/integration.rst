@@ -285,9 +285,9 @@ open item                               effect at integration
 slot control of release 1.0             Release 1.0 mishandles a readout stall that lets the hit streams run 128 or more
                                         events ahead of the track link, a ``clk_core`` reset while they are so far ahead,
                                         and a ``clk_core`` stop (a lost ``clk_pll`` or a held ``rst_core_n``) across 256 or
-                                        more trailers: tracks read another event's hits, slots are released before their
-                                        tracks arrive, or the readout stops. The current RTL mends all three, and its top
-                                        is not yet signed off.
+                                        more trailers, with or without a reset after it: tracks read another event's hits,
+                                        slots are released before their tracks arrive, or the readout stops. The current
+                                        RTL mends all of these, and its top is not yet signed off.
 standard-cell views                     The block is signed off, and its models written, on the copy of the kit's
                                         standard-cell views that the flow carries (revision 0.1.3). On the kit's own
                                         revision 0.1.4, whose input pins carry capacitance ranges, flat timing misses

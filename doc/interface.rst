@@ -202,7 +202,7 @@ Rate select
 Resets
 ------
 
-Each domain has its own reset port. A reset pulse may be of any length. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. After a ``clk_sys`` or ``clk_core`` reset, ``trk_ready`` stays low until both sides of the track buffer have cleared and acknowledged each other through synchronizers, and after a ``clk_core`` or ``clk_ro`` reset the same holds for ``ro_valid`` and the readout buffer. This needs ``clk_core`` to run, so a reset that ends while ``clk_core`` is stopped holds the port low until ``clk_core`` runs again and the handshake has gone round. After a ``clk_sys`` or ``clk_core`` reset, the hit writers of a partition also wait until its slot control has acknowledged the reset through a synchronizer, which needs ``clk_core`` to run. Until then they discard every word, trailers included, and send nothing to the core. The acknowledge comes at the latest eleven ``clk_sys`` cycles and sixteen ``clk_core`` cycles after both resets have ended and ``clk_core`` runs. A trailer that arrives after that ends the discard, and an earlier one may be discarded with the words before it. An event whose trailer reaches a stream before the acknowledge gets its own trailer only after a later event has closed on that stream, and its tracks wait for a close record until then. Hits discarded while only the core is in reset, or while the writers wait for the acknowledge, are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. ``HIT_DROPS`` counts again from the hits transferred on the third ``clk_sys`` edge after the release of ``rst_sys_n``.
+Each domain has its own reset port. A reset pulse may be of any length. The assertion of a reset port clears its own domain's flip-flops asynchronously. The release is synchronized to the domain's clock. In every other domain that shares a crossing with it, the reset is seen through a synchronizer and clears that side of the crossing synchronously, on the other domain's own clock. No port accepts a transfer while the logic on either side of it is in reset: ``trk_ready`` is low, hits are discarded, ``ro_valid`` is low and ``cfg_ack`` stays low. After a ``clk_sys`` or ``clk_core`` reset, ``trk_ready`` stays low until both sides of the track buffer have cleared and acknowledged each other through synchronizers, and after a ``clk_core`` or ``clk_ro`` reset the same holds for ``ro_valid`` and the readout buffer. This needs ``clk_core`` to run, so a reset that ends while ``clk_core`` is stopped holds the port low until ``clk_core`` runs again and the handshake has gone round. After a ``clk_sys`` or ``clk_core`` reset, the hit writers of a partition also wait until its slot control has acknowledged the reset through a synchronizer, which needs ``clk_core`` to run. Until then they discard every word, trailers included, and store no event. The acknowledge comes at the latest seven ``clk_sys`` cycles and six ``clk_core`` cycles after both resets have ended and ``clk_core`` runs. A trailer that arrives after that ends the discard, and an earlier one may be discarded with the words before it. An event whose trailer reaches a stream before the acknowledge gets its own trailer only after a later event has closed on that stream, and its tracks wait for a close record until then. Hits discarded while only the core is in reset, or while the writers wait for the acknowledge, are counted in ``HIT_DROPS``. Hits that arrive while the ``clk_sys`` logic itself is in reset are not counted, because the counter is in reset too. ``HIT_DROPS`` counts again from the hits transferred on the third ``clk_sys`` edge after the release of ``rst_sys_n``.
 
 ================ =================================================================================
 reset alone      effect
@@ -323,8 +323,8 @@ a rate switch during traffic                     ``clk_core`` pauses. Hits keep 
 a track of an event whose hits are still to come The track waits in its reader until the event is complete in both layers, or is known to be dropped.
 a track of an event dropped in either layer      No doublet. The event's trailer shows the drop.
 ring full when an event's first word arrives     The whole event is dropped in that layer, and its hits are counted in ``HIT_DROPS``. A slot is free for a new event within twelve ``clk_sys`` cycles (seven at full rate) after the later of its event's trailer on the readout and its trailers on both streams of the sector.
-a stream 112 or more events ahead of the core    The partition keeps that layer's ring full to its writer while the layer has closed 112 or more events past the last event that the core took, or past the event of a track in a reader. New events of that stream are dropped in that layer as for a full ring, and each track still gets the outcome of its own event. After a reset this holds from the first event after the writers' acknowledge, however long ``clk_core`` was stopped before it.
-close record lost to a full close-record buffer  Can happen only when a stream carries more than eight trailers within a stop of ``clk_core`` and the eight ``clk_sys`` cycles either side of it. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the buffer (four at full rate). The event is taken as dropped in that layer and its trailer shows the drop. Its hits, already stored, are not counted in ``HIT_DROPS``. A track of the event waits until the record of a later event arrives in that layer.
+a stream 112 or more events ahead of the core    The partition keeps that layer's ring full to its writer while the layer has closed 112 or more events past the last event that the core took, or past the event of a track in a reader. New events of that stream are dropped in that layer as for a full ring, and each track still gets the outcome of its own event. After a reset, or after a stop of ``clk_core`` across a full close-record buffer, this holds from the first event after the writers' acknowledge, however long ``clk_core`` was stopped before it.
+close record lost to a full close-record buffer  Can happen only when a stream carries more than eight trailers within a stop of ``clk_core`` and the eight ``clk_sys`` cycles either side of it. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the buffer (four at full rate). The partition's writers then discard every word, as after a reset. Once ``clk_core`` runs again and the buffer has emptied, the count of the lost records goes to the core, both rings of the partition are emptied, and the writers' acknowledge follows as after a ``clk_sys`` reset. Events whose records were lost or whose slots were emptied are taken as dropped in that layer, and their trailers show the drop. Their hits, already stored, are not counted in ``HIT_DROPS``.
 end-of-event word lost to a core reset           A later track or end-of-event word ends all earlier events in the partitions, which release their slots once no reader uses them.
 end-of-event word lost with the track buffer     The core sends a marker of the event to every partition before the first word of a later event, so the event gets a trailer (see output order).
 a transfer in the first cycle after a reset      Handled normally, see resets.

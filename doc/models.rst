@@ -113,33 +113,29 @@ Each of the following was a counterexample against the plan as first written. Ea
      - A reader holds a track from the cycle it takes it until the end entry of the track has entered its output FIFO.
      - ``hold_until_drained``, marker sent before a doublet of its event
 
-A lost close record is safe only if the writer gives the slot of a stored event back without moving its fill position, since the slot control would otherwise count one slot too few from then on. A track whose event lost its record waits until a later record of that layer arrives, so it ends only when that stream closes another event. The model compares tags modulo 16 and keeps every tag in use within half that space. The RTL compares slot, reader and take tags modulo 256 within a window that a hold of the writers' release pointers keeps short, and judges whether a layer has closed an event from a 32-bit lead of that layer over the track side (the plan, section Slot ring). The lead is kept through a reset of either domain alone and cleared only by a start. During the ring clear the slot control drains the close records written before the clear into the lead without storing slots, and adds the writers' counts of the trailers that passed since their last written record. The model leaves out the lead, the hold, the drain and the counts, so it checks no stream far ahead of the track link, and no core reset or stop with the streams far ahead. The slot control's unit test (``make check-slot-ctl``) covers both against a reference with unbounded event numbers.
+A lost close record is safe only if the writer gives the slot of a stored event back without moving its fill position, since the slot control would otherwise count one slot too few from then on. A track whose event lost its record waits until a later record of that layer arrives, so it ends only when that stream closes another event. The model compares tags modulo 16 and keeps every tag in use within half that space. The RTL compares slot, reader and take tags modulo 256 within a window that a hold of the writers' release pointers keeps short, and judges whether a layer has closed an event from a 32-bit lead of that layer over the track side (the plan, section Slot ring). The lead is kept through a reset of either domain alone and cleared only by a start. The slot control takes close records during a ring clear as well, into the lead and without storing slots, and flagged entries bring the writer's count of the trailers that found the FIFO full. The model leaves out the lead, the hold, the records taken during a clear and the counts, so it checks no stream far ahead of the track link, and no core reset or stop with the streams far ahead. The slot control's unit test (``make check-slot-ctl``) covers both against a reference with unbounded event numbers.
 
 State of the RTL
 ----------------
 
 The rules above were taken into the plan, and the RTL has each of them: the close-record FIFO, valid bits on the last closed tags and the end-of-event tag, one matcher entry for each tested layer-B hit, the end entry of each track in its output FIFO, and the reset acknowledge of the first finding.
 
-The acknowledge is a handshake in ``roi_sector`` between ready flip-flops on each side, carried by five ``roi_sync`` instances of two stages. It has a second round, in which the writers hand their trailer counts to the slot control and the slot control opens the ring.
+The acknowledge is a handshake in ``roi_sector`` between ready flip-flops on each side, carried by three ``roi_sync`` instances of two stages.
 
 ======================= =============== ================================================================================
 signal                  clock           function
 ======================= =============== ================================================================================
-``sys_ring_ready``      ``clk_sys``     cleared by ``rst_sys_n``, set once ``core_ready_synced`` is low
+``sys_ring_ready``      ``clk_sys``     cleared by ``rst_sys_n`` and while a layer has a count of trailers that the slot control has not read, set once ``core_ready_synced`` is low
 ``sys_ready_synced``    ``clk_core``    ``sys_ring_ready`` through ``u_sys_state``, reset low
 ``core_ring_ready``     ``clk_core``    cleared by ``rst_core_n`` and while ``sys_ready_synced`` is low, set once ``core_acknowledged`` is low and ``sys_ready_synced`` is high
 ``core_ready_synced``   ``clk_sys``     ``core_ring_ready`` through ``u_core_state``, reset high
-``sys_handed``          ``clk_sys``     set when ``core_ready_synced`` rises after a low, while the core is not open, and cleared once ``core_open_synced`` is high; the counts are frozen while it is set
-``sys_handed_synced``   ``clk_core``    ``sys_handed`` through ``u_sys_handed``, reset low
-``core_open``           ``clk_core``    cleared with ``core_ring_ready``, set four cycles after the counts are applied, which waits for ``sys_handed_synced`` and an empty record FIFO
-``core_open_synced``    ``clk_sys``     ``core_open`` through ``u_core_open``, reset low
-``sys_open``            ``clk_sys``     ``sys_ring_ready``, ``core_ready_synced`` and ``core_open_synced`` registered
+``sys_open``            ``clk_sys``     ``sys_ring_ready`` and ``core_ready_synced`` registered
 ``core_acknowledged``   ``clk_core``    ``sys_open`` through ``u_core_ack``, reset high
 ======================= =============== ================================================================================
 
-The writers use the ring only while ``sys_open`` is high, and the slot control only while ``core_open``, ``core_acknowledged`` and ``sys_ready_synced`` are all high. Otherwise each side holds its half of the ring clear (``sys_ring_clear``, ``core_ring_clear``), so the writers discard every word and write no close record, and the slot control stores no slot.
+The writers use the ring only while ``sys_open`` is high, and the slot control only while ``core_ring_ready``, ``core_acknowledged`` and ``sys_ready_synced`` are all high. Otherwise each side holds its half of the ring clear (``sys_ring_clear``, ``core_ring_clear``), so the writers discard every word and store no event, and the slot control stores no slot. The slot control sets the release pointers from the hold while ``sys_ready_synced`` is low.
 
-After ``rst_sys_n``, ``sys_ring_ready`` stays low until the slot control has seen it low, cleared its ring and dropped ``core_ring_ready``, however long ``clk_core`` is paused. After ``rst_core_n``, ``core_ring_ready`` stays low until the writers have seen it low and cleared their half. Both synchronizers that carry an acknowledge back to the side that was reset are reset high, so only a low sampled after that reset counts. When both resets overlap, the same sequence runs once. The counts are handed over only on a rise of ``core_ready_synced`` after a low, because the writers can see ``core_ring_ready`` and ``core_open`` fall in either order when the core is reset.
+After ``rst_sys_n``, ``sys_ring_ready`` stays low until the slot control has seen it low, cleared its ring and dropped ``core_ring_ready``, however long ``clk_core`` is paused. After ``rst_core_n``, ``core_ring_ready`` stays low until the writers have seen it low and cleared their half. Both synchronizers that carry an acknowledge back to the side that was reset are reset high, so only a low sampled after that reset counts. When both resets overlap, the same sequence runs once. A count of trailers outstanding drops ``sys_ring_ready`` as ``rst_sys_n`` does, without resetting the writers.
 
 In the RTL each side also waits, after clearing its own half, until the other side's handshake is complete. The model therefore holds the writers while a ``clk_core`` reset is acknowledged and the slot control while a ``clk_sys`` reset is acknowledged. Its properties are unchanged. The model has one reset a run, so a second reset that starts while the handshake of the first is still completing is not checked. The testbench pulses ``rst_sys_n`` while ``clk_core`` is paused (run ``rate_switch``).
 
