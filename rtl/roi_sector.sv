@@ -75,11 +75,12 @@ module roi_sector
   // slot ring reset handshake
   // After its own reset each side keeps its ready flop low until a low has come back from the other
   // side, which has then cleared its half of the ring. The pointer synchronizers alone miss a reset
-  // that starts and ends while clk_core is paused. The writers also drop their ready while a layer has
-  // trailers whose close records could not be written, until the slot control has read their count, so
-  // that a clk_core stop across a full close-record buffer clears the rings as a reset does and the
-  // release pointers are chosen from the counted leads. The writers leave their clear one cycle after
-  // the core's ready comes through, by which time the pointers chosen before it have settled at them.
+  // that starts and ends while clk_core is paused. The writers also drop their ready once when a layer
+  // has 16 trailers without a close record, so that a clk_core stop across a full close-record buffer
+  // empties the rings as a clk_sys reset does, and the slot control holds the rings full to the writers
+  // until it has taken the count. After a core reset the core's ready waits one more cycle, by which the
+  // count flag has come through too. The writers leave their clear one cycle after the core's ready
+  // comes through, by which time the pointers chosen before it have settled at them.
   logic       sys_ring_ready;
   logic       core_ring_ready;
   logic       sys_ready_synced;
@@ -88,12 +89,15 @@ module roi_sector
   logic       sys_open;
   logic       sys_ring_clear;
   logic       core_ring_clear;
-  logic [1:0] counting;
+  logic       core_started;
+  logic [1:0] count_start;
+  logic [1:0] count_hold;
+  logic       count_pending;
 
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       sys_ring_ready <= 1'b0;
-    end else if (|counting) begin
+    end else if (|count_start) begin
       sys_ring_ready <= 1'b0;
     end else if (!core_ready_synced) begin
       sys_ring_ready <= 1'b1;
@@ -107,11 +111,20 @@ module roi_sector
     .data_out(sys_ready_synced)
   );
 
+  roi_sync u_count_hold (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .data_in(|count_hold),
+    .data_out(count_pending)
+  );
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      core_started <= 1'b0;
       core_ring_ready <= 1'b0;
     end else begin
-      core_ring_ready <= (core_ring_ready | ~core_acknowledged) & sys_ready_synced;
+      core_started <= core_started | sys_ready_synced;
+      core_ring_ready <= (core_ring_ready | ~core_acknowledged) & sys_ready_synced & core_started;
     end
   end
 
@@ -221,11 +234,14 @@ module roi_sector
 
   // close records, tag and outcome of each event
   // The buffers are cleared only by a start. A trailer that finds its buffer full has no record written
-  // and is counted in lost. Once the buffer is empty again, the count goes to the core as a group of
-  // flagged entries, one byte of it each from the lowest up to its highest nonzero byte, the last entry
-  // marked. Each entry takes its byte out of the count, so trailers that pass during the group stay
-  // counted. Records wait until the group has been read, and records are written during the writers'
-  // clear as well, without a slot, so every trailer reaches the slot control.
+  // and is counted in lost. The count goes to the core through the buffer as a group of flagged entries,
+  // one byte of it each from the lowest up to its highest nonzero byte, the last entry marked, each
+  // written as the buffer has room. Each entry takes its byte out of the count, so trailers that pass
+  // during the group stay counted, and a carry lands in a byte still to be sent or in the next group.
+  // Records wait until the group is written, and records are written during the writers' clear as well,
+  // without a slot, so every trailer reaches the slot control. When the writers leave their clear, a
+  // marker (a group of one entry, zero and last) goes ahead of every later record, and the slot control
+  // stores no slot from records before it, which belong to the ring that the clear emptied.
   logic [1:0]                 fifo_full;
   logic [1:0]                 fifo_empty;
   logic [1:0]                 close_write;
@@ -233,15 +249,17 @@ module roi_sector
   logic [1:0][LEAD_WIDTH-1:0] lost;
   logic [1:0]                 count_sending;
   logic [1:0][1:0]            count_byte;
-  logic [1:0]                 count_sent;
+  logic [1:0]                 marker_due;
 
   assign record_ready = 1'b1;
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_close
     logic                  lost_none;
+    logic                  lost_many;
     logic                  record_open;
     logic                  record_write;
     logic                  count_write;
+    logic                  marker_write;
     logic [1:0]            byte_index;
     logic [7:0]            byte_value;
     logic                  byte_last;
@@ -249,18 +267,23 @@ module roi_sector
     logic [LEAD_WIDTH-1:0] above_mask;
 
     assign lost_none = lost[layer] == '0;
-    assign record_open = lost_none & ~count_sending[layer] & ~count_sent[layer];
+    assign lost_many = |lost[layer][LEAD_WIDTH-1:4];
+    assign record_open = lost_none & ~count_sending[layer] & ~(marker_due[layer] & ~sys_ring_clear);
     assign record_write = close_valid[layer] & record_open & ~fifo_full[layer];
-    assign count_write = count_sending[layer] | (~lost_none & ~count_sent[layer] & fifo_empty[layer]);
-    assign close_write[layer] = record_write | count_write;
-    assign close_full[layer] = ~(record_open & ~fifo_full[layer]);
+    assign count_write = (~lost_none | count_sending[layer]) & ~fifo_full[layer];
+    assign marker_write = ~record_open & ~count_write & ~fifo_full[layer];
+    assign close_write[layer] = record_write | count_write | marker_write;
+    assign close_full[layer] = ~record_open | fifo_full[layer];
+    assign count_start[layer] = lost_many & ~count_hold[layer];
 
     assign byte_index = count_sending[layer] ? count_byte[layer] : 2'd0;
     assign byte_value = 8'(lost[layer] >> {byte_index, 3'd0});
     assign byte_mask = LEAD_WIDTH'(8'hff) << {byte_index, 3'd0};
     assign above_mask = LEAD_WIDTH'({LEAD_WIDTH{1'b1}}) << {3'(byte_index) + 3'd1, 3'd0};
     assign byte_last = (lost[layer] & above_mask) == '0;
-    assign fifo_data[layer] = count_write ? {1'b1, byte_value, byte_last} : {1'b0, close_data[layer]};
+    assign fifo_data[layer] = count_write  ? {1'b1, byte_value, byte_last}
+                            : marker_write ? {1'b1, 8'd0, 1'b1}
+                            : {1'b0, close_data[layer]};
 
     roi_async_fifo #(
       .WIDTH(10),
@@ -281,15 +304,21 @@ module roi_sector
       .read_data(record_data[layer])
     );
 
-    // A group starts only with an empty buffer, so its four entries at most always find room. Its
-    // trailers add to the lowest byte, which the group has already taken and which cannot carry.
+    // A count of 16 or more is held until the slot control has read it, with the buffer then empty as
+    // the writer sees it.
     always_ff @(posedge clk_sys or negedge sys_start_rst_n) begin
       if (!sys_start_rst_n) begin
         lost[layer] <= '0;
         count_sending[layer] <= 1'b0;
         count_byte[layer] <= 2'd0;
-        count_sent[layer] <= 1'b0;
+        count_hold[layer] <= 1'b0;
+        marker_due[layer] <= 1'b1;
       end else begin
+        if (sys_ring_clear) begin
+          marker_due[layer] <= 1'b1;
+        end else if (marker_write) begin
+          marker_due[layer] <= 1'b0;
+        end
         if (count_write) begin
           lost[layer] <= (lost[layer] & ~byte_mask) + LEAD_WIDTH'(close_valid[layer]);
         end else if (close_valid[layer] && !record_write) begin
@@ -299,15 +328,13 @@ module roi_sector
           count_sending[layer] <= ~byte_last;
           count_byte[layer] <= byte_index + 2'd1;
         end
-        if (count_write && byte_last) begin
-          count_sent[layer] <= 1'b1;
-        end else if (fifo_empty[layer]) begin
-          count_sent[layer] <= 1'b0;
+        if (lost_many) begin
+          count_hold[layer] <= 1'b1;
+        end else if (record_open && fifo_empty[layer]) begin
+          count_hold[layer] <= 1'b0;
         end
       end
     end
-
-    assign counting[layer] = ~lost_none | count_sending[layer] | count_sent[layer];
   end
 
   // banks
@@ -376,7 +403,8 @@ module roi_sector
     .ring_clear(core_ring_clear),
     .record_valid(record_valid),
     .record_data(record_data),
-    .choose(~sys_ready_synced),
+    .choose(~(sys_ready_synced & core_started)),
+    .count_pending(count_pending),
     .take_valid(take_valid),
     .take_marker(take_marker),
     .take_tag(take_tag),

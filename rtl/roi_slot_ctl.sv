@@ -9,6 +9,7 @@ module roi_slot_ctl
   input  logic [1:0]                        record_valid,
   input  logic [1:0][9:0]                   record_data,
   input  logic                              choose,
+  input  logic                              count_pending,
 
   input  logic                              take_valid,
   input  logic                              take_marker,
@@ -105,6 +106,8 @@ module roi_slot_ctl
     logic [7:0]        record_tag;
     logic              record_count;
     logic              record_closed;
+    logic              record_marker;
+    logic              stale;
     logic [8:0]        step_closed;
     logic              step_count;
     logic [1:0]        count_byte;
@@ -129,7 +132,17 @@ module roi_slot_ctl
     assign record_count = record_data[layer][9];
     assign record_tag = record_data[layer][8:1];
     assign record_closed = record_valid[layer] & ~record_count;
-    assign record_stored = record_closed & record_data[layer][0];
+    assign record_marker = record_valid[layer] & record_count & (record_data[layer][8:0] == 9'h001) & (count_byte == 2'd0);
+    assign record_stored = record_closed & record_data[layer][0] & ~stale;
+
+    // records written before the writer left its clear are ahead of its marker
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        stale <= 1'b1;
+      end else begin
+        stale <= ring_clear | (stale & ~record_marker);
+      end
+    end
 
     // close records
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -296,16 +309,16 @@ module roi_slot_ctl
     assign publish_next = published + 4'd1;
 
     // A clear that ends during a hold leaves the emptied ring full to the writer (pointer 8, Gray
-    // 1100). The value follows the hold while the writers' ready is low, and is kept once it has come
-    // through, which is after the slot control has read every count that held it low.
+    // 1100). The value follows the hold until the writers' ready has come through, and is kept from
+    // then on. A count of trailers that the writers still hold holds the ring as well.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         release_gray[layer] <= 4'd0;
       end else if (ring_clear) begin
         if (choose) begin
-          release_gray[layer] <= hold ? 4'b1100 : 4'b0000;
+          release_gray[layer] <= (hold || count_pending) ? 4'b1100 : 4'b0000;
         end
-      end else if (!hold && published != released) begin
+      end else if (!hold && !count_pending && published != released) begin
         release_gray[layer] <= publish_next ^ (publish_next >> 1);
       end
     end

@@ -17,10 +17,11 @@ module slot_ctl_test;
   logic [READERS-1:0][1:0] dropped;
   logic [1:0][3:0] release_gray;
   logic choose = 0;
+  logic count_pending = 0;
 
   roi_slot_ctl dut (
     .clk_core(clk), .rst_core_n(rst_n), .rst_start_n(rst_start_n), .ring_clear(ring_clear),
-    .record_valid(record_valid), .record_data(record_data), .choose(choose),
+    .record_valid(record_valid), .record_data(record_data), .choose(choose), .count_pending(count_pending),
     .take_valid(take_valid), .take_marker(take_marker), .take_tag(take_tag),
     .dispatch(dispatch), .reader_busy(reader_busy), .reader_tag(reader_tag),
     .match(match), .dropped(dropped), .release_gray(release_gray)
@@ -65,6 +66,7 @@ module slot_ctl_test;
   longint count_value[2];
   int count_entry[2];
   int after_left[2];
+  int marker_left[2];
 
   function automatic int gray2bin(logic [3:0] g);
     logic [3:0] b;
@@ -164,12 +166,13 @@ module slot_ctl_test;
       end
     end
 
-    // streams, and during a clear the records written before it, the flagged entries with the count of
-    // the trailers that found the buffer full, one byte each from the lowest, and records written during
-    // the clear, none with a slot
+    // streams, and after a clear has begun the records written before it, the flagged entries with the
+    // count of the trailers that found the buffer full, one byte each from the lowest, records written
+    // during the clear, none with a slot, and the marker of the writer leaving its clear
     record_valid = 0;
     for (int l = 0; l < 2; l++) begin
-      if (ring_clear && drain_left[l] > 0) begin
+      bit behind = drain_left[l] > 0 || count_left[l] > 0 || after_left[l] > 0 || marker_left[l] > 0;
+      if (drain_left[l] > 0) begin
         if (chance(50)) begin
           longint e = stream_next[l];
           stream_next[l]++;
@@ -179,7 +182,7 @@ module slot_ctl_test;
           closed_upto[l] = e;
           last_seen[l] = e;
         end
-      end else if (ring_clear && count_left[l] > 0) begin
+      end else if (count_left[l] > 0) begin
         if (chance(60)) begin
           longint rest = longint'(count_left[l]) >> (8 * (count_entry[l] + 1));
           bit last = (rest == 0) || count_entry[l] == 3;
@@ -194,7 +197,7 @@ module slot_ctl_test;
             count_entry[l] = 0;
           end
         end
-      end else if (ring_clear && after_left[l] > 0) begin
+      end else if (after_left[l] > 0) begin
         if (chance(20)) begin
           longint e = stream_next[l];
           stream_next[l]++;
@@ -204,8 +207,14 @@ module slot_ctl_test;
           closed_upto[l] = e;
           last_seen[l] = e;
         end
+      end else if (marker_left[l] > 0 && !ring_clear) begin
+        if (chance(50)) begin
+          marker_left[l] = 0;
+          record_valid[l] = 1;
+          record_data[l] = {1'b1, 8'd0, 1'b1};
+        end
       end
-      if (!ring_clear && chance(p_stream) && stream_next[l] < take_next + stream_ahead) begin
+      if (!behind && !ring_clear && chance(p_stream) && stream_next[l] < take_next + stream_ahead) begin
         longint e = stream_next[l];
         bit lose = chance(lose_percent);
         bit room = (wfill[l] - wpub[l]) < 8;
@@ -319,11 +328,13 @@ module slot_ctl_test;
     clear_ring(passed);
   endtask
 
-  // A ring clear as the partition runs it. The records written before it are drained. Trailers past a
-  // full buffer come as a group of flagged entries with their count, and a few records may follow during
-  // the clear. The release pointers follow the hold until the writers' ready comes through, which is after
-  // the last count has been read, and the ring opens a few cycles later.
+  // A ring clear as the partition runs it. The writers' acknowledge comes a few cycles after the clear
+  // begins, whatever is still in the buffer: records written before the clear, with their slots, a
+  // group of flagged entries with the count of the trailers past a full buffer, and records written
+  // during the clear. Behind them comes the marker, after which the writers store again. A count of
+  // 16 or more holds the ring until it has been taken.
   task automatic clear_ring(int passed);
+    int drained;
     ring_clear = 1;
     clearing = 1;
     choose = 1;
@@ -334,15 +345,19 @@ module slot_ctl_test;
       drain_left[l] = (passed < 8) ? $urandom_range(passed) : $urandom_range(8);
       count_left[l] = passed - drain_left[l];
       after_left[l] = $urandom_range(3);
+      marker_left[l] = 1;
     end
-    while (drain_left[0] > 0 || drain_left[1] > 0 || count_left[0] > 0 || count_left[1] > 0) step();
-    run(4 + $urandom_range(3));
+    count_pending = count_left[0] >= 16 || count_left[1] >= 16;
+    run(1 + $urandom_range(6));
     choose = 0;
     run(1 + $urandom_range(2));
-    while (after_left[0] > 0 || after_left[1] > 0) step();
-    run(2);
     for (int l = 0; l < 2; l++) wpub[l] = (gray2bin(release_gray[l]) == 8) ? -8 : 0;
     ring_clear = 0;
+    while (drain_left[0] > 0 || drain_left[1] > 0 || count_left[0] > 0 || count_left[1] > 0) step();
+    run(2 + $urandom_range(4));
+    count_pending = 0;
+    while (after_left[0] > 0 || after_left[1] > 0 || marker_left[0] > 0 || marker_left[1] > 0) step();
+    run(2);
     clearing = 0;
   endtask
 
@@ -356,6 +371,7 @@ module slot_ctl_test;
       wfill[l] = 0;
       wrel[l] = 0;
       wpub[l] = 0;
+      marker_left[l] = 1;
     end
     take_next = 1000;
     tracks_left = 2;
