@@ -92,6 +92,7 @@ module roi_sector
   logic       core_started;
   logic [1:0] count_start;
   logic [1:0] count_hold;
+  logic       count_held;
   logic       count_pending;
 
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
@@ -111,10 +112,19 @@ module roi_sector
     .data_out(sys_ready_synced)
   );
 
+  // one flop ahead of the synchronizer, so that it sees no gate
+  always_ff @(posedge clk_sys or negedge sys_start_rst_n) begin
+    if (!sys_start_rst_n) begin
+      count_held <= 1'b0;
+    end else begin
+      count_held <= |count_hold;
+    end
+  end
+
   roi_sync u_count_hold (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .data_in(|count_hold),
+    .data_in(count_held),
     .data_out(count_pending)
   );
 

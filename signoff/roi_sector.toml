@@ -107,8 +107,8 @@ reason = "Count table, read on clk_core only for slots whose close record has ar
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["sys_ring_ready*", "core_ring_ready*", "sys_open*"]
-reason = "The slot rings' reset handshake: each side's ready flip-flop into a roi_sync on the other side (u_sys_state, u_core_state), and the writers' open flag back into the core (u_core_ack) as its acknowledge. Each side clears its half of the crossings synchronously while the handshake is incomplete."
+from = ["sys_ring_ready*", "core_ring_ready*", "sys_open*", "count_held*"]
+reason = "The slot rings' reset handshake: each side's ready flip-flop into a roi_sync on the other side (u_sys_state, u_core_state), the writers' open flag back into the core (u_core_ack) as its acknowledge, and the flag of a count of trailers still held by the writers into the core (u_count_hold). Each side clears its half of the crossings synchronously while the handshake is incomplete."
 
 # chain ends outside shift mode
 [[crossing]]
