@@ -324,7 +324,7 @@ a track of an event whose hits are still to come The track waits in its reader u
 a track of an event dropped in either layer      No doublet. The event's trailer shows the drop.
 ring full when an event's first word arrives     The whole event is dropped in that layer, and its hits are counted in ``HIT_DROPS``. A slot is free for a new event within twelve ``clk_sys`` cycles (seven at full rate) after the later of its event's trailer on the readout and its trailers on both streams of the sector.
 a stream 112 or more events ahead of the core    The partition keeps that layer's ring full to its writer while the layer has closed 112 or more events past the last event that the core took, or past the event of a track in a reader. New events of that stream are dropped in that layer as for a full ring, and each track still gets the outcome of its own event. After a reset, or after a stop of ``clk_core`` across a full close-record buffer, this holds from the first event after the writers' acknowledge, however long ``clk_core`` was stopped before it.
-close record lost to a full close-record buffer  Can happen only when a stream carries more than eight trailers within a stop of ``clk_core`` and the eight ``clk_sys`` cycles either side of it. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the buffer (four at full rate). The partition's writers then discard every word, as after a reset. Once ``clk_core`` runs again and the buffer has emptied, the count of the lost records goes to the core, both rings of the partition are emptied, and the writers' acknowledge follows as after a ``clk_sys`` reset. Events whose records were lost or whose slots were emptied are taken as dropped in that layer, and their trailers show the drop. Their hits, already stored, are not counted in ``HIT_DROPS``.
+close record lost to a full close-record buffer  Can happen only when a stream carries more than eight trailers within a stop of ``clk_core`` and the eight ``clk_sys`` cycles either side of it. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the buffer (four at full rate). The event is taken as dropped in that layer and its trailer shows the drop. Its hits, already stored, are not counted in ``HIT_DROPS``. When 16 or more records of one stream are lost in one stop, which a rate switch is too short for, both rings of the partition are also emptied as after a ``clk_sys`` reset, with the same acknowledge, and new events are dropped as for a full ring until the core has taken the count of the lost records, which follows the records in the buffer.
 end-of-event word lost to a core reset           A later track or end-of-event word ends all earlier events in the partitions, which release their slots once no reader uses them.
 end-of-event word lost with the track buffer     The core sends a marker of the event to every partition before the first word of a later event, so the event gets a trailer (see output order).
 a transfer in the first cycle after a reset      Handled normally, see resets.

@@ -120,22 +120,23 @@ State of the RTL
 
 The rules above were taken into the plan, and the RTL has each of them: the close-record FIFO, valid bits on the last closed tags and the end-of-event tag, one matcher entry for each tested layer-B hit, the end entry of each track in its output FIFO, and the reset acknowledge of the first finding.
 
-The acknowledge is a handshake in ``roi_sector`` between ready flip-flops on each side, carried by three ``roi_sync`` instances of two stages.
+The acknowledge is a handshake in ``roi_sector`` between ready flip-flops on each side, carried by three ``roi_sync`` instances of two stages. A fourth carries the writers' flag of a count of 16 or more trailers without a record into the core.
 
 ======================= =============== ================================================================================
 signal                  clock           function
 ======================= =============== ================================================================================
-``sys_ring_ready``      ``clk_sys``     cleared by ``rst_sys_n`` and while a layer has a count of trailers that the slot control has not read, set once ``core_ready_synced`` is low
+``sys_ring_ready``      ``clk_sys``     cleared by ``rst_sys_n`` and once when a layer's count of trailers without a record reaches 16, set once ``core_ready_synced`` is low
 ``sys_ready_synced``    ``clk_core``    ``sys_ring_ready`` through ``u_sys_state``, reset low
-``core_ring_ready``     ``clk_core``    cleared by ``rst_core_n`` and while ``sys_ready_synced`` is low, set once ``core_acknowledged`` is low and ``sys_ready_synced`` is high
+``core_started``        ``clk_core``    cleared by ``rst_core_n``, set one cycle after ``sys_ready_synced`` is high
+``core_ring_ready``     ``clk_core``    cleared by ``rst_core_n`` and while ``sys_ready_synced`` is low, set once ``core_acknowledged`` is low and ``sys_ready_synced`` and ``core_started`` are high
 ``core_ready_synced``   ``clk_sys``     ``core_ring_ready`` through ``u_core_state``, reset high
 ``sys_open``            ``clk_sys``     ``sys_ring_ready`` and ``core_ready_synced`` registered
 ``core_acknowledged``   ``clk_core``    ``sys_open`` through ``u_core_ack``, reset high
 ======================= =============== ================================================================================
 
-The writers use the ring only while ``sys_open`` is high, and the slot control only while ``core_ring_ready``, ``core_acknowledged`` and ``sys_ready_synced`` are all high. Otherwise each side holds its half of the ring clear (``sys_ring_clear``, ``core_ring_clear``), so the writers discard every word and store no event, and the slot control stores no slot. The slot control sets the release pointers from the hold while ``sys_ready_synced`` is low.
+The writers use the ring only while ``sys_open`` is high, and the slot control only while ``core_ring_ready``, ``core_acknowledged`` and ``sys_ready_synced`` are all high. Otherwise each side holds its half of the ring clear (``sys_ring_clear``, ``core_ring_clear``), so the writers discard every word and store no event, and the slot control stores no slot. The slot control sets the release pointers from the hold, and to the full ring while the count flag is up, until ``sys_ready_synced`` and ``core_started`` are both high. Records written before the writers left their clear lie ahead of a marker entry in the record FIFO, and the slot control stores no slot from them.
 
-After ``rst_sys_n``, ``sys_ring_ready`` stays low until the slot control has seen it low, cleared its ring and dropped ``core_ring_ready``, however long ``clk_core`` is paused. After ``rst_core_n``, ``core_ring_ready`` stays low until the writers have seen it low and cleared their half. Both synchronizers that carry an acknowledge back to the side that was reset are reset high, so only a low sampled after that reset counts. When both resets overlap, the same sequence runs once. A count of trailers outstanding drops ``sys_ring_ready`` as ``rst_sys_n`` does, without resetting the writers.
+After ``rst_sys_n``, ``sys_ring_ready`` stays low until the slot control has seen it low, cleared its ring and dropped ``core_ring_ready``, however long ``clk_core`` is paused. After ``rst_core_n``, ``core_ring_ready`` stays low until the writers have seen it low and cleared their half. Both synchronizers that carry an acknowledge back to the side that was reset are reset high, so only a low sampled after that reset counts. When both resets overlap, the same sequence runs once. A count that reaches 16 drops ``sys_ring_ready`` as ``rst_sys_n`` does, without resetting the writers.
 
 In the RTL each side also waits, after clearing its own half, until the other side's handshake is complete. The model therefore holds the writers while a ``clk_core`` reset is acknowledged and the slot control while a ``clk_sys`` reset is acknowledged. Its properties are unchanged. The model has one reset a run, so a second reset that starts while the handshake of the first is still completing is not checked. The testbench pulses ``rst_sys_n`` while ``clk_core`` is paused (run ``rate_switch``).
 

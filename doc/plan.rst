@@ -112,13 +112,13 @@ The writer works on one event at a time:
 3. A hit of a stored event is written to its bank and counted. A hit of a dropped event is discarded.
 4. The trailer closes the event. The writer sends a close record of the tag and whether it was stored, and a stored event advances the fill position.
 
-Every hit word not stored is counted in ``HIT_DROPS`` through ``par_drop_a`` or ``par_drop_b``. The close records cross to ``clk_core`` through an eight-entry asynchronous FIFO with Gray pointers, which only a start clears. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the FIFO as the writer sees it (four at full rate), so the FIFO fills only when more than eight events close around a stop of ``clk_core``. A trailer that finds it full gets no record, and its event is taken as dropped. The writer side counts such trailers in 32 bits for each layer. Once the FIFO is empty as the writer sees it, the count crosses through the FIFO itself as a group of flagged entries, one byte of the count each, from the lowest up to the highest byte that is not zero, with the last entry marked. The group finds room, since the FIFO was empty. Each entry takes its byte out of the count, so a trailer that passes during the group adds to the lowest byte, which the group has already taken. Records wait until the writer has seen the group read, and the trailers in that time are counted for the next group. Because a record carries the tag and the outcome together, the core can never see an event closed before it sees it stored. ``roi_slot_ctl`` takes a record in every cycle in which one is present. It keeps, for each layer, the tag of each stored slot, the number of stored slots, the tag of the last closed event and the layer's lead.
+Every hit word not stored is counted in ``HIT_DROPS`` through ``par_drop_a`` or ``par_drop_b``. The close records cross to ``clk_core`` through an eight-entry asynchronous FIFO with Gray pointers, which only a start clears. While ``clk_core`` runs, even a trailer in every ``clk_sys`` cycle leaves at most seven records in the FIFO as the writer sees it (four at full rate), so the FIFO fills only when more than eight events close around a stop of ``clk_core``. A trailer that finds it full gets no record, and its event is taken as dropped. The writer side counts such trailers in 32 bits for each layer. The count crosses through the FIFO itself as a group of flagged entries, one byte of the count each, from the lowest up to the highest byte that is not zero, with the last entry marked, each written as soon as the FIFO has room. Each entry takes its byte out of the count, so a trailer that passes during the group adds to the lowest byte, which the group has already taken, and a carry lands in a byte still to be sent or in the next group. Records wait until the group is written, and the trailers in that time are counted for the next group. A rate switch stops ``clk_core`` for at most four periods of each source, so its count stays small. Because a record carries the tag and the outcome together, the core can never see an event closed before it sees it stored. ``roi_slot_ctl`` takes a record in every cycle in which one is present. It keeps, for each layer, the tag of each stored slot, the number of stored slots, the tag of the last closed event and the layer's lead.
 
 A track of tag T finds its slot in layer L by comparing T with the tags of the stored, unreleased slots. When no slot matches, the event is dropped in L if L has closed it, and still to come otherwise.
 
 An 8-bit tag names an event only within 256 events, while the hit streams can run any distance ahead of the track link when the readout stalls. Whether a layer has closed an event is therefore judged from a count. For each layer, ``roi_slot_ctl`` keeps a 32-bit lead, the number of events that the layer has closed past the last event taken from the window queue. Events arrive in order on every link, so a record moves the lead on by the tag step from the layer's last record. That step is 1 to 256 events, the record's own trailer and any that the writer missed while its ``clk_sys`` logic was in reset. A flagged entry moves the lead on by its byte at the byte's place, and the lowest byte also moves the tag of the last record on. A take moves the lead back by the tag step from the last take. The steps are registered and the lead follows a cycle later, so that its adder sees only registers. The lead is exact while the two sides are less than 2^31 events apart, which is over 35 minutes at the 1 MHz trigger rate. A reader's event lies less than 256 events behind the last take, so the layer has closed it when the lead is at least that distance back. The decision is made from the previous cycle's values and registered, so a drop is seen three cycles after the record that decides it, and not within two cycles of the reader taking the track.
 
-A stored slot is kept within reach of the 8-bit tags by holding the writer back. While a layer has closed 112 or more events past the last take, or past the event of a reader that holds a track, its release pointer is held, so the ring looks full to the writer and every new event of that layer is dropped. Once the lead is below 112 again, the pointer moves one step a cycle up to the slots already released in the core. At the end of a ring clear the pointer is set to 0, or to 8 (Gray 1100) while the hold applies, which shows the emptied ring full to the writer. The value follows the hold until the writers' ready has come through to the core, and is kept from then on. The writers leave their clear one ``clk_sys`` cycle after the core's ready has come through to them, by which time the pointer has settled at them. With the hold, a stored slot lies at most 112 events plus the records in flight and the free slots (together under 32) ahead of every event in the core. A slot behind the last take waits only for the other layer, whose lag the interface limits to 112 events. Every slot, reader and take therefore lies within a window of 256 events, so equal tags name the same event, and a slot's distance from the last take is read from the tags in the range -112 to 143.
+A stored slot is kept within reach of the 8-bit tags by holding the writer back. While a layer has closed 112 or more events past the last take, or past the event of a reader that holds a track, its release pointer is held, so the ring looks full to the writer and every new event of that layer is dropped. Once the lead is below 112 again, the pointer moves one step a cycle up to the slots already released in the core. At the end of a ring clear the pointer is set to 0, or to 8 (Gray 1100) while the hold applies, which shows the emptied ring full to the writer. The value follows the hold until the writers' ready has come through to the core, and is kept from then on. The writers leave their clear one ``clk_sys`` cycle after the core's ready has come through to them, by which time the pointer has settled at them. With the hold, a stored slot lies at most 112 events plus the records in flight, the free slots and a count of trailers still to reach the slot control (together under 32) ahead of every event in the core. A count of 16 or more is therefore not left to the hold, as described below. A slot behind the last take waits only for the other layer, whose lag the interface limits to 112 events. Every slot, reader and take therefore lies within a window of 256 events, so equal tags name the same event, and a slot's distance from the last take is read from the tags in the range -112 to 143.
 
 The end of an event in the core is the last marker taken from the window queue, or the event before the last track taken. Each layer releases its oldest stored slot, of event S, when:
 
@@ -128,7 +128,9 @@ The end of an event in the core is the last marker taken from the window queue, 
 
 The first two conditions are taken from the previous cycle's values and registered. Each stays true once it holds, and a stored slot does not change, so a release comes two cycles late but never early, and a layer releases at most one slot every two cycles.
 
-A reset of one domain alone leaves the leads, the last take, each layer's last record, the close-record FIFOs and the writers' counts in place, because after a readout stall neither side can tell from 8-bit tags how far the streams run ahead. The writers go on writing records during a ring clear, without slots, and the slot control takes them into the leads without storing slots, also while ``clk_core`` is held in reset. A stop of ``clk_core`` fills the FIFO after eight trailers, and the writer counts the trailers after that. While a layer has a count that the slot control has not read, the writers keep their ready low, as after their own reset. A stop across a full FIFO therefore clears the rings whether or not a reset follows, and the writers' ready rises only once the slot control has read the last flagged entry. The release pointers are chosen when that ready comes through, so the leads are then exact however long ``clk_core`` was stopped.
+A reset of one domain alone leaves the leads, the last take, each layer's last record, the close-record FIFOs and the writers' counts in place, because after a readout stall neither side can tell from 8-bit tags how far the streams run ahead. The writers go on writing records during a ring clear, without slots, and the slot control takes them into the leads without storing slots, also while ``clk_core`` is held in reset. The acknowledge does not wait for the FIFO to empty, so records written before the clear can still be in it when the ring opens. When the writers leave their clear, each sends a marker (a group of one entry, zero and last) ahead of every later record, and the slot control stores no slot from a record before the marker.
+
+A stop of ``clk_core`` fills the FIFO after eight trailers, and the writer counts the trailers after that. When a layer's count reaches 16, the writers drop their ready once, as after their own reset, so the rings of the partition are emptied whether or not a reset follows, and slots that the writers saw free before the stop are given up. The writers also raise a flag (``count_held``, through ``u_count_hold``) until such a count has been written and the writer has seen the FIFO empty. While the flag is up, the slot control chooses the full ring (8) at the end of a clear and publishes no slot, so the ring stays full to the writers until the lead holds the count. After a ``clk_core`` reset the core's ready waits one cycle more, in which the flag has come through. The acknowledge thus keeps its bound, and the hold applies from the first event after it, however long ``clk_core`` was stopped.
 
 Two steps are still counted from tags. Trailers that pass while the ``clk_sys`` logic itself is in reset are counted by the tag step of the first record after it, which the interface keeps within 256 events. The first take after a ``clk_core`` reset moves the lead back by its tag step from the last take before the reset. That step counts the events left out on the link (fewer than 160) and those whose words were lost in the track path (at most 18 words in the port register and track buffer, 24 beats in the window queue and the few pipeline registers between them, under 64 events), so it stays below 256.
 

@@ -24,8 +24,9 @@ run                  content
                      ``rst_core_n`` held across 538 trailers and released among trailers of left-out events,
                      and ``rst_core_n`` behind a long readout stall (see below)
 ``reset_ro``         ``rst_ro_n`` with words in the readout buffer, then ``rst_ro_n`` inside a stop (see below)
-``reset_cfg``        ``rst_cfg_n`` with a read waiting, ``rst_core_n`` with tracks waiting on the link, and
-                     ``clk_pll`` lost at full rate for 460 events, with the recovery (see below)
+``reset_cfg``        ``rst_cfg_n`` with a read waiting, ``rst_core_n`` with tracks waiting on the link,
+                     ``clk_pll`` lost at full rate for 460 events, with the recovery, and ``clk_pll`` lost for
+                     300 to 700 events and back by itself before the recovery (see below)
 ``ring_full``        full slot rings behind a stalled readout, a release in mid-event, slots held by one
                      reader alone, and then a long readout stall (see below)
 ``readout_stall``    the long readout stall alone, not listed for sign-off because ``ring_full`` carries it
@@ -33,6 +34,9 @@ run                  content
                      carries it
 ``reset_core_hold``  ``rst_core_n`` held across 538 trailers alone, not listed because ``reset_core`` carries it
 ``pll_loss``         the loss of ``clk_pll`` alone, not listed because ``reset_cfg`` carries it
+``pll_return``       ``clk_pll`` back by itself alone, not listed because ``reset_cfg`` carries it
+``ack_bound``        the four cases of the writers' acknowledge bound alone, not listed because
+                     ``reset_sys`` and ``reset_core`` carry them
 ``corners``          split and empty windows, sector and row ends, full bins, more than eight candidates,
                      unequal loads and a configuration change in flight
 ``vectors``          the Python model's layer points, window beats and doublets
@@ -214,7 +218,7 @@ Long stops of ``clk_core`` across many trailers
 
 In ``pll_loss`` ``clk_pll`` stops low at a random phase. ``trk_ready`` falls about three events later, and the rings and close-record buffers fill. The block is then recovered as the integration manual gives it (section Rate switch). ``rst_core_n`` is asserted, ``rst_cfg_n`` follows 20 to 100 ns later, and about 2 us later ``rst_cfg_n`` is released and then ``rst_core_n``, 20 to 200 ns after it. ``clk_core`` then runs from ``clk_sys``, and ``clk_pll`` stays stopped to the end of the run. In ``reset_core_hold`` ``rst_core_n`` is held for 538 us, and ``clk_core`` then runs again at full rate.
 
-In ``reset_core_hold`` the link then leaves out 64 events, whose trailers every stream sends alone, one a ``clk_sys`` cycle. They start once every stream has closed the last held event, and ``rst_core_n`` is released 600 to 800 ns after that event started, so that they run from before the release to past the writers' latest acknowledge. The run fails if they do not cover both. Until the acknowledge the writers must send nothing to the core (interface manual, section Resets). A close record written in their clear after the slot control has drained the buffer would reach the lead before the hand-over, moved on by only the 8-bit tag step from the last record written, which lies more than 256 events back. Each written record also clears the writer's count of lost trailers, so the hand-over would add nothing and the lead would come out short by a multiple of 256.
+In ``reset_core_hold`` the link then leaves out 64 events, whose trailers every stream sends alone, one a ``clk_sys`` cycle. They start once every stream has closed the last held event, and ``rst_core_n`` is released 600 to 800 ns after that event started, so that they run from before the release to past the writers' latest acknowledge. The run fails if they do not cover both. The trailers reach the writers while their count of lost records is still on its way to the core, so the case fails if a record overtakes the count or a slot is stored from a record written before the clear.
 
 Events are judged as after any ``rst_core_n``. Tracks taken after the reset of an event whose hits passed a stream before the release give no doublet in that sector, and the trailer shows the drop there. Events whose first word arrives after the writers' acknowledge are judged exactly. They are stored or dropped as the ring rule of the long readout stall and the writers' hold allow, and no track may read the hits of another event.
 
@@ -254,6 +258,16 @@ With seeds 1 to 5 the trailers start 500 to 635 ns before the release and end 94
    BENCH FAIL at 901254.250 ns: hang: 50.0 us after the last event the track link is at event 411 word 1 of 848, trk_ready has been low for 49.4 us, and the next trailer due is event 400's (tag dc), last readout word at 851649.7 ns
    BENCH FAIL at 901254.250 ns: event 91 (number 69, trailer at 559724.7 ns), track 1f (taken after the reset) (its hits in sector 1 were lost, yet trailer 9180000000000000 shows no drop there): received none, expected none
    BENCH FAIL 2699 errors in reset_core_hold
+
+A clk_pll that comes back by itself
+-----------------------------------
+
+``pll_return`` follows ``pll_loss`` in ``reset_cfg``, with the same traffic and the reset configuration at full rate. ``clk_pll`` stops low about ten events in, and the streams go on for 300 to 700 trailers, drawn from the seed. ``clk_pll`` then starts again at 115 MHz with ``CTRL.rate_full`` still set, so ``clk_core`` runs from it again. ``ro_ready`` is held low from then until after the recovery, and nothing the core makes in that time is judged, since the documents give no outcome for it. The recovery of the integration manual (section Rate switch) comes 2 to 5 us later: ``rst_core_n`` is asserted, ``rst_cfg_n`` inside it, and ``rst_cfg_n`` is released first. ``ro_ready`` is then high, at least 300 events follow, and the run goes on until the block is idle. Every event after the recovery is judged by the rules of the long stops above, the writers' hold included, and the run fails if fewer than 300 events follow. With seed 1, ``clk_pll`` is back after 531 trailers, and 307 events follow the recovery.
+
+The writers' acknowledge bound
+------------------------------
+
+The bench counts the writers' latest acknowledge as seven ``clk_sys`` cycles and six ``clk_core`` cycles after both resets have ended and ``clk_core`` runs (interface manual, section Resets), with the periods in use after the release: 227.17 ns at full rate and 325 ns at reduced rate. When ``clk_core`` waits for ``clk_pll`` the bound counts from its return and four periods of each source, and a rate switch that can stop ``clk_core`` in the window adds its stop. A trailer counts from the ``clk_sys`` edge that transfers it. ``reset_sys`` carries a ``rst_sys_n`` pulse at full and at reduced rate, and ``reset_core`` a ``rst_core_n`` pulse at each rate. Each release is placed so that a trailer of an event that the link leaves out reaches every stream 3 ns after the bound, and the next event, with hits on every stream and tracks on the link, must come out exactly.
 
 Surviving mutants
 -----------------

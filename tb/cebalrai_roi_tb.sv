@@ -27,11 +27,15 @@ module cebalrai_roi_tb;
   localparam logic [31:0] STATUS_FULL = 32'h5;
   localparam logic [31:0] STATUS_REDUCED = 32'h6;
 
-  // latest acknowledge of the hit writers after a reset, eleven clk_sys and sixteen clk_core cycles (675 ns at
-  // reduced rate), rounded up
-  localparam realtime WRITER_MARGIN = 700.0;
+  // latest acknowledge of the hit writers, in cycles after both resets have ended and clk_core runs
+  localparam int WRITER_SYS_CYCLES = 7;
+  localparam int WRITER_CORE_CYCLES = 6;
 
-  // hits resume this long after a reset is released, so that some trailers land before the acknowledge
+  // clk_core stops for at most four periods of each source when CTRL.rate_full changes
+  localparam realtime SWITCH_STOP = 4.0 * (PLL_PERIOD + SYS_PERIOD);
+
+  // hits resume this long after a reset is released, so that at reduced rate some trailers land before
+  // the acknowledge
   localparam realtime RESUME_DELAY = 300.0;
 
   // ports
@@ -835,6 +839,14 @@ module cebalrai_roi_tb;
 
   always @(posedge cfg_ack) if (reg_write && reg_addr == ADDR_CTRL) ctrl_changed = $realtime;
 
+  // every time clk_core can have stopped for a switch, and every restart of clk_pll
+  realtime ctrl_changes[$];
+  realtime pll_starts[$];
+
+  always @(posedge cfg_ack) if (reg_write && reg_addr == ADDR_CTRL) ctrl_changes.push_back($realtime);
+  always @(negedge rst_cfg_n) ctrl_changes.push_back($realtime);
+  always @(posedge pll_running) pll_starts.push_back($realtime);
+
   // after rate_full is cleared, the pll select falls on the third falling clk_pll edge and the sys
   // select rises on the third falling clk_sys edge after that, so clk_core is still stopped for a
   // clk_sys cycle after the first of those edges
@@ -955,6 +967,9 @@ module cebalrai_roi_tb;
       default: rst_cfg_n = 1;
     endcase
     r.released = $realtime;
+    r.sys_period = capture_clock ? SCAN_PERIOD : SYS_PERIOD;
+    r.core_period = capture_clock ? SCAN_PERIOD : reg_image[ADDR_CTRL][0] ? PLL_PERIOD : SYS_PERIOD;
+    r.core_stopped = reg_image[ADDR_CTRL][0] && !pll_running;
     resets.push_back(r);
     if (kind == RESET_SYS || kind == RESET_CORE) watch_first_track = 1;
     note($sformatf("%s released", kind.name()));
@@ -1326,21 +1341,55 @@ module cebalrai_roi_tb;
 
   endfunction
 
-  // a writer drops everything up to the first trailer after the reset, which can be the trailer of an event
-  // that the track link leaves out
-  function automatic int writer_clean_from(int k, realtime released);
-    realtime settled = released + WRITER_MARGIN;
+  function automatic bit writer_reset(int r);
+    return resets[r].kind == RESET_SYS || resets[r].kind == RESET_CORE;
+  endfunction
+
+  // latest acknowledge of the hit writers after reset r. It is counted from the end of both resets, or from the
+  // return of clk_pll when clk_core waits for it, and every switch that can stop clk_core meanwhile adds its
+  // stop and the slower clk_core period.
+  function automatic realtime writer_settled(int r);
+    realtime from = resets[r].released;
+    realtime restart = 1.0e15;
+    realtime span;
+    int stops = 0;
+    foreach (resets[q])
+      if (q != r && writer_reset(q) && resets[q].asserted <= from && resets[q].released > from)
+        from = resets[q].released;
+    if (resets[r].core_stopped) begin
+      foreach (pll_starts[i])
+        if (pll_starts[i] >= resets[r].released && pll_starts[i] < restart) restart = pll_starts[i];
+      if (restart + SWITCH_STOP > from) from = restart + SWITCH_STOP;
+    end
+    span = real'(WRITER_SYS_CYCLES) * resets[r].sys_period + real'(WRITER_CORE_CYCLES) * resets[r].core_period;
+    foreach (ctrl_changes[i])
+      if (ctrl_changes[i] + SWITCH_STOP > from && ctrl_changes[i] < from + span) begin
+        stops++;
+        span = real'(WRITER_SYS_CYCLES) * resets[r].sys_period + real'(WRITER_CORE_CYCLES) * SYS_PERIOD +
+               real'(stops) * SWITCH_STOP;
+      end
+    return from + span;
+  endfunction
+
+  // stream words are driven just after a clk_sys edge and transferred on the next one
+  function automatic realtime transferred(realtime driven);
+    return driven + SYS_PERIOD - 1.0;
+  endfunction
+
+  // a writer drops everything up to the first trailer after its acknowledge, which can be the trailer of an
+  // event that the track link leaves out
+  function automatic int writer_clean_from(int k, realtime settled);
     realtime closed = 1.0e15;
     int from = events.size();
     for (int e = 0; e < events.size(); e++) begin
-      if (events[e].stream_done[k] && events[e].stream_last[k] >= settled) begin
+      if (events[e].stream_done[k] && transferred(events[e].stream_last[k]) > settled) begin
         from = e + 1;
         closed = events[e].stream_last[k];
         break;
       end
     end
     foreach (extra_sent[k][i]) begin
-      if (extra_sent[k][i] >= settled) begin
+      if (transferred(extra_sent[k][i]) > settled) begin
         if (extra_sent[k][i] < closed) from = extra_before[k][i];
         break;
       end
@@ -1370,7 +1419,7 @@ module cebalrai_roi_tb;
         rec = e;
       end else begin
         for (int k = 0; k < 8; k++) begin
-          clean_from[k] = writer_clean_from(k, resets[r].released);
+          clean_from[k] = writer_clean_from(k, writer_settled(r));
           rec = max2(rec, clean_from[k]);
         end
         for (e = first; e < events.size(); e++)
@@ -1423,7 +1472,7 @@ module cebalrai_roi_tb;
   function automatic void settle_held();
     int clean_from[$];
     foreach (resets[r])
-      for (int k = 0; k < 8; k++) clean_from.push_back(writer_clean_from(k, resets[r].released));
+      for (int k = 0; k < 8; k++) clean_from.push_back(writer_clean_from(k, writer_settled(r)));
     foreach (events[e]) begin
       if (events[e].ring_held == 0) continue;
       for (int k = 0; k < 8; k++)
@@ -1434,7 +1483,25 @@ module cebalrai_roi_tb;
     end
   endfunction
 
+  // one process runs the checks, which keeps the simulator from copying them into every test
+  bit check_go = 0;
+  int rings_from = -1;
+
+  initial begin
+    forever begin
+      wait (check_go);
+      if (rings_from >= 0) find_free_rings(rings_from);
+      check_events();
+      check_go = 0;
+    end
+  end
+
   task automatic check_all();
+    check_go = 1;
+    wait (!check_go);
+  endtask
+
+  task automatic check_events();
     int shown;
     classify();
     settle_held();
@@ -2077,6 +2144,90 @@ module cebalrai_roi_tb;
                      events[mon_next].tag));
   endtask
 
+  // rst_sys_n or rst_core_n alone, released so that a trailer of an event that the track link leaves out
+  // reaches every stream a few ns after the writers' latest acknowledge; the event after it must be stored
+  // (+bound_after=NS moves the trailer)
+  localparam realtime BOUND_AFTER = 3.0;
+
+  int bound_event[$];
+  int bound_reset[$];
+
+  task automatic ack_bound_case(config_t c, reset_kind_t kind, bit full);
+    roi_event ev;
+    int first;
+    int cycles;
+    logic [7:0] gap_tag;
+    realtime bound;
+    realtime after = BOUND_AFTER;
+    realtime arrival;
+    realtime release_at;
+    void'($value$plusargs("bound_after=%f", after));
+    set_rate(full);
+    drain(20000.0);
+
+    gap_tag = next_tag;
+    next_tag++;
+    first = events.size();
+    ev = open_event();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 2; i++) void'(ev.add_random_track(rng, c, s, 2));
+    for (int k = 0; k < 8; k++) ev.add_sector_noise(rng, k / 4, k % 4, 2);
+    close_event(ev);
+    add_workload(4, c, 2, 30, 0);
+    track_stop_at = first;
+    hit_stop_at = first;
+
+    // the trailer is transferred on a clk_sys edge, which sets the release
+    bound = real'(WRITER_SYS_CYCLES) * SYS_PERIOD + real'(WRITER_CORE_CYCLES) * (full ? PLL_PERIOD : SYS_PERIOD);
+    @(posedge clk_sys);
+    cycles = int'($ceil((bound + after + 150.0) / SYS_PERIOD));
+    arrival = $realtime + real'(cycles) * SYS_PERIOD;
+    release_at = arrival - bound - after;
+    fork
+      begin
+        #5.0;
+        reset_now(kind, release_at - $realtime);
+        if (kind == RESET_CORE) trailers_since_core_reset = 0;
+      end
+      begin
+        #(arrival - 1.5 * SYS_PERIOD - $realtime);
+        for (int k = 0; k < 8; k++) extra_trailers[k].push_back(gap_tag);
+        #(SYS_PERIOD);
+        track_stop_at = -1;
+        hit_stop_at = -1;
+      end
+    join
+    bound_event.push_back(first);
+    bound_reset.push_back(resets.size() - 1);
+    note($sformatf("%s at %s rate: trailer %02x driven at %0.3f ns for the edge at %0.3f ns, %0.3f ns after the release, bound %0.3f ns",
+                   kind.name(), full ? "full" : "reduced", gap_tag, extra_sent[0][$], arrival,
+                   arrival - resets[resets.size() - 1].released, bound));
+    drain(20000.0);
+  endtask
+
+  // the event after each such trailer must be judged exactly and give doublets
+  function automatic void check_bound();
+    sector_store stores [4];
+    track_outcome out;
+    int expected;
+    roi_event ev;
+    foreach (bound_event[i]) begin
+      ev = events[bound_event[i]];
+      if (ev.lossy)
+        fail($sformatf("event %0d after the trailer that follows %s is taken as touched by the reset, so the case is not shown",
+                       ev.index, resets[bound_reset[i]].kind.name()));
+      ev.fill_stores(stores);
+      expected = 0;
+      foreach (ev.tracks[t]) begin
+        out = track_output(ev.tag, ev.tracks[t], cfg_hist[ev.opt_hi[t]], stores);
+        expected += out.words.size();
+      end
+      if (expected == 0) fail($sformatf("event %0d after the trailer gives no doublet, so the case is not shown", ev.index));
+      note($sformatf("event %0d after %s: %0d doublets expected, %0d received, trailer %016x", ev.index,
+                     resets[bound_reset[i]].kind.name(), expected, ev.got.size(), ev.trailer));
+    end
+  endfunction
+
   task automatic test_reset(reset_kind_t kind);
     config_t c = default_config();
     next_tag = kind == RESET_SYS ? 8'hD6 : kind == RESET_CORE ? 8'hA3 : 8'h17;
@@ -2110,6 +2261,8 @@ module cebalrai_roi_tb;
     if (kind == RESET_SYS) begin
       sys_reset_cases(c);
       sys_reset_twice_cases(c);
+      ack_bound_case(c, RESET_SYS, 1);
+      ack_bound_case(c, RESET_SYS, 0);
     end
     if (kind == RESET_CORE) begin
       wait_event_started(22);
@@ -2117,6 +2270,8 @@ module cebalrai_roi_tb;
       reset_over_gap(c, 0, GAP_EVENTS);
       reset_over_gap(c, 1, rand_range(129, 159));
       capture_case(c);
+      ack_bound_case(c, RESET_CORE, 0);
+      ack_bound_case(c, RESET_CORE, 1);
       core_hold_case(c);
       stall_core_reset(c);
     end
@@ -2124,8 +2279,9 @@ module cebalrai_roi_tb;
     if (stop_first >= 0) mark_free_rings(stop_first);
     else if (stall_first >= 0) mark_free_rings(stall_first);
     check_all();
+    check_bound();
     if (stall_first >= 0) check_stall();
-    if (stop_first >= 0) check_stop();
+    if (stop_first >= 0) check_stop(stop_first, stop_end);
     if (kind == RESET_SYS && events[short_event].has_trailer)
       fail($sformatf("event %0d lost every word with the track buffer, yet has trailer %016x", short_event,
                      events[short_event].trailer));
@@ -2140,6 +2296,8 @@ module cebalrai_roi_tb;
     config_t later;
     logic [31:0] data;
     int base;
+    int loss_first;
+    int loss_end;
 
     first = default_config();
     first.radius_a = 16'h0500;
@@ -2216,18 +2374,27 @@ module cebalrai_roi_tb;
     expect_config(later);
     expect_register(ADDR_STATUS, STATUS_REDUCED);
 
-    // the bench takes twelve runs at most, so this run also carries the loss of clk_pll
+    // the bench takes twelve runs at most, so this run also carries the loss of clk_pll, once with the
+    // recovery while clk_pll is stopped and once after it has come back
     write_config(default_config());
     pll_loss_case(default_config());
     expect_register(ADDR_CTRL, 32'h0);
     expect_config(default_config());
     expect_register(ADDR_STATUS, STATUS_REDUCED);
+    loss_first = stop_first;
+    loss_end = stop_end;
 
-    mark_free_rings(stop_first);
+    pll_return_case(default_config());
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_config(default_config());
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+
+    mark_free_rings(loss_first);
     check_all();
-    for (int e = base + 4; e < stop_first; e++)
+    for (int e = base + 4; e < loss_first; e++)
       if (events[e].lossy) fail($sformatf("event %0d after the core reset is not counted as clean", e));
-    check_stop();
+    check_stop(loss_first, loss_end);
+    check_stop(stop_first, stop_end);
     check_counters(1, 1);
   endtask
 
@@ -2352,8 +2519,13 @@ module cebalrai_roi_tb;
     return t;
   endfunction
 
+  // the ring rule is judged from this event on, by the checks
+  task automatic mark_free_rings(int first);
+    rings_from = first;
+  endtask
+
   // an event finds a free slot in a ring when fewer than eight earlier events can still hold one there
-  function automatic void mark_free_rings(int first);
+  function automatic void find_free_rings(int first);
     realtime freed[$];
     int clean_from[$];
     int held;
@@ -2362,7 +2534,7 @@ module cebalrai_roi_tb;
     foreach (events[p])
       for (s = 0; s < 4; s++) freed.push_back(ring_freed(p, s));
     foreach (resets[r])
-      for (int k = 0; k < 8; k++) clean_from.push_back(writer_clean_from(k, resets[r].released));
+      for (int k = 0; k < 8; k++) clean_from.push_back(writer_clean_from(k, writer_settled(r)));
     for (int e = first; e < events.size(); e++) begin
       for (int k = 0; k < 8; k++) begin
         s = k % 4;
@@ -2480,13 +2652,14 @@ module cebalrai_roi_tb;
 
   // events at the trigger rate with the readout always ready, returning after the lead-in; a gap leaves that
   // many tags out of the link after the stop, for trailers that the caller sends alone
-  task automatic start_stop_traffic(config_t c, int stop, output realtime limit, input int gap = 0);
+  task automatic start_stop_traffic(config_t c, int stop, output realtime limit, input int gap = 0,
+                                   input int after = STOP_AFTER);
     realtime start = $realtime + TRIGGER_PERIOD;
     stop_first = events.size();
     add_trigger_events(c, STOP_LEAD_IN + stop);
     stop_gap_tag = next_tag;
     next_tag += 8'(gap);
-    add_trigger_events(c, STOP_AFTER);
+    add_trigger_events(c, after);
     stop_end = events.size();
     pace_events(stop_first, start, TRIGGER_PERIOD);
     limit = events[stop_end - 1].not_before + 50000.0;
@@ -2548,6 +2721,57 @@ module cebalrai_roi_tb;
     wait_idle(limit);
   endtask
 
+  // clk_pll lost at full rate and back at 115 MHz by itself with rate_full still set, so that clk_core runs
+  // from it again before the recovery. Nothing that the core gives in between is judged, so the readout
+  // is held from the return of clk_pll until the recovery has cleared the readout buffer.
+  localparam int RETURN_SPARE = 10;
+
+  task automatic pll_return_case(config_t c);
+    int stop = rand_range(300, 700);
+    int since [8];
+    int after;
+    realtime limit;
+    realtime delay;
+    realtime width;
+    // clk_pll runs before full rate is selected
+    pll_running = 1;
+    #2000.0;
+    set_rate(1);
+    start_stop_traffic(c, stop, limit, 0, STOP_AFTER + RETURN_SPARE);
+
+    #(real'(rand_range(0, 8694)) / 1000.0);
+    pll_running = 0;
+    for (int k = 0; k < 8; k++) since[k] = hit_event_ptr[k];
+    note($sformatf("clk_pll stopped with the hit streams at event %0d and the track link at event %0d", since[0],
+                   trk_event_ptr));
+    while (trailers_passed(since) < stop) @(posedge clk_sys);
+    #(real'(rand_range(0, 9999)) * SYS_PERIOD / 10000.0);
+    ready_mode = 2;
+    pll_running = 1;
+    note($sformatf("clk_pll back after %0d trailers on every stream, the track link at event %0d", trailers_passed(since),
+                   trk_event_ptr));
+    #(2000.0 + real'(rand_range(0, 30000)) / 10.0);
+
+    // recovery as the integration manual gives it, with rst_cfg_n inside rst_core_n
+    note($sformatf("recovery with the track link at event %0d and the readout at event %0d", trk_event_ptr, mon_next));
+    delay = 20.0 + real'(rand_range(0, 800)) / 10.0;
+    width = 500.0 + real'(rand_range(0, 10000)) / 10.0;
+    fork
+      reset_now(RESET_CORE, delay + width + 20.0 + real'(rand_range(0, 1800)) / 10.0);
+      begin
+        #(delay);
+        reset_now(RESET_CFG, width);
+      end
+    join
+    trailers_since_core_reset = 0;
+    ready_mode = 0;
+    after = 0;
+    for (int e = stop_first; e < stop_end; e++) if (events[e].not_before >= $realtime) after++;
+    note($sformatf("%0d events follow the recovery", after));
+    if (after < STOP_AFTER) fail($sformatf("only %0d events follow the recovery", after));
+    wait_idle(limit);
+  endtask
+
   // trailers of events left out on the link, one a clk_sys cycle across the release of a long core reset
   localparam int BURST_EVENTS = 64;
 
@@ -2590,26 +2814,26 @@ module cebalrai_roi_tb;
                    BURST_EVENTS, stop_gap_tag, resets[resets.size() - 1].released - burst_start,
                    burst_end - resets[resets.size() - 1].released));
     if (burst_start > resets[resets.size() - 1].released ||
-        burst_end < resets[resets.size() - 1].released + WRITER_MARGIN)
+        transferred(burst_end) <= writer_settled(resets.size() - 1))
       fail("the trailers left out on the link do not cover the release of rst_core_n and the writers' acknowledge");
     wait_idle(limit);
   endtask
 
   // the case is shown once some event opened under the hold after the clear, and recovery once each of the last
   // 100 events found every ring free
-  task automatic check_stop();
+  task automatic check_stop(int first, int last);
     int held = 0;
     int dropped = 0;
     int free_all = 0;
     int late = -1;
-    for (int e = stop_first; e < stop_end; e++) begin
+    for (int e = first; e < last; e++) begin
       if (events[e].ring_held != 0) held++;
       if (events[e].has_trailer && events[e].trailer[38:31] != 0) dropped++;
       if (events[e].ring_free == 8'hFF) free_all++;
-      else if (e >= stop_end - 100) late = e;
+      else if (e >= last - 100) late = e;
     end
-    note($sformatf("stop: %0d events, %0d held after the clear, %0d shown dropped, %0d found every ring free",
-                   stop_end - stop_first, held, dropped, free_all));
+    note($sformatf("stop: %0d events from %0d, %0d held after the clear, %0d shown dropped, %0d found every ring free",
+                   last - first, first, held, dropped, free_all));
     if (held == 0) fail("no event opened on a held stream after the clear, so the hold is not shown");
     if (late >= 0)
       fail($sformatf("event %0d, among the last 100, may have found a ring full, so recovery is not shown", late));
@@ -2621,7 +2845,33 @@ module cebalrai_roi_tb;
     pll_loss_case(c);
     mark_free_rings(stop_first);
     check_all();
-    check_stop();
+    check_stop(stop_first, stop_end);
+    check_counters(1, 1);
+    expect_register(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_STATUS, STATUS_REDUCED);
+  endtask
+
+  task automatic test_ack_bound();
+    config_t c = default_config();
+    next_tag = 8'h61;
+    add_workload(6, c, 4, 30, 0);
+    ack_bound_case(c, RESET_SYS, 1);
+    ack_bound_case(c, RESET_SYS, 0);
+    ack_bound_case(c, RESET_CORE, 0);
+    ack_bound_case(c, RESET_CORE, 1);
+    check_all();
+    check_bound();
+    check_counters(1, 1);
+    expect_register(ADDR_STATUS, STATUS_FULL);
+  endtask
+
+  task automatic test_pll_return();
+    config_t c = default_config();
+    next_tag = 8'h95;
+    pll_return_case(c);
+    mark_free_rings(stop_first);
+    check_all();
+    check_stop(stop_first, stop_end);
     check_counters(1, 1);
     expect_register(ADDR_CTRL, 32'h0);
     expect_register(ADDR_STATUS, STATUS_REDUCED);
@@ -2634,7 +2884,7 @@ module cebalrai_roi_tb;
     core_hold_case(c);
     mark_free_rings(stop_first);
     check_all();
-    check_stop();
+    check_stop(stop_first, stop_end);
     check_counters(1, 1);
     expect_register(ADDR_STATUS, STATUS_FULL);
   endtask
@@ -3203,6 +3453,8 @@ module cebalrai_roi_tb;
       "reset_core_stall": test_reset_core_stall();
       "reset_core_hold": test_reset_core_hold();
       "pll_loss": test_pll_loss();
+      "pll_return": test_pll_return();
+      "ack_bound": test_ack_bound();
       "corners": test_corners();
       "vectors": test_vectors();
       "random": test_random();

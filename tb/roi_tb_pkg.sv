@@ -16,6 +16,10 @@ package roi_tb_pkg;
     int first_open;
     int first_event;
     int first_word;
+    // clocks in use after the release, and whether clk_core then waits for clk_pll
+    realtime sys_period;
+    realtime core_period;
+    bit core_stopped;
   } reset_record_t;
 
   // xorshift, so that runs repeat whatever $urandom does
