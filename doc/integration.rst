@@ -231,7 +231,7 @@ The rate is changed between runs while hits are still arriving, and traffic need
 
 ``clk_core`` stops low for at most four periods of each source, about 135 ns, and then runs from the new source. Hits keep being stored during the stop, and tracks, windows and doublets pause and resume without loss (the interface manual, section Rate select). ``trk_ready`` and ``ro_valid`` can fall during the stop as the buffers fill or drain.
 
-Both sources must run from the write until ``STATUS`` shows the new rate, because the mux deselects the old source on the falling edges of that source and only then selects the new one. If ``clk_pll`` stops while full rate is selected, ``clk_core`` stops with it. The block then needs ``rst_cfg_n``, which clears ``CTRL.rate_full``, and ``rst_core_n``, after whose release the mux starts on ``clk_sys``. The core's data in flight is lost and the configuration must be written again. The hit streams and the track link can go on throughout, however long ``clk_pll`` was lost. The bench's ``pll_loss`` case runs this recovery after a loss of 460 events with the reset configuration (testbench manual, section Long stops of clk_core across many trailers); a loss with another configuration has not been simulated.
+Both sources must run from the write until ``STATUS`` shows the new rate, because the mux deselects the old source on the falling edges of that source and only then selects the new one. If ``clk_pll`` stops while full rate is selected, ``clk_core`` stops with it. The block then needs ``rst_cfg_n``, which clears ``CTRL.rate_full``, and ``rst_core_n``, after whose release the mux starts on ``clk_sys``. The core's data in flight is lost and the configuration must be written again. The hit streams and the track link can go on throughout, however long ``clk_pll`` was lost. If ``clk_pll`` comes back before the recovery, ``clk_core`` runs from it again, the partitions empty their slot rings and drop new events until they have counted the trailers that passed, and the recovery is still needed. The bench's ``pll_loss`` case runs this recovery after a loss of 460 events with the reset configuration, and ``pll_return`` after a loss of 300 to 700 events from which ``clk_pll`` came back by itself (testbench manual, sections Long stops of clk_core across many trailers and A clk_pll that comes back by itself). A loss with another configuration has not been simulated.
 
 Reduced rate carries at most 560 kHz of 32-track events (the plan, section Pipeline and rate), so a 1 MHz trigger stream cannot be held at reduced rate for long.
 

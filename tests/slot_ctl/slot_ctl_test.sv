@@ -452,6 +452,12 @@ module slot_ctl_test;
     run(20000);
     $display("balanced: found %0d dropped %0d releases %0d %0d", found_count, drop_count, releases[0], releases[1]);
 
+    // a stop across more trailers than three bytes of the count hold, whose last byte must land at its place
+    clear_ring(int'(32'h00ff_ffff) + $urandom_range(2, 5000));
+    p_take = 50; p_stream = 30;
+    run(2000);
+    $display("after a stop of over 2^24 trailers: lead %0d", stream_next[0] - take_next);
+
     // a start, as from power-on: both resets, with the streams and the track side close together
     rst_n = 0;
     rst_start_n = 0;
