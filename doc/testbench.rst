@@ -272,7 +272,7 @@ The bench counts the writers' latest acknowledge as seven ``clk_sys`` cycles and
 Surviving mutants
 -----------------
 
-The table gives the survivors of the sign-off draw at each level and some of the mutants that the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. The draw changes with the RTL. The survivors carry the numbers of the current draw, and the killed mutants those of the draw in which the named case first killed them. The partition's draw on the RTL and bench of 4c0c54e caught 30 of 30 mutants and 19 of 20 in control logic, with 109 as the survivor. ``make bench`` (``signoff run --only lock,design,bench,coverage,mutants`` at both levels) in a fresh clone at 9b258b3, with the case that kills 109, catches 30 of 30 at the partition (20 of 20 in control logic) and 28 of 30 at the top (18 of 20). The top's survivors 5, 14, 94 and 97 are the mutants 3, 13, 95 and 98 of the draw at bc2b07e.
+The table gives the survivors of the sign-off draw at each level and some of the mutants that the special cases above kill. The partition's mutants are judged inside the top, where the mutated ``roi_sector`` stands in all four partitions, so they are killed only by effects at the top's ports. The draw changes with the RTL. The survivors carry the numbers of the current draw, and the killed mutants those of the draw in which the named case first killed them. ``make bench`` (``signoff run --only lock,design,bench,coverage,mutants`` at both levels) at f1bc6f9 catches 29 of 30 at the partition (19 of 20 in control logic, survivor 98) and 26 of 30 at the top (18 of 20 in control logic). The top's survivors 14, 27, 95 and 98 are the mutants 14, 5, 94 and 97 of the draw at 9b258b3, which the rows below argue equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ The table gives the survivors of the sign-off draw at each level and some of the
      - mutant
      - verdict and reason
    * - top
-     - 5
+     - 27
      - ``u_sector3.u_slot_ctl.occupied`` never reset
      - Equivalent, also in scan mode, see below.
    * - top
@@ -299,11 +299,11 @@ The table gives the survivors of the sign-off draw at each level and some of the
      - ``reader_tag[r] == oldest_tag`` stuck at 0 in ``oldest_held``, layer B of ``u_sector2``
      - Killed by ``ring_full``, in its second held-slot case. The slot under the stalled reader is released and taken by a later event, and the flooded event comes out with wrong doublets.
    * - top
-     - 94
+     - 95
      - ``u_sector0`` ``u_reader.read_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Survives the capture case.
    * - top
-     - 97
+     - 98
      - ``u_sector0`` ``u_writer_b.word_valid`` never reset
      - Equivalent while ``scan_mode`` is low, see below. Survives the capture case.
    * - top
@@ -314,6 +314,10 @@ The table gives the survivors of the sign-off draw at each level and some of the
      - 107
      - ``8'(x - t) < 128`` stuck at 0 in the ``jump`` of ``u_sector0.u_doublet_out``
      - Killed by ``reset_sys``. The partition sends a marker for the event that was lost whole and then runs one event behind the other partitions, so the readout carries words of events that are already closed.
+   * - partition
+     - 98
+     - ``count_byte[1]`` stuck at 0 in its increment, layer A of ``roi_slot_ctl``
+     - Survives. It misplaces only the fourth byte of a count of trailers without a record, which needs a ``clk_core`` stop across 2^24 trailers (16.8 s at the trigger rate, with the track link carrying every one of those events afterwards), beyond any bench run. The slot control's unit test (``make check-slot-ctl``) has such a stop and fails on a copy with this mutant, 4 of 4 seeds.
    * - partition
      - 9
      - ``u_close_a`` read pointer synchronizer stage stuck at 1
