@@ -4,7 +4,7 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 
 **Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers now also count the trailers passed since each layer's last written close record, the close-record FIFOs are cleared only by a start, and a ring clear drains them and hands the counts to the slot control before the ring opens, so a `clk_core` stop or reset of any length keeps the leads exact (commit 9c534dc, run record `runs/cebalrai_roi-bench-4.rst`). The bench passes every run on this RTL, with the two long stops of `clk_core` (`pll_loss`, `reset_core_hold`). The partition `roi_sector` was built again on it (route 11, run record `runs/roi_sector-route-11.rst`), synthesized as one for the first time, which keeps it within the utilization check (54.4%). It passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 9b258b3 with the final bench, and at c6bafc3), with setup +0.041 ns and hold +0.035 ns. `.ci/run` passes in a fresh clone at 9b258b3 with `NUM_CORES` = 6 and an empty `HOME`. The top `cebalrai_roi` is being built again over that partition (route 11, `runs/cebalrai_roi-route-11.rst`): its route stage ended with 0 router violations and no global-route overflow, and its ECO's first pass with 0 router and antenna violations. The second pass, which read setup -0.53 ns with sign-off's scaled capacitance, was routing when the build was stopped at this commit. The rest of the ECO stage, the finish and the top's sign-off have not run on this build, which lies in a build folder of its own (the run record gives it). Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the three slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
-**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Ten have been made since:
+**RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eleven have been made since:
 
 | commit | change | reason |
 |---|---|---|
@@ -18,6 +18,7 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | 6622d87 | the slot control keeps its leads, last take and last records through a reset of one domain alone, and a start synchronizer (`u_reset_start`) clears them only while both resets are low | the bench's `reset_core_stall` (carried by `reset_core`): a `clk_core` reset with the streams 175 events ahead of the track link restarted the lead at -81 and released every slot stored after the reset (run record cebalrai_roi bench 3) |
 | 9c534dc | the writers count the trailers since each layer's last written close record, the close-record FIFOs are cleared only by a start and drained into the leads during a ring clear, and the counts are handed to the slot control in a second round of the reset handshake before the ring opens | the bench's `pll_loss` and `reset_core_hold`: a `clk_core` stop across 460 or 538 trailers left each lead short by a multiple of 256, so tracks read other events' hits or the block stopped (run record cebalrai_roi bench 4) |
 | b9867e4 | `keep_hierarchy` on the wrappers of SRAMs, clock gates, synchronizers and FIFOs, for the partition's synthesis as one | the floorplan check: synthesized unit by unit, the partition with 9c534dc placed at 56.0% utilization (run record roi_sector route 11); no logic changes |
+| eee4041, 072046d, 8b7bea4, d25bab4 | the writers' count of trailers without a record crosses through the close-record buffer as flagged byte entries, written as it has room; a count of 16 or more clears the partition's rings once and holds them full to the writers until the slot control has taken it (`u_count_hold`); the second handshake round is gone, so the writers' acknowledge has one round again; a marker entry separates the records written before the writers left their clear | the bench's `pll_return` (a `clk_pll` back by itself after 300 to 700 trailers) and the acknowledge cases at seven `clk_sys` and six `clk_core` cycles, which fail on b96ff63 (run record cebalrai_roi bench 5); eee4041 placed the partition at 55.2% and failed `rate_switch` and `reset_core`, which the later commits mend |
 
 The partition and the top of release 1.0 were made from the RTL of 114aa84 by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
@@ -73,9 +74,10 @@ These were found by tests, probes or reasoning and are not closed:
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
 - Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 5 (`occupied` never reset) and 14, and 94 and 97 while `scan_mode` is low. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
-- The slot control's lead, added for the long readout stall, and the writers' trailer counts with their hand-over cost about 27,000 um2 of placed cells in each partition. Synthesized unit by unit, as up to route 10, the current RTL places at 56.0% utilization, over the 2 points that the floorplan check allows around the plan's 53%. The partition is therefore synthesized as one, with only the wrappers kept as modules, and places at 54.4% (run record roi_sector route 11). The outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall or a `clk_core` stop of more than about 112 events (plan, section Slot ring).
-- The writers' trailer counts reach the slot control only in the hand-over of a ring clear, that is after a reset. A `clk_core` pause without a reset (a rate switch, or a `clk_pll` that comes back by itself instead of the recovery that the integration manual gives) loses the records of the trailers that fill the close-record FIFO during it, and the first record after it counts them by its tag step, which is right only below 256 trailers. A rate switch pauses for at most four periods of each source. A `clk_pll` that stops at full rate and comes back without the resets after 256 trailers or more is not covered, and no bench run tries it.
-- The writers' acknowledge bound of the interface manual (eleven `clk_sys` and sixteen `clk_core` cycles after the resets end) is counted from the handshake's registers and synchronizers, not measured; the bench uses it only as the margin within which a writer may still discard.
+- The slot control's lead, added for the long readout stall, and the writers' trailer counts cost about 27,000 um2 of placed cells in each partition. Synthesized unit by unit, as up to route 10, the RTL of 9c534dc placed at 56.0% utilization, over the 2 points that the floorplan check allows around the plan's 53%. The partition is therefore synthesized as one, with only the wrappers kept as modules. The current RTL places at 54.9% (538,133 um2, run record roi_sector route 12), 0.1 point inside the check; its first form, with the counts in registers beside the close-record buffers, placed at 55.2%. The outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall or a `clk_core` stop of more than about 112 events (plan, section Slot ring).
+- A `clk_core` stop in which 16 or more close records of one stream are lost empties that partition's rings even without a reset, as a `clk_sys` reset does, so events stored before the stop are dropped, and new events are dropped until the slot control has taken the count. A rate switch is too short for that. The writers release the count's flag only once they see their close-record buffer empty, so a stream whose trailers follow each other every few `clk_sys` cycles after such a stop keeps the rings full until they space out (reasoned, not simulated).
+- Below 16 lost records the slot control chooses the release pointers at the end of a clear without the records and counts still in the buffer, so the writers' hold can start up to about 23 events late after a reset inside a long `clk_core` stop, within the margin that keeps tags apart (plan, section Slot ring); no bench run places a lead so near the hold at such a reset.
+- The bench judges the writers' acknowledge bound (seven `clk_sys` and six `clk_core` cycles) with a trailer 3 ns after it, after `rst_sys_n` and `rst_core_n` pulses at both rates. How early the acknowledge comes on the current RTL has not been measured by moving the trailer; on eee4041, whose handshake is the same apart from the core's extra cycle after its own reset, it came 97 to 147 ns before the bound (run record cebalrai_roi bench 5).
 - The partition's ECO repairs setup by sizing and pin swaps only, because rebuffering inside its incremental global route stopped the session with RSZ-0074 on route 11.
 - A `clk_core` reset whose assertion falls within a setup or hold window of a `clk_core` edge that carries a take or a close record can leave a slot-control lead wrong until the next start, because the registers that carry the take or record are cleared asynchronously while the lead registers keep their state. No simulation shows it, and none was tried (run record cebalrai_roi bench 3).
 - A `clk_core` reset while the streams run far ahead leaves the leads large, so the writers drop every new event until the track link has caught up to within 112 events, as after a long readout stall.
