@@ -25,9 +25,10 @@ if { $gates == 0 } {
 # with nominal capacitance, the repair left a reader's request path at +0.46 ns
 # here and -0.037 ns at sign-off, so the slow corner reads a scaled copy. The
 # repair may size across footprints, since the changed cells are routed again.
-# It adds no buffers and clones no gates: inside the incremental global route,
+# It adds, removes and clones nothing: inside the incremental global route,
 # rebuffering a net whose sink had just been resized stopped the session
-# (RSZ-0074, found route to 1 pins, expected 2).
+# (RSZ-0074, found route to 1 pins, expected 2), and a buffer removal crashed it
+# (signal 11 in the resizer's stitchTrees).
 set scaled [file rootname $::env(ECO_SPEF)]_slow.spef
 exec sed {s/^\*C_UNIT 1 PF */*C_UNIT 1.12 PF/} $::env(ECO_SPEF) > $scaled
 if { [catch { exec grep -qx {\*C_UNIT 1.12 PF} $scaled }] } {
@@ -36,5 +37,5 @@ if { [catch { exec grep -qx {\*C_UNIT 1.12 PF} $scaled }] } {
 read_spef -corner slow $scaled
 report_worst_slack -max
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
