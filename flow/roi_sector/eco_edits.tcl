@@ -23,7 +23,10 @@ if { $gates == 0 } {
 # repair on extracted parasitics
 # Sign-off scales the extracted capacitance by 1.12 at the slow corner. Read
 # with nominal capacitance, the repair left a reader's request path at +0.46 ns
-# here and -0.037 ns at sign-off, so the slow corner reads a scaled copy. The
+# here and -0.037 ns at sign-off, so the slow corner reads a scaled copy. Even
+# so, sign-off's own extraction read that path 0.12 ns worse than this repair
+# left it (+0.102 ns here, -0.016 ns at sign-off on route 12), so the repair
+# keeps 0.25 ns. The
 # repair may size across footprints, since the changed cells are routed again.
 # It adds, removes and clones nothing: inside the incremental global route,
 # rebuffering a net whose sink had just been resized stopped the session
@@ -37,5 +40,5 @@ if { [catch { exec grep -qx {\*C_UNIT 1.12 PF} $scaled }] } {
 read_spef -corner slow $scaled
 report_worst_slack -max
 repair_design -slew_margin 20 -cap_margin 15
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
