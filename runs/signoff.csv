@@ -18,16 +18,16 @@ cebalrai_roi,wire_length_um,4.52307e+06
 roi_sector,bench_event_cycles,95
 roi_sector,bench_steady_from_ns,14927
 roi_sector,bench_steady_to_ns,54477
-roi_sector,cell_area_um2,593722
+roi_sector,cell_area_um2,596858
 roi_sector,core_area_um2,1.58322e+06
 roi_sector,die_area_um2,1.60473e+06
-roi_sector,excepted_endpoints,654
+roi_sector,excepted_endpoints,548
 roi_sector,exceptions,16
-roi_sector,hold_slack_ns,0.03528
+roi_sector,hold_slack_ns,0.040783
 roi_sector,max_delays_ns,33.695
 roi_sector,period_ns,8.695
-roi_sector,power_mw,20.8754
-roi_sector,setup_slack_ns,0.04108
-roi_sector,synth_cells,24287
-roi_sector,timed_endpoints,34800
-roi_sector,wire_length_um,1.93721e+06
+roi_sector,power_mw,20.7972
+roi_sector,setup_slack_ns,-0.016394
+roi_sector,synth_cells,24529
+roi_sector,timed_endpoints,34998
+roi_sector,wire_length_um,2.00323e+06
