@@ -273,7 +273,7 @@ The partition's current database has ``clk_core`` and ``clk_sys`` on its west ed
 Known limits
 ------------
 
-Release 1.0 is signed off at both levels (release record, Release 1.0). The current RTL mends three faults of release 1.0's slot control, and its top has not yet been signed off on it. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+Release 1.0 is signed off at both levels (release record, Release 1.0). The current RTL mends the faults of release 1.0's slot control. Its partition is signed off (run record roi_sector route 12), and its top has not been built on that partition. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
 
 ======================================= ===================================================================================
 open item                               effect at integration

@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers now also count the trailers passed since each layer's last written close record, the close-record FIFOs are cleared only by a start, and a ring clear drains them and hands the counts to the slot control before the ring opens, so a `clk_core` stop or reset of any length keeps the leads exact (commit 9c534dc, run record `runs/cebalrai_roi-bench-4.rst`). The bench passes every run on this RTL, with the two long stops of `clk_core` (`pll_loss`, `reset_core_hold`). The partition `roi_sector` was built again on it (route 11, run record `runs/roi_sector-route-11.rst`), synthesized as one for the first time, which keeps it within the utilization check (54.4%). It passes `signoff run --release` (SIGNOFF PASS, 30 checks, at 9b258b3 with the final bench, and at c6bafc3), with setup +0.041 ns and hold +0.035 ns. `.ci/run` passes in a fresh clone at 9b258b3 with `NUM_CORES` = 6 and an empty `HOME`. The top `cebalrai_roi` is being built again over that partition (route 11, `runs/cebalrai_roi-route-11.rst`): its route stage ended with 0 router violations and no global-route overflow, and its ECO's first pass with 0 router and antenna violations. The second pass, which read setup -0.53 ns with sign-off's scaled capacitance, was routing when the build was stopped at this commit. The rest of the ECO stage, the finish and the top's sign-off have not run on this build, which lies in a build folder of its own (the run record gives it). Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the three slot-control faults. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers count the trailers that find their close-record buffer full and send the count through the buffer as flagged byte entries, a count of 16 or more empties the partition's rings and holds them full to the writers until the slot control has taken it, and the writers' acknowledge after a reset has one round again, within seven `clk_sys` and six `clk_core` cycles (commits eee4041 to d25bab4, run record `runs/cebalrai_roi-bench-5.rst`). A `clk_core` stop of any length, with or without a reset after it, so keeps the leads exact. The bench passes every run on this RTL, with a `clk_pll` that comes back by itself after 300 to 700 trailers (`pll_return`) and the acknowledge cases. The partition `roi_sector` was built again on it (route 12, run record `runs/roi_sector-route-12.rst`) and places at 54.9%, within the utilization check. It passes `signoff run --release` at 0e2216a (SIGNOFF PASS, 30 checks, the lock and the record compared), with setup +0.056 ns and hold +0.042 ns. The top `cebalrai_roi` has not been built on this partition: a build begun at 09:56 reached global route and was stopped for the partition's last ECO. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the slot-control faults that the current RTL mends. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eleven have been made since:
 
@@ -22,27 +22,27 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 
 The partition and the top of release 1.0 were made from the RTL of 114aa84 by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
-![routed partition, route 11 on the current RTL](runs/roi_sector_finish.png)
+![routed partition, route 12 on the current RTL](runs/roi_sector_finish.png)
 
 ![routed top of release 1.0 (route 8): four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
 
-![top of the current RTL after its route stage (route 11)](runs/cebalrai_roi_route.png)
+![top of the RTL of 9c534dc after its route stage (route 11, not the current RTL)](runs/cebalrai_roi_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 11, `-j 5` and `-j 4`). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
+Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 12). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | event rate, full mode, 32-track events | at most 115 core cycles an event | 95 (94.82, set by the track link) | bench `+test=workload` |
 | reduced-mode rate | stated in the plan | 71.4 core cycles an event (560 kHz) | bench `+test=reduced` |
-| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link; `reset_core` has a core reset at the end of a 240-event stall with the streams 178 events ahead, `rst_core_n` held for 538 trailers and released among trailers sent alone, and a start in which the core takes the first event before the streams' first trailer; `reset_cfg` loses `clk_pll` at full rate for 460 trailers and recovers | `make bench` in a fresh clone at 9b258b3 |
+| bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link; `reset_core` has a core reset at the end of a 240-event stall with the streams 178 events ahead, `rst_core_n` held for 538 trailers and released among trailers sent alone, a start in which the core takes the first event before the streams' first trailer, and a trailer 3 ns after the writers' acknowledge bound at both rates; `reset_sys` has the same bound cases; `reset_cfg` loses `clk_pll` at full rate for 460 trailers and recovers, then loses it for 300 to 700 trailers with `clk_pll` back by itself before the recovery | `make bench` at f1bc6f9 |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | passes at both levels: 100% at the partition (100% of the control draw), 93.3% at the top (90% of the control draw); the top's survivors 5, 14, 94 and 97 are argued equivalent in the testbench manual | `make bench` in a fresh clone at 9b258b3 |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared), and with `--record` (28 checks) before a crossing entry was mended | route 11 (`runs/roi_sector-route-11.rst`), commits 9b258b3 and c6bafc3 (`--release`), a074237 (`--record`) |
-| partition setup, slow corner, 115 MHz | slack at least 0 | +0.041 ns (sign-off, extracted) | route 11, `--record` at a074237 |
-| partition hold, all corners | slack at least 0 | +0.035 ns worst (sign-off) | route 11, `--record` at a074237 |
-| partition DRC and LVS (kit decks) | no error | pass, pass | route 11, `--record` at a074237 |
+| mutants | 85% of 30, 70% of 20 control | passes at both levels: 96.7% at the partition (95% of the control draw; survivor 98 needs a stop of 2^24 trailers, and the slot control's unit test kills it), 86.7% at the top (90% of the control draw; survivors 14, 27, 95 and 98 argued equivalent in the testbench manual) | `make bench` at f1bc6f9 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared); the `--record` run before the last ECO failed slack at -0.016 ns | route 12 (`runs/roi_sector-route-12.rst`), `--release` at 0e2216a |
+| partition setup, slow corner, 115 MHz | slack at least 0 | +0.056 ns (sign-off, extracted) | route 12, `--release` at 0e2216a |
+| partition hold, all corners | slack at least 0 | +0.042 ns worst (sign-off) | route 12, `--release` at 0e2216a |
+| partition DRC and LVS (kit decks) | no error | pass, pass | route 12, `--release` at 0e2216a |
 | top global route | no overflow | 0 overflow | `runs/cebalrai_roi-route-6.rst` |
 | top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-8.rst` |
 | top setup, slow corner | slack at least 0 | +0.113 ns (sign-off, full mode; `u_extrap/in_radius[30]` to `u_extrap/curv_high[39]`) | `runs/cebalrai_roi-route-8.rst` |
@@ -52,7 +52,7 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 | clk_sys skew across the levels | 0.8 ns | 0.349 ns (slow), 0.166 ns (fast); insertion 3.922 ns | `make check-clocks`, route 8 |
 | clock slew | 150 ps | 103.5 ps worst | sign-off `clocks`, route 8 |
 | flat timing of both levels, every mode and corner | slack at least 0 | passes: setup +0.105 ns (full, slow), hold +0.121 ns (slow) and +0.056 ns (fast) | `make check-flat-timing`, route 8 |
-| partition utilization and channels | 53%, channels at most 60 um | 54.4% on the current RTL (533,161 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the route 11 partition's placement; `make check-utilization`, route 8 |
+| partition utilization and channels | 53%, channels at most 60 um | 54.9% on the current RTL (538,133 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the route 12 partition's placement; `make check-utilization`, route 8 |
 | rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | **fails**: RTL passes (4.347 ns); slow netlist: 4.347 ns at the root, 4.288 ns at the top's registers, 4.228 to 4.268 ns in the partitions, short low phases; fast netlist: 4.337 ns at the root, 4.288 ns at the top's registers and in the partitions | `make check-rateswitch`, route 8 |
 | clk_core duty from static timing | 47 ps from a 50% source at every group root; partition pins in their window | **fails** at slow by 0.2 ps (4.300 ns at `u_test_mux_core_root_channel_east_buffer`); fast passes | `make check-clock-duty`, route 8 |
 | timing on the kit's own cell views (revision 0.1.4) | as above | **fails**: flat setup -0.342 ns, hold -0.175 ns (slow) and -0.101 ns (fast); clock duty -47.5 ps; rate switch 4.258 ns at slow | `make check-kit-views`, route 8 |
@@ -72,19 +72,19 @@ These were found by tests, probes or reasoning and are not closed:
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
-- Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 5 (`occupied` never reset) and 14, and 94 and 97 while `scan_mode` is low. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
+- Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 27 (`occupied` never reset) and 14, and 95 and 98 while `scan_mode` is low. The partition's mutant 98 (the fourth byte of a lost-trailer count misplaced) survives the bench, which cannot make a stop of 2^24 trailers; only the slot control's unit test kills it. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
 - The slot control's lead, added for the long readout stall, and the writers' trailer counts cost about 27,000 um2 of placed cells in each partition. Synthesized unit by unit, as up to route 10, the RTL of 9c534dc placed at 56.0% utilization, over the 2 points that the floorplan check allows around the plan's 53%. The partition is therefore synthesized as one, with only the wrappers kept as modules. The current RTL places at 54.9% (538,133 um2, run record roi_sector route 12), 0.1 point inside the check; its first form, with the counts in registers beside the close-record buffers, placed at 55.2%. The outline is at its die-area goal and cannot grow. The 32-bit lead is exact up to 2^31 events between the streams and the track link, and the writers' hold at 112 events drops new events that a ring with free slots could have stored, in the recovery after a readout stall or a `clk_core` stop of more than about 112 events (plan, section Slot ring).
 - A `clk_core` stop in which 16 or more close records of one stream are lost empties that partition's rings even without a reset, as a `clk_sys` reset does, so events stored before the stop are dropped, and new events are dropped until the slot control has taken the count. A rate switch is too short for that. The writers release the count's flag only once they see their close-record buffer empty, so a stream whose trailers follow each other every few `clk_sys` cycles after such a stop keeps the rings full until they space out (reasoned, not simulated).
 - Below 16 lost records the slot control chooses the release pointers at the end of a clear without the records and counts still in the buffer, so the writers' hold can start up to about 23 events late after a reset inside a long `clk_core` stop, within the margin that keeps tags apart (plan, section Slot ring); no bench run places a lead so near the hold at such a reset.
 - The bench judges the writers' acknowledge bound (seven `clk_sys` and six `clk_core` cycles) with a trailer 3 ns after it, after `rst_sys_n` and `rst_core_n` pulses at both rates. How early the acknowledge comes on the current RTL has not been measured by moving the trailer; on eee4041, whose handshake is the same apart from the core's extra cycle after its own reset, it came 97 to 147 ns before the bound (run record cebalrai_roi bench 5).
-- The partition's ECO repairs setup by sizing and pin swaps only, because rebuffering inside its incremental global route stopped the session with RSZ-0074 on route 11.
+- The partition's ECO repairs setup by sizing and pin swaps only, because rebuffering inside its incremental global route stopped the session with RSZ-0074 on route 11 and buffer removal crashed it on route 12. Sign-off reads the reader's request path about 0.12 ns worse than the ECO leaves it, so the repair keeps 0.25 ns and reaches only +0.109 ns in its own view; sign-off then read +0.056 ns. `runs/signoff.csv` holds the partition's figures of the record run before that last ECO (setup -0.016 ns), within 2% of the final build's.
 - A `clk_core` reset whose assertion falls within a setup or hold window of a `clk_core` edge that carries a take or a close record can leave a slot-control lead wrong until the next start, because the registers that carry the take or record are cleared asynchronously while the lead registers keep their state. No simulation shows it, and none was tried (run record cebalrai_roi bench 3).
 - A `clk_core` reset while the streams run far ahead leaves the leads large, so the writers drop every new event until the track link has caught up to within 112 events, as after a long readout stall.
 - The tree stage splits a trunk net that legalization stretches past 480 um (`clock_trunk::split_long`). On the rebuilt top one clk_sys net in the north channel took such a stage, which route 8's trunk did not have, and its effect on the clock duty has not been measured.
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
 - The top's ECO sessions end their incremental global route after 5 rounds of congestion repair and let the overflow stand (`flow/cebalrai_roi/eco_grt.tcl`), since the stock 50 rounds ran for over 75 minutes on one thread on the route 9 top; detailed routing then resolves the 3 edges over capacity. In that reroute the router switched off the double-spacing rule of three clock trunk nets (`u_test_mux_core_root_trunk_38_net`, `_57_net`, `u_test_mux_sys_root_trunk_89_net`, GRT-0273), whose rerouted pieces now keep only the layers' own spacing. The rule's effect on those nets' delay has not been measured. On the route 10 top the same shortened route left `net18479` straight across `u_sector0`, whose abstract blocks every routing layer, and the first antenna round's detailed route kept that Metal3 short from its 7th to its 64th iteration. A net left across a partition is now routed again on its own with 30 rounds, and one still across stops the session (run record cebalrai_roi route 10). On route 10 the step routed that net round its partition, and the round's detailed route then went from 65 to 22 violations in three iterations before the build was stopped for the new RTL. On route 11 no net was left across, and the first antenna round's detailed route reached 0 violations at its sixth iteration, after about 35 minutes on one thread in its fourth and fifth (run record cebalrai_roi route 11). The first ECO pass's antenna round (156 violations, 210 diodes) then took 1 h 6 min of detailed routing, most of it in iterations of 13 to 17 minutes on one thread (run record cebalrai_roi route 9).
-- A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marked two gates in each route 9 partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200 (run record roi_sector route 9). On the route 10 partition the same probe marked nothing. On the route 11 partition it marks two gates of one net at (372.98, 958.2 to 960.8), inside `u_bank_a0/u_ram`, at a cumulative ratio of 268 (Metal2 92, Metal4 156, no diode), against 200. Nothing in the flow was changed for it, and the probe has not been run on a top.
+- A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marked two gates in each route 9 partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200 (run record roi_sector route 9). On the route 10 partition the same probe marked nothing. On the route 11 partition it marks two gates of one net at (372.98, 958.2 to 960.8), inside `u_bank_a0/u_ram`, at a cumulative ratio of 268 (Metal2 92, Metal4 156, no diode), against 200. Nothing in the flow was changed for it. The probe has not been run on the route 12 partition or on a top.
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's second pass still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
 - Every stage of the top now reads the partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`). The top built so has not reached its closing pass, so whether the closing pass still has to mend the partitions' inputs, as on route 8 (-0.25 ns at `u_sector1/par_tol_col[0]`), is not known.
