@@ -2692,8 +2692,6 @@ module cebalrai_roi_tb;
     int stop = stop_length(460);
     int since [8];
     realtime limit;
-    realtime delay;
-    realtime width;
     set_rate(1);
     start_stop_traffic(c, stop, limit);
 
@@ -2708,8 +2706,14 @@ module cebalrai_roi_tb;
                    trailers_passed(since), trk_event_ptr));
 
     // rst_cfg_n lies inside rst_core_n, so the mux leaves reset with rate_full clear
-    delay = 20.0 + real'(rand_range(0, 800)) / 10.0;
-    width = 2000.0 + real'(rand_range(0, 999)) / 10.0;
+    pll_recovery(2000.0, 999);
+    wait_idle(limit);
+  endtask
+
+  // the recovery of the integration manual, rst_cfg_n inside rst_core_n and released first
+  task automatic pll_recovery(realtime width_base, int width_tenths);
+    realtime delay = 20.0 + real'(rand_range(0, 800)) / 10.0;
+    realtime width = width_base + real'(rand_range(0, width_tenths)) / 10.0;
     fork
       reset_now(RESET_CORE, delay + width + 20.0 + real'(rand_range(0, 1800)) / 10.0);
       begin
@@ -2718,7 +2722,6 @@ module cebalrai_roi_tb;
       end
     join
     trailers_since_core_reset = 0;
-    wait_idle(limit);
   endtask
 
   // clk_pll lost at full rate and back at 115 MHz by itself with rate_full still set, so that clk_core runs
@@ -2731,8 +2734,6 @@ module cebalrai_roi_tb;
     int since [8];
     int after;
     realtime limit;
-    realtime delay;
-    realtime width;
     // clk_pll runs before full rate is selected
     pll_running = 1;
     #2000.0;
@@ -2754,16 +2755,7 @@ module cebalrai_roi_tb;
 
     // recovery as the integration manual gives it, with rst_cfg_n inside rst_core_n
     note($sformatf("recovery with the track link at event %0d and the readout at event %0d", trk_event_ptr, mon_next));
-    delay = 20.0 + real'(rand_range(0, 800)) / 10.0;
-    width = 500.0 + real'(rand_range(0, 10000)) / 10.0;
-    fork
-      reset_now(RESET_CORE, delay + width + 20.0 + real'(rand_range(0, 1800)) / 10.0);
-      begin
-        #(delay);
-        reset_now(RESET_CFG, width);
-      end
-    join
-    trailers_since_core_reset = 0;
+    pll_recovery(500.0, 10000);
     ready_mode = 0;
     after = 0;
     for (int e = stop_first; e < stop_end; e++) if (events[e].not_before >= $realtime) after++;
