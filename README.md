@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers count the trailers that find their close-record buffer full and send the count through the buffer as flagged byte entries, a count of 16 or more empties the partition's rings and holds them full to the writers until the slot control has taken it, and the writers' acknowledge after a reset has one round again, within seven `clk_sys` and six `clk_core` cycles (commits eee4041 to d25bab4, run record `runs/cebalrai_roi-bench-5.rst`). A `clk_core` stop of any length, with or without a reset after it, so keeps the leads exact. The bench passes every run on this RTL, with a `clk_pll` that comes back by itself after 300 to 700 trailers (`pll_return`) and the acknowledge cases. The partition `roi_sector` was built again on it (route 12, run record `runs/roi_sector-route-12.rst`) and places at 54.9%, within the utilization check. It passes `signoff run --release` at 0e2216a (SIGNOFF PASS, 30 checks, the lock and the record compared), with setup +0.056 ns and hold +0.042 ns. The top `cebalrai_roi` has not been built on this partition: a build begun at 09:56 reached global route and was stopped for the partition's last ECO. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the slot-control faults that the current RTL mends. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers count the trailers that find their close-record buffer full and send the count through the buffer as flagged byte entries, a count of 16 or more empties the partition's rings and holds them full to the writers until the slot control has taken it, and the writers' acknowledge after a reset has one round again, within seven `clk_sys` and six `clk_core` cycles (commits eee4041 to d25bab4, run record `runs/cebalrai_roi-bench-5.rst`). A `clk_core` stop of any length, with or without a reset after it, so keeps the leads exact. The bench passes every run on this RTL, with a `clk_pll` that comes back by itself after 300 to 700 trailers (`pll_return`) and the acknowledge cases. The partition `roi_sector` was built again on it (route 12, run record `runs/roi_sector-route-12.rst`) and places at 54.9%, within the utilization check. It passes `signoff run --release` at 0e2216a (SIGNOFF PASS, 30 checks, the lock and the record compared), with setup +0.056 ns and hold +0.042 ns. The top `cebalrai_roi` has not been built on this partition. A build begun on the partition before its last ECO reached global route and was stopped, and a build on the signed-off partition was in placement when work stopped at this commit. The top's ECO passes, finish and sign-off have not run on the current RTL. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the slot-control faults that the current RTL mends. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eleven have been made since:
 
