@@ -30,7 +30,7 @@ output.floorplan = 2_floorplan.odb
 output.place = 3_place.odb
 output.cts = 4_cts.odb
 output.route = 5_route.odb
-output.eco = $(if $(filter cebalrai_roi,$(1)),5_4_eco2.odb,5_4_eco.odb)
+output.eco = 5_4_eco.odb
 output.antenna = 5_4_eco3.odb
 output.close = 5_4_eco4.odb
 output.finish = 6_final.gds
@@ -72,10 +72,14 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # top first the clock matching and the hold of the scan shift mode, one corner
 # a session, and the last session routes the changed nets again. The clock
 # matching takes three sessions: the groups are measured at fast, the edits
-# are decided at slow, and they are replayed and checked at fast. The top then
-# takes a second pass (eco_repair.tcl) on parasitics extracted from the first
-# pass's routes, for setup at sign-off's capacitance and for the slew and
-# capacitance of the nets that routing took round the partitions. ORFS's run
+# are decided at slow, and they are replayed and checked at fast. The top's
+# last session makes its repairs in one pass (eco_repair.tcl) on the route
+# stage's extraction, scaled as sign-off scales it: setup, and the slew and
+# capacitance of the nets that routing took round the partitions. Those
+# detours are in the route stage's routes already. A second pass on the first
+# pass's routes cost another detailed route with its rounds of diodes (about
+# an hour on the route 11 top); what the pass's own routes move is left to
+# the closing pass, which reads their extraction. ORFS's run
 # target does not pass on a script's failure, so each step must leave its
 # output behind.
 stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
@@ -83,7 +87,7 @@ stamp_files.roi_sector.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flo
 stamp_files.cebalrai_roi.eco = flow/common/eco.tcl flow/common/eco_extract.tcl flow/cebalrai_roi/eco_shift.tcl \
 	flow/common/eco_procs.tcl constraints/cebalrai_roi.shift.sdc flow/cebalrai_roi/eco_clock.tcl \
 	flow/cebalrai_roi/clock_regions.tcl flow/cebalrai_roi/sector_latency.tcl constraints/cebalrai_roi.full.sdc \
-	flow/cebalrai_roi/eco_edits.tcl flow/cebalrai_roi/eco_repair.tcl flow/cebalrai_roi/eco_grt.tcl
+	flow/cebalrai_roi/eco_repair.tcl flow/cebalrai_roi/eco_grt.tcl
 eco_results = $(abspath $(call results,$(1)))
 # A step whose output and marker are there from the same stage fingerprint is
 # not run again (flow/common/step_done.sh), so that a stage stopped part way,
@@ -116,20 +120,17 @@ after.cebalrai_roi.eco = $(call eco_extract,cebalrai_roi) && \
 	$(call eco_step,cebalrai_roi,cebalrai_roi/eco_shift.tcl,5_3_fillcell.odb,5_4_eco_shift_slow.tcl,\
 		$(call eco_spef,cebalrai_roi) ECO_CORNER=slow ECO_REPLAY="$(clock_edits) $(call shift_edits,fast)") && \
 	$(call eco_step,cebalrai_roi,common/eco.tcl,5_3_fillcell.odb,5_4_eco.odb,\
-		$(call eco_spef,cebalrai_roi) ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_edits.tcl \
+		$(call eco_spef,cebalrai_roi) ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_repair.tcl \
 		ECO_REPLAY="$(clock_edits) $(call shift_edits,fast) $(call shift_edits,slow)") && \
-	$(call eco_step,cebalrai_roi,common/eco_extract.tcl,5_4_eco.odb,5_4_eco2_in.spef) && \
-	$(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco.odb,5_4_eco2.odb,\
-		ECO_SPEF=$(call eco_results,cebalrai_roi)/5_4_eco2_in.spef ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_repair.tcl) && \
-	cp $(call eco_results,cebalrai_roi)/5_4_eco2.odb $(call eco_results,cebalrai_roi)/5_route.odb
+	cp $(call eco_results,cebalrai_roi)/5_4_eco.odb $(call eco_results,cebalrai_roi)/5_route.odb
 
-# The top's antenna pass: gates that the second pass's rounds of diodes leave
+# The top's antenna pass: gates that the ECO's rounds of diodes leave
 # over an antenna ratio take a larger input (eco_antenna.tcl), and eco.tcl
 # routes them and runs its rounds again.
 stamp_files.cebalrai_roi.antenna = flow/common/eco.tcl flow/common/eco_procs.tcl flow/cebalrai_roi/eco_antenna.tcl \
 	flow/cebalrai_roi/eco_grt.tcl
-after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco2.odb,5_4_eco3.odb,\
-		ECO_SPEF=$(call eco_results,cebalrai_roi)/5_4_eco2_in.spef ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_antenna.tcl) && \
+after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco.odb,5_4_eco3.odb,\
+		ECO_SPEF=$(call eco_results,cebalrai_roi)/5_4_eco_in.spef ECO_EDITS=$(CURDIR)/flow/cebalrai_roi/eco_antenna.tcl) && \
 	cp $(call eco_results,cebalrai_roi)/5_4_eco3.odb $(call eco_results,cebalrai_roi)/5_route.odb
 
 # The top's closing pass. Sign-off of the clean run's top (run record

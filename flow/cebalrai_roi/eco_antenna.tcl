@@ -1,11 +1,12 @@
-# The top's antenna pass, after the second ECO pass
-# The second pass's three rounds of diodes left one gate over its antenna
+# The top's antenna pass, after the ECO
+# On the route 7 top, the ECO's second pass, whose three rounds of diodes
+# this pass now follows in the ECO's one pass, left one gate over its antenna
 # ratio in its first trial (fanout15152/A, a sg13g2_buf_2: Metal2 cumulative
 # ratio 254 against 200, with a diode beside it from each round). A diode
 # there does not help, so the gate takes the smallest cell of its kind whose
 # input has gate area enough for the ratio, with 10% in hand, and eco.tcl
 # routes its nets again and runs its rounds of diodes after it. No timing is
-# read here: the parasitics are the second pass's, and a larger input of the
+# read here: the parasitics are the route stage's, and a larger input of the
 # same function only loads its driver a little more.
 source $::env(FLOW_BLOCK)/eco_grt.tcl
 

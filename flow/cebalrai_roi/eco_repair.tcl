@@ -1,14 +1,16 @@
-# The top's second ECO pass, on the database that the first pass routed
-# Its parasitics were extracted from that database in a session of their own,
-# so the nets that the first pass changed are read as they were routed. The
-# fourth routed top's sign-off (run record cebalrai_roi route 4) gave the
-# reasons: setup -0.066 ns in the merge where the first pass, reading nominal
-# capacitance, saw +0.368 ns; 16 pins over their slew limit and 4 drivers over
-# their capacitance limit, on nets that detailed routing took round the
-# partitions (up to 5.5 mm of wire for 0.74 mm between the pins) and on one
-# tie cell that fed four partitions; 169 ps of clock slew at the typical
-# corner on one leaf; and the clk_scan port, which met six gates with no
-# buffer between. Every edit is made here and routed by eco.tcl after it.
+# The top ECO's repair, on the route stage's routes
+# Its parasitics were extracted from the route stage's database in a session
+# of their own, and the clock matching and the scan shift's edits are replayed
+# ahead of it (eco.tcl). The fourth routed top's sign-off (run record
+# cebalrai_roi route 4) gave the reasons for what it does: setup -0.066 ns in
+# the merge where a repair reading nominal capacitance saw +0.368 ns; 16 pins
+# over their slew limit and 4 drivers over their capacitance limit, on nets
+# that detailed routing took round the partitions (up to 5.5 mm of wire for
+# 0.74 mm between the pins) and on one tie cell that fed four partitions;
+# 169 ps of clock slew at the typical corner on one leaf; and the clk_scan
+# port, which met six gates with no buffer between. Every edit is made here
+# and routed by eco.tcl after it. What the new routes move is read by the
+# closing pass on their extraction.
 source $::env(FLOW_BLOCK)/eco_grt.tcl
 
 # Sign-off reads one extraction at every corner and scales its capacitance
@@ -195,7 +197,7 @@ proc eco_free_point { point } {
 
 # Repeaters on the routed way from the driver to the farthest of the given
 # loads, one every 1.2 mm and at least one; the loads near that one go with
-# it. The places are planned on the wires that the first pass routed, before
+# it. The places are planned on the wires that the route stage laid, before
 # timing repair, whose pin swaps take those wires away.
 set ::eco_repeater_length 1200000
 proc eco_plan_repeat { net loads } {

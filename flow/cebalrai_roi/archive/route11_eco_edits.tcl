@@ -1,3 +1,6 @@
+# The top ECO's first-pass repair of route 11 and earlier builds, at commit 75c8a49,
+# where a second pass (eco_repair.tcl) followed on the first pass's routes. The
+# current flow does not run it.
 # timing repair only
 # On an earlier routed top, repair_design's long-wire buffers sat on their
 # Steiner points among the partitions, and legalization took them up to

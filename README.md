@@ -68,7 +68,7 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 
 These were found by tests, probes or reasoning and are not closed:
 
-- The top's last setup paths were closed at the ECO, not at placement, and the margin was small (+0.038 ns at sign-off on the fifth build): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's second pass gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
+- The top's last setup paths were closed at the ECO, not at placement, and the margin was small (+0.038 ns at sign-off on the fifth build): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's repair (`flow/cebalrai_roi/eco_repair.tcl`) gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
 - The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
@@ -85,7 +85,7 @@ These were found by tests, probes or reasoning and are not closed:
 - No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
 - The top's ECO sessions end their incremental global route after 5 rounds of congestion repair and let the overflow stand (`flow/cebalrai_roi/eco_grt.tcl`), since the stock 50 rounds ran for over 75 minutes on one thread on the route 9 top; detailed routing then resolves the 3 edges over capacity. In that reroute the router switched off the double-spacing rule of three clock trunk nets (`u_test_mux_core_root_trunk_38_net`, `_57_net`, `u_test_mux_sys_root_trunk_89_net`, GRT-0273), whose rerouted pieces now keep only the layers' own spacing. The rule's effect on those nets' delay has not been measured. On the route 10 top the same shortened route left `net18479` straight across `u_sector0`, whose abstract blocks every routing layer, and the first antenna round's detailed route kept that Metal3 short from its 7th to its 64th iteration. A net left across a partition is now routed again on its own with 30 rounds, and one still across stops the session (run record cebalrai_roi route 10). On route 10 the step routed that net round its partition, and the round's detailed route then went from 65 to 22 violations in three iterations before the build was stopped for the new RTL. On route 11 no net was left across, and the first antenna round's detailed route reached 0 violations at its sixth iteration, after about 35 minutes on one thread in its fourth and fifth (run record cebalrai_roi route 11). The first ECO pass's antenna round (156 violations, 210 diodes) then took 1 h 6 min of detailed routing, most of it in iterations of 13 to 17 minutes on one thread (run record cebalrai_roi route 9).
 - A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marked two gates in each route 9 partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200 (run record roi_sector route 9). On the route 10 partition the same probe marked nothing. On the route 11 partition it marks two gates of one net at (372.98, 958.2 to 960.8), inside `u_bank_a0/u_ram`, at a cumulative ratio of 268 (Metal2 92, Metal4 156, no diode), against 200. Nothing in the flow was changed for it. The probe has not been run on the route 12 partition or on a top.
-- The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's second pass still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
+- The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's repair still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
 - Every stage of the top now reads the partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`). The top built so has not reached its closing pass, so whether the closing pass still has to mend the partitions' inputs, as on route 8 (-0.25 ns at `u_sector1/par_tol_col[0]`), is not known.
 - The duplicates tool, run on what came into the main line this session, also pairs 11 lines of `flow/cebalrai_roi/clock_regions.tcl` (510 to 520) with `eco_clock.tcl` (115 to 125), the same walk shape in `tests/cases/eco_clock_odd_inversion.tcl`, the two clock-duty bad cases with each other, and two six-line blocks within `clock_regions.tcl`. They are left as written, since sharing them would change the inputs of the tree and ECO stages and rerun the top.
@@ -119,6 +119,8 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 `NUM_CORES` (default 8) sets the thread count of every flow run, and results repeat at a fixed count. A flow stage reruns when the content of its inputs changes. In the scripted stages after routing (ECO, antenna pass, closing pass), a step whose output was finished on the same inputs is not run again, so a stage that was stopped restarts at its first unfinished step. Build results go to `build/`.
 
 `flow/roi_sector/archive/route10_eco_edits.tcl` holds the partition ECO's edits by instance name of the route 10 netlist. They run in that build, at commit fcdea9c, and neither the flow nor CI runs them now.
+
+`flow/cebalrai_roi/archive/route11_eco_edits.tcl` holds the top ECO's first-pass repair, which ran at commit 75c8a49 and earlier, when a second pass followed on the first pass's routes. The flow now makes the top's repairs in one pass on the route stage's routes, and neither the flow nor CI runs that file.
 
 The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the slot control's unit test, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
 
