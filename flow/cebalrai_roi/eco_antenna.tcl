@@ -4,10 +4,12 @@
 # ratio in its first trial (fanout15152/A, a sg13g2_buf_2: Metal2 cumulative
 # ratio 254 against 200, with a diode beside it from each round). A diode
 # there does not help, so the gate takes the smallest cell of its kind whose
-# input has gate area enough for the ratio, with 10% in hand, and eco.tcl
+# input has gate area enough for the ratio, with 10% in hand, or, where its
+# kind has no such size, a buffer with that gate area drives it, and eco.tcl
 # routes its nets again and runs its rounds of diodes after it. No timing is
-# read here: the parasitics are the route stage's, and a larger input of the
-# same function only loads its driver a little more.
+# read here: the parasitics are the route stage's; a larger input of the
+# same function only loads its driver a little more, and the closing pass
+# times and repairs the paths through a new buffer.
 source $::env(FLOW_BLOCK)/eco_grt.tcl
 
 set report [file rootname $::env(ECO_OUT)]_antennas_before.log
@@ -54,6 +56,7 @@ proc gate_area { master pin } {
 }
 
 set block [ord::get_db_block]
+set ::eco_antenna_buffers 0
 dict for {pin factor} $over {
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
@@ -74,8 +77,28 @@ dict for {pin factor} $over {
       }
     }
   }
-  if { $chosen eq "" } {
-    error "eco: no size of [$master getName] has the gate area for $pin"
+  if { $chosen ne "" } {
+    swap_master [$inst getName] $chosen
+    continue
   }
-  swap_master [$inst getName] $chosen
+  # No size of its kind has the area (delay cells and scan flops have one
+  # gate size for each input): a buffer beside the gate takes the net, and the
+  # gate keeps only the buffer's short output net.
+  set buffer ""
+  foreach drive {1 2 4 8 16} {
+    set other [[ord::get_db] findMaster sg13g2_buf_$drive]
+    if { [gate_area $other A] >= $need } {
+      set buffer sg13g2_buf_$drive
+      break
+    }
+  }
+  if { $buffer eq "" } {
+    error "eco: no buffer has the gate area for $pin"
+  }
+  set name eco_antenna_buffer_$::eco_antenna_buffers
+  incr ::eco_antenna_buffers
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
+    -buffer_name $name -net_name ${name}_net
+  puts "eco: $buffer in front of $pin"
 }
