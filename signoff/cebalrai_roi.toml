@@ -158,10 +158,17 @@ reason = "The configuration domain's synchronized reset, seen by the shadows thr
 # chain ends outside shift mode
 [[crossing]]
 scheme = "other"
-from = ["u_sector*.scan_out", "u_hit_relay.sector_b_data"]
+from = ["u_sector*.scan_out"]
 to = ["scan_out"]
 modes = ["full"]
-reason = "The partitions' chain 1 and the top's chain 9 end on clk_sys registers (the top's on a bit of u_hit_relay.sector_b_data, where the stitching by place ends it), while scan_out is timed on clk_core. These ports carry data only in shift mode, where every register runs on clk_scan, and nothing reads them in full mode."
+reason = "The partitions' chain 1 ends on a clk_sys register, while scan_out is timed on clk_core. These ports carry data only in shift mode, where every register runs on clk_scan, and nothing reads them in full mode."
+
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out[9]"]
+modes = ["full"]
+reason = "The top's chain 9 ends on the last clk_sys register of its serpentine (clk_sys is the last domain of the top's chains), which the placement chooses, so the register that drives scan_out[9] differs from build to build and the entry names none. The port carries data only in shift mode, where every register runs on clk_scan, and nothing reads it in full mode."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

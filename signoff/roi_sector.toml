@@ -113,9 +113,9 @@ reason = "The slot rings' reset handshake: each side's ready flip-flop into a ro
 # chain ends outside shift mode
 [[crossing]]
 scheme = "other"
-from = ["u_writer_a*"]
-to = ["scan_out"]
-reason = "Chain 1 ends on a clk_sys register of the layer-A hit writer, where the stitching by place ends it, while scan_out is timed on clk_core. The port carries data only in shift mode, where every register runs on clk_scan, and nothing reads it in the functional modes."
+from = ["*"]
+to = ["scan_out[1]"]
+reason = "Chain 1 ends on the last clk_sys register of its serpentine (clk_sys is the last domain of the chains), which the placement chooses, so the register that drives scan_out[1] differs from build to build and the entry names none. scan_out is timed on clk_core. The port carries data only in shift mode, where every register runs on clk_scan, and nothing reads it in the functional modes."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
