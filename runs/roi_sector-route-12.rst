@@ -81,4 +81,12 @@ wire length              1.937 m        2.003 m
 power                    20.88 mW       20.80 mW
 ======================== ============== ==============
 
-Mutant 98 survives the bench because only a stop of 2^24 trailers reaches the fourth byte of a count; the slot control's unit test kills it (testbench manual, Surviving mutants). The stricter antenna probe of route 11 was not run on this GDS. The top has not been built on this partition.
+Mutant 98 survives the bench because only a stop of 2^24 trailers reaches the fourth byte of a count; the slot control's unit test kills it (testbench manual, Surviving mutants).
+
+Rebuild on a new machine
+------------------------
+
+The partition was built again from an empty folder on another machine at 22453cd (``make abstract-roi_sector``, 8 threads, about an hour), whose RTL and partition scripts are those of 0e2216a. Its ECO read setup -0.53 ns before repair and added 11 hold buffers, as before. ``signoff run signoff/roi_sector.toml --release -j 6`` at 22453cd gave SIGNOFF PASS (30 checks, record 18 of 18) with the same figures as the table above: setup +0.056355 ns, hold +0.042204 ns, 596,990 um2, 24,529 synthesized cells, 20.799 mW and 2.0032 m of wire.
+
+The stricter antenna probe (the kit's antenna deck with no credit for a driver's diffusion, run with KLayout on that GDS) marks three gates, each with two gate shapes and no diode, at cumulative ratios of 200.6 (Metal3 181.0, near (750.3, 217.7)), 218.3 (Metal2 170.2, near (1057.5, 184.1)) and 214.0 (Metal4 181.8, near (264.0, 921.9)) against 200. Sign-off's ``antenna`` check and the kit's deck in ``drc`` pass on the same GDS, and nothing in the flow was changed for the probe.
+
