@@ -4,7 +4,7 @@ export NUM_CORES
 
 LEVELS := roi_sector cebalrai_roi
 
-.PHONY: all lint bench check ci early signoff release netlist-cebalrai_roi
+.PHONY: all lint bench check ci early signoff release netlist-cebalrai_roi check-fourstate-rtl
 
 all: place
 
@@ -43,7 +43,7 @@ early: place-roi_sector netlist-cebalrai_roi
 	signoff run signoff/roi_sector.toml --early $(SECTOR_PLACED_ODB) -j $(NUM_CORES) --out build/signoff/roi_sector.early
 	signoff run signoff/cebalrai_roi.toml --early $(TOP_NETLIST) -j $(NUM_CORES) --out build/signoff/cebalrai_roi.early
 
-ci: lint check check-verdict check-slot-ctl bench early floorplan-check
+ci: lint check check-verdict check-slot-ctl check-fourstate-rtl bench early floorplan-check
 
 # the verdict reader on written last lines of the command: pass.log must give PASS, every other case not
 VERDICT_CASES = tests/cases/signoff_verdict

@@ -43,6 +43,28 @@ check-fourstate:
 	python3 tests/fourstate/run.py --work $(CHECKS_WORK)/fourstate/netlist $(FINAL_NETLISTS) || failed=1; \
 	exit $$failed
 
+# The RTL run alone, then the same run on a copy whose hit relay leaves its drop flags out of
+# reset. That copy must fail on HIT_DROPS, which the flags' first count turns unknown.
+FOURSTATE_WORK = $(CHECKS_WORK)/fourstate_rtl
+FOURSTATE_CASE = tests/cases/roi_hit_relay.drop_reset.patch
+
+check-fourstate-rtl:
+	@rm -rf $(FOURSTATE_WORK) && mkdir -p $(FOURSTATE_WORK)/case/tests
+	@python3 tests/fourstate/run.py --work $(FOURSTATE_WORK)/rtl > $(FOURSTATE_WORK)/rtl.log 2>&1; \
+	rtl_status=$$?; \
+	sed 's/^/rtl: /' $(FOURSTATE_WORK)/rtl.log; \
+	cp -r design.json rtl scripts $(FOURSTATE_WORK)/case/ && cp -r tests/fourstate $(FOURSTATE_WORK)/case/tests/ && \
+	patch -s -N -p1 -d $(FOURSTATE_WORK)/case < $(FOURSTATE_CASE) || { echo "check-fourstate-rtl: FAIL, $(FOURSTATE_CASE) does not apply"; exit 1; }; \
+	python3 $(FOURSTATE_WORK)/case/tests/fourstate/run.py --work $(FOURSTATE_WORK)/case/work > $(FOURSTATE_WORK)/case.log 2>&1; \
+	case_status=$$?; \
+	grep -E '^FAIL' $(FOURSTATE_WORK)/case.log | sed 's/^/drop reset case: /'; \
+	if [ $$rtl_status = 0 ] && grep -q '^PASS fourstate' $(FOURSTATE_WORK)/rtl.log && \
+		[ $$case_status = 1 ] && grep -q '^FAIL fourstate: HIT_DROPS ' $(FOURSTATE_WORK)/case.log; then \
+		echo "check-fourstate-rtl: PASS"; \
+	else \
+		echo "check-fourstate-rtl: FAIL, logs in $(FOURSTATE_WORK)"; exit 1; \
+	fi
+
 check-scan:
 	python3 tests/scan/run.py --top cebalrai_roi --work $(CHECKS_WORK)/scan/top $(FINAL_NETLISTS)
 

@@ -100,28 +100,55 @@ module fourstate_tb;
 
   int acks = 0;
   int trailers = 0;
-  logic [31:0] id_read = 0;
+  int unknown_words = 0;
+  string register_name = "";
 
+  // read data at every acknowledge
   always @(posedge clk_cfg) begin
     if (cfg_ack === 1'b1) begin
       acks++;
-      id_read = cfg_rdata;
+      if (^cfg_rdata === 1'bx) begin
+        unknown++;
+        $display("FAIL fourstate: %s (%h) reads %h at %0.3f ns", register_name, cfg_addr, cfg_rdata, $realtime);
+      end
     end
   end
 
+  // readout words while valid
   always @(posedge clk_ro) begin
+    if (ro_valid === 1'b1 && ^ro_data === 1'bx) begin
+      unknown++;
+      unknown_words++;
+      if (unknown_words <= 10) $display("FAIL fourstate: ro_data is %h at %0.3f ns", ro_data, $realtime);
+    end
     if (ro_valid === 1'b1 && ro_ready && ro_data[55] === 1'b1) trailers++;
   end
 
-  task automatic read_register(logic [7:0] address);
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
     @(posedge clk_cfg);
     #1;
     cfg_req = 1;
     cfg_addr = address;
     wait (cfg_ack === 1'b1);
     @(posedge clk_cfg);
+    value = cfg_rdata;
     #1;
     cfg_req = 0;
+  endtask
+
+  // An unknown read is counted once, at its acknowledge, so only known values are compared here.
+  int registers_read = 0;
+
+  task automatic check_register(string name, logic [7:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    register_name = name;
+    read_register(address, value);
+    registers_read++;
+    $display("read %s (%h): %h", name, address, value);
+    if (^value !== 1'bx && value !== expected) begin
+      $display("FAIL fourstate: %s (%h) reads %h, expected %h", name, address, value, expected);
+      unknown++;
+    end
   endtask
 
   // one empty event: a trailer on every hit stream and an end-of-event word
@@ -161,12 +188,26 @@ module fourstate_tb;
 
     fork
       begin
-        read_register(8'h00);
+        check_register("ID", 8'h00, 32'h524F_4901);
         // a writer discards hits up to the first trailer after its reset, so the second event is the one that leaves
         empty_event(8'h10);
         repeat (40) @(posedge clk_sys);
         empty_event(8'h11);
         repeat (400) @(posedge clk_sys);
+
+        // The events carry trailers and end-of-event words alone, so TRACKS and HIT_DROPS stay at
+        // zero and EVENTS counts the trailers that left. STATUS shows the reduced rate, shadows loaded.
+        check_register("ID", 8'h00, 32'h524F_4901);
+        check_register("CTRL", 8'h01, 32'h0000_0000);
+        check_register("RADIUS_A", 8'h02, 32'h0000_0400);
+        check_register("RADIUS_B", 8'h03, 32'h0000_0C00);
+        check_register("WINDOW_A", 8'h04, 32'h0000_0810);
+        check_register("WINDOW_B", 8'h05, 32'h0000_0810);
+        check_register("MATCH", 8'h06, 32'h0000_0044);
+        check_register("STATUS", 8'h08, 32'h0000_0006);
+        check_register("TRACKS", 8'h09, 32'h0000_0000);
+        check_register("EVENTS", 8'h0A, trailers);
+        check_register("HIT_DROPS", 8'h0B, 32'h0000_0000);
       end
       begin
         #40000;
@@ -175,11 +216,8 @@ module fourstate_tb;
       end
     join_any
 
-    if (acks == 0) begin
-      $display("FAIL fourstate: no cfg_ack for the ID read");
-      unknown++;
-    end else if (id_read !== 32'h524F_4901) begin
-      $display("FAIL fourstate: ID reads %h", id_read);
+    if (registers_read != 12 || acks != 12) begin
+      $display("FAIL fourstate: %0d of 12 register reads done, %0d acknowledges", registers_read, acks);
       unknown++;
     end
     if (trailers == 0) begin
@@ -187,7 +225,7 @@ module fourstate_tb;
       unknown++;
     end
     $display("fourstate: %0d register acknowledges, %0d event trailers", acks, trailers);
-    if (unknown == 0) $display("PASS fourstate: no output unknown after reset");
+    if (unknown == 0) $display("PASS fourstate: no output, register or readout word unknown after reset");
     else $display("FAIL fourstate: %0d findings", unknown);
     $finish;
   end

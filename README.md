@@ -108,6 +108,7 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 | `make finish-cebalrai_roi` | the top to GDS, after the partition's views |
 | `make signoff` | every level to GDS, then `signoff run` at each level and the project's checks; with `-j2` the partition's sign-off runs while the top is built. A level counts as passed only when the command's last line is SIGNOFF PASS (`build/signoff-verdict`) |
 | `make check-slot-ctl` | the slot control alone against a reference with unbounded event numbers over 16 seeds (streams thousands of events ahead, lost records, skipped events, ring clears with drained records and handed-over trailer counts, core stops of up to 2,000 trailers), and a copy with the writers' hold moved to 240 events, which must fail |
+| `make check-fourstate-rtl` | the four-state simulation of the RTL, which reads every register and watches the readout words, and a copy whose hit relay leaves its drop flags out of reset, which must fail on `HIT_DROPS` |
 | `make check-verdict` | that verdict reader on written last lines of the command, of which only SIGNOFF PASS may give PASS |
 | `make release` | `make signoff` with the sign-off command's release bars (`signoff run --release`) |
 | `make handoff` | GDS, LEF, netlist, SPEF by corner, SDC by mode, Liberty by mode and corner, and the pin table of each level, in `build/handoff` |
@@ -122,7 +123,7 @@ The tools are the ones installed on the machine: Yosys with `read_slang`, OpenRO
 
 `flow/cebalrai_roi/archive/route11_eco_edits.tcl` holds the top ECO's first-pass repair, which ran at commit 75c8a49 and earlier, when a second pass followed on the first pass's routes. The flow now makes the top's repairs in one pass on the route stage's routes, and neither the flow nor CI runs that file.
 
-The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the slot control's unit test, the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
+The test command is `.ci/run`, which runs `make ci`: the model tests, the verdict reader's cases, the slot control's unit test, the four-state simulation of the RTL with a copy that must fail (`make check-fourstate-rtl`), the bench at both levels, the partition through placement with the floorplan check, and the early sign-off of both levels.
 
 ## Documents
 
