@@ -141,10 +141,12 @@ after.cebalrai_roi.antenna = $(call eco_step,cebalrai_roi,common/eco.tcl,5_4_eco
 # sign-off does (C_UNIT 1.12 PF at slow, 0.88 PF at fast); the scan shift's
 # hold is mended one corner a session (eco_close_shift.tcl), and the last
 # session replays those edits, repairs full-mode setup by sizing and hold
-# (eco_close.tcl), and routes the changed nets with its rounds of diodes.
+# (eco_close.tcl), spreads the buffer chains of paths near the margin along
+# the channels where they wander (eco_chains.tcl), and routes the changed
+# nets with its rounds of diodes.
 stamp_files.cebalrai_roi.close = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_procs.tcl \
 	flow/cebalrai_roi/eco_close.tcl flow/cebalrai_roi/eco_close_shift.tcl constraints/cebalrai_roi.shift.sdc \
-	flow/cebalrai_roi/eco_grt.tcl
+	flow/cebalrai_roi/eco_grt.tcl flow/cebalrai_roi/eco_chains.tcl
 close_results = $(call eco_results,cebalrai_roi)
 # close_scale CORNER FACTOR: the extraction with its capacitance unit scaled, which must be found and changed
 # (no dollar sign: the recipe is expanded twice)

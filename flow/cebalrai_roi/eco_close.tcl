@@ -25,5 +25,6 @@ report_checks -path_delay max -group_path_count 5 -format end
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+source $::env(FLOW_BLOCK)/eco_chains.tcl
 report_worst_slack -max
 report_worst_slack -min
