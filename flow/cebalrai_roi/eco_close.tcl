@@ -23,7 +23,7 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 
 # latest clk_core sink of the top
-# On the top built at 043355b the tree stage had put a buffer on the 540 um
+# On the top built at 2bb1f04 the tree stage had put a buffer on the 540 um
 # leaf wire to u_readout/ram_write_data[23], whose clock then came 0.12 ns
 # after any other top register's, and the clk_core skew across the levels
 # read 0.690 ns against 0.6 (make check-clocks). While the latest register's
