@@ -2,19 +2,19 @@ name,figure,value
 cebalrai_roi,bench_event_cycles,95
 cebalrai_roi,bench_steady_from_ns,14927
 cebalrai_roi,bench_steady_to_ns,54477
-cebalrai_roi,cell_area_um2,713867
+cebalrai_roi,cell_area_um2,720192
 cebalrai_roi,core_area_um2,8.49479e+06
 cebalrai_roi,die_area_um2,8.5944e+06
-cebalrai_roi,excepted_endpoints,1224
+cebalrai_roi,excepted_endpoints,1220
 cebalrai_roi,exceptions,67
-cebalrai_roi,hold_slack_ns,0.056007
+cebalrai_roi,hold_slack_ns,0.053285
 cebalrai_roi,max_delays_ns,186.195
 cebalrai_roi,period_ns,8.695
-cebalrai_roi,power_mw,120.775
-cebalrai_roi,setup_slack_ns,0.113435
-cebalrai_roi,synth_cells,25853
-cebalrai_roi,timed_endpoints,35825
-cebalrai_roi,wire_length_um,4.52307e+06
+cebalrai_roi,power_mw,126.039
+cebalrai_roi,setup_slack_ns,0
+cebalrai_roi,synth_cells,25826
+cebalrai_roi,timed_endpoints,35823
+cebalrai_roi,wire_length_um,4.60675e+06
 roi_sector,bench_event_cycles,95
 roi_sector,bench_steady_from_ns,14927
 roi_sector,bench_steady_to_ns,54477
