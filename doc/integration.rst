@@ -273,24 +273,27 @@ The partition's current database has ``clk_core`` and ``clk_sys`` on its west ed
 Known limits
 ------------
 
-Release 1.0 is signed off at both levels (release record, Release 1.0). The current RTL mends the faults of release 1.0's slot control. Its partition is signed off (run record roi_sector route 12), and its top has not been built on that partition. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+The current RTL is laid out at both levels (run records roi_sector route 12 and cebalrai_roi route 12). Both levels pass the release sign-off (SIGNOFF PASS with the record compared). Release 1.0 (release record, Release 1.0) is the last release. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
 
 ======================================= ===================================================================================
 open item                               effect at integration
 ======================================= ===================================================================================
 ``clk_core`` phase                      The netlist simulation of the rate switch with slow delays sees ``clk_core`` low
-                                        phases down to 4.228 ns at the partitions' registers and 4.288 ns at the top's,
+                                        phases down to 4.228 ns at the partitions' registers and 4.268 ns at the top's,
                                         against the minimum phase of 4.3 ns. The static duty check misses its budget by
-                                        0.2 ps at one group root at slow.
+                                        2.2 ps at one group root at slow.
+``clk_core`` skew                       One top register (``u_readout/ram_write_data[23]``) takes its clock 0.12 ns after
+                                        every other, and the skew across the levels is 0.690 ns at slow against 0.6 ns.
+                                        Sign-off timing, which includes that clock, passes.
 slot control of release 1.0             Release 1.0 mishandles a readout stall that lets the hit streams run 128 or more
                                         events ahead of the track link, a ``clk_core`` reset while they are so far ahead,
                                         and a ``clk_core`` stop (a lost ``clk_pll`` or a held ``rst_core_n``) across 256 or
                                         more trailers, with or without a reset after it: tracks read another event's hits,
                                         slots are released before their tracks arrive, or the readout stops. The current
-                                        RTL mends all of these, and its top is not yet signed off.
+                                        RTL mends all of these, and its layout is signed off.
 standard-cell views                     The block is signed off, and its models written, on the copy of the kit's
                                         standard-cell views that the flow carries (revision 0.1.3). On the kit's own
-                                        revision 0.1.4, whose input pins carry capacitance ranges, flat timing misses
-                                        setup by 0.342 ns and hold by 0.175 ns. Chip timing on revision 0.1.4 will see
+                                        revision 0.1.4, whose input pins carry capacitance ranges, the route 12 top misses
+                                        flat setup by 0.486 ns and hold by 0.186 ns. Chip timing on revision 0.1.4 will see
                                         such misses inside the block that its models do not show.
 ======================================= ===================================================================================

@@ -82,6 +82,23 @@ check                            result
                                  partitions; fast 4.298 ns and 4.278 to 4.298 ns; the RTL run passes (4.347 ns)
 ``check-clock-duty``             **fails** at slow: 4.298 ns at ``u_test_mux_core_root_west_1_buffer/X``
                                  (-49.2 ps against 47 ps); fast passes (-11.4 ps)
+``check-kit-views``              **fails** on the kit's revision 0.1.4 views: flat setup -0.486 ns (full, slow),
+                                 hold -0.119 ns (slow) and -0.186 ns (fast); clock duty -48.5 ps; rate switch 4.267 ns
 ================================ ==========================================================================
 
+The hand-off views of both levels (``make handoff-views-cebalrai_roi``), ``make check-models`` (18 models within 0.030 ns; the wrong-mode case and the model without derates fail, as they must) and ``make check-pins`` (the swapped pair fails, as it must) pass on the same folders. ``make handoff`` itself was not used, because it depends on the flow's stage targets, and a run of it from a second checkout with another thread count began to rebuild the partition's stages in the shared build folder before it was stopped (the partition's routed and final results were left as they were).
+
 The skew miss comes from one register. The tree stage put a buffer (``wire18388``) on the 540 um leaf wire from ``clkbuf_5_5__f_u_test_mux_core_root_north_3`` to ``u_readout/ram_write_data[23]``, whose clock then arrives at 4.223 ns, 0.12 ns after any other top register's, while the earliest partition register takes it at 3.532 ns. A closing pass that took that buffer out (799f8e6) stopped twice with signal 11 in the antenna repair (``RepairAntennas::setDiodeLoc``), and it was reverted (655f4a5).
+
+Release sign-off
+----------------
+
+``signoff run signoff/cebalrai_roi.toml --release -j 14`` at 9906913 (the record of the run above committed, flow files those of 043355b, the partition's release run at 4608ffc beside it):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1489 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cebalrai_roi: 31 passed; not applicable: frozen, rebuilt, faults
+
+The closing pass at 655f4a5 reran on the same inputs as 043355b's and the finish stage was then up to date, so the release run read the layout that the record run read.

@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the RTL has changed since release 1.0, and no top layout of the current RTL is signed off yet.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers count the trailers that find their close-record buffer full and send the count through the buffer as flagged byte entries, a count of 16 or more empties the partition's rings and holds them full to the writers until the slot control has taken it, and the writers' acknowledge after a reset has one round again, within seven `clk_sys` and six `clk_core` cycles (commits eee4041 to d25bab4, run record `runs/cebalrai_roi-bench-5.rst`). A `clk_core` stop of any length, with or without a reset after it, so keeps the leads exact. The bench passes every run on this RTL, with a `clk_pll` that comes back by itself after 300 to 700 trailers (`pll_return`) and the acknowledge cases. The partition `roi_sector` was built again on it (route 12, run record `runs/roi_sector-route-12.rst`) and places at 54.9%, within the utilization check. It passes `signoff run --release` at 0e2216a (SIGNOFF PASS, 30 checks, the lock and the record compared), with setup +0.056 ns and hold +0.042 ns. The top `cebalrai_roi` has not been built on this partition. A build begun on the partition before its last ECO reached global route and was stopped, and a build on the signed-off partition was in placement when work stopped at this commit. The top's ECO passes, finish and sign-off have not run on the current RTL. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`, SIGNOFF PASS at both levels with `--release`) is the last signed-off layout, and it carries the slot-control faults that the current RTL mends. Rows of the table below marked route 8 are release 1.0's and are not figures of the current RTL. Three project items stay open from route 8, each in `signoff/pending`: the netlist simulation of the rate switch, the static clock-duty check and timing on the kit's own standard-cell views (revision 0.1.4).
+**Status: the current RTL is laid out and signed off at both levels (SIGNOFF PASS with `signoff run --release`), with four project checks open.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers count the trailers that find their close-record buffer full and send the count through the buffer as flagged byte entries, a count of 16 or more empties the partition's rings and holds them full to the writers until the slot control has taken it, and the writers' acknowledge after a reset has one round again, within seven `clk_sys` and six `clk_core` cycles (commits eee4041 to d25bab4, run record `runs/cebalrai_roi-bench-5.rst`). A `clk_core` stop of any length, with or without a reset after it, so keeps the leads exact. The bench passes every run on this RTL, with a `clk_pll` that comes back by itself after 300 to 700 trailers (`pll_return`) and the acknowledge cases. The partition `roi_sector` was built again on it (route 12, run record `runs/roi_sector-route-12.rst`) and places at 54.9%, within the utilization check. It passes `signoff run --release` at 4608ffc (SIGNOFF PASS, 30 checks, the lock and the record compared), with setup +0.056 ns and hold +0.042 ns. The top `cebalrai_roi` was built on it from an empty build folder (route 12, run record `runs/cebalrai_roi-route-12.rst`). Its ECO makes its repairs in one pass on the route stage's routes, its antenna pass drives a gate that has no larger size through a buffer, and its closing pass spreads the buffer chains of near-critical paths that wander round the partitions along the shortest way. The top passed `signoff run --record` at 043355b (SIGNOFF PASS, 30 checks, DRC and LVS with the kit's decks included), with +0.109 ns of setup at the least flip-flop, hold +0.053 ns and 720,192 um2 of cells, and those figures are now the record in `runs/signoff.csv`. `signoff run --release` at 9906913 on the same build then gave SIGNOFF PASS (31 checks, the lock and the new record compared). Of the project's checks on that build, flat timing, utilization, four-state simulation, scan, the hand-off views with the model check and the pin check pass. Four items stay open, each in `signoff/pending` with its figure: the `clk_core` skew across the levels (0.690 ns against 0.6, from one leaf buffer of the tree), the netlist simulation of the rate switch, the static clock-duty check, and timing on the kit's own standard-cell views (revision 0.1.4). Release 1.0 (commit 114aa84, `runs/release-1.0.rst`) is the last tagged release, and it carries the slot-control faults that the current RTL mends. Rows of the table below marked route 8 are release 1.0's.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eleven have been made since:
 
@@ -20,17 +20,15 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | b9867e4 | `keep_hierarchy` on the wrappers of SRAMs, clock gates, synchronizers and FIFOs, for the partition's synthesis as one | the floorplan check: synthesized unit by unit, the partition with 9c534dc placed at 56.0% utilization (run record roi_sector route 11); no logic changes |
 | eee4041, 072046d, 8b7bea4, d25bab4 | the writers' count of trailers without a record crosses through the close-record buffer as flagged byte entries, written as it has room; a count of 16 or more clears the partition's rings once and holds them full to the writers until the slot control has taken it (`u_count_hold`); the second handshake round is gone, so the writers' acknowledge has one round again; a marker entry separates the records written before the writers left their clear | the bench's `pll_return` (a `clk_pll` back by itself after 300 to 700 trailers) and the acknowledge cases at seven `clk_sys` and six `clk_core` cycles, which fail on b96ff63 (run record cebalrai_roi bench 5); eee4041 placed the partition at 55.2% and failed `rate_switch` and `reset_core`, which the later commits mend |
 
-The partition and the top of release 1.0 were made from the RTL of 114aa84 by `make` in one build folder begun empty, which was copied once, with its stamps, before the last closing pass (`runs/cebalrai_roi-route-8.rst`). No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
+The route 12 partition and top were made by `make` in one build folder begun empty, and the top's antenna and closing passes ran again in it at the commits named in its run record. No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
 
 ![routed partition, route 12 on the current RTL](runs/roi_sector_finish.png)
 
-![routed top of release 1.0 (route 8): four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
-
-![top of the RTL of 9c534dc after its route stage (route 11, not the current RTL)](runs/cebalrai_roi_route.png)
+![routed top, route 12 on the current RTL: four partitions and the two readout SRAMs](runs/cebalrai_roi_finish.png)
 
 ## Targets and results
 
-Each figure names the run that made it. Bench and partition rows are of the current RTL (the partition's from route 12). Top rows marked route 8 are from the release runs of release 1.0 (`-j 4`) and the project's checks on that build's sign-off netlists and parasitics (`runs/cebalrai_roi-route-8.rst`). They are not figures of the current RTL.
+Each figure names the run that made it. Bench, partition and top rows are of the current RTL (route 12 at both levels); release 1.0's figures are in `runs/release-1.0.rst` and `runs/cebalrai_roi-route-8.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,28 +37,28 @@ Each figure names the run that made it. Bench and partition rows are of the curr
 | bench on the RTL, both levels | every run passes | every run passes at both levels (sign-off `bench`: 16 of 16 items at the partition, 19 of 19 at the top); `ring_full` ends with a 300-event readout stall in which streams run about 285 events ahead of the track link; `reset_core` has a core reset at the end of a 240-event stall with the streams 178 events ahead, `rst_core_n` held for 538 trailers and released among trailers sent alone, a start in which the core takes the first event before the streams' first trailer, and a trailer 3 ns after the writers' acknowledge bound at both rates; `reset_sys` has the same bound cases; `reset_cfg` loses `clk_pll` at full rate for 460 trailers and recovers, then loses it for 300 to 700 trailers with `clk_pll` back by itself before the recovery | `make bench` at f1bc6f9 |
 | coverage, lines and branches | 90% | passes at both levels | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 control | passes at both levels: 96.7% at the partition (95% of the control draw; survivor 98 needs a stop of 2^24 trailers, and the slot control's unit test kills it), 86.7% at the top (90% of the control draw; survivors 14, 27, 95 and 98 argued equivalent in the testbench manual) | `make bench` at f1bc6f9 |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared); the `--record` run before the last ECO failed slack at -0.016 ns | route 12 (`runs/roi_sector-route-12.rst`), `--release` at 0e2216a |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL with `--release` (30 checks, DRC and LVS with the kit's decks included, the lock and the record compared); the `--record` run before the last ECO failed slack at -0.016 ns | route 12 (`runs/roi_sector-route-12.rst`), `--release` at 0e2216a and again at 4608ffc |
 | partition setup, slow corner, 115 MHz | slack at least 0 | +0.056 ns (sign-off, extracted) | route 12, `--release` at 0e2216a |
 | partition hold, all corners | slack at least 0 | +0.042 ns worst (sign-off) | route 12, `--release` at 0e2216a |
 | partition DRC and LVS (kit decks) | no error | pass, pass | route 12, `--release` at 0e2216a |
-| top global route | no overflow | 0 overflow | `runs/cebalrai_roi-route-6.rst` |
-| top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | `runs/cebalrai_roi-route-8.rst` |
-| top setup, slow corner | slack at least 0 | +0.113 ns (sign-off, full mode; `u_extrap/in_radius[30]` to `u_extrap/curv_high[39]`) | `runs/cebalrai_roi-route-8.rst` |
-| top hold, every mode | slack at least 0 | +0.056 ns worst (shift, fast; sign-off) | `runs/cebalrai_roi-route-8.rst` |
-| top slew, capacitance | no miss | none at any corner (sign-off `electrical`, 28 items) | `runs/cebalrai_roi-route-8.rst` |
-| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | 4.051 ns, 0.348 ns (slow); 1.834 ns, 0.204 ns (fast) | `make check-clocks`, route 8 |
-| clk_sys skew across the levels | 0.8 ns | 0.349 ns (slow), 0.166 ns (fast); insertion 3.922 ns | `make check-clocks`, route 8 |
-| clock slew | 150 ps | 103.5 ps worst | sign-off `clocks`, route 8 |
-| flat timing of both levels, every mode and corner | slack at least 0 | passes: setup +0.105 ns (full, slow), hold +0.121 ns (slow) and +0.056 ns (fast) | `make check-flat-timing`, route 8 |
-| partition utilization and channels | 53%, channels at most 60 um | 54.9% on the current RTL (538,133 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um on route 8 | `make floorplan-check` on the route 12 partition's placement; `make check-utilization`, route 8 |
-| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | **fails**: RTL passes (4.347 ns); slow netlist: 4.347 ns at the root, 4.288 ns at the top's registers, 4.228 to 4.268 ns in the partitions, short low phases; fast netlist: 4.337 ns at the root, 4.288 ns at the top's registers and in the partitions | `make check-rateswitch`, route 8 |
-| clk_core duty from static timing | 47 ps from a 50% source at every group root; partition pins in their window | **fails** at slow by 0.2 ps (4.300 ns at `u_test_mux_core_root_channel_east_buffer`); fast passes | `make check-clock-duty`, route 8 |
-| timing on the kit's own cell views (revision 0.1.4) | as above | **fails**: flat setup -0.342 ns, hold -0.175 ns (slow) and -0.101 ns (fast); clock duty -47.5 ps; rate switch 4.258 ns at slow | `make check-kit-views`, route 8 |
-| four-state simulation | no control output unknown after reset | passes, RTL and netlists | `make check-fourstate`, route 8 |
-| scan shift through ten chains | every bit | all ten chains shift intact | `make check-scan`, route 8 |
-| hand-off views and their checks | every view; models agree with the netlist; pin order as specified | `make handoff`, `make check-models` (18 models, 111 paths, within 4 ps) and `make check-pins` pass (each check's bad cases fail, as they must) | route 8, after its sign-off |
-| top DRC and LVS (kit decks) | no error | pass, pass | sign-off `drc`, `lvs`, route 8 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (31 checks, DRC and LVS with the kit's decks included, the lock and the record compared) | `runs/release-1.0.rst`, commit 114aa84 |
+| top global route | no overflow | 0 overflow (5.42 m, 37,423 nets) | route 12, `runs/cebalrai_roi-route-12.rst` |
+| top detailed route | no violation | 0 router violations and 0 antenna violations after the closing pass; sign-off `routing` and `antenna` pass | route 12, `--record` at 043355b |
+| top setup, slow corner | slack at least 0 | 0 at the lockup latch `scan_lockup_1_0`, which borrows; +0.109 ns at the least flip-flop (`u_merge/dbl_ready[0]`), full mode, sign-off | route 12, `--record` at 043355b |
+| top hold, every mode | slack at least 0 | +0.053 ns worst (fast; sign-off) | route 12, `--record` at 043355b |
+| top slew, capacitance | no miss | none at any corner (sign-off `electrical`, 28 items) | route 12, `--record` at 043355b |
+| clk_core insertion and skew across the levels | below 5.1 ns, skew 0.6 ns | **fails** at slow: 4.223 ns, skew 0.690 ns (one register behind a leaf buffer of the tree); fast 1.927 ns, 0.364 ns | `make check-clocks`, route 12 |
+| clk_sys skew across the levels | 0.8 ns | 0.511 ns (slow), 0.238 ns (fast); insertion 4.016 ns | `make check-clocks`, route 12 |
+| clock slew | 150 ps | passes (sign-off `clocks`, 33 items) | route 12, `--record` at 043355b |
+| flat timing of both levels, every mode and corner | slack at least 0 | passes: setup 0 at the lockup latch (full, slow), hold +0.178 ns (slow) and +0.022 ns (fast) | `make check-flat-timing`, route 12 |
+| partition utilization and channels | 53%, channels at most 60 um | 54.9% (538,133 of 980,619 um2), within the check's 2 points; channels 60.00 and 59.64 um | `make check-utilization`, route 12 |
+| rate switch on the routed netlist | no clk_core phase under 4.3 ns, no hit lost or repeated | **fails**: RTL passes (4.347 ns); slow netlist: 4.268 ns at the top's registers, 4.228 to 4.258 ns in the partitions; fast netlist: 4.298 ns at the top's registers, 4.278 to 4.298 ns in the partitions | `make check-rateswitch`, route 12 |
+| clk_core duty from static timing | 47 ps from a 50% source at every group root; partition pins in their window | **fails** at slow by 2.2 ps (4.298 ns at `u_test_mux_core_root_west_1_buffer`); fast passes | `make check-clock-duty`, route 12 |
+| timing on the kit's own cell views (revision 0.1.4) | as above | **fails**: flat setup -0.486 ns, hold -0.119 ns (slow) and -0.186 ns (fast); clock duty -48.5 ps; rate switch 4.267 ns at slow | `make check-kit-views`, route 12 |
+| four-state simulation | no output, register or readout word unknown after reset | passes, RTL and netlists | `make check-fourstate`, route 12 |
+| scan shift through ten chains | every bit | all ten chains shift intact (27,615 scan flops) | `make check-scan`, route 12 |
+| hand-off views and their checks | every view; models agree with the netlist; pin order as specified | `make handoff-views-cebalrai_roi`, `make check-models` (18 models, each within the check's 0.030 ns) and `make check-pins` pass (each check's bad cases fail, as they must) | route 12, on the `--record` run's netlists and parasitics |
+| top DRC and LVS (kit decks) | no error | pass, pass | sign-off `drc`, `lvs`, route 12, `--record` at 043355b |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (31 checks, DRC and LVS with the kit's decks included, the lock and the record compared) | route 12, `--release` at 9906913 |
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS counts as signed off.
 
@@ -68,9 +66,9 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 
 These were found by tests, probes or reasoning and are not closed:
 
-- The top's last setup paths were closed at the ECO, not at placement, and the margin was small (+0.038 ns at sign-off on the fifth build): `u_merge/dbl_ready[0]` stands beside the partition pin that it drives, 3 mm from the merge logic that feeds it, and its D path crosses the die through ten repeaters. The ECO's repair (`flow/cebalrai_roi/eco_repair.tcl`) gives it (and `u_merge/beat_data[14]`) one `sg13g2_buf_2` stage of useful skew, bounded by the latest top register's clock. A placement that keeps such a register with its logic and the long wire on its Q side would leave more margin.
+- The top's last setup paths are closed after routing, not at placement. The router's logic stands in the west channel, and its window registers and the partition pins they feed are spread over the die, so the paths to `u_sector3` cross it. The repair at placement and global route spaces buffers on the straight line across the partitions, and legalization moves them to the nearest free rows, which can be on the far side. On route 12 two such chains ran 11.1 and 10.4 mm for ways of 3.8 and 3.6 mm, and sign-off read setup -0.533 ns at `u_router/win_data[205]`, the path that also failed the customer's clean build of 75c8a49. The closing pass now spreads such chains along the shortest way round the blocks (`flow/cebalrai_roi/eco_chains.tcl`), and the least flip-flop slack is +0.109 ns (`u_merge/dbl_ready[0]`, which still takes one stage of useful skew from the ECO). Placement and the buffering before routing still do not see the partitions as blockages.
 - Long nets that detailed routing takes round the partitions are repeated by the ECO along their own routed wires (up to 5.4 mm for 0.74 mm between the pins); the channels' congestion that sends them round is not cured, and the repeaters add delay on those detours.
-- The ECO's antenna pass upsizes a gate that the rounds of diodes leave over an antenna ratio; one gate needed it on this build.
+- The ECO's antenna pass gives a gate that the rounds of diodes leave over an antenna ratio a larger size of its kind, or, where its kind has none (delay cells, scan flops), a buffer with gate area enough in front of it. On route 12 two gates took buffers (`hold18695/A`, 291.6 against 200, and `u_hit_relay/entry_a_data[70]/D`, 231.1).
 - The duty-cycle budget of `clk_core` (47 ps) is not met: the slow netlist run of the rate switch reads 4.268 ns at the root and down to 4.128 ns at the registers, almost all short low phases, because the trunk's and the partitions' buffer stages each shorten the low phase by 3 to 8 ps. A redesign of the distribution with inverter pairs, the ECO's matching with `sg13g2_inv_2` pairs and a check of each stage's duty from static timing (`make check-clock-duty`) stand on the branches `candidate` and `duty-comp`. On the tree stage's estimates the check passes at both corners, but no routed top with them has been simulated (`runs/cebalrai_roi-cts-4.rst`, `runs/cebalrai_roi-eco-clock-1.rst`). The first route stage on that tree sent a `clk_sys` trunk net round two partitions and stopped in hold repair at -3.847 ns. On the branch `next` (duty-comp with the main line merged in), every trunk net gets a routing rule of double spacing before global routing. That kept all 117 trunk nets in their box, and the flow's route stage then began hold repair at -0.166 ns and ended setup repair at +0.003 ns (`runs/cebalrai_roi-grt-trunk-1.rst`). That build was stopped in detailed routing's last iterations (12 violations), because a top's route stage takes longer than the time left. Markers of the trunk nets' Metal2 wires made up 37 of the 122 at its tenth iteration, so the rule now keeps Metal2's own spacing. That rule still keeps every trunk net in its box on a trial global route (`runs/cebalrai_roi-route-tail-2.rst`). The clean run of `next` has since finished its route stage with the Metal2 change (0 router violations, `runs/cebalrai_roi-route-6.rst`), and its ECO and a closing pass (`runs/cebalrai_roi-route-7.rst`). On the release 1.0 top (route 8, the same trees), with the standard-cell views that sign-off reads, the netlist run of the rate switch reads 4.347 ns at the root, 4.288 ns at the top's registers and 4.228 ns in the partitions at slow (4.278 and 4.258 ns on the kit's own views): still short of 4.3 ns, by the partitions' own trees and the top's register trees.
 - Four mutants of the top's draw survive and are argued equivalent in the testbench manual: 27 (`occupied` never reset) and 14, and 95 and 98 while `scan_mode` is low. The partition's mutant 98 (the fourth byte of a lost-trailer count misplaced) survives the bench, which cannot make a stop of 2^24 trailers; only the slot control's unit test kills it. The kill of mutant 99 rests on one event of the long readout stall (testbench manual).
 - The core can take up to two tracks that were in the track buffer in its first two cycles after a `clk_core` stop in which `rst_sys_n` was pulsed, because its side of the handshake keeps a plain synchronizer on `clk_core`.
@@ -82,14 +80,15 @@ These were found by tests, probes or reasoning and are not closed:
 - A `clk_core` reset whose assertion falls within a setup or hold window of a `clk_core` edge that carries a take or a close record can leave a slot-control lead wrong until the next start, because the registers that carry the take or record are cleared asynchronously while the lead registers keep their state. No simulation shows it, and none was tried (run record cebalrai_roi bench 3).
 - A `clk_core` reset while the streams run far ahead leaves the leads large, so the writers drop every new event until the track link has caught up to within 112 events, as after a long readout stall.
 - The tree stage splits a trunk net that legalization stretches past 480 um (`clock_trunk::split_long`). On the rebuilt top one clk_sys net in the north channel took such a stage, which route 8's trunk did not have, and its effect on the clock duty has not been measured.
-- No `make signoff` from an empty build folder has been run to its end in one go. A top run takes about seven hours at four threads, over two of them in detailed routing's last iterations on shorts at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge. Closing the band, whole or at its ends, overflowed global routing and was not adopted (`runs/cebalrai_roi-route-tail-1.rst`). Closing only the band's first and last 10 um in the route stage kept global routing clean, but 51 markers still stood at the corner at the tenth iteration, against 54 and 66 without it. They had moved north into the strip, so that change was not adopted either (`runs/cebalrai_roi-route-tail-2.rst`). On `next`, the route stage leaves antenna repair to the ECO's rounds. In the clean run, the stage's own repair had rerun detailed routing for over an hour. The clean run of `next` then finished its route stage in 5 h 45 min, of which about 2 h 20 min were iterations 9 to 16, again mostly at that corner (45 of 62 markers at the tenth iteration; `runs/cebalrai_roi-route-6.rst`). A route stage still takes most of a session, and it is stamped only at its end.
+- No `make signoff` from an empty build folder has been run to its end in one go. On route 12 the top ran from an empty folder through its ECO in one go (2 h 15 min at eight threads, 70 minutes of it detailed routing), and its antenna and closing passes ran again at later commits after the fixes named in its run record. Route 8's top took about seven hours at four threads, over two of them in detailed routing's last iterations at the north-west corner of `u_sector0`, where the partition's abstract leaves a 3.56 um band open along its north edge (`runs/cebalrai_roi-route-tail-1.rst`, `runs/cebalrai_roi-route-tail-2.rst`, `runs/cebalrai_roi-route-6.rst`). A route stage is stamped only at its end.
 - The top's ECO sessions end their incremental global route after 5 rounds of congestion repair and let the overflow stand (`flow/cebalrai_roi/eco_grt.tcl`), since the stock 50 rounds ran for over 75 minutes on one thread on the route 9 top; detailed routing then resolves the 3 edges over capacity. In that reroute the router switched off the double-spacing rule of three clock trunk nets (`u_test_mux_core_root_trunk_38_net`, `_57_net`, `u_test_mux_sys_root_trunk_89_net`, GRT-0273), whose rerouted pieces now keep only the layers' own spacing. The rule's effect on those nets' delay has not been measured. On the route 10 top the same shortened route left `net18479` straight across `u_sector0`, whose abstract blocks every routing layer, and the first antenna round's detailed route kept that Metal3 short from its 7th to its 64th iteration. A net left across a partition is now routed again on its own with 30 rounds, and one still across stops the session (run record cebalrai_roi route 10). On route 10 the step routed that net round its partition, and the round's detailed route then went from 65 to 22 violations in three iterations before the build was stopped for the new RTL. On route 11 no net was left across, and the first antenna round's detailed route reached 0 violations at its sixth iteration, after about 35 minutes on one thread in its fourth and fifth (run record cebalrai_roi route 11). The first ECO pass's antenna round (156 violations, 210 diodes) then took 1 h 6 min of detailed routing, most of it in iterations of 13 to 17 minutes on one thread (run record cebalrai_roi route 9).
-- A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marked two gates in each route 9 partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200 (run record roi_sector route 9). On the route 10 partition the same probe marked nothing. On the route 11 partition it marks two gates of one net at (372.98, 958.2 to 960.8), inside `u_bank_a0/u_ram`, at a cumulative ratio of 268 (Metal2 92, Metal4 156, no diode), against 200. Nothing in the flow was changed for it. The probe has not been run on the route 12 partition or on a top.
+- A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marked two gates in each route 9 partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200 (run record roi_sector route 9). On the route 10 partition the same probe marked nothing. On the route 11 partition it marks two gates of one net at (372.98, 958.2 to 960.8), inside `u_bank_a0/u_ram`, at a cumulative ratio of 268 (Metal2 92, Metal4 156, no diode), against 200. Nothing in the flow was changed for it. On the route 12 partition it marks three gates, each with no diode, at cumulative ratios of 200.6, 218.3 and 214.0 against 200 (run record roi_sector route 12). The probe has not been run on a top.
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's repair still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
-- The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 8 top misses flat setup by 0.342 ns and hold by 0.175 ns (`make check-kit-views`, pending row `kit-views`, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
-- Every stage of the top now reads the partition's views with the derates in their input checks (`scripts/write_sector_view.tcl`). The top built so has not reached its closing pass, so whether the closing pass still has to mend the partitions' inputs, as on route 8 (-0.25 ns at `u_sector1/par_tol_col[0]`), is not known.
+- The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 12 top misses flat setup by 0.486 ns and hold by 0.186 ns (`make check-kit-views`, pending row `kit-views`; route 8 missed by 0.342 and 0.175 ns, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
+- The `clk_core` tree of the top leaves one register 0.12 ns after every other: the tree stage put a buffer (`wire18388`) on the 540 um leaf wire to `u_readout/ram_write_data[23]`, and the skew across the levels reads 0.690 ns against 0.6 at slow (`make check-clocks`, pending row `clock-skew`). A closing pass that took that buffer out (799f8e6) stopped twice with signal 11 in OpenROAD's antenna repair (`RepairAntennas::setDiodeLoc`), with the cell destroyed whole and with its pins disconnected first, and it was reverted. The buffer could be removed before the incremental global route of a session begins, or the register placed next to its leaf; neither was tried.
 - The duplicates tool, run on what came into the main line this session, also pairs 11 lines of `flow/cebalrai_roi/clock_regions.tcl` (510 to 520) with `eco_clock.tcl` (115 to 125), the same walk shape in `tests/cases/eco_clock_odd_inversion.tcl`, the two clock-duty bad cases with each other, and two six-line blocks within `clock_regions.tcl`. They are left as written, since sharing them would change the inputs of the tree and ECO stages and rerun the top.
 - The duplicates tool, run on this session's changes against fcdea9c, pairs the bench's new idle wait of the two long `clk_core` stops (`wait_idle`) with the idle loop of the long readout stall, whose hang report it repeats, and the partition ECO's clock-gate sizing with its copy in `flow/roi_sector/archive`, which is kept as the route 10 edits. The other pairs are port lists and synchronizer instances of the same shape.
+- The duplicates tool, run on the changes since 22453cd, pairs the breadth-first walk of `flow/cebalrai_roi/eco_chains.tcl` (73 to 83) with the one in `eco_repair.tcl` (151 to 161). It is left as written, since sharing it would change the ECO stage's inputs and rerun the top from its ECO.
 - The pin table, the pin order check and the floorplan check each read a port's pin box with the same few lines, and the model scripts share their session setup (the duplicates tool). It also pairs the track buffer's new output register with the hit writer's word register, and two adjacent six-line blocks of the bench, by shape alone, and the two rate-switch stop cases of `reset_sys`, which differ only in where the second pulse falls; they were left as written. Since 849ab1f it pairs seven lines of the bench's `test_readout_stall` and `test_reset_core_stall`, the checks that end each stall, also left as written.
 
 ## Building
