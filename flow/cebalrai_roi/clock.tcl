@@ -13,6 +13,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# sinks far from their leaf buffers, before the latches join the leaves and
+# before the repair of long clock wires
+source $::env(FLOW_BLOCK)/clock_leaves.tcl
+clock_leaves::mend
+estimate_parasitics -placement
+
 # scan lockup latches
 # A lockup latch takes its clock from the leaf net of the flip-flop that
 # launches into it and stands beside that flip-flop, so that it is a sink of
@@ -80,6 +86,7 @@ foreach inst [$block getInsts] {
 }
 repair_clock_nets -max_wire_length 500
 estimate_parasitics -placement
+clock_leaves::report_repaired
 
 # pairs released for the matching
 foreach net $pair_nets {
@@ -157,6 +164,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
+
+# high phase given back where the matching pairs shortened it, measured as
+# the duty check measures it, on clk_core from its root
+clock_regions::trim_duty clk_core
 
 # setup and hold repair
 repair_timing_helper

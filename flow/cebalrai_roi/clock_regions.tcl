@@ -522,3 +522,91 @@ proc clock_regions::remove_region_delay { buffer { estimate 1 } } {
     estimate_parasitics -placement
   }
 }
+
+# change of a clock's high phase at a pin from its waveform, in ps, at the
+# slow corner, or {} where both edges do not arrive
+proc clock_regions::phase_change { pin clock } {
+  sta::find_timing 1
+  set times {}
+  foreach transition {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      set tag [$path tag]
+      if { [lindex $tag 1] ne "slow" || [lindex $tag 3] ne $clock || ![string match "*(clock prop)*" $tag] } {
+        continue
+      }
+      set edge [lindex $tag 4]
+      set time [$path arrival]
+      if { ![dict exists $times $edge] || $time > [dict get $times $edge] } {
+        dict set times $edge $time
+      }
+    }
+    $paths finish
+  }
+  if { [dict size $times] < 2 } {
+    return {}
+  }
+  set waveform [sta::find_clock $clock]
+  return [expr { ([dict get $times v] - [dict get $times ^] - ([$waveform time fall] - [$waveform time rise])) * 1e12 }]
+}
+
+# Each sg13g2_inv_2 pair of a group's matching chain shortens the high phase
+# by about 1 ps at slow, more where the second inverter drives the wire to
+# the next row of stages: on the route 12 top the 27 pairs ahead of the west
+# strip's clk_core groups took 26 ps of it, and routing took another 13 ps,
+# which left u_test_mux_core_root_west_1_buffer 2.2 ps over the 47 ps budget
+# at sign-off. A pair whose first inverter is a sg13g2_inv_1 rises late on
+# the clock's falling edge and gives back about 7 ps at slow and 2 ps at
+# fast. So a group whose estimated change is beyond the allowance takes such
+# pairs, the ones next to its buffer first, since the ECO's matching adds and
+# removes pairs at the far end of the chain. The change is taken from the
+# core root, which itself reads about 4 ps short of the clk_pll port, and the
+# allowance of 20 ps leaves room for what routing takes.
+proc clock_regions::trim_duty { clock { allowance 20.0 } { gain 7.0 } } {
+  set block [ord::get_db_block]
+  set trimmed 0
+  set measured 0
+  foreach inst [$block getInsts] {
+    # a partition's pin driver has a window of its own and its own first pair
+    if { ![regexp {^(u_test_mux_[a-z]+_root_.*)_buffer$} [$inst getName] -> net_name]
+         || [regexp {_u_sector[0-9]+$} $net_name] } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[[output_iterm_of $inst] getMTerm] getName]]
+    set change [phase_change $pin $clock]
+    if { $change eq {} } {
+      continue
+    }
+    incr measured
+    if { $change >= -$allowance } {
+      continue
+    }
+    set wanted [expr { int(ceil((-$allowance - $change) / $gain)) }]
+    set count 0
+    for { set index 0 } { $count < $wanted } { incr index } {
+      set first [$block findInst ${net_name}_delay_${index}_first]
+      if { $first eq "NULL" } {
+        break
+      }
+      if { [[$first getMaster] getName] eq $::clock_stage_cell } {
+        set kept [$first isDoNotTouch]
+        $first setDoNotTouch 0
+        $first swapMaster [[ord::get_db] findMaster sg13g2_inv_1]
+        $first setDoNotTouch $kept
+        incr count
+      }
+    }
+    incr trimmed $count
+    puts [format "clock: %s high phase %.1f ps at slow, %d of %d pairs led by sg13g2_inv_1" \
+      [get_full_name $pin] $change $count $wanted]
+  }
+  if { $measured == 0 } {
+    error "clock: no group buffer takes both edges of $clock at the slow corner"
+  }
+  puts "clock: $measured group buffers measured, $trimmed pairs led by sg13g2_inv_1"
+  if { $trimmed } {
+    estimate_parasitics -placement
+  }
+  return $trimmed
+}
