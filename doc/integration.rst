@@ -273,7 +273,7 @@ The partition's current database has ``clk_core`` and ``clk_sys`` on its west ed
 Known limits
 ------------
 
-The current RTL is laid out at both levels (run records roi_sector route 12 and cebalrai_roi route 12). Both levels pass the release sign-off (SIGNOFF PASS with the record compared). Release 1.0 (release record, Release 1.0) is the last release. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
+The current RTL is laid out at both levels (run records roi_sector route 12 and cebalrai_roi route 12). Both levels pass the release sign-off (SIGNOFF PASS with the record compared). A top built with the later tree stage, which mends the ``clk_core`` skew and the duty items below at the tree stage, had not finished (run record cebalrai_roi route 13), so route 12 is the layout of record. Release 1.0 (release record, Release 1.0) is the last release. The open items stand on the pending list with their figures and causes, and the README lists the known weaknesses that no check has yet closed. For integration they mean the following.
 
 ======================================= ===================================================================================
 open item                               effect at integration

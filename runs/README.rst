@@ -43,6 +43,7 @@ cebalrai_roi route 11          ECO            n/a        n/a        n/a        0
 cebalrai_roi bench 5           RTL bench      n/a        n/a        n/a        n/a        n/a       n/a
 roi_sector route 12            GDS            +0.056     0          +0.042     0          0         596,990 um2
 cebalrai_roi route 12          GDS            0 (latch)  0          +0.053     0          0         720,192 um2
+cebalrai_roi route 13          detailed route 0 (latch)  n/a        met        0          0         n/a
 ============================== ============== ========== ========== ========== ========== ========= ==============
 
-WNS and hold are at the slow corner in full mode, except the hold of a routed level, which is the worst over all modes and corners. Slacks of routed runs are sign-off's, on extracted parasitics, except route 6, whose slacks are the ECO's first reading of the routed database before it was stopped. The WNS of cebalrai_roi route 12 is its lockup latch, which borrows; its least flip-flop slack is +0.109 ns. DRC is the router's count. The kit's DRC deck passes on the sixth partition build and later ones; on the top see each route record. Each run that decided something has its own record in this folder.
+WNS and hold are at the slow corner in full mode, except the hold of a routed level, which is the worst over all modes and corners. Slacks of routed runs are sign-off's, on extracted parasitics, except route 6, whose slacks are the ECO's first reading of the routed database before it was stopped. The WNS of cebalrai_roi route 12 is its lockup latch, which borrows; its least flip-flop slack is +0.109 ns. Route 13's slacks are those of its global route's repair, with estimates, since its ECO had not finished. DRC is the router's count. The kit's DRC deck passes on the sixth partition build and later ones; on the top see each route record. Each run that decided something has its own record in this folder.

@@ -2,7 +2,7 @@
 
 Cebalrai-ROI is the region-of-interest selector of the vertex-detector data concentrator. It extrapolates each track, given as helix parameters, to two pixel layers, reads the hits inside a window around each extrapolated point from SRAM event slots, pairs layer-A and layer-B hits along the track's slope and sends the pairs to the readout framer as 64-bit doublets, each event closed by a trailer. It is built in IHP SG13G2 at a 115 MHz core clock, as one hardened partition (`roi_sector`, placed four times) under a top (`cebalrai_roi`), with 18 SRAMs, in three modes (full, reduced, shift) on one layout.
 
-**Status: the current RTL is laid out and signed off at both levels (SIGNOFF PASS with `signoff run --release`), with four project checks open.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers count the trailers that find their close-record buffer full and send the count through the buffer as flagged byte entries, a count of 16 or more empties the partition's rings and holds them full to the writers until the slot control has taken it, and the writers' acknowledge after a reset has one round again, within seven `clk_sys` and six `clk_core` cycles (commits eee4041 to d25bab4, run record `runs/cebalrai_roi-bench-5.rst`). A `clk_core` stop of any length, with or without a reset after it, so keeps the leads exact. The bench passes every run on this RTL, with a `clk_pll` that comes back by itself after 300 to 700 trailers (`pll_return`) and the acknowledge cases. The partition `roi_sector` was built again on it (route 12, run record `runs/roi_sector-route-12.rst`) and places at 54.9%, within the utilization check. It passes `signoff run --release` at 4608ffc (SIGNOFF PASS, 30 checks, the lock and the record compared), with setup +0.056 ns and hold +0.042 ns. The top `cebalrai_roi` was built on it from an empty build folder (route 12, run record `runs/cebalrai_roi-route-12.rst`). Its ECO makes its repairs in one pass on the route stage's routes, its antenna pass drives a gate that has no larger size through a buffer, and its closing pass spreads the buffer chains of near-critical paths that wander round the partitions along the shortest way. The top passed `signoff run --record` at 043355b (SIGNOFF PASS, 30 checks, DRC and LVS with the kit's decks included), with +0.109 ns of setup at the least flip-flop, hold +0.053 ns and 720,192 um2 of cells, and those figures are now the record in `runs/signoff.csv`. `signoff run --release` at 9906913 on the same build then gave SIGNOFF PASS (31 checks, the lock and the new record compared). Of the project's checks on that build, flat timing, utilization, four-state simulation, scan, the hand-off views with the model check and the pin check pass. Four items stay open, each in `signoff/pending` with its figure: the `clk_core` skew across the levels (0.690 ns against 0.6, from one leaf buffer of the tree), the netlist simulation of the rate switch, the static clock-duty check, and timing on the kit's own standard-cell views (revision 0.1.4). Release 1.0 (commit 114aa84, `runs/release-1.0.rst`) is the last tagged release, and it carries the slot-control faults that the current RTL mends. Rows of the table below marked route 8 are release 1.0's.
+**Status: the current RTL is laid out and signed off at both levels (SIGNOFF PASS with `signoff run --release`), with four project checks open.** The slot control judges drops and releases from a 32-bit lead of each layer over the track side and holds the writers back while a layer leads the oldest event in the core by 112 events or more (commit f616214, run record `runs/cebalrai_roi-bench-2.rst`). It keeps those leads through a reset of one domain alone, and only a start, with `rst_core_n` and `rst_sys_n` low together, clears them (commit 6622d87, run record `runs/cebalrai_roi-bench-3.rst`). The writers count the trailers that find their close-record buffer full and send the count through the buffer as flagged byte entries, a count of 16 or more empties the partition's rings and holds them full to the writers until the slot control has taken it, and the writers' acknowledge after a reset has one round again, within seven `clk_sys` and six `clk_core` cycles (commits eee4041 to d25bab4, run record `runs/cebalrai_roi-bench-5.rst`). A `clk_core` stop of any length, with or without a reset after it, so keeps the leads exact. The bench passes every run on this RTL, with a `clk_pll` that comes back by itself after 300 to 700 trailers (`pll_return`) and the acknowledge cases. The partition `roi_sector` was built again on it (route 12, run record `runs/roi_sector-route-12.rst`) and places at 54.9%, within the utilization check. It passes `signoff run --release` at 4608ffc (SIGNOFF PASS, 30 checks, the lock and the record compared), with setup +0.056 ns and hold +0.042 ns. The top `cebalrai_roi` was built on it from an empty build folder (route 12, run record `runs/cebalrai_roi-route-12.rst`). Its ECO makes its repairs in one pass on the route stage's routes, its antenna pass drives a gate that has no larger size through a buffer, and its closing pass spreads the buffer chains of near-critical paths that wander round the partitions along the shortest way. The top passed `signoff run --record` at 043355b (SIGNOFF PASS, 30 checks, DRC and LVS with the kit's decks included), with +0.109 ns of setup at the least flip-flop, hold +0.053 ns and 720,192 um2 of cells, and those figures are now the record in `runs/signoff.csv`. `signoff run --release` at 9906913 on the same build then gave SIGNOFF PASS (31 checks, the lock and the new record compared). Of the project's checks on that build, flat timing, utilization, four-state simulation, scan, the hand-off views with the model check and the pin check pass. Four items stay open, each in `signoff/pending` with its figure: the `clk_core` skew across the levels (0.690 ns against 0.6, from one leaf buffer of the tree), the netlist simulation of the rate switch, the static clock-duty check, and timing on the kit's own standard-cell views (revision 0.1.4). Since 20fb53b the top's tree stage moves a sink that the tree builder left more than 150 um from its leaf buffer to a nearer leaf, which takes the late register off its repair buffer, and gives the matching chains of the groups that it measures short of high phase pairs that return it. Route 13, the top built with that stage (run record `runs/cebalrai_roi-route-13.rst`), had routed with 0 violations and was in its ECO when this was written, so no sign-off run or project check has read it. Route 12, built with the flow files of 043355b and signed off at 9906913, is the layout of record, and the pending rows keep its figures. Release 1.0 (commit 114aa84, `runs/release-1.0.rst`) is the last tagged release, and it carries the slot-control faults that the current RTL mends. Rows of the table below marked route 8 are release 1.0's.
 
 **RTL freeze** is declared at commit 67d9726. A later RTL change needs a reason from a sign-off report, a review or a failing test, named in its commit. Eleven have been made since:
 
@@ -20,7 +20,7 @@ Cebalrai-ROI is the region-of-interest selector of the vertex-detector data conc
 | b9867e4 | `keep_hierarchy` on the wrappers of SRAMs, clock gates, synchronizers and FIFOs, for the partition's synthesis as one | the floorplan check: synthesized unit by unit, the partition with 9c534dc placed at 56.0% utilization (run record roi_sector route 11); no logic changes |
 | eee4041, 072046d, 8b7bea4, d25bab4 | the writers' count of trailers without a record crosses through the close-record buffer as flagged byte entries, written as it has room; a count of 16 or more clears the partition's rings once and holds them full to the writers until the slot control has taken it (`u_count_hold`); the second handshake round is gone, so the writers' acknowledge has one round again; a marker entry separates the records written before the writers left their clear | the bench's `pll_return` (a `clk_pll` back by itself after 300 to 700 trailers) and the acknowledge cases at seven `clk_sys` and six `clk_core` cycles, which fail on b96ff63 (run record cebalrai_roi bench 5); eee4041 placed the partition at 55.2% and failed `rate_switch` and `reset_core`, which the later commits mend |
 
-The route 12 partition and top were made by `make` in one build folder begun empty, and the top's antenna and closing passes ran again in it at the commits named in its run record. No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses).
+The route 12 partition and top were made by `make` in one build folder begun empty, and the top's antenna and closing passes ran again in it at the commits named in its run record. No single `make signoff` has run from an empty folder to its end in one go (see the known weaknesses). The flow files at 20fb53b and later build route 13's tree stage; route 12 was built with those of 043355b, and `git checkout 043355b -- flow` rebuilds it.
 
 ![routed partition, route 12 on the current RTL](runs/roi_sector_finish.png)
 
@@ -85,7 +85,8 @@ These were found by tests, probes or reasoning and are not closed:
 - A probe with the kit's antenna deck made stricter as the sign-off command's notes on closing give it (no credit for a driver's diffusion) marked two gates in each route 9 partition, inside the SRAM `u_bank_a0/u_ram` level with its `A_ADDR[2]` and `A_ADDR[6]` pins, at cumulative ratios of 259 and 262 against 200 (run record roi_sector route 9). On the route 10 partition the same probe marked nothing. On the route 11 partition it marks two gates of one net at (372.98, 958.2 to 960.8), inside `u_bank_a0/u_ram`, at a cumulative ratio of 268 (Metal2 92, Metal4 156, no diode), against 200. Nothing in the flow was changed for it. On the route 12 partition it marks three gates, each with no diode, at cumulative ratios of 200.6, 218.3 and 214.0 against 200 (run record roi_sector route 12). The probe has not been run on a top.
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's repair still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 12 top misses flat setup by 0.486 ns and hold by 0.186 ns (`make check-kit-views`, pending row `kit-views`; route 8 missed by 0.342 and 0.175 ns, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
-- The `clk_core` tree of the top leaves one register 0.12 ns after every other: the tree stage put a buffer (`wire18388`) on the 540 um leaf wire to `u_readout/ram_write_data[23]`, and the skew across the levels reads 0.690 ns against 0.6 at slow (`make check-clocks`, pending row `clock-skew`). A closing pass that took that buffer out (799f8e6) stopped twice with signal 11 in OpenROAD's antenna repair (`RepairAntennas::setDiodeLoc`), with the cell destroyed whole and with its pins disconnected first, and it was reverted. The buffer could be removed before the incremental global route of a session begins, or the register placed next to its leaf; neither was tried.
+- On route 12 the `clk_core` tree of the top leaves one register 0.12 ns after every other: the tree builder left `u_readout/ram_write_data[23]` on a leaf buffer 540 um away, the repair of long clock wires put a buffer (`wire18388`) on that wire, and the skew across the levels reads 0.690 ns against 0.6 at slow (`make check-clocks`, pending row `clock-skew`). The tree stage now moves such sinks to nearer leaves (`flow/cebalrai_roi/clock_leaves.tcl`); on route 13's tree stage the register reads with its neighbours. No routed layout with that stage has been read by the clock checks yet.
+- The tree stage's move needs a leaf with room within 150 um. On route 13 two `clk_sys` registers of the hit relay (`sector_b_data[77]` and `[74]`) have none, and they take their clock through the repair buffer `wire18391` 0.15 ns after the top's other `clk_sys` registers at the tree stage, inside the `clk_sys` skew limit of 0.8 ns. The stage lists such sinks in its log. A leaf buffer of their own was tried on a database and not taken (run record cebalrai_roi route 13).
 - The duplicates tool, run on what came into the main line this session, also pairs 11 lines of `flow/cebalrai_roi/clock_regions.tcl` (510 to 520) with `eco_clock.tcl` (115 to 125), the same walk shape in `tests/cases/eco_clock_odd_inversion.tcl`, the two clock-duty bad cases with each other, and two six-line blocks within `clock_regions.tcl`. They are left as written, since sharing them would change the inputs of the tree and ECO stages and rerun the top.
 - The duplicates tool, run on this session's changes against fcdea9c, pairs the bench's new idle wait of the two long `clk_core` stops (`wait_idle`) with the idle loop of the long readout stall, whose hang report it repeats, and the partition ECO's clock-gate sizing with its copy in `flow/roi_sector/archive`, which is kept as the route 10 edits. The other pairs are port lists and synchronizer instances of the same shape.
 - The duplicates tool, run on the changes since 22453cd, pairs the breadth-first walk of `flow/cebalrai_roi/eco_chains.tcl` (73 to 83) with the one in `eco_repair.tcl` (151 to 161). It is left as written, since sharing it would change the ECO stage's inputs and rerun the top from its ECO.
