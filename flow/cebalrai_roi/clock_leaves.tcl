@@ -1,10 +1,10 @@
 # far sinks of the trees
 # The tree builder can leave a register on a leaf buffer that stands far from
-# it: on the route 12 top, 19 sinks hung 200 to 460 um from their leaf
-# buffers, and the repair of long clock wires then put a buffer on such a
-# leaf wire, behind which u_readout/ram_write_data[23] took its clock 0.19 ns
-# after the registers beside it at the tree stage and 0.12 ns after any other
-# top register at sign-off. A sink farther than the limit from its driver
+# it: on the route 12 top, 47 of 5,500 clock sinks lay 200 to 460 um from
+# the cells that drove them, and the repair of long clock wires put a buffer
+# on one such leaf wire, behind which u_readout/ram_write_data[23] took its
+# clock 0.19 ns after the registers beside it at the tree stage and 0.12 ns
+# after any other top register at sign-off. A sink farther than the limit from its driver
 # moves to the nearest leaf buffer of the same tree with room under the
 # Liberty fanout limit, so long as that one is nearer. The leaves of a tree
 # are matched by the tree builder, so the sink takes its clock with the

@@ -553,9 +553,9 @@ proc clock_regions::phase_change { pin clock } {
 
 # Each sg13g2_inv_2 pair of a group's matching chain shortens the high phase
 # by about 1 ps at slow, more where the second inverter drives the wire to
-# the next row of stages: on the route 12 top the 27 pairs ahead of the west
-# strip's clk_core groups took 26 ps of it, and routing took another 13 ps,
-# which left u_test_mux_core_root_west_1_buffer 2.2 ps over the 47 ps budget
+# the next row of stages: on the route 12 top the 27 pairs ahead of
+# u_test_mux_core_root_west_1_buffer took 26 ps of it at the tree stage and
+# routing another 13 ps, which left that group 2.2 ps over the 47 ps budget
 # at sign-off. A pair whose first inverter is a sg13g2_inv_1 rises late on
 # the clock's falling edge and gives back about 7 ps at slow and 2 ps at
 # fast. So a group whose estimated change is beyond the allowance takes such
