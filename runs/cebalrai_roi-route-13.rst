@@ -42,7 +42,7 @@ Tree stage
    clock: u_test_mux_core_root_west_0_buffer/X high phase -30.7 ps at slow, 2 of 2 pairs led by sg13g2_inv_1
    clock: u_test_mux_core_root_north_1_buffer/X high phase -20.8 ps at slow, 1 of 1 pairs led by sg13g2_inv_1
 
-The 50 sinks left where they were lie in the small ``clk_sys`` trees of the channels and side strips (9 to 18 sinks each), whose leaves are all full, and in the extrapolator's gated trees. Their clocks come with their trees' other sinks. The two ``u_hit_relay`` registers behind ``wire18391`` are not: with the tree stage's estimates ``sector_b_data[77]`` reads 4.113 ns and ``[74]`` 4.098 ns, where the other ``clk_sys`` registers of the top end at 3.962 ns. No ``clk_sys`` leaf of any region lies within 150 um of them. That is inside the ``clk_sys`` skew limit of 0.8 ns, but it is the same kind of late sink, and it stays open. A leaf buffer of its own beside each such sink, on the input of its tree buffer, was tried on the route 12 tree stage's database and not taken: without the later repair and matching it made ``sector_b_data[74]`` later (4.050 ns against 4.003 ns) and ``[77]`` 0.017 ns earlier.
+The 50 sinks left where they were lie in the small ``clk_sys`` trees of the channels and side strips (9 to 18 sinks each), whose leaves are all full, and in the extrapolator's gated trees. Their clocks come with their trees' other sinks. The two ``u_hit_relay`` registers behind ``wire18391`` are not: with the tree stage's estimates ``sector_b_data[77]`` reads 4.113 ns and ``[74]`` 4.098 ns, where the other ``clk_sys`` registers of the top end at 3.962 ns. No ``clk_sys`` leaf of any region lies within 150 um of them. That is inside the ``clk_sys`` skew limit of 0.8 ns, but it is the same kind of late sink, and it stays open. A leaf buffer of its own was tried, in a scratch folder and on a scratch checkout, for each sink more than 250 um from its driver that no leaf reaches within 150 um. The buffer stood beside the sink, on the input of the tree buffer above the sink's leaf wire. On the route 12 tree stage's finished database, without the later repair and matching, it made ``sector_b_data[74]`` later (4.050 ns against 4.003 ns) and ``[77]`` 0.017 ns earlier. A whole tree stage with it, at 6 threads, gave 20 sinks buffers of their own and left no sink on a repair buffer's wire. The two registers read 4.061 and 4.033 ns, against 3.957 ns for the other ``clk_sys`` registers. The wire repair had then put ``wire18392`` on the 343 um branch of ``clkbuf_1_1_1_u_test_mux_sys_root_channel_south`` that feeds their new buffers, 434 and 134 um from it. Their registers lie about 800 um from the rest of the ``channel_south`` tree, so the lateness moved up one stage instead of going, and the change was not taken.
 
 On the tree stage's database, with estimates:
 
@@ -67,4 +67,4 @@ The global route ended with 0 overflow and 5.50 m of wire (route 12: 5.42 m). It
 What was not done
 -----------------
 
-The ECO, the antenna and closing passes, finish and abstract had not run to their end when this record was written, so no sign-off run and no project check has read route 13. ``make check-clocks``, ``check-clock-duty`` and ``check-kit-views`` on its sign-off netlists are the tests of this change. The kit's-views figures were not aimed at by any change here.
+Commit 16b739f corrected two comments of the tree stage's files, which makes the next ``make`` build the top again from its tree stage; the layout should come out the same. The ECO, the antenna and closing passes, finish and abstract had not run to their end when this record was written, so no sign-off run and no project check has read route 13. ``make check-clocks``, ``check-clock-duty`` and ``check-kit-views`` on its sign-off netlists are the tests of this change. The kit's-views figures were not aimed at by any change here.

@@ -86,7 +86,7 @@ These were found by tests, probes or reasoning and are not closed:
 - The closing pass's scan-shift session (`flow/cebalrai_roi/eco_close_shift.tcl`) is a copy of `eco_shift.tcl` with its cell names and its header changed. The ECO's own session cannot take a name prefix or scaled parasitics without rerunning the ECO stage (2 h 32 min), because its file is among that stage's inputs. The ECO's repair still places its repeaters after it has timed the design, and the closing pass then mends what they cost. On the clean run it repaired setup only to +0.058 ns of its 0.15 ns margin.
 - The design is signed off on the standard-cell views that the flow and sign-off read, the flow platform's copy of the kit's Liberty (revision 0.1.3). The kit's own folder holds revision 0.1.4, with the same delay tables and a capacitance range on each input pin. On those views the route 12 top misses flat setup by 0.486 ns and hold by 0.186 ns (`make check-kit-views`, pending row `kit-views`; route 8 missed by 0.342 and 0.175 ns, `runs/cebalrai_roi-views-1.rst`). Closing on them needs the flow and sign-off moved to them and the top built again.
 - On route 12 the `clk_core` tree of the top leaves one register 0.12 ns after every other: the tree builder left `u_readout/ram_write_data[23]` on a leaf buffer 540 um away, the repair of long clock wires put a buffer (`wire18388`) on that wire, and the skew across the levels reads 0.690 ns against 0.6 at slow (`make check-clocks`, pending row `clock-skew`). The tree stage now moves such sinks to nearer leaves (`flow/cebalrai_roi/clock_leaves.tcl`); on route 13's tree stage the register reads with its neighbours. No routed layout with that stage has been read by the clock checks yet.
-- The tree stage's move needs a leaf with room within 150 um. On route 13 two `clk_sys` registers of the hit relay (`sector_b_data[77]` and `[74]`) have none, and they take their clock through the repair buffer `wire18391` 0.15 ns after the top's other `clk_sys` registers at the tree stage, inside the `clk_sys` skew limit of 0.8 ns. The stage lists such sinks in its log. A leaf buffer of their own was tried on a database and not taken (run record cebalrai_roi route 13).
+- The tree stage's move needs a leaf with room within 150 um. On route 13 two `clk_sys` registers of the hit relay (`sector_b_data[77]` and `[74]`) have none, and they take their clock through the repair buffer `wire18391` 0.15 ns after the top's other `clk_sys` registers at the tree stage, inside the `clk_sys` skew limit of 0.8 ns. The stage lists such sinks in its log. A leaf buffer of their own was tried at the tree stage and not taken, because the wire repair then put its buffer on the branch that feeds them (run record cebalrai_roi route 13).
 - The duplicates tool, run on what came into the main line this session, also pairs 11 lines of `flow/cebalrai_roi/clock_regions.tcl` (510 to 520) with `eco_clock.tcl` (115 to 125), the same walk shape in `tests/cases/eco_clock_odd_inversion.tcl`, the two clock-duty bad cases with each other, and two six-line blocks within `clock_regions.tcl`. They are left as written, since sharing them would change the inputs of the tree and ECO stages and rerun the top.
 - The duplicates tool, run on this session's changes against fcdea9c, pairs the bench's new idle wait of the two long `clk_core` stops (`wait_idle`) with the idle loop of the long readout stall, whose hang report it repeats, and the partition ECO's clock-gate sizing with its copy in `flow/roi_sector/archive`, which is kept as the route 10 edits. The other pairs are port lists and synchronizer instances of the same shape.
 - The duplicates tool, run on the changes since 22453cd, pairs the breadth-first walk of `flow/cebalrai_roi/eco_chains.tcl` (73 to 83) with the one in `eco_repair.tcl` (151 to 161). It is left as written, since sharing it would change the ECO stage's inputs and rerun the top from its ECO.
